@@ -1,0 +1,25 @@
+# Zipaquira-PWC build
+
+SIGNOFF_CONFIG = signoff/pwc.toml
+SIGNOFF_THREADS ?= 8
+CI_CHECKS = lock,design,bench
+
+.PHONY: all bench ci ci-signoff ci-early check-floorplan
+
+all: place
+
+include flow/flow.mk
+-include model/model.mk
+
+# run the bench through signoff
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(CI_CHECKS) --out build/signoff/bench
+
+# run the checks of continuous integration
+ci: ci-signoff ci-flow ci-early check-floorplan
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(CI_CHECKS) --out build/signoff/ci
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early

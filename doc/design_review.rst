@@ -1,0 +1,109 @@
+=============================
+Zipaquira-PWC design review
+=============================
+
+Each row is a fault that a reader showed in the design with a concrete failing case, the change that answers it and the test, run or check that covers it.
+Findings R1 to R12 come from the review of the plan before design work started, and R13 to R16 from a second reading of the plan.
+The message and pipeline models are described in the Protocol models document.
+A bench run is named by its plusargs, and a directed case by the name that the run prints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - high
+     - A fill evicts line V at edge W. A walk that hit V at W-1 records its dependency bit at W+3, after the eviction has read V's row, so the eviction shootdown misses that walk's L2 group and the translation goes stale.
+     - The fill's duplicate tag write is at the edge of its tag write, and the victim's row is read two cycles later, together with the bits of responses still in L5 and L6. A response whose line was evicted after its tag read records nothing.
+     - * pipeline model
+       * bench run test=directed, case r1_victim_hit
+   * - R2
+     - high
+     - Two hits to one row read it one cycle apart, and each writes back the old row with its own bit, so the second write-back drops the first bit. A displaced read queued with only its own bit also wiped the row.
+     - Every recorded bit is merged into the row at one read and one write-back, and lookups no longer read the dependency macro.
+     - * pipeline model
+       * bench run test=few_lines
+   * - R3
+     - high
+     - A snoop probes line V in way w, a fill then writes line N into w, and the snoop's invalidate clears w. N is dropped with no shootdown while walks still return its entries.
+     - An invalidate clears its way only if the newest copy of the row still holds the snoop's tag there.
+     - * pipeline model
+       * bench run test=directed, case r3_snoop_fill_same_way
+   * - R4
+     - high
+     - A snoop to a walk's secondary group, while the walk hits in its primary group, reran the walk and pushed the primary hit to 12 cycles, over the limit of 8.
+     - A snoop reruns a walk only for a group that the walk has searched or is searching. The latency limit applies to primary hits that no snoop reran.
+     - * bench run test=directed, case r4_snoop_secondary
+       * bench run test=workload, FIGURE hit_latency_max
+   * - R5
+     - medium
+     - With a hit in every cycle, lookups' reads of the dependency macro left no cycle for the write queue, so most lines went imprecise and shootdowns carried all 64 bits.
+     - Lookups no longer use the dependency macro, which serves only shootdown reads, fill clears and the recorded updates.
+     - bench run test=workload, FIGURE imprecise_shootdowns
+   * - R6
+     - high
+     - ``rst_n`` alone reset the core's copy of the configuration, and ``hclk`` never sent it again, so the block came up disabled or with origin 0 while AHB-Lite read back enabled.
+     - After ``rst_n`` the core side asks ``hclk`` for the whole register set, and counter reads get ERROR until the registers arrive.
+     - bench run test=reset_core
+   * - R7
+     - medium
+     - ``hresetn`` fell during a configuration transfer. The held data was reset under a capture in progress, and the core took half of the new origin.
+     - The held copy has no reset and loads only when no transfer is outstanding, and ``hresetn`` marks a send of the reset values.
+     - bench run test=reset_fabric (``hresetn`` in each ``hclk`` cycle of a transfer)
+   * - R8
+     - high
+     - An AHB-Lite address phase in the first cycle after ``hresetn`` was sampled while the slave was still held by a reset synchronizer, and was lost.
+     - ``hresetn`` is synchronous to ``hclk`` and timed with the AHB-Lite budget. Only the core side's view of the configuration crosses clocks.
+     - bench run test=reset_fabric (write and read in the first cycle after ``hresetn``)
+   * - R9
+     - high
+     - ``hresetn`` alone or a disable, followed by an enable, invalidated the tags with no shootdown. A later store to a line then missed the duplicate tag while the L2 TLB kept translations built from it.
+     - An enable sends one shootdown of all 64 bits if any line was valid since the last invalidation, and snoops are served while the block is disabled.
+     - * message model
+       * bench run test=directed, case r9_enable_shootdown
+   * - R10
+     - high
+     - A disable while a walk waited for its fill left the walk undefined. Either an entry of the old table reached a flushed L2 TLB, or the requester never got a response.
+     - A disable stops acceptance, every walk finishes with a response, and then STATUS.idle rises. Software waits for it. Only ``rst_n`` drops walks.
+     - * bench run test=directed, case r10_disable_with_fills
+       * bench run test=config
+   * - R11
+     - high
+     - A fill's zero write of its dependency row and a snoop hit's S3 read fell in one cycle on the single-port macro, and the write, with the victim's row, was dropped.
+     - The victim's row is read two cycles after the fill's own probe, when no snoop can be in S3. Shootdown reads have first priority and the fill's row clear comes next.
+     - * pipeline model
+       * bench run test=directed, case r11_snoop_and_eviction
+   * - R12
+     - medium
+     - The data macros' clock pins sat at the north end of the channels, 86 um of unbuffered wire from the mouth, which gives about 118 ps of clock slew on M5 against the limit of 60 ps.
+     - The west macro of each pair is R180 and the east one MX, which puts the clock and control pins at the channel mouth.
+     - * sign-off check clocks (clock-pin slew)
+       * the project's insertion-delay report for each macro clock pin
+   * - R13
+     - medium
+     - 128 cached lines are hit in rotation at one response per cycle, each the first use of an entry. With the buffer of eight whole rows, each response costs the dependency macro a read and a write-back, two accesses per cycle against one. The buffer fills in about 16 cycles, about every second response then flags its line imprecise, and after one pass about half the lines clear all 64 L2 TLB set groups at their next shootdown. A test that accepts a superset of the right mask does not see it.
+     - The buffer is replaced by pending {valid, group} slots indexed by row, which skip a group that the row already holds and are merged into one read and one write of the row. A line is flagged only when its row has no free slot, and a fill clears its new row on the macro. The number of slots a row is sized on the sustained first-use workload.
+     - * bench run test=first_use, FIGURE imprecise_shootdowns
+       * bench run test=workload
+   * - R14
+     - high
+     - ``hresetn`` pulses while the block accepts a request every cycle. The reset origin, size and enable reach ``clk`` together at edge c, and the registered ``req_ready`` can fall at c+1 at the earliest. The requests accepted at c and c+1 are hashed with the reset origin and size, and draining finishes them on groups outside the table with a wrong entry or a false not-found.
+     - A disable applies at once. A new origin and size, and an enable, apply only after every accepted walk has finished, and ``req_ready`` stays low while the change waits.
+     - * bench run test=reset_fabric (``hresetn`` pulse while requests are accepted every cycle)
+       * bench run test=config (configuration change with walks in flight)
+   * - R15
+     - high
+     - A fill writes its tag at edge T and evicts line V. The last hit on V read its tag at T-1 and responds at T+3, and V's eviction shootdown follows at T+4, or both leave at T+4 if the extra response register is added. Nothing told the L2 TLB which comes first. A TLB that clears the set group and then installs the response keeps a translation whose dependency bit is spent, and a later store to that entry misses the duplicate tag and sends no shootdown. A TLB that takes two cycles to install fails the same way.
+     - A shootdown covers every response that left in the same or an earlier cycle, installed or not, and the L2 TLB must apply it so. If the extra response register is added, shootdowns are delayed by one cycle as well.
+     - bench run test=directed, case r1_victim_hit (response and shootdown order)
+   * - R16
+     - high
+     - While the block is enabled, ``rst_n`` is low for one ``clk`` cycle. The synchronized reset then lasts about 2.4 ns, which can fall between two ``hclk`` edges, so the ``hclk`` side never sees it and sends nothing again. The core's enable stays cleared, software reads enable 1, and ``req_ready`` stays low for good. No minimum reset length was given.
+     - After its reset the core side asks for the registers with a level that stays high until a transfer completes, so the resend no longer depends on the reset's length. The minimum lengths are 4 ``clk`` cycles for ``rst_n`` and 1 ``hclk`` cycle for ``hresetn``.
+     - * bench run test=reset_core (``rst_n`` at its minimum length and in each ``clk`` cycle of a configuration transfer)
+       * bench runs test=reset_both, seed=1 and seed=2

@@ -1,0 +1,625 @@
+=============================
+Zipaquira-PWC specification
+=============================
+
+Zipaquira-PWC caches groups of the hashed page table for the MMU of one server core.
+A walk request from the core's TLB miss queue is hashed into a primary and a secondary group address.
+The group is looked up in a four-way, 64-set tag array, and its eight 16-byte entries are read from eight data macros in parallel.
+The first entry that matches the search key is returned to the requester.
+A group that is not cached is read from the coherent fabric as one 128-byte line.
+A snoop port watches stores and invalidates to the table.
+A snoop that hits invalidates the cached group, reruns every walk that used the group, and sends the L2 TLB a shootdown mask built from the line's dependency bits.
+
+The block is one flat level, ``pwc``, in SystemVerilog, built with OpenROAD-flow-scripts on ASAP7 with the metal stack cut to M1 to M7.
+It runs at 850 MHz (1.176 ns) at the slow corner, with about 48,000 placed cells and 11 SRAM macros.
+The ports, field layouts, registers and ordering rules that you see from outside are given in the Interface document.
+This document describes how the block produces them.
+
+Function
+========
+
+A walk searches its primary group first, and its secondary group only when no entry of the primary group matches.
+It responds with the first matching entry, or with not found when neither group holds one.
+The match rule and the response fields are given in the Interface document, section Walk requests and responses.
+
+A group that misses in the tag array is read from the fabric with a read request that carries the walk's tracker index.
+The fill returns as four 256-bit beats.
+When the fill has been written into the arrays, the walk's lookup of that group is replayed and hits.
+Every walk issues its own read, so two walks that miss on one group both read it.
+A fill whose group is already cached writes nothing, and its walk replays and hits the cached copy.
+
+Every cached line has 64 dependency bits, one for each set group of the L2 TLB.
+A found response sets the bit of its ``l2_group`` in the row of the line that supplied the entry.
+When the line is invalidated by a snoop or evicted by a fill, its bits go out as a shootdown mask, and the L2 TLB drops every translation in those set groups.
+
+Names and parameters
+--------------------
+
+============================  ==========================================================
+Name                          Value
+============================  ==========================================================
+Level and top module          ``pwc``
+Core clock and reset          ``clk``, ``rst_n`` (active low)
+Fabric clock and reset        ``hclk`` (asynchronous to ``clk``), ``hresetn`` (active low)
+Modes                         ``func``, ``shift`` (both clocks at 10 ns)
+``TRACKER_DEPTH``             walks held by the tracker, default 32, legal 16 to 48
+``DEP_ROW_SLOTS``             pending dependency slots for each row, local parameter of ``pwc_dep``
+============================  ==========================================================
+
+``TRACKER_DEPTH`` sets the size of the block.
+It is chosen once from the first synthesis to come nearest 48,000 placed cells.
+Only the number of walks in flight depends on it, and the walk index is six bits wide at every legal depth.
+
+Units
+-----
+
+Every module is in a file of its own name.
+
+=========================  ===================================================================
+Module                     Function
+=========================  ===================================================================
+``pwc``                    top level, with the macro wrappers and clock gates only
+``pwc_hash``               primary and secondary hash, mask from the table size, OR with the origin
+``pwc_tracker``            walk state, both group addresses, rerun flags, read requests,
+                           fill id match, re-issue of secondary lookups and replays
+``pwc_array_pipe``         arbitration of each cycle's array slot, tag read and way compare,
+                           data and dependency row addresses, tag row updates, victim choice
+``pwc_entry_match``        entry compare and its register at the channel mouth, one per data macro
+``pwc_select``             first match of eight, response register
+``pwc_fill_stage``         the 256-bit beat register of one macro pair, one per pair
+``pwc_snoop``              snoop register, duplicate tag probe and compare, compare with every walk,
+                           invalidate request
+``pwc_dep``                pending dependency slots, drain, imprecise flags, shootdown mask
+``pwc_ahb_regs``           AHB-Lite slave and registers on ``hclk``
+``pwc_cfg_sync``           configuration handshake to ``clk`` and its application, idle and
+                           core reset status to ``hclk``, the four counters and their reads
+``pwc_sram_data``,         macro wrappers
+``pwc_sram_tag``,
+``pwc_sram_dep``
+``pwc_clock_gate``         clock gate (ICGx1 with its test enable on ``scan_en``)
+``pwc_sync``               two-flop synchronizer
+``pwc_reset_sync``         reset synchronizer, asserted asynchronously, released by two flops
+=========================  ===================================================================
+
+Memories
+--------
+
+================  =====================  =====  ===========  =====================================================
+Role              Macro                  Count  Rows x bits  Row content
+================  =====================  =====  ===========  =====================================================
+Data              ``fakeram_256x128``    8      256 x 128    macro i holds entry i of the line in row {set, way}
+Tag               ``fakeram7_64x256``    1      64 x 256     four ways of {spare, valid, tag}
+Duplicate tag     ``fakeram7_64x256``    1      64 x 256     the same content, probed only by snoops
+Dependency        ``fakeram_256x64``     1      256 x 64     one bit per L2 TLB set group for line {set, way}
+================  =====================  =====  ===========  =====================================================
+
+A line's set is bits 12:7 of its group address and its tag is bits 63:13.
+The data and dependency rows of a line are addressed by {set[5:0], way[1:0]}.
+
+============  ============  ==========================================
+Tag row bits  Field         Meaning
+============  ============  ==========================================
+50:0          tag           group address bits 63:13 of way 0
+51            valid         way 0 holds a line
+63:52         spare         zero
+255:64        ways 1 to 3   the same layout, way w in bits 64w+63:64w
+============  ============  ==========================================
+
+Every macro sits behind a wrapper, and its instance inside the wrapper is named ``u_macro``.
+The project has its own simulation model of each macro, because ``fakeram7_64x256`` ships none and the shipped models OR their writes.
+The models read the old row on a write, write the whole row and write nothing while ``ce_in`` is low.
+Their content starts as pseudo-random data, and after a cycle without a read they drive new pseudo-random data, so that no logic can depend on a held output.
+No macro has a bit write, so every tag or dependency update is a read, a change and a write of the whole row.
+The macros' Liberty views are typical only, so sign-off times them with a 10% derate, which gives 240 ps from clock to output and 55 ps of setup and hold.
+
+Lookup pipeline
+===============
+
+A request is accepted only when the array slot at its L2 edge is free, so a primary hit always takes the same number of cycles.
+Fills, invalidates, secondary lookups and replays take slots that no accepted request holds, and ``req_ready`` is low for each cycle whose slot they take.
+``req_ready`` is driven from a register.
+
+Edges are counted from the acceptance edge of the request (edge 0).
+
+=====  =====  ==========================================================================
+Stage  Edge   Registered at the edge
+=====  =====  ==========================================================================
+L0     0      the request, and a walk is allocated in the tracker
+L1     1      both group addresses from ``pwc_hash``
+L2     2      the tag macro takes the set address
+L3     3      hit and way from the four-way compare
+L4     4      the eight data macros take row {set, way}
+L5     5      each entry and its match bit, in ``pwc_entry_match`` beside its macro
+L6     6      the first match, into ``rsp_valid`` and ``rsp_data`` at the west edge
+=====  =====  ==========================================================================
+
+This gives the fixed hit latency of the Interface document.
+When the primary group's tag hits but no entry matches, the tracker re-issues the walk with its secondary group into a later slot.
+When a group's tag misses, the tracker sends a read request for it, and it replays the lookup after the fill has been written.
+
+Array slots and updates
+=======================
+
+Each cycle has one slot on the tag and data macros and one probe of the duplicate tag macro.
+A slot moves down the pipeline like a lookup, with its tag row at its L2 edge and its data rows at its L4 edge.
+The invalidate, the fills and the re-issued lookups (secondary lookups and replays) compete for one grant per cycle.
+The protocol models pass under every fixed priority among them, and the invalidate goes first.
+
+The work of a grant at edge D is placed as follows, where T = D + 3 is the edge of its slot.
+
+==========================================  =================================  ===========================================
+Work                                        Edges                              Ready held low for acceptance at
+==========================================  =================================  ===========================================
+fill                                        probe read at T-1, tag rows and    ``req_ready`` at D+1,
+                                            duplicate tag row written at T,    ``snp_ready`` at D+1 and D+2
+                                            data rows written at T+2
+invalidate                                  tag rows and duplicate tag row     ``req_ready`` at D+1, ``snp_ready`` at D+2
+                                            written at T
+secondary lookup or replay                  tag row read at T                  ``req_ready`` at D+1
+==========================================  =================================  ===========================================
+
+One lookup slot and one snoop probe are available every cycle.
+A fill costs one slot and two probes, an invalidate costs one of each, and no other work costs a probe.
+Fills are at least four cycles apart, because their four beats share one port, so at most one eviction is in flight.
+
+A fill decides whether its group is already present, and which way it replaces, from the newest copy of the tag row at T, never from its own probe's read.
+It replaces the lowest-numbered invalid way, or else the way that a round-robin pointer names, which advances at every fill.
+A fill writes nothing when its group is already present or its walk has been marked for rerun.
+An invalidate clears its way only if the newest copy of the row still holds the snoop's tag in that way, so a line filled into the way after the snoop's probe survives.
+Updates to one set are serialized, and an update that follows another to the same set takes its row from the earlier update, never from a stale read of the macro.
+
+A fill that evicts a valid line sends that line's dependency bits as a shootdown, because the L2 TLB may still hold translations built from it.
+The victim's dependency row is read at T+2, its mask is formed at T+3 and the shootdown leaves at T+4.
+No snoop can be in S3 at T+2, because the fill's second probe kept it out of S1, so the victim read never meets a snoop's read on the single-port macro.
+The mask takes in the bits of every response that hit the victim before the tag write at T, as described in `Dependency bits`_.
+A fill whose victim has a snoop hit in flight, from that snoop's S1 hit until its invalidate writes the tag rows, skips the victim read and sends no eviction shootdown.
+The snoop's own shootdown covers the line, and the snoop's continuing compare reruns every later walk on it, so a second read would only repeat bits that the snoop already sent.
+
+Snoop pipeline
+==============
+
+Edges are counted from the acceptance edge of the snoop (edge 0).
+
+=====  =====  ==========================================================================
+Stage  Edge   Registered at the edge
+=====  =====  ==========================================================================
+S0     0      the snoop address, and a copy of it beside the tracker
+S1     1      the duplicate tag macro takes the set address, and rerun flags are set
+              for every walk that the copy matches
+S2     2      hit and way from the way compare
+S3     3      the dependency macro takes row {set, way}, with first priority on the macro
+S4     4      the mask, which is the macro row ORed with the row's pending slots and the bits of
+              that row's responses still in L5 and L6, or all 64 bits if the line is imprecise
+S5     5      ``sd_valid`` and ``sd_mask`` at the west edge
+=====  =====  ==========================================================================
+
+This gives the shootdown latency of the Interface document.
+A hit also requests an invalidate, which takes a later slot and probe as described above.
+
+The copy of the snoop register is kept apart from the original in synthesis and placed beside the tracker, because it drives a compare in every walk.
+The store that a snoop reports takes effect at its S1 edge.
+
+At S1 the snoop is compared with every walk from L1 on, whose group addresses are registered.
+The compare covers both groups of a walk, but a match counts only for a group that the walk has searched or is searching.
+A match on a group that the walk has not reached yet does nothing, so a snoop to the secondary group never delays a primary hit.
+A snoop that hits keeps comparing at every edge from S1 until its invalidate writes the tag rows, which catches every walk that reaches the group in that window.
+A snoop that misses compares only at S1.
+A walk in L0 is not compared, which is safe because the tag and duplicate tag rows change at the same edge, so a walk that reads the tag after S1 sees exactly what the probe saw.
+
+A match sets the walk's rerun flag.
+The flag is cleared when the walk's next lookup reads the tag at L2, unless a compare sets it at that same edge, in which case it stays set.
+A walk with its flag set loses its response at L6 and its read request at L3, and its lookup starts again from the group that matched.
+If its read is already outstanding, it waits for the fill, which then writes nothing, and replays a lookup of its group.
+
+Dependency bits
+===============
+
+Lookups never read the dependency macro.
+A found response records its ``l2_group`` for the row {set, way} of the line that supplied the entry, at the edge after L6.
+Not-found responses record nothing.
+A response whose line was invalidated or evicted after its tag read records nothing, because the shootdown read of that line has already taken its bit from L5 or L6.
+
+Pending updates
+---------------
+
+Recorded groups wait in a pending store indexed by row, with ``DEP_ROW_SLOTS`` slots of {valid, group} for each of the 256 rows.
+A response whose group is already in its row's slots adds nothing, and otherwise it takes a free slot of the row.
+When the row has no free slot, the response sets the row's imprecise flag instead (one flop for each row), and a row that is flagged takes no more updates.
+The next shootdown from a flagged line carries all 64 bits.
+Lookups therefore never stall for dependency work.
+
+A drain takes the rows with pending slots in turn, from a round-robin pointer.
+It reads the macro row at edge c and writes it back at c+1, ORed with every slot of the row pending at c+1, and it frees those slots.
+A drain costs one read and one write however many updates it merges.
+
+Macro port
+----------
+
+The dependency macro has one port, which serves in this order of priority:
+
+#. the S3 read of a snoop hit,
+#. the victim read of an eviction (never in the same cycle as an S3 read),
+#. the write of a drain that has already read its row,
+#. the zero write of a filled line's row,
+#. the read of a new drain, which does not start while a row clear is waiting.
+
+A fill's row clear may start from T+3 when the fill evicted a line, after the victim read, and from T+1 when it did not.
+While a row's clear is waiting, a shootdown read of that row takes the macro row as zero, because the macro still holds the previous line's bits.
+
+A shootdown read at edge R forms its mask at R+1 from the macro row, every pending slot of the row, a drain of the same row that has read but not yet written (whose write is then cancelled) and the responses of that row in L5 and L6 at R+1.
+It then frees the row's slots and clears its imprecise flag, and the responses that it took push nothing.
+
+Why the store is indexed by row
+-------------------------------
+
+The first design kept eight whole rows in a buffer, each read in and written back when replaced.
+In the sustained first-use case, 128 cached lines are hit in rotation with one found response per cycle, and each uses an entry for the first time.
+No row is still buffered when its line comes round again, so every response costs a read and a write, two macro accesses per cycle against one.
+The buffer fills within about 16 cycles, after which about every second response flags its line, and after one pass about half the lines would send all 64 bits at their next shootdown.
+The read and the write of a visited row cannot be avoided, because the macro has no bit write.
+The only way to serve one update per cycle is to merge at least two updates of a row into each visit, which needs many pending updates held cheaply.
+A queue of {row, group} pairs holds them in 14 bits each, but it must search every entry on every response, drain and shootdown read.
+A store indexed by row holds the same pairs with no search, and its size follows the number of rows.
+The slots needed for the sustained case are derived in `Sizes and margins`_.
+
+Shootdowns
+----------
+
+A snoop hit's read and an eviction's read never fall in one cycle, so each loads the mask register at its own S4 and sends its own shootdown.
+A mask of zero loads nothing.
+The all-64 shootdown of an enable goes out through the same port.
+The last lookup that can hit a victim reads its tag one edge before the fill's tag write.
+Its response leaves one cycle before the eviction shootdown, which carries its bit, so a response never leaves after the shootdown that covers it.
+The L2 TLB's side of the rule, which covers a response still being installed, is given in the Interface document.
+
+Configuration
+=============
+
+The AHB-Lite registers on ``hclk`` hold the enable, the table origin (two words) and the table size.
+They also show the idle, core reset and busy status and the four counters.
+The register map and its access rules are in the Interface document.
+
+Transfer to clk
+---------------
+
+The ``hclk`` side of ``pwc_cfg_sync`` keeps a send-pending flag.
+It is set by ``hresetn``, by every register write, and by the ``cfg_needed`` level from the core side while no transfer is outstanding.
+A transfer starts when a send is pending, the request is low and the synchronized acknowledge is low.
+At the start, the held copy {enable, origin[63:7], size[5:0]} is loaded with SIZE clamped to 39, and the request rises.
+The request and the acknowledge are four-phase levels.
+The held copy has no reset and changes only at a start, so it is stable while the core side captures it.
+
+On ``clk``, the request synchronizer has no reset, and the acknowledge is the synchronized request delayed by one more flop, also with no reset.
+The core side captures the held copy into a pending register on the rising edge of the synchronized request.
+Every request therefore gets exactly one acknowledge whatever ``rst_n`` does.
+A capture made while the core side is in reset is not used, and ``cfg_needed`` asks for the registers again.
+
+No transfer starts in the first four ``hclk`` cycles after ``hresetn``.
+``hresetn`` drops a request that may already have reached the core side, and the acknowledge of that request can still be on its way back.
+A transfer started before it arrives would take that acknowledge as its own.
+From the reset edge, the round trip takes at most three ``clk`` cycles through the request synchronizer, one ``clk`` cycle to the acknowledge and three ``hclk`` cycles back.
+The shortest reset and the four settling cycles take five ``hclk`` cycles, which cover that round trip only while the ``clk`` period is at most half the ``hclk`` period.
+At the specified clocks the round trip is 4 x 1.176 + 3 x 2.5 = 12.20 ns against 12.50 ns.
+In the ``shift`` mode both clocks run at 10 ns, but no transfer matters there.
+
+Application on clk
+------------------
+
+The newest capture replaces any older pending one, since each transfer carries the whole register set.
+A pending enable of 0 clears the applied enable at the next edge, so acceptance stops in the cycle after.
+Requests already accepted finish with the old origin and size.
+A new origin and size, and a rise of the enable, are applied only when every accepted walk has finished (the tracker is empty and nothing is in L0 or L1).
+A rise of the enable also waits until no tag invalidation is running, such as the one after ``rst_n``.
+``req_ready`` stays low while such a change waits.
+This keeps an origin change that arrives without a disable, such as the reset values sent after ``hresetn``, from reaching walks that were accepted under the old table.
+
+A rise of the enable invalidates all 64 rows of both tag arrays, which takes 64 cycles during which ``req_ready`` and ``snp_ready`` stay low.
+If any line was valid since the last invalidation, the block first sends one shootdown with all 64 bits, because the L2 TLB may hold translations from lines that no snoop will find afterwards.
+While the block is disabled, it accepts no requests but still serves snoops.
+It is idle when the applied enable is 0, the tracker is empty and no change is pending.
+A running tag invalidation does not count against idle.
+
+Counters
+--------
+
+The counters of accepted requests, found responses, fills that wrote a line and snoops that hit the duplicate tag are 32 bits, live on ``clk`` and are reset by ``rst_n``.
+A counter read launches its own four-phase handshake with a held two-bit select.
+The core side captures the selected counter, together with ``cfg_needed``, on the rising edge of its synchronized request, and ``hclk`` takes both when it sees the acknowledge.
+A read that the slave gave up on because the core side went into reset still finishes its handshake, and the next read waits for it.
+
+Resets
+======
+
+``rst_n`` alone
+---------------
+
+``rst_n`` is asserted asynchronously, so every ready drops at once, and it is released through ``pwc_reset_sync``.
+That synchronizer is two kit flops with asynchronous reset and set, so that synthesis can put no logic between its stages, and it releases ``rst_sync_n`` two ``clk`` edges after ``rst_n`` rises.
+Every other flop on ``clk`` that holds state has a synchronous reset from ``rst_sync_n``, because no ASAP7 scan flop has an asynchronous one.
+Every clock gate's enable includes the reset, so gated flops still see a reset edge.
+
+These flops have no reset:
+
+* the synchronizers of signals from ``hclk``, because a reset would show a false low for two cycles after it ends, and their inputs are reset on their own side,
+* the acknowledge flops of the two handshakes, so that a core reset never answers a request twice or leaves one unanswered,
+* registers that hold data only and are read only with a valid flag (held copy, pending copy, counter select and result).
+
+The reset drops every walk and clears every pipeline stage, the pending dependency slots, the imprecise flags and the counters.
+After release, the block invalidates all 64 rows of both tag arrays, with ``req_ready`` and ``snp_ready`` low for those 64 cycles.
+It sends no shootdown, because the L2 TLB is reset by the same ``rst_n``.
+The reset also sets ``cfg_needed``, a level that asks ``hclk`` for the whole register set and falls at the first capture after release.
+Until then the core side is disabled, and STATUS.core_reset reads 1.
+Because the request is a level, it does not depend on how long the reset lasted, and nothing on ``hclk`` needs to see the reset itself.
+
+``hresetn`` alone
+-----------------
+
+``hresetn`` is synchronous to ``hclk``, as AHB-Lite masters expect, so the slave samples an address phase normally at the first ``hclk`` edge after release.
+It resets the slave and its registers to their reset values and marks a send of those values.
+``hreadyout`` is forced to 1 and ``hresp`` to OKAY in every cycle in which ``hresetn`` is low, including the first, through a gate from the ``hresetn`` input to each of the two outputs.
+The core side then receives the enable at 0 and drains its walks as for a disable, and the reset origin and size are applied only after the last accepted walk has finished.
+
+Both resets
+-----------
+
+Each reset's minimum length holds when both are asserted, and they can be released in either order.
+After both, the core side asks for the registers with ``cfg_needed``, and the slave sends the reset values after its four settling cycles.
+
+Minimum lengths
+---------------
+
+===========  ==================================  ==============================================
+Reset        Minimum length                      Condition
+===========  ==================================  ==============================================
+``rst_n``    4 ``clk`` cycles (4.704 ns)         ``clk`` running
+``hresetn``  1 ``hclk`` cycle                    ``clk`` running, period at most half ``hclk``'s
+===========  ==================================  ==============================================
+
+The logic on ``clk`` needs two clean edges with ``rst_sync_n`` low.
+Every synchronous-reset flop is cleared at the first of them, and a flop behind a clock gate at the second, because the gate's latch takes the enable in the low phase before the edge.
+The first edge after the asynchronous assertion may come too soon after it to count.
+``pwc_reset_sync`` holds ``rst_sync_n`` low for two more edges after ``rst_n`` rises, one more if the release falls in its recovery window.
+Four cycles of ``rst_n`` therefore give at least five clean edges, so the length does not rest on the phase of either the assertion or the release.
+The configuration handshake sets no bound on ``rst_n``, because the resend is asked for by the ``cfg_needed`` level, and the tag invalidation runs after the release.
+
+Every ``hclk`` flop that holds state has a synchronous reset, so one sampled edge clears the slave, and the forced outputs cover the cycle before it.
+The four settling cycles after release protect a transfer that the reset cut short, and they need ``clk`` running at its normal rate.
+
+In test mode, ``rst_sync_n`` comes straight from the ``rst_n`` pin.
+
+Protocol models
+===============
+
+The coherence and ordering rules of this document were model-checked in Rumur before the RTL of the tracker, array pipeline, snoop and dependency units was written.
+The message model covers walks, snoops, fills, shootdowns, the enable and the L2 TLB's copies.
+The pipeline model runs the array pipeline cycle by cycle with its tables, at two walks, two lines and one set of one way, so that a fill evicts.
+Both check that no stale entry leaves after its snoop, that every copy in the L2 TLB is covered by a dependency bit, a pending slot, a response in the pipeline, an imprecise flag or a shootdown, and that nothing deadlocks.
+``make model`` runs them, and the Protocol models document gives their states, run times and what they leave out.
+
+The pipeline model found two faults in the rules as first written, and the fixes are part of this document:
+
+==============================  ======================================================  ========================================
+Directed case                   Fault                                                   Rule that answers it
+==============================  ======================================================  ========================================
+model_skip_snooped_victim       A snoop hit on V reads V's row, a fill then evicts V,   A fill whose victim has a snoop hit in
+                                and the victim read sends V's bits a second time.       flight sends no eviction shootdown.
+model_clear_bypass              A snoop hits a new line N before N's row clear is       A shootdown read of a row whose clear
+                                written, and its mask carries the evicted line's bits.  is waiting takes the row as zero.
+==============================  ======================================================  ========================================
+
+Both faults only added bits to a mask, so no translation went stale, but each broke the rule that a mask holds exactly the line's bits.
+The models also fail, as they should, when the fixes of R1, R3, R9 and the response and shootdown order are turned off, and each of those traces is a directed case as well (model_capture_pipeline, model_check_newest_row, model_enable_shootdown and model_cover_sent_responses).
+
+The models leave these points open, and the testbench covers them instead:
+
+* resets, the configuration transfer and changes of origin or size,
+* more than one set or way, so the victim choice is not modelled,
+* more than one snoop in flight, so two snoops to one line are not modelled.
+
+Floorplan
+=========
+
+The core is a rectangle at 1.5:1 and 50% starting utilization, 260.7 um by 173.9 um (derived in `Sizes and margins`_), inside a die of 264.9 um by 178.2 um.
+It is fixed from the first synthesis.
+
+::
+
+                                       north
+   +-------------------------------------------------------------------------------+
+   |         | D0 |    | D1 | D2 |    | D3 | D4 |    | D5 | D6 |    | D7 |dep |    |
+   | request |R180| ch | MX |R180| ch | MX |R180| ch | MX |R180| ch | MX |R180| ch |
+   | and     +----+    +----+----+    +----+----+    +----+----+    +----+----+    |
+   | hash      entry registers, compares and fill stages at the channel mouths     |
+   |           first-match select                                                  |
+   |                                                                               |
+   +-----+     array pipe    tracker and snoop copy    dependency slots      +-----+
+   | tag |                                                                   | dup |
+   | >>> |    response and shootdown       snoop, fill, read, AHB-Lite       | <<< |
+   +-----+-------------------- scan   clk   hclk   scan ---------------------+-----+
+                                       south
+
+West is on the left, and the arrows mark the pin edges of the two tag macros, which stand 20 um from the south edge and from their side edges.
+The eight data macros stand in one row along the north edge, in four pairs.
+The west macro of each pair is turned R180 and the east one mirrored MX, so that both pin edges face a channel of about 14 um between them, with ``clk``, ``addr_in``, ``ce_in`` and ``we_in`` at the south end of the channel.
+``rd_out`` runs up the channel.
+Each channel carries its pair's 534 signal pins south to the pair's entry registers, compares and fill stage at the channel mouth.
+The first-match select and the response register lie between the row and the west edge, so the wire from the farthest pair to the west edge is about 200 um in one cycle.
+The tag macro sits in the south-west corner with its pins facing east, toward the array pipe.
+The duplicate tag macro sits in the south-east corner with its pins facing west, toward the snoop unit.
+The dependency macro ends the row on the east, 18 um from the east edge, with its pins facing that gap and its clock pin at the south end.
+The tracker is one compact block south of the middle of the row, beside the copy of the snoop register.
+
+=================  ========  ============  =====================  ===================================
+Macro              Count     Orientation   Place                  Pin edge faces
+=================  ========  ============  =====================  ===================================
+Data, pair west    4         R180          north row              east, into the pair's channel
+Data, pair east    4         MX            north row              west, into the pair's channel
+Dependency         1         R180          east end of the row    east, into an 18 um channel
+Tag                1         MY            south-west corner      east
+Duplicate tag      1         R0            south-east corner      west
+=================  ========  ============  =====================  ===================================
+
+Every macro is flush with a core edge or at least 14 um from it, so that no row beside it is too short for taps.
+The channels carry soft placement blockages, so that the placer leaves them to the routes, and every macro is fixed before placement.
+The data macros are taken in the order of the entry that each holds, so pair k holds entries 2k and 2k+1 and takes beat k of a fill.
+Macro placement, halos, channel blockages and pins are set by Tcl hooks that find their objects by query.
+
+Pins
+----
+
+==================================================  ===============================  =====
+Ports                                               Edge                             Layer
+==================================================  ===============================  =====
+request, response, shootdown, ``rst_n``             west                             M4
+snoop, fill, read request, AHB-Lite, ``hresetn``    east                             M4
+``clk``, ``hclk``                                   south, within 4 um of the        M5
+                                                    middle
+``scan_in``, ``scan_en``                            south, 6 um to 40 um west of     M5
+                                                    the middle
+``scan_out``, ``test_mode``                         south, 6 um to 40 um east of     M5
+                                                    the middle
+==================================================  ===============================  =====
+
+Power grid
+==========
+
+==========  ==========  =========  ================================================
+Layer       Width (um)  Pitch      Use
+==========  ==========  =========  ================================================
+M1, M2      0.018       0.54 um    rails along the cell rows
+M5          0.12        5.4 um     straps over the core and across every macro
+M6          0.288       4.32 um    straps
+M7          0.544       8.0 um     straps and the block's supply pins
+==========  ==========  =========  ================================================
+
+Each pitch of the straps holds one VDD and one VSS strap.
+The macros' supply pins run along M4, so the M5 straps that cross each macro join them to the grid.
+M6 and M7 straps each take about 15% of their tracks, under the specification's limit of 25%, which leaves room for signals and the clock trunks.
+The vias between M6 and M7 are given an explicit cut pitch, because the grid generator otherwise sets their cuts closer than the DRC deck allows.
+The chip feeds each rail at points on the M7 straps, on a 40 um lattice for each rail, and the sign-off configuration lists exactly those points as its power sources.
+Static drop is at most 3% of the supply on each rail, with the macro powers of `Grid and IR drop`_ added to the cells' power.
+
+Clocks
+======
+
+``clk`` and ``hclk`` enter at the middle of the south edge.
+The ``clk`` tree is built with clock wires on M5 to M7 and a non-default rule on the trunks.
+Its insertion delay is at most 350 ps at the slow corner to every flop, clock gate and macro clock pin, which needs LVT clock cells.
+The slew at every clock pin is held to the sign-off limit of 60 ps at the typical corner, which is why the data macros' clock pins sit at the channel mouths.
+Port registers are clocked near the mean clock arrival, because port budgets count from it.
+The ``hclk`` tree reaches only the AHB-Lite slave and the ``hclk`` side of the synchronizers, near the east edge.
+
+Clock gates are instantiated through ``pwc_clock_gate`` on every tracker entry, the pipeline data registers, the fill stages and the AHB-Lite registers.
+
+Every crossing between ``clk`` and ``hclk`` goes through ``pwc_sync`` on a level (the two requests, the two acknowledges, ``cfg_needed`` and idle), or is a bus that a handshake holds stable before it is captured (the held copy, the counter select and the counter result).
+Each crossing and the ``rst_n`` input have a ``set_max_delay`` with a written reason in the constraints.
+
+Scan
+====
+
+The design has full scan in 16 chains of nearly equal length.
+Scan flops are inserted by the project's own odb script after the floorplan, because the flow's scan replacement fails on ASAP7, and the chains are stitched by location after global placement.
+The flops on ``hclk`` form the end of the last chain, behind a lockup latch clocked with the last ``clk`` flop before them.
+The reset synchronizers stay out of the chains, and no chain ends on the first stage of a synchronizer.
+``scan_en`` drives the test enable of every clock gate, and ``test_mode`` routes the ``rst_n`` pin straight to ``rst_sync_n``.
+In the ``shift`` mode both clocks run at 10 ns.
+
+Sizes and margins
+=================
+
+Core area
+---------
+
+=================================  ==================================  ==============
+Item                               Derivation                          Value
+=================================  ==================================  ==============
+Data macros                        8 x 16.72 um x 84.00 um             11,236 um2
+Tag and duplicate tag macros       2 x 33.25 um x 46.80 um             3,112 um2
+Dependency macro                   16.72 um x 42.00 um                 702 um2
+Macro area                                                             15,050 um2
+Standard cells (estimate)                                              7,600 um2
+Core area                          (15,050 + 7,600) / 0.50             45,300 um2
+Core outline                       width = sqrt(1.5 x 45,300)          260.7 x 173.9 um
+=================================  ==================================  ==============
+
+The north row needs 4 x (16.72 + 14 + 16.72) um for the pairs and 16.72 + 18 um for the dependency macro and its channel, 224.5 um in all, which leaves 36 um at the west end for the request register and hash.
+Outside the macros, the cells fill about a quarter of the free 30,250 um2, which leaves room for hold buffers, repair and the routes around the channels.
+
+Each 14 um channel offers about 900 vertical tracks (388 on M3, 291 on M5, 218 on M7) for its pair's 534 nets, about 60% before the straps take their share.
+
+Latency
+-------
+
+=================================  ======  =====  ======
+Path                               Cycles  Limit  Margin
+=================================  ======  =====  ======
+request to primary-hit response    6       8      2
+snoop hit to shootdown             5       6      1
+=================================  ======  =====  ======
+
+The two cycles of margin on the hit are kept for one more register on the 200 um wire from the farthest pair to the west edge, if placement needs it.
+If that register is added, the shootdown path gets one as well, so that a response still leaves no later than the shootdown that covers it, and the figures become 7 and 6.
+
+SRAM read stage
+---------------
+
+The L4 to L5 stage starts at the data macro's clock pin and ends at the entry register beside the channel mouth.
+Of the 1,176 ps cycle, 35 ps go to setup uncertainty and 240 ps to the macro's clock to output, which leaves 901 ps.
+The 5% derate on cells and nets takes about 45 ps of that, and about 100 ps are kept for the entry register's setup and the clock skew between the macro and the register.
+That leaves about 750 ps for the 57-bit compare and the wire down the channel.
+The tag read stage (L2 to L3) has the same budget for the four-way compare of 51-bit tags.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers.
+
+========================================  ==========  =================  ===================
+Interface                                 Clock       External delay     Internal time
+========================================  ==========  =================  ===================
+request, response, shootdown              ``clk``     470 ps             671 ps
+snoop, fill, read request                 ``clk``     590 ps             551 ps
+AHB-Lite                                  ``hclk``    1,125 ps           1,340 ps
+========================================  ==========  =================  ===================
+
+The internal time is the period less the external delay and the 35 ps setup uncertainty.
+Every input goes straight into a register and every output comes from one, so the internal time covers the wire between the pin and that register and one flop's setup or clock to output.
+The longest such wire is the fill data's, from the east edge to the fill stage of the westmost pair, about 200 um.
+
+Dependency slots
+----------------
+
+The dependency macro serves one access per cycle, so the drain visits at most one row every two cycles.
+In the sustained first-use case, 128 lines are hit in rotation with one found response per cycle, so each row gets one update every 128 cycles.
+The drain keeps up only if it merges two updates at each visit, so each row is visited once every 256 cycles and gets two updates between visits.
+Two slots a row are therefore the least that keep up, with no margin for the cycles that shootdown reads and fill clears take from the drain.
+A third slot gives that margin.
+``DEP_ROW_SLOTS`` is set from the count of imprecise shootdowns that the first-use run prints.
+
+Cells
+-----
+
+The design is about 48,000 placed cells, set through ``TRACKER_DEPTH``, of which about 4,000 are hold cells on macro inputs at the fast corner.
+The specification's ``cells`` of 96,000 is a ceiling, and the sign-off size check allows 1.5 times it.
+SLVT cells are at most 32% of cells, and synthesis uses LVT first.
+
+Grid and IR drop
+----------------
+
+M6 has two 0.288 um straps in each 4.32 um and M7 two 0.544 um straps in each 8.0 um, which covers 13.3% and 13.6% of the layers.
+Counted in tracks, with the spacing beside each strap, that is about 15% of each layer's tracks.
+The M7 pitch of 8 um divides the 40 um lattice of feed points, so every feed point of a rail can sit on one of that rail's straps.
+
+Each data macro is taken at 2.4 mW, each tag macro at 2.0 mW and the dependency macro at 1.2 mW, which adds 8 x 2.4 + 2 x 2.0 + 1.2 = 24.4 mW to the cells' power.
+These macro powers are estimates.
+The limit of 3% of the supply is 21 mV at the typical corner's 0.7 V, on each of VDD and VSS.
+
+Timing across levels
+====================
+
+The block is a single flat level, so sign-off times the whole design at once and no flat-timing script is needed.
+
+RTL freeze
+==========
+
+The RTL is not frozen yet.

@@ -1,0 +1,64 @@
+# Zipaquira-PWC flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# design
+export DESIGN_NAME = pwc
+export DESIGN_NICKNAME = pwc
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(PROJECT_DIR)/build/flow/platform/asap7
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/pwc_func.sdc
+export SCAN_SDC_FILE = $(PROJECT_DIR)/constraints/pwc_scan.sdc
+
+# macros
+SRAMS = fakeram_256x128 fakeram7_64x256 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# LVT comes first, so flops and clock buffers are LVT and SLVT serves only where timing needs it.
+export ASAP7_USE_VT = LVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+# The stock full and half adder map gives slow ripple chains at this clock.
+export ADDER_MAP_FILE =
+export POST_SYNTH_TCL = $(FLOW_DIR)/hooks/synth.tcl
+
+# floorplan
+# Macros take 15,050 um2 and the standard cells about 7,600 um2. At 50% utilization the core
+# is 45,300 um2, which at 1.5:1 is 260.7 x 173.8 um, rounded to 4,828 sites by 644 rows.
+export DIE_AREA = 0 0 264.924 178.2
+export CORE_AREA = 2.106 2.16 262.818 176.04
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export IO_CONSTRAINTS = $(FLOW_DIR)/hooks/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/hooks/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/detail_place.tcl
+
+# scan
+export SCAN_CHAINS = 16
+export SCAN_SYNC_FIRST = */first_stage*
+
+# timing repair
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

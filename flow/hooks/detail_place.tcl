@@ -1,0 +1,4 @@
+# Detailed placement hook
+
+# connect the supplies of the repair buffers
+global_connect

@@ -1,0 +1,197 @@
+# Scan insertion
+
+# Swap every plain flop for the scan flop of the same drive and threshold, keeping its name and nets.
+# The flow's scan_replace fails on ASAP7, so the swap is done here in the database.
+proc scan_replace_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm scan_en] getNet]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> drive threshold]} {
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$threshold]
+    if {$scan_master eq "NULL"} {
+      error "scan: no SDFHx${drive}_ASAP7_75t_$threshold for [$inst getName]"
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan findITerm $pin] connect $net
+      }
+    }
+    [$scan findITerm SE] connect $enable
+    incr count
+  }
+  puts "scan: replaced $count flops with scan flops"
+}
+
+# Name the clock port that reaches a clock pin through clock gates and buffers.
+proc scan_clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Order flops in a snake over horizontal bands, so neighbours in a chain sit close together.
+proc scan_snake {flops bands} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set band_height [expr {double([$core dy]) / $bands}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set band [expr {min($bands - 1, int(($y - [$core yMin]) / $band_height))}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Connect an input pin to the net of an output pin, creating the net if it has none.
+proc scan_join {output input} {
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_[[$output getInst] getName]"]
+    $output connect $net
+  }
+  $input connect $net
+}
+
+# Drive a scan output port from a pin, and remove the tie cell that held it low.
+proc scan_drive_port {port output} {
+  set block [ord::get_db_block]
+  set net [$port getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie [$iterm getInst]
+      $iterm disconnect
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+      }
+    }
+  }
+  if {[$output getNet] eq "NULL"} {
+    $output connect $net
+  } else {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] \
+      "scan_out_buffer_[$port getName]"]
+    [$buffer findITerm A] connect [$output getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[[$output getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+# Stitch the scan flops into chains of near-equal length by location after global placement.
+# Flops on hclk come last, behind a lockup latch, so only the last chain ends on hclk.
+# No chain ends on the first stage of a synchronizer.
+proc scan_stitch_chains {count first_stage} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+
+  # sort the scan flops by clock
+  set core_flops {}
+  set bus_flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [scan_clock_port [$inst findITerm CLK]]
+    switch -- $clock {
+      clk {lappend core_flops $inst}
+      hclk {lappend bus_flops $inst}
+      default {error "scan: [$inst getName] is clocked by '$clock', not by clk or hclk"}
+    }
+  }
+  set order [concat [scan_snake $core_flops [expr {2 * $count}]] [scan_snake $bus_flops 4]]
+  set total [llength $order]
+  puts "scan: [llength $core_flops] flops on clk and [llength $bus_flops] on hclk"
+
+  # cut the order into chains
+  set chains {}
+  set start 0
+  for {set index 0} {$index < $count} {incr index} {
+    set end [expr {($index + 1) * $total / $count}]
+    while {$index < $count - 1 && [string match $first_stage [[lindex $order [expr {$end - 1}]] getName]]} {
+      incr end
+    }
+    set chain [lrange $order $start [expr {$end - 1}]]
+    if {$index == $count - 1 && [string match $first_stage [[lindex $chain end] getName]]} {
+      set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+    }
+    lappend chains $chain
+    set start $end
+  }
+  if {[llength $bus_flops] > [llength [lindex $chains end]]} {
+    error "scan: [llength $bus_flops] hclk flops do not fit the last chain"
+  }
+
+  # stitch each chain from its scan input to its scan output
+  set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+  set index 0
+  foreach chain $chains {
+    set previous [$block findBTerm "scan_in\[$index\]"]
+    set previous_clock clk
+    set previous_inst NULL
+    foreach inst $chain {
+      set clock [scan_clock_port [$inst findITerm CLK]]
+      if {$previous_inst eq "NULL"} {
+        set net [$previous getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block "scan_in_$index"]
+          $previous connect $net
+        }
+        [$inst findITerm SI] connect $net
+      } elseif {$clock ne $previous_clock} {
+        set latch [odb::dbInst_create $block $latch_master "scan_lockup_latch_$index"]
+        [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+        scan_join [$previous_inst findITerm QN] [$latch findITerm D]
+        scan_join [$latch findITerm Q] [$inst findITerm SI]
+        $latch setLocation {*}[$previous_inst getLocation]
+        $latch setPlacementStatus PLACED
+        puts "scan: chain $index crosses from $previous_clock to $clock through a lockup latch"
+      } else {
+        scan_join [$previous_inst findITerm QN] [$inst findITerm SI]
+      }
+      set previous_inst $inst
+      set previous_clock $clock
+    }
+    scan_drive_port [$block findBTerm "scan_out\[$index\]"] [$previous_inst findITerm QN]
+    puts "scan: chain $index has [llength $chain] flops and ends on $previous_clock"
+    incr index
+  }
+}

@@ -1,0 +1,404 @@
+// Dependency updates and shootdown mask
+
+module pwc_dep (
+  input  logic        clk,
+  input  logic        rst_sync_n,
+
+  // shootdown reads: snoop hit or eviction, one edge ahead of the read
+  input  logic        s2_hit,
+  input  logic [5:0]  s2_set,
+  input  logic [1:0]  s2_way,
+  input  logic        evict_valid,
+  input  logic        clear_valid,
+  input  logic [7:0]  clear_row,
+
+  // responses in L5 and L6
+  input  logic        l5_found,
+  input  logic [7:0]  l5_row,
+  input  logic [5:0]  l5_l2_group,
+  input  logic        l6_found,
+  input  logic [7:0]  l6_row,
+  input  logic [5:0]  l6_l2_group,
+
+  // invalidation of all rows on enable
+  input  logic        flush_clear,
+  input  logic        flush_shootdown,
+
+  // dependency macro
+  output logic        dep_ce,
+  output logic        dep_we,
+  output logic [7:0]  dep_addr,
+  output logic [63:0] dep_wdata,
+  input  logic [63:0] dep_rdata,
+
+  // shootdown port
+  output logic        sd_valid,
+  output logic [63:0] sd_mask
+);
+
+  // Pending groups of each row
+  localparam int DEP_ROW_SLOTS = 3;
+  localparam int ROWS = 256;
+
+  logic [DEP_ROW_SLOTS-1:0] slot_valid [ROWS];
+  logic [5:0]               slot_group [ROWS][DEP_ROW_SLOTS];
+  logic [ROWS-1:0]          imprecise;
+  logic [ROWS-1:0]          row_pending;
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      row_pending[row] = |slot_valid[row];
+    end
+  end
+
+  // Shootdown read one edge ahead
+  logic       sd_request;
+  logic [7:0] sd_request_row;
+
+  assign sd_request = s2_hit | evict_valid;
+  assign sd_request_row = s2_hit ? {s2_set, s2_way} : clear_row;
+
+  // Drain candidate, the next pending row in turn
+  logic [7:0]  drain_turn;
+  logic [15:0] block_pending;
+  logic [15:0] block_ahead;
+  logic [15:0] turn_rows;
+  logic [3:0]  next_block;
+  logic        next_block_valid;
+  logic [15:0] next_rows;
+  logic [3:0]  next_row;
+  logic        candidate_valid;
+  logic [7:0]  candidate_row;
+
+  always_comb begin
+    for (int position = 0; position < 16; position++) begin
+      turn_rows[position] = 4'(position) >= drain_turn[3:0];
+    end
+    for (int block = 0; block < 16; block++) begin
+      block_pending[block] = |row_pending[16*block +: 16];
+      block_ahead[block] = 1'b0;
+      if (4'(block) > drain_turn[7:4]) begin
+        block_ahead[block] = block_pending[block];
+      end
+      if (4'(block) == drain_turn[7:4]) begin
+        block_ahead[block] = |(row_pending[16*block +: 16] & turn_rows);
+      end
+    end
+    next_block = '0;
+    next_block_valid = 1'b0;
+    for (int block = 15; block >= 0; block--) begin
+      if (block_pending[block]) begin
+        next_block = 4'(block);
+        next_block_valid = 1'b1;
+      end
+    end
+    for (int block = 15; block >= 0; block--) begin
+      if (block_ahead[block]) begin
+        next_block = 4'(block);
+      end
+    end
+    next_rows = row_pending[16*next_block +: 16];
+    if (next_block == drain_turn[7:4] && |(next_rows & turn_rows)) begin
+      next_rows = next_rows & turn_rows;
+    end
+    next_row = '0;
+    for (int position = 15; position >= 0; position--) begin
+      if (next_rows[position]) begin
+        next_row = 4'(position);
+      end
+    end
+  end
+
+  // Drain state
+  logic        drain_start;
+  logic        drain_read;
+  logic [7:0]  drain_row;
+  logic [63:0] drain_merge;
+  logic        drain_pending;
+  logic [63:0] drain_data;
+  logic [63:0] drain_value;
+  logic        clear_pending;
+  logic [7:0]  clear_pending_row;
+
+  assign drain_value = dep_rdata | drain_merge;
+  assign drain_start = candidate_valid & row_pending[candidate_row] & ~sd_request & ~clear_pending & ~clear_valid & ~drain_read & ~drain_pending & ~flush_clear;
+
+  // Merge of the pending groups of one row
+  logic [7:0]               merge_row;
+  logic [DEP_ROW_SLOTS-1:0] merge_valid;
+  logic [63:0]              merge_mask;
+  logic                     merge_remove;
+
+  assign merge_row = sd_request ? sd_request_row : candidate_row;
+  assign merge_valid = slot_valid[merge_row];
+  assign merge_remove = sd_request | drain_start;
+
+  always_comb begin
+    merge_mask = '0;
+    for (int slot = 0; slot < DEP_ROW_SLOTS; slot++) begin
+      if (merge_valid[slot]) begin
+        merge_mask[slot_group[merge_row][slot]] = 1'b1;
+      end
+    end
+  end
+
+  // Shootdown stages
+  logic        s3_valid;
+  logic [7:0]  s3_row;
+  logic [63:0] s3_merge;
+  logic        s3_imprecise;
+  logic        s3_cleared;
+  logic [63:0] s3_drain_bits;
+  logic        s4_valid;
+  logic [7:0]  s4_row;
+  logic [63:0] s4_mask;
+
+  // Drain write cancelled when the shootdown reads its row
+  logic drain_read_cancel;
+  logic drain_pending_cancel;
+
+  assign drain_read_cancel = drain_read & sd_request & (drain_row == sd_request_row);
+  assign drain_pending_cancel = drain_pending & sd_request & (drain_row == sd_request_row);
+
+  // Response pushes, those a shootdown already covers are dropped
+  logic                     push_covered;
+  logic [DEP_ROW_SLOTS-1:0] push_valid;
+  logic                     push_duplicate;
+  logic                     push_free;
+  logic [DEP_ROW_SLOTS-1:0] push_slot;
+  logic                     push_insert;
+  logic                     push_overflow;
+
+  assign push_covered = (sd_request & (sd_request_row == l6_row)) | (s3_valid & (s3_row == l6_row)) | (s4_valid & (s4_row == l6_row));
+  assign push_valid = slot_valid[l6_row];
+
+  always_comb begin
+    push_duplicate = 1'b0;
+    push_free = 1'b0;
+    push_slot = '0;
+    for (int slot = DEP_ROW_SLOTS - 1; slot >= 0; slot--) begin
+      if (push_valid[slot] && slot_group[l6_row][slot] == l6_l2_group) begin
+        push_duplicate = 1'b1;
+      end
+      if (!push_valid[slot]) begin
+        push_free = 1'b1;
+        push_slot = '0;
+        push_slot[slot] = 1'b1;
+      end
+    end
+  end
+
+  assign push_insert = l6_found & ~push_covered & ~imprecise[l6_row] & ~push_duplicate & push_free & ~flush_clear;
+  assign push_overflow = l6_found & ~push_covered & ~imprecise[l6_row] & ~push_duplicate & ~push_free & ~flush_clear;
+
+  // Pending slots
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || flush_clear) begin
+      for (int row = 0; row < ROWS; row++) begin
+        slot_valid[row] <= '0;
+      end
+    end else begin
+      if (merge_remove) begin
+        slot_valid[merge_row] <= '0;
+      end
+      if (clear_valid) begin
+        slot_valid[clear_row] <= '0;
+      end
+      if (push_insert) begin
+        slot_valid[l6_row] <= (merge_remove && merge_row == l6_row) ? push_slot : (push_valid | push_slot);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < DEP_ROW_SLOTS; slot++) begin
+      if (push_insert && push_slot[slot]) begin
+        slot_group[l6_row][slot] <= l6_l2_group;
+      end
+    end
+  end
+
+  // Candidate register
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || flush_clear) begin
+      candidate_valid <= 1'b0;
+      candidate_row <= '0;
+      drain_turn <= '0;
+    end else begin
+      candidate_valid <= next_block_valid & ~drain_start;
+      candidate_row <= {next_block, next_row};
+      if (drain_start) begin
+        drain_turn <= candidate_row + 8'd1;
+      end
+    end
+  end
+
+  // Imprecise flags, one per row
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || flush_clear) begin
+      imprecise <= '0;
+    end else begin
+      if (push_overflow) begin
+        imprecise[l6_row] <= 1'b1;
+      end
+      if (sd_request) begin
+        imprecise[sd_request_row] <= 1'b0;
+      end
+      if (clear_valid) begin
+        imprecise[clear_row] <= 1'b0;
+      end
+    end
+  end
+
+  // Dependency macro port, shootdown reads first, then clears, then the drain
+  logic drain_write_now;
+  logic pending_write_now;
+  logic clear_write_now;
+
+  assign clear_write_now = clear_pending & ~sd_request;
+  assign drain_write_now = drain_read & ~sd_request & ~clear_pending;
+  assign pending_write_now = drain_pending & ~sd_request & ~clear_pending;
+
+  always_comb begin
+    dep_ce = 1'b0;
+    dep_we = 1'b0;
+    dep_addr = candidate_row;
+    dep_wdata = '0;
+    if (sd_request) begin
+      dep_ce = 1'b1;
+      dep_addr = sd_request_row;
+    end else if (clear_pending) begin
+      dep_ce = 1'b1;
+      dep_we = 1'b1;
+      dep_addr = clear_pending_row;
+    end else if (drain_read) begin
+      dep_ce = 1'b1;
+      dep_we = 1'b1;
+      dep_addr = drain_row;
+      dep_wdata = drain_value;
+    end else if (drain_pending) begin
+      dep_ce = 1'b1;
+      dep_we = 1'b1;
+      dep_addr = drain_row;
+      dep_wdata = drain_data;
+    end else if (drain_start) begin
+      dep_ce = 1'b1;
+    end
+  end
+
+  // Drain and clear control
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || flush_clear) begin
+      drain_read <= 1'b0;
+      drain_row <= '0;
+      drain_merge <= '0;
+      drain_pending <= 1'b0;
+      drain_data <= '0;
+      clear_pending <= 1'b0;
+      clear_pending_row <= '0;
+    end else begin
+      drain_read <= drain_start;
+      if (drain_start) begin
+        drain_row <= candidate_row;
+        drain_merge <= merge_mask;
+      end
+      if (drain_read && !drain_write_now && !drain_read_cancel) begin
+        drain_pending <= 1'b1;
+        drain_data <= drain_value;
+      end
+      if (pending_write_now || drain_pending_cancel) begin
+        drain_pending <= 1'b0;
+      end
+      if (clear_valid) begin
+        clear_pending <= 1'b1;
+        clear_pending_row <= clear_row;
+      end else if (clear_write_now) begin
+        clear_pending <= 1'b0;
+      end
+    end
+  end
+
+  // S3, the row read; a row whose clear is still waiting reads as zero
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      s3_valid <= 1'b0;
+      s3_row <= '0;
+      s3_merge <= '0;
+      s3_imprecise <= 1'b0;
+      s3_cleared <= 1'b0;
+      s3_drain_bits <= '0;
+    end else begin
+      s3_valid <= sd_request;
+      s3_row <= sd_request_row;
+      s3_merge <= merge_mask;
+      if (l6_found && l6_row == sd_request_row) begin
+        s3_merge[l6_l2_group] <= 1'b1;
+      end
+      s3_imprecise <= imprecise[sd_request_row];
+      s3_cleared <= clear_pending & (clear_pending_row == sd_request_row);
+      s3_drain_bits <= '0;
+      if (drain_read_cancel) begin
+        s3_drain_bits <= drain_value;
+      end
+      if (drain_pending_cancel) begin
+        s3_drain_bits <= drain_data;
+      end
+    end
+  end
+
+  // S4, the mask with responses still in the pipeline
+  logic [63:0] response_bits;
+  logic [63:0] row_bits;
+
+  always_comb begin
+    response_bits = '0;
+    if (l6_found && l6_row == s3_row) begin
+      response_bits[l6_l2_group] = 1'b1;
+    end
+    if (l5_found && l5_row == s3_row) begin
+      response_bits[l5_l2_group] = 1'b1;
+    end
+    row_bits = s3_cleared ? '0 : dep_rdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      s4_valid <= 1'b0;
+      s4_row <= '0;
+      s4_mask <= '0;
+    end else begin
+      s4_valid <= s3_valid;
+      s4_row <= s3_row;
+      if (!s3_valid) begin
+        s4_mask <= '0;
+      end else if (s3_imprecise) begin
+        s4_mask <= '1;
+      end else begin
+        s4_mask <= row_bits | s3_merge | s3_drain_bits | response_bits;
+      end
+    end
+  end
+
+  // S5, the shootdown port, with the all-groups shootdown of an enable
+  logic flush_shootdown_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      flush_shootdown_pending <= 1'b0;
+      sd_valid <= 1'b0;
+      sd_mask <= '0;
+    end else begin
+      flush_shootdown_pending <= flush_shootdown;
+      sd_valid <= (|s4_mask) | flush_shootdown_pending;
+      sd_mask <= flush_shootdown_pending ? '1 : s4_mask;
+    end
+  end
+
+  // Shootdown reads never meet
+  always_ff @(posedge clk) begin
+    if (rst_sync_n) begin
+      assert (!(s2_hit && evict_valid));
+    end
+  end
+
+endmodule

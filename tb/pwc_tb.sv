@@ -1,0 +1,2222 @@
+// Top-level testbench of the page-table walk cache
+
+`timescale 1ns/1ps
+
+module pwc_tb;
+
+  import pwc_bench_pkg::*;
+
+  // run options
+  string test_name;
+  int seed;
+  real period_ns;
+  real hclk_period_ns;
+  real hclk_offset_ns;
+
+  // design ports
+  logic clk;
+  logic rst_n;
+  logic hclk;
+  logic hresetn;
+  logic req_valid;
+  logic req_ready;
+  logic [127:0] req_data;
+  logic rsp_valid;
+  logic [159:0] rsp_data;
+  logic sd_valid;
+  logic [63:0] sd_mask;
+  logic snp_valid;
+  logic snp_ready;
+  logic [63:0] snp_addr;
+  logic fill_valid;
+  logic fill_ready;
+  logic [5:0] fill_id;
+  logic [255:0] fill_data;
+  logic rd_valid;
+  logic rd_ready;
+  logic [5:0] rd_id;
+  logic [63:0] rd_addr;
+  logic hsel;
+  logic [11:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  logic hready;
+  logic hreadyout;
+  logic [31:0] hrdata;
+  logic hresp;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  pwc dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .rsp_valid(rsp_valid),
+    .rsp_data(rsp_data),
+    .sd_valid(sd_valid),
+    .sd_mask(sd_mask),
+    .snp_valid(snp_valid),
+    .snp_ready(snp_ready),
+    .snp_addr(snp_addr),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_id(fill_id),
+    .fill_data(fill_data),
+    .rd_valid(rd_valid),
+    .rd_ready(rd_ready),
+    .rd_id(rd_id),
+    .rd_addr(rd_addr),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hrdata(hrdata),
+    .hresp(hresp),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // bus ready from this slave, or low while another slave's data phase waits
+  int other_wait;
+  assign hready = hreadyout && other_wait == 0;
+
+  pwc_ref model;
+
+  // cycle counts
+  longint cycle;
+  longint hcycle;
+  int reset_edges;
+  int hreset_edges;
+
+  // requester
+  translation_t request_translation[$];
+  bit [5:0] request_group[$];
+  bit request_presenting;
+  int request_cap;
+  bit request_enable;
+  bit expect_no_accept;
+  longint last_accept_cycle;
+
+  // snooper
+  bit [63:0] snoop_queue[$];
+  bit snoop_presenting;
+  longint last_snoop_cycle;
+
+  // fabric
+  typedef struct {
+    bit [5:0] id;
+    group_t line;
+    line_t content;
+    longint due;
+  } fabric_read_t;
+  fabric_read_t fabric_reads[$];
+  fabric_read_t fill_current;
+  bit fill_active;
+  int fill_beat;
+  bit fabric_hold;
+  bit fabric_newest_first;
+  int rd_ready_percent;
+  int fill_gap_percent;
+  int fabric_latency_min;
+  int fabric_latency_max;
+  bit read_holding;
+  bit [5:0] read_held_id;
+  bit [63:0] read_held_addr;
+  longint last_fill_done;
+
+  // readiness history
+  int snp_ready_low_run;
+  longint req_ready_rise;
+  longint snp_ready_rise;
+  bit req_ready_previous;
+  bit snp_ready_previous;
+
+  // throughput window
+  bit window_open;
+  int lookup_stalls;
+  int snoop_stalls;
+  int window_cycles;
+  int lookup_ready_low;
+  int snoop_ready_low;
+  int request_idle;
+  int snoop_idle;
+
+  // AHB-Lite master
+  typedef struct {
+    bit write;
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [2:0] size;
+    bit deselect;
+    int wait_states;
+    int tag;
+  } ahb_op_t;
+  ahb_op_t ahb_queue[$];
+  ahb_op_t ahb_address_op;
+  ahb_op_t ahb_data_op;
+  bit ahb_address_valid;
+  bit ahb_data_valid;
+  bit ahb_error_first;
+  bit ahb_address_other;
+  int ahb_other_wait_states;
+  int ahb_next_tag;
+  bit ahb_done[int];
+  bit ahb_error[int];
+  bit ahb_aborted[int];
+  bit [31:0] ahb_rdata[int];
+
+  // register mirror of the AHB-Lite side
+  config_t registers;
+
+  // traffic pools
+  translation_t pool[$];
+  bit [5:0] pool_group[$];
+  int pool_weight[$];
+  group_t hot_lines[$];
+  int snoop_percent;
+  int snoop_hot_percent;
+  bit random_groups;
+  config_t main_config;
+
+  // transfer trace for debugging a failure
+  bit trace;
+  int total_accepted;
+
+  // case bookkeeping
+  int case_errors;
+  string case_name;
+
+  // wait for a clk edge, then act after every process of that edge
+  task automatic step(int count = 1);
+    repeat (count) @(posedge clk);
+    #0.01;
+  endtask
+
+  task automatic hstep(int count = 1);
+    repeat (count) @(posedge hclk);
+    #0.01;
+  endtask
+
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  // progress line
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // fill beat k of a line
+  function automatic bit [255:0] beat_data(line_t content, int k);
+    return {content[2 * k + 1], content[2 * k]};
+  endfunction
+
+  // clear the bench side of the core domain, whose partners share rst_n
+  function automatic void core_partners_reset();
+    model.core_reset();
+    request_presenting = 1'b0;
+    snoop_presenting = 1'b0;
+    fabric_reads.delete();
+    fill_active = 1'b0;
+    fill_beat = 0;
+    read_holding = 1'b0;
+    snp_ready_low_run = 0;
+  endfunction
+
+  // pick a free request id, -1 if none
+  function automatic int free_id();
+    int start;
+    int id;
+    start = int'(model.below(64));
+    for (int i = 0; i < 64; i++) begin
+      id = (start + i) % 64;
+      if (!model.walk_active[id]) return id;
+    end
+    return -1;
+  endfunction
+
+  // choose a read whose fill may start
+  function automatic int eligible_read();
+    int choices[$];
+    bit blocked;
+    for (int i = 0; i < fabric_reads.size(); i++) begin
+      if (fabric_reads[i].due > cycle) continue;
+      blocked = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        if (fabric_reads[j].id == fabric_reads[i].id) blocked = 1'b1;
+      end
+      if (!blocked) choices.push_back(i);
+    end
+    if (choices.size() == 0) return -1;
+    if (fabric_newest_first) return choices[choices.size() - 1];
+    return choices[model.below(choices.size())];
+  endfunction
+
+  // core clock edge, monitors before the next inputs
+  always @(posedge clk) begin
+    if (model != null) clock_edge();
+  end
+
+  function automatic void clock_edge();
+    bit request_taken;
+    bit snoop_taken;
+    int index;
+    int id;
+    fabric_read_t read;
+    cycle++;
+    model.now = cycle;
+
+    // readies low at once in core reset, outputs cleared one edge later
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges == 1) core_partners_reset();
+      if (req_ready || snp_ready || fill_ready) begin
+        fail($sformatf("ready high during rst_n (req %0d snp %0d fill %0d)", req_ready, snp_ready, fill_ready));
+      end
+      if (reset_edges >= 2 && (rsp_valid || sd_valid || rd_valid)) begin
+        fail($sformatf("output valid during rst_n (rsp %0d sd %0d rd %0d)", rsp_valid, sd_valid, rd_valid));
+      end
+      req_valid <= 1'b0;
+      snp_valid <= 1'b0;
+      fill_valid <= 1'b0;
+      rd_ready <= 1'b0;
+      req_ready_previous = 1'b0;
+      snp_ready_previous = 1'b0;
+      return;
+    end
+    reset_edges = 0;
+
+    // outputs loaded at the previous edge
+    if (rsp_valid) begin
+      if (trace) note($sformatf("trace response %h", rsp_data));
+      void'(model.walk_response(rsp_data, cycle - 1));
+    end
+    if (sd_valid) begin
+      if (trace) note($sformatf("trace shootdown %h", sd_mask));
+      model.shootdown(sd_mask, cycle - 1);
+    end
+    model.deadlines(cycle - 1);
+
+    // read request held until taken
+    if (read_holding && (!rd_valid || rd_id != read_held_id || rd_addr != read_held_addr)) begin
+      fail("rd_valid, rd_id or rd_addr changed before rd_ready");
+    end
+    read_holding = rd_valid && !rd_ready;
+    read_held_id = rd_id;
+    read_held_addr = rd_addr;
+
+    // transfers at this edge
+    if (rd_valid && rd_ready) begin
+      if (rd_addr[6:0] != 0) fail($sformatf("rd_addr %h not aligned to 128 bytes", rd_addr));
+      if (trace) note($sformatf("trace read id %0d address %h", rd_id, rd_addr));
+      read.id = rd_id;
+      read.line = rd_addr[63:7];
+      read.content = model.read_accepted(rd_addr[63:7], cycle);
+      read.due = cycle + fabric_latency_min + model.below(fabric_latency_max - fabric_latency_min + 1);
+      fabric_reads.push_back(read);
+    end
+    if (fill_valid && fill_ready) begin
+      fill_beat++;
+      if (fill_beat == 4) begin
+        if (trace) note($sformatf("trace fill done id %0d group %h", fill_current.id, fill_current.line));
+        model.fill_done(fill_current.line, cycle);
+        last_fill_done = cycle;
+      end
+    end
+    snoop_taken = snp_valid && snp_ready;
+    if (snoop_taken) begin
+      if (trace) note($sformatf("trace snoop %h", snp_addr));
+      model.snoop_accepted(snp_addr, cycle);
+      snoop_presenting = 1'b0;
+      last_snoop_cycle = cycle;
+    end
+    request_taken = req_valid && req_ready;
+    if (request_taken) begin
+      if (expect_no_accept) fail("request accepted while the block is disabled");
+      if (trace) note($sformatf("trace request %h", req_data));
+      total_accepted++;
+      model.walk_accepted(req_data, cycle);
+      request_presenting = 1'b0;
+      last_accept_cycle = cycle;
+    end
+
+    // throughput window
+    if (window_open) begin
+      window_cycles++;
+      if (req_valid && !req_ready && model.outstanding < FREE_WALK_LIMIT) lookup_stalls++;
+      if (snp_valid && !snp_ready) snoop_stalls++;
+      if (!req_ready && model.outstanding < FREE_WALK_LIMIT) lookup_ready_low++;
+      if (!snp_ready) snoop_ready_low++;
+      if (!req_valid) request_idle++;
+      if (!snp_valid) snoop_idle++;
+    end
+
+    // ready rises and the enable invalidation
+    if (req_ready && !req_ready_previous) req_ready_rise = cycle;
+    if (snp_ready && !snp_ready_previous) snp_ready_rise = cycle;
+    req_ready_previous = req_ready;
+    snp_ready_previous = snp_ready;
+    if (!snp_ready) begin
+      snp_ready_low_run++;
+    end else begin
+      if (snp_ready_low_run >= INVALIDATION_CYCLES - 4) model.flush_close();
+      snp_ready_low_run = 0;
+    end
+
+    // next request
+    if (!request_presenting) begin
+      id = free_id();
+      if (request_enable && request_translation.size() > 0 && id >= 0 &&
+          model.outstanding < request_cap) begin
+        req_data <= pack_request(6'(id), request_group.pop_front(), request_translation.pop_front());
+        req_valid <= 1'b1;
+        request_presenting = 1'b1;
+      end else begin
+        req_valid <= 1'b0;
+        req_data <= {model.random64(), model.random64()};
+      end
+    end
+
+    // next snoop
+    if (!snoop_presenting) begin
+      if (snoop_queue.size() > 0) begin
+        snp_addr <= snoop_queue.pop_front();
+        snp_valid <= 1'b1;
+        snoop_presenting = 1'b1;
+      end else begin
+        snp_valid <= 1'b0;
+        snp_addr <= model.random64();
+      end
+    end
+
+    // fabric read ready
+    rd_ready <= model.chance(rd_ready_percent);
+
+    // four fill beats in order with gaps
+    if (fill_active) begin
+      if (fill_beat == 4) begin
+        fill_active = 1'b0;
+        fill_valid <= 1'b0;
+      end else if (fill_valid && !fill_ready) begin
+        fill_valid <= 1'b1;
+      end else if (model.chance(fill_gap_percent)) begin
+        fill_valid <= 1'b0;
+        fill_id <= 6'(model.random64());
+        fill_data <= {4{model.random64()}};
+      end else begin
+        fill_valid <= 1'b1;
+        fill_id <= fill_current.id;
+        fill_data <= beat_data(fill_current.content, fill_beat);
+      end
+    end
+    if (!fill_active) begin
+      index = fabric_hold ? -1 : eligible_read();
+      if (index >= 0) begin
+        fill_current = fabric_reads[index];
+        fabric_reads.delete(index);
+        fill_active = 1'b1;
+        fill_beat = 0;
+        fill_valid <= 1'b1;
+        fill_id <= fill_current.id;
+        fill_data <= beat_data(fill_current.content, 0);
+      end else begin
+        fill_valid <= 1'b0;
+        fill_id <= 6'(model.random64());
+        fill_data <= {4{model.random64()}};
+      end
+    end
+  endfunction
+
+  // AHB-Lite master and slave protocol checks
+  always @(posedge hclk) begin
+    if (model != null) hclock_edge();
+  end
+
+  function automatic void hclock_edge();
+    ahb_op_t op;
+    hcycle++;
+    if (!hresetn) begin
+      hreset_edges++;
+      if (hreset_edges >= 2 && (!hreadyout || hresp)) fail("hreadyout low or hresp high during hresetn");
+      if (ahb_address_valid) begin
+        ahb_aborted[ahb_address_op.tag] = 1'b1;
+        ahb_done[ahb_address_op.tag] = 1'b1;
+      end
+      if (ahb_data_valid) begin
+        ahb_aborted[ahb_data_op.tag] = 1'b1;
+        ahb_done[ahb_data_op.tag] = 1'b1;
+      end
+      ahb_address_valid = 1'b0;
+      ahb_data_valid = 1'b0;
+      ahb_address_other = 1'b0;
+      other_wait <= 0;
+      ahb_error_first = 1'b0;
+      htrans <= 2'b00;
+      hsel <= 1'b0;
+      return;
+    end
+    if (hreset_edges > 0) begin
+      if (!hreadyout || hresp) fail("hreadyout low or hresp high in the first cycle after hresetn");
+      hreset_edges = 0;
+    end
+
+    // slave response rules
+    if (!ahb_data_valid && (!hreadyout || hresp)) begin
+      fail($sformatf("slave answered hreadyout %0d hresp %0d with no transfer in its data phase", hreadyout, hresp));
+    end
+    if (ahb_error_first && !(hresp && hreadyout)) fail("ERROR response not completed in its second cycle");
+    if (hresp && hreadyout && !ahb_error_first) fail("ERROR response of one cycle");
+    ahb_error_first = hresp && !hreadyout;
+    if (other_wait > 0) begin
+      other_wait <= other_wait - 1;
+      return;
+    end
+    if (!hready) return;
+
+    // data phase ends, address phase moves on
+    if (ahb_data_valid) begin
+      ahb_done[ahb_data_op.tag] = 1'b1;
+      ahb_error[ahb_data_op.tag] = hresp;
+      ahb_rdata[ahb_data_op.tag] = hrdata;
+    end
+    ahb_data_valid = ahb_address_valid;
+    ahb_data_op = ahb_address_op;
+    if (ahb_data_valid && ahb_data_op.write) hwdata <= ahb_data_op.data;
+    else hwdata <= 32'(model.random64());
+    if (ahb_queue.size() > 0) begin
+      op = ahb_queue.pop_front();
+      ahb_address_op = op;
+      ahb_address_valid = !op.deselect;
+      if (op.deselect) begin
+        ahb_done[op.tag] = 1'b1;
+        ahb_error[op.tag] = 1'b0;
+        ahb_rdata[op.tag] = 0;
+      end
+      if (ahb_address_other) other_wait <= ahb_other_wait_states;
+      ahb_address_other = op.deselect;
+      ahb_other_wait_states = op.wait_states;
+      hsel <= !op.deselect;
+      htrans <= 2'b10;
+      haddr <= op.address;
+      hwrite <= op.write;
+      hsize <= op.size;
+    end else begin
+      if (ahb_address_other) other_wait <= ahb_other_wait_states;
+      ahb_address_other = 1'b0;
+      ahb_address_valid = 1'b0;
+      hsel <= model.chance(50);
+      htrans <= 2'b00;
+      haddr <= 12'(model.random64());
+      hwrite <= model.chance(50);
+      hsize <= 3'd2;
+    end
+  endfunction
+
+  // queue an AHB-Lite transfer and return its tag
+  function automatic int ahb_post(bit write, bit [11:0] address, bit [31:0] data, bit [2:0] size = 3'd2,
+                                  bit deselect = 1'b0, int wait_states = 0);
+    ahb_op_t op;
+    op.write = write;
+    op.address = address;
+    op.data = data;
+    op.size = size;
+    op.deselect = deselect;
+    op.wait_states = wait_states;
+    op.tag = ahb_next_tag++;
+    ahb_queue.push_back(op);
+    return op.tag;
+  endfunction
+
+  task automatic ahb_wait(int tag, output bit [31:0] rdata, output bit error, output bit aborted);
+    int waited;
+    waited = 0;
+    while (!ahb_done.exists(tag)) begin
+      hstep();
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("AHB-Lite transfer to %h never completed", tag));
+        break;
+      end
+    end
+    rdata = ahb_rdata.exists(tag) ? ahb_rdata[tag] : 32'h0;
+    error = ahb_error.exists(tag) ? ahb_error[tag] : 1'b0;
+    aborted = ahb_aborted.exists(tag);
+  endtask
+
+  // mirror a register write that took effect
+  function automatic void mirror_write(bit [11:0] address, bit [31:0] data);
+    bit was_enabled;
+    was_enabled = registers.enable;
+    case (address & 12'hFFC)
+      REG_CTRL: registers.enable = data[0];
+      REG_ORIGIN_LO: registers.origin[24:0] = data[31:7];
+      REG_ORIGIN_HI: registers.origin[56:25] = data;
+      REG_SIZE: registers.size = data[5:0];
+      default: return;
+    endcase
+    model.add_snapshot(registers);
+    if (registers.enable && !was_enabled) model.flush_open();
+  endfunction
+
+  function automatic void mirror_reset();
+    registers = '0;
+    model.add_snapshot(registers);
+  endfunction
+
+  task automatic reg_write(bit [11:0] address, bit [31:0] data);
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+    ahb_wait(ahb_post(1'b1, address, data), rdata, error, aborted);
+    if (aborted) return;
+    if (error) fail($sformatf("write to %h got ERROR", address));
+    mirror_write(address, data);
+  endtask
+
+  task automatic reg_read(bit [11:0] address, output bit [31:0] data, output bit error);
+    bit aborted;
+    ahb_wait(ahb_post(1'b0, address, 0), data, error, aborted);
+  endtask
+
+  function automatic bit [31:0] expected_register(bit [11:0] address);
+    case (address & 12'hFFC)
+      REG_CTRL: return {31'b0, registers.enable};
+      REG_ORIGIN_LO: return {registers.origin[24:0], 7'b0};
+      REG_ORIGIN_HI: return registers.origin[56:25];
+      REG_SIZE: return {26'b0, registers.size};
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic check_register(bit [11:0] address);
+    bit [31:0] data;
+    bit error;
+    reg_read(address, data, error);
+    if (error) fail($sformatf("read of %h got ERROR", address));
+    else if (data != expected_register(address)) begin
+      fail($sformatf("register %h reads %h, expected %h", address, data, expected_register(address)));
+    end
+  endtask
+
+  task automatic read_status(output bit [31:0] status);
+    bit error;
+    reg_read(REG_STATUS, status, error);
+    if (error) fail("STATUS read got ERROR");
+  endtask
+
+  // write the whole configuration, enable last
+  task automatic program_config(config_t c);
+    reg_write(REG_ORIGIN_LO, {c.origin[24:0], 7'b0});
+    reg_write(REG_ORIGIN_HI, c.origin[56:25]);
+    reg_write(REG_SIZE, {26'b0, c.size});
+    reg_write(REG_CTRL, {31'b0, c.enable});
+  endtask
+
+  // wait for a level at a clk edge
+  task automatic wait_req_ready(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!req_ready) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("req_ready did not rise within %0d cycles (%s)", limit, what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_snp_ready(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!snp_ready) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("snp_ready did not rise within %0d cycles (%s)", limit, what));
+        return;
+      end
+    end
+  endtask
+
+  // wait until every walk answered and the fabric is quiet
+  task automatic drain(int limit = 4000);
+    int waited;
+    waited = 0;
+    while (request_translation.size() > 0 || request_presenting || snoop_queue.size() > 0 ||
+           snoop_presenting || model.outstanding > 0 || fabric_reads.size() > 0 || fill_active || rd_valid) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("drain: %0d walks still outstanding after %0d cycles", model.outstanding, limit));
+        return;
+      end
+    end
+    step(12);
+  endtask
+
+  // poll STATUS until no transfer is outstanding, then take the newest configuration as applied
+  task automatic settle_config();
+    bit [31:0] status;
+    int polls;
+    drain();
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[2] && polls < 200);
+    if (status[2]) fail("STATUS.busy stayed set");
+    step(24);
+    model.fence();
+  endtask
+
+  task automatic wait_idle(int limit = 400);
+    bit [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (!status[0] && polls < limit);
+    if (!status[0]) fail("STATUS.idle never set after disable");
+    else if (model.outstanding != 0) fail($sformatf("STATUS.idle set with %0d walks unanswered", model.outstanding));
+  endtask
+
+  // resets
+  task automatic core_reset(real length_ns);
+    real offset;
+    @(posedge clk);
+    offset = period_ns * (0.1 + 0.8 * real'(model.below(1000)) / 1000.0);
+    #(offset);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic fabric_reset(int cycles);
+    @(posedge hclk);
+    #0.05;
+    hresetn = 1'b0;
+    repeat (cycles) @(posedge hclk);
+    #0.05;
+    hresetn = 1'b1;
+    mirror_reset();
+  endtask
+
+  // power-up with both resets
+  // Drop rst_n just after time zero, so that its assertion is an event for the reset synchronizer.
+  task automatic power_up(bit minimum);
+    fork
+      begin
+        #0.2;
+        rst_n = 1'b0;
+        #(minimum ? 4.0 * period_ns : 10.0 * period_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (minimum ? 1 : 3) @(posedge hclk);
+        #0.05;
+        hresetn = 1'b1;
+      end
+    join
+    mirror_reset();
+    model.fence();
+  endtask
+
+  // enable with a configuration and wait for the walk port
+  task automatic bring_up(config_t c);
+    c.enable = 1'b1;
+    program_config(c);
+    wait_req_ready(1000, "bring-up");
+    settle_config();
+  endtask
+
+  // a configuration whose origin is aligned to its size
+  function automatic config_t make_config(int size);
+    config_t c;
+    c.enable = 1'b1;
+    c.size = 6'(size);
+    c.origin = {model.random64(), model.random64()};
+    c.origin = c.origin & ~{18'b0, table_mask(6'(size))};
+    return c;
+  endfunction
+
+  // requests and snoops
+  function automatic void request(translation_t t, bit [5:0] l2_group);
+    request_translation.push_back(t);
+    request_group.push_back(l2_group);
+  endfunction
+
+  function automatic void snoop(group_t g);
+    snoop_queue.push_back({g, 7'(model.random64())});
+  endfunction
+
+  // lines of eight translations, slot i holding translation i
+  function automatic void make_line(config_t c, bit [38:0] index, ref translation_t list[$]);
+    translation_t t;
+    list.delete();
+    for (int i = 0; i < 8; i++) begin
+      t = model.new_translation(c, index);
+      model.install(c, t, 1'b0, i);
+      list.push_back(t);
+    end
+  endfunction
+
+  // working set of line pairs that are each other's secondary group
+  task automatic build_pool(config_t c, int first_set, int sets, int lines_per_set, int cold_per_set, bit all_groups);
+    translation_t t;
+    translation_t u;
+    bit [38:0] index;
+    bit [38:0] mask;
+    int group;
+    pool.delete();
+    pool_group.delete();
+    pool_weight.delete();
+    hot_lines.delete();
+    mask = table_mask(c.size);
+    for (int s = first_set; s < first_set + sets; s++) begin
+      for (int k = 0; k < lines_per_set + cold_per_set; k++) begin
+        index = ({model.random64()} << 6 | 39'(s)) & mask;
+        if (k == 0) index = (39'(k + 1 + 8 * (s - first_set)) << 6 | 39'(s)) & mask;
+        model.clear_group(c.origin | {18'b0, index});
+        model.clear_group(c.origin | {18'b0, ~index & mask});
+        // primary hits at slots 1 to 4 and 7, a decoy ahead of them, a duplicate behind
+        for (int slot = 1; slot <= 7; slot++) begin
+          if (slot == 5 || slot == 6) continue;
+          t = model.new_translation(c, index);
+          model.install(c, t, 1'b0, slot);
+          if (slot == 1) model.install_decoy(c, t, 1'b0, 0, int'(model.below(3)));
+          if (slot == 2) model.install(c, t, 1'b0, 5);
+          pool.push_back(t);
+          group = all_groups ? int'(model.below(64)) : (s * 7 + slot) % 64;
+          pool_group.push_back(6'(group));
+          pool_weight.push_back(k < lines_per_set ? 20 : 1);
+        end
+        // secondary hit whose primary group is the complement
+        u = model.new_translation(c, ~index & mask);
+        model.install(c, u, 1'b1, 6);
+        pool.push_back(u);
+        pool_group.push_back(6'(model.below(64)));
+        pool_weight.push_back(k < lines_per_set ? 6 : 1);
+        // a translation that is nowhere
+        t = model.new_translation(c, index);
+        pool.push_back(t);
+        pool_group.push_back(6'(model.below(64)));
+        pool_weight.push_back(k < lines_per_set ? 2 : 1);
+        if (k < lines_per_set) begin
+          hot_lines.push_back(c.origin | {18'b0, index});
+          hot_lines.push_back(c.origin | {18'b0, ~index & mask});
+        end
+      end
+    end
+  endtask
+
+  function automatic int pick_pool();
+    int total;
+    int draw;
+    total = 0;
+    foreach (pool_weight[i]) total += pool_weight[i];
+    draw = int'(model.below(total));
+    foreach (pool_weight[i]) begin
+      if (draw < pool_weight[i]) return i;
+      draw -= pool_weight[i];
+    end
+    return 0;
+  endfunction
+
+  // random traffic for a number of cycles
+  task automatic traffic(int cycles);
+    int i;
+    bit [63:0] address;
+    for (int n = 0; n < cycles; n++) begin
+      if (request_translation.size() < 2) begin
+        i = pick_pool();
+        request(pool[i], random_groups ? 6'(model.below(64)) : pool_group[i]);
+      end
+      if (snoop_queue.size() < 2 && model.chance(snoop_percent)) begin
+        if (model.chance(snoop_hot_percent) && hot_lines.size() > 0) begin
+          snoop(hot_lines[model.below(hot_lines.size())]);
+        end else if (model.chance(50)) begin
+          snoop(main_config.origin | {18'b0, 39'(model.random64()) & table_mask(main_config.size)});
+        end else begin
+          snoop_queue.push_back(model.random64());
+        end
+      end
+      step();
+    end
+  endtask
+
+  // snoop every line that still owes set groups, so lost bits show
+  task automatic sweep();
+    group_t owing[$];
+    drain();
+    model.owing_lines(owing);
+    note($sformatf("sweep: snooping %0d lines that owe set groups", owing.size()));
+    foreach (owing[i]) snoop(owing[i]);
+    drain();
+  endtask
+
+  // directed case framing
+  task automatic case_begin(string name);
+    case_name = name;
+    case_errors = model.errors;
+    note($sformatf("CASE %s start", name));
+  endtask
+
+  task automatic case_end();
+    if (model.errors == case_errors) $display("CASE %s PASS", case_name);
+    else $display("CASE %s FAIL", case_name);
+  endtask
+
+  // AHB-Lite write in the first cycle after hresetn, read back in the next
+  task automatic fabric_reset_access(int cycles, bit [11:0] address, bit [31:0] data);
+    ahb_op_t op;
+    int read_tag;
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+    @(posedge hclk);
+    #0.05;
+    hresetn = 1'b0;
+    repeat (cycles) @(posedge hclk);
+    #0.05;
+    hresetn = 1'b1;
+    mirror_reset();
+    op.write = 1'b1;
+    op.address = address;
+    op.data = data;
+    op.size = 3'd2;
+    op.deselect = 1'b0;
+    op.tag = ahb_next_tag++;
+    ahb_address_op = op;
+    ahb_address_valid = 1'b1;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    read_tag = ahb_post(1'b0, address, 0);
+    ahb_wait(op.tag, rdata, error, aborted);
+    if (error || aborted) fail("write in the first cycle after hresetn did not complete OKAY");
+    else mirror_write(address, data);
+    ahb_wait(read_tag, rdata, error, aborted);
+    if (error || aborted) fail("read in the second cycle after hresetn did not complete OKAY");
+    else if (rdata != expected_register(address)) begin
+      fail($sformatf("first access after hresetn: %h reads %h, expected %h", address, rdata, expected_register(address)));
+    end
+  endtask
+
+  // one set for directed cases
+  // Lines 0 to 3 fill the four ways and line 4 evicts one of them.
+  translation_t set_translation[6][8];
+  group_t set_line[6];
+
+  function automatic void make_set(config_t c, int set, int base);
+    translation_t list[$];
+    bit [38:0] index;
+    for (int k = 0; k < 6; k++) begin
+      index = (39'(base + k) << 6) | 39'(set);
+      make_line(c, index, list);
+      for (int i = 0; i < 8; i++) set_translation[k][i] = list[i];
+      set_line[k] = c.origin | {18'b0, index};
+    end
+  endfunction
+
+  function automatic int reads_of(group_t g);
+    int count;
+    count = 0;
+    foreach (model.log_read_line[i]) begin
+      if (model.log_read_line[i] == g) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic wait_reads(int count, int limit = 200);
+    int waited;
+    waited = 0;
+    while (fabric_reads.size() < count) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("only %0d of %0d reads reached the fabric", fabric_reads.size(), count));
+        return;
+      end
+    end
+  endtask
+
+  // wait until every held read is due, so that a release starts its fill at the next edge
+  task automatic wait_due();
+    bit waiting;
+    do begin
+      waiting = 1'b0;
+      foreach (fabric_reads[i]) if (fabric_reads[i].due > cycle) waiting = 1'b1;
+      if (waiting) step();
+    end while (waiting);
+  endtask
+
+  // fill the set with lines 0 to 3, each answering once
+  task automatic prime_set(int first_group);
+    for (int k = 0; k < 4; k++) request(set_translation[k][0], 6'(first_group + k));
+    drain();
+  endtask
+
+  // invalidate every line of the set so that it can be used again
+  task automatic clear_set();
+    for (int k = 0; k < 6; k++) snoop(set_line[k]);
+    drain();
+  endtask
+
+  function automatic void fast_fabric();
+    fill_gap_percent = 0;
+    rd_ready_percent = 100;
+    fabric_latency_min = 2;
+    fabric_latency_max = 5;
+  endfunction
+
+  // a hit on the victim in each cycle around the fill's tag write, and the order of response and shootdown
+  task automatic case_r1_victim_hit();
+    int offsets[int];
+    bit [63:0] owned;
+    int victims;
+    int victim;
+    longint shootdown_at;
+    bit [63:0] mask;
+    bit found_eviction;
+    case_begin("r1_victim_hit");
+    fast_fabric();
+    for (int scenario = 0; scenario < 8; scenario++) begin
+      make_set(main_config, 8 + scenario, 1);
+      model.clear_logs();
+      prime_set(0);
+      fabric_hold = 1'b1;
+      request(set_translation[4][0], 6'd4);
+      wait_reads(1);
+      wait_due();
+      for (int i = 0; i < 16; i++) request(set_translation[(i + scenario) % 4][1 + i / 4], 6'(8 + i));
+      step(2 + (scenario / 4) * 3);
+      fabric_hold = 1'b0;
+      drain();
+      step(20);
+      found_eviction = 1'b0;
+      foreach (model.log_shootdown_edge[j]) begin
+        shootdown_at = model.log_shootdown_edge[j];
+        mask = model.log_shootdown_mask[j];
+        if (mask == '1) begin
+          note("r1: all-64 shootdown, victim not identified");
+          found_eviction = 1'b1;
+          continue;
+        end
+        victims = 0;
+        victim = -1;
+        for (int k = 0; k < 4; k++) begin
+          owned = 0;
+          foreach (model.log_response_edge[i]) begin
+            if (model.log_response_line[i] == set_line[k] && model.log_response_edge[i] <= shootdown_at) begin
+              owned |= 64'(1) << model.log_response_group[i];
+            end
+          end
+          if ((owned & mask) != 0) begin
+            victims++;
+            victim = k;
+            if (owned != mask) begin
+              fail($sformatf("r1: eviction shootdown at %0d has mask %h, the victim's responses up to then give %h",
+                             shootdown_at, mask, owned));
+            end
+          end
+        end
+        if (victims != 1) begin
+          fail($sformatf("r1: shootdown at %0d with mask %h belongs to %0d lines of the set", shootdown_at, mask, victims));
+          continue;
+        end
+        found_eviction = 1'b1;
+        foreach (model.log_response_edge[i]) begin
+          if (model.log_response_line[i] != set_line[victim]) continue;
+          if (model.log_response_edge[i] <= shootdown_at) begin
+            if (shootdown_at - model.log_response_edge[i] < 16) offsets[int'(shootdown_at - model.log_response_edge[i])] = 1;
+          end else begin
+            bit reread;
+            reread = 1'b0;
+            foreach (model.log_read_edge[r]) begin
+              if (model.log_read_line[r] == set_line[victim] && model.log_read_edge[r] > shootdown_at - 8 &&
+                  model.log_read_edge[r] < model.log_response_edge[i]) reread = 1'b1;
+            end
+            if (!reread) begin
+              fail($sformatf("r1: response at %0d used the victim line after its eviction shootdown at %0d",
+                             model.log_response_edge[i], shootdown_at));
+            end
+          end
+        end
+      end
+      if (!found_eviction) fail($sformatf("r1 scenario %0d: the fill evicted no line with a shootdown", scenario));
+      clear_set();
+    end
+    begin
+      string text;
+      text = "";
+      foreach (offsets[o]) text = {text, $sformatf(" %0d", o)};
+      note($sformatf("r1: victim hits answered this many cycles before their eviction shootdown:%s", text));
+    end
+    case_end();
+  endtask
+
+  // snoop to a line while a fill writes the same set, and the new line survives
+  task automatic case_r3_snoop_fill_same_way();
+    int scenario;
+    int read_count;
+    case_begin("r3_snoop_fill_same_way");
+    fast_fabric();
+    scenario = 0;
+    for (int j = 0; j < 4; j++) begin
+      for (int d = -2; d <= 8; d++) begin
+        make_set(main_config, 16 + scenario % 5, 1 + 6 * (scenario / 5));
+        model.clear_logs();
+        prime_set(0);
+        fabric_hold = 1'b1;
+        request(set_translation[4][0], 6'd4);
+        wait_reads(1);
+      wait_due();
+        if (d < 0) begin
+          snoop(set_line[j]);
+          step(-d);
+          fabric_hold = 1'b0;
+        end else begin
+          fabric_hold = 1'b0;
+          step(d);
+          snoop(set_line[j]);
+        end
+        drain();
+        read_count = reads_of(set_line[4]);
+        request(set_translation[4][1], 6'd5);
+        drain();
+        if (reads_of(set_line[4]) != read_count) begin
+          fail($sformatf("r3: snoop to line %0d at offset %0d dropped the line filled after its probe", j, d));
+        end
+        clear_set();
+        scenario++;
+      end
+    end
+    case_end();
+  endtask
+
+  // snoops to the secondary group of walks that hit in their primary group
+  task automatic case_r4_snoop_secondary();
+    translation_t list[$];
+    translation_t secondary_list[$];
+    bit [38:0] index;
+    group_t secondary;
+    int measured;
+    case_begin("r4_snoop_secondary");
+    index = (39'd3 << 6) | 39'd50;
+    make_line(main_config, index, list);
+    make_line(main_config, ~index & table_mask(main_config.size), secondary_list);
+    secondary = main_config.origin | {18'b0, ~index & table_mask(main_config.size)};
+    request(list[0], 6'd1);
+    request(secondary_list[0], 6'd2);
+    drain();
+    measured = model.primary_hits_measured;
+    for (int i = 0; i < 40; i++) begin
+      request(list[1 + i % 7], 6'(i));
+      if (i % 10 == 5) request(secondary_list[1 + i % 7], 6'(i));
+      snoop(secondary);
+      step();
+    end
+    drain();
+    if (model.primary_hits_measured - measured < 30) begin
+      fail($sformatf("r4: only %0d primary hits measured", model.primary_hits_measured - measured));
+    end
+    case_end();
+  endtask
+
+  // enable after a disable sends one all-64 shootdown, and later snoops find no stale copy
+  task automatic case_r9_enable_shootdown();
+    int flushes;
+    int read_count;
+    case_begin("r9_enable_shootdown");
+    make_set(main_config, 51, 1);
+    prime_set(20);
+    reg_write(REG_CTRL, 0);
+    wait_idle();
+    expect_no_accept = 1'b1;
+    snoop(main_config.origin | {18'b0, 39'd77});
+    begin
+      int waited;
+      waited = 0;
+      while (snoop_queue.size() > 0 || snoop_presenting) begin
+        step();
+        waited++;
+        if (waited > 100) begin
+          fail("r9: snoop not served while disabled");
+          break;
+        end
+      end
+    end
+    step(20);
+    expect_no_accept = 1'b0;
+    flushes = model.flushes;
+    reg_write(REG_CTRL, 1);
+    wait_req_ready(1000, "enable");
+    settle_config();
+    if (model.flushes == flushes) fail("r9: enable did not invalidate the tags");
+    model.clear_logs();
+    for (int k = 0; k < 4; k++) snoop(set_line[k]);
+    drain();
+    for (int k = 0; k < 4; k++) request(set_translation[k][1], 6'(24 + k));
+    drain();
+    for (int k = 0; k < 4; k++) begin
+      if (reads_of(set_line[k]) != 1) fail($sformatf("r9: line %0d was still cached after enable", k));
+    end
+    clear_set();
+    case_end();
+  endtask
+
+  // disable with walks waiting for fills, every walk answers before idle
+  task automatic case_r10_disable_with_fills();
+    bit [31:0] status;
+    translation_t extra;
+    case_begin("r10_disable_with_fills");
+    make_set(main_config, 52, 1);
+    for (int k = 0; k < 4; k++) request(set_translation[k][0], 6'(k));
+    fabric_hold = 1'b1;
+    for (int k = 0; k < 4; k++) request(set_translation[k][0], 6'(k));
+    make_set(main_config, 53, 1);
+    for (int k = 0; k < 4; k++) request(set_translation[k][0], 6'(k + 4));
+    wait_reads(8);
+    reg_write(REG_CTRL, 0);
+    step(40);
+    read_status(status);
+    if (status[0]) fail("r10: STATUS.idle set while walks wait for fills");
+    expect_no_accept = 1'b1;
+    extra = set_translation[0][1];
+    request(extra, 6'd9);
+    fabric_hold = 1'b0;
+    wait_idle();
+    step(30);
+    if (model.outstanding != 0) fail("r10: walks unanswered after idle");
+    expect_no_accept = 1'b0;
+    reg_write(REG_CTRL, 1);
+    wait_req_ready(1000, "enable after r10");
+    settle_config();
+    clear_set();
+    make_set(main_config, 52, 1);
+    clear_set();
+    case_end();
+  endtask
+
+  // snoop hit and eviction in the same cycles, merged or apart
+  task automatic case_r11_snoop_and_eviction();
+    translation_t other[$];
+    group_t other_line;
+    bit [38:0] index;
+    int merged;
+    case_begin("r11_snoop_and_eviction");
+    fast_fabric();
+    merged = model.merged_shootdowns;
+    for (int d = -2; d <= 12; d++) begin
+      make_set(main_config, 21 + (d + 2) % 4, 1 + 6 * ((d + 2) / 4));
+      index = (39'(d + 3) << 6) | 39'd40;
+      make_line(main_config, index, other);
+      other_line = main_config.origin | {18'b0, index};
+      prime_set(0);
+      request(other[0], 6'd30);
+      request(other[1], 6'd31);
+      drain();
+      fabric_hold = 1'b1;
+      request(set_translation[4][0], 6'd4);
+      wait_reads(1);
+      wait_due();
+      if (d < 0) begin
+        snoop(other_line);
+        step(-d);
+        fabric_hold = 1'b0;
+      end else begin
+        fabric_hold = 1'b0;
+        step(d);
+        snoop(other_line);
+      end
+      drain();
+      clear_set();
+    end
+    note($sformatf("r11: %0d merged shootdowns", model.merged_shootdowns - merged));
+    case_end();
+  endtask
+
+  // two walks on one group each read it, and the second fill writes nothing
+  task automatic case_two_walks_one_group();
+    bit [31:0] fills_start;
+    bit [31:0] fills_end;
+    bit error;
+    case_begin("two_walks_one_group");
+    fast_fabric();
+    for (int order = 0; order < 2; order++) begin
+      make_set(main_config, 54 + order, 1);
+      model.clear_logs();
+      fabric_newest_first = order == 1;
+      reg_read(REG_FILL_COUNT, fills_start, error);
+      fabric_hold = 1'b1;
+      request(set_translation[0][0], 6'd1);
+      request(set_translation[0][1], 6'd2);
+      wait_reads(2);
+      wait_due();
+      fabric_hold = 1'b0;
+      drain();
+      reg_read(REG_FILL_COUNT, fills_end, error);
+      if (reads_of(set_line[0]) != 2) fail($sformatf("two walks on one group made %0d reads", reads_of(set_line[0])));
+      if (fills_end - fills_start != 1) fail($sformatf("two fills of one group counted %0d line writes", fills_end - fills_start));
+      request(set_translation[0][2], 6'd3);
+      drain();
+      if (reads_of(set_line[0]) != 2) fail("the group was not cached after its fill");
+      fabric_newest_first = 1'b0;
+      clear_set();
+    end
+    case_end();
+  endtask
+
+  // snoop to the group of a walk at every offset, line cached and not
+  task automatic case_snoop_walk_same_group();
+    case_begin("snoop_walk_same_group");
+    fast_fabric();
+    make_set(main_config, 56, 1);
+    for (int d = -3; d <= 12; d++) begin
+      request(set_translation[0][0], 6'd1);
+      drain();
+      if (d < 0) begin
+        snoop(set_line[0]);
+        step(-d);
+        request(set_translation[0][1 + (d + 3) % 7], 6'(d + 3));
+      end else begin
+        request(set_translation[0][1 + (d + 3) % 7], 6'(d + 3));
+        step(d);
+        snoop(set_line[0]);
+      end
+      drain();
+    end
+    fabric_latency_min = 6;
+    fabric_latency_max = 6;
+    for (int d = 0; d <= 24; d += 2) begin
+      request(set_translation[1][d % 8], 6'(d));
+      step(d);
+      snoop(set_line[1]);
+      drain();
+    end
+    fast_fabric();
+    clear_set();
+    case_end();
+  endtask
+
+  // invalidate against the newest row, every line of the set snooped around the fill
+  task automatic case_model_check_newest_row();
+    int read_count;
+    case_begin("model_check_newest_row");
+    fast_fabric();
+    for (int d = -2; d <= 6; d++) begin
+      make_set(main_config, 57 + (d + 2) % 3, 1 + 6 * ((d + 2) / 3));
+      prime_set(0);
+      fabric_hold = 1'b1;
+      request(set_translation[4][0], 6'd4);
+      wait_reads(1);
+      wait_due();
+      if (d < 0) begin
+        for (int k = 0; k < 4; k++) snoop(set_line[k]);
+        step(-d);
+        fabric_hold = 1'b0;
+      end else begin
+        fabric_hold = 1'b0;
+        step(d);
+        for (int k = 0; k < 4; k++) snoop(set_line[k]);
+      end
+      drain();
+      read_count = reads_of(set_line[4]);
+      request(set_translation[4][1], 6'd5);
+      drain();
+      if (reads_of(set_line[4]) != read_count) fail($sformatf("offset %0d: the line filled among the snoops was dropped", d));
+      clear_set();
+    end
+    case_end();
+  endtask
+
+  // hits still in the lookup pipeline when a snoop reads the row
+  task automatic case_model_capture_pipeline();
+    case_begin("model_capture_pipeline");
+    fast_fabric();
+    make_set(main_config, 60, 1);
+    for (int k = 0; k <= 10; k++) begin
+      request(set_translation[0][0], 6'd63);
+      drain();
+      for (int i = 0; i < 8; i++) request(set_translation[0][i], 6'(i * 7 + k));
+      step(k);
+      snoop(set_line[0]);
+      drain();
+    end
+    clear_set();
+    case_end();
+  endtask
+
+  // snoop hit on a new line whose row clear waits
+  // Keep the dependency macro busy with snoop hits on other lines while the new line arrives, so that its clear waits.
+  task automatic case_model_clear_bypass();
+    translation_t busy_translation[12];
+    group_t busy_line[12];
+    translation_t list[$];
+    bit [38:0] index;
+    case_begin("model_clear_bypass");
+    fast_fabric();
+    for (int d = 2; d <= 11; d++) begin
+      make_set(main_config, 61, 1 + 6 * d);
+      if (d % 2 == 0) begin
+        prime_set(0);
+        for (int k = 0; k < 4; k++) begin
+          for (int i = 1; i < 8; i++) request(set_translation[k][i], 6'(8 * k + i));
+        end
+      end else begin
+        make_set(main_config, 44 + d / 2, 1);
+      end
+      for (int b = 0; b < 12; b++) begin
+        index = (39'(1 + d) << 6) | 39'(32 + b);
+        make_line(main_config, index, list);
+        busy_translation[b] = list[0];
+        busy_line[b] = main_config.origin | {18'b0, index};
+        request(busy_translation[b], 6'(48 + b));
+      end
+      drain();
+      fabric_hold = 1'b1;
+      request(set_translation[4][0], 6'd40);
+      wait_reads(1);
+      wait_due();
+      fabric_hold = 1'b0;
+      for (int b = 0; b < 12; b++) begin
+        if (b == d) snoop(set_line[4]);
+        snoop(busy_line[b]);
+      end
+      drain();
+      clear_set();
+      foreach (busy_line[b]) snoop(busy_line[b]);
+      drain();
+    end
+    case_end();
+  endtask
+
+  // response already sent when its line is snooped
+  task automatic case_model_cover_sent_responses();
+    case_begin("model_cover_sent_responses");
+    fast_fabric();
+    make_set(main_config, 62, 1);
+    for (int k = -2; k <= 9; k++) begin
+      request(set_translation[1][0], 6'd62);
+      drain();
+      if (k < 0) begin
+        snoop(set_line[1]);
+        step(-k);
+        request(set_translation[1][1 + (k + 2) % 7], 6'(k + 2));
+      end else begin
+        request(set_translation[1][1 + (k + 2) % 7], 6'(k + 2));
+        step(k);
+        snoop(set_line[1]);
+      end
+      drain();
+    end
+    clear_set();
+    case_end();
+  endtask
+
+  // enable after a disable, then a store to a line cached before
+  task automatic case_model_enable_shootdown();
+    int flushes;
+    case_begin("model_enable_shootdown");
+    make_set(main_config, 63, 1);
+    request(set_translation[0][0], 6'd17);
+    drain();
+    reg_write(REG_CTRL, 0);
+    wait_idle();
+    flushes = model.flushes;
+    reg_write(REG_CTRL, 1);
+    wait_req_ready(1000, "enable");
+    settle_config();
+    if (model.flushes == flushes) fail("enable did not invalidate the tags");
+    snoop(set_line[0]);
+    drain();
+    clear_set();
+    case_end();
+  endtask
+
+  // snoop hit on the victim a few cycles before the fill's tag write, with or without its eviction shootdown
+  task automatic case_model_skip_snooped_victim();
+    int read_count;
+    int scenario;
+    case_begin("model_skip_snooped_victim");
+    fast_fabric();
+    scenario = 0;
+    for (int d = 0; d <= 6; d++) begin
+      for (int j = 0; j < 4; j++) begin
+        make_set(main_config, 16 + scenario % 5, 1 + 6 * (scenario / 5));
+        prime_set(8 * j);
+        for (int k = 0; k < 4; k++) request(set_translation[k][1], 6'(8 * j + 4 + k));
+        drain();
+        fabric_hold = 1'b1;
+        request(set_translation[4][0], 6'd60);
+        wait_reads(1);
+        wait_due();
+        fabric_hold = 1'b0;
+        step(d);
+        snoop(set_line[j]);
+        drain();
+        read_count = reads_of(set_line[4]);
+        request(set_translation[4][1], 6'd61);
+        drain();
+        if (reads_of(set_line[4]) != read_count) fail($sformatf("offset %0d: the new line was dropped", d));
+        clear_set();
+        scenario++;
+      end
+    end
+    case_end();
+  endtask
+
+  task automatic test_directed();
+    power_up(1'b0);
+    main_config = make_config(12);
+    bring_up(main_config);
+    case_r1_victim_hit();
+    case_r3_snoop_fill_same_way();
+    case_r4_snoop_secondary();
+    case_r11_snoop_and_eviction();
+    case_two_walks_one_group();
+    case_snoop_walk_same_group();
+    case_model_check_newest_row();
+    case_model_capture_pipeline();
+    case_model_clear_bypass();
+    case_model_cover_sent_responses();
+    case_model_skip_snooped_victim();
+    case_r10_disable_with_fills();
+    case_r9_enable_shootdown();
+    case_model_enable_shootdown();
+    sweep();
+  endtask
+
+  // sustained traffic and the workload figures
+  task automatic test_workload();
+    int fills;
+    int hits_definite;
+    int hits_maybe;
+    int secondaries;
+    int reruns;
+    int imprecise;
+    int lookup_events;
+    int snoop_events;
+    int lookup_shortfall;
+    int snoop_shortfall;
+    power_up(1'b0);
+    main_config = make_config(12);
+    build_pool(main_config, 0, 64, 2, 1, 1'b0);
+    foreach (pool_weight[i]) if (pool_weight[i] == 20) pool_weight[i] = 80;
+    bring_up(main_config);
+    fabric_latency_min = 4;
+    fabric_latency_max = 16;
+    fill_gap_percent = 10;
+    rd_ready_percent = 90;
+    snoop_percent = 40;
+    snoop_hot_percent = 6;
+    request_cap = 12;
+    note("workload: warm-up");
+    traffic(800);
+    note("workload: measuring window");
+    fills = model.fills_total;
+    hits_definite = model.snoop_hits_definite;
+    hits_maybe = model.snoop_hits_maybe;
+    secondaries = model.secondary_walks;
+    reruns = model.reruns;
+    window_open = 1'b1;
+    traffic(3000);
+    window_open = 1'b0;
+    fills = model.fills_total - fills;
+    hits_definite = model.snoop_hits_definite - hits_definite;
+    hits_maybe = model.snoop_hits_maybe - hits_maybe;
+    secondaries = model.secondary_walks - secondaries;
+    reruns = model.reruns - reruns;
+    // The block is opaque, so the shortfall is the window's cycles with the ready low (and a walk free) less an
+    // upper bound of the slot-taking events that the reference model counts. Lookup slots are two per fill (its write
+    // and its walk's replay), one per snoop to a line that was or may have been cached (its invalidate), one per
+    // walk that searched its secondary group, and one per walk in flight on a snooped group (its rerun). Snoop
+    // probes are two per fill and one per such snoop. Ready-low cycles are counted whether or not a request waited,
+    // which bounds the offered-cycle figure from above when the event count is exact.
+    lookup_events = 2 * fills + hits_definite + hits_maybe + secondaries + reruns;
+    snoop_events = 2 * fills + hits_definite + hits_maybe;
+    lookup_shortfall = lookup_ready_low > lookup_events ? lookup_ready_low - lookup_events : 0;
+    snoop_shortfall = snoop_ready_low > snoop_events ? snoop_ready_low - snoop_events : 0;
+    note($sformatf("window %0d cycles: %0d lookup stalls against %0d events (%0d fills, %0d+%0d snoop hits, %0d secondary, %0d reruns)",
+                   window_cycles, lookup_stalls, lookup_events, fills, hits_definite, hits_maybe, secondaries, reruns));
+    note($sformatf("window: %0d snoop stalls against %0d probe events", snoop_stalls, snoop_events));
+    note($sformatf("window: req_ready low %0d cycles, snp_ready low %0d, no request offered %0d, no snoop offered %0d",
+                   lookup_ready_low, snoop_ready_low, request_idle, snoop_idle));
+    note("workload: drain and sweep");
+    sweep();
+    if (model.primary_hits_measured == 0) fail("workload measured no primary hit");
+    note($sformatf("workload: %0d primary hits timed, %0d merged shootdowns", model.primary_hits_measured,
+                   model.merged_shootdowns));
+    $display("FIGURE hit_latency_max %0d", model.hit_latency_max);
+    $display("FIGURE shootdown_latency_max %0d", model.shootdown_latency_max);
+    $display("FIGURE lookup_shortfall %0d", lookup_shortfall);
+    $display("FIGURE snoop_shortfall %0d", snoop_shortfall);
+    $display("FIGURE imprecise_shootdowns %0d", model.imprecise_shootdowns);
+    if (lookup_shortfall > 0) fail($sformatf("req_ready low %0d cycles more than fills, invalidates, secondary lookups and replays explain", lookup_shortfall));
+    if (snoop_shortfall > 0) fail($sformatf("snp_ready low %0d cycles more than fills and invalidates explain", snoop_shortfall));
+  endtask
+
+  // every hit the first use of an entry, so that dependency updates run at full rate
+  task automatic test_first_use();
+    translation_t list[$];
+    translation_t lines[128][8];
+    group_t line_group[128];
+    bit [38:0] index;
+    int stalls;
+    power_up(1'b0);
+    main_config = make_config(12);
+    for (int l = 0; l < 128; l++) begin
+      index = (39'(l / 64 + 1) << 6) | 39'(l % 64);
+      make_line(main_config, index, list);
+      for (int i = 0; i < 8; i++) lines[l][i] = list[i];
+      line_group[l] = main_config.origin | {18'b0, index};
+    end
+    bring_up(main_config);
+    fast_fabric();
+    note("first_use: caching 128 lines");
+    for (int l = 0; l < 128; l++) request(lines[l][0], 6'((l * 8) % 64));
+    drain();
+    note("first_use: a hit every cycle, each the first use of an entry");
+    for (int k = 1; k < 8; k++) begin
+      for (int l = 0; l < 128; l++) request(lines[l][k], 6'((l * 8 + k) % 64));
+    end
+    window_open = 1'b1;
+    drain();
+    window_open = 1'b0;
+    note($sformatf("first_use: %0d cycles with a request refused", lookup_stalls));
+    note("first_use: snooping every line");
+    for (int l = 0; l < 128; l++) snoop(line_group[l]);
+    drain();
+    $display("FIGURE imprecise_shootdowns %0d", model.imprecise_shootdowns);
+  endtask
+
+  // many walks to few lines, with snoops checking every bit
+  task automatic test_few_lines();
+    power_up(1'b0);
+    main_config = make_config(10);
+    build_pool(main_config, 5, 2, 2, 0, 1'b1);
+    bring_up(main_config);
+    random_groups = 1'b1;
+    snoop_percent = 6;
+    snoop_hot_percent = 60;
+    request_cap = 12;
+    note("few_lines: traffic");
+    traffic(3000);
+    sweep();
+  endtask
+
+  // random mixed traffic with a disable and a configuration change in the middle
+  task automatic test_random();
+    config_t second;
+    power_up(1'b0);
+    main_config = make_config(seed == 1 ? 9 + int'(model.below(20)) : 3 + int'(model.below(6)));
+    note($sformatf("random: table size %0d origin %h", main_config.size, main_config.origin));
+    build_pool(main_config, int'(model.below(16)), 16 + int'(model.below(32)), 1 + int'(model.below(2)),
+               int'(model.below(3)), model.chance(50));
+    bring_up(main_config);
+    rd_ready_percent = 30 + int'(model.below(71));
+    fill_gap_percent = int'(model.below(50));
+    fabric_latency_min = 1 + int'(model.below(8));
+    fabric_latency_max = fabric_latency_min + int'(model.below(40));
+    snoop_percent = 10 + int'(model.below(50));
+    snoop_hot_percent = 5 + int'(model.below(30));
+    request_cap = 4 + int'(model.below(9));
+    note("random: traffic");
+    traffic(1500);
+    note("random: disable with walks in flight");
+    reg_write(REG_CTRL, 0);
+    traffic(60);
+    wait_idle();
+    expect_no_accept = 1'b1;
+    traffic(40);
+    expect_no_accept = 1'b0;
+    reg_write(REG_CTRL, 1);
+    wait_req_ready(1000, "enable");
+    note("random: configuration change with walks in flight");
+    second = main_config;
+    second.origin = main_config.origin ^ (57'(1) << (main_config.size + 1));
+    foreach (pool[i]) model.install(second, pool[i], 1'b0, int'(model.below(8)));
+    fork
+      traffic(400);
+      begin
+        step(50);
+        reg_write(REG_ORIGIN_HI, second.origin[56:25]);
+        reg_write(REG_ORIGIN_LO, {second.origin[24:0], 7'b0});
+      end
+    join
+    settle_config();
+    main_config = second;
+    traffic(1000);
+    sweep();
+  endtask
+
+  // registers, errors, counters, configuration changes and disable with walks in flight
+  task automatic test_config();
+    bit [31:0] data;
+    bit [31:0] status;
+    bit error;
+    bit aborted;
+    bit busy_seen;
+    int tags[$];
+    int tag;
+    int write_tag;
+    bit [11:0] unmapped[8];
+    config_t second;
+    power_up(1'b0);
+    step(300);
+    note("config: reset values");
+    check_register(REG_CTRL);
+    check_register(REG_ORIGIN_LO);
+    check_register(REG_ORIGIN_HI);
+    check_register(REG_SIZE);
+    read_status(status);
+    if (status != 32'h1) fail($sformatf("STATUS after power-up is %h, expected idle only", status));
+
+    note("config: read and write");
+    reg_write(REG_ORIGIN_LO, 32'hFFFF_FFFF);
+    check_register(REG_ORIGIN_LO);
+    reg_write(REG_ORIGIN_HI, 32'hA5C3_5A3C);
+    check_register(REG_ORIGIN_HI);
+    reg_write(REG_SIZE, 32'hFFFF_FFFF);
+    check_register(REG_SIZE);
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    check_register(REG_CTRL);
+    reg_write(REG_SIZE | 12'h3, 32'h0000_0011);
+    check_register(REG_SIZE);
+    check_register(REG_SIZE | 12'h2);
+
+    note("config: unmapped and read-only addresses");
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h030, 12'h034, 12'h100, 12'h7FC, 12'hFFC};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_read(unmapped[i], data, error);
+      if (error || data != 0) fail($sformatf("unmapped %h reads %h error %0d", unmapped[i], data, error));
+    end
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_LOOKUP_COUNT, 32'h1234);
+    reg_write(REG_HIT_COUNT, 32'h1234);
+    reg_read(REG_LOOKUP_COUNT, data, error);
+    if (error || data != 0) fail($sformatf("LOOKUP_COUNT reads %h error %0d after a write to it", data, error));
+    check_register(REG_CTRL);
+    check_register(REG_ORIGIN_LO);
+    check_register(REG_ORIGIN_HI);
+    check_register(REG_SIZE);
+
+    note("config: transfers of other sizes get ERROR and write nothing");
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      ahb_wait(ahb_post(1'b1, REG_SIZE, 32'h5, 3'(size)), data, error, aborted);
+      if (!error) fail($sformatf("write of size %0d got OKAY", size));
+      ahb_wait(ahb_post(1'b0, REG_ORIGIN_HI, 0, 3'(size)), data, error, aborted);
+      if (!error) fail($sformatf("read of size %0d got OKAY", size));
+    end
+    check_register(REG_SIZE);
+    ahb_wait(ahb_post(1'b1, REG_SIZE, 32'h7, 3'd2, 1'b1), data, error, aborted);
+    check_register(REG_SIZE);
+
+    note("config: address phases held while another slave inserts wait states");
+    for (int waits = 1; waits <= 3; waits++) begin
+      void'(ahb_post(1'b1, REG_SIZE, 32'h9, 3'd2, 1'b1, waits));
+      write_tag = ahb_post(1'b1, REG_ORIGIN_HI, 32'h2468_ACE0 + 32'(waits));
+      void'(ahb_post(1'b0, REG_SIZE, 0, 3'd2, 1'b1, waits));
+      tag = ahb_post(1'b0, REG_ORIGIN_HI, 0);
+      ahb_wait(write_tag, data, error, aborted);
+      if (error) fail("write behind another slave's wait states got ERROR");
+      mirror_write(REG_ORIGIN_HI, 32'h2468_ACE0 + 32'(waits));
+      ahb_wait(tag, data, error, aborted);
+      if (data != 32'h2468_ACE0 + 32'(waits)) fail($sformatf("read behind another slave's wait states gives %h", data));
+      check_register(REG_SIZE);
+    end
+
+    note("config: pipelined write and read, busy while the transfer runs");
+    write_tag = ahb_post(1'b1, REG_ORIGIN_HI, 32'h1357_9BDF);
+    tag = ahb_post(1'b0, REG_ORIGIN_HI, 0);
+    tags.delete();
+    for (int i = 0; i < 8; i++) tags.push_back(ahb_post(1'b0, REG_STATUS, 0));
+    ahb_wait(write_tag, data, error, aborted);
+    if (error) fail("pipelined write got ERROR");
+    mirror_write(REG_ORIGIN_HI, 32'h1357_9BDF);
+    ahb_wait(tag, data, error, aborted);
+    if (data != 32'h1357_9BDF) fail($sformatf("read right after a write gives %h", data));
+    busy_seen = 1'b0;
+    foreach (tags[i]) begin
+      ahb_wait(tags[i], data, error, aborted);
+      if (data[2]) busy_seen = 1'b1;
+    end
+    if (!busy_seen) fail("STATUS.busy never set while a write was sent to the core");
+
+    note("config: table size 45 acts as 39");
+    main_config = make_config(39);
+    main_config.size = 6'd45;
+    build_pool(main_config, 0, 8, 1, 0, 1'b0);
+    bring_up(main_config);
+    fast_fabric();
+    traffic(300);
+    drain();
+
+    note("config: counters");
+    reg_read(REG_LOOKUP_COUNT, data, error);
+    if (error || data != 32'(model.accepted)) fail($sformatf("LOOKUP_COUNT %0d, %0d requests accepted", data, model.accepted));
+    reg_read(REG_HIT_COUNT, data, error);
+    if (error || data != 32'(model.found_responses)) fail($sformatf("HIT_COUNT %0d, %0d found responses", data, model.found_responses));
+    reg_read(REG_FILL_COUNT, data, error);
+    if (error || data < 32'(model.fill_writes_min) || data > 32'(model.fills_total)) begin
+      fail($sformatf("FILL_COUNT %0d outside %0d to %0d", data, model.fill_writes_min, model.fills_total));
+    end
+    reg_read(REG_SNOOP_HIT_COUNT, data, error);
+    if (error || data < 32'(model.snoop_hits_definite) || data > 32'(model.snoop_hits_definite + model.snoop_hits_maybe)) begin
+      fail($sformatf("SNOOP_HIT_COUNT %0d outside %0d to %0d", data, model.snoop_hits_definite,
+                     model.snoop_hits_definite + model.snoop_hits_maybe));
+    end
+
+    note("config: snoop hits counted exactly");
+    make_set(main_config, 40, 1);
+    prime_set(0);
+    reg_read(REG_SNOOP_HIT_COUNT, data, error);
+    for (int k = 0; k < 6; k++) snoop(set_line[k]);
+    drain();
+    begin
+      bit [31:0] hits;
+      reg_read(REG_SNOOP_HIT_COUNT, hits, error);
+      if (error || hits - data != 4) fail($sformatf("four snoop hits and two misses counted %0d hits", hits - data));
+    end
+
+    note("config: configuration change with walks in flight");
+    second = make_config(12);
+    build_pool(second, 0, 16, 2, 0, 1'b0);
+    foreach (pool[i]) model.install(main_config, pool[i], 1'b0, int'(model.below(8)));
+    fork
+      traffic(400);
+      begin
+        step(60);
+        reg_write(REG_ORIGIN_LO, {second.origin[24:0], 7'b0});
+        reg_write(REG_ORIGIN_HI, second.origin[56:25]);
+        reg_write(REG_SIZE, {26'b0, second.size});
+      end
+    join
+    settle_config();
+    main_config = second;
+    traffic(300);
+
+    note("config: disable and enable with walks in flight");
+    fabric_latency_min = 30;
+    fabric_latency_max = 60;
+    fork
+      traffic(200);
+      begin
+        step(100);
+        reg_write(REG_CTRL, 0);
+      end
+    join
+    wait_idle();
+    expect_no_accept = 1'b1;
+    traffic(40);
+    expect_no_accept = 1'b0;
+    reg_write(REG_CTRL, 1);
+    wait_req_ready(1000, "enable");
+    fast_fabric();
+    traffic(200);
+    drain();
+
+    note("config: counter read while the core side is in reset");
+    fork
+      core_reset(100.0 * period_ns);
+      begin
+        int polls;
+        step(4);
+        polls = 0;
+        do begin
+          read_status(status);
+          polls++;
+        end while (!status[1] && polls < 20);
+        if (!status[1]) fail("STATUS.core_reset not set during rst_n");
+        reg_read(REG_LOOKUP_COUNT, data, error);
+        if (!error) fail("counter read during the core reset got OKAY");
+      end
+    join
+    wait_req_ready(1000, "enable after rst_n");
+    read_status(status);
+    if (status[1]) fail("STATUS.core_reset still set after the core came back");
+    reg_read(REG_LOOKUP_COUNT, data, error);
+    if (error || data != 32'(model.accepted)) fail($sformatf("LOOKUP_COUNT %0d after rst_n, %0d accepted since", data, model.accepted));
+    check_register(REG_CTRL);
+    settle_config();
+    traffic(200);
+    sweep();
+  endtask
+
+  // first transfers after a core reset
+  longint first_request_after_reset;
+  longint first_snoop_after_reset;
+  longint request_rise_after_reset;
+  longint snoop_rise_after_reset;
+
+  always @(posedge clk) begin
+    #0.005;
+    if (!rst_n) begin
+      first_request_after_reset = 0;
+      first_snoop_after_reset = 0;
+      request_rise_after_reset = 0;
+      snoop_rise_after_reset = 0;
+    end else begin
+      if (first_request_after_reset == 0 && last_accept_cycle == cycle) first_request_after_reset = cycle;
+      if (first_snoop_after_reset == 0 && last_snoop_cycle == cycle) first_snoop_after_reset = cycle;
+      if (request_rise_after_reset == 0 && req_ready_rise == cycle) request_rise_after_reset = cycle;
+      if (snoop_rise_after_reset == 0 && snp_ready_rise == cycle) snoop_rise_after_reset = cycle;
+    end
+  end
+
+  task automatic check_first_cycle(string what);
+    if (request_rise_after_reset == 0 || first_request_after_reset != request_rise_after_reset) begin
+      fail($sformatf("%s: req_ready rose at %0d, first request taken at %0d", what, request_rise_after_reset,
+                     first_request_after_reset));
+    end
+    if (snoop_rise_after_reset == 0 || first_snoop_after_reset != snoop_rise_after_reset) begin
+      fail($sformatf("%s: snp_ready rose at %0d, first snoop taken at %0d", what, snoop_rise_after_reset,
+                     first_snoop_after_reset));
+    end
+  endtask
+
+  // offer a request and a snoop that wait for the readies
+  function automatic void offer_first();
+    request(pool[pick_pool()], 6'(model.below(64)));
+    snoop(hot_lines[model.below(hot_lines.size())]);
+  endfunction
+
+  task automatic test_reset_core();
+    config_t other;
+    config_t target;
+    power_up(1'b0);
+    main_config = make_config(12);
+    build_pool(main_config, 0, 32, 2, 0, 1'b0);
+    other = main_config;
+    other.size = 6'd11;
+    foreach (pool[i]) model.install(other, pool[i], 1'b0, int'(model.below(8)));
+    bring_up(main_config);
+
+    note("reset_core: rst_n alone in mid-traffic at its minimum length");
+    for (int round = 0; round < 3; round++) begin
+      traffic(150 + int'(model.below(150)));
+      core_reset(4.0 * period_ns);
+      offer_first();
+      wait_req_ready(1000, "after rst_n");
+      step(2);
+      check_first_cycle("rst_n in mid-traffic");
+      check_register(REG_CTRL);
+      settle_config();
+      traffic(100);
+    end
+
+    note("reset_core: after rst_n the block can be disabled, configured and enabled again");
+    core_reset(4.0 * period_ns);
+    wait_req_ready(1000, "after rst_n");
+    reg_write(REG_CTRL, 0);
+    wait_idle();
+    reg_write(REG_ORIGIN_HI, other.origin[56:25] ^ 32'h1);
+    check_register(REG_ORIGIN_HI);
+    program_config(main_config);
+    wait_req_ready(1000, "enable after rst_n");
+    check_register(REG_ORIGIN_LO);
+    check_register(REG_ORIGIN_HI);
+    check_register(REG_SIZE);
+    check_register(REG_CTRL);
+    settle_config();
+    traffic(100);
+
+    note("reset_core: rst_n in each clk cycle of a configuration transfer");
+    for (int k = 0; k < 24; k++) begin
+      target = (k % 2 == 0) ? other : main_config;
+      reg_write(REG_SIZE, {26'b0, target.size});
+      step(k);
+      core_reset(4.0 * period_ns);
+      offer_first();
+      wait_req_ready(1000, $sformatf("rst_n %0d cycles after a write", k));
+      step(2);
+      check_first_cycle($sformatf("rst_n %0d cycles after a write", k));
+      check_register(REG_SIZE);
+      check_register(REG_CTRL);
+      settle_config();
+      traffic(60);
+    end
+    drain();
+    sweep();
+  endtask
+
+  task automatic test_reset_fabric();
+    config_t zero;
+    translation_t zero_list[$];
+    translation_t t;
+    translation_t hits[$];
+    longint accepted_start;
+    power_up(1'b0);
+    main_config = make_config(12);
+    build_pool(main_config, 0, 32, 2, 0, 1'b0);
+    bring_up(main_config);
+
+    note("reset_fabric: hresetn alone in mid-traffic, an access in its first cycle");
+    for (int round = 0; round < 2; round++) begin
+      traffic(150 + int'(model.below(100)));
+      fork
+        traffic(200);
+        fabric_reset_access(1, REG_ORIGIN_LO, {main_config.origin[24:0], 7'b0});
+      join
+      wait_idle();
+      expect_no_accept = 1'b1;
+      traffic(40);
+      expect_no_accept = 1'b0;
+      bring_up(main_config);
+      traffic(100);
+    end
+
+    note("reset_fabric: hresetn while requests are accepted every cycle");
+    foreach (pool[i]) if (pool_weight[i] == 20) hits.push_back(pool[i]);
+    foreach (hits[i]) request(hits[i], 6'(i));
+    drain();
+    settle_config();
+    accepted_start = model.accepted;
+    fork
+      for (int n = 0; n < 300; n++) begin
+        if (request_translation.size() < 3) request(hits[model.below(hits.size())], 6'(model.below(64)));
+        step();
+      end
+      begin
+        step(100);
+        note($sformatf("reset_fabric: %0d requests taken in the last 100 cycles", model.accepted - accepted_start));
+        fabric_reset(1);
+      end
+    join
+    wait_idle();
+    bring_up(main_config);
+
+    note("reset_fabric: hresetn in each hclk cycle of a transfer");
+    zero = '0;
+    zero.enable = 1'b1;
+    model.clear_group(0);
+    for (int i = 0; i < 6; i++) begin
+      t = model.new_translation(zero, 0);
+      model.install(zero, t, i >= 4, i);
+      zero_list.push_back(t);
+    end
+    zero_list.push_back(model.new_translation(zero, 0));
+    for (int k = 0; k < 12; k++) begin
+      fork
+        traffic(120);
+        begin
+          step(20);
+          reg_write(REG_ORIGIN_HI, 32'(model.random64()));
+          repeat (k) @(posedge hclk);
+          fabric_reset(1);
+        end
+      join
+      wait_idle();
+      check_register(REG_CTRL);
+      check_register(REG_ORIGIN_LO);
+      check_register(REG_ORIGIN_HI);
+      check_register(REG_SIZE);
+      expect_no_accept = 1'b1;
+      step(30);
+      expect_no_accept = 1'b0;
+      reg_write(REG_CTRL, 1);
+      wait_req_ready(1000, "enable with reset values");
+      settle_config();
+      foreach (zero_list[i]) request(zero_list[i], 6'(i));
+      drain();
+      bring_up(main_config);
+    end
+    sweep();
+  endtask
+
+  task automatic test_reset_both();
+    real core_delay;
+    real fabric_delay;
+    power_up(1'b1);
+    main_config = make_config(12);
+    build_pool(main_config, 0, 32, 2, 1, 1'b0);
+    bring_up(main_config);
+    for (int round = 0; round < 3; round++) begin
+      note($sformatf("reset_both: round %0d", round));
+      fork
+        traffic(150 + int'(model.below(200)));
+        begin
+          step(20 + int'(model.below(100)));
+          reg_write(REG_SIZE, {26'b0, main_config.size});
+          check_register(REG_ORIGIN_LO);
+        end
+      join
+      core_delay = real'(model.below(3000)) / 1000.0;
+      fabric_delay = real'(model.below(3000)) / 1000.0;
+      fork
+        begin
+          #(core_delay);
+          core_reset(4.0 * period_ns);
+        end
+        begin
+          #(fabric_delay);
+          fabric_reset_access(1, REG_ORIGIN_LO, {main_config.origin[24:0], 7'b0});
+        end
+      join
+      offer_first();
+      wait_snp_ready(1000, "after both resets");
+      wait_idle();
+      program_config(main_config);
+      wait_req_ready(1000, "enable after both resets");
+      step(2);
+      check_first_cycle("both resets");
+      settle_config();
+      traffic(150);
+    end
+    sweep();
+  endtask
+
+  // run
+  initial begin
+    int watchdog_ns;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    trace = $test$plusargs("trace");
+    total_accepted = 0;
+    hclk_period_ns = 2.5;
+    hclk_offset_ns = 0.313 + 0.0917 * real'(seed % 13);
+    model = new(64'(seed) * 64'h2545_F491_4F6C_DD1D + 64'(test_name.len()));
+    cycle = 0;
+    hcycle = 0;
+    reset_edges = 0;
+    hreset_edges = 0;
+    request_presenting = 1'b0;
+    request_cap = 12;
+    request_enable = 1'b1;
+    expect_no_accept = 1'b0;
+    last_accept_cycle = 0;
+    snoop_presenting = 1'b0;
+    last_snoop_cycle = 0;
+    fill_active = 1'b0;
+    fill_beat = 0;
+    fabric_hold = 1'b0;
+    fabric_newest_first = 1'b0;
+    rd_ready_percent = 70;
+    fill_gap_percent = 20;
+    fabric_latency_min = 4;
+    fabric_latency_max = 24;
+    read_holding = 1'b0;
+    read_held_id = 0;
+    read_held_addr = 0;
+    last_fill_done = 0;
+    snp_ready_low_run = 0;
+    req_ready_rise = 0;
+    snp_ready_rise = 0;
+    req_ready_previous = 1'b0;
+    snp_ready_previous = 1'b0;
+    window_open = 1'b0;
+    lookup_stalls = 0;
+    snoop_stalls = 0;
+    window_cycles = 0;
+    lookup_ready_low = 0;
+    snoop_ready_low = 0;
+    request_idle = 0;
+    snoop_idle = 0;
+    ahb_address_valid = 1'b0;
+    ahb_data_valid = 1'b0;
+    ahb_error_first = 1'b0;
+    ahb_address_other = 1'b0;
+    ahb_other_wait_states = 0;
+    other_wait = 0;
+    ahb_next_tag = 0;
+    registers = '0;
+    snoop_percent = 30;
+    snoop_hot_percent = 10;
+    random_groups = 1'b0;
+    case_errors = 0;
+    case_name = "";
+    main_config = '0;
+
+    // inputs idle
+    clk = 1'b0;
+    hclk = 1'b0;
+    rst_n = 1'b1;
+    hresetn = 1'b0;
+    req_valid = 1'b0;
+    req_data = '0;
+    snp_valid = 1'b0;
+    snp_addr = '0;
+    fill_valid = 1'b0;
+    fill_id = '0;
+    fill_data = '0;
+    rd_ready = 1'b0;
+    hsel = 1'b0;
+    haddr = '0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hwdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    $display("pwc_tb: test %s seed %0d clk %0.3f ns hclk %0.3f ns offset %0.3f ns",
+             test_name, seed, period_ns, hclk_period_ns, hclk_offset_ns);
+
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(hclk_offset_ns);
+        forever begin
+          #(hclk_period_ns / 2.0);
+          hclk = ~hclk;
+        end
+      end
+    join_none
+
+    // watchdog
+    watchdog_ns = 200000;
+    fork
+      begin
+        #(watchdog_ns * 1.0);
+        $display("[%0d] ERROR watchdog: run did not finish", cycle);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "first_use": test_first_use();
+      "few_lines": test_few_lines();
+      "directed": test_directed();
+      "reset_core": test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "reset_both": test_reset_both();
+      "config": test_config();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("pwc_tb: %0d core cycles, %0d walks, %0d shootdowns, %0d errors",
+             cycle, total_accepted, model.shootdowns, model.errors);
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
