@@ -21,14 +21,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "pwc_tb",
-    "files": ["tb/pwc_ref.sv", "tb/pwc_tb.sv"],
+    "files": [
+      "tb/pwc_bench_pkg.sv",
+      "tb/pwc_ref.sv",
+      "tb/pwc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -48,9 +70,21 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/pwc_ref.sv",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pwc_func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/pwc_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

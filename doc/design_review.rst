@@ -3,7 +3,7 @@ Zipaquira-PWC design review
 =============================
 
 Each row is a fault that a reader showed in the design with a concrete failing case, the change that answers it and the test, run or check that covers it.
-Findings R1 to R12 come from the review of the plan before design work started, and R13 to R16 from a second reading of the plan.
+Findings R1 to R12 come from a review of the architecture before design work started, and R13 to R16 from a second reading of it.
 The message and pipeline models are described in the Protocol models document.
 A bench run is named by its plusargs, and a directed case by the name that the run prints.
 
@@ -22,6 +22,7 @@ A bench run is named by its plusargs, and a directed case by the name that the r
      - The fill's duplicate tag write is at the edge of its tag write, and the victim's row is read two cycles later, together with the bits of responses still in L5 and L6. A response whose line was evicted after its tag read records nothing.
      - * pipeline model
        * bench run test=directed, case r1_victim_hit
+       * bench run test=directed, case model_capture_pipeline
    * - R2
      - high
      - Two hits to one row read it one cycle apart, and each writes back the old row with its own bit, so the second write-back drops the first bit. A displaced read queued with only its own bit also wiped the row.
@@ -34,6 +35,7 @@ A bench run is named by its plusargs, and a directed case by the name that the r
      - An invalidate clears its way only if the newest copy of the row still holds the snoop's tag there.
      - * pipeline model
        * bench run test=directed, case r3_snoop_fill_same_way
+       * bench run test=directed, case model_check_newest_row
    * - R4
      - high
      - A snoop to a walk's secondary group, while the walk hits in its primary group, reran the walk and pushed the primary hit to 12 cycles, over the limit of 8.
@@ -66,6 +68,7 @@ A bench run is named by its plusargs, and a directed case by the name that the r
      - An enable sends one shootdown of all 64 bits if any line was valid since the last invalidation, and snoops are served while the block is disabled.
      - * message model
        * bench run test=directed, case r9_enable_shootdown
+       * bench run test=directed, case model_enable_shootdown
    * - R10
      - high
      - A disable while a walk waited for its fill left the walk undefined. Either an entry of the old table reached a flushed L2 TLB, or the requester never got a response.
@@ -100,7 +103,9 @@ A bench run is named by its plusargs, and a directed case by the name that the r
      - high
      - A fill writes its tag at edge T and evicts line V. The last hit on V read its tag at T-1 and responds at T+3, and V's eviction shootdown follows at T+4, or both leave at T+4 if the extra response register is added. Nothing told the L2 TLB which comes first. A TLB that clears the set group and then installs the response keeps a translation whose dependency bit is spent, and a later store to that entry misses the duplicate tag and sends no shootdown. A TLB that takes two cycles to install fails the same way.
      - A shootdown covers every response that left in the same or an earlier cycle, installed or not, and the L2 TLB must apply it so. If the extra response register is added, shootdowns are delayed by one cycle as well.
-     - bench run test=directed, case r1_victim_hit (response and shootdown order)
+     - * message model
+       * bench run test=directed, case r1_victim_hit (response and shootdown order)
+       * bench run test=directed, case model_cover_sent_responses
    * - R16
      - high
      - While the block is enabled, ``rst_n`` is low for one ``clk`` cycle. The synchronized reset then lasts about 2.4 ns, which can fall between two ``hclk`` edges, so the ``hclk`` side never sees it and sends nothing again. The core's enable stays cleared, software reads enable 1, and ``req_ready`` stays low for good. No minimum reset length was given.

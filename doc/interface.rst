@@ -124,6 +124,8 @@ The block accepts one request and one snoop in every cycle, except as listed her
 * while a configuration change waits for the walks to finish,
 * in reset.
 
+``fill_ready`` is low only from the cycle after the last beat of a fill that will be written until that fill has been written, and in reset.
+
 ``snp_ready`` is low only:
 
 * in a cycle whose probe a fill (two probes) or an invalidate (one probe) takes,
@@ -236,11 +238,8 @@ A snoop names any address that a store or an invalidate changed, and the block c
 A snoop to any other address has no effect.
 
 A shootdown's mask holds the ``l2_group`` bit of every found response that the invalidated or evicted line supplied and that left in the same or an earlier cycle than the shootdown, unless an earlier shootdown of that line already carried it.
-The mask holds no other bits, with two exceptions:
-
-* all 64 bits when the line was marked imprecise, which the workload run counts as ``FIGURE imprecise_shootdowns``,
-* the masks of a snoop hit and an eviction in the same cycle are ORed into one shootdown.
-
+The mask holds no other bits, and no bit twice for one line, except that it holds all 64 bits when the line was marked imprecise.
+The workload and first-use runs count those as ``FIGURE imprecise_shootdowns``.
 A mask of zero sends nothing.
 When the block is enabled and any line was valid since the last tag invalidation, it sends one shootdown with all 64 bits before it invalidates the tags.
 
@@ -349,12 +348,12 @@ Where requests meet
 Case                                        Outcome
 ==========================================  ===============================================================================
 a snoop and a walk on one group             A response that leaves 2 or more cycles after the snoop's acceptance edge is
-                                            built from the group's content as of that snoop or later. A walk whose group is
-                                            snooped is rerun, and it may read the line again. Nothing from the stale group
-                                            leaves later.
+                                            built from the group's content as of that snoop or later. One that leaves 1 cycle
+                                            after may still carry the old entry. A walk whose group is snooped is rerun, and
+                                            it may read the line again. Nothing from the stale group leaves later.
 a snoop and a fill on one set or way        A snoop invalidates a way only if that way still holds the snoop's tag, so a line
                                             filled into the way after the snoop's probe survives. A fill for a walk that a
-                                            snoop reran writes nothing, and the walk reads the line again.
+                                            snoop reran writes nothing, and the walk looks its group up again.
 two walks on one group                      Each walk keeps its own order of lookups and may issue its own read. Their
                                             responses can leave in either order and are told apart by ``id``.
 a response and a shootdown on one line      The shootdown covers every found response of the line that left in the same or
@@ -362,10 +361,14 @@ a response and a shootdown on one line      The shootdown covers every found res
                                             the shootdown never uses the line's old data.
 an eviction and a hit on the victim         The hit's response leaves no later than the eviction's shootdown, and its
                                             ``l2_group`` bit is in that shootdown's mask.
-a snoop hit and an eviction in one cycle    Their masks are ORed into one shootdown.
-two snoops on one line                      The first hit sends the line's bits. A second snoop that probes before the first
-                                            one's invalidate has been written can send a second shootdown, whose mask holds
-                                            only bits of that line.
+a snoop hit and an eviction of one line     When a fill evicts a line that a snoop has hit and not yet invalidated, only the
+                                            snoop's shootdown carries the line's bits, and the eviction sends none. A snoop
+                                            hit's shootdown and an eviction's never leave in one cycle.
+a snoop hit on a line just filled           The mask holds only bits of responses from the new line, never the bits of the
+                                            line that it replaced, even before the new line's dependency row is cleared.
+two snoops on one line                      The line's bits are sent once. A second snoop that hits the line before the first
+                                            one's invalidate has written the tags sends none of the bits that the first
+                                            one carried.
 a configuration change with walks           A disable stops acceptance at once, and the accepted walks finish with the old
 in flight                                   origin and size. A new origin, size or enable waits until they have finished.
 a disable with walks waiting for fills      Every walk finishes with a response, waiting for its fill if needed, and then

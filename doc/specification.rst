@@ -245,6 +245,7 @@ The dependency macro has one port, which serves in this order of priority:
 
 A fill's row clear may start from T+3 when the fill evicted a line, after the victim read, and from T+1 when it did not.
 While a row's clear is waiting, a shootdown read of that row takes the macro row as zero, because the macro still holds the previous line's bits.
+The clear also frees the row's pending slots and clears its imprecise flag.
 
 A shootdown read at edge R forms its mask at R+1 from the macro row, every pending slot of the row, a drain of the same row that has read but not yet written (whose write is then cancelled) and the responses of that row in L5 and L6 at R+1.
 It then frees the row's slots and clears its imprecise flag, and the responses that it took push nothing.

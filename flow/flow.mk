@@ -7,6 +7,7 @@ FLOW_PLATFORM = $(FLOW_WORK)/platform/asap7
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pwc/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/pwc/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/pwc/base
+FLOW_TECH_LEF = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef
 FLOW_THREADS ?= 8
 
 # Yosys maps flops to DFFHQx4, which has no scan twin. The platform sets DONT_USE_CELLS itself,
@@ -17,7 +18,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_SOURCE)/config.mk WORK_HOME=$(FLOW_WORK) PLATFORM_DIR=$(FLOW_PLATFORM) \
 	NUM_CORES=$(FLOW_THREADS) "DONT_USE_CELLS=$(FLOW_DONT_USE)" TMPDIR=/tmp
 
-.PHONY: stack synth floorplan place ci-flow ci-check place-image check-floorplan
+.PHONY: stack synth floorplan place place-report ci-flow ci-check place-image check-floorplan
 
 # derive the seven-layer stack from the installed kit
 stack: $(FLOW_PLATFORM)/stack.txt
@@ -36,6 +37,10 @@ floorplan: stack
 # global and detailed placement
 place: stack
 	$(FLOW_MAKE) place
+
+# timing and area of the placed design
+place-report:
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SOURCE)/report_place.tcl RUN_LOG_NAME_STEM=report_place
 
 # CI flow through global placement and its checks
 ci-flow: stack

@@ -1,7 +1,7 @@
 // Page-table group cache
 
 module pwc #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -236,7 +236,7 @@ module pwc #(
   logic         probe_valid;
   logic [5:0]   probe_set;
   logic         snoop_busy;
-  logic [255:0] dup_rdata;
+  logic [255:0] duplicate_rdata;
   logic         update_write;
   logic [5:0]   update_set;
   logic [255:0] update_row;
@@ -255,7 +255,7 @@ module pwc #(
     .snp_addr(snp_addr),
     .probe_valid(probe_valid),
     .probe_set(probe_set),
-    .dup_rdata(dup_rdata),
+    .duplicate_rdata(duplicate_rdata),
     .snoop_busy(snoop_busy),
     .update_write(update_write),
     .update_set(update_set),
@@ -275,10 +275,10 @@ module pwc #(
   logic [5:0]   tag_addr;
   logic [255:0] tag_wdata;
   logic [255:0] tag_rdata;
-  logic         dup_ce;
-  logic         dup_we;
-  logic [5:0]   dup_addr;
-  logic [255:0] dup_wdata;
+  logic         duplicate_ce;
+  logic         duplicate_we;
+  logic [5:0]   duplicate_addr;
+  logic [255:0] duplicate_wdata;
   logic         data_ce;
   logic         data_we;
   logic [7:0]   data_addr;
@@ -335,11 +335,11 @@ module pwc #(
     .tag_addr(tag_addr),
     .tag_wdata(tag_wdata),
     .tag_rdata(tag_rdata),
-    .dup_ce(dup_ce),
-    .dup_we(dup_we),
-    .dup_addr(dup_addr),
-    .dup_wdata(dup_wdata),
-    .dup_rdata(dup_rdata),
+    .duplicate_ce(duplicate_ce),
+    .duplicate_we(duplicate_we),
+    .duplicate_addr(duplicate_addr),
+    .duplicate_wdata(duplicate_wdata),
+    .duplicate_rdata(duplicate_rdata),
     .data_ce(data_ce),
     .data_we(data_we),
     .data_addr(data_addr),
@@ -368,13 +368,13 @@ module pwc #(
     .rdata(tag_rdata)
   );
 
-  pwc_sram_tag u_dup_tag (
+  pwc_sram_tag u_duplicate_tag (
     .clk(clk),
-    .ce(dup_ce),
-    .we(dup_we),
-    .addr(dup_addr),
-    .wdata(dup_wdata),
-    .rdata(dup_rdata)
+    .ce(duplicate_ce),
+    .we(duplicate_we),
+    .addr(duplicate_addr),
+    .wdata(duplicate_wdata),
+    .rdata(duplicate_rdata)
   );
 
   // Data macros with their fill stages and entry compares
@@ -465,6 +465,7 @@ module pwc #(
   pwc_dep u_dep (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
+    .scan_en(scan_en),
     .s2_hit(s2_hit),
     .s2_set(s2_set),
     .s2_way(s2_way),

@@ -54,11 +54,11 @@ module pwc_array_pipe (
   input  logic [255:0] tag_rdata,
 
   // duplicate tag macro
-  output logic         dup_ce,
-  output logic         dup_we,
-  output logic [5:0]   dup_addr,
-  output logic [255:0] dup_wdata,
-  input  logic [255:0] dup_rdata,
+  output logic         duplicate_ce,
+  output logic         duplicate_we,
+  output logic [5:0]   duplicate_addr,
+  output logic [255:0] duplicate_wdata,
+  input  logic [255:0] duplicate_rdata,
 
   // data macros, write data from the fill stages
   output logic         data_ce,
@@ -232,7 +232,7 @@ module pwc_array_pipe (
 
   assign fill_set = fill_group[12:7];
   assign fill_tag = fill_group[63:13];
-  assign fill_base = newest_row(dup_rdata, fill_set, update_write, update_set, update_row);
+  assign fill_base = newest_row(duplicate_rdata, fill_set, update_write, update_set, update_row);
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
@@ -352,24 +352,24 @@ module pwc_array_pipe (
 
   // Duplicate tag macro port
   always_comb begin
-    dup_ce = 1'b0;
-    dup_we = 1'b0;
-    dup_addr = probe_set;
-    dup_wdata = l1_update_row;
+    duplicate_ce = 1'b0;
+    duplicate_we = 1'b0;
+    duplicate_addr = probe_set;
+    duplicate_wdata = l1_update_row;
     if (flush_write) begin
-      dup_ce = 1'b1;
-      dup_we = 1'b1;
-      dup_addr = flush_row;
-      dup_wdata = '0;
+      duplicate_ce = 1'b1;
+      duplicate_we = 1'b1;
+      duplicate_addr = flush_row;
+      duplicate_wdata = '0;
     end else if (l1_update_valid) begin
-      dup_ce = update_write;
-      dup_we = 1'b1;
-      dup_addr = l1_update_set;
+      duplicate_ce = update_write;
+      duplicate_we = 1'b1;
+      duplicate_addr = l1_update_set;
     end else if (grant_fill) begin
-      dup_ce = 1'b1;
-      dup_addr = fill_set;
+      duplicate_ce = 1'b1;
+      duplicate_addr = fill_set;
     end else if (probe_valid) begin
-      dup_ce = 1'b1;
+      duplicate_ce = 1'b1;
     end
   end
 

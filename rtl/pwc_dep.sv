@@ -3,8 +3,9 @@
 module pwc_dep (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        scan_en,
 
-  // shootdown reads: snoop hit or eviction, one edge ahead of the read
+  // snoop hit or eviction, one edge ahead of its shootdown read
   input  logic        s2_hit,
   input  logic [5:0]  s2_set,
   input  logic [1:0]  s2_way,
@@ -37,12 +38,14 @@ module pwc_dep (
 );
 
   // Pending groups of each row
-  localparam int DEP_ROW_SLOTS = 3;
+  localparam int DEP_ROW_SLOTS = 2;
   localparam int ROWS = 256;
 
   logic [DEP_ROW_SLOTS-1:0] slot_valid [ROWS];
   logic [5:0]               slot_group [ROWS][DEP_ROW_SLOTS];
+  logic [5:0]               push_groups [DEP_ROW_SLOTS];
   logic [ROWS-1:0]          imprecise;
+  logic [ROWS-1:0]          spent;
   logic [ROWS-1:0]          row_pending;
 
   always_comb begin
@@ -210,11 +213,34 @@ module pwc_dep (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Groups of each row, written only by a push into that row through the row's clock gate
+  always_comb begin
     for (int slot = 0; slot < DEP_ROW_SLOTS; slot++) begin
-      if (push_insert && push_slot[slot]) begin
-        slot_group[l6_row][slot] <= l6_l2_group;
+      push_groups[slot] = push_slot[slot] ? l6_l2_group : slot_group[l6_row][slot];
+    end
+  end
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    logic row_load;
+    logic row_clock;
+
+    assign row_load = push_insert & (l6_row == 8'(row));
+
+    pwc_clock_gate u_row_gate (
+      .clk(clk),
+      .enable(row_load | ~rst_sync_n),
+      .scan_en(scan_en),
+      .gclk(row_clock)
+    );
+
+    for (genvar slot = 0; slot < DEP_ROW_SLOTS; slot++) begin : g_slot
+      logic [5:0] group_stored;
+
+      always_ff @(posedge row_clock) begin
+        group_stored <= push_groups[slot];
       end
+
+      assign slot_group[row][slot] = group_stored;
     end
   end
 
@@ -246,6 +272,21 @@ module pwc_dep (
       end
       if (clear_valid) begin
         imprecise[clear_row] <= 1'b0;
+      end
+    end
+  end
+
+  // Rows whose bits a snoop shootdown has sent, until a fill clears the row.
+  // A fill that chose the line as victim before the invalidate was written must not send them again.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || flush_clear) begin
+      spent <= '0;
+    end else begin
+      if (s2_hit) begin
+        spent[sd_request_row] <= 1'b1;
+      end
+      if (clear_valid) begin
+        spent[clear_row] <= 1'b0;
       end
     end
   end
@@ -318,7 +359,8 @@ module pwc_dep (
     end
   end
 
-  // S3, the row read; a row whose clear is still waiting reads as zero
+  // S3 register of the row read
+  // A row whose fill clear still waits, or whose bits a snoop shootdown already sent, reads as zero.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       s3_valid <= 1'b0;
@@ -335,7 +377,7 @@ module pwc_dep (
         s3_merge[l6_l2_group] <= 1'b1;
       end
       s3_imprecise <= imprecise[sd_request_row];
-      s3_cleared <= clear_pending & (clear_pending_row == sd_request_row);
+      s3_cleared <= (clear_pending & (clear_pending_row == sd_request_row)) | spent[sd_request_row];
       s3_drain_bits <= '0;
       if (drain_read_cancel) begin
         s3_drain_bits <= drain_value;

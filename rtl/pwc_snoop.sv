@@ -13,7 +13,7 @@ module pwc_snoop (
   // probe of the duplicate tag macro
   output logic         probe_valid,
   output logic [5:0]   probe_set,
-  input  logic [255:0] dup_rdata,
+  input  logic [255:0] duplicate_rdata,
   output logic         snoop_busy,
 
   // write of the tag rows at the next edge
@@ -93,7 +93,7 @@ module pwc_snoop (
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      way_hit[index] = dup_rdata[64*index + 51] & (dup_rdata[64*index +: 51] == s1_tag);
+      way_hit[index] = duplicate_rdata[64*index + 51] & (duplicate_rdata[64*index +: 51] == s1_tag);
     end
     hit = s1_valid & (|way_hit);
     way = {way_hit[3] | way_hit[2], way_hit[3] | way_hit[1]};
@@ -123,7 +123,7 @@ module pwc_snoop (
     s2_set <= s1_set;
     s2_way <= way;
     s2_tag <= s1_tag;
-    s2_row <= (update_write && update_set == s1_set) ? update_row : dup_rdata;
+    s2_row <= (update_write && update_set == s1_set) ? update_row : duplicate_rdata;
   end
 
   assign snoop_busy = s0_valid | s1_valid | s2_hit;

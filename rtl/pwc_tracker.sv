@@ -229,6 +229,10 @@ module pwc_tracker #(
   end
 
   // Address port shared by re-issues, read requests and fills
+  logic        read_offer_valid;
+  logic [5:0]  read_offer_walk;
+  logic        fill_group_valid;
+  logic        fill_group_needed;
   logic [5:0]  reissue_walk;
   logic        port_reissue;
   logic        port_read;
@@ -337,7 +341,7 @@ module pwc_tracker #(
     assign walk_l2_group[walk] = l2_group_stored;
   end
 
-  // Table bounds: origin, and origin with every hash bit set
+  // Table origin, and the origin with every hash bit set
   logic [63:7] table_origin;
   logic [63:7] table_span;
 
@@ -388,11 +392,10 @@ module pwc_tracker #(
   end
 
   // Read request offer and output register
-  logic       read_offer_valid;
-  logic [5:0] read_offer_walk;
 
-  assign port_read = read_offer_valid & (phase[read_offer_walk[INDEX_WIDTH-1:0]] == PHASE_READ_REQUEST) & (~rd_valid | rd_ready) & ~port_reissue;
-  assign read_load = port_read;
+  // The port's choice must not wait for rd_ready, which arrives late in the cycle.
+  assign port_read = read_offer_valid & (phase[read_offer_walk[INDEX_WIDTH-1:0]] == PHASE_READ_REQUEST) & ~port_reissue & ~fill_group_needed;
+  assign read_load = port_read & (~rd_valid | rd_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -414,42 +417,48 @@ module pwc_tracker #(
   logic       fill_accept;
   logic [1:0] fill_beat;
   logic       fill_keep;
-  logic       fill_keep_now;
+  logic       fill_first;
   logic       fill_full;
   logic       fill_reserved;
   logic       fill_first_keep;
   logic       fill_first_discard;
   logic       fill_ready_register;
 
+  // Beats always load the free fill stages. The fill is kept or dropped in the cycle after its first beat,
+  // from the registered fill_id, so that the late fill port stays out of the walk state.
   assign fill_accept = fill_valid & fill_ready;
-  assign fill_first_keep = (phase[fill_id[INDEX_WIDTH-1:0]] == PHASE_READ_WAIT) & ~rerun_flag[fill_id[INDEX_WIDTH-1:0]];
-  assign fill_first_discard = (phase[fill_id[INDEX_WIDTH-1:0]] == PHASE_READ_WAIT) & rerun_flag[fill_id[INDEX_WIDTH-1:0]];
-  assign fill_keep_now = (fill_beat == 2'd0) ? fill_first_keep : fill_keep;
+  assign fill_first_keep = fill_first & (phase[fill_walk[INDEX_WIDTH-1:0]] == PHASE_READ_WAIT) & ~rerun_flag[fill_walk[INDEX_WIDTH-1:0]];
+  assign fill_first_discard = fill_first & (phase[fill_walk[INDEX_WIDTH-1:0]] == PHASE_READ_WAIT) & rerun_flag[fill_walk[INDEX_WIDTH-1:0]];
 
   always_comb begin
     for (int beat = 0; beat < 4; beat++) begin
-      fill_load[beat] = fill_accept & fill_keep_now & (fill_beat == 2'(beat));
+      fill_load[beat] = fill_accept & (fill_beat == 2'(beat));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       fill_beat <= '0;
+      fill_first <= 1'b0;
       fill_keep <= 1'b0;
       fill_full <= 1'b0;
       fill_reserved <= 1'b0;
       fill_walk <= '0;
       fill_ready_register <= 1'b0;
     end else begin
+      fill_first <= fill_accept & (fill_beat == 2'd0);
       if (fill_accept) begin
         fill_beat <= fill_beat + 2'd1;
         if (fill_beat == 2'd0) begin
-          fill_keep <= fill_first_keep;
+          fill_keep <= 1'b0;
           fill_walk <= fill_id;
         end
         if (fill_beat == 2'd3 && fill_keep) begin
           fill_full <= 1'b1;
         end
+      end
+      if (fill_first) begin
+        fill_keep <= fill_first_keep;
       end
       if (fill_taken) begin
         fill_reserved <= 1'b1;
@@ -467,9 +476,8 @@ module pwc_tracker #(
   assign fill_request = fill_full & ~fill_reserved & fill_group_valid;
 
   // Group address of the fill, taken when the port is free
-  logic fill_group_valid;
-
-  assign fill_group_load = fill_keep & ~fill_group_valid & ((fill_beat != 2'd0) | fill_full) & ~port_reissue & ~port_read;
+  assign fill_group_needed = fill_keep & ~fill_group_valid & ((fill_beat != 2'd0) | fill_full);
+  assign fill_group_load = fill_group_needed & ~port_reissue;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -480,7 +488,7 @@ module pwc_tracker #(
         fill_group <= port_group;
         fill_group_valid <= 1'b1;
       end
-      if (fill_written || (fill_accept && fill_beat == 2'd0)) begin
+      if (fill_written || fill_first) begin
         fill_group_valid <= 1'b0;
       end
     end
@@ -510,12 +518,13 @@ module pwc_tracker #(
         event_phase = rerun_flag[walk] ? PHASE_REISSUE : PHASE_READ_REQUEST;
         event_rerun = 1'b0;
       end
+      // A snoop after the kill decision still restarts the walk from its group
       if (select_done_valid && select_done_walk == 6'(walk)) begin
         event_rerun = 1'b0;
-        if (select_done_killed) begin
-          event_phase = PHASE_REISSUE;
-        end else if (select_done_respond) begin
+        if (select_done_respond) begin
           event_phase = PHASE_IDLE;
+        end else if (select_done_killed || rerun_flag[walk]) begin
+          event_phase = PHASE_REISSUE;
         end else begin
           event_phase = PHASE_REISSUE;
           event_secondary = 1'b1;
@@ -524,7 +533,7 @@ module pwc_tracker #(
       if (read_load && read_offer_walk == 6'(walk)) begin
         event_phase = PHASE_READ_WAIT;
       end
-      if (fill_accept && fill_beat == 2'd0 && fill_id == 6'(walk)) begin
+      if (fill_first && fill_walk == 6'(walk)) begin
         if (fill_first_keep) begin
           event_phase = PHASE_FILLING;
         end
@@ -607,11 +616,11 @@ module pwc_tracker #(
     read_first = '0;
     read_any = 1'b0;
     for (int walk = DEPTH - 1; walk >= 0; walk--) begin
-      if (phase_next[walk] == PHASE_REISSUE && phase[walk] == PHASE_REISSUE) begin
+      if (phase[walk] == PHASE_REISSUE && !(reissue_taken && reissue_offer_walk == 6'(walk))) begin
         reissue_first = 6'(walk);
         reissue_any = 1'b1;
       end
-      if (phase_next[walk] == PHASE_READ_REQUEST && phase[walk] == PHASE_READ_REQUEST) begin
+      if (phase[walk] == PHASE_READ_REQUEST && !(read_load && read_offer_walk == 6'(walk))) begin
         read_first = 6'(walk);
         read_any = 1'b1;
       end
@@ -636,7 +645,7 @@ module pwc_tracker #(
   always_ff @(posedge clk) begin
     if (rst_sync_n) begin
       assert (!(l0_valid && reissue_stage_valid[2]));
-      assert (!(fill_accept && fill_beat == 2'd0 && fill_full));
+      assert (!(fill_accept && fill_full));
     end
   end
 

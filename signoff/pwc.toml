@@ -27,3 +27,43 @@ sdc = ["constraints/pwc_func.sdc", "constraints/pwc_scan.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/pwc_shift.sdc", "constraints/pwc_scan.sdc"]
+
+# scan inserted by the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after floorplan and stitched after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the synchronized core reset comes straight from the rst_n pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.config_request", "u_cfg_sync.count_request"]
+reason = "hclk requests of the configuration and counter handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.config_ack", "u_cfg_sync.count_ack", "u_cfg_sync.config_needed", "u_cfg_sync.core_idle"]
+reason = "clk acknowledges, the request for a register resend after a core reset, and the idle status"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.held_enable", "u_cfg_sync.held_origin", "u_cfg_sync.held_size", "u_cfg_sync.held_select"]
+reason = "held configuration copy and counter select, captured on clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.result_value", "u_cfg_sync.result_error"]
+reason = "counter value held on clk, captured on hclk only after the synchronized acknowledge"

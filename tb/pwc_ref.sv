@@ -8,6 +8,7 @@ class pwc_ref;
   longint now;
   int errors;
   int error_limit;
+  bit trace;
 
   // random source
   bit [63:0] random_state;
@@ -16,6 +17,9 @@ class pwc_ref;
   line_t version_content[bit [72:0]];
   longint version_start[bit [72:0]];
   int version_count[group_t];
+  group_t planned_group[$];
+  int planned_slot[$];
+  bit [127:0] planned_entry[$];
 
   // configuration snapshots taken at every register change
   config_t snapshots[$];
@@ -33,9 +37,11 @@ class pwc_ref;
   // line history
   longint last_read[group_t];
   longint last_snoop[group_t];
+  longint last_snoop_hit[group_t];
   longint set_last_fill[64];
   bit [63:0] pending_bits[group_t];
-  bit [63:0] instance_bits[group_t];
+  bit [63:0] carried_bits[group_t];
+  bit [63:0] doubtful_bits[group_t];
   int residency[group_t];
   bit line_known[group_t];
   group_t set_lines[64][$];
@@ -43,6 +49,7 @@ class pwc_ref;
 
   // snoops awaiting their deadlines
   group_t snoop_line[$];
+  longint snoop_prior[$];
   longint snoop_edge[$];
   bit [63:0] snoop_watch[$];
 
@@ -70,6 +77,7 @@ class pwc_ref;
   int shootdown_latency_max;
   int imprecise_shootdowns;
   int merged_shootdowns;
+  int repeated_shootdowns;
   int shootdowns;
   int flushes;
   int accepted;
@@ -90,6 +98,7 @@ class pwc_ref;
     now = 0;
     errors = 0;
     error_limit = 20;
+    trace = 1'b0;
     fence_index = 0;
     outstanding = 0;
     for (int i = 0; i < 64; i++) begin
@@ -105,6 +114,7 @@ class pwc_ref;
     shootdown_latency_max = 0;
     imprecise_shootdowns = 0;
     merged_shootdowns = 0;
+    repeated_shootdowns = 0;
     shootdowns = 0;
     flushes = 0;
     clear_counts();
@@ -189,6 +199,13 @@ class pwc_ref;
     end
   endfunction
 
+  // entry that the next store to a group writes, for directed cases
+  function void plan_store(group_t g, int slot, bit [127:0] entry);
+    planned_group.push_back(g);
+    planned_slot.push_back(slot);
+    planned_entry.push_back(entry);
+  endfunction
+
   // store to a group
   // Give every entry new translation data and sometimes flip one valid bit, so that old and new content differ.
   function void store(group_t g, longint at);
@@ -201,6 +218,15 @@ class pwc_ref;
     if (chance(25)) begin
       slot = int'(below(8));
       content[slot][0] = ~content[slot][0];
+    end
+    for (int i = 0; i < planned_group.size(); i++) begin
+      if (planned_group[i] == g) begin
+        content[planned_slot[i]] = planned_entry[i];
+        planned_group.delete(i);
+        planned_slot.delete(i);
+        planned_entry.delete(i);
+        break;
+      end
     end
     version_content[version_key(g, version_count[g])] = content;
     version_start[version_key(g, version_count[g])] = at;
@@ -262,10 +288,12 @@ class pwc_ref;
     if (line_known.exists(g)) return;
     line_known[g] = 1'b1;
     pending_bits[g] = 0;
-    instance_bits[g] = 0;
+    carried_bits[g] = 0;
+    doubtful_bits[g] = 0;
     residency[g] = ABSENT;
     last_read[g] = -1000;
     last_snoop[g] = -1000;
+    last_snoop_hit[g] = -1000;
     read_open[g] = 1'b0;
     need_fill_write[g] = 0;
     set_lines[set_of(g)].push_back(g);
@@ -329,7 +357,6 @@ class pwc_ref;
     bit expected_secondary;
     bit [2:0] expected_index;
     bit [127:0] expected_entry;
-    int latency;
     string expected_text;
     rsp = data;
     responses++;
@@ -422,9 +449,9 @@ class pwc_ref;
       need_fill_write[s] = 0;
     end
     if (rsp.found) begin
+      if (trace) $display("[%0d] trace id %0d found in group %h for set group %0d", now, rsp.id, source, l2_group);
       found_responses++;
       pending_bits[source] |= 64'(1) << l2_group;
-      instance_bits[source] |= 64'(1) << l2_group;
       if (!l2_copy[l2_group].exists(source)) l2_copy[l2_group][source] = at;
       log_response_edge.push_back(at);
       log_response_line.push_back(source);
@@ -446,7 +473,10 @@ class pwc_ref;
   // line snapshot for a read the fabric accepted
   function line_t read_accepted(group_t g, longint at);
     know_line(g);
-    if (residency[g] == ABSENT && !read_open[g]) instance_bits[g] = 0;
+    if (residency[g] == ABSENT && !read_open[g]) begin
+      carried_bits[g] = 0;
+      doubtful_bits[g] = 0;
+    end
     last_read[g] = at;
     read_open[g] = 1'b1;
     need_fill_write[g] = 1;
@@ -486,8 +516,10 @@ class pwc_ref;
     know_line(g);
     store(g, at);
     snoops_accepted++;
+    // a snoop soon after a hit on the same line may hit again before the first invalidate lands
     if (residency[g] == RESIDENT) snoop_hits_definite++;
-    if (residency[g] == MAYBE) snoop_hits_maybe++;
+    if (residency[g] == MAYBE || (residency[g] == ABSENT && last_snoop_hit[g] >= at - 8)) snoop_hits_maybe++;
+    if (residency[g] != ABSENT || last_snoop_hit[g] >= at - 8) last_snoop_hit[g] = at;
     residency[g] = ABSENT;
     for (int id = 0; id < 64; id++) begin
       if (walk_active[id]) begin
@@ -500,6 +532,7 @@ class pwc_ref;
         end
       end
     end
+    snoop_prior.push_back(last_snoop[g]);
     last_snoop[g] = at;
     snoop_line.push_back(g);
     snoop_edge.push_back(at);
@@ -507,33 +540,39 @@ class pwc_ref;
   endfunction
 
   // a shootdown leaves the block
+  // A line's shootdown may carry only the set groups that the line still owes. Bits that an eviction shootdown took
+  // from several possible victims at once stay allowed for each of them, because the ports do not name the victim.
   function void shootdown(bit [63:0] mask, longint at);
     bit [63:0] allowed;
-    bit [63:0] carried;
+    bit [63:0] repeated;
+    bit [63:0] owed;
     bit from_snoop;
     bit from_eviction;
     group_t snooped;
     group_t candidates[$];
+    group_t owners[$];
     shootdowns++;
     log_shootdown_edge.push_back(at);
     log_shootdown_mask.push_back(mask);
     if (mask == 0) fail("shootdown with an empty mask");
     allowed = 0;
+    repeated = 0;
     from_snoop = 1'b0;
     from_eviction = 1'b0;
     foreach (snoop_edge[i]) begin
       if (snoop_edge[i] == at - SNOOP_SHOOTDOWN_LATENCY) begin
         snooped = snoop_line[i];
         from_snoop = 1'b1;
-        allowed |= instance_bits[snooped] | pending_bits[snooped];
+        allowed |= owes(snooped);
+        if (snoop_prior[i] >= snoop_edge[i] - 8) repeated = carried_bits[snooped];
       end
     end
     for (int set = 0; set < 64; set++) begin
       if (set_last_fill[set] < at && set_last_fill[set] >= at - EVICTION_WINDOW) begin
         foreach (set_lines[set][i]) begin
-          if ((instance_bits[set_lines[set][i]] | pending_bits[set_lines[set][i]]) != 0) begin
+          if (owes(set_lines[set][i]) != 0) begin
             candidates.push_back(set_lines[set][i]);
-            allowed |= instance_bits[set_lines[set][i]] | pending_bits[set_lines[set][i]];
+            allowed |= owes(set_lines[set][i]);
             from_eviction = 1'b1;
           end
         end
@@ -543,31 +582,46 @@ class pwc_ref;
       flush_seen = 1'b1;
       allowed = '1;
     end
+    // a second snoop to a line whose first invalidate may still wait can read the same row again
+    if ((mask & ~allowed & repeated) != 0) begin
+      repeated_shootdowns++;
+      allowed |= repeated;
+    end
     if ((mask & ~allowed) != 0) begin
       if (mask == '1 && (from_snoop || from_eviction)) begin
         imprecise_shootdowns++;
       end else begin
-        fail($sformatf("shootdown mask %h holds bits %h that no snooped or evicted line supplied (%s)",
+        fail($sformatf("shootdown mask %h holds bits %h that no snooped or evicted line owes (%s)",
                        mask, mask & ~allowed, describe_sources(from_snoop, snooped, candidates)));
       end
     end
     if (from_snoop && from_eviction) begin
-      bit [63:0] eviction_bits;
-      eviction_bits = 0;
+      owed = 0;
       foreach (candidates[i]) begin
-        if (candidates[i] != snooped) eviction_bits |= instance_bits[candidates[i]] | pending_bits[candidates[i]];
+        if (candidates[i] != snooped) owed |= owes(candidates[i]);
       end
-      if ((mask & (instance_bits[snooped] | pending_bits[snooped])) != 0 && (mask & eviction_bits) != 0) begin
-        merged_shootdowns++;
-      end
+      if ((mask & owes(snooped)) != 0 && (mask & owed) != 0) merged_shootdowns++;
     end
-    // carry the bits of every line this shootdown may belong to
-    if (allowed == '1 && mask == '1) begin
-      foreach (pending_bits[g]) pending_bits[g] = 0;
+
+    // carry the bits of the lines this shootdown belongs to
+    // The snooped line's bits are its own. Residual bits name the victim only when one candidate owes them, and
+    // every other candidate's bits in the mask become doubtful, since the ports do not name the victim.
+    if (flush_seen && allowed == '1 && mask == '1) begin
+      foreach (pending_bits[g]) carry(g, mask);
     end else begin
-      if (from_snoop) pending_bits[snooped] &= ~mask;
-      foreach (candidates[i]) pending_bits[candidates[i]] &= ~mask;
+      owed = from_snoop ? owes(snooped) | repeated : 0;
+      if (from_snoop) carry(snooped, mask);
+      foreach (candidates[i]) begin
+        if (candidates[i] != snooped && (owes(candidates[i]) & mask & ~owed) != 0) owners.push_back(candidates[i]);
+      end
+      if (mask != '1 && owners.size() == 1) carry(owners[0], mask);
+      foreach (candidates[i]) begin
+        if (candidates[i] != snooped && !(mask != '1 && owners.size() == 1 && candidates[i] == owners[0])) begin
+          doubt(candidates[i], mask);
+        end
+      end
     end
+
     // the L2 TLB clears every set group of the mask
     for (int b = 0; b < 64; b++) begin
       if (mask[b]) l2_copy[b].delete();
@@ -582,13 +636,30 @@ class pwc_ref;
     end
   endfunction
 
+  // bits a line may still send
+  function bit [63:0] owes(group_t g);
+    return pending_bits[g] | doubtful_bits[g];
+  endfunction
+
+  function void carry(group_t g, bit [63:0] mask);
+    if (trace && (owes(g) & mask) != 0) $display("[%0d] trace group %h sent %h", now, g, owes(g) & mask);
+    carried_bits[g] |= owes(g) & mask;
+    pending_bits[g] &= ~mask;
+    doubtful_bits[g] &= ~mask;
+  endfunction
+
+  function void doubt(group_t g, bit [63:0] mask);
+    if (trace && (pending_bits[g] & mask) != 0) $display("[%0d] trace group %h may have sent %h", now, g, pending_bits[g] & mask);
+    doubtful_bits[g] |= pending_bits[g] & mask;
+    pending_bits[g] &= ~mask;
+  endfunction
+
   function string describe_sources(bit from_snoop, group_t snooped, group_t candidates[$]);
     string text;
-    text = from_snoop ? $sformatf("snooped group %h owes %h", snooped, instance_bits[snooped] | pending_bits[snooped]) :
-                        "no snoop hit due";
+    text = from_snoop ? $sformatf("snooped group %h owes %h, sent %h", snooped, owes(snooped), carried_bits[snooped]) :
+                        "no snoop due";
     foreach (candidates[i]) begin
-      text = {text, $sformatf(", possible victim %h owes %h", candidates[i],
-                              instance_bits[candidates[i]] | pending_bits[candidates[i]])};
+      text = {text, $sformatf(", possible victim %h owes %h", candidates[i], owes(candidates[i]))};
     end
     return text;
   endfunction
@@ -611,6 +682,7 @@ class pwc_ref;
         end
       end
       void'(snoop_line.pop_front());
+      void'(snoop_prior.pop_front());
       void'(snoop_edge.pop_front());
       void'(snoop_watch.pop_front());
     end
@@ -647,7 +719,8 @@ class pwc_ref;
   function void forget_lines();
     foreach (residency[g]) begin
       residency[g] = ABSENT;
-      instance_bits[g] = 0;
+      carried_bits[g] = 0;
+      doubtful_bits[g] = 0;
       read_open[g] = 1'b0;
       need_fill_write[g] = 0;
     end
@@ -663,6 +736,7 @@ class pwc_ref;
     foreach (pending_bits[g]) pending_bits[g] = 0;
     forget_lines();
     snoop_line.delete();
+    snoop_prior.delete();
     snoop_edge.delete();
     snoop_watch.delete();
     flush_window = 1'b0;

@@ -98,7 +98,6 @@ module pwc_tb;
 
   // cycle counts
   longint cycle;
-  longint hcycle;
   int reset_edges;
   int hreset_edges;
 
@@ -107,7 +106,6 @@ module pwc_tb;
   bit [5:0] request_group[$];
   bit request_presenting;
   int request_cap;
-  bit request_enable;
   bit expect_no_accept;
   longint last_accept_cycle;
 
@@ -136,7 +134,6 @@ module pwc_tb;
   bit read_holding;
   bit [5:0] read_held_id;
   bit [63:0] read_held_addr;
-  longint last_fill_done;
 
   // readiness history
   int snp_ready_low_run;
@@ -334,7 +331,6 @@ module pwc_tb;
       if (fill_beat == 4) begin
         if (trace) note($sformatf("trace fill done id %0d group %h", fill_current.id, fill_current.line));
         model.fill_done(fill_current.line, cycle);
-        last_fill_done = cycle;
       end
     end
     snoop_taken = snp_valid && snp_ready;
@@ -380,7 +376,7 @@ module pwc_tb;
     // next request
     if (!request_presenting) begin
       id = free_id();
-      if (request_enable && request_translation.size() > 0 && id >= 0 &&
+      if (request_translation.size() > 0 && id >= 0 &&
           model.outstanding < request_cap) begin
         req_data <= pack_request(6'(id), request_group.pop_front(), request_translation.pop_front());
         req_valid <= 1'b1;
@@ -448,7 +444,6 @@ module pwc_tb;
 
   function automatic void hclock_edge();
     ahb_op_t op;
-    hcycle++;
     if (!hresetn) begin
       hreset_edges++;
       if (hreset_edges >= 2 && (!hreadyout || hresp)) fail("hreadyout low or hresp high during hresetn");
@@ -1313,6 +1308,30 @@ module pwc_tb;
       drain();
     end
     fast_fabric();
+
+    // a walk on its way to the secondary group when a store makes its entry appear in the primary group
+    for (int d = 0; d <= 12; d++) begin
+      translation_t t;
+      translation_t list[$];
+      group_t primary;
+      group_t secondary;
+      make_line(main_config, (39'(20 + d) << 6) | 39'd56, list);
+      t = model.new_translation(main_config, (39'(20 + d) << 6) | 39'd56);
+      primary = primary_group(main_config, t);
+      secondary = secondary_group(main_config, t);
+      model.install_decoy(main_config, t, 1'b0, 2, 0);
+      model.install(main_config, t, 1'b1, 3);
+      request(list[0], 6'd40);
+      request(t, 6'd41);
+      drain();
+      model.plan_store(primary, 2, make_entry(1'b1, 1'b0, t.avpn, model.random64()));
+      request(t, 6'(d));
+      step(d);
+      snoop(primary);
+      drain();
+      snoop(secondary);
+      drain();
+    end
     clear_set();
     case_end();
   endtask
@@ -1530,13 +1549,16 @@ module pwc_tb;
     snoop_hot_percent = 6;
     request_cap = 12;
     note("workload: warm-up");
-    traffic(800);
+    traffic(790);
     note("workload: measuring window");
+    // Count events from ten cycles before the window, because an event takes its slot a few cycles after the
+    // transfer that the model counts.
     fills = model.fills_total;
     hits_definite = model.snoop_hits_definite;
     hits_maybe = model.snoop_hits_maybe;
     secondaries = model.secondary_walks;
     reruns = model.reruns;
+    traffic(10);
     window_open = 1'b1;
     traffic(3000);
     window_open = 1'b0;
@@ -2097,13 +2119,12 @@ module pwc_tb;
     hclk_period_ns = 2.5;
     hclk_offset_ns = 0.313 + 0.0917 * real'(seed % 13);
     model = new(64'(seed) * 64'h2545_F491_4F6C_DD1D + 64'(test_name.len()));
+    model.trace = trace;
     cycle = 0;
-    hcycle = 0;
     reset_edges = 0;
     hreset_edges = 0;
     request_presenting = 1'b0;
     request_cap = 12;
-    request_enable = 1'b1;
     expect_no_accept = 1'b0;
     last_accept_cycle = 0;
     snoop_presenting = 1'b0;
@@ -2119,7 +2140,6 @@ module pwc_tb;
     read_holding = 1'b0;
     read_held_id = 0;
     read_held_addr = 0;
-    last_fill_done = 0;
     snp_ready_low_run = 0;
     req_ready_rise = 0;
     snp_ready_rise = 0;
@@ -2212,8 +2232,9 @@ module pwc_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("pwc_tb: %0d core cycles, %0d walks, %0d shootdowns, %0d errors",
-             cycle, total_accepted, model.shootdowns, model.errors);
+    $display("pwc_tb: %0d core cycles, %0d walks, %0d shootdowns (%0d imprecise, %0d merged, %0d repeating a line's bits), %0d errors",
+             cycle, total_accepted, model.shootdowns, model.imprecise_shootdowns, model.merged_shootdowns,
+             model.repeated_shootdowns, model.errors);
     if (model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

@@ -97,3 +97,4 @@ place_macro -macro_name [$duplicate_tag_macro getName] \
 foreach inst [concat $data_macros $tag_macros $dependency_macros] {
   $inst setPlacementStatus FIRM
 }
+
