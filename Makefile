@@ -4,12 +4,13 @@ SIGNOFF_CONFIG = signoff/pwc.toml
 SIGNOFF_THREADS ?= 8
 CI_CHECKS = lock,design,bench
 
-.PHONY: all bench ci ci-signoff ci-early check-floorplan
+.PHONY: all bench ci ci-signoff ci-early signoff
 
 all: place
 
 include flow/flow.mk
--include model/model.mk
+include signoff/checks.mk
+include model/model.mk
 
 # run the bench through signoff
 bench:
@@ -23,3 +24,9 @@ ci-signoff:
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+# build to GDS, run every sign-off check and the own checks
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) ; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

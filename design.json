@@ -79,7 +79,8 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/pwc_func.sdc"
+      "constraints/pwc_func.sdc",
+      "constraints/pwc_scan.sdc"
     ]
   },
   "goal": null,

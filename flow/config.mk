@@ -49,6 +49,7 @@ export PDN_TCL = $(FLOW_DIR)/hooks/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/detail_place.tcl
 
 # scan

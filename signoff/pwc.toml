@@ -67,3 +67,7 @@ reason = "held configuration copy and counter select, captured on clk only after
 scheme = "qualified"
 from = ["u_cfg_sync.result_value", "u_cfg_sync.result_error"]
 reason = "counter value held on clk, captured on hclk only after the synchronized acknowledge"
+
+# seven-layer stack derived by flow/stack.py
+[platform]
+lef = ["build/flow/platform/asap7/lef/asap7_tech_1x_201209.lef", "build/flow/platform/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/flow/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/flow/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]

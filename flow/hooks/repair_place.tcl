@@ -1,0 +1,6 @@
+# Setup repair before detailed placement
+
+# The placement stage only buffers for slew and load. Its chains of long-wire buffers on the entry
+# select missed the core clock by up to 400 ps, so setup is repaired here on the placed wires.
+estimate_parasitics -placement
+repair_timing_helper -setup
