@@ -24,10 +24,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAM views are typical only, so their delays and checks carry a 10% derate.
+# Both check derates raise the setup and hold times, since a smaller hold time would help.
 set macros [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late 1.10 -cell_delay $macros
-set_timing_derate -early 0.90 -cell_check $macros
+set_timing_derate -early 1.10 -cell_check $macros
 set_timing_derate -late 1.10 -cell_check $macros
 
 # Shift mode selects the scan inputs of every flop and opens every clock gate.

@@ -214,9 +214,15 @@ module pwc_array_pipe (
   assign invalidate_entry = invalidate_base[64*l0_way +: 52];
   assign invalidate_holds = invalidate_entry[51] & (invalidate_entry[50:0] == l0_tag);
 
+  // Clear the way through constant part-selects. A part-select written at a variable offset becomes a shift
+  // with a negative offset in the Yosys netlist, which Verilator reads as offset zero.
   always_comb begin
     invalidate_row = invalidate_base;
-    invalidate_row[64*l0_way +: 64] = '0;
+    for (int way = 0; way < 4; way++) begin
+      if (l0_way == 2'(way)) begin
+        invalidate_row[64*way +: 64] = '0;
+      end
+    end
   end
 
   // Victim choice for a fill from the duplicate row read at its L0 edge
@@ -247,7 +253,11 @@ module pwc_array_pipe (
       end
     end
     fill_row = fill_base;
-    fill_row[64*fill_victim +: 64] = {12'b0, 1'b1, fill_tag};
+    for (int way = 0; way < 4; way++) begin
+      if (fill_victim == 2'(way)) begin
+        fill_row[64*way +: 64] = {12'b0, 1'b1, fill_tag};
+      end
+    end
   end
 
   // L1 update register

@@ -71,3 +71,53 @@ reason = "counter value held on clk, captured on hclk only after the synchronize
 # seven-layer stack derived by flow/stack.py
 [platform]
 lef = ["build/flow/platform/asap7/lef/asap7_tech_1x_201209.lef", "build/flow/platform/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/flow/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/flow/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+# ports that the specification's limits leave out
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.125]
+output_ns = [0.0, 1.125]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["clk", "hclk", "rst_n", "test_mode"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# shift mode keeps the functional budgets
+[[timing.port]]
+name = ["req_*", "rsp_*", "sd_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["snp_*", "fill_*", "rd_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hreadyout", "hrdata*", "hresp"]
+modes = ["shift"]
+input_ns = [0.0, 1.125]
+output_ns = [0.0, 1.125]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

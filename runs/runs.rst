@@ -1,0 +1,22 @@
+====
+Runs
+====
+
+Every run is on ASAP7 with the seven-layer stack, at the 1.176 ns core clock from the first run, with 16 scan chains, clock gates, 5% derate and 35 ps setup uncertainty.
+Slack figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, read after detailed placement.
+Hold is the fast-corner figure before any hold repair.
+
+=====  ==============  =============  ============  ===========  ==========  ==========  ========  =====  ==================  ===========
+Run    RTL             Stage reached  Cells synth.  Cells placed WNS (ps)    TNS (ps)    Hold (ps) DRC    Overflow            Utilization
+=====  ==============  =============  ============  ===========  ==========  ==========  ========  =====  ==================  ===========
+1      a38efd8, 32     detailed place 87,356        89,800       -222.7      -278,648    -13.6     n/a    not routed          61.4%
+2      18:19 RTL, 32   global place   69,443        none         none        none        none      n/a    not routed          none
+3      18:19 RTL, 32   detailed place 69,443        70,200       -64.7       -6,188      -13.5     n/a    not routed          56.5%
+4      aed1ec9, 16     detailed place 60,480        60,544       -402.0      -61,308     -12.9     n/a    not routed          53.4%
+5      aed1ec9, 16     detailed place 60,480        60,544       -42.1       -146.9      -13.0     n/a    not routed          53.4%
+=====  ==============  =============  ============  ===========  ==========  ==========  ========  =====  ==================  ===========
+
+The RTL column gives the commit, or the working state of that time where none was made, and ``TRACKER_DEPTH``.
+Placed cells leave out 6,739 tap and end cells.
+No run has been routed, so there is no DRC count or routing overflow yet.
+The records of the runs that decided something are in this folder.
