@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/pwc.toml
 SIGNOFF_THREADS ?= 8
 CI_CHECKS = lock,design,bench
 
-.PHONY: all bench ci ci-signoff ci-early signoff
+.PHONY: all bench ci ci-signoff ci-early ci-floorplan signoff
 
 all: place
 
@@ -17,13 +17,18 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(CI_CHECKS) --out build/signoff/bench
 
 # run the checks of continuous integration
-ci: ci-signoff ci-flow ci-early check-floorplan
+ci: ci-signoff ci-flow ci-early ci-floorplan
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(CI_CHECKS) --out build/signoff/ci
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+# Macros and halos are only legal after detailed placement, so the floorplan check reads that database.
+ci-floorplan: ci-flow
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-floorplan
 
 # build to GDS, run every sign-off check and the own checks
 signoff: final

@@ -18,7 +18,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_SOURCE)/config.mk WORK_HOME=$(FLOW_WORK) PLATFORM_DIR=$(FLOW_PLATFORM) \
 	NUM_CORES=$(FLOW_THREADS) "DONT_USE_CELLS=$(FLOW_DONT_USE)" TMPDIR=/tmp
 
-.PHONY: stack synth floorplan place place-report ci-flow ci-check place-image check-floorplan
+.PHONY: stack synth floorplan place place-report cts global-route route final ci-flow ci-check place-image \
+	check-floorplan
 
 # derive the seven-layer stack from the installed kit
 stack: $(FLOW_PLATFORM)/stack.txt
@@ -37,6 +38,22 @@ floorplan: stack
 # global and detailed placement
 place: stack
 	$(FLOW_MAKE) place
+
+# clock tree and timing repair
+cts: stack
+	$(FLOW_MAKE) cts
+
+# global routing
+global-route: stack
+	$(FLOW_MAKE) $(FLOW_RESULTS)/5_1_grt.odb
+
+# global and detailed routing, antennas and filler cells
+route: stack
+	$(FLOW_MAKE) route
+
+# final report and GDS
+final: stack
+	$(FLOW_MAKE) finish
 
 # timing and area of the placed design
 place-report:
@@ -59,7 +76,9 @@ place-image:
 	IMAGE_BOXES=$(FLOW_WORK)/3_place.boxes IMAGE_PNG=$(FLOW_WORK)/3_place.png klayout -zz -r $(FLOW_SOURCE)/image.py
 
 # hold the placed design and the flow settings to the floorplan and scan targets
+FLOORPLAN_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
 check-floorplan:
-	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=$(FLOW_SOURCE)/config.mk \
+	CHECK_ODB=$(FLOORPLAN_ODB) CHECK_CONFIG=$(FLOW_SOURCE)/config.mk \
 		CHECK_METRICS=$(FLOW_LOGS)/2_1_floorplan.json CHECK_EDIT=$(CHECK_EDIT) \
 		openroad -no_splash -exit $(FLOW_SOURCE)/../scripts/check_floorplan.tcl
