@@ -4,6 +4,7 @@ Zipaquira-PWC design review
 
 Each row is a fault that a reader showed in the design with a concrete failing case, the change that answers it and the test, run or check that covers it.
 Findings R1 to R12 come from a review of the architecture before design work started, and R13 to R16 from a second reading of it.
+R17 and R18 are counterexamples of the pipeline model, R19 to R21 are faults that the testbench found in the RTL, and R22 is an open point with no fix yet.
 The message and pipeline models are described in the Protocol models document.
 A bench run is named by its plusargs, and a directed case by the name that the run prints.
 
@@ -84,13 +85,13 @@ A bench run is named by its plusargs, and a directed case by the name that the r
    * - R12
      - medium
      - The data macros' clock pins sat at the north end of the channels, 86 um of unbuffered wire from the mouth, which gives about 118 ps of clock slew on M5 against the limit of 60 ps.
-     - The west macro of each pair is R180 and the east one MX, which puts the clock and control pins at the channel mouth.
+     - The west macro of each pair is R180 and the east one MX, which puts the clock and control pins at the channel mouth. The dependency macro is R180 for the same reason, so its clock pin is at its south end.
      - * sign-off check clocks (clock-pin slew)
        * the project's insertion-delay report for each macro clock pin
    * - R13
      - medium
      - 128 cached lines are hit in rotation at one response per cycle, each the first use of an entry. With the buffer of eight whole rows, each response costs the dependency macro a read and a write-back, two accesses per cycle against one. The buffer fills in about 16 cycles, about every second response then flags its line imprecise, and after one pass about half the lines clear all 64 L2 TLB set groups at their next shootdown. A test that accepts a superset of the right mask does not see it.
-     - The buffer is replaced by pending {valid, group} slots indexed by row, which skip a group that the row already holds and are merged into one read and one write of the row. A line is flagged only when its row has no free slot, and a fill clears its new row on the macro. The number of slots a row is sized on the sustained first-use workload.
+     - The buffer is replaced by pending {valid, group} slots indexed by row, which skip a group that the row already holds and are merged into one read and one write of the row. A line is flagged only when its row has no free slot, and a fill clears its new row on the macro. Two slots a row are the least that keep up with the sustained first-use workload.
      - * bench run test=first_use, FIGURE imprecise_shootdowns
        * bench run test=workload
    * - R14
@@ -112,3 +113,37 @@ A bench run is named by its plusargs, and a directed case by the name that the r
      - After its reset the core side asks for the registers with a level that stays high until a transfer completes, so the resend no longer depends on the reset's length. The minimum lengths are 4 ``clk`` cycles for ``rst_n`` and 1 ``hclk`` cycle for ``hresetn``.
      - * bench run test=reset_core (``rst_n`` at its minimum length and in each ``clk`` cycle of a configuration transfer)
        * bench runs test=reset_both, seed=1 and seed=2
+   * - R17
+     - low
+     - Line V is cached and its row holds group 0. A snoop to V is accepted at T-3 and hits at S1, and a fill of line N, which chose V as its victim before the snoop's invalidate was written, writes the tag rows at T. The snoop's shootdown carries group 0 at T+2, and the victim read at T+2 reads the same row, so the eviction shootdown carries group 0 again at T+4. Only extra L2 TLB invalidations result, but a line's mask must not repeat a bit.
+     - A snoop hit marks its dependency row as spent until a fill writes a new line into the row, and a shootdown read of a spent row takes nothing from the macro row. The model's own fix skips the victim read, which gives the same shootdowns.
+     - * pipeline model (switch ``SKIP_SNOOPED_VICTIM``)
+       * bench run test=directed, case model_skip_snooped_victim
+   * - R18
+     - low
+     - Line V is cached with group 0 in its row. A fill of N writes the tag rows at T and evicts V, whose shootdown at T+4 is correct. A snoop to N is accepted at T and hits at S1. N's row clear is due at T+3, but the snoop's S3 read at T+3 has first priority, returns V's old row, and N's shootdown at T+5 carries group 0, which N never supplied.
+     - While a fill's row clear waits, a shootdown read of that row takes the macro row as zero.
+     - * pipeline model (switch ``CLEAR_BYPASS``)
+       * bench run test=directed, case model_clear_bypass
+   * - R19
+     - medium
+     - Found by the testbench. In bench run test=reset_core, a fill completes at edge 1811, a snoop to the new line is accepted at 1816, and the shootdown at 1821 carries a mask of many bits although no response has come from the new line, so no shootdown is due. The mask is the row that the macro held before the fill's zero write, which had not yet been made. The same was seen in bench runs test=random seed=2 and test=few_lines, where the mask held set groups of the older line.
+     - This is the RTL form of R18 and has the same fix in ``pwc_dep``.
+     - * bench run test=reset_core
+       * bench runs test=random seed=2 and test=few_lines
+       * bench run test=directed, case model_clear_bypass
+   * - R20
+     - low
+     - Found by the testbench. An eviction shootdown sent set groups again that a snoop hit on the same line had already carried, for example a mask of 0000000000000001 in bench run test=directed. This is the RTL form of R17.
+     - The spent mark of R17.
+     - * bench run test=directed, cases r3_snoop_fill_same_way, model_check_newest_row and model_skip_snooped_victim
+   * - R21
+     - high
+     - Found by the testbench in bench run test=directed, case snoop_walk_same_group. A walk's primary group P is cached and holds no match, so the walk goes on to its secondary group. A store to P that adds a matching entry is accepted at the walk's L5 edge and hits. The walk answers 12 cycles after the snoop with the secondary group's entry, although it had searched P and the new P holds a match, so a response built from the stale group leaves.
+     - A snoop accepted at the walk's L5 edge marks the walk after the drop decision at L6. A "not found in the primary group" outcome of a marked walk no longer moves it on to the secondary group, and the walk looks P up again.
+     - bench run test=directed, case snoop_walk_same_group
+   * - R22
+     - low
+     - Open. A second snoop to a line is accepted before the first one's invalidate has written the tag rows, seven edges after the first snoop's acceptance. It hits the line again and can send bits that the first snoop's shootdown already carried. Only extra L2 TLB invalidations result, but a line's mask must not repeat a bit. The models allow one snoop in flight and do not reach this case.
+     - No fix yet. The Specification lists it under Known limitations.
+     - No directed case yet. A directed case that sends the second snoop in each cycle of that window and checks the masks exactly would cover it. Every bench run counts such shootdowns on its summary line.

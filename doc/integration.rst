@@ -30,6 +30,7 @@ Obligations of the requester and the L2 TLB
 
 * Never have two walks with one ``id`` outstanding.
 * Hold a slot for each walk that you issue, because ``rsp_valid`` has no ready and can come in any cycle.
+* Set no time limit on a walk. A walk whose group is snooped again and again can be rerun many times, and nothing bounds its latency (see the Specification, section Known limitations).
 * Drive the reserved request bit to zero, and give in ``l2_group`` the set group that will hold the translation.
 * Take ``sd_valid`` in any cycle, and drop every translation in each set group whose bit is set in ``sd_mask``.
 * Apply a shootdown to every translation built from a response that arrived in the same or an earlier cycle, including one that is still being installed. The block sends the response no later than the shootdown that covers it, and relies on this rule for the rest.
@@ -39,6 +40,7 @@ Obligations of the fabric
 
 * Answer each read request with one fill of four beats, beat 0 first, with ``fill_id`` equal to the read's ``rd_id``, and never interleave two fills.
 * Send no fill for an ``rd_id`` that has no outstanding read.
+* Expect a group to be read again under the same ``rd_id`` after its fill. When a snoop reruns a walk that waits for its fill, the block accepts and ignores the beats of that fill, and the walk's next lookup can read the line again.
 * Send a snoop for every store to, and every invalidate of, a line of the page table after its data for a read may already have been taken. Snoops to other addresses are harmless, and a snoop can arrive in any order against the fill of the same line.
 * Keep ``snp_valid``, ``rd_ready`` and ``fill_valid`` to the handshake rules of the Interface document.
 * On the AHB-Lite bus, expect wait states on counter reads and the two-cycle ERROR response of AHB-Lite.

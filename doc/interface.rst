@@ -12,7 +12,7 @@ Parameter
 =================  =======  =========  =================================================
 Name               Default  Legal      Meaning
 =================  =======  =========  =================================================
-``TRACKER_DEPTH``  32       16 to 48   walks held at once, each named by a 6-bit index
+``TRACKER_DEPTH``  16       16 to 48   walks held at once, each named by a 6-bit index
 =================  =======  =========  =================================================
 
 Ports
@@ -124,7 +124,9 @@ The block accepts one request and one snoop in every cycle, except as listed her
 * while a configuration change waits for the walks to finish,
 * in reset.
 
-``fill_ready`` is low only from the cycle after the last beat of a fill that will be written until that fill has been written, and in reset.
+``fill_ready`` is low only from the cycle after the last beat of a kept fill until the edge at which that fill is written, or would be written if it writes nothing, and in reset.
+A fill is kept when the walk of its ``fill_id`` still waits for that read and has not been rerun by a snoop.
+The beats of any other fill are accepted and ignored.
 
 ``snp_ready`` is low only:
 
@@ -147,6 +149,7 @@ snoop hit to its shootdown             5     6      ``FIGURE shootdown_latency_m
 
 The hit latency holds for every primary hit that no snoop reran.
 Secondary hits, misses and reruns take longer, with no fixed bound.
+A walk whose group is snooped again and again can be rerun many times, because re-issues and reads are served lowest walk first with no fairness (see the Specification, section Known limitations).
 
 Walk requests and responses
 ===========================
@@ -239,6 +242,7 @@ A snoop to any other address has no effect.
 
 A shootdown's mask holds the ``l2_group`` bit of every found response that the invalidated or evicted line supplied and that left in the same or an earlier cycle than the shootdown, unless an earlier shootdown of that line already carried it.
 The mask holds no other bits, and no bit twice for one line, except that it holds all 64 bits when the line was marked imprecise.
+The one open exception is a second snoop to a line, described in `Where requests meet`_.
 The workload and first-use runs count those as ``FIGURE imprecise_shootdowns``.
 A mask of zero sends nothing.
 When the block is enabled and any line was valid since the last tag invalidation, it sends one shootdown with all 64 bits before it invalidates the tags.
@@ -362,13 +366,14 @@ a response and a shootdown on one line      The shootdown covers every found res
 an eviction and a hit on the victim         The hit's response leaves no later than the eviction's shootdown, and its
                                             ``l2_group`` bit is in that shootdown's mask.
 a snoop hit and an eviction of one line     When a fill evicts a line that a snoop has hit and not yet invalidated, only the
-                                            snoop's shootdown carries the line's bits, and the eviction sends none. A snoop
-                                            hit's shootdown and an eviction's never leave in one cycle.
+                                            snoop's shootdown carries the line's bits, and the eviction sends none of them. A
+                                            snoop hit's shootdown and an eviction's never leave in one cycle.
 a snoop hit on a line just filled           The mask holds only bits of responses from the new line, never the bits of the
                                             line that it replaced, even before the new line's dependency row is cleared.
-two snoops on one line                      The line's bits are sent once. A second snoop that hits the line before the first
-                                            one's invalidate has written the tags sends none of the bits that the first
-                                            one carried.
+two snoops on one line                      Open. A second snoop that is accepted before the first one's invalidate has
+                                            written the tags, seven edges after the first snoop's acceptance, hits the line
+                                            again and can send some of the bits that the first one carried. No bit that
+                                            the line owes is left out.
 a configuration change with walks           A disable stops acceptance at once, and the accepted walks finish with the old
 in flight                                   origin and size. A new origin, size or enable waits until they have finished.
 a disable with walks waiting for fills      Every walk finishes with a response, waiting for its fill if needed, and then

@@ -11,7 +11,7 @@ A snoop port watches stores and invalidates to the table.
 A snoop that hits invalidates the cached group, reruns every walk that used the group, and sends the L2 TLB a shootdown mask built from the line's dependency bits.
 
 The block is one flat level, ``pwc``, in SystemVerilog, built with OpenROAD-flow-scripts on ASAP7 with the metal stack cut to M1 to M7.
-It runs at 850 MHz (1.176 ns) at the slow corner, with about 48,000 placed cells and 11 SRAM macros.
+It runs at 850 MHz (1.176 ns) at the slow corner with 11 SRAM macros, and its target is about 48,000 placed cells.
 The ports, field layouts, registers and ordering rules that you see from outside are given in the Interface document.
 This document describes how the block produces them.
 
@@ -42,13 +42,13 @@ Level and top module          ``pwc``
 Core clock and reset          ``clk``, ``rst_n`` (active low)
 Fabric clock and reset        ``hclk`` (asynchronous to ``clk``), ``hresetn`` (active low)
 Modes                         ``func``, ``shift`` (both clocks at 10 ns)
-``TRACKER_DEPTH``             walks held by the tracker, default 32, legal 16 to 48
-``DEP_ROW_SLOTS``             pending dependency slots for each row, local parameter of ``pwc_dep``
+``TRACKER_DEPTH``             walks held by the tracker, default 16, legal 16 to 48
+``DEP_ROW_SLOTS``             2 pending dependency slots for each row, a local parameter of ``pwc_dep``
 ============================  ==========================================================
 
 ``TRACKER_DEPTH`` sets the size of the block.
-It is chosen once from the first synthesis to come nearest 48,000 placed cells.
 Only the number of walks in flight depends on it, and the walk index is six bits wide at every legal depth.
+The default of 16 is the legal depth nearest the 48,000-cell target, as derived in `Cells`_.
 
 Units
 -----
@@ -64,7 +64,7 @@ Module                     Function
                            fill id match, re-issue of secondary lookups and replays
 ``pwc_array_pipe``         arbitration of each cycle's array slot, tag read and way compare,
                            data and dependency row addresses, tag row updates, victim choice
-``pwc_entry_match``        entry compare and its register at the channel mouth, one per data macro
+``pwc_entry_match``        entry compare and its register, one per data macro
 ``pwc_select``             first match of eight, response register
 ``pwc_fill_stage``         the 256-bit beat register of one macro pair, one per pair
 ``pwc_snoop``              snoop register, duplicate tag probe and compare, compare with every walk,
@@ -129,7 +129,7 @@ L1     1      both group addresses from ``pwc_hash``
 L2     2      the tag macro takes the set address
 L3     3      hit and way from the four-way compare
 L4     4      the eight data macros take row {set, way}
-L5     5      each entry and its match bit, in ``pwc_entry_match`` beside its macro
+L5     5      each entry and its match bit, in ``pwc_entry_match``
 L6     6      the first match, into ``rsp_valid`` and ``rsp_data`` at the west edge
 =====  =====  ==========================================================================
 
@@ -137,34 +137,53 @@ This gives the fixed hit latency of the Interface document.
 When the primary group's tag hits but no entry matches, the tracker re-issues the walk with its secondary group into a later slot.
 When a group's tag misses, the tracker sends a read request for it, and it replays the lookup after the fill has been written.
 
+Walks and fills
+---------------
+
+A walk's index is taken from a free list at the request's acceptance edge, and it is also the ``rd_id`` of the walk's reads.
+The index returns to the list one cycle after the walk's response leaves.
+Each walk keeps the 39 hash bits of its primary group, and both group addresses are formed again from them through one address port of the tracker.
+That port serves the re-issues first, then the group address of a fill, then the read requests, and its choice does not wait for ``rd_ready``.
+Walks that wait for a re-issue slot or for a read are offered lowest index first.
+
+The four fill stages form one fill buffer.
+Every accepted beat loads its stage, and the fill is kept or discarded in the cycle after its first beat, from the registered ``fill_id``.
+A fill is kept when its walk still waits for that read and has not been marked for rerun, and the beats of a discarded fill are accepted and ignored.
+``fill_ready`` falls after the fourth beat of a kept fill and rises at the edge at which its data rows are written, or would have been written if the fill writes nothing.
+
 Array slots and updates
 =======================
 
 Each cycle has one slot on the tag and data macros and one probe of the duplicate tag macro.
 A slot moves down the pipeline like a lookup, with its tag row at its L2 edge and its data rows at its L4 edge.
-The invalidate, the fills and the re-issued lookups (secondary lookups and replays) compete for one grant per cycle.
-The protocol models pass under every fixed priority among them, and the invalidate goes first.
+The invalidate, the fills and the re-issued lookups (secondary lookups and replays) compete for one slot per cycle.
+A fixed-priority arbiter reserves the slot at edge D-1 and grants it at edge D, with the invalidate first, then the fill, then the re-issue.
+The protocol models pass under every fixed priority among them.
 
 The work of a grant at edge D is placed as follows, where T = D + 3 is the edge of its slot.
 
 ==========================================  =================================  ===========================================
 Work                                        Edges                              Ready held low for acceptance at
 ==========================================  =================================  ===========================================
-fill                                        probe read at T-1, tag rows and    ``req_ready`` at D+1,
-                                            duplicate tag row written at T,    ``snp_ready`` at D+1 and D+2
+fill                                        probe read at T-2, tag rows and    ``req_ready`` at T-2,
+                                            duplicate tag row written at T,    ``snp_ready`` at T-3 and T-1
                                             data rows written at T+2
-invalidate                                  tag rows and duplicate tag row     ``req_ready`` at D+1, ``snp_ready`` at D+2
+invalidate                                  tag rows and duplicate tag row     ``req_ready`` at T-2, ``snp_ready`` at T-1
                                             written at T
-secondary lookup or replay                  tag row read at T                  ``req_ready`` at D+1
+secondary lookup or replay                  tag row read at T                  ``req_ready`` at T-2
 ==========================================  =================================  ===========================================
+
+A snoop hit in S2 at edge a+2 reserves its invalidate at a+3, so the invalidate always has its slot and writes the tag rows at a+7.
+A fill is not granted at D when the grant at D-2 was a fill or an invalidate, because that work writes the duplicate tag at D+1, the edge of the new fill's probe read.
 
 One lookup slot and one snoop probe are available every cycle.
 A fill costs one slot and two probes, an invalidate costs one of each, and no other work costs a probe.
 Fills are at least four cycles apart, because their four beats share one port, so at most one eviction is in flight.
 
-A fill decides whether its group is already present, and which way it replaces, from the newest copy of the tag row at T, never from its own probe's read.
+A fill decides whether its group is already present, and which way it replaces, from its probe read at T-2, with the row of any update to the same set at T-1 taken in its place.
+It therefore works on the newest copy of the tag row at T.
 It replaces the lowest-numbered invalid way, or else the way that a round-robin pointer names, which advances at every fill.
-A fill writes nothing when its group is already present or its walk has been marked for rerun.
+A fill writes nothing when its group is already present or its walk is marked for rerun in the cycle before T.
 An invalidate clears its way only if the newest copy of the row still holds the snoop's tag in that way, so a line filled into the way after the snoop's probe survives.
 Updates to one set are serialized, and an update that follows another to the same set takes its row from the earlier update, never from a stale read of the macro.
 
@@ -172,8 +191,8 @@ A fill that evicts a valid line sends that line's dependency bits as a shootdown
 The victim's dependency row is read at T+2, its mask is formed at T+3 and the shootdown leaves at T+4.
 No snoop can be in S3 at T+2, because the fill's second probe kept it out of S1, so the victim read never meets a snoop's read on the single-port macro.
 The mask takes in the bits of every response that hit the victim before the tag write at T, as described in `Dependency bits`_.
-A fill whose victim has a snoop hit in flight, from that snoop's S1 hit until its invalidate writes the tag rows, skips the victim read and sends no eviction shootdown.
-The snoop's own shootdown covers the line, and the snoop's continuing compare reruns every later walk on it, so a second read would only repeat bits that the snoop already sent.
+A fill can choose as its victim a line that a snoop has hit but whose invalidate has not yet written the tag rows.
+The snoop's own shootdown has then sent the line's bits, so the victim read takes nothing from that row of the macro, as described in `Macro port`_, and the eviction sends no bit a second time.
 
 Snoop pipeline
 ==============
@@ -199,17 +218,40 @@ A hit also requests an invalidate, which takes a later slot and probe as describ
 The copy of the snoop register is kept apart from the original in synthesis and placed beside the tracker, because it drives a compare in every walk.
 The store that a snoop reports takes effect at its S1 edge.
 
-At S1 the snoop is compared with every walk from L1 on, whose group addresses are registered.
-The compare covers both groups of a walk, but a match counts only for a group that the walk has searched or is searching.
-A match on a group that the walk has not reached yet does nothing, so a snoop to the secondary group never delays a primary hit.
-A snoop that hits keeps comparing at every edge from S1 until its invalidate writes the tag rows, which catches every walk that reaches the group in that window.
-A snoop that misses compares only at S1.
-A walk in L0 is not compared, which is safe because the tag and duplicate tag rows change at the same edge, so a walk that reads the tag after S1 sees exactly what the probe saw.
+Snoops against walks
+--------------------
 
-A match sets the walk's rerun flag.
-The flag is cleared when the walk's next lookup reads the tag at L2, unless a compare sets it at that same edge, in which case it stays set.
-A walk with its flag set loses its response at L6 and its read request at L3, and its lookup starts again from the group that matched.
-If its read is already outstanding, it waits for the fill, which then writes nothing, and replays a lookup of its group.
+In the cycle after acceptance, the copy is compared with both groups of every walk whose group addresses are registered, and each match sets that walk's rerun flag at S1.
+The compare works on the 39 hash bits that each walk keeps.
+A snoop address lies in the table when every bit set in the origin is set in the address and the address has no bit set outside the origin and the hashed bits.
+It then names a walk's primary group when it equals the kept bits on the mask bits where the origin is zero, and the secondary group when it equals their complement there.
+This is exact for any origin, because origin and size do not change while a walk is tracked.
+
+A match counts only for a group that the walk has searched or is searching, so a snoop to the secondary group never delays a primary hit.
+
+=====================================  ==================================================================
+Walk                                   Effect of a match
+=====================================  ==================================================================
+looking up a group, or waiting for     A primary match sets the rerun flag and restarts the walk from the
+its read or fill                       primary group. A secondary match sets it only while the walk is on
+                                       its secondary group.
+waiting to send its read               A primary match while the walk is on its secondary group restarts
+                                       it from the primary group. Anything else has no effect.
+waiting for a re-issue slot            A primary match makes the re-issue a lookup of the primary group.
+=====================================  ==================================================================
+
+A read that stands in the read request register at the snoop's acceptance edge or earlier counts as sent.
+
+Walks that register their group addresses after the acceptance edge are not compared.
+They are covered at L3 instead, where a tag hit on the {set, way} of a snoop hit in S2, or of an invalidate whose tag write is still to come, counts as a miss, and the walk reads the line again.
+This check does not compare the tag, so it is conservative, as listed in `Known limitations`_.
+
+A walk with its rerun flag set drops its current pass, so an L3 miss or an L6 outcome is ignored, and it re-issues a lookup from the group that matched.
+When a snoop accepted at edge a marks a walk, the walk's response is dropped if it would load L6 at edge a+2 or later, and a response loaded at a or a+1 leaves.
+An L6 outcome is taken one edge after L6 loads, so a snoop accepted at the walk's L5 edge sets the flag after the drop decision.
+A "not found in the primary group" outcome then does not move the walk on to its secondary group, and the walk looks its primary group up again.
+A rerun walk that waits for its fill discards the fill at its first beat, or, if the fill is already kept, lets it write nothing, and then re-issues a lookup, which normally misses and reads the line again.
+The flag is cleared when the pass ends: at an L3 miss, at the L6 outcome, when the fill is discarded, or at the fill's tag-write slot.
 
 Dependency bits
 ===============
@@ -229,7 +271,9 @@ The next shootdown from a flagged line carries all 64 bits.
 Lookups therefore never stall for dependency work.
 
 A drain takes the rows with pending slots in turn, from a round-robin pointer.
-It reads the macro row at edge c and writes it back at c+1, ORed with every slot of the row pending at c+1, and it frees those slots.
+It reads the macro row at edge c, takes the row's pending slots and frees them at the same edge.
+It writes the row back at c+1, ORed with the groups that it took, or later if a shootdown read or a row clear takes the macro at c+1, in which case a register holds the row.
+A group that arrives after the read waits in a slot for the next visit.
 A drain costs one read and one write however many updates it merges.
 
 Macro port
@@ -237,18 +281,22 @@ Macro port
 
 The dependency macro has one port, which serves in this order of priority:
 
-#. the S3 read of a snoop hit,
-#. the victim read of an eviction (never in the same cycle as an S3 read),
-#. the write of a drain that has already read its row,
+#. a shootdown read, which is the S3 read of a snoop hit or the victim read of an eviction (never both in one cycle),
 #. the zero write of a filled line's row,
-#. the read of a new drain, which does not start while a row clear is waiting.
+#. the write-back of a drain that has read its row,
+#. the read of a new drain, which does not start while a row clear is requested or waiting.
 
-A fill's row clear may start from T+3 when the fill evicted a line, after the victim read, and from T+1 when it did not.
-While a row's clear is waiting, a shootdown read of that row takes the macro row as zero, because the macro still holds the previous line's bits.
-The clear also frees the row's pending slots and clears its imprecise flag.
+A fill that writes a line frees the new row's pending slots and clears its imprecise flag at T+2, and its zero write of the row waits from T+2.
+The zero write reaches the macro at T+3 at the earliest, after the victim read of T+2 when the fill evicted a line.
+While a row's zero write is waiting, a shootdown read of that row takes the macro row as zero, because the macro still holds the previous line's bits.
 
-A shootdown read at edge R forms its mask at R+1 from the macro row, every pending slot of the row, a drain of the same row that has read but not yet written (whose write is then cancelled) and the responses of that row in L5 and L6 at R+1.
+A shootdown read at edge R forms its mask at R+1.
+It takes the macro row, every pending slot of the row, a drain of the same row that has read but not yet written (whose write is then cancelled), the response of that row in L6 in the cycle before R and the responses of that row in L5 and L6 in the cycle after R.
 It then frees the row's slots and clears its imprecise flag, and the responses that it took push nothing.
+
+A snoop hit also marks its row as spent at S2, and the mark stays until a fill writes a new line into the row.
+A later shootdown read of a spent row takes nothing from the macro row.
+This covers a fill that chose the snooped line as its victim before the snoop's invalidate was written, which would otherwise send the line's bits a second time (model_skip_snooped_victim in the Protocol models document, section Findings).
 
 Why the store is indexed by row
 -------------------------------
@@ -260,6 +308,7 @@ The buffer fills within about 16 cycles, after which about every second response
 The read and the write of a visited row cannot be avoided, because the macro has no bit write.
 The only way to serve one update per cycle is to merge at least two updates of a row into each visit, which needs many pending updates held cheaply.
 A queue of {row, group} pairs holds them in 14 bits each, but it must search every entry on every response, drain and shootdown read.
+A queue of 256 entries took 33,039 cells (run 1 in the Runs record).
 A store indexed by row holds the same pairs with no search, and its size follows the number of rows.
 The slots needed for the sustained case are derived in `Sizes and margins`_.
 
@@ -402,26 +451,33 @@ The pipeline model found two faults in the rules as first written, and the fixes
 ==============================  ======================================================  ========================================
 Directed case                   Fault                                                   Rule that answers it
 ==============================  ======================================================  ========================================
-model_skip_snooped_victim       A snoop hit on V reads V's row, a fill then evicts V,   A fill whose victim has a snoop hit in
-                                and the victim read sends V's bits a second time.       flight sends no eviction shootdown.
+model_skip_snooped_victim       A snoop hit on V reads V's row, a fill then evicts V,   An eviction takes nothing from a row
+                                and the victim read sends V's bits a second time.       whose bits a snoop hit has sent.
 model_clear_bypass              A snoop hits a new line N before N's row clear is       A shootdown read of a row whose clear
                                 written, and its mask carries the evicted line's bits.  is waiting takes the row as zero.
 ==============================  ======================================================  ========================================
 
 Both faults only added bits to a mask, so no translation went stale, but each broke the rule that a mask holds exactly the line's bits.
+The model's fix for the first skips the victim read.
+The RTL still makes the read, but the spent mark of `Macro port`_ keeps it from taking the row's bits, which gives the same shootdowns at the ports.
+The model compares a hit snoop with the walks at every edge until its invalidate is written, and clears a rerun flag at the walk's next tag read.
+The RTL compares at S1 only, covers later walks with the check at L3, and clears the flag when the walk's pass ends, as `Snoops against walks`_ describes.
+The RTL also makes the fill's probe read at T-2 rather than T-1, writes a row clear no earlier than T+3 even when the fill evicted nothing, and puts a waiting row clear ahead of a drain's write-back on the macro.
+None of these changes a result at the ports.
 The models also fail, as they should, when the fixes of R1, R3, R9 and the response and shootdown order are turned off, and each of those traces is a directed case as well (model_capture_pipeline, model_check_newest_row, model_enable_shootdown and model_cover_sent_responses).
 
 The models leave these points open, and the testbench covers them instead:
 
 * resets, the configuration transfer and changes of origin or size,
 * more than one set or way, so the victim choice is not modelled,
-* more than one snoop in flight, so two snoops to one line are not modelled.
+* more than one snoop in flight, so two snoops to one line are not modelled, and that case is still open (see `Known limitations`_).
 
 Floorplan
 =========
 
-The core is a rectangle at 1.5:1 and 50% starting utilization, 260.7 um by 173.9 um (derived in `Sizes and margins`_), inside a die of 264.9 um by 178.2 um.
+The core is a rectangle at 1.5:1, 260.7 um by 173.9 um (derived in `Sizes and margins`_ for 50% starting utilization), inside a die of 264.9 um by 178.2 um.
 It is fixed from the first synthesis.
+At ``TRACKER_DEPTH`` 16 the starting utilization is 50.7% and the placed utilization 53.4% (run 5 in the Runs record).
 
 ::
 
@@ -430,7 +486,7 @@ It is fixed from the first synthesis.
    |         | D0 |    | D1 | D2 |    | D3 | D4 |    | D5 | D6 |    | D7 |dep |    |
    | request |R180| ch | MX |R180| ch | MX |R180| ch | MX |R180| ch | MX |R180| ch |
    | and     +----+    +----+----+    +----+----+    +----+----+    +----+----+    |
-   | hash      entry registers, compares and fill stages at the channel mouths     |
+   | hash      entry registers, compares and fill stages, placed freely            |
    |           first-match select                                                  |
    |                                                                               |
    +-----+     array pipe    tracker and snoop copy    dependency slots      +-----+
@@ -443,12 +499,16 @@ West is on the left, and the arrows mark the pin edges of the two tag macros, wh
 The eight data macros stand in one row along the north edge, in four pairs.
 The west macro of each pair is turned R180 and the east one mirrored MX, so that both pin edges face a channel of about 14 um between them, with ``clk``, ``addr_in``, ``ce_in`` and ``we_in`` at the south end of the channel.
 ``rd_out`` runs up the channel.
-Each channel carries its pair's 534 signal pins south to the pair's entry registers, compares and fill stage at the channel mouth.
+Each channel carries its pair's 534 signal pins south to the pair's entry registers, compares and fill stage.
+These cells are not fenced at the channel mouths.
+A fence for each pair made global placement diverge (run 2 in the Runs record), so the fences were taken out and the placer places these cells freely.
+Without the fences, the cells of pairs 0 and 1 sit in the free area north-west of the row rather than at their channel mouths, as the record of run 2 notes, and the floorplan check does not test their position.
 The first-match select and the response register lie between the row and the west edge, so the wire from the farthest pair to the west edge is about 200 um in one cycle.
 The tag macro sits in the south-west corner with its pins facing east, toward the array pipe.
 The duplicate tag macro sits in the south-east corner with its pins facing west, toward the snoop unit.
-The dependency macro ends the row on the east, 18 um from the east edge, with its pins facing that gap and its clock pin at the south end.
-The tracker is one compact block south of the middle of the row, beside the copy of the snoop register.
+The dependency macro ends the row on the east, 18 um from the east edge, with its pins facing that gap.
+It is turned R180 rather than mirrored MY, so that its clock pin is at the south end, near the clock tree, for the reason given under R12 in the Design review.
+The tracker and the copy of the snoop register are meant to lie south of the middle of the row, but no region holds them there, and like every other unit they are placed freely.
 
 =================  ========  ============  =====================  ===================================
 Macro              Count     Orientation   Place                  Pin edge faces
@@ -560,11 +620,12 @@ snoop hit to shootdown             5       6      1
 
 The two cycles of margin on the hit are kept for one more register on the 200 um wire from the farthest pair to the west edge, if placement needs it.
 If that register is added, the shootdown path gets one as well, so that a response still leaves no later than the shootdown that covers it, and the figures become 7 and 6.
+After placement this convergence into the response register is the worst setup path, with a worst slack of -42.1 ps and a total of -146.9 ps at the slow corner (run 5 in the Runs record), so the extra register is the first change to make if routing loses more.
 
 SRAM read stage
 ---------------
 
-The L4 to L5 stage starts at the data macro's clock pin and ends at the entry register beside the channel mouth.
+The L4 to L5 stage starts at the data macro's clock pin and ends at the entry register of ``pwc_entry_match``.
 Of the 1,176 ps cycle, 35 ps go to setup uncertainty and 240 ps to the macro's clock to output, which leaves 901 ps.
 The 5% derate on cells and nets takes about 45 ps of that, and about 100 ps are kept for the entry register's setup and the clock skew between the macro and the register.
 That leaves about 750 ps for the 57-bit compare and the wire down the channel.
@@ -594,13 +655,20 @@ The dependency macro serves one access per cycle, so the drain visits at most on
 In the sustained first-use case, 128 lines are hit in rotation with one found response per cycle, so each row gets one update every 128 cycles.
 The drain keeps up only if it merges two updates at each visit, so each row is visited once every 256 cycles and gets two updates between visits.
 Two slots a row are therefore the least that keep up, with no margin for the cycles that shootdown reads and fill clears take from the drain.
-A third slot gives that margin.
-``DEP_ROW_SLOTS`` is set from the count of imprecise shootdowns that the first-use run prints.
+
+``DEP_ROW_SLOTS`` is 2.
+The first-use run then sends no imprecise shootdown (bench run test=first_use).
+The workload, whose snoops and fills also take the macro, sends 41 to 48 imprecise shootdowns (bench run test=workload).
+A third slot would add cells to a design that is already above its cell target, so the workload's figure stands as a known limitation.
 
 Cells
 -----
 
-The design is about 48,000 placed cells, set through ``TRACKER_DEPTH``, of which about 4,000 are hold cells on macro inputs at the fast corner.
+The target is about 48,000 placed cells, set through ``TRACKER_DEPTH``, of which about 4,000 are expected to be hold cells on macro inputs at the fast corner.
+At a depth of 32, synthesis gave 69,443 cells (run 3 in the Runs record), about 21,000 over the target.
+Depth 16, the smallest legal depth, is the legal depth nearest the target and is the default.
+At 16, synthesis gives 60,480 cells (run 4 in the Runs record) and placement 60,544 (run 5), still about 12,500 above the target.
+Hold has not been repaired in those runs, so the hold cells are not yet among them.
 The specification's ``cells`` of 96,000 is a ceiling, and the sign-off size check allows 1.5 times it.
 SLVT cells are at most 32% of cells, and synthesis uses LVT first.
 
@@ -614,6 +682,24 @@ The M7 pitch of 8 um divides the 40 um lattice of feed points, so every feed poi
 Each data macro is taken at 2.4 mW, each tag macro at 2.0 mW and the dependency macro at 1.2 mW, which adds 8 x 2.4 + 2 x 2.0 + 1.2 = 24.4 mW to the cells' power.
 These macro powers are estimates.
 The limit of 3% of the supply is 21 mV at the typical corner's 0.7 V, on each of VDD and VSS.
+
+Known limitations
+=================
+
+These points are open in the design as it stands.
+
+* Re-issue and read offers go to the lowest walk index first, with no fairness.
+  Under frequent snoops to one group, a walk can be rerun again and again, and each rerun that waits for a fill discards it, so nothing bounds a walk's latency.
+* The check at L3 for a line that a snoop will invalidate compares {set, way} and not the tag.
+  A line refilled into that way while an older invalidate waits counts as a miss and costs one extra read.
+* A rerun walk that waits for its fill re-issues a lookup, which normally misses, instead of reading the line again directly, so it takes one more slot.
+* Two snoops to one line are not settled when the second is accepted before the first one's invalidate writes the tag rows, seven edges after the first snoop's acceptance.
+  The second snoop hits again and can send some of the line's bits a second time.
+  No directed case covers it yet.
+  A directed case that sends the second snoop in each cycle of that window and checks the masks exactly would cover it.
+  Every bench run counts such shootdowns on its summary line as repeating a line's bits.
+* With two slots a row, the workload sends 41 to 48 imprecise shootdowns (bench run test=workload), each of which drops all 64 set groups of the L2 TLB.
+* At the smallest legal depth the design is 60,544 placed cells (run 5 in the Runs record) against the target of about 48,000.
 
 Timing across levels
 ====================

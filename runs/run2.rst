@@ -13,4 +13,4 @@ This run added an exclusive region under each mouth for that pair's ``pwc_entry_
 Global placement diverged with the four fences.
 The cause was not analysed further, and no second attempt with other placer settings was made.
 The fences were taken out again, and the compare cells are placed freely.
-Pairs 0 and 1 then sit in the north-west pocket, which is a departure from the plan that the floorplan check does not test.
+In runs 3 to 5 the compare cells of pairs 0 and 1 sit in the north-west pocket, a departure from the plan that the floorplan check does not test.

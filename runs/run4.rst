@@ -33,5 +33,6 @@ The remaining paths are the same convergence to ``u_select/rsp_data[34]`` (-42 p
 The plan's spare latency allows one more register on the wire from the far pairs, which is the first RTL change to make if routing loses this margin.
 The 16 chains hold 732 or 733 flops each, and chain 15 passes from ``clk`` through a lockup latch to the 198 ``hclk`` flops.
 Hold has not been repaired yet, since clocks are still ideal.
+The project's own checks on run 5's database give the grid 21.5% of the M6 tracks and 18.3% of the M7 tracks (a track counts as taken where a strap or its spacing blocks it), and SLVT 8,263 of 60,544 cells (13.65%).
 
 .. image:: images/run5_place.png

@@ -35,7 +35,7 @@ The run records are in `runs/`, and every figure above comes from commit `cb3713
 
 Closed: the specification, interface and review table (`doc/`), two protocol models that pass and whose fault variants fail (`make model`), the RTL of every unit, the self-checking bench with eleven runs that all pass, the seven-layer stack script, constraints of both modes, the flow through detailed placement with the project's own floorplan, pin, grid, scan and repair hooks, and placed timing within the trial target.
 
-Open items stand in `signoff/pending` and `tb/pending`, each with its figure.
+Open items stand in `signoff/pending`, each with its reason and figure.
 The clock tree, routing, GDS and the full sign-off run have not been done.
 The RTL is not frozen.
 
