@@ -1503,10 +1503,161 @@ module pwc_tb;
     case_end();
   endtask
 
+  // a walk on a group with the top table bits set
+  // Bit 2 of the hash is set in the group under test, so that every mask bit below the top one shows. Small tables
+  // reuse groups, so both groups are snooped out before their entries change.
+  task automatic top_translation(config_t c, bit secondary, output translation_t t);
+    bit [38:0] mask;
+    bit [38:0] index;
+    mask = table_mask(c.size);
+    index = (39'(model.random64()) | (39'(1) << (c.size - 1)) | 39'd4) & mask;
+    if (secondary) index = ~index & mask;
+    t = model.new_translation(c, index);
+    snoop(primary_group(c, t));
+    snoop(secondary_group(c, t));
+    drain();
+    model.clear_group(primary_group(c, t));
+    model.clear_group(secondary_group(c, t));
+    model.install(c, t, secondary, int'(model.below(8)));
+  endtask
+
+  // hold the fabric, let the walk's read be accepted, snoop a group before the fill
+  task automatic snoop_before_fill(translation_t t, group_t g, bit [5:0] l2_group);
+    fabric_hold = 1'b1;
+    request(t, l2_group);
+    wait_reads(1);
+    snoop(g);
+    step(4);
+    fabric_hold = 1'b0;
+    drain();
+  endtask
+
+  // snoops rerun walks for every table size with the top table bits set
+  task automatic case_hash_size_snoop();
+    config_t c;
+    translation_t t;
+    group_t primary;
+    group_t secondary;
+    case_begin("hash_size_snoop");
+    fast_fabric();
+    for (int size = 3; size <= 18; size++) begin
+      c = make_config(size);
+      bring_up(c);
+
+      // primary group snooped while its read waits
+      top_translation(c, 1'b0, t);
+      primary = primary_group(c, t);
+      snoop_before_fill(t, primary, 6'(size));
+
+      // secondary group snooped while its read waits
+      top_translation(c, 1'b1, t);
+      primary = primary_group(c, t);
+      secondary = secondary_group(c, t);
+      request(t, 6'(size));
+      drain();
+      snoop(secondary);
+      drain();
+      snoop_before_fill(t, secondary, 6'(size + 1));
+
+      // secondary group snooped while the primary read waits
+      snoop(primary);
+      drain();
+      snoop_before_fill(t, secondary, 6'(size + 2));
+    end
+    bring_up(main_config);
+    case_end();
+  endtask
+
+  // updates of a row before and after a long idle gap reach the shootdown exactly
+  // Run this first after reset, with one line at a time in rows 64 and up, because the drain must find its own way
+  // to a row that no earlier update touched.
+  task automatic case_dependency_drain_gap();
+    translation_t list[$];
+    group_t line;
+    bit [63:0] expected;
+    bit [63:0] seen;
+    int set;
+    case_begin("dependency_drain_gap");
+    fast_fabric();
+    for (int block = 4; block < 16; block++) begin
+      set = 4 * block + block % 4;
+      make_line(main_config, (39'(block + 3) << 6) | 39'(set), list);
+      line = main_config.origin | {18'b0, (39'(block + 3) << 6) | 39'(set)};
+
+      // two set groups, an idle gap, two more
+      expected = 0;
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < 2; i++) begin
+          request(list[2 * round + i], 6'(block + 15 * (2 * round + i)));
+          expected |= 64'(1) << (block + 15 * (2 * round + i));
+        end
+        drain();
+        if (round == 0) step(600);
+      end
+
+      // snoop the line and compare its mask
+      model.clear_logs();
+      snoop(line);
+      drain();
+      seen = 0;
+      foreach (model.log_shootdown_mask[i]) seen |= model.log_shootdown_mask[i];
+      if (model.log_shootdown_mask.size() != 1 || seen != expected) begin
+        fail($sformatf("set %0d: %0d shootdowns with mask %h, expected one with %h",
+                       set, model.log_shootdown_mask.size(), seen, expected));
+      end
+    end
+    case_end();
+  endtask
+
+  // a snoop of a finished walk's group never reruns the next walk in its tracker slot
+  task automatic case_tracker_slot_reuse();
+    translation_t hit_line[$];
+    translation_t others[8];
+    int caps[7] = '{1, 1, 2, 3, 4, 4, 4};
+    int counts[7] = '{1, 3, 2, 3, 4, 6, 36};
+    int slot;
+    case_begin("tracker_slot_reuse");
+    fast_fabric();
+    make_line(main_config, (39'd77 << 6) | 39'd50, hit_line);
+    request(hit_line[0], 6'd0);
+    drain();
+    for (int k = 0; k < 8; k++) begin
+      others[k] = model.new_translation(main_config, (39'(k + 90) << 6) | 39'(20 + k));
+      model.install(main_config, others[k], 1'b0, k);
+    end
+    slot = 1;
+    for (int offset = -3; offset <= 2; offset++) begin
+      for (int p = 0; p < 7; p++) begin
+        for (int j = 0; j < counts[p] && j < 8; j++) begin
+          // finish walks on the old groups with few in flight
+          request_cap = caps[p];
+          for (int k = 0; k < counts[p]; k++) request(others[k % 8], 6'(k));
+          drain();
+          request_cap = 12;
+
+          // snoop one old group around the cycle that the cached group's request is accepted
+          if (offset < 0) begin
+            snoop(primary_group(main_config, others[j]));
+            step(-offset);
+            request(hit_line[slot], 6'(40 + j));
+          end else begin
+            request(hit_line[slot], 6'(40 + j));
+            step(offset);
+            snoop(primary_group(main_config, others[j]));
+          end
+          slot = slot % 7 + 1;
+          drain();
+        end
+      end
+    end
+    case_end();
+  endtask
+
   task automatic test_directed();
     power_up(1'b0);
     main_config = make_config(12);
     bring_up(main_config);
+    case_dependency_drain_gap();
     case_r1_victim_hit();
     case_r3_snoop_fill_same_way();
     case_r4_snoop_secondary();
@@ -1521,6 +1672,8 @@ module pwc_tb;
     case_r10_disable_with_fills();
     case_r9_enable_shootdown();
     case_model_enable_shootdown();
+    case_tracker_slot_reuse();
+    case_hash_size_snoop();
     sweep();
   endtask
 
