@@ -52,3 +52,4 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 | `make signoff` | the flow to GDS, the whole `signoff run` and the project's own checks |
 
 Build output goes to `build/`, which is not committed.
+From a clean checkout, `make ci` took 27 minutes on this machine with 8 threads, while other runs shared its cores.
