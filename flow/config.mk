@@ -60,6 +60,27 @@ export SCAN_SYNC_FIRST = */first_stage*
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
+# clock tree
+# The tree is built of LVT buffers only, and the tree builder puts its root rule of double spacing on the trunks.
+# Balanced against the deepest gated branch, the stock tree padded every register by 230 ps of delay buffers
+# and reached 500 ps of insertion, so the gated branches are left unbalanced instead.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -no_insertion_delay
+export PRE_CTS_TCL = $(FLOW_DIR)/hooks/clock_tree.tcl
+
+# timing repair after the tree
+# Timing is repaired in the hook once the SDC has been read again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILES = $(SDC_FILE) $(SCAN_SDC_FILE)
+export POST_CTS_TCL = $(FLOW_DIR)/hooks/repair_tree.tcl
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl
+# Timing is repaired once, after the tree, so global routing keeps that netlist.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# final report and GDS
+# The SRAM kit ships no layout, so the macro cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fakeram.*
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/final_report.tcl

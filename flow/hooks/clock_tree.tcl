@@ -1,0 +1,18 @@
+# Clock tree hook
+
+# estimate clock wires on M5
+# The platform estimates clock wires at the lower layers' 51 ohm/um, but the tree is routed on M5 to M7.
+set_wire_rc -clock -layer M5
+
+# take the SRAM clock pins off the clock net
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the flops.
+# They are hung on the register tree once it is built.
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend ::sram_clock_pins $pin
+    $pin disconnect
+  }
+}
+puts "clock tree: took [llength $::sram_clock_pins] SRAM clock pins off the clock net"

@@ -1,0 +1,66 @@
+# Clock tree repair hook
+
+# find the leaves of the ungated core clock
+set block [ord::get_db_block]
+set tree_nets [list [$block findNet clk]]
+set leaf_drivers {}
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  foreach load [[lindex $tree_nets $index] getITerms] {
+    if {![$load isInputSignal] || ![string match BUF* [[[$load getInst] getMaster] getName]]} continue
+    set output [[$load getInst] findITerm Y]
+    if {[$output getNet] eq "NULL"} continue
+    lappend tree_nets [$output getNet]
+    if {[string match clkbuf_leaf_* [[$load getInst] getName]]} {
+      lappend leaf_drivers $output
+    }
+  }
+}
+puts "clock tree: [llength $tree_nets] clk nets, [llength $leaf_drivers] leaves"
+
+# hang each SRAM clock pin on the nearest free leaf
+# One SRAM a leaf keeps the leaf's slew within the clock slew limit.
+foreach pin $::sram_clock_pins {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best_distance inf
+  foreach driver $leaf_drivers {
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_driver $driver
+    }
+  }
+  set leaf_drivers [lsearch -all -inline -not -exact $leaf_drivers $best_driver]
+  $pin connect [$best_driver getNet]
+  puts "clock tree: [[$pin getInst] getName] clocked from [[$best_driver getNet] getName],\
+    [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
+}
+
+# read the constraints again with the tree built
+# Port budgets count from the mean clock arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+foreach sdc $::env(TREE_SDC_FILES) {
+  source $sdc
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# repair setup at SS
+# Skew and long wires leave paths that no sizing closes, and a repair of every failing endpoint
+# ran for over half an hour, so it stops at the worst tenth.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 10 -verbose
+
+# repair hold at FF and SS
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# legalize the repair buffers
+detailed_placement
+check_placement -verbose
+
+# report the repaired timing
+report_tns -max -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end -digits 1
+}
