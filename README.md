@@ -9,7 +9,7 @@ The block is one flat level, `pwc`, in SystemVerilog, built with OpenROAD-flow-s
 ![Placed layout of run 5](runs/images/run5_place.png)
 
 The block is **not signed off**.
-It has been synthesized and placed, and has not yet been routed.
+It has been synthesized and placed, and a clock tree has been built (run 6), but it has not yet been routed.
 
 ## Targets and results
 
