@@ -32,7 +32,11 @@ Insertion delay at SS was 293 to 312 ps at the macros and 244 to 309 ps at the c
 
 The first global route overflowed by up to 186 tracks a tile, on 5,303 tiles, after seven extra iterations.
 The overflow sat on the first nets of the 300 gated branches, which all carried the tree builder's double-spacing rule.
-The rule is now kept on the root trunks only (``clk``, ``hclk`` and their first nets), and global routing was run again.
+The rule is now kept on the root trunks only (``clk``, ``hclk`` and their first nets).
+
+The second global route, with that change and without the flow's incremental repair, had no overflow (M2 35.7%, M4 39.0% and M6 41.9% of capacity used) and took 8.4 minutes.
+Its timing was worse, at -471.6 ps WNS and -442,761 ps TNS at SS, because the skipped repair left long wires with input slews up to 668 ps against a limit of 320 ps, worst in ``u_dep`` and the fill stages.
+A third global route with slew and setup repair was running at the end of this record and is not reported.
 No run has reached detailed routing yet.
 
 The first change for the next run is in the RTL: one more register on the wire from the far data pairs to the response register, which the plan's spare hit latency allows, and fewer, larger clock-gate groups in the entry compare, so that the gated branches are shallower.

@@ -14,12 +14,12 @@ Run    RTL             Stage reached  Cells synth.  Cells placed WNS (ps)    TNS
 3      18:19 RTL, 32   detailed place 69,443        70,200       -64.7       -6,188      -13.5     n/a    not routed          56.5%
 4      aed1ec9, 16     detailed place 60,480        60,544       -402.0      -61,308     -12.9     n/a    not routed          53.4%
 5      aed1ec9, 16     detailed place 60,480        60,544       -42.1       -146.9      -13.0     n/a    not routed          53.4%
-6      ea50527, 16     clock tree     60,480        none         -23.6       -661.5      -102.2    n/a    up to 186 a tile    none
+6      ea50527, 16     global route   60,480        none         -23.6       -661.5      -102.2    n/a    0 (second route)    none
 =====  ==============  =============  ============  ===========  ==========  ==========  ========  =====  ==================  ===========
 
 The RTL column gives the commit, or the working state of that time where none was made, and ``TRACKER_DEPTH``.
 Placed cells leave out 6,739 tap and end cells.
 Run 6 is timed with a built tree and placement parasitics, and its hold figure is after hold repair.
-Its overflow is that of the first global route, which was stopped.
+Its slack figures are those of the tree stage, and its overflow that of the second global route, which had none.
 No run has been routed in detail, so there is no DRC count yet.
 The records of the runs that decided something are in this folder.
