@@ -36,7 +36,9 @@ The rule is now kept on the root trunks only (``clk``, ``hclk`` and their first 
 
 The second global route, with that change and without the flow's incremental repair, had no overflow (M2 35.7%, M4 39.0% and M6 41.9% of capacity used) and took 8.4 minutes.
 Its timing was worse, at -471.6 ps WNS and -442,761 ps TNS at SS, because the skipped repair left long wires with input slews up to 668 ps against a limit of 320 ps, worst in ``u_dep`` and the fill stages.
-A third global route with slew and setup repair was running at the end of this record and is not reported.
+A third global route with slew and setup repair fixed 209 slew violations with 360 buffers, reaching -294.1 ps after slew repair and -88.7 ps during setup repair, when it was stopped for time before hold repair.
+Its worst endpoints were the enable pins of ``u_dep``'s row clock gates (``g_row[40]`` ENA), behind 1.24 ns of enable logic from ``l6_row``.
+Of the congested tiles of the first route, 9,522 entries named ``data_rdata`` nets, in the strip west of the data row.
 No run has reached detailed routing yet.
 
 The first change for the next run is in the RTL: one more register on the wire from the far data pairs to the response register, which the plan's spare hit latency allows, and fewer, larger clock-gate groups in the entry compare, so that the gated branches are shallower.
