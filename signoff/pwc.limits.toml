@@ -79,3 +79,9 @@ max = 0
 [[goal]]
 figure = "bench_snoop_shortfall"
 max = 0
+
+# outline fixed at RTL freeze: synthesized standard cells and macros at 50% starting
+# utilization, 1.5:1, give a core of 260.7 x 173.9 um in a die of 264.9 x 178.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 47210
