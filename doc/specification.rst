@@ -348,13 +348,36 @@ The core side captures the held copy into a pending register on the rising edge 
 Every request therefore gets exactly one acknowledge whatever ``rst_n`` does.
 A capture made while the core side is in reset is not used, and ``cfg_needed`` asks for the registers again.
 
-No transfer starts in the first four ``hclk`` cycles after ``hresetn``.
+No transfer or counter read starts in the first seven ``hclk`` cycles after ``hresetn``.
 ``hresetn`` drops a request that may already have reached the core side, and the acknowledge of that request can still be on its way back.
-A transfer started before it arrives would take that acknowledge as its own.
-From the reset edge, the round trip takes at most three ``clk`` cycles through the request synchronizer, one ``clk`` cycle to the acknowledge and three ``hclk`` cycles back.
-The shortest reset and the four settling cycles take five ``hclk`` cycles, which cover that round trip only while the ``clk`` period is at most half the ``hclk`` period.
-At the specified clocks the round trip is 4 x 1.176 + 3 x 2.5 = 12.20 ns against 12.50 ns.
-In the ``shift`` mode both clocks run at 10 ns, but no transfer matters there.
+A transfer started before it arrives would take that acknowledge as its own, and the core side could miss the new request.
+Only the rise of that acknowledge has to arrive within the settle, because a transfer also waits for the synchronized acknowledge to be low.
+
+The latest rise comes from a request that rose one ``hclk`` cycle before the reset edge.
+With C the ``clk`` period, H the ``hclk`` period and D the delay of each crossing path (at most 1.176 ns in the constraints), it takes these steps from the reset edge:
+
+* the first request flop on ``clk`` captures the request at most one ``clk`` cycle after it arrives, and no later than its drop arrives, which is min(C - H, 0) + D after the reset edge,
+* the second request flop and the acknowledge flop add two ``clk`` cycles,
+* the acknowledge reaches ``hclk`` after D, and its two synchronizer flops add at most two ``hclk`` cycles.
+
+Each first flop is counted up to one whole cycle late, because a sample that falls on a change can resolve either way.
+The first transfer reads the synchronized acknowledge as loaded at the seventh ``hclk`` edge after the reset edge, so the sum must not exceed 7H.
+It is 3C + H + 2D while C is at most H, and 2C + 2H + 2D above that.
+Flop delays and the skew within each clock are left out.
+
+The ``clk`` period must therefore be at most the ``hclk`` period, and the margins are:
+
+====================  ======  ======  =========  =========  ========
+Clocks                C (ns)  H (ns)  Sum (ns)   7H (ns)    Margin
+====================  ======  ======  =========  =========  ========
+specified             1.176   2.5     8.38       17.5       9.12 ns
+limit, C equal to H   2.5     2.5     12.35      17.5       5.15 ns
+====================  ======  ======  =========  =========  ========
+
+The settle still holds up to a ``clk`` period of 5.07 ns, about twice the ``hclk`` period.
+The testbench runs ``hresetn`` in each ``hclk`` cycle of a transfer at the specified clocks and at the limit.
+Its simulation has no crossing delay and no metastability, so a settle that is too short fails there only with ``clk`` well beyond the limit.
+In the ``shift`` mode both clocks run at 10 ns, which is within the rule, and no transfer matters there.
 
 Application on clk
 ------------------
@@ -417,7 +440,7 @@ Both resets
 -----------
 
 Each reset's minimum length holds when both are asserted, and they can be released in either order.
-After both, the core side asks for the registers with ``cfg_needed``, and the slave sends the reset values after its four settling cycles.
+After both, the core side asks for the registers with ``cfg_needed``, and the slave sends the reset values after its seven settling cycles.
 
 Minimum lengths
 ---------------
@@ -426,7 +449,7 @@ Minimum lengths
 Reset        Minimum length                      Condition
 ===========  ==================================  ==============================================
 ``rst_n``    4 ``clk`` cycles (4.704 ns)         ``clk`` running
-``hresetn``  1 ``hclk`` cycle                    ``clk`` running, period at most half ``hclk``'s
+``hresetn``  1 ``hclk`` cycle                    ``clk`` running, period at most ``hclk``'s
 ===========  ==================================  ==============================================
 
 The logic on ``clk`` needs two clean edges with ``rst_sync_n`` low.
@@ -437,7 +460,7 @@ Four cycles of ``rst_n`` therefore give at least five clean edges, so the length
 The configuration handshake sets no bound on ``rst_n``, because the resend is asked for by the ``cfg_needed`` level, and the tag invalidation runs after the release.
 
 Every ``hclk`` flop that holds state has a synchronous reset, so one sampled edge clears the slave, and the forced outputs cover the cycle before it.
-The four settling cycles after release protect a transfer that the reset cut short, and they need ``clk`` running at its normal rate.
+The seven settling cycles after release protect a transfer that the reset cut short, and they need ``clk`` running with a period at most ``hclk``'s.
 
 In test mode, ``rst_sync_n`` comes straight from the ``rst_n`` pin.
 

@@ -33,7 +33,7 @@ module pwc_cfg_sync (
   output logic        cfg_flush_start
 );
 
-  localparam logic [2:0] SETTLE_CYCLES = 3'd4;
+  localparam logic [2:0] SETTLE_CYCLES = 3'd7;
   localparam logic [5:0] SIZE_LIMIT = 6'd39;
 
   // Handshake and status signals between the clocks
@@ -74,7 +74,7 @@ module pwc_cfg_sync (
 
   // Settle after reset
   // An acknowledge that the core side raised for a request cut short by hresetn can still be on its way back,
-  // so no request starts until it would have arrived. Four hclk cycles cover it while clk is the faster clock.
+  // so no request starts until it would have arrived. Seven hclk cycles cover it for a clk period up to twice the hclk period.
   logic [2:0] settle_count;
   logic       settled;
 
