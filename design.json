@@ -61,6 +61,7 @@
       "+test=directed",
       "+test=reset_core",
       "+test=reset_fabric",
+      "+test=reset_fabric +hclk_period_ns=1.176",
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2",
       "+test=config",

@@ -12,6 +12,7 @@ module pwc_tb;
   real period_ns;
   real hclk_period_ns;
   real hclk_offset_ns;
+  real hclk_shift_ns;
 
   // design ports
   logic clk;
@@ -2337,6 +2338,34 @@ module pwc_tb;
     sweep();
   endtask
 
+  // hresetn in each hclk cycle of a transfer, at four phases of hclk against clk
+  // The phase is moved by stretching one hclk cycle, because with equal periods it would never change. The
+  // acknowledge of a request cut short comes back latest when the request rose one hclk cycle before hresetn.
+  task automatic transfer_reset_phases();
+    realtime clk_edge;
+    for (int phase = 0; phase < 4; phase++) begin
+      @(posedge clk);
+      clk_edge = $realtime;
+      @(posedge hclk);
+      note($sformatf("reset_fabric: hresetn across a transfer, hclk edges %0.3f ns after clk edges", $realtime - clk_edge));
+      for (int k = 0; k < 6; k++) begin
+        reg_write(REG_ORIGIN_HI, 32'(model.random64()));
+        repeat (k) @(posedge hclk);
+        fabric_reset(1);
+        wait_idle();
+        check_register(REG_CTRL);
+        check_register(REG_ORIGIN_HI);
+        expect_no_accept = 1'b1;
+        step(20);
+        expect_no_accept = 1'b0;
+        bring_up(main_config);
+        traffic(30);
+      end
+      hclk_shift_ns = hclk_period_ns / 4.0;
+      hstep();
+    end
+  endtask
+
   task automatic test_reset_fabric();
     config_t zero;
     translation_t zero_list[$];
@@ -2418,6 +2447,7 @@ module pwc_tb;
       drain();
       bring_up(main_config);
     end
+    transfer_reset_phases();
     sweep();
   endtask
 
@@ -2471,8 +2501,9 @@ module pwc_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
     trace = $test$plusargs("trace");
     total_accepted = 0;
-    hclk_period_ns = 2.5;
+    if (!$value$plusargs("hclk_period_ns=%f", hclk_period_ns)) hclk_period_ns = 2.5;
     hclk_offset_ns = 0.313 + 0.0917 * real'(seed % 13);
+    hclk_shift_ns = 0.0;
     model = new(64'(seed) * 64'h2545_F491_4F6C_DD1D + 64'(test_name.len()));
     model.trace = trace;
     cycle = 0;
@@ -2559,6 +2590,10 @@ module pwc_tb;
         #(hclk_offset_ns);
         forever begin
           #(hclk_period_ns / 2.0);
+          if (hclk_shift_ns > 0.0) begin
+            #(hclk_shift_ns);
+            hclk_shift_ns = 0.0;
+          end
           hclk = ~hclk;
         end
       end
