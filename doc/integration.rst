@@ -19,7 +19,7 @@ Signal       Requirement                         Notes
 ===========  ==================================  =========================================================
 
 The two resets are independent.
-The ``clk`` period must be at most half the ``hclk`` period, because the configuration transfer waits a fixed four ``hclk`` cycles after ``hresetn`` for an acknowledge that may still be on its way back from ``clk``.
+The ``clk`` period must be at most the ``hclk`` period, because the configuration transfer waits a fixed seven ``hclk`` cycles after ``hresetn`` for an acknowledge that may still be on its way back from ``clk`` (the Specification, section Transfer to clk, gives the margins).
 You can assert them together, and release them in either order.
 The requester, the L2 TLB and the fabric interface on ``clk`` must be reset by the same ``rst_n`` as the block, because ``rst_n`` drops every walk and every outstanding read without a response or a shootdown.
 After ``rst_n``, ``req_ready`` rises only when the 64-cycle reset invalidation has run, the registers have arrived from ``hclk`` and, if CTRL.enable is 1, the enable's own invalidation has run.

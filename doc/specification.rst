@@ -739,6 +739,15 @@ The block is a single flat level, so sign-off times the whole design at once and
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``2d2323b``, the last change to ``rtl/``.
-Runs 8 and 9 in the Runs record build that RTL.
+The RTL was frozen at commit ``2d2323b``, which runs 8 and 9 in the Runs record build.
 After the freeze, an RTL change needs a reason from a report, a review finding or a failing test, and its commit message gives that reason.
+
+==========  ===============================================================  =========================================
+Commit      Change                                                           Reason
+==========  ===============================================================  =========================================
+``c6c5de1`` settle after ``hresetn`` from four to seven ``hclk`` cycles      review finding on the configuration
+                                                                             transfer's clock ratio (R23 in the Design
+                                                                             review record)
+==========  ===============================================================  =========================================
+
+The last change to ``rtl/`` is ``c6c5de1``, and every run from run 10 on builds it.

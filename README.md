@@ -10,7 +10,7 @@ The block is one flat level, `pwc`, in SystemVerilog, built with OpenROAD-flow-s
 
 The block is **not signed off**.
 It has been taken from RTL to GDS and through the whole `signoff run` (run 9), whose verdict is SIGNOFF OPEN: 24 checks pass, and slack, clocks and electrical fail, each listed in `signoff/pending`.
-The RTL is frozen at commit `2d2323b`.
+The RTL was frozen at commit `2d2323b`, and one change has followed, with its review finding: `c6c5de1`, the settle after `hresetn` for the clock ratio (R23 in the Design review record).
 After the freeze, an RTL change needs a reason from a report, a review finding or a failing test, given in its commit message.
 
 ## Targets and results
