@@ -1,7 +1,7 @@
 # Zipaquira-PWC build
 
 SIGNOFF_CONFIG = signoff/pwc.toml
-SIGNOFF_THREADS ?= 8
+SIGNOFF_THREADS := 8
 CI_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: all bench ci ci-signoff ci-early ci-floorplan signoff

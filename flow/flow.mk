@@ -8,7 +8,8 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pwc/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/pwc/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/pwc/base
 FLOW_TECH_LEF = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef
-FLOW_THREADS ?= 8
+# Runs repeat exactly only at one thread count, so the count is fixed here.
+FLOW_THREADS := 8
 
 # Yosys maps flops to DFFHQx4, which has no scan twin. The platform sets DONT_USE_CELLS itself,
 # so the full list goes on the command line.

@@ -8,7 +8,9 @@ CHECK_GDS ?= $(CHECK_RESULTS)/6_final.gds
 CHECK_LOGS ?= $(CHECKS_ROOT)/build/flow/logs/asap7/pwc/base
 CHECK_PLATFORM ?= $(CHECKS_ROOT)/build/flow/platform/asap7
 CHECK_WORK ?= $(CHECKS_ROOT)/build/checks
-CHECK_THREADS ?= 3
+CHECK_THREADS := 3
+# parasitics of the sign-off run, when there is one
+CHECK_SPEF_DIR ?= $(CHECKS_ROOT)/build/signoff/pwc/parasitics
 PYTHON_EXE ?= python3
 CHECK_EDIT ?=
 CHECK_REPLACE ?=
@@ -39,6 +41,7 @@ check-outline:
 check-clock-tree:
 	cd $(CHECKS_ROOT) && CHECK_ODB=$(CHECK_DATABASE) CHECK_PLATFORM=$(CHECK_PLATFORM) \
 		CHECK_WORK=$(CHECK_WORK)/clock_tree CHECK_THREADS=$(CHECK_THREADS) CHECK_MODES="$(CHECK_MODES)" \
+		CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) \
 		CHECK_EDIT=$(CHECK_EDIT) openroad -no_splash -exit scripts/check_clock_tree.tcl
 
 # power grid share of the M6 and M7 tracks
