@@ -184,6 +184,12 @@ set failed [catch {
   }
   puts "clock_tree: constraints $::env(CHECK_SDC)"
 
+  # lift a constant scan enable off the clock gates
+  # The kit's clock gate Liberty puts conditions on its CLK to GCLK arcs that a constant SE disables,
+  # so with scan_en held by case analysis no rising clock reaches a gated register. The tree's
+  # delays do not depend on SE.
+  unset_case_analysis [get_ports scan_en]
+
   # annotate parasitics, extracted when the database is routed
   set routed 0
   foreach net [$block getNets] {
@@ -192,13 +198,17 @@ set failed [catch {
       break
     }
   }
-  if {$routed} {
+  set signoff_spef [expr {[info exists ::env(CHECK_SPEF_DIR)] ? "$::env(CHECK_SPEF_DIR)/$tag.spef" : ""}]
+  if {$routed && $signoff_spef ne "" && [file exists $signoff_spef]} {
+    read_spef $signoff_spef
+    puts "clock_tree: parasitics of the sign-off run, $signoff_spef"
+  } elseif {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set spef $::env(CHECK_WORK)/$corner.$mode.spef
     write_spef $spef
     read_spef $spef
-    puts "clock_tree: parasitics extracted from the routed wires"
+    puts "clock_tree: parasitics extracted from the routed wires, without the via resistances that sign-off sets"
   } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement
@@ -299,8 +309,8 @@ set failed [catch {
     dict for {name item} $sinks {
       lassign $item pin active
       set arrival [get_property $pin arrival_max_$active]
-      if {![string is double -strict $arrival]} {
-        error "no arrival at $name"
+      if {![string is double -strict $arrival] || [string match -nocase *inf* $arrival]} {
+        error "no $active clock arrival at $name"
       }
       set latency [expr {$arrival - [dict get $edge_times $active]}]
       if {$latency > $worst} {
