@@ -270,6 +270,12 @@ module pwc_tb;
     if (model != null) clock_edge();
   end
 
+  // scan enable static in functional runs
+  // The constraints give scan_en paths the tester's period on the strength of this assertion.
+  always @(posedge clk) begin
+    if (model != null && scan_en !== 1'b0) fail("scan_en left low in a functional run");
+  end
+
   function automatic void clock_edge();
     bit request_taken;
     bit snoop_taken;
