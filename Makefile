@@ -9,6 +9,7 @@ CI_CHECKS = lock,design,bench,coverage,mutants
 all: place
 
 include flow/flow.mk
+include flow/views.mk
 include signoff/checks.mk
 include model/model.mk
 
