@@ -25,7 +25,7 @@ clock-report:
 # picture of the tree: macros, tree cells, clock gates, sinks by group and a line from each driver to its loads
 tree-image:
 	cd $(CLOCK_SOURCE) && CLOCK_ODB=$(CLOCK_ODB) CLOCK_PLATFORM=$(CLOCK_PLATFORM) CLOCK_SDC="$(CLOCK_SDC)" \
-		CLOCK_BOXES=$(CLOCK_WORK_HOME)/$(CLOCK_STEM)_tree.boxes CLOCK_THREADS=$(CLOCK_THREADS) \
+		CLOCK_BOXES=$(CLOCK_WORK_HOME)/$(CLOCK_STEM)_tree.boxes \
 		openroad -no_splash -threads $(CLOCK_THREADS) -exit flow/tree_image.tcl
 	CLOCK_BOXES=$(CLOCK_WORK_HOME)/$(CLOCK_STEM)_tree.boxes CLOCK_IMAGE=$(CLOCK_IMAGE) \
 		klayout -zz -r $(CLOCK_SOURCE)/flow/tree_image.py
