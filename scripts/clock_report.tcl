@@ -25,6 +25,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
     set started [clock seconds]
     foreach {corner tag} $corners {
       set ::env(CLOCK_CORNER) $corner
+      set session_start [clock seconds]
       puts "clock_report: $tag corner, constraints $::env(CLOCK_SDC)"
       set session [open "|openroad -no_splash -threads $::env(CLOCK_THREADS) -exit [info script] 2>@1" r]
       set done 0
@@ -45,6 +46,12 @@ if {![info exists ::env(CLOCK_CORNER)]} {
       }
       if {!$done} {
         lappend problems "$tag: no complete result"
+      }
+      puts "clock_report: $tag corner took [expr {[clock seconds] - $session_start}] s"
+
+      # stop at the first corner that fails
+      if {[llength $problems]} {
+        break
       }
     }
     unset ::env(CLOCK_CORNER)
@@ -223,10 +230,14 @@ set failed [catch {
 
   # annotate parasitics, from SPEF, extracted when routed, or estimated
   set routed 0
+  set guided 0
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       set routed 1
       break
+    }
+    if {[llength [$net getGuides]]} {
+      set guided 1
     }
   }
   if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
@@ -246,6 +257,10 @@ set failed [catch {
     }
     read_spef $spef
     set parasitics "parasitics extracted from the routed wires"
+  } elseif {$guided} {
+    source $platform/setRC.tcl
+    estimate_parasitics -global_routing
+    set parasitics "parasitics estimated from global routing"
   } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement
@@ -385,8 +400,9 @@ set failed [catch {
       if {$sink_clock ne $clock_name} {
         continue
       }
+      # An unclocked pin reads an infinite arrival.
       set arrival [get_property $pin arrival_max_$active]
-      if {![string is double -strict $arrival]} {
+      if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
         error "no arrival at $name"
       }
       set latency [expr {$arrival - [dict get $edge_times $active]}]
@@ -398,7 +414,7 @@ set failed [catch {
       # measure the slew at register and macro clock pins
       if {$group ne "gate"} {
         set slew [get_property $pin slew_max]
-        if {![string is double -strict $slew]} {
+        if {![string is double -strict $slew] || abs($slew) > 1e20} {
           error "no slew at $name"
         }
         incr slew_count
