@@ -14,6 +14,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
     if {![file exists $::env(CLOCK_ODB)]} {
       error "no database $::env(CLOCK_ODB)"
     }
+    file delete -force $::env(CLOCK_REPORT)
     set work $::env(CLOCK_WORK)
     file mkdir $work
     file delete -force $work/extracted.spef
@@ -37,7 +38,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
         } elseif {[regexp {^RESULT (.*)$} $line -> item]} {
           dict lappend results $tag $item
         }
-        if {[regexp {^(clock_report|RESULT|\[ERROR|Error)} $line]} {
+        if {[regexp {^(clock_report|RESULT problem|\[ERROR|Error)} $line]} {
           puts "  $line"
         }
       }
