@@ -357,6 +357,13 @@ set failed [catch {
     puts "clock_report: $clock_name reaches [dict size $tree] pins"
   }
 
+  # check that a clock reaches every register clock pin
+  foreach name [dict keys $registers] {
+    if {![dict exists $sinks $name]} {
+      error "no clock reaches $name"
+    }
+  }
+
   # find the port registers through the timing graph
   # Test ports reach every scan flop, so only the clock and test ports are left out.
   set ports {}
