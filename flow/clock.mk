@@ -13,7 +13,7 @@ CLOCK_IMAGE ?= $(CLOCK_WORK_HOME)/$(CLOCK_STEM)_tree.png
 
 .PHONY: clock-report tree-image
 
-# insertion delay by sink group, port-register spread, clock-pin slew and tree counts at SS, TT and FF
+# report the clock tree at SS, TT and FF
 # CLOCK_SPEF names a folder of SS.spef, TT.spef and FF.spef to read instead of extracting.
 clock-report:
 	mkdir -p $(dir $(CLOCK_REPORT))
@@ -22,7 +22,7 @@ clock-report:
 		CLOCK_REPORT=$(CLOCK_REPORT) CLOCK_THREADS=$(CLOCK_THREADS) \
 		openroad -no_splash -exit scripts/clock_report.tcl
 
-# picture of the tree: macros, tree cells, clock gates, sinks by group and a line from each driver to its loads
+# draw the clock tree with a flyline from each driver to its loads
 tree-image:
 	cd $(CLOCK_SOURCE) && CLOCK_ODB=$(CLOCK_ODB) CLOCK_PLATFORM=$(CLOCK_PLATFORM) CLOCK_SDC="$(CLOCK_SDC)" \
 		CLOCK_BOXES=$(CLOCK_WORK_HOME)/$(CLOCK_STEM)_tree.boxes \

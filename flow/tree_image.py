@@ -3,7 +3,7 @@
 import os
 import pya
 
-# colours by kind, drawn in this order, with a legend label
+# colours and legend labels in drawing order
 STYLES = {"die": (0x000000, 1, ""), "macro": (0xc8d0e0, 0, "macros"), "leaf": (0xb0b0b0, 1, ""),
           "trunk": (0x2040a0, 1, ""), "free": (0x20a040, 0, "free flops"), "gated": (0xe0a020, 0, "gated flops"),
           "port": (0xd02020, 0, "port registers"), "dummy": (0x808080, 0, "dummy loads"),
