@@ -10,6 +10,7 @@ all: place
 
 include flow/flow.mk
 include flow/views.mk
+include flow/clock.mk
 include signoff/checks.mk
 include model/model.mk
 
@@ -38,4 +39,5 @@ SIGNOFF_RECORD ?=
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) ; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-views || status=1; \
 	exit $$status
