@@ -224,16 +224,84 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set soft 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    incr soft
+puts "check: halos"
+
+# check that no row enters a channel, between the macros of a pair and east of the dependency macro
+set channels {}
+for {set pair 0} {$pair < [llength $data] / 2} {incr pair} {
+  lassign [corners [[lindex $data [expr {2 * $pair}]] getBBox]] x0 y0 x1 y1
+  lassign [corners [[lindex $data [expr {2 * $pair + 1}]] getBBox]] u0 v0 u1 v1
+  lappend channels [list "pair $pair" [list [expr {$x1 + 1}] [expr {max($y0, $v0) + 1}] [expr {$u0 - 1}] \
+    [expr {min($y1, $v1) - 1}]]]
+}
+foreach inst $dependency {
+  lassign [corners [$inst getBBox]] x0 y0 x1 y1
+  lappend channels [list "east of the dependency macro" [list [expr {$x1 + 1}] [expr {$y0 + 1}] \
+    [expr {round($core_right * $micron) - 1}] [expr {$y1 - 1}]]]
+}
+foreach item $channels {
+  lassign $item name box
+  foreach row [$block getRows] {
+    if {[overlap $box [corners [$row getBBox]]]} {
+      fail "row [$row getName] enters the channel of $name"
+      break
+    }
   }
 }
-if {$soft < 5} {
-  fail "found $soft soft blockages, expected one in each of the four channels and one east of the dependency macro"
+puts "check: [llength $channels] channels free of rows"
+
+# check that each pair's region holds its entry compares and fill stage below the channel mouth
+for {set pair 0} {$pair < [llength $data] / 2} {incr pair} {
+  set region [$block findRegion "pair_mouth_$pair"]
+  if {$region eq "NULL"} {
+    fail "no region pair_mouth_$pair"
+    continue
+  }
+  set boxes [$region getBoundaries]
+  set channel [lindex [lindex $channels $pair] 1]
+  set mouth [expr {([lindex $channel 0] + [lindex $channel 2]) / 2}]
+  set found 0
+  set members 0
+  set outside 0
+  foreach box $boxes {
+    if {[$box xMin] < $mouth && $mouth < [$box xMax] && [$box yMax] <= [lindex $channel 1]} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    fail "region pair_mouth_$pair lies off the mouth of its channel"
+  }
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp "^(g_entry\\\[([expr {2 * $pair}]|[expr {2 * $pair + 1}])\\\]\\.u_entry_match|g_pair\\\[$pair\\\]\\.u_fill_stage)/" $name]} {
+      continue
+    }
+    incr members
+    set group [$inst getGroup]
+    if {$group eq "NULL" || [$group getName] ne "pair_mouth_$pair"} {
+      fail "[$inst getName] is not in the group of pair $pair"
+      continue
+    }
+    if {[$inst isPlaced]} {
+      set inside 0
+      foreach box $boxes {
+        if {[$inst getBBox] ne "" && [overlap [corners [$inst getBBox]] [corners $box]]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        incr outside
+      }
+    }
+  }
+  if {$members == 0} {
+    fail "pair $pair has no entry compare or fill stage cells"
+  }
+  if {$outside} {
+    fail "$outside cells of pair $pair lie outside its region"
+  }
 }
-puts "check: halos and channel blockages"
+puts "check: entry compares and fill stages in their pairs' regions"
 
 # check the pins by edge and layer
 proc pin_place {bterm} {

@@ -1,5 +1,43 @@
 # Macro placement
 
+# Remove the rows inside a box, keeping the parts of each row on either side.
+# Placement blockages would serve, but the global placer counts every blockage of the core as
+# fixed area inside each placement region, and a region then shows negative utilization and diverges.
+proc macros_cut_rows {block left bottom right top} {
+  set micron [$block getDbUnitsPerMicron]
+  set box_left [expr {round($left * $micron)}]
+  set box_right [expr {round($right * $micron)}]
+  set box_bottom [expr {round($bottom * $micron)}]
+  set box_top [expr {round($top * $micron)}]
+  set cut 0
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMax] <= $box_bottom || [$bounds yMin] >= $box_top
+        || [$bounds xMax] <= $box_left || [$bounds xMin] >= $box_right} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    lassign [$row getOrigin] x y
+    set orient [$row getOrient]
+    set sites [$row getSiteCount]
+    odb::dbRow_destroy $row
+    incr cut
+
+    # keep the whole sites left and right of the box
+    set left_sites [expr {($box_left - $x) / $site_width}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $left_sites $site_width
+    }
+    set right_start [expr {$x + (($box_right - $x + $site_width - 1) / $site_width) * $site_width}]
+    set right_sites [expr {$sites - ($right_start - $x) / $site_width}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $right_start $y $orient HORIZONTAL \
+        $right_sites $site_width
+    }
+  }
+  return $cut
+}
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set micron [$block getDbUnitsPerMicron]
@@ -71,8 +109,8 @@ for {set pair 0} {$pair < 4} {incr pair} {
   place_macro -macro_name [$west getName] -location [list $x $row_bottom] -orientation R180
   place_macro -macro_name [$east getName] -location [list [expr {$x + $data_width + $channel}] $row_bottom] \
     -orientation MX
-  create_blockage -region [list [expr {$x + $data_width}] $row_bottom [expr {$x + $data_width + $channel}] \
-    $core_top] -soft
+  set cut [macros_cut_rows $block [expr {$x + $data_width}] $row_bottom [expr {$x + $data_width + $channel}] $core_top]
+  puts "macros: channel of pair $pair keeps no rows, $cut rows cut"
 }
 
 # place the dependency macro at the east end of the row, pins facing east
@@ -80,8 +118,8 @@ set dependency_left [expr {$row_left + 4 * $pair_width}]
 set dependency_bottom [expr {$core_top - $dependency_height}]
 place_macro -macro_name [[lindex $dependency_macros 0] getName] \
   -location [list $dependency_left $dependency_bottom] -orientation R180
-create_blockage -region [list [expr {$dependency_left + $dependency_width}] $dependency_bottom \
-  $core_right $core_top] -soft
+set cut [macros_cut_rows $block [expr {$dependency_left + $dependency_width}] $dependency_bottom $core_right $core_top]
+puts "macros: channel east of the dependency macro keeps no rows, $cut rows cut"
 
 # place the tag macro in the south-west, pins facing east
 set tag_margin 20.0
@@ -98,3 +136,8 @@ foreach inst [concat $data_macros $tag_macros $dependency_macros] {
   $inst setPlacementStatus FIRM
 }
 
+
+# hold each pair's entry compares and fill stage at its channel mouth
+source [file join [file dirname [info script]] .. regions.tcl]
+regions_create_pairs $::env(PAIR_REGION_TYPE) $::env(PAIR_REGION_WIDTH) $::env(PAIR_REGION_HEIGHT) \
+  $::env(MACRO_ROWS_HALO_Y)

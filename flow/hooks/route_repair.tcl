@@ -1,8 +1,11 @@
 # Global route repair hook
 
+source [file join [file dirname [info script]] .. regions.tcl]
+
 # repair slew and capacitance on the global routes
 repair_design -slew_margin 0 -cap_margin 0 -verbose
 global_route -start_incremental
+regions_adopt_buffers
 detailed_placement
 global_route -end_incremental
 
@@ -12,6 +15,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 10 -verbose
 global_route -start_incremental
+regions_adopt_buffers
 detailed_placement
 global_route -end_incremental
 
