@@ -43,6 +43,10 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+# A region under each pair's channel mouth holds its entry compares and fill stage, 240 um2 a pair.
+export PAIR_REGION_TYPE ?= EXCLUSIVE
+export PAIR_REGION_WIDTH = 40
+export PAIR_REGION_HEIGHT = 16
 export IO_CONSTRAINTS = $(FLOW_DIR)/hooks/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/hooks/pdn.tcl
 
@@ -62,9 +66,12 @@ export SETUP_SLACK_MARGIN = 0
 
 # clock tree
 # The tree is built of LVT buffers only, and the tree builder puts its root rule of double spacing on the trunks.
-# Balanced against the deepest gated branch, the stock tree padded every register by 230 ps of delay buffers
-# and reached 500 ps of insertion, so the gated branches are left unbalanced instead.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -no_insertion_delay
+# Each clock gate is split into one gate for each cluster of at most 16 registers within 24 um, placed with
+# its cluster, so that gated and free registers sit at the same depth and the tree is built balanced.
+export CLOCK_GATE_MASTER = ICGx5_ASAP7_75t_L
+export CLOCK_GATE_SINKS = 16
+export CLOCK_GATE_SPAN = 24
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/hooks/clock_tree.tcl
 
 # timing repair after the tree

@@ -1,5 +1,20 @@
 # Clock tree hook
 
+source [file join [file dirname [info script]] .. clock_gates.tcl]
+source [file join [file dirname [info script]] .. regions.tcl]
+
+# split the clock gates into one for each local cluster of registers
+clock_gates_split $::env(CLOCK_GATE_MASTER) $::env(CLOCK_GATE_SINKS) $::env(CLOCK_GATE_SPAN)
+global_connect
+
+# keep new buffers in their loads' region at the tree stage's legalization
+# The stock tree stage legalizes right after building the tree, with no hook between the two.
+rename detailed_placement regions_stock_detailed_placement
+proc detailed_placement {args} {
+  regions_adopt_buffers
+  regions_stock_detailed_placement {*}$args
+}
+
 # estimate clock wires on M5
 # The platform estimates clock wires at the lower layers' 51 ohm/um, but the tree is routed on M5 to M7.
 set_wire_rc -clock -layer M5

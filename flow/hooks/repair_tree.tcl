@@ -36,6 +36,18 @@ foreach pin $::sram_clock_pins {
     [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
 }
 
+# clock each lockup latch from the leaf of the flop that launches into it
+foreach latch [$block getInsts] {
+  if {![string match scan_lockup_latch_* [$latch getName]]} continue
+  foreach iterm [[[$latch findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [[[$iterm getInst] findITerm CLK] getNet]
+      [$latch findITerm CLK] connect $leaf
+      puts "clock tree: [$latch getName] clocked from [$leaf getName], the leaf of [[$iterm getInst] getName]"
+    }
+  }
+}
+
 # read the constraints again with the tree built
 # Port budgets count from the mean clock arrival at the registers, which exists only now.
 set ::clock_tree_built 1
@@ -53,7 +65,8 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 10 -ve
 # repair hold at FF and SS
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# legalize the repair buffers
+# legalize the repair buffers, each in its loads' region
+regions_adopt_buffers
 detailed_placement
 check_placement -verbose
 
