@@ -141,29 +141,63 @@ proc scan_join {output input} {
   $input connect $net
 }
 
-# Drive a scan output port from a pin, and remove the tie cell that held it low.
-proc scan_drive_port {port output} {
+# Place a cell at a port, inside the core.
+proc scan_place_at_port {inst port} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Drive a scan input pin from its port through a port buffer.
+proc scan_buffer_input {port input index} {
   set block [ord::get_db_block]
   set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_port_$index"]
+    $port connect $net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$index"]
+  [$buffer findITerm A] connect $net
+  set buffered [odb::dbNet_create $block "scan_in_$index"]
+  [$buffer findITerm Y] connect $buffered
+  $input connect $buffered
+  scan_place_at_port $buffer $port
+}
+
+# Remove the cells that drive a net: a tie cell, or a port buffer and the tie behind it.
+proc scan_remove_drivers {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set tie [$iterm getInst]
-      $iterm disconnect
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      if {$input ne "NULL" && [llength [$input getITerms]] == 1} {
+        scan_remove_drivers $input
+        odb::dbNet_destroy $input
       }
+    } elseif {[string match TIE* $master]} {
+      odb::dbInst_destroy $driver
+    } else {
+      error "scan: [$net getName] is driven by [$driver getName] ($master)"
     }
   }
-  if {[$output getNet] eq "NULL"} {
-    $output connect $net
-  } else {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] \
-      "scan_out_buffer_[$port getName]"]
-    [$buffer findITerm A] connect [$output getNet]
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[[$output getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-  }
+}
+
+# Drive a scan output port from a pin through a port buffer, and remove the tie that held it low.
+proc scan_drive_port {port output index} {
+  set block [ord::get_db_block]
+  set net [$port getNet]
+  scan_remove_drivers $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
+  scan_join $output [$buffer findITerm A]
+  [$buffer findITerm Y] connect $net
+  scan_place_at_port $buffer $port
 }
 
 # Stitch the scan flops into chains of near-equal length by location after global placement.
@@ -221,12 +255,7 @@ proc scan_stitch_chains {count first_stage} {
     foreach inst $chain {
       set clock [scan_clock_port [$inst findITerm CLK]]
       if {$previous_inst eq "NULL"} {
-        set net [$previous getNet]
-        if {$net eq "NULL"} {
-          set net [odb::dbNet_create $block "scan_in_$index"]
-          $previous connect $net
-        }
-        [$inst findITerm SI] connect $net
+        scan_buffer_input $previous [$inst findITerm SI] $index
       } elseif {$clock ne $previous_clock} {
         set latch [odb::dbInst_create $block $latch_master "scan_lockup_latch_$index"]
         [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
@@ -241,7 +270,7 @@ proc scan_stitch_chains {count first_stage} {
       set previous_inst $inst
       set previous_clock $clock
     }
-    scan_drive_port [$block findBTerm "scan_out\[$index\]"] [$previous_inst findITerm QN]
+    scan_drive_port [$block findBTerm "scan_out\[$index\]"] [$previous_inst findITerm QN] $index
     puts "scan: chain $index has [llength $chain] flops and ends on $previous_clock"
     incr index
   }
