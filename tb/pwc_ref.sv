@@ -70,6 +70,8 @@ class pwc_ref;
   bit [63:0] log_shootdown_mask[$];
   longint log_read_edge[$];
   group_t log_read_line[$];
+  longint log_snoop_edge[$];
+  group_t log_snoop_line[$];
 
   // figures and counts
   int hit_latency_max;
@@ -537,6 +539,8 @@ class pwc_ref;
     snoop_line.push_back(g);
     snoop_edge.push_back(at);
     snoop_watch.push_back(pending_bits[g]);
+    log_snoop_edge.push_back(at);
+    log_snoop_line.push_back(g);
   endfunction
 
   // a shootdown leaves the block
@@ -582,9 +586,11 @@ class pwc_ref;
       flush_seen = 1'b1;
       allowed = '1;
     end
-    // a second snoop to a line whose first invalidate may still wait can read the same row again
-    if ((mask & ~allowed & repeated) != 0) begin
+    // a second snoop to a line whose first invalidate still waits must not send the first one's bits again
+    if ((mask & ~allowed & repeated) != 0 && mask != '1) begin
       repeated_shootdowns++;
+      fail($sformatf("shootdown mask %h repeats bits %h that the last shootdown of group %h carried",
+                     mask, mask & ~allowed & repeated, snooped));
       allowed |= repeated;
     end
     if ((mask & ~allowed) != 0) begin
@@ -752,6 +758,8 @@ class pwc_ref;
     log_shootdown_mask.delete();
     log_read_edge.delete();
     log_read_line.delete();
+    log_snoop_edge.delete();
+    log_snoop_line.delete();
   endfunction
 
   // lines that still owe set groups, for the closing snoop sweep

@@ -1785,6 +1785,305 @@ module pwc_tb;
     case_end();
   endtask
 
+  // set groups of a line's found responses in the logs that left after one edge and up to another
+  function automatic bit [63:0] logged_bits(group_t line, longint after_edge, longint upto_edge);
+    bit [63:0] bits;
+    bits = 0;
+    foreach (model.log_response_edge[i]) begin
+      if (model.log_response_line[i] == line && model.log_response_edge[i] > after_edge &&
+          model.log_response_edge[i] <= upto_edge) begin
+        bits |= 64'(1) << model.log_response_group[i];
+      end
+    end
+    return bits;
+  endfunction
+
+  // acceptance edge of the n-th logged snoop to a line, -1 if there is none
+  function automatic longint logged_snoop(group_t line, int n);
+    int seen;
+    seen = 0;
+    foreach (model.log_snoop_edge[i]) begin
+      if (model.log_snoop_line[i] != line) continue;
+      if (seen == n) return model.log_snoop_edge[i];
+      seen++;
+    end
+    return -1;
+  endfunction
+
+  // print the logged transfers of a line, for the diagnosis of a failed case
+  function automatic void show_logs(group_t line);
+    foreach (model.log_snoop_edge[i]) begin
+      if (model.log_snoop_line[i] == line) note($sformatf("  snoop accepted at %0d", model.log_snoop_edge[i]));
+    end
+    foreach (model.log_response_edge[i]) begin
+      if (model.log_response_line[i] == line) begin
+        note($sformatf("  response at %0d for set group %0d", model.log_response_edge[i], model.log_response_group[i]));
+      end
+    end
+    foreach (model.log_read_edge[i]) begin
+      if (model.log_read_line[i] == line) note($sformatf("  read accepted at %0d", model.log_read_edge[i]));
+    end
+    foreach (model.log_shootdown_edge[i]) begin
+      note($sformatf("  shootdown at %0d with mask %h", model.log_shootdown_edge[i], model.log_shootdown_mask[i]));
+    end
+  endfunction
+
+  // snoop out every line that a set may hold, so that fills take its ways in order
+  task automatic empty_set(int set);
+    for (int i = 0; i < model.set_lines[set].size(); i++) snoop(model.set_lines[set][i]);
+    drain();
+  endtask
+
+  // a second snoop to a line in each cycle before the first one's invalidate writes the tag rows
+  // The line under test takes each way of set 49 in turn, so that rows 196 to 199 are all tried. Two responses
+  // of the line are in flight at the first snoop, at a different stage in each scenario, and at most two groups
+  // of a row wait at once, so that no row goes imprecise and every mask is exact.
+  task automatic case_r22_two_snoops_one_line();
+    int scenario;
+    int offsets[int];
+    group_t line;
+    bit [63:0] owed;
+    bit [63:0] first_expected;
+    bit [63:0] second_expected;
+    bit [63:0] groups[5];
+    longint first_edge;
+    longint second_edge;
+    bit first_seen;
+    bit second_seen;
+    int scenario_errors;
+    case_begin("r22_two_snoops_one_line");
+    fast_fabric();
+    make_set(main_config, 49, 40);
+    empty_set(49);
+
+    // lines 0 to 3 into ways 0 to 3
+    for (int w = 0; w < 4; w++) begin
+      request(set_translation[w][0], 6'(w));
+      drain();
+    end
+    scenario = 0;
+    for (int d = 1; d <= 8; d++) begin
+      for (int w = 0; w < 4; w++) begin
+        line = set_line[w];
+        for (int i = 0; i < 5; i++) groups[i] = 6'((11 * scenario + 9 * i) % 64);
+
+        // two groups in the macro row, then two responses in flight at the first snoop
+        request(set_translation[w][0], groups[0]);
+        drain();
+        request(set_translation[w][1], groups[1]);
+        request(set_translation[w][2], groups[2]);
+        drain();
+        owed = model.owes(line);
+        model.clear_logs();
+        scenario_errors = model.errors;
+        request(set_translation[w][3 + scenario % 3], groups[3]);
+        request(set_translation[w][6 + scenario % 2], groups[4]);
+        step(2 + scenario % 4);
+        snoop(line);
+        step(d);
+        snoop(line);
+        drain();
+        step(12);
+
+        // one shootdown five cycles after the first snoop with every owed group, none for the second
+        // Later shootdowns are evictions in set 14, where walks go on to their secondary group when the store of a
+        // snoop made their entry invalid. The reference model checks those.
+        first_edge = logged_snoop(line, 0);
+        second_edge = logged_snoop(line, 1);
+        if (first_edge < 0 || second_edge < 0) begin
+          fail($sformatf("r22 scenario %0d: snoops not accepted", scenario));
+          scenario++;
+          continue;
+        end
+        offsets[int'(second_edge - first_edge)] = 1;
+        first_expected = owed | logged_bits(line, -1, first_edge + SNOOP_SHOOTDOWN_LATENCY);
+        second_expected = logged_bits(line, first_edge + SNOOP_SHOOTDOWN_LATENCY, second_edge + SNOOP_SHOOTDOWN_LATENCY);
+        first_seen = 1'b0;
+        second_seen = 1'b0;
+        foreach (model.log_shootdown_edge[i]) begin
+          if (model.log_shootdown_edge[i] == first_edge + SNOOP_SHOOTDOWN_LATENCY) begin
+            first_seen = 1'b1;
+            if (model.log_shootdown_mask[i] != first_expected) begin
+              fail($sformatf("r22 way %0d offset %0d: first shootdown mask %h, expected %h", w,
+                             second_edge - first_edge, model.log_shootdown_mask[i], first_expected));
+            end
+          end else if (model.log_shootdown_edge[i] == second_edge + SNOOP_SHOOTDOWN_LATENCY) begin
+            second_seen = 1'b1;
+            if (model.log_shootdown_mask[i] != second_expected) begin
+              fail($sformatf("r22 way %0d offset %0d: second shootdown mask %h, expected %h", w,
+                             second_edge - first_edge, model.log_shootdown_mask[i], second_expected));
+            end
+          end else if (model.log_shootdown_edge[i] < second_edge + SNOOP_SHOOTDOWN_LATENCY) begin
+            fail($sformatf("r22 way %0d offset %0d: shootdown at %0d with mask %h, none expected", w,
+                           second_edge - first_edge, model.log_shootdown_edge[i], model.log_shootdown_mask[i]));
+          end
+        end
+        if (!first_seen && first_expected != 0) fail($sformatf("r22 way %0d: no shootdown for the first snoop", w));
+        if (!second_seen && second_expected != 0) fail($sformatf("r22 way %0d: no shootdown for the second snoop", w));
+        if (model.errors != scenario_errors) begin
+          note($sformatf("r22 scenario %0d: owed %h before the logs", scenario, owed));
+          show_logs(line);
+        end
+        scenario++;
+      end
+    end
+
+    // the second snoop met the line before its tag write at every offset that snp_ready allows
+    begin
+      string text;
+      text = "";
+      foreach (offsets[o]) text = {text, $sformatf(" %0d", o)};
+      note($sformatf("r22: second snoops accepted this many cycles after the first:%s", text));
+    end
+    for (int o = 1; o <= 5; o++) begin
+      if (!offsets.exists(o)) fail($sformatf("r22: no second snoop accepted %0d cycles after the first", o));
+    end
+    empty_set(49);
+    case_end();
+  endtask
+
+  // snoop storm set-up and the bound on the walks after it
+  localparam int STORM_FABRIC_LATENCY = 6;
+  localparam int STORM_WALKS = 12;
+
+  function automatic int storm_bound(int walks);
+    int first_beat;
+    first_beat = STORM_FABRIC_LATENCY + 1;
+    return 3 * first_beat + 63 + 30 * (walks - 1);
+  endfunction
+
+  // a storm of snoops to one group, then every walk answers within the bound of the interface
+  // Walks on the group search it as their primary group, or as their secondary group after a primary group with no
+  // match. Walks on four other lines run beside them. Requests and snoops stop together, and the storm is repeated
+  // with four lengths so that it ends in different states of the walks. The first storm pauses for twelve cycles and
+  // then goes on for a few more, so that it ends while walks wait for the reads that they sent in the pause. Every
+  // second round starts with the walks' secondary group uncached, so that a walk may need two fills after the storm.
+  task automatic case_snoop_storm();
+    translation_t storm_list[$];
+    translation_t primary_list[$];
+    translation_t list[$];
+    translation_t traffic_list[$];
+    bit [5:0] traffic_group[$];
+    translation_t second_walk;
+    bit [38:0] index;
+    group_t storm_line;
+    int lengths[4] = '{32, 23, 120, 400};
+    int next;
+    int walks;
+    int reads;
+    int reruns;
+    int bound;
+    int longest_gap;
+    longint first_edge;
+    longint last_edge;
+    longint previous_edge;
+    longint finish_edge;
+    longint took;
+    case_begin("snoop_storm");
+    fabric_latency_min = STORM_FABRIC_LATENCY;
+    fabric_latency_max = STORM_FABRIC_LATENCY;
+    fill_gap_percent = 0;
+    rd_ready_percent = 100;
+
+    // the storm line, a secondary walk onto it and four other lines
+    index = (39'd45 << 6) | 39'd29;
+    storm_line = main_config.origin | {18'b0, index};
+    make_line(main_config, index, storm_list);
+    make_line(main_config, ~index & table_mask(main_config.size), primary_list);
+    second_walk = model.new_translation(main_config, ~index & table_mask(main_config.size));
+    model.install(main_config, second_walk, 1'b1, 7);
+    for (int i = 1; i < 7; i++) begin
+      traffic_list.push_back(storm_list[i]);
+      traffic_group.push_back(6'(i));
+    end
+    traffic_list.push_back(second_walk);
+    traffic_group.push_back(6'd7);
+    for (int k = 0; k < 4; k++) begin
+      make_line(main_config, (39'd45 << 6) | 39'(36 + k), list);
+      request(list[0], 6'(8 + k));
+      for (int i = 1; i < 8; i++) begin
+        traffic_list.push_back(list[i]);
+        traffic_group.push_back(6'(8 + 8 * k + i));
+      end
+    end
+    request(primary_list[0], 6'd40);
+    drain();
+
+    for (int round = 0; round < 4; round++) begin
+      note($sformatf("snoop_storm: %0d cycles of snoops to group %h", lengths[round], storm_line));
+      request(storm_list[0], 6'd41);
+      if (round % 2 == 1) snoop(main_config.origin | {18'b0, ~index & table_mask(main_config.size)});
+      drain();
+      model.clear_logs();
+      reruns = model.reruns;
+      request_cap = STORM_WALKS;
+      next = round;
+
+      // a snoop to the line in every cycle that snp_ready allows, walks on the line and beside it
+      for (int n = 0; n < lengths[round]; n++) begin
+        if (snoop_queue.size() < 2 && !(round == 0 && n >= 14 && n < 26)) snoop(storm_line);
+        if (request_translation.size() == 0) begin
+          request(traffic_list[next % traffic_list.size()], traffic_group[next % traffic_list.size()]);
+          next += 3;
+        end
+        step();
+      end
+      request_translation.delete();
+      while (snoop_presenting || snoop_queue.size() > 0 || request_presenting) step();
+      walks = model.outstanding;
+      first_edge = logged_snoop(storm_line, 0);
+      last_edge = -1;
+      longest_gap = 0;
+      previous_edge = first_edge;
+      foreach (model.log_snoop_edge[i]) begin
+        if (model.log_snoop_line[i] != storm_line) continue;
+        if (int'(model.log_snoop_edge[i] - previous_edge) > longest_gap) longest_gap = int'(model.log_snoop_edge[i] - previous_edge);
+        previous_edge = model.log_snoop_edge[i];
+        last_edge = model.log_snoop_edge[i];
+      end
+
+      // every walk answers within the bound after the last snoop
+      // A response is seen one edge after the edge that loads it.
+      bound = storm_bound(walks);
+      while (model.outstanding > 0 && cycle < last_edge + bound + 20) step();
+      finish_edge = cycle - 1;
+      took = finish_edge - last_edge;
+      if (model.outstanding > 0) begin
+        fail($sformatf("snoop_storm: %0d walks unanswered %0d cycles after the last snoop", model.outstanding,
+                       cycle - last_edge));
+      end else if (took > bound) begin
+        fail($sformatf("snoop_storm: the last walk answered %0d cycles after the last snoop, bound %0d for %0d walks",
+                       took, bound, walks));
+      end
+
+      // during the storm no walk answered from the line
+      foreach (model.log_response_edge[i]) begin
+        if (model.log_response_line[i] == storm_line && model.log_response_edge[i] >= first_edge + STALE_GUARD &&
+            model.log_response_edge[i] <= last_edge + STALE_GUARD - 1) begin
+          fail($sformatf("snoop_storm: a walk answered from the storm line at %0d, during the storm (%0d to %0d)",
+                         model.log_response_edge[i], first_edge, last_edge));
+        end
+      end
+      reads = 0;
+      foreach (model.log_read_edge[i]) begin
+        if (model.log_read_line[i] == storm_line && model.log_read_edge[i] <= last_edge) reads++;
+      end
+      note($sformatf("snoop_storm: snoops %0d to %0d, at most %0d apart, %0d reads of the line, %0d reruns",
+                     first_edge, last_edge, longest_gap, reads, model.reruns - reruns));
+      note($sformatf("snoop_storm: %0d walks in flight at the last snoop, the last answered %0d cycles later, bound %0d",
+                     walks, took, bound));
+      request_cap = 12;
+    end
+
+    // leave the lines uncached
+    snoop(storm_line);
+    snoop(main_config.origin | {18'b0, ~index & table_mask(main_config.size)});
+    for (int k = 0; k < 4; k++) snoop(main_config.origin | {18'b0, (39'd45 << 6) | 39'(36 + k)});
+    drain();
+    fast_fabric();
+    case_end();
+  endtask
+
   task automatic test_directed();
     power_up(1'b0);
     main_config = make_config(12);
@@ -1809,6 +2108,8 @@ module pwc_tb;
     case_model_enable_shootdown();
     case_tracker_slot_reuse();
     case_hash_size_snoop();
+    case_r22_two_snoops_one_line();
+    case_snoop_storm();
     sweep();
   endtask
 
