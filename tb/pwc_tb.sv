@@ -1946,6 +1946,17 @@ module pwc_tb;
   localparam int STORM_FABRIC_LATENCY = 6;
   localparam int STORM_WALKS = 12;
 
+  // a found response on the port whose entry came from a line, judged by the walk's own groups
+  function automatic bit from_line(bit [159:0] data, group_t line);
+    response_t rsp;
+    translation_t t;
+    rsp = data;
+    if (!rsp.found || !model.walk_active[rsp.id]) return 1'b0;
+    t = model.walk_translation[rsp.id];
+    if (rsp.secondary) return secondary_group(main_config, t) == line;
+    return primary_group(main_config, t) == line;
+  endfunction
+
   function automatic int storm_bound(int walks);
     int first_beat;
     first_beat = STORM_FABRIC_LATENCY + 1;
@@ -1979,6 +1990,7 @@ module pwc_tb;
     longint previous_edge;
     longint finish_edge;
     longint took;
+    longint storm_answers[$];
     case_begin("snoop_storm");
     fabric_latency_min = STORM_FABRIC_LATENCY;
     fabric_latency_max = STORM_FABRIC_LATENCY;
@@ -2015,11 +2027,15 @@ module pwc_tb;
       if (round % 2 == 1) snoop(main_config.origin | {18'b0, ~index & table_mask(main_config.size)});
       drain();
       model.clear_logs();
+      storm_answers.delete();
       reruns = model.reruns;
       request_cap = STORM_WALKS;
       next = round;
 
       // a snoop to the line in every cycle that snp_ready allows, walks on the line and beside it
+      // The storm starts while three walks on the line are in the lookup pipeline.
+      for (int i = 0; i < 3; i++) request(traffic_list[(round + i) % 6], 6'(48 + i));
+      step(3 + round);
       for (int n = 0; n < lengths[round]; n++) begin
         if (snoop_queue.size() < 2 && !(round == 0 && n >= 14 && n < 26)) snoop(storm_line);
         if (request_translation.size() == 0) begin
@@ -2027,6 +2043,7 @@ module pwc_tb;
           next += 3;
         end
         step();
+        if (rsp_valid && from_line(rsp_data, storm_line)) storm_answers.push_back(cycle);
       end
       request_translation.delete();
       while (snoop_presenting || snoop_queue.size() > 0 || request_presenting) step();
@@ -2057,11 +2074,10 @@ module pwc_tb;
       end
 
       // during the storm no walk answered from the line
-      foreach (model.log_response_edge[i]) begin
-        if (model.log_response_line[i] == storm_line && model.log_response_edge[i] >= first_edge + STALE_GUARD &&
-            model.log_response_edge[i] <= last_edge + STALE_GUARD - 1) begin
+      foreach (storm_answers[i]) begin
+        if (storm_answers[i] >= first_edge + STALE_GUARD && storm_answers[i] <= last_edge + STALE_GUARD - 1) begin
           fail($sformatf("snoop_storm: a walk answered from the storm line at %0d, during the storm (%0d to %0d)",
-                         model.log_response_edge[i], first_edge, last_edge));
+                         storm_answers[i], first_edge, last_edge));
         end
       end
       reads = 0;
