@@ -148,8 +148,51 @@ snoop hit to its shootdown             5     6      ``FIGURE shootdown_latency_m
 =====================================  ====  =====  ========================================
 
 The hit latency holds for every primary hit that no snoop reran.
-Secondary hits, misses and reruns take longer, with no fixed bound.
-A walk whose group is snooped again and again can be rerun many times, because re-issues and reads are served lowest walk first with no fairness (see the Specification, section Known limitations).
+Secondary hits, misses and reruns take longer.
+
+Snoop storms
+------------
+
+A walk makes no progress while snoops to its group keep arriving, and it finishes within a bound once they stop.
+Here a walk is on a group while it searches that group, as its primary group or as its secondary group after its primary group held no match.
+While a snoop to the group is offered in every cycle, you see the following:
+
+* The first snoop to a cached line hits, and the snoops accepted in the next five cycles hit it again.
+  Each hit takes an invalidate probe, so ``snp_ready`` can be low for up to six cycles after the storm starts.
+* Every accepted snoop reruns every walk on the group.
+  No response built from the group leaves later than one cycle after the first snoop's acceptance edge, until the storm ends.
+* A rerun walk looks its group up again and again.
+  Each of these lookups takes an array slot, so ``req_ready`` is low in that cycle, and because re-issues are served lowest walk index first, walks on other groups wait behind them.
+  A few walks on the group can take most lookup slots for as long as the storm lasts.
+* A rerun walk is marked again before its tag stage, so it sends no read.
+  A read that it sent before the storm is answered, and that fill is accepted and discarded.
+
+Once the last snoop to the group has been accepted at edge s, every walk has sent its response by edge s + B, where
+
+.. code-block:: text
+
+   B = 3F + 63 + 30(n - 1)
+
+Here n is the number of walks in flight at edge s, counting a request accepted after it, and F is the number of cycles from the edge at which the fabric takes a read to the edge at which it delivers the first beat of that fill.
+The bound holds while ``rd_ready`` is high, the fabric starts each fill as soon as ``fill_ready`` allows and sends its four beats back to back, and no further request or snoop is accepted.
+It follows from the longest path of one walk after its last rerun, in which every step waits for the one before:
+
+==============================================================================  ===========
+Step after the last snoop                                                       Cycles
+==============================================================================  ===========
+the read that the walk sent before edge s returns, its fill is discarded        F + 2
+lookup of the primary group again, tag miss, read taken by the fabric           11
+first beat, then the other three                                                F + 3
+fill written, lookup replayed, no match in the primary group                    17
+lookup of the secondary group, tag miss, read taken by the fabric               11
+first beat, then the other three                                                F + 3
+fill written, lookup replayed, response                                         16
+==============================================================================  ===========
+
+Each other walk in flight can delay this path by 30 cycles at most, because one fill port serves every walk and one lookup slot a cycle is shared.
+A walk takes the fill port for 5 cycles with a discarded fill and for 11 with a kept one, from its first beat to the write of its data rows, and it has at most one discarded and two kept fills after edge s.
+It takes a lookup slot ahead of the path at most once in each of its three lookups.
+The snoop_storm case of bench run test=directed checks this bound at F = 7 with up to 12 walks in flight, and the largest time that it measures is well inside it.
 
 Walk requests and responses
 ===========================
@@ -241,9 +284,10 @@ A snoop names any address that a store or an invalidate changed, and the block c
 A snoop to any other address has no effect.
 
 A shootdown's mask holds the ``l2_group`` bit of every found response that the invalidated or evicted line supplied and that left in the same or an earlier cycle than the shootdown, unless an earlier shootdown of that line already carried it.
-The mask holds no other bits, and no bit twice for one line, except that it holds all 64 bits when the line was marked imprecise.
-The one open exception is a second snoop to a line, described in `Where requests meet`_.
+The mask holds no other bits, except that it holds all 64 bits when the line was marked imprecise.
 The workload and first-use runs count those as ``FIGURE imprecise_shootdowns``.
+A bit is never repeated: from the fill of a line to its invalidation or eviction, each ``l2_group`` bit is in at most one shootdown of that line, other than an all-64 mask.
+This holds for two snoops to one line as well, as described in `Where requests meet`_.
 A mask of zero sends nothing.
 When the block is enabled and any line was valid since the last tag invalidation, it sends one shootdown with all 64 bits before it invalidates the tags.
 
@@ -370,10 +414,12 @@ a snoop hit and an eviction of one line     When a fill evicts a line that a sno
                                             snoop hit's shootdown and an eviction's never leave in one cycle.
 a snoop hit on a line just filled           The mask holds only bits of responses from the new line, never the bits of the
                                             line that it replaced, even before the new line's dependency row is cleared.
-two snoops on one line                      Open. A second snoop that is accepted before the first one's invalidate has
-                                            written the tags, seven edges after the first snoop's acceptance, hits the line
-                                            again and can send some of the bits that the first one carried. No bit that
-                                            the line owes is left out.
+two snoops on one line                      A second snoop accepted 1 to 5 cycles after the first hits the line again,
+                                            because the first one's invalidate writes the tags 7 edges after its acceptance
+                                            (its probe holds ``snp_ready`` low at edge 6). The second hit takes an
+                                            invalidate of its own. Its shootdown would carry only bits of responses that
+                                            left after the first shootdown, and none can leave from the line in between, so
+                                            it sends nothing. It never repeats a bit of the first shootdown.
 a configuration change with walks           A disable stops acceptance at once, and the accepted walks finish with the old
 in flight                                   origin and size. A new origin, size or enable waits until they have finished.
 a disable with walks waiting for fills      Every walk finishes with a response, waiting for its fill if needed, and then
