@@ -1,0 +1,85 @@
+=========================
+Mutants and their answers
+=========================
+
+The mutants check of ``signoff run signoff/pwc.toml --only design,bench,coverage,mutants -j 3`` draws 30 mutants over all modules and 20 in control logic, and runs every bench run on each.
+On the frozen RTL of ``2d2323b`` with the bench of ``489ab36`` it left three survivors, in 356 s on 3 threads:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 356 s
+           note: survivor 23 (all): rtl/pwc_dep.sv:53: bit 1 of 'slot_valid[row]' stuck at 1, in the logic of u_dep.block_pending (Yosys's $memrd_v2, pin DATA, bit 1 of 2)
+           note: survivor 98 (control): rtl/pwc_cfg_sync.sv:181: u_cfg_sync.count_deliver stuck at 1 as the condition of 'if (count_deliver) begin', in the logic of u_cfg_sync.count_value
+           note: survivor 108 (control): rtl/pwc_dep.sv:243: u_select.l6_found stuck at 1 in 'l6_found & (l6_row == 8'(row))', in the logic of u_dep.g_row[128].row_load
+
+Survivor 23 now fails a bench run.
+Survivors 98 and 108 change nothing that any legal input can show at the ports, for the reasons below, so no test can catch them and the RTL is not changed for them.
+
+======================  ====================  =====================================
+Draw                    Bench of ``489ab36``  Bench with ``r22_two_snoops_one_line``
+======================  ====================  =====================================
+all modules             29 of 30 caught       30 of 30 caught
+control logic           18 of 20 caught       18 of 20 caught
+======================  ====================  =====================================
+
+Both runs also proved three mutants of the draw over all modules equivalent and replaced them, as sign-off does.
+The run with the new case took 318 s, and survivor 23 was caught by bench run ``test=directed``.
+
+Survivor 23, a row that always seems pending
+============================================
+
+The mutated bit is the pending flag of row 199 (0xC7, set 49, way 3) as the drain sees it, so the drain visits that row on every round of its pointer, whether or not a response waits for it.
+A visit that merges nothing reads the row and writes it back unchanged, which no output shows, so the earlier runs passed.
+
+The visit shows when the line of row 199 has been hit by a snoop and a second snoop to the line arrives before the first one's invalidate writes the tags.
+The row is then spent, so the second snoop's shootdown read takes nothing from the macro row.
+A drain that has read the row but not yet written it back is cancelled by that shootdown read, and its read data, the line's old bits, go into the mask.
+The second shootdown therefore repeats the bits that the first one carried.
+
+Case ``r22_two_snoops_one_line`` of bench run ``test=directed`` puts the line under test in each way of set 49 in turn and compares every mask with the set groups that the line owes.
+On a copy of the RTL with the mutation written in, it fails with way 3:
+
+.. code-block:: text
+
+   [65810] ERROR shootdown mask 0000000080402000 repeats bits 0000000080402000 that the last shootdown of group 1992327f87b8af1 carried
+   [65877] ERROR r22 way 3 offset 2: second shootdown mask 0000000080402000, expected 0000000000000000
+
+The first line comes from the reference model, which no longer lets a second snoop repeat the first one's bits in any run, and the second from the case.
+
+Survivor 98, the counter value loaded in every cycle
+====================================================
+
+The mutation loads ``count_value`` and ``count_error`` from ``result_value`` and ``result_error`` at every ``hclk`` edge, instead of only at the edge where ``count_deliver`` is high.
+It changes nothing at the ports, as follows.
+
+#. ``count_value`` reaches a port only through ``hrdata``, while ``read_select`` is ``READ_COUNTER``.
+   That select is set at the edge after ``count_done`` and cleared at the next edge, either by the next transfer or by the idle arm that follows a completed data phase, so ``hrdata`` shows ``count_value`` for exactly one cycle: the cycle that starts one edge after the edge D where ``count_deliver`` was high.
+#. ``count_error`` is read only in the wait state, in the cycle where ``count_done`` is high, which is the cycle that starts at D.
+#. Both designs load the same value at D.
+   The mutant also loads at D + 1, so it differs from the design only if ``result_value`` or ``result_error`` changed between D and D + 1.
+#. These change only at a ``clk`` edge with ``count_capture``, that is, at a rise of the synchronized ``count_request``.
+   ``count_request`` was high from the launch of this read until D, where it falls, and the next rise needs a new launch, which waits until ``count_ack_sync`` has fallen after the round trip through both synchronizers, several ``hclk`` cycles after D.
+   The capture of this read came before its own acknowledge, so no capture can fall between D and D + 1.
+#. A read that the slave gave up on (``rst_n`` while it waited) still completes its handshake and changes ``result_value`` without a delivery.
+   The mutant then holds the new value in ``count_value``, but ``read_select`` is not ``READ_COUNTER`` in those cycles, and the next read launches only after that handshake has ended, so point 4 holds for it.
+#. After ``hresetn``, a request cut short can still be captured on ``clk``, and the settle of ``pwc_cfg_sync`` keeps the next launch back until its acknowledge would have arrived.
+   While that holds, every delivery answers its own capture and point 4 holds.
+   It holds at the specified clocks, and at every clock ratio for which the settle covers the acknowledge's round trip, as the Specification's rule on the clock ratio of the configuration transfer states.
+   If the settle were too short for the clocks, a stale acknowledge could deliver a read whose own capture lands at D or D + 1, and only then would the mutant show another value than the design, and the design's value would be wrong as well.
+
+Survivor 108, row 128 loaded on every response stage
+====================================================
+
+The mutation opens the group registers of row 128 in every cycle where ``l6_row`` is 128, not only when a found response of that row is in L6.
+In the extra cycles no response pushes, so the row loads ``push_groups``, which is then ``l6_groups``.
+It changes nothing at the ports, because ``l6_groups`` is always the row's own groups in those cycles:
+
+#. ``l6_groups`` is loaded at every edge, without a gate, from the groups of row ``l5_row``, and ``l6_row`` is loaded at every edge from ``l5_row``.
+   Between edges, ``l6_groups`` therefore holds the groups that row ``l6_row`` had one edge before.
+#. Those groups can have changed at that edge only by a push into row ``l6_row`` = ``l5_row``, which ``l6_groups`` takes in directly (the pass-through of the read-ahead).
+   So while ``l6_row`` is 128, ``l6_groups`` equals the current groups of row 128, and the mutant writes them back unchanged.
+#. The one edge where ``l6_row`` does not follow ``l5_row`` is in reset, which forces ``l6_row`` to 0.
+   That concerns row 0 only, and in reset every row's gate is open and every slot is cleared anyway.
+
+The groups of row 128 are therefore the same in both designs in every cycle, and with them every merge, drain and shootdown mask.
+Sign-off's proof did not settle it within its time limit, probably because it must follow the 512 group registers of all 256 rows.
