@@ -162,7 +162,7 @@ While a snoop to the group is offered in every cycle, you see the following:
 * Every accepted snoop reruns every walk on the group.
   No response built from the group leaves later than one cycle after the first snoop's acceptance edge, until the storm ends.
 * A rerun walk looks its group up again and again.
-  Each of these lookups takes an array slot, so ``req_ready`` is low in that cycle, and because re-issues are served lowest walk index first, walks on other groups wait behind them.
+  Each of these lookups takes an array slot, so ``req_ready`` is low in that cycle, and because re-issues are served lowest walk index first, walks on other groups with higher indices wait behind them.
   A few walks on the group can take most lookup slots for as long as the storm lasts.
 * A rerun walk is marked again before its tag stage, so it sends no read.
   A read that it sent before the storm is answered, and that fill is accepted and discarded.
@@ -171,7 +171,7 @@ Once the last snoop to the group has been accepted at edge s, every walk has sen
 
 .. code-block:: text
 
-   B = 3F + 63 + 30(n - 1)
+   B = 3F + 63 + 41(n - 1)
 
 Here n is the number of walks in flight at edge s, counting a request accepted after it, and F is the number of cycles from the edge at which the fabric takes a read to the edge at which it delivers the first beat of that fill.
 The bound holds while ``rd_ready`` is high, the fabric starts each fill as soon as ``fill_ready`` allows and sends its four beats back to back, and no further request or snoop is accepted.
@@ -189,9 +189,9 @@ first beat, then the other three                                                
 fill written, lookup replayed, response                                         16
 ==============================================================================  ===========
 
-Each other walk in flight can delay this path by 30 cycles at most, because one fill port serves every walk and one lookup slot a cycle is shared.
-A walk takes the fill port for 5 cycles with a discarded fill and for 11 with a kept one, from its first beat to the write of its data rows, and it has at most one discarded and two kept fills after edge s.
-It takes a lookup slot ahead of the path at most once in each of its three lookups.
+Each other walk in flight can delay this path by 41 cycles at most, because the walks share one fill port, one array slot a cycle and one address port of the tracker, and each walk has at most one discarded and two kept fills after edge s.
+A walk holds the fill port for 5 cycles with a discarded fill and for 11 with a kept one, from its first beat to the write of its data rows, 27 cycles in all.
+It takes at most 6 array slots (four lookups and the writes of two fills) and uses the address port at most 8 times (four lookups, two reads and the group addresses of two fills).
 The snoop_storm case of bench run test=directed checks this bound at F = 7 with up to 12 walks in flight, and the largest time that it measures is well inside it.
 
 Walk requests and responses

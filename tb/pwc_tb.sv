@@ -1960,7 +1960,7 @@ module pwc_tb;
   function automatic int storm_bound(int walks);
     int first_beat;
     first_beat = STORM_FABRIC_LATENCY + 1;
-    return 3 * first_beat + 63 + 30 * (walks - 1);
+    return 3 * first_beat + 63 + 41 * (walks - 1);
   endfunction
 
   // a storm of snoops to one group, then every walk answers within the bound of the interface
