@@ -3,30 +3,129 @@ Zipaquira-PWC integration notes
 ===============================
 
 ``pwc`` is a hard block with one instance beside each core's MMU, 32 on the die.
-It connects to the core's TLB miss queue and L2 TLB on its west edge and to the coherent fabric and the configuration bus on its east edge.
-The ports, fields, registers and ordering rules are in the Interface document, and this document lists what you must provide around the block.
+It connects to the core's TLB miss queue and L2 TLB on its west edge, and to the coherent fabric and the configuration bus on its east edge.
+The ports, fields, registers and ordering rules are in the Interface document.
+This document gives what you must provide around the block and what it hands over to you.
 
-Clocks and resets
-=================
+Every measured figure names the run that made it, and the runs are described in the Runs record.
+Figures that rest on the typical-only SRAM models or on the estimated macro powers are marked as estimates.
 
-===========  ==================================  =========================================================
-Signal       Requirement                         Notes
-===========  ==================================  =========================================================
-``clk``      1.176 ns (850 MHz)                  core clock, 10 ns in scan shift
-``hclk``     2.5 ns (400 MHz)                    fabric clock, asynchronous to ``clk``, 10 ns in scan shift
-``rst_n``    low for at least 4 ``clk`` cycles   asserted at any time, with ``clk`` running while it is low
-``hresetn``  low for at least 1 ``hclk`` cycle   synchronous to ``hclk``, timed with the AHB-Lite budget, with ``clk`` running
-===========  ==================================  =========================================================
+Clocks
+======
+
+==========  ================  ===============  ========================================================
+Clock       ``func``          ``shift``        Pin
+==========  ================  ===============  ========================================================
+``clk``     1.176 ns          10 ns            south edge, M5, within 4 um of the middle, about x = 132.5 um
+``hclk``    2.5 ns            10 ns            south edge, M5, within 4 um of the middle, about x = 132.5 um
+==========  ================  ===============  ========================================================
+
+The two clocks are asynchronous to each other, and every crossing between them goes through a synchronizer or a held register.
+The exact pin positions of a build are in its abstract view.
+
+The insertion delay on ``clk`` is at most 350 ps at SS to every flop, clock gate and macro clock pin.
+The chip's L2 TLB and fabric interface trees are matched to this cap.
+The port budgets count from the mean clock arrival at the block's port registers, so match your trees to the mean of each corner in the table below.
+Sign-off holds every port register within 5% of its clock's period of that mean, which is 58.8 ps on ``clk`` and 125 ps on ``hclk``.
+
+The table gives the insertion delay at the port registers as the tree stage of run 10 measured it, with parasitics estimated from placement.
+The routed figures of this tree, with extracted parasitics, are not measured yet.
+
+==========  ==============  ======  =================  =================  ==============
+Clock       Port registers  Corner  Minimum (ps)       Maximum (ps)       Mean (ps)
+==========  ==============  ======  =================  =================  ==============
+``clk``     1,654           SS      226.6 (run 10)     281.9 (run 10)     253.0 (run 10)
+``clk``     1,654           TT      168.1 (run 10)     206.6 (run 10)     186.6 (run 10)
+``clk``     1,654           FF      not measured yet   not measured yet   149.1 (run 10)
+``hclk``    126             SS      94.3 (run 10)      126.9 (run 10)     110.8 (run 10)
+``hclk``    126             TT      69.4 (run 10)      93.6 (run 10)      81.7 (run 10)
+``hclk``    126             FF      not measured yet   not measured yet   65.1 (run 10)
+==========  ==============  ======  =================  =================  ==============
+
+Clock ratio
+-----------
+
+The ``clk`` period must be at most the ``hclk`` period.
+After ``hresetn``, the configuration transfer waits seven ``hclk`` cycles for the acknowledge of a request that the reset cut short, and that acknowledge comes back later when ``clk`` is slower.
+A transfer that started before it arrived would take it as its own.
+The Specification, section Transfer to clk, derives the latest acknowledge from the two periods and the 1.176 ns crossing bound.
+
+====================  ==========  ===========  ===================  ==========  ========
+Clocks                ``clk``     ``hclk``     Latest acknowledge   Settle      Margin
+====================  ==========  ===========  ===================  ==========  ========
+specified             1.176 ns    2.5 ns       8.38 ns              17.5 ns     9.12 ns
+limit, equal periods  2.5 ns      2.5 ns       12.35 ns             17.5 ns     5.15 ns
+====================  ==========  ===========  ===================  ==========  ========
+
+The settle still covers a ``clk`` period of up to 5.07 ns, but that figure leaves out flop delays and clock skew, so keep to the rule.
+If you throttle the core clock, keep its period at or below the ``hclk`` period.
+In the ``shift`` mode both clocks run at 10 ns, which is within the rule.
+
+Resets
+======
+
+===========  ==================================  =====================================  ===========================================
+Reset        Minimum length                      Condition                              Timing
+===========  ==================================  =====================================  ===========================================
+``rst_n``    4 ``clk`` cycles (4.704 ns)         ``clk`` running                        asserted at any time, released through the
+                                                                                        block's own synchronizer
+``hresetn``  1 ``hclk`` cycle                    ``clk`` running, period at most        synchronous to ``hclk``, with the AHB-Lite
+                                                 ``hclk``'s                             budget
+===========  ==================================  =====================================  ===========================================
 
 The two resets are independent.
-The ``clk`` period must be at most the ``hclk`` period, because the configuration transfer waits a fixed seven ``hclk`` cycles after ``hresetn`` for an acknowledge that may still be on its way back from ``clk`` (the Specification, section Transfer to clk, gives the margins).
-You can assert them together, and release them in either order.
+You can assert them together, each for at least its minimum length, and release them in either order.
 The requester, the L2 TLB and the fabric interface on ``clk`` must be reset by the same ``rst_n`` as the block, because ``rst_n`` drops every walk and every outstanding read without a response or a shootdown.
 After ``rst_n``, ``req_ready`` rises only when the 64-cycle reset invalidation has run, the registers have arrived from ``hclk`` and, if CTRL.enable is 1, the enable's own invalidation has run.
+After ``hresetn``, the slave samples an address phase at the first ``hclk`` edge, and the reset values reach the core side after the seven settling cycles.
 In test mode (``test_mode`` high), the block's synchronized core reset follows ``rst_n`` directly.
 
+Port budgets
+============
+
+The budgets are external delays, counted from the mean clock arrival at the port registers.
+Every minimum delay is 0 ps.
+The timing assumes that a BUFx4_ASAP7_75t_L drives every input, the clocks included, and that 5 fF loads every output.
+The ``shift`` mode keeps the functional budgets against its 10 ns clocks.
+
+==============================================================  ========  ============  =============
+Ports                                                           Clock     ``func``      ``shift``
+==============================================================  ========  ============  =============
+request, response, shootdown                                    ``clk``   470 ps        470 ps
+snoop, fill, read request                                       ``clk``   590 ps        590 ps
+AHB-Lite, ``hresetn``                                           ``hclk``  1,125 ps      1,125 ps
+``scan_in``, ``scan_en``, ``scan_out[14:0]``                    ``clk``   470 ps        470 ps
+``scan_out[15]``, after the ``hclk`` flops                      ``hclk``  470 ps        470 ps
+``rst_n``                                                       none      bound 1,176   held high
+``test_mode``                                                   none      held low      held high
+==============================================================  ========  ============  =============
+
+``rst_n`` is bounded to one core cycle from the pin, with no clock latency and no hold check, because it is released through a synchronizer.
+In the ``func`` mode, the paths from ``scan_en`` are also bounded to the tester's period of 10 ns.
+It must stay low in functional operation and change only between shift and capture, at the tester's clock.
+
+Pins
+====
+
+Pins on the west and east edges are on M4, and pins on the south edge are on M5.
+The south edge positions are given from the middle of the die's 264.9 um width.
+
+==================================================  ====  =====================================  =====
+Ports                                               Pins  Edge                                   Layer
+==================================================  ====  =====================================  =====
+request, response, shootdown, ``rst_n``             357   west                                   M4
+snoop, fill, read request, AHB-Lite, ``hresetn``    489   east                                   M4
+``clk``, ``hclk``                                   2     south, within 4 um of the middle       M5
+``scan_in``, ``scan_en``                            17    south, 6 um to 40 um west of the       M5
+                                                          middle
+``scan_out``, ``test_mode``                         17    south, 6 um to 40 um east of the       M5
+                                                          middle
+==================================================  ====  =====================================  =====
+
+The supply pins VDD and VSS are on M7 only, as described under Power.
+
 Obligations of the requester and the L2 TLB
-============================================
+===========================================
 
 * Never have two walks with one ``id`` outstanding.
 * Hold a slot for each walk that you issue, because ``rsp_valid`` has no ready and can come in any cycle.
@@ -62,60 +161,115 @@ Each write is sent to the core side as soon as no transfer is outstanding, so a 
 Make such changes only while the block is disabled.
 A counter read while the core side is in reset gets an ERROR response, and STATUS.core_reset shows when that is the case.
 
-Physical view
-=============
+Power
+=====
 
-The die is 264.9 um by 178.2 um, around a core of 260.7 um by 173.9 um at 1.5:1 that holds the 11 SRAM macros.
-Signals and supplies use M1 to M7 only, and the GDS has no shape on M8, M9, V7 or V8.
+The supply nets are VDD and VSS, at 0.7 V at the typical corner.
+The block's grid runs from M1 and M2 rails through M5 and M6 straps to straps on M7, which carry its supply pins.
+The VDD and VSS straps on M7 are 0.544 um wide and alternate 4 um apart, with each rail repeating every 8 um.
 
-==================================================  ===============================  =====
-Pins                                                Edge                             Layer
-==================================================  ===============================  =====
-request, response, shootdown, ``rst_n``             west                             M4
-snoop, fill, read request, AHB-Lite, ``hresetn``    east                             M4
-``clk``, ``hclk``                                   south, within 4 um of the        M5
-                                                    middle
-``scan_in``, ``scan_en``                            south, 6 um to 40 um west of     M5
-                                                    the middle
-``scan_out``, ``test_mode``                         south, 6 um to 40 um east of     M5
-                                                    the middle
-==================================================  ===============================  =====
+You feed each rail at points on its own M7 straps, on a 40 um lattice for that rail.
+The VSS lattice is offset from the VDD lattice by half a pitch, 20 um in x and in y.
+Each lattice point is moved in x onto the nearest strap of its rail, which gives these points in the block's coordinates:
 
-The port budgets of the Specification assume an external delay of 470 ps on the request, response and shootdown ports, 590 ps on the snoop, fill and read request ports and 1,125 ps on AHB-Lite, each counted from the mean clock arrival at the block's port registers.
-The block's insertion delay on ``clk`` is at most 350 ps, which matches the cap of the L2 TLB and fabric interface trees.
+======  ======  ==================================  ==========================
+Rail    Points  x (um)                              y (um)
+======  ======  ==================================  ==========================
+VDD     28      16.106 + 40 k, for k from 0 to 6    20, 60, 100, 140
+VSS     24      36.106 + 40 k, for k from 0 to 5    40, 80, 120, 160
+======  ======  ==================================  ==========================
 
-Supply
-------
+The sign-off configuration lists exactly these points as the power sources of its IR drop analysis, so the drop below holds only when the chip feeds every one of them.
+The drop of your own grid up to the feed points adds to the block's drop, so share the limit between the two levels.
+The points are generated from the floorplan database by ``scripts/power_sources.tcl`` (``SOURCES_ODB=2_floorplan.odb openroad -no_splash -exit scripts/power_sources.tcl``), and they must be generated again if the grid moves.
+The IR analysis adds 2.4 mW for each data macro, 2.0 mW for each tag macro and 1.2 mW for the dependency macro, which are estimates.
 
-The supply nets are VDD and VSS.
-The block's grid ends in straps on M7, and you feed each rail at points on those straps on a 40 um lattice for that rail.
-The sign-off configuration lists exactly those points as the power sources of its IR drop analysis, so the drop that it reports holds only when the chip feeds every one of them.
-The IR analysis adds 2.4 mW for each data macro, 2.0 mW for each tag macro and 1.2 mW for the dependency macro.
+===================================  ============================================  =========================
+Figure                               Measured                                      Limit
+===================================  ============================================  =========================
+Grid share of M6 tracks              21.53% (run 9)                                25%
+Grid share of M7 tracks              18.34% (run 9)                                25%
+Static IR drop, VDD                  2.59%, 18.2 mV (run 9), estimate              3%, 21 mV
+Static IR drop, VSS                  2.33%, 16.3 mV (run 9), estimate              3%, 21 mV
+Power at TT on the workload          75.16 mW (run 9), estimate                    none
+Of which macros, clock, leakage      53.85, 6.04 and 1.61 mW (run 9), estimate     none
+===================================  ============================================  =========================
+
+The grid share is the share of each layer's track length that the straps take, measured by the project's grid share check.
+The power is taken at the typical corner with the activity of the testbench's workload run.
+
+Seven-layer stack
+=================
+
+The block is built on ASAP7 with M8, M9 and their vias removed, and the GDS has no shape on M8, M9, V7 or V8.
+Build the chip on the same derived stack, so that the kit's rule decks apply to both.
+
+``make stack`` derives it from the installed kit into ``build/flow/platform/asap7``, and every flow target runs it first.
+It runs ``python3 flow/stack.py --out build/flow/platform/asap7 --top M7``, and runs again only when the script has changed.
+To derive the stack for the chip, run the script yourself with your own ``--out`` folder.
+``--kit`` names the platform to start from, by default ``$FLOW_HOME/platforms/asap7``.
+
+The script prints a line for each of these steps:
+
+#. It copies the platform to the output folder.
+#. It removes from the technology LEF every layer, via and via rule that names a layer above M7, and stops if the LEF still names one.
+#. It removes the track and RC lines above M7 from ``make_tracks.tcl`` and ``setRC.tcl``.
+#. It removes the extraction rule tables above metal 7 from ``rcx_patterns.rules``.
+#. It sets ``MAX_ROUTING_LAYER`` to M7, and the pin layers to M4 and M5, in ``config.mk``, and stops if a setting is missing.
+#. It writes ``stack.txt``, which names the kit that it started from.
+
+It adds nothing to the kit.
 
 Hand-off views
 ==============
 
-=======================  ========================================================================
-View                     Content
-=======================  ========================================================================
-GDS                      the block's layout, streamed with the platform's layer map
-LEF                      the block's abstract, with its outline, pins and obstructions
-Liberty                  timing views of the block
-Netlist                  the final Verilog netlist, with the scan chains
-SPEF                     parasitics extracted from the final layout
-SDC                      the constraints of the ``func`` and ``shift`` modes and of the scan ports
-Stack set-up script      derives the seven-layer technology LEF, RC settings, extraction rules
-                         and platform settings from the installed ASAP7 kit, adding nothing
-Grid and IR figures      the measured share of M6 and M7 tracks taken by the grid, and the static
-                         drop on each rail
-=======================  ========================================================================
+``make views`` writes every hand-off view into ``build/views/``, after emptying that folder.
+It reads the final database and GDS in ``build/flow/results/asap7/pwc/base`` and the parasitics that the sign-off run extracted in ``build/signoff/pwc/parasitics``, so run it after ``make signoff`` or after its sign-off run.
+It runs two jobs at once by default (``VIEWS_THREADS``), and each corner's timing view is written in an OpenROAD session of its own, with only that corner's Liberty loaded.
+``make check-views`` reads every view back with the tool that consumes it and ends with ``CHECK views PASS`` or ``CHECK views FAIL``.
+``make signoff`` builds the views and runs this check after the sign-off run.
 
-Build the chip on the same derived stack, so that the kit's DRC and LVS decks apply to both.
+The check holds each view to these rules:
 
-Building
-========
+* The pins of the abstract and of each timing view equal the netlist's ports, with their directions.
+* Every signal pin of the abstract is on M4 or M5 at an edge, and VDD and VSS are on M7 alone and cover every feed point.
+* The abstract has obstructions on M1 to M7, and the GDS has one top cell within the abstract's outline and no shape on M8, M9, V7 or V8.
+* Each timing view's clock-to-output and setup at the ports agree within 50 ps with the block timed from its netlist and parasitics at that corner.
+* The FF view's clock-to-output is below the SS view's at every output.
 
-From a clean checkout with the tools installed, ``make`` runs the stack set-up and the flow on the design.
-``make signoff`` rebuilds every step from a clean checkout to GDS, runs the ``signoff`` command on the sign-off configuration and then the project's own checks, and fails when any of them fails.
-It takes hours, so it is not part of continuous integration.
-``make model`` runs the protocol models.
+The worst clock-to-output difference at SS was 22 ps (run 9), and the FF view was below the SS view at all 320 timed outputs (run 9).
+
+==============================================  ================================================================  ====================================
+File in ``build/views/``                        Content                                                           Read by
+==============================================  ================================================================  ====================================
+``gds/pwc.gds``                                 final layout, streamed with the platform's layer map              KLayout, the kit's DRC deck
+``gds/asap7.lyt``, ``gds/asap7.lyp``            the platform's layer map and layer properties                     KLayout
+``lef/pwc.lef``                                 abstract with the outline, signal pins on M4 and M5, supply       OpenROAD
+                                                pins on M7 and obstructions over the whole outline on M1 to M7
+``netlist/pwc.v``                               final Verilog netlist with the scan chains, without taps,         OpenSTA, OpenROAD, gate simulation
+                                                fillers and decaps
+``netlist/pwc_physical.v``                      the same netlist with the physical-only cells                     LVS tools
+``lib/pwc_SS.lib``, ``pwc_TT.lib``,             timing view of each corner in the ``func`` mode                   OpenSTA, OpenROAD
+``pwc_FF.lib``
+``spef/pwc_SS.spef``, ``pwc_TT.spef``,          parasitics that the sign-off run extracted from the final         OpenSTA
+``pwc_FF.spef``                                 layout, one file for each corner
+``sdc/pwc_func.sdc``, ``sdc/pwc_shift.sdc``     constraints of each mode with the scan ports, as the sign-off     OpenSTA
+                                                run reads them, written at SS
+``stack/lef/asap7_tech_1x_201209.lef``          technology LEF for M1 to M7                                       OpenROAD
+``stack/setRC.tcl``                             layer and via resistance and capacitance for M1 to M7             OpenROAD
+``stack/rcx_patterns.rules``                    extraction rules for M1 to M7                                     OpenROAD (OpenRCX)
+``stack/make_tracks.tcl``                       routing tracks for M1 to M7                                       OpenROAD
+``stack/config.mk``                             platform settings, with M7 as top routing layer and pins on M4    OpenROAD-flow-scripts
+                                                and M5
+``stack/stack.txt``                             the kit that the stack was derived from                           kept as a record
+``stack/stack.py``                              the stack set-up script                                           Python 3
+==============================================  ================================================================  ====================================
+
+Note these caveats when you read the views:
+
+* The netlist escapes the slash inside flat names that the clock tree builder made under kept modules (``\/``), while the SPEF names them plainly and divides its hierarchy with ``|``. Make the escaped slashes plain after you link the netlist, and set the path divider to ``|`` while you read the SPEF, as the view scripts do, or those nets get no parasitics.
+* The timing views cover the ``func`` mode only. Time scan shift with the netlist, the SPEF and the ``shift`` constraints.
+* The timing views read up to 43 ps optimistic against the block's own timing at SS (run 9), within the check's 50 ps tolerance, because a view lumps the wire at each port into a pin capacitance and leaves the derate off part of each path. Keep that margin on paths through the block's ports, or time the chip with the netlist and SPEF.
+* The written constraints give every port delay against the clock pin of the port register nearest the mean arrival, so they hold only with this netlist.
+* The three SPEF files hold the same extraction, because ASAP7 has one set of extraction rules.
+* The SRAM models are typical only. They serve every corner with a 10% derate, so every timing and power figure that passes through a macro is an estimate.
