@@ -4,7 +4,7 @@ Zipaquira-PWC design review
 
 Each row is a fault that a reader showed in the design with a concrete failing case, the change that answers it and the test, run or check that covers it.
 Findings R1 to R12 come from a review of the architecture before design work started, and R13 to R16 from a second reading of it.
-R17 and R18 are counterexamples of the pipeline model, R19 to R21 are faults that the testbench found in the RTL, R22 is an open point with no fix yet, and R23 is a review finding on the configuration transfer's clock ratio.
+R17 and R18 are counterexamples of the pipeline model, R19 to R21 are faults that the testbench found in the RTL, R22 is covered by a directed case, and R23 is a review finding on the configuration transfer's clock ratio.
 The message and pipeline models are described in the Protocol models document.
 A bench run is named by its plusargs, and a directed case by the name that the run prints.
 
@@ -144,9 +144,10 @@ A bench run is named by its plusargs, and a directed case by the name that the r
      - bench run test=directed, case snoop_walk_same_group
    * - R22
      - low
-     - Open. A second snoop to a line is accepted before the first one's invalidate has written the tag rows, seven edges after the first snoop's acceptance. It hits the line again and can send bits that the first snoop's shootdown already carried. Only extra L2 TLB invalidations result, but a line's mask must not repeat a bit. The models allow one snoop in flight and do not reach this case.
-     - No fix yet. The Specification lists it under Known limitations.
-     - No directed case yet. A directed case that sends the second snoop in each cycle of that window and checks the masks exactly would cover it. Every bench run counts such shootdowns on its summary line.
+     - A second snoop to a line is accepted before the first one's invalidate has written the tag rows, seven edges after the first snoop's acceptance. It hits the line again and could send bits that the first snoop's shootdown already carried. The models allow one snoop in flight and do not reach this case.
+     - The spent mark of R17 covers it: a second snoop accepted 1 to 5 cycles after the first hits again, takes its own invalidate and sends no bit twice, and ``snp_ready`` is low at the sixth. The Interface document, section Snoops and shootdowns, states the rule that a line never repeats a bit, and the reference model fails any shootdown that does.
+     - * bench run test=directed, case r22_two_snoops_one_line, the second snoop in each cycle of the window, masks checked exactly
+       * the reference model's repeat rule in every bench run
    * - R23
      - medium
      - Review finding on the clock ratio. The settle after ``hresetn`` waited four ``hclk`` cycles for an acknowledge that a request cut short by the reset may still send back from ``clk``. The acknowledge's rise can come 3C + H + 2D after the reset edge, with C and H the two periods and D the 1.176 ns crossing bound, which is 12.35 ns with ``clk`` as slow as ``hclk`` against the 10 ns waited. A transfer started then takes the stale acknowledge as its own.

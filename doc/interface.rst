@@ -330,7 +330,7 @@ A read of an unmapped address returns zero, and a write to an unmapped address o
 Accesses other than counter reads complete with no wait state.
 
 A counter read crosses to ``clk`` and back, and the slave holds ``hreadyout`` low until the value arrives.
-At the specified clocks that is 8 or 9 wait states, and up to 4 more in the first four ``hclk`` cycles after ``hresetn``.
+At the specified clocks that is 8 or 9 wait states, and up to 7 more in the first seven ``hclk`` cycles after ``hresetn``.
 The value is the count at some cycle between the access and its completion.
 Counters are 32 bits, wrap, and are cleared by ``rst_n``.
 
@@ -378,7 +378,7 @@ Resets at the ports
    * - ``hresetn`` low
      - ``hreadyout`` is 1 and ``hresp`` is OKAY in every cycle, the first included, and the registers take their reset values.
    * - after ``hresetn``
-     - The slave samples an address phase at the first ``hclk`` edge. After four ``hclk`` cycles the reset values are sent to the core side, which stops accepting requests and finishes its walks.
+     - The slave samples an address phase at the first ``hclk`` edge. After seven ``hclk`` cycles the reset values are sent to the core side, which stops accepting requests and finishes its walks.
 
 ============  ================================
 Reset         Minimum length

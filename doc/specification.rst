@@ -513,7 +513,7 @@ At ``TRACKER_DEPTH`` 16 the starting utilization is 50.7% and the placed utiliza
    |         | D0 |    | D1 | D2 |    | D3 | D4 |    | D5 | D6 |    | D7 |dep |    |
    | request |R180| ch | MX |R180| ch | MX |R180| ch | MX |R180| ch | MX |R180| ch |
    | and     +----+    +----+----+    +----+----+    +----+----+    +----+----+    |
-   | hash      entry registers, compares and fill stages, placed freely            |
+   | hash      entry registers, compares and fill stages, one region a mouth       |
    |           first-match select                                                  |
    |                                                                               |
    +-----+     array pipe    tracker and snoop copy    dependency slots      +-----+
@@ -527,9 +527,10 @@ The eight data macros stand in one row along the north edge, in four pairs.
 The west macro of each pair is turned R180 and the east one mirrored MX, so that both pin edges face a channel of about 14 um between them, with ``clk``, ``addr_in``, ``ce_in`` and ``we_in`` at the south end of the channel.
 ``rd_out`` runs up the channel.
 Each channel carries its pair's 534 signal pins south to the pair's entry registers, compares and fill stage.
-These cells are not fenced at the channel mouths.
-A fence for each pair made global placement diverge (run 2 in the Runs record), so the fences were taken out and the placer places these cells freely.
-Without the fences, the cells of pairs 0 and 1 sit in the free area north-west of the row rather than at their channel mouths, as the record of run 2 notes, and the floorplan check does not test their position.
+A region of 40 um by 16 um under each channel mouth holds these cells, and buffers whose loads all lie in one region join it.
+The channels themselves keep no rows, so no cell stands in them.
+Run 2's fences made global placement diverge because the placer counted every placement blockage of the core as fixed area inside each region, so the channels are kept free by cutting their rows rather than by blockages (run 10 in the Runs record).
+The floorplan check tests that no row enters a channel and that every cell of a pair's entry compares and fill stage lies in its region.
 The first-match select and the response register lie between the row and the west edge, so the wire from the farthest pair to the west edge is about 200 um in one cycle.
 The tag macro sits in the south-west corner with its pins facing east, toward the array pipe.
 The duplicate tag macro sits in the south-east corner with its pins facing west, toward the snoop unit.
@@ -705,6 +706,7 @@ Grid and IR drop
 
 M6 has two 0.288 um straps in each 4.32 um and M7 two 0.544 um straps in each 8.0 um, which covers 13.3% and 13.6% of the layers.
 Counted in tracks, with the spacing beside each strap, that is about 15% of each layer's tracks.
+The own check counts every track that a strap or its spacing blocks, and measured 21.53% of M6 and 18.34% of M7 on run 9, still under the limit.
 The M7 pitch of 8 um divides the 40 um lattice of feed points, so every feed point of a rail can sit on one of that rail's straps.
 
 Each data macro is taken at 2.4 mW, each tag macro at 2.0 mW and the dependency macro at 1.2 mW, which adds 8 x 2.4 + 2 x 2.0 + 1.2 = 24.4 mW to the cells' power.
@@ -717,19 +719,13 @@ Known limitations
 These points are open in the design as it stands.
 
 * Re-issue and read offers go to the lowest walk index first, with no fairness.
-  Under frequent snoops to one group, a walk can be rerun again and again, and each rerun that waits for a fill discards it, so nothing bounds a walk's latency.
+  While snoops to one group go on, a walk can be rerun again and again, and each rerun that waits for a fill discards it, so nothing bounds a walk's latency during the storm.
+  After the last snoop every walk finishes within the bound that the Interface document gives in its section Snoop storms, and a storm starves unrelated walks of lookup slots while it lasts.
 * The check at L3 for a line that a snoop will invalidate compares {set, way} and not the tag.
   A line refilled into that way while an older invalidate waits counts as a miss and costs one extra read.
 * A rerun walk that waits for its fill re-issues a lookup, which normally misses, instead of reading the line again directly, so it takes one more slot.
-* Two snoops to one line are not settled when the second is accepted before the first one's invalidate writes the tag rows, seven edges after the first snoop's acceptance.
-  The second snoop hits again and can send some of the line's bits a second time.
-  No directed case covers it yet.
-  A directed case that sends the second snoop in each cycle of that window and checks the masks exactly would cover it.
-  Every bench run counts such shootdowns on its summary line as repeating a line's bits.
 * With two slots a row, the workload sends 41 to 48 imprecise shootdowns (bench run test=workload), each of which drops all 64 set groups of the L2 TLB.
 * At the smallest legal depth the design is 60,175 synthesized cells (run 9 in the Runs record) against the target of about 48,000.
-* The first full pass (run 9 in the Runs record) misses setup by 54.3 ps and hold by 310.9 ps at SS, and the gated entry-compare flops see up to 739.3 ps of insertion delay and 636.4 ps of clock-pin slew.
-  The entry-compare registers of the far pairs sit at the west edge, so their gated branches span the block, and hold is not repaired after the clock tree stage.
 
 Timing across levels
 ====================
