@@ -273,7 +273,7 @@ module pwc_tb;
   // scan enable static in functional runs
   // The constraints give scan_en paths the tester's period on the strength of this assertion.
   always @(posedge clk) begin
-    if (model != null && scan_en !== 1'b0) fail("scan_en left low in a functional run");
+    if (model != null && scan_en !== 1'b0) fail("scan_en rose in a functional run");
   end
 
   function automatic void clock_edge();
