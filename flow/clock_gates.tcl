@@ -110,7 +110,7 @@ proc clock_gates_split {master_name max_sinks max_span} {
         [$copy findITerm CLK] connect $clock
         [$copy findITerm ENA] connect $enable
         [$copy findITerm SE] connect $test_enable
-        set cluster_net [odb::dbNet_create $block "${base}_split_$index"]
+        set cluster_net [odb::dbNet_create $block "${base}_split_${index}_gclk"]
         [$copy findITerm GCLK] connect $cluster_net
         if {$group ne "NULL"} {
           $group addInst $copy
