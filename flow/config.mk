@@ -82,6 +82,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/route_repair.tcl
 
+# hold ECO on the routed database
+# The filler step first repairs hold with the routed parasitics and routes the changed nets again.
+# The route stage clears the flow's own margins, so the ECO gets copies of them.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/hooks/eco.tcl
+export POST_FILLCELL_TCL = $(FLOW_DIR)/hooks/eco_check.tcl
+export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+
 # final report and GDS
 # The SRAM kit ships no layout, so the macro cells stay empty in the GDS.
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -47,9 +47,11 @@ cts: stack
 global-route: stack
 	$(FLOW_MAKE) $(FLOW_RESULTS)/5_1_grt.odb
 
-# global and detailed routing, antennas and filler cells
+# global and detailed routing, hold ECO and filler cells
 route: stack
 	$(FLOW_MAKE) route
+
+include $(FLOW_SOURCE)/eco.mk
 
 # final report and GDS
 final: stack

@@ -1,0 +1,120 @@
+# Hold ECO hook
+
+set block [ord::get_db_block]
+set eco_start [clock seconds]
+
+# extract the routed database in a session of its own
+# Extraction rewrites the wires of the database that it reads, and this session writes the ECO.
+set ::env(ECO_DATABASE) 5_2_route.odb
+set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_2_route.spef
+set ::env(ECO_STAGE) before
+set log $::env(LOG_DIR)/5_3_eco_before.log
+puts "eco: extracting 5_2_route.odb, log in $log"
+exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+  $::env(PROJECT_DIR)/flow/eco_extract.tcl >& $log
+set file [open $log]
+puts [join [regexp -all -inline -line {^eco: .*$} [read $file]] \n]
+close $file
+
+# rename the bracketed cells as the extraction did
+source $::env(PROJECT_DIR)/flow/hooks/final_names.tcl
+
+# read the routed parasitics at each corner
+# Nets that the repair makes or changes get placement estimates.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# note each cell's master, place and status
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] \
+    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# repair hold at FF and SS without taking setup below its margin
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+
+# sort the cells into new, resized and unchanged
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend added $inst
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  } else {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "eco: [llength $added] cells added, [llength $resized] resized"
+
+# place the new and resized cells with every other cell locked
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 2]
+  }
+}
+check_placement
+global_connect
+
+# take the wires off every net whose pins changed or moved
+set changed [dict create]
+foreach inst [concat $added $resized] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+set moved 0
+dict for {name state} $before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getLocation] ne [lindex $state 1]} {
+    incr moved
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $moved unchanged cells moved, [dict size $changed] nets to route again"
+
+# route the changed nets
+# Global routing counts every routed wire as an obstruction, so the tiles around the new cells
+# read as congested. The detailed router works on the real tracks and resolves them.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  {*}$route_args -verbose 1
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets after the ECO"
+}
+
+# count the violations that the router left
+set report [open $::env(REPORTS_DIR)/5_3_eco_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $report]]
+close $report
+
+# report the ECO
+puts "eco: [llength $added] hold buffers inserted, [llength $resized] cells resized,\
+  [dict size $changed] nets routed again, $violations routing violations left"
+puts "eco: [expr {[clock seconds] - $eco_start}] s on $::env(NUM_CORES) threads"
