@@ -55,6 +55,8 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $added] cells added, [llength $resized] resized"
 
 # place the new and resized cells with every other cell locked
+# A site of padding on each side keeps the pins of the neighbouring cells reachable.
+set_placement_padding -instances [concat $added $resized] -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -103,8 +105,39 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  {*}$route_args -verbose 1
+
+# route again after taking the wires off the nets of unreachable pins
+# The router stops on a pin that has lost its access points (DRT-1231), also on nets that
+# the repair did not touch. Those nets are routed from scratch in the next round.
+for {set round 1} {true} {incr round} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+      {*}$route_args -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$round == 3 || [llength $pins] == 0} {
+    error "eco: detailed routing failed in round $round: $message"
+  }
+  foreach {line pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for the unreachable pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set changed [$net getName] $net
+      }
+    }
+    puts "eco: round $round, no access to $pin, its cell's nets are routed again"
+  }
+}
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets after the ECO"
 }
