@@ -56,7 +56,8 @@ puts "eco: [llength $added] cells added, [llength $resized] resized"
 
 # place the new and resized cells with every other cell locked
 # A site of padding on each side keeps the pins of the neighbouring cells reachable.
-set_placement_padding -instances [concat $added $resized] -left 1 -right 1
+set_placement_padding -instances [lmap inst [concat $added $resized] {sta::find_instance [$inst getName]}] \
+  -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
