@@ -94,7 +94,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/route_repair.tcl
 # The route stage clears the flow's own margins, so the ECO gets copies of them.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/hooks/eco.tcl
 export POST_FILLCELL_TCL = $(FLOW_DIR)/hooks/eco_check.tcl
-export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# The routed database is repaired to zero hold slack only: a 20 ps margin there added twice the cells
+# for the same hold TNS on run 9's database, and every new cell reroutes its nets.
+export ECO_HOLD_MARGIN = 0
 export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # final report and GDS
