@@ -15,6 +15,12 @@ flow CI check         ``ci_overlapping_macro.tcl``        exit 2, overlapping ma
 flow CI check         ``ci_unconnected_supply.tcl``       exit 2, a macro's VDD reported unconnected
 floorplan check       ``floorplan_turned_macro.tcl``      FAIL on macro orientation, channel width and halo
 floorplan check       ``floorplan_top_layer.mk``          FAIL, ``MAX_ROUTING_LAYER`` is M9
+floorplan check       ``floorplan_row_in_channel.tcl``    ``FAIL row channel_row enters the channel of pair 0`` (run 10's placed database)
+floorplan check       ``floorplan_entry_outside_region``  ``FAIL 1 cells of pair 1 lie outside its region`` (run 10's placed database)
+                      ``.tcl``
+view check            ``views_fast_from_slow.py``         FAIL with 886 mismatches, FF below SS at 0 of 320 outputs (run 9's views)
+view check            ``views_liberty_dropped_pin.py``    FAIL with 2 mismatches, ``rsp_valid`` missing from the SS view (run 9's views)
+view check            ``views_lef_flipped_direction.py``  ``CHECK views FAIL 1 mismatches``, ``req_valid`` an output in the abstract (run 9's views)
 clock tree            ``clock_tree_late_macro.tcl`` and   ``CHECK clock_tree FAIL 18 over the limit, first insertion 1696.2 ps at
                       ``clock_slew_limit.sdc``            g_entry[0].u_data/u_macro/clk (clk, slow, func)``
 grid share            ``grid_share_dense_m7.tcl``         ``FAIL M7 54.25% of tracks taken by the grid, over 25.0%``
@@ -28,6 +34,13 @@ On run 5's placed database the floorplan, grid share, SLVT share and scan shift 
 The clock tree and GDS layer checks fail there, because there is no tree and no GDS yet.
 The reset X check passes on the RTL.
 The first-cycle check of the bench was not shown failing on its own, because other errors masked it in the bad variant that was tried.
+The bench's assertion that ``scan_en`` stays low in functional runs, on which the constraints' 10 ns bound for ``scan_en`` rests, was shown failing in a scratch copy of the bench that raised ``scan_en`` 5 ns into each run: every run failed with ``scan_en rose in a functional run``.
+
+The clock tree check read 463.5 ps in shift mode against 739.3 ps in func mode at SS on run 9.
+In shift mode ``scan_en`` is held at 1 by case analysis, and the timer then disables the CLK to GCLK arc of the kit's clock gate Liberty, so no rising clock reached the 9,900 gated registers and the check left them out without a word.
+The check now lifts that case analysis, whose value the tree's delays do not depend on, and fails on any sink without an arrival.
+Its func reading came from its own extraction, which lacks the via resistances that sign-off sets, and read 739.3 ps where sign-off's parasitics give 718.6 ps.
+It now reads sign-off's parasitics when the sign-off run has written them, and on run 9 reads 718.6 ps in both modes.
 
 Results on run 9
 ================
