@@ -17,6 +17,7 @@ Run  RTL            Stage reached   Cells synth.  Cells placed  WNS (ps)  TNS (p
 7    ea50527, 16    global route    60,480        none          -82.4     -7,057    -269.6     n/a  0                 none
 8    2d2323b, 16    sign-off        60,175        78,131        -56.5     -2,149    -351.3     0    0                 57.2%
 9    2d2323b, 16    sign-off        60,175        77,593        -54.3     -4,145    -264.6     0    0                 57.2%
+10   2d2323b, 16    global route    60,175        none          -34.8     -4,198    -35.3      n/a  0                 53.7%
 ===  =============  ==============  ============  ============  ========  ========  =========  ===  ================  ===========
 
 The RTL column gives the commit, or the working state of that time where none was made, and ``TRACKER_DEPTH``.
@@ -26,6 +27,9 @@ Its slack figures are those of the tree stage, and its overflow that of the seco
 Run 7 gives the figures of its global route after setup repair, and its hold figure at the start of hold repair there.
 Runs 8 and 9 give the sign-off run's figures on the final layout with extracted parasitics: setup at SS (TNS as the sum of the misses), hold at FF, the judged DRC markers, the global route's overflow, and the utilization of the placed standard cells and macros in the core.
 Their placed cells count taps, end cells and filler cells.
+Run 10 takes run 9's synthesis through the new floorplan and tree to global route; its figures are those of global route after setup repair at SS, and its hold figure is at SS there, before any repair on the routed database.
+Its utilization is the placed one, and its three tree-stage variants are in its record.
+The mutants' record, ``mutants.rst``, gives the reasoning for each surviving mutant.
 ``signoff.csv`` holds the recorded figures of run 9, written by ``make signoff SIGNOFF_RECORD=--record``.
 It is generated, so do not edit it by hand.
 The records of the runs that decided something are in this folder.
