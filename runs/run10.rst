@@ -17,6 +17,11 @@ Variant  Setting                                       Outcome
 10b      as 10a with inclusive regions                 the same placement and tree as 10a; stopped
 10c      exclusive regions, split gates, the stock     taken on to global route, and now the flow's setting
          tree below each gate, balanced
+10d      10a's tree rebuilt on 10a's placed            insertion at SS 157.1 to 224.6 ps by placement parasitics, against
+         database, with no repair after it             10c's 226.6 to 285.3 ps; clk port registers within 43.0 ps of their
+                                                       mean; before any repair the worst setup is -121.6 ps at
+                                                       ``u_dep/s4_mask[35]``, launched from a leaf with 129.9 ps of wire
+                                                       delay, and -120.3 ps on the fill stages' gating checks
 =======  ============================================  =============================================================
 
 Each variant first stopped twice.
