@@ -89,11 +89,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/route_repair.tcl
 
-# hold ECO on the routed database
-# The filler step first repairs hold with the routed parasitics and routes the changed nets again.
-# The route stage clears the flow's own margins, so the ECO gets copies of them.
-export PRE_FILLCELL_TCL = $(FLOW_DIR)/hooks/eco.tcl
-export POST_FILLCELL_TCL = $(FLOW_DIR)/hooks/eco_check.tcl
+# hold ECO on the routed database, not in the default flow
+# On run 10's routed database the ECO took hold from -35.2 to +10.8 ps at SS with 71 buffers, but its
+# detailed route left 392 violations, 160 of them shorts. Run it by hand with make eco, which sets
+# its hooks, until its routing converges.
 # The routed database is repaired to zero hold slack only: a 20 ps margin there added twice the cells
 # for the same hold TNS on run 9's database, and every new cell reroutes its nets.
 export ECO_HOLD_MARGIN = 0
