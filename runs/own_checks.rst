@@ -63,3 +63,23 @@ reset X check         pass    588 and 587 samples with no unknown control output
 The floorplan check's placed utilization on the final database (93.9%) counts the filler cells.
 The feed-point generator ``scripts/power_sources.tcl`` stops with ``power sources: FAIL no database in SOURCES_ODB`` when it is given no database.
 
+Results on run 11
+=================
+
+``make signoff`` ran every own check on run 11's final database and GDS, and then the hand-off views and their check.
+
+====================  ======  ==================================================================================
+Check                 Result  Figure
+====================  ======  ==================================================================================
+floorplan             pass    core 260.7 x 173.9 um, starting utilization 50.7%, 5 channels free of rows, every
+                              entry compare and fill stage cell in its pair's region, 16 chains of 733 or 734 flops
+clock tree            fail    insertion 454.5 ps at SS to ``g_entry[2].u_entry_match/entry[68]`` in both modes,
+                              347.2 ps at TT and 286.2 ps at FF, on sign-off's parasitics; the SDC sets no clock slew limit
+grid share            pass    M6 21.53%, M7 18.34% of track length, limit 25%
+SLVT share            pass    9,237 of 80,882 standard cells, 11.42%, limit 32%
+GDS layers            pass    5,020,809 shapes on M1 to M7, none on M8, M9, V7 or V8
+scan shift            pass    11,736 scan flops on 16 chains, each passing its pattern
+reset X check         pass    no unknown control output, for each order of the resets
+====================  ======  ==================================================================================
+
+The floorplan check's placed utilization on the final database (85.0%) counts the filler cells.
