@@ -28,19 +28,24 @@ The chip's L2 TLB and fabric interface trees are matched to this cap.
 The port budgets count from the mean clock arrival at the block's port registers, so match your trees to the mean of each corner in the table below.
 Sign-off holds every port register within 5% of its clock's period of that mean, which is 58.8 ps on ``clk`` and 125 ps on ``hclk``.
 
-The table gives the insertion delay at the port registers as the tree stage of run 10 measured it, with parasitics estimated from placement.
-The routed figures of this tree, with extracted parasitics, are not measured yet.
+The table gives the insertion delay at the port registers of run 11's final layout, with sign-off's parasitics.
+The minimum, maximum and mean are the clock report's (``make clock-report``), over its own set of 1,654 ``clk`` and 126 ``hclk`` registers on port paths.
+The last column is the mean that sign-off computes over its set of 1,679 ``clk`` and 126 ``hclk`` registers, from which the port budgets count, so match your trees to that column.
+The two sets differ in the registers of the scan ports and of the reset synchronizer, and the two tools read arrivals differently, so the columns do not nest.
 
-==========  ==============  ======  =================  =================  ==============
-Clock       Port registers  Corner  Minimum (ps)       Maximum (ps)       Mean (ps)
-==========  ==============  ======  =================  =================  ==============
-``clk``     1,654           SS      226.6 (run 10)     281.9 (run 10)     253.0 (run 10)
-``clk``     1,654           TT      168.1 (run 10)     206.6 (run 10)     186.6 (run 10)
-``clk``     1,654           FF      not measured yet   not measured yet   149.1 (run 10)
-``hclk``    126             SS      94.3 (run 10)      126.9 (run 10)     110.8 (run 10)
-``hclk``    126             TT      69.4 (run 10)      93.6 (run 10)      81.7 (run 10)
-``hclk``    126             FF      not measured yet   not measured yet   65.1 (run 10)
-==========  ==============  ======  =================  =================  ==============
+==========  ======  ==============  ==============  ==============  ====================
+Clock       Corner  Minimum (ps)    Maximum (ps)    Mean (ps)       Sign-off mean (ps)
+==========  ======  ==============  ==============  ==============  ====================
+``clk``     SS      355.9 (run 11)  450.5 (run 11)  399.2 (run 11)  363.1 (run 11)
+``clk``     TT      267.0 (run 11)  343.9 (run 11)  300.4 (run 11)  272.7 (run 11)
+``clk``     FF      216.8 (run 11)  284.4 (run 11)  244.4 (run 11)  221.6 (run 11)
+``hclk``    SS      157.7 (run 11)  174.5 (run 11)  166.6 (run 11)  154.0 (run 11)
+``hclk``    TT      116.8 (run 11)  129.1 (run 11)  123.3 (run 11)  114.1 (run 11)
+``hclk``    FF      94.1 (run 11)   104.1 (run 11)  99.3 (run 11)   92.0 (run 11)
+==========  ======  ==============  ==============  ==============  ====================
+
+The block does not meet its 350 ps cap yet: run 11 reaches 454.5 ps at SS, and 5 of its 1,679 ``clk`` port registers lie up to 59.0 ps from the mean at SS, 0.2 ps over the bound.
+Both stand in the block's pending list.
 
 Clock ratio
 -----------
@@ -187,12 +192,12 @@ The IR analysis adds 2.4 mW for each data macro, 2.0 mW for each tag macro and 1
 ===================================  ============================================  =========================
 Figure                               Measured                                      Limit
 ===================================  ============================================  =========================
-Grid share of M6 tracks              21.53% (run 9)                                25%
-Grid share of M7 tracks              18.34% (run 9)                                25%
-Static IR drop, VDD                  2.59%, 18.2 mV (run 9), estimate              3%, 21 mV
-Static IR drop, VSS                  2.33%, 16.3 mV (run 9), estimate              3%, 21 mV
-Power at TT on the workload          75.16 mW (run 9), estimate                    none
-Of which macros, clock, leakage      53.85, 6.04 and 1.61 mW (run 9), estimate     none
+Grid share of M6 tracks              21.53% (run 11)                               25%
+Grid share of M7 tracks              18.34% (run 11)                               25%
+Static IR drop, VDD                  2.75%, 19.3 mV (run 11), estimate             3%, 21 mV
+Static IR drop, VSS                  2.41%, 16.9 mV (run 11), estimate             3%, 21 mV
+Power at TT on the workload          79.25 mW (run 11), estimate                   none
+Of which macros, clock, leakage      52.86, 11.92 and 1.64 mW (run 11), estimate   none
 ===================================  ============================================  =========================
 
 The grid share is the share of each layer's track length that the straps take, measured by the project's grid share check.
@@ -237,7 +242,8 @@ The check holds each view to these rules:
 * Each timing view's clock-to-output and setup at the ports agree within 50 ps with the block timed from its netlist and parasitics at that corner.
 * The FF view's clock-to-output is below the SS view's at every output.
 
-The worst clock-to-output difference at SS was 22 ps (run 9), and the FF view was below the SS view at all 320 timed outputs (run 9).
+On run 11 the worst clock-to-output difference at SS was 30.7 ps, at ``rd_id[0]``, and the FF view was below the SS view at all 320 timed outputs.
+The check fails on one figure: the SS view's setup at ``scan_en`` reads 725.3 ps against the block's 791.8 ps, 66.5 ps under it and over the 50 ps tolerance.
 
 ==============================================  ================================================================  ====================================
 File in ``build/views/``                        Content                                                           Read by
@@ -269,7 +275,7 @@ Note these caveats when you read the views:
 
 * The netlist escapes the slash inside flat names that the clock tree builder made under kept modules (``\/``), while the SPEF names them plainly and divides its hierarchy with ``|``. Make the escaped slashes plain after you link the netlist, and set the path divider to ``|`` while you read the SPEF, as the view scripts do, or those nets get no parasitics.
 * The timing views cover the ``func`` mode only. Time scan shift with the netlist, the SPEF and the ``shift`` constraints.
-* The timing views read up to 43 ps optimistic against the block's own timing at SS (run 9), within the check's 50 ps tolerance, because a view lumps the wire at each port into a pin capacitance and leaves the derate off part of each path. Keep that margin on paths through the block's ports, or time the chip with the netlist and SPEF.
+* The timing views read optimistic against the block's own timing: up to 43 ps at SS on run 9, within the check's 50 ps tolerance, and 66.5 ps at ``scan_en``'s setup at SS on run 11, over it, because a view lumps the wire at each port into a pin capacitance and leaves the derate off part of each path. Keep that margin on paths through the block's ports, or time the chip with the netlist and SPEF.
 * The written constraints give every port delay against the clock pin of the port register nearest the mean arrival, so they hold only with this netlist.
 * The three SPEF files hold the same extraction, because ASAP7 has one set of extraction rules.
 * The SRAM models are typical only. They serve every corner with a 10% derate, so every timing and power figure that passes through a macro is an estimate.

@@ -725,7 +725,10 @@ These points are open in the design as it stands.
   A line refilled into that way while an older invalidate waits counts as a miss and costs one extra read.
 * A rerun walk that waits for its fill re-issues a lookup, which normally misses, instead of reading the line again directly, so it takes one more slot.
 * With two slots a row, the workload sends 41 to 48 imprecise shootdowns (bench run test=workload), each of which drops all 64 set groups of the L2 TLB.
-* At the smallest legal depth the design is 60,175 synthesized cells (run 9 in the Runs record) against the target of about 48,000.
+* At the smallest legal depth the design is 60,145 synthesized cells (run 11 in the Runs record) against the target of about 48,000.
+* The closure pass (run 11 in the Runs record) misses setup by 171.1 ps at SS, on the dependency rows' group registers, whose push groups fan out to 3,072 inputs after the L6 push decision.
+  It misses hold by up to 52.6 ps on scan hops between split clock gates, insertion delay by 104.5 ps at SS, the port-register spread by 0.2 ps at SS, and the slew limit on 255 pins of long placement buffer-tree nets.
+  The hold ECO on the routed database repairs hold but its detailed route does not converge yet, so the flow leaves it out.
 
 Timing across levels
 ====================

@@ -6,46 +6,65 @@ A miss reads the 128-byte group from the coherent fabric.
 Snoops of stores to the table invalidate the cached group, rerun the walks that used it and send the L2 TLB a shootdown mask from the line's dependency bits.
 The block is one flat level, `pwc`, in SystemVerilog, built with OpenROAD-flow-scripts on ASAP7 with the metal stack cut to M1 to M7, at 850 MHz, with 11 SRAM macros.
 
-![Final layout of run 9](runs/images/run9_final.png)
-
-The block is **not signed off**.
-It has been taken from RTL to GDS and through the whole `signoff run` (run 9), whose verdict is SIGNOFF OPEN: 24 checks pass, and slack, clocks and electrical fail, each listed in `signoff/pending`.
-The RTL was frozen at commit `2d2323b`, and one change has followed, with its review finding: `c6c5de1`, the settle after `hresetn` for the clock ratio (R23 in the Design review record).
-After the freeze, an RTL change needs a reason from a report, a review finding or a failing test, given in its commit message.
+![Final layout of run 11](runs/images/run11_final.png)
 
 ## Targets and results
 
+The figures are those of run 11 (`make signoff` in a clean clone; its record is `runs/run11.rst`) unless the Source column says otherwise.
+
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.176 ns, setup slack >= 0 after routing | -54.3 ps worst, 214 endpoints miss (func, SS) | run 9, sign-off |
-| Hold at every corner | >= 0 | -310.9 ps at SS, -264.6 ps at FF, 623 endpoints miss at SS | run 9, sign-off |
-| Insertion delay at SS | at most 350 ps to every flop, gate and macro | 739.3 ps to a gated entry-compare flop (own check fails) | run 9 |
-| Clock-pin slew and port skew | 60 ps at TT, 58.8 ps of port skew | 636.4 ps and 315.9 ps | run 9, sign-off |
+| Setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 after routing | **-171.1 ps**, 933 endpoints (func); TT +94.0, FF +143.3, shift SS +778.4 | run 11, sign-off |
+| Hold at every corner | >= 0 | **-50.2 / -52.6 / -52.3 ps** at SS / TT / FF, 42 / 106 / 231 endpoints | run 11, sign-off |
+| Insertion delay at SS | at most 350 ps to every flop, gate and macro | **454.5 ps** (347.2 at TT, 286.2 at FF) | run 11, own check |
+| Clock-pin slew at TT | at most 60 ps | 37.6 ps | run 11, sign-off |
+| Port registers about their mean arrival | within 58.8 ps at every corner | **59.0 ps** at SS (5 of 1,679 over), 49.5 at TT, 44.8 at FF | run 11, sign-off |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | **255 pins over 320 ps** at SS, worst 578.9 ps; capacitance and fanout within | run 11, sign-off |
+| Constraints | every bound within one period | **scan_en's 10 ns bound over 1.176 ns** | run 11, sign-off |
 | Primary hit latency | at most 8 cycles | 6 | bench run test=workload |
 | Snoop to shootdown | at most 6 cycles | 5 | bench run test=workload |
 | Lookup and snoop shortfall | 0 | 0 and 0 | bench run test=workload |
-| Coverage of lines and branches | at least 90% | 100% and 100%, two arms left out with their reasons | run 9, sign-off |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | run 9, sign-off |
-| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | 60,175 at TRACKER_DEPTH 16, the smallest legal depth | run 9 |
-| Standard-cell and macro area | | 7,625 um2 synthesized, 10,671 um2 placed, 15,050 um2 of macros | run 9 |
-| Starting utilization, outline | 50%, 1.5:1 | 50.7%, core 260.7 x 173.9 um, die 264.9 x 178.2 um | run 9 |
-| SLVT share | at most 32% | 11.08%, 8,600 of 77,593 cells (own check) | run 9 |
-| Grid share of M6 and M7 tracks | at most 25% each | 21.53% and 18.34% (own check) | run 9 |
-| Routing on M1 to M7 | no violation, no shape above M7 | 0 router violations, 0 opens and shorts, no net above M7 | run 9, sign-off |
-| DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 9, sign-off |
-| Static IR drop | at most 3% a rail | VDD 2.59%, VSS 2.33% at 75.16 mW (TT, workload) | run 9, sign-off |
-| Scan | 16 chains | 16 chains of 733 or 734 flops | run 9 |
+| Coverage of lines and branches | at least 90% | 100% and 100%, two arms left out with their reasons | run 11, sign-off |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; the two survivors argued equivalent in `runs/mutants.rst` | run 11, sign-off |
+| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | 60,145 at TRACKER_DEPTH 16, the smallest legal depth | run 11 |
+| Outline | die at most 47,210 um2 | 264.9 x 178.2 um, 47,209.5 um2; core 260.7 x 173.9 um | run 11, sign-off |
+| Utilization | 50% at the start, 1.5:1 | 50.7% at the start, 59.0% placed | run 11 |
+| SLVT share | at most 32% | 11.42% | run 11, own check |
+| Grid share of M6 and M7 tracks | at most 25% each | 21.53% and 18.34% | run 11, own check |
+| Routing on M1 to M7 | no violation, no shape above M7 | 0 router violations, 0 opens and shorts, no net above M7 | run 11, sign-off |
+| DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 11, sign-off |
+| Static IR drop | at most 3% a rail | VDD 2.75%, VSS 2.41% at 79.25 mW (TT, workload) | run 11, sign-off |
+| Scan | 16 chains | 16 chains of 733 or 734 flops, a port buffer on every scan port | run 11 |
+| Hand-off views read back | pins, directions and timing within 50 ps of the block | **setup at scan_en 66.5 ps under the block at SS**; every other figure within | run 11, view check |
 
-The run records are in `runs/`, with the sign-off figures of run 9 in `runs/signoff.csv`.
+Figures in bold miss their target, and each stands in `signoff/pending` with its cause and the attempts made.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the frozen RTL, the self-checking bench with eleven runs, coverage and mutants in CI, the seven-layer stack script, constraints of both modes, and the flow from RTL to GDS with the project's floorplan, pin, grid, scan, clock-tree and repair hooks.
+The sign-off verdict of run 11 is **SIGNOFF FAIL**: 23 checks pass, slack, clocks and electrical are open, and sdc failed on a bound that the pending list of that commit did not hold.
+The commit of the figures is `8b3c13c` (synthesis to detailed route at `5cea761`, which differs from it only in the filler step's hooks and in records).
+The block is **not signed off**.
 
-Open items stand in `signoff/pending`, each with its figure.
-Hold is not repaired after the clock tree stage, the gated entry-compare branches are too deep and their leaf buffers too far from their sinks, and the scan inputs have no port buffers.
-The block is one flat level, so no flat-timing script is needed.
-The Makefile does not yet build the LEF and Liberty views for hand-off.
+Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with one change since, `c6c5de1`, for the review finding on the configuration transfer's clock ratio), the self-checking bench with twelve runs, coverage and mutants in CI, the seven-layer stack script, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths and clock gates split into local clusters, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`).
+
+Open, each on its row in `signoff/pending`:
+
+- setup at SS on the dependency rows' group registers, and hold on scan hops in the entry regions;
+- the port-register spread at SS, by 0.2 ps;
+- slew on long nets of the placement buffer trees;
+- the 10 ns bound on `scan_en`, over one core period;
+- insertion delay at SS, 454.5 ps against 350 ps (own check);
+- the SS timing view's setup at `scan_en`, 66.5 ps under the block's (view check).
+
+The hold ECO on the routed database (`make eco`) repairs hold but its detailed route does not converge yet, so the flow leaves it out.
+The known limitations of the design are in the Specification, section Known limitations.
+
+### Imprecise shootdowns
+
+The workload run sends 48 of its 188 shootdowns as masks of all 64 set groups (bench run test=workload; 41 to 48 across the bench's runs).
+Each dependency row holds two pending slots, and a row that gets a third new group before the drain reaches it is flagged imprecise.
+The drain visits about 0.30 rows a cycle against a ceiling of 0.5, because shootdown reads and fill row clears take the dependency macro first, so a busy row waits about a hundred cycles (counted with counters added to a scratch copy of the dependency unit, on the workload run).
+Each imprecise shootdown clears the whole L2 TLB where the line owed 5.5 set groups on average: about 58 groups, 91% of them, are dropped needlessly, and every translation in them must be walked again.
 
 ## Using the repository
 
@@ -57,9 +76,14 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 | `make ci` | the test command of continuous integration: `signoff run` of lock, design, bench, coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make` | the stack set-up and the flow through placement |
 | `make model` | the protocol models (outside CI) |
-| `make signoff` | the flow to GDS, the whole `signoff run` and the project's own checks; `SIGNOFF_RECORD=--record` also writes `runs/signoff.csv` |
+| `make signoff` | the flow to GDS, the whole `signoff run`, the project's own checks, and the hand-off views with their read-back check; `SIGNOFF_RECORD=--record` also writes `runs/signoff.csv` |
+| `make views` | the hand-off views in `build/views/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without physical-only cells, SPEF at each corner, the SDC of each mode and the seven-layer stack |
+| `make check-views` | reads each view back with the tool that consumes it and compares it with the netlist and the block's timing |
+| `make clock-report` | insertion delay by group of sinks, port-register spread, clock-pin slew and tree counts at SS, TT and FF |
+| `make tree-image` | the picture of the clock tree |
 | `make final-image` | the picture of the final layout |
+| `make eco` | the hold ECO on the routed database, outside the default flow |
 
 Build output goes to `build/`, which is not committed.
-From a clean checkout, `make ci` took 24 minutes on this machine with 8 threads, while other runs shared its cores.
-`make signoff` takes about three hours: run 9's flow took 137 minutes on 7 threads, the `signoff run` 29 minutes and the own checks 17.
+The flow and sign-off run at a fixed thread count (8), so that runs repeat.
+Run 11's flow took 93 minutes on 8 threads and its `signoff run` 25 minutes, while other runs shared the machine.
