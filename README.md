@@ -41,9 +41,10 @@ Figures in bold miss their target, and each stands in `signoff/pending` with its
 
 ## What is closed and what is open
 
-The sign-off verdict of run 11 is **SIGNOFF FAIL**: 23 checks pass, slack, clocks and electrical are open, and sdc failed on a bound that the pending list of that commit did not hold.
-The commit of the figures is `8b3c13c` (synthesis to detailed route at `5cea761`, which differs from it only in the filler step's hooks and in records).
 The block is **not signed off**.
+At the release commit `1439a45`, `signoff run` on run 11's build ends **SIGNOFF OPEN**: 24 checks pass, and slack, clocks, electrical and sdc are open, each on its pending row.
+Within `make signoff` at its own commit the verdict was SIGNOFF FAIL, because sdc failed on a bound that the pending list of that commit did not yet hold.
+The figures come from run 11's build: synthesis to detailed route at `5cea761`, the rest at `8b3c13c`, which differs from it only in the filler step's hooks and in records.
 
 Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with one change since, `c6c5de1`, for the review finding on the configuration transfer's clock ratio), the self-checking bench with twelve runs, coverage and mutants in CI, the seven-layer stack script, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths and clock gates split into local clusters, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`).
 
@@ -65,6 +66,21 @@ The workload run sends 48 of its 188 shootdowns as masks of all 64 set groups (b
 Each dependency row holds two pending slots, and a row that gets a third new group before the drain reaches it is flagged imprecise.
 The drain visits about 0.30 rows a cycle against a ceiling of 0.5, because shootdown reads and fill row clears take the dependency macro first, so a busy row waits about a hundred cycles (counted with counters added to a scratch copy of the dependency unit, on the workload run).
 Each imprecise shootdown clears the whole L2 TLB where the line owed 5.5 set groups on average: about 58 groups, 91% of them, are dropped needlessly, and every translation in them must be walked again.
+
+## Release 1.0
+
+Release 1.0 is commit `1439a45`, with the release notes in `doc/release_notes.rst` and the run record `runs/run11.rst`.
+On run 11's build at that commit, `signoff run signoff/pwc.toml --release` printed:
+
+    SIGNOFF FAIL pwc (not signed off): 24 passed; failed: slack, clocks, electrical, sdc; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+and `signoff run signoff/pwc.toml` printed:
+
+    SIGNOFF OPEN pwc (not signed off): 24 passed; open: slack, clocks, electrical, sdc; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Both runs took 36 minutes, side by side on 8 threads each.
+The flow was not run again from a clean checkout at `1439a45`: run 11 is a clean-clone build that ran synthesis to detailed route at `5cea761` and the rest at `8b3c13c`, and `1439a45` changes only records, documents and the pending list, which no flow stage reads.
+Its views were built by that run's `make signoff`, and their check fails on one figure, as listed above.
 
 ## Using the repository
 
