@@ -113,17 +113,22 @@ The figures are the clock report's (``make clock-report``), func mode, late arri
 Figure                      Tree stage, placement        Final, sign-off parasitics
                             parasitics
 ==========================  ===========================  =====================================
-Free flops at SS            250.9 to 268.6 ps            see the own checks below
-Gated flops at SS           223.2 to 307.1 ps
-Clock gates at SS           154.0 to 269.2 ps
-Macros at SS                198.3 to 268.6 ps
-Port registers at SS        234.7 to 307.1 ps
-clk port-register spread    38.5 ps at SS                59.0 ps at SS (sign-off)
-Worst clock-pin slew        27.7 ps at TT                37.6 ps at TT (sign-off)
-Tree buffers                4,400
-Clock gates                 1,364
-Hold buffers                11,364
+Free flops at SS            250.9 to 268.6 ps            372.9 to 424.7 ps
+Gated flops at SS           223.2 to 307.1 ps            342.3 to 454.5 ps
+Clock gates at SS           154.0 to 269.2 ps            269.5 to 395.7 ps
+Macros at SS                198.3 to 268.6 ps            320.9 to 400.4 ps
+Port registers at SS        234.7 to 307.1 ps            355.9 to 450.5 ps
+clk port-register spread    38.5 ps at SS                51.3 ps at SS by the clock report's set, 59.0 ps
+                                                         by sign-off's
+Worst clock-pin slew        27.7 ps at TT                42.3 ps at TT by the clock report (register and macro
+                                                         pins), 37.6 ps by sign-off (register pins)
+Tree buffers                4,400                        4,400
+Clock gates                 1,364                        1,364
+Hold buffers                11,364                       11,364
 ==========================  ===========================  =====================================
+
+The clock report's port registers (1,654) leave out the scan ports' registers and take in the reset synchronizer, which sign-off's set (1,679) does the other way round, so the two spreads differ.
+The tree stage's placement parasitics again read 120 to 150 ps below the final figures.
 
 What to change next
 ===================
