@@ -127,7 +127,7 @@ Clock gates                 1,364                        1,364
 Hold buffers                11,364                       11,364
 ==========================  ===========================  =====================================
 
-The clock report's port registers (1,654) leave out the scan ports' registers and take in the reset synchronizer, which sign-off's set (1,679) does the other way round, so the two spreads differ.
+The clock report's port registers (1,654) leave out the scan ports' registers and take in the reset synchronizer, and sign-off chooses its own set of 1,679, so the two spreads differ.
 The tree stage's placement parasitics again read 120 to 150 ps below the final figures.
 
 What to change next
