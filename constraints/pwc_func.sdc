@@ -34,6 +34,11 @@ set_timing_derate -late 1.10 -cell_check $macros
 # Functional mode keeps the reset synchronizer in use, so the test bypass of the reset is off.
 set_case_analysis 0 [get_ports test_mode]
 
+# scan_en is low in functional operation. It switches only while the tester runs the clocks, between
+# shift and capture, and shift mode times it there. The bench asserts that scan_en stays low in every
+# functional run.
+set_case_analysis 0 [get_ports scan_en]
+
 # request, response and shootdown on clk
 set core_side [at_mean_arrival clk]
 set core_inputs [get_ports {req_valid req_data[*]}]

@@ -9,11 +9,12 @@ set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_side -max 470 $scan_inputs
 set_input_delay {*}$core_side -min 0 $scan_inputs
 
-# scan enable at the tester's clock
-# scan_en is static in functional operation and changes only between shift and capture, at the
-# tester's clock of 10 ns, the shift mode's period. Its paths get that period and keep their hold
-# check. The bench asserts that scan_en stays low in every functional run.
-set_max_delay 10000 -from [get_ports scan_en]
+# Functional mode holds scan_en low, so its budget applies in shift mode, where the tester switches it
+# between shift and capture at the tester's clock. Its paths are bounded to one core period at every
+# flop, with the clock latencies counted. The bound is tighter than the tester's period that the clk
+# flops would get, and it replaces the crossings' bound at the hclk flops, which counts no capture
+# latency while this port's budget counts from the clk registers' mean arrival.
+set_max_delay 1176 -from [get_ports scan_en]
 
 # chain outputs on clk
 set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]

@@ -31,8 +31,9 @@ set_timing_derate -late 1.10 -cell_delay $macros
 set_timing_derate -early 1.10 -cell_check $macros
 set_timing_derate -late 1.10 -cell_check $macros
 
-# Shift mode selects the scan inputs of every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed here: the tester raises it to shift and lowers it to capture, so it is left free, and
+# the shift paths and the capture paths are both timed at the tester's period. scan_en's own paths take
+# the bound in the scan ports' constraints.
 
 # Test mode takes the synchronized reset from its pin, so the reset synchronizer is bypassed.
 set_case_analysis 1 [get_ports test_mode]

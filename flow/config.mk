@@ -61,7 +61,12 @@ export SCAN_CHAINS = 16
 export SCAN_SYNC_FIRST = */first_stage*
 
 # timing repair
-export HOLD_SLACK_MARGIN = 20
+# The tree stage repairs hold to 10 ps. Each scan chain is regrouped by leaf net once the tree is
+# built, so most hops launch and capture on one leaf net, whose skew routing does not change, and such
+# a direct QN to SI hop has about 16 ps of hold slack at FF (clock to QN 30.5 ps against 5 ps of hold
+# time and 10 ps of uncertainty, run 11). The 20 ps margin of run 10 gave 11,533 hold buffers, 8,872 of
+# them driving only scan inputs. Hops between branches and the other paths are repaired again at global route.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # clock tree
@@ -88,6 +93,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl
 # so the hook repairs slew and setup only.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/route_repair.tcl
+# margins of the repair at global route: hold in ps, slew and capacitance in percent of the limit
+export ROUTE_HOLD_MARGIN = 10
+export ROUTE_SLEW_MARGIN = 20
 
 # hold ECO on the routed database, not in the default flow
 # On run 10's routed database the ECO took hold from -35.2 to +10.8 ps at SS with 71 buffers, but its

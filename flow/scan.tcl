@@ -275,3 +275,141 @@ proc scan_stitch_chains {count first_stage} {
     incr index
   }
 }
+
+# Find the pin that a scan output feeds through buffers: a flop's scan input, a lockup latch's
+# data input or a scan output's port buffer. Placement's repair may have buffered the net.
+proc scan_successor {net} {
+  set found {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found $iterm
+      } elseif {[string match scan_lockup_latch_* [$inst getName]] && $pin eq "D"} {
+        lappend found $iterm
+      } elseif {[string match scan_out_buffer_* [$inst getName]] && $pin eq "A"} {
+        lappend found $iterm
+      } elseif {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan: [$net getName] feeds [llength $found] scan pins, not one"
+  }
+  return [lindex $found 0]
+}
+
+# Read a chain from its scan input's buffer: its segments of flops, cut at the lockup latch, and the
+# pin that ends each segment (the latch's data input or the scan output's port buffer).
+proc scan_read_chain {index} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst "scan_in_buffer_$index"]
+  if {$buffer eq "NULL"} {
+    error "scan: no scan_in_buffer_$index"
+  }
+  set segments {}
+  set segment {}
+  set net [[$buffer findITerm Y] getNet]
+  while 1 {
+    set pin [scan_successor $net]
+    set inst [$pin getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend segment $inst
+      set net [[$inst findITerm QN] getNet]
+      continue
+    }
+    lappend segments [list $segment $pin]
+    set segment {}
+    if {[string match scan_out_buffer_* [$inst getName]]} {
+      return $segments
+    }
+    set net [[$inst findITerm Q] getNet]
+  }
+}
+
+# Regroup each chain by the clock nets of its flops, once the tree is built.
+# Stitching kept each gate's flops together, but the split gave each gate's flops up to eight
+# cluster nets, and the tree then gave each cluster and the free flops their leaves. A hop between
+# two leaves shifts across the skew of two tree branches, which routing changes: run 11's hold misses
+# were all hops between two gates' leaves. Within each segment the flops of one leaf net are put
+# together, in the order of their first flop, keeping their order along the snake.
+proc scan_regroup_chains {count first_stage} {
+  set block [ord::get_db_block]
+  set before 0
+  set after 0
+  for {set index 0} {$index < $count} {incr index} {
+    set segments [scan_read_chain $index]
+    set previous_net [[[$block findInst "scan_in_buffer_$index"] findITerm Y] getNet]
+    set last_segment [expr {[llength $segments] - 1}]
+    set segment_index 0
+    foreach item $segments {
+      lassign $item flops end_pin
+      set groups {}
+      set hops 0
+      set previous_clock ""
+      foreach inst $flops {
+        set clock [[[$inst findITerm CLK] getNet] getName]
+        if {$previous_clock ne "" && $clock ne $previous_clock} {
+          incr hops
+        }
+        set previous_clock $clock
+        dict lappend groups $clock $inst
+      }
+      incr before $hops
+      set ordered {}
+      dict for {clock members} $groups {
+        lappend ordered {*}$members
+      }
+      if {$segment_index == $last_segment} {
+        set ordered [scan_end_off_first_stage $ordered $first_stage]
+      }
+      incr after [expr {[dict size $groups] - 1}]
+
+      # stitch the segment again in its new order
+      foreach inst $ordered {
+        set input [$inst findITerm SI]
+        $input disconnect
+        $input connect $previous_net
+        set output [$inst findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+          $output connect [odb::dbNet_create $block "scan_[$inst getName]"]
+        }
+        set previous_net [$output getNet]
+      }
+      $end_pin disconnect
+      $end_pin connect $previous_net
+      if {$segment_index < $last_segment} {
+        set previous_net [[[$end_pin getInst] findITerm Q] getNet]
+      }
+      incr segment_index
+    }
+  }
+  puts "scan: chains regrouped by clock net, $before hops between clock nets before, $after after"
+
+  # remove the buffers that fed only a scan input moved elsewhere
+  set removed 1
+  set count 0
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      set removed 1
+      incr count
+    }
+  }
+  puts "scan: removed $count buffers left without loads"
+}

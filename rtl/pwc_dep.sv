@@ -173,16 +173,60 @@ module pwc_dep (
   logic                     push_overflow;
 
   assign push_covered = (sd_request & (sd_request_row == l6_row)) | (s3_valid & (s3_row == l6_row)) | (s4_valid & (s4_row == l6_row));
-  assign push_valid = slot_valid[l6_row];
+
+  // Pending slots and imprecise flag of the L6 row, read one cycle ahead from the L5 row
+  // This cycle's updates to that row are passed through, so no L6 decision waits on a
+  // 256-way row select. The updates keep the order of the registers' own: a merge or a
+  // clear empties the row, then a push fills it; an overflow sets the flag, then a
+  // shootdown read or a clear resets it.
+  logic [DEP_ROW_SLOTS-1:0] l6_slot_valid;
+  logic                     l6_imprecise;
+  logic [DEP_ROW_SLOTS-1:0] l5_slot_next;
+  logic                     l5_imprecise_next;
+
+  always_comb begin
+    l5_slot_next = slot_valid[l5_row];
+    if (merge_remove && merge_row == l5_row) begin
+      l5_slot_next = '0;
+    end
+    if (clear_valid && clear_row == l5_row) begin
+      l5_slot_next = '0;
+    end
+    if (push_insert && l6_row == l5_row) begin
+      l5_slot_next = (merge_remove && merge_row == l6_row) ? push_slot : (push_valid | push_slot);
+    end
+    l5_imprecise_next = imprecise[l5_row];
+    if (push_overflow && l6_row == l5_row) begin
+      l5_imprecise_next = 1'b1;
+    end
+    if (sd_request && sd_request_row == l5_row) begin
+      l5_imprecise_next = 1'b0;
+    end
+    if (clear_valid && clear_row == l5_row) begin
+      l5_imprecise_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || flush_clear) begin
+      l6_slot_valid <= '0;
+      l6_imprecise <= 1'b0;
+    end else begin
+      l6_slot_valid <= l5_slot_next;
+      l6_imprecise <= l5_imprecise_next;
+    end
+  end
+
+  assign push_valid = l6_slot_valid;
 
   // Groups of the L6 row, read one cycle ahead from the L5 row
-  // Only a push changes a row's groups, so a push into the same row this cycle is passed through.
+  // A response loads its row's groups, so a response to the same row this cycle is passed through.
   logic [5:0] l6_groups [DEP_ROW_SLOTS];
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < DEP_ROW_SLOTS; slot++) begin
-      if (push_insert && push_slot[slot] && l6_row == l5_row) begin
-        l6_groups[slot] <= l6_l2_group;
+      if (l6_found && l6_row == l5_row) begin
+        l6_groups[slot] <= push_groups[slot];
       end else begin
         l6_groups[slot] <= slot_group[l5_row][slot];
       end
@@ -205,8 +249,8 @@ module pwc_dep (
     end
   end
 
-  assign push_insert = l6_found & ~push_covered & ~imprecise[l6_row] & ~push_duplicate & push_free & ~flush_clear;
-  assign push_overflow = l6_found & ~push_covered & ~imprecise[l6_row] & ~push_duplicate & ~push_free & ~flush_clear;
+  assign push_insert = l6_found & ~push_covered & ~l6_imprecise & ~push_duplicate & push_free & ~flush_clear;
+  assign push_overflow = l6_found & ~push_covered & ~l6_imprecise & ~push_duplicate & ~push_free & ~flush_clear;
 
   // Pending slots
   always_ff @(posedge clk) begin
@@ -228,11 +272,13 @@ module pwc_dep (
   end
 
   // Groups of each row, written through the row's clock gate on every response to that row
-  // The gate enable leaves out the push decision, which is too late for it. A response that
-  // pushes nothing writes the row's own groups back.
+  // The written groups leave out the push decision, which is too late for the 3,072 group
+  // inputs: a response writes its group into the free slot that a push would take, and the
+  // row's own groups back into the others. A free slot's group is read only once a push
+  // has made the slot valid, and that push writes the slot's group in the same edge.
   always_comb begin
     for (int slot = 0; slot < DEP_ROW_SLOTS; slot++) begin
-      push_groups[slot] = (push_insert & push_slot[slot]) ? l6_l2_group : l6_groups[slot];
+      push_groups[slot] = push_slot[slot] ? l6_l2_group : l6_groups[slot];
     end
   end
 

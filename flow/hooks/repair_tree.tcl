@@ -36,6 +36,10 @@ foreach pin $::sram_clock_pins {
     [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
 }
 
+# keep each leaf's flops together in their scan chain
+source [file join [file dirname [info script]] .. scan.tcl]
+scan_regroup_chains $::env(SCAN_CHAINS) $::env(SCAN_SYNC_FIRST)
+
 # clock each lockup latch from the leaf of the flop that launches into it
 foreach latch [$block getInsts] {
   if {![string match scan_lockup_latch_* [$latch getName]]} continue
@@ -54,6 +58,7 @@ set ::clock_tree_built 1
 foreach sdc $::env(TREE_SDC_FILES) {
   source $sdc
 }
+source [file join [file dirname [info script]] .. scan_en.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

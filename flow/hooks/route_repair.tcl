@@ -2,22 +2,41 @@
 
 source [file join [file dirname [info script]] .. regions.tcl]
 
+# Legalize the repair's new cells, each in its loads' region, and route their nets.
+proc route_repair_legalize {} {
+  global_route -start_incremental
+  regions_adopt_buffers
+  detailed_placement
+  global_route -end_incremental
+}
+
 # repair slew and capacitance on the global routes
-repair_design -slew_margin 0 -cap_margin 0 -verbose
-global_route -start_incremental
-regions_adopt_buffers
-detailed_placement
-global_route -end_incremental
+# Run 11's routed nets read up to 15% over the slew that this repair left at the limit, so it
+# repairs to a margin.
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) -verbose
+route_repair_legalize
 
 # repair setup at SS on the worst tenth of the failing endpoints
-# Hold is not repaired here. At global route each hold buffer reroutes its nets, and run 8 repaired
-# about one endpoint a second out of 5,499, so hold is repaired on the routed database instead.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 10 -verbose
-global_route -start_incremental
-regions_adopt_buffers
-detailed_placement
-global_route -end_incremental
+route_repair_legalize
+
+# repair hold at FF and SS on the global routes
+# The tree stage repairs hold on placement parasitics, which read the tree 140 to 160 ps fast, so
+# hops between two branches of the tree missed hold after routing on run 11 (-52.3 ps at FF).
+# Global route reads the branches as routed within a few ps (run 10: -35.3 ps here, -35.2 ps routed).
+# The new cells are estimated, not rerouted, one at a time, and routed together after the repair.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+route_repair_legalize
+
+# repair slew and capacitance again
+# The setup and hold repairs change loads after the first pass (they clone, resize and buffer),
+# and run 11's three worst slews, 524 to 579 ps against the 320 ps limit, include the input of
+# such a clone (clone27874/A).
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) -verbose
+route_repair_legalize
 
 # report the repaired timing
 estimate_parasitics -global_routing
@@ -27,6 +46,7 @@ report_worst_slack -min -digits 1
 foreach corner {slow fast} {
   report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end -digits 1
 }
+report_check_types -max_slew -max_capacitance -violators
 
 # write the guides again after the repair's reroutes
 write_guides $::env(RESULTS_DIR)/route.guide
