@@ -99,15 +99,17 @@ Ports                                                           Clock     ``func
 request, response, shootdown                                    ``clk``   470 ps        470 ps
 snoop, fill, read request                                       ``clk``   590 ps        590 ps
 AHB-Lite, ``hresetn``                                           ``hclk``  1,125 ps      1,125 ps
-``scan_in``, ``scan_en``, ``scan_out[14:0]``                    ``clk``   470 ps        470 ps
+``scan_in``, ``scan_out[14:0]``                                 ``clk``   470 ps        470 ps
+``scan_en``                                                     ``clk``   held low      470 ps, bound
+                                                                                        1,176
 ``scan_out[15]``, after the ``hclk`` flops                      ``hclk``  470 ps        470 ps
 ``rst_n``                                                       none      bound 1,176   held high
 ``test_mode``                                                   none      held low      held high
 ==============================================================  ========  ============  =============
 
 ``rst_n`` is bounded to one core cycle from the pin, with no clock latency and no hold check, because it is released through a synchronizer.
-In the ``func`` mode, the paths from ``scan_en`` are also bounded to the tester's period of 10 ns.
-It must stay low in functional operation and change only between shift and capture, at the tester's clock.
+``scan_en`` is held low in the ``func`` mode, and must stay low in functional operation.
+The ``shift`` mode times it as the tester switches it between shift and capture: its paths are bounded to one core cycle at every flop with the clock latencies counted, which is tighter than the tester's clock needs.
 
 Pins
 ====

@@ -271,8 +271,10 @@ The next shootdown from a flagged line carries all 64 bits.
 Lookups therefore never stall for dependency work.
 
 The groups of a row sit in flops behind one clock gate for each row.
-The groups of the row of the response in L6 are read one cycle ahead, from the row of the response in L5, with a push into that row in the same cycle passed through.
-Each row's gate opens on every found response in L6 to that row, and a response that pushes nothing writes the row's groups back unchanged, so the gate enable does not wait for the push decision.
+The groups, the slot valid bits and the imprecise flag of the row of the response in L6 are read one cycle ahead, from the row of the response in L5, with that cycle's updates to the row passed through, so no decision in L6 waits on a 256-way row select.
+Each row's gate opens on every found response in L6 to that row.
+The response writes its group into the free slot that a push would take, whether it pushes or not, and the row's own groups back into the other slots, so neither the gate enable nor the written groups wait for the push decision.
+A free slot's group is read only after a push has made the slot valid, and that push writes the slot's group at the same edge, so the extra writes change nothing at the ports.
 
 A drain takes the rows with pending slots in turn, from a round-robin pointer.
 It reads the macro row at edge c, takes the row's pending slots and frees them at the same edge.
@@ -747,6 +749,11 @@ Commit      Change                                                           Rea
 ``c6c5de1`` settle after ``hresetn`` from four to seven ``hclk`` cycles      review finding on the configuration
                                                                              transfer's clock ratio (R23 in the Design
                                                                              review record)
+``09b8599`` the L6 row's slot valid bits and imprecise flag read one cycle   run 11's sign-off timing: setup -171.1 ps
+            ahead from the L5 row; a response writes its group into the      at SS from ``u_select/l6_row`` through
+            free slot whether it pushes or not                               two 256-way row selects and the push
+                                                                             decision to the 3,072 group inputs
 ==========  ===============================================================  =========================================
 
-The last change to ``rtl/`` is ``c6c5de1``, and every run from run 10 on builds it.
+The last change to ``rtl/`` is ``09b8599``, and every run from run 12 on builds it.
+The change is meant to keep every cycle at the ports, as argued under Dependency bits; the bench passes on it with the same figures (16 of 16 bench items, hit latency at most 6 cycles, shootdown latency at most 5, 48 imprecise shootdowns).

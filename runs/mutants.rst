@@ -2,7 +2,63 @@
 Mutants and their answers
 =========================
 
-The mutants check of ``signoff run signoff/pwc.toml --only design,bench,coverage,mutants -j 3`` draws 30 mutants over all modules and 20 in control logic, and runs every bench run on each.
+The mutants check of ``signoff run signoff/pwc.toml --only design,bench,coverage,mutants`` draws 30 mutants over all modules and 20 in control logic, and runs every bench run on each.
+The draw follows the RTL, so a change to the RTL draws other mutants.
+
+RTL of ``09b8599``
+==================
+
+On the RTL of ``09b8599``, which reads the L6 row's pending slots and imprecise flag one cycle ahead, the check left three survivors, all in the control draw, in 304 s on 4 threads:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 304 s
+           note: survivor 97 (control): rtl/pwc_cfg_sync.sv:181: u_cfg_sync.count_deliver stuck at 1 as the condition of 'if (count_deliver) begin', in the logic of u_cfg_sync.count_value
+           note: survivor 106 (control): rtl/pwc_dep.sv:211: u_dep.l5_imprecise_next stuck at 0 in 'if (!rst_sync_n || flush_clear) begin', in the logic of u_dep.l6_imprecise
+           note: survivor 108 (control): rtl/pwc_dep.sv:289: u_select.l6_found stuck at 1 in 'l6_found & (l6_row == 8'(row))', in the logic of u_dep.g_row[128].row_load
+
+=============  =================  ===============================
+Draw           Caught             Proved equivalent and replaced
+=============  =================  ===============================
+all modules    30 of 30           3
+control logic  17 of 20           0
+=============  =================  ===============================
+
+Survivor 97 is the mutant that the earlier draw numbered 98, and the argument under Survivor 98 below holds for it unchanged.
+Survivors 106 and 108 change nothing that any legal input can show at the ports, for the reasons below, so no test can catch them and the RTL is not changed for them.
+Both are argued here, not proven.
+
+Survivor 106, the L6 row never seen as imprecise
+------------------------------------------------
+
+The mutation holds ``l6_imprecise`` at 0, so the push decision in L6 ignores the row's imprecise flag, and a response to a flagged row takes a free slot of the row, or sets the flag again when no slot is free.
+The flags themselves, ``imprecise``, are unchanged, and with them every shootdown mask, as follows.
+
+#. A row's flag falls only at a shootdown read of the row or at a fill's clear of the row.
+   A fill puts a new line into a row only after the row's old line was evicted or invalidated, and both read the row for a shootdown first, so every flagged row is read for a shootdown before its flag falls.
+#. That shootdown read takes ``s3_imprecise`` from the flag and sends all 64 bits, whatever the slots and the macro row hold.
+   It frees the row's slots at the same edge, and cancels a drain of the row that has read but not written.
+#. The extra slots of the mutant can reach the macro row only through a drain before that read.
+   After the read, the row is spent until a fill clears it (a snoop), or the fill's clear is already on its way (an eviction), and in both cases a later shootdown read of the row takes the macro row as zero until the fill's zero write.
+   So no shootdown after the read shows the extra groups.
+#. The extra drains use the macro port only when no shootdown read or clear wants it, and lookups never read the macro, so no shootdown, clear or response is delayed.
+
+Survivor 108, row 128 loaded on every response stage
+----------------------------------------------------
+
+The mutation opens the group registers of row 128 in every cycle where ``l6_row`` is 128, not only when a found response of that row is in L6.
+In the extra cycles the row loads ``push_groups``: the response stage's group in the free slot that a push would take, and ``l6_groups`` in the other slots.
+
+#. A free slot's group is read only after a push has made the slot valid, and that push writes the slot's group at the same edge, so the group written into the free slot changes nothing.
+#. ``l6_groups`` is loaded at every edge from the groups of row ``l5_row``, and from ``push_groups`` when a found response in L6 writes that same row, so between edges it holds the groups of row ``l6_row`` in every valid slot.
+   The mutant's extra loads write ``l6_groups`` back into the valid slots and so change no valid slot, which keeps that true.
+#. The one edge where ``l6_row`` does not follow ``l5_row`` is in reset, which forces ``l6_row`` to 0, opens every row's gate and clears every slot.
+
+The valid groups of row 128 are therefore the same in both designs in every cycle, and with them every merge, drain and shootdown mask.
+
+RTL of ``2d2323b``
+==================
+
 On the frozen RTL of ``2d2323b`` with the bench of ``489ab36`` it left three survivors, in 356 s on 3 threads:
 
 .. code-block:: text
@@ -26,7 +82,7 @@ Both runs also proved three mutants of the draw over all modules equivalent and 
 The run with the new case took 318 s, and survivor 23 was caught by bench run ``test=directed``.
 
 Survivor 23, a row that always seems pending
-============================================
+--------------------------------------------
 
 The mutated bit is the pending flag of row 199 (0xC7, set 49, way 3) as the drain sees it, so the drain visits that row on every round of its pointer, whether or not a response waits for it.
 A visit that merges nothing reads the row and writes it back unchanged, which no output shows, so the earlier runs passed.
@@ -47,7 +103,7 @@ On a copy of the RTL with the mutation written in, it fails with way 3:
 The first line comes from the reference model, which no longer lets a second snoop repeat the first one's bits in any run, and the second from the case.
 
 Survivor 98, the counter value loaded in every cycle
-====================================================
+----------------------------------------------------
 
 The mutation loads ``count_value`` and ``count_error`` from ``result_value`` and ``result_error`` at every ``hclk`` edge, instead of only at the edge where ``count_deliver`` is high.
 It changes nothing at the ports, as follows.
@@ -68,7 +124,7 @@ It changes nothing at the ports, as follows.
    If the settle were too short for the clocks, a stale acknowledge could deliver a read whose own capture lands at D or D + 1, and only then would the mutant show another value than the design, and the design's value would be wrong as well.
 
 Survivor 108, row 128 loaded on every response stage
-====================================================
+----------------------------------------------------
 
 The mutation opens the group registers of row 128 in every cycle where ``l6_row`` is 128, not only when a found response of that row is in L6.
 In the extra cycles no response pushes, so the row loads ``push_groups``, which is then ``l6_groups``.
