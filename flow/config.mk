@@ -72,11 +72,14 @@ export SETUP_SLACK_MARGIN = 0
 # clock tree
 # The tree is built of LVT buffers only, and the tree builder puts its root rule of double spacing on the trunks.
 # Each clock gate is split into one gate for each cluster of at most 16 registers within 24 um, placed with
-# its cluster, so that gated and free registers sit at the same depth and the tree is built balanced.
+# its cluster, and the tree is built on the clock ports' nets only, so each gate drives its cluster directly
+# as a leaf buffer would. With a tree below each gate as well, the register tree was padded with three
+# delay buffers to match it, and the tree stage read up to 304.0 ps at SS with 4,172 tree buffers, against
+# 231.3 ps with 667 on the same placement (run 12).
 export CLOCK_GATE_MASTER = ICGx5_ASAP7_75t_L
 export CLOCK_GATE_SINKS = 16
 export CLOCK_GATE_SPAN = 24
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets {clk hclk}
 export PRE_CTS_TCL = $(FLOW_DIR)/hooks/clock_tree.tcl
 
 # timing repair after the tree

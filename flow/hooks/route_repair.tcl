@@ -3,10 +3,13 @@
 source [file join [file dirname [info script]] .. regions.tcl]
 
 # Legalize the repair's new cells, each in its loads' region, and route their nets.
+# The slew repair puts repeaters along the global routes, which cross the macros, and the legalizer's
+# default reach of 27 um left one of them, wire18081, unplaced on run 12. A repeater on a macro can lie
+# farther than that from any row, so the reach here covers a macro.
 proc route_repair_legalize {} {
   global_route -start_incremental
   regions_adopt_buffers
-  detailed_placement
+  detailed_placement -max_displacement {1500 300}
   global_route -end_incremental
 }
 
