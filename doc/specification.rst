@@ -598,6 +598,8 @@ The ``clk`` tree is built with clock wires on M5 to M7 and a non-default rule on
 Its insertion delay is at most 350 ps at the slow corner to every flop, clock gate and macro clock pin, which needs LVT clock cells.
 The slew at every clock pin is held to the sign-off limit of 60 ps at the typical corner, which is why the data macros' clock pins sit at the channel mouths.
 Port registers are clocked near the mean clock arrival, because port budgets count from it.
+The flow splits each clock gate into one ICGx5 for each cluster of at most 16 registers within 24 um, placed with its cluster, and builds the tree on the clock ports' nets only, so each gate drives its cluster directly, as a leaf buffer would.
+The SRAM clock pins are then hung on the nearest free leaf of the register tree.
 The ``hclk`` tree reaches only the AHB-Lite slave and the ``hclk`` side of the synchronizers, near the east edge.
 
 Clock gates are instantiated through ``pwc_clock_gate`` on every tracker entry, the pipeline data registers, the fill stages and the AHB-Lite registers.
@@ -611,9 +613,11 @@ Scan
 The design has full scan in 16 chains of nearly equal length.
 Scan flops are inserted by the project's own odb script after the floorplan, because the flow's scan replacement fails on ASAP7, and the chains are stitched by location after global placement.
 The flops on ``hclk`` form the end of the last chain, behind a lockup latch clocked with the last ``clk`` flop before them.
+Once the clock tree is built, each chain is stitched again so that the flops of each leaf net follow one another, and most shifts launch and capture on one leaf.
 The reset synchronizers stay out of the chains, and no chain ends on the first stage of a synchronizer.
 ``scan_en`` drives the test enable of every clock gate, and ``test_mode`` routes the ``rst_n`` pin straight to ``rst_sync_n``.
-In the ``shift`` mode both clocks run at 10 ns.
+In the ``shift`` mode both clocks run at 10 ns, and ``scan_en`` is timed as the tester switches it between shift and capture, bounded to one core cycle.
+The ``func`` mode holds ``scan_en`` low, and the bench asserts that it stays low in every functional run.
 
 Sizes and margins
 =================
