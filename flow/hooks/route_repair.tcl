@@ -41,6 +41,17 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) -verbose
 route_repair_legalize
 
+# repair setup and hold once more on the rerouted nets
+# The repairs estimate the nets that they change, and the routes that the legalized cells then get
+# read slower: on run 12 the worst setup went from -20.7 ps after its repair to -137.2 ps here, on the
+# shootdown mask registers u_dep/s4_mask, and hold from +10.0 to -9.8 ps.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 10 -verbose
+route_repair_legalize
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+route_repair_legalize
+
 # report the repaired timing
 estimate_parasitics -global_routing
 report_tns -max -digits 1
