@@ -93,10 +93,91 @@ dict for {name net} $changed {
 }
 puts "eco: $moved unchanged cells moved, [dict size $changed] nets to route again"
 
+# take the wires off the untouched nets that cross a new or resized cell on M1 to M3
+# The router's first three passes route only the nets without wires and leave every other wire
+# where it lies. On run 10's database the route stopped at 392 markers, 291 of them between a new
+# net and an untouched one and 184 within 2 um of a new cell.
+set micron [$block getDbUnitsPerMicron]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set bin [expr {2 * $micron}]
+set cell_boxes [dict create]
+foreach inst [concat $added $resized] {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $site_width}]
+  set x1 [expr {[$box xMax] + $site_width}]
+  for {set row [expr {[$box yMin] / $row_height}]} {$row <= ([$box yMax] - 1) / $row_height} {incr row} {
+    for {set column [expr {$x0 / $bin}]} {$column <= ($x1 - 1) / $bin} {incr column} {
+      dict lappend cell_boxes $row,$column [list $x0 [$box yMin] $x1 [$box yMax]]
+    }
+  }
+}
+set crossing [dict create]
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} continue
+  $paths begin $wire
+  while {![dict exists $crossing [$net getName]] && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getBottomLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {[$layer getRoutingLevel] > 3} continue
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      for {set row [expr {$y0 / $row_height}]} {$row <= ($y1 - 1) / $row_height} {incr row} {
+        for {set column [expr {$x0 / $bin}]} {$column <= ($x1 - 1) / $bin} {incr column} {
+          if {![dict exists $cell_boxes $row,$column]} continue
+          foreach box [dict get $cell_boxes $row,$column] {
+            lassign $box bx0 by0 bx1 by1
+            if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+              dict set crossing [$net getName] $net
+            }
+          }
+        }
+      }
+      if {[dict exists $crossing [$net getName]]} break
+    }
+  }
+}
+dict for {name net} $crossing {
+  odb::dbWire_destroy [$net getWire]
+  dict set changed $name $net
+}
+puts "eco: [dict size $crossing] untouched nets cross the new cells and are routed again"
+
 # route the changed nets
 # Global routing counts every routed wire as an obstruction, so the tiles around the new cells
 # read as congested. The detailed router works on the real tracks and resolves them.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# count the guides of the nets to route by their top layer
+set tops [dict create]
+dict for {name net} $changed {
+  set top none
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    if {$top eq "none" || [$layer getRoutingLevel] > [$top getRoutingLevel]} {
+      set top $layer
+    }
+  }
+  dict incr tops [expr {$top eq "none" ? "none" : [$top getName]}]
+}
+puts "eco: guides of the nets to route by top layer: [lsort -stride 2 $tops]"
+
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -114,7 +195,7 @@ for {set round 1} {true} {incr round} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-      {*}$route_args -verbose 1
+      -drc_report_iter_step 1 {*}$route_args -verbose 1
   } message]
   set route_log [utl::teeStringEnd]
   if {!$failed} {
