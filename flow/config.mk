@@ -98,9 +98,10 @@ export ROUTE_HOLD_MARGIN = 10
 export ROUTE_SLEW_MARGIN = 20
 
 # hold ECO on the routed database, not in the default flow
-# On run 10's routed database the ECO took hold from -35.2 to +10.8 ps at SS with 71 buffers, but its
-# detailed route left 392 violations, 160 of them shorts. Run it by hand with make eco, which sets
-# its hooks, until its routing converges.
+# On run 11's routed database the ECO inserted 351 hold buffers and routed their nets, with the 1,399
+# untouched nets that cross the new cells, to 0 violations in 12 passes, and took 58 minutes on
+# 4 threads. Hold went from -53.1 to +7.9 ps at SS and from -54.7 to -1.8 ps at FF. Run it with
+# make eco, which sets its hooks.
 # The routed database is repaired to zero hold slack only: a 20 ps margin there added twice the cells
 # for the same hold TNS on run 9's database, and every new cell reroutes its nets.
 export ECO_HOLD_MARGIN = 0
