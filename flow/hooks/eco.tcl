@@ -97,6 +97,8 @@ puts "eco: $moved unchanged cells moved, [dict size $changed] nets to route agai
 # The router's first three passes route only the nets without wires and leave every other wire
 # where it lies. On run 10's database the route stopped at 392 markers, 291 of them between a new
 # net and an untouched one and 184 within 2 um of a new cell.
+
+# file each new cell's box, widened by its padding, by row and 2 um column
 set micron [$block getDbUnitsPerMicron]
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [$site getHeight]
@@ -113,6 +115,8 @@ foreach inst [concat $added $resized] {
     }
   }
 }
+
+# find the nets with a wire or via on M1 to M3 over one of the boxes
 set crossing [dict create]
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
@@ -153,6 +157,8 @@ foreach net [$block getNets] {
     }
   }
 }
+
+# take their wires off
 dict for {name net} $crossing {
   odb::dbWire_destroy [$net getWire]
   dict set changed $name $net
@@ -178,6 +184,7 @@ dict for {name net} $changed {
 }
 puts "eco: guides of the nets to route by top layer: [lsort -stride 2 $tops]"
 
+# set the router's options as the flow's route stage does
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
