@@ -100,13 +100,15 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/route_repair.tcl
 export ROUTE_HOLD_MARGIN = 10
 export ROUTE_SLEW_MARGIN = 20
 
-# hold ECO on the routed database, not in the default flow
+# hold ECO on the routed database, before the filler cells
 # On run 11's routed database the ECO inserted 351 hold buffers and routed their nets, with the 1,399
 # untouched nets that cross the new cells, to 0 violations in 12 passes, and took 58 minutes on
-# 4 threads. Hold went from -53.1 to +7.9 ps at SS and from -54.7 to -1.8 ps at FF. Run it with
-# make eco, which sets its hooks.
+# 4 threads. Hold went from -53.1 to +7.9 ps at SS and from -54.7 to -1.8 ps at FF.
+# make eco runs it again on the routed database.
 # The routed database is repaired to zero hold slack only: a 20 ps margin there added twice the cells
 # for the same hold TNS on run 9's database, and every new cell reroutes its nets.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/hooks/eco.tcl
+export POST_FILLCELL_TCL = $(FLOW_DIR)/hooks/eco_check.tcl
 export ECO_HOLD_MARGIN = 0
 export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
