@@ -100,7 +100,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/route_repair.tcl
 export ROUTE_HOLD_MARGIN = 10
 export ROUTE_SLEW_MARGIN = 20
 
-# hold ECO on the routed database, before the filler cells
+# ECO on the routed database, before the filler cells
+# It repairs slew and capacitance, setup on the worst tenth of its failing endpoints, and hold, on the
+# routed parasitics.
 # On run 11's routed database the ECO inserted 351 hold buffers and routed their nets, with the 1,399
 # untouched nets that cross the new cells, to 0 violations in 12 passes, and took 58 minutes on
 # 4 threads. Hold went from -53.1 to +7.9 ps at SS and from -54.7 to -1.8 ps at FF.
@@ -110,6 +112,8 @@ export ROUTE_SLEW_MARGIN = 20
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/hooks/eco.tcl
 export POST_FILLCELL_TCL = $(FLOW_DIR)/hooks/eco_check.tcl
 export ECO_HOLD_MARGIN = 0
+# slew and capacitance margin of the ECO, in percent of the limit
+export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # final report and GDS

@@ -1,4 +1,4 @@
-# Hold ECO hook
+# Routed database ECO hook
 
 set block [ord::get_db_block]
 set eco_start [clock seconds]
@@ -35,8 +35,16 @@ foreach inst [$block getInsts] {
     [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-# repair hold at FF and SS without taking setup below its margin
+# repair slew and capacitance on the routed parasitics
+# Global route's estimates read some long nets under the limit that extraction reads over it: 18 pins
+# at SS on run 12, worst 475.5 ps against 320 ps.
 global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+
+# repair setup at SS on the worst tenth of the failing endpoints
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 10 -verbose
+
+# repair hold at FF and SS without taking setup below its margin
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # sort the cells into new, resized and unchanged
@@ -53,6 +61,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $added] cells added, [llength $resized] resized"
+
+# keep the new buffers in their loads' region
+source $::env(PROJECT_DIR)/flow/regions.tcl
+regions_adopt_buffers
 
 # place the new and resized cells with every other cell locked
 # A site of padding on each side keeps the pins of the neighbouring cells reachable.
@@ -237,6 +249,6 @@ set violations [regexp -all -line {^violation type} [read $report]]
 close $report
 
 # report the ECO
-puts "eco: [llength $added] hold buffers inserted, [llength $resized] cells resized,\
+puts "eco: [llength $added] cells inserted, [llength $resized] cells resized,\
   [dict size $changed] nets routed again, $violations routing violations left"
 puts "eco: [expr {[clock seconds] - $eco_start}] s on $::env(NUM_CORES) threads"
