@@ -421,6 +421,7 @@ module pwc #(
 
   // First match and response
   logic       l5_found;
+  logic       l5_live;
   logic [7:0] l5_row;
   logic [5:0] l5_l2_group;
   logic       l6_found;
@@ -447,6 +448,7 @@ module pwc #(
     .done_killed(done_killed),
     .done_respond(done_respond),
     .l5_found(l5_found),
+    .l5_live(l5_live),
     .l5_row(l5_row),
     .l5_l2_group(l5_l2_group),
     .l6_found(l6_found),
@@ -472,7 +474,8 @@ module pwc #(
     .evict_valid(evict_valid),
     .clear_valid(clear_valid),
     .clear_row(clear_row),
-    .l5_found(l5_found),
+    .l5_live(l5_live),
+    .l5_matches(entry_matches),
     .l5_row(l5_row),
     .l5_l2_group(l5_l2_group),
     .l6_found(l6_found),

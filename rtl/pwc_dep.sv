@@ -14,7 +14,8 @@ module pwc_dep (
   input  logic [7:0]  clear_row,
 
   // responses in L5 and L6
-  input  logic        l5_found,
+  input  logic        l5_live,
+  input  logic [7:0]  l5_matches,
   input  logic [7:0]  l5_row,
   input  logic [5:0]  l5_l2_group,
   input  logic        l6_found,
@@ -451,19 +452,29 @@ module pwc_dep (
   end
 
   // S4, the mask with responses still in the pipeline
-  logic [63:0] response_bits;
-  logic [63:0] row_bits;
+  // The entry compares' matches arrive last, from across the die, so the L5 response's bit is formed
+  // from registers and its found flag, taken here from the matches, gates it at the end.
+  logic [63:0] early_bits;
+  logic [63:0] l5_bits;
+  logic        l5_found_here;
+  logic [63:0] s4_early;
+  logic [63:0] s4_late;
 
   always_comb begin
-    response_bits = '0;
+    early_bits = s3_cleared ? '0 : dep_rdata;
+    early_bits = early_bits | s3_merge | s3_drain_bits;
     if (l6_found && l6_row == s3_row) begin
-      response_bits[l6_l2_group] = 1'b1;
+      early_bits[l6_l2_group] = 1'b1;
     end
-    if (l5_found && l5_row == s3_row) begin
-      response_bits[l5_l2_group] = 1'b1;
+    l5_bits = '0;
+    if (l5_row == s3_row) begin
+      l5_bits[l5_l2_group] = 1'b1;
     end
-    row_bits = s3_cleared ? '0 : dep_rdata;
+    s4_early = s3_imprecise ? '1 : early_bits;
+    s4_late = s3_imprecise ? '0 : l5_bits;
   end
+
+  assign l5_found_here = l5_live & (|l5_matches);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -475,10 +486,8 @@ module pwc_dep (
       s4_row <= s3_row;
       if (!s3_valid) begin
         s4_mask <= '0;
-      end else if (s3_imprecise) begin
-        s4_mask <= '1;
       end else begin
-        s4_mask <= row_bits | s3_merge | s3_drain_bits | response_bits;
+        s4_mask <= s4_early | (s4_late & {64{l5_found_here}});
       end
     end
   end

@@ -30,6 +30,7 @@ module pwc_select (
 
   // responses for the dependency unit
   output logic          l5_found,
+  output logic          l5_live,
   output logic [7:0]    l5_row,
   output logic [5:0]    l5_l2_group,
   output logic          l6_found,
@@ -79,6 +80,7 @@ module pwc_select (
   assign found = |entry_matches;
   assign respond = l5_valid & ~kill & (found | l5_secondary);
   assign l5_found = l5_valid & ~kill & found;
+  assign l5_live = l5_valid & ~kill;
 
   always_comb begin
     first = '0;
