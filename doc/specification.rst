@@ -747,17 +747,21 @@ RTL freeze
 The RTL was frozen at commit ``2d2323b``, which runs 8 and 9 in the Runs record build.
 After the freeze, an RTL change needs a reason from a report, a review finding or a failing test, and its commit message gives that reason.
 
-==========  ===============================================================  =========================================
-Commit      Change                                                           Reason
-==========  ===============================================================  =========================================
-``c6c5de1`` settle after ``hresetn`` from four to seven ``hclk`` cycles      review finding on the configuration
-                                                                             transfer's clock ratio (R23 in the Design
-                                                                             review record)
-``09b8599`` the L6 row's slot valid bits and imprecise flag read one cycle   run 11's sign-off timing: setup -171.1 ps
-            ahead from the L5 row; a response writes its group into the      at SS from ``u_select/l6_row`` through
-            free slot whether it pushes or not                               two 256-way row selects and the push
-                                                                             decision to the 3,072 group inputs
-==========  ===============================================================  =========================================
+===========  ===============================================================  =========================================
+Commit       Change                                                           Reason
+===========  ===============================================================  =========================================
+``c6c5de1``  settle after ``hresetn`` from four to seven ``hclk`` cycles      review finding on the configuration
+                                                                              transfer's clock ratio (R23 in the Design
+                                                                              review record)
+``09b8599``  the L6 row's slot valid bits and imprecise flag read one cycle   run 11's sign-off timing: setup -171.1 ps
+             ahead from the L5 row; a response writes its group into the      at SS from ``u_select/l6_row`` through
+             free slot whether it pushes or not                               two 256-way row selects and the push
+                                                                              decision to the 3,072 group inputs
+``f020e95``  the L5 response's bit of the shootdown mask formed from          run 12's sign-off timing: setup -134.1 ps
+             registers and gated last by a found flag that the dependency     at SS from the entry compares' matches
+             unit takes from the eight entry matches                          through the found flag at the west edge
+                                                                              and back across the die to ``s4_mask``
+===========  ===============================================================  =========================================
 
-The last change to ``rtl/`` is ``09b8599``, and every run from run 12 on builds it.
-The change is meant to keep every cycle at the ports, as argued under Dependency bits; the bench passes on it with the same figures (16 of 16 bench items, hit latency at most 6 cycles, shootdown latency at most 5, 48 imprecise shootdowns).
+The last change to ``rtl/`` is ``f020e95``, and run 13 builds it; run 12 builds ``09b8599``.
+Both changes are meant to keep every cycle at the ports; the bench passes on each with the same figures (16 of 16 bench items, hit latency at most 6 cycles, shootdown latency at most 5, 48 imprecise shootdowns).

@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Run 10: regions at the mouths and split clock gates
-==================================================
+===================================================
 
 Run 10 takes run 9's synthesis and its database after scan replacement (the RTL of ``2d2323b``) through floorplan, placement, the clock tree and global route, with the floorplan, clock and scan changes of commits ``f16d008``, ``5ccddb0`` and ``8441dfa``.
 It judges them at the tree stage, and then at global route, before the final run builds them from the RTL.

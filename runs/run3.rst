@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Run 3: smaller dependency store and tracker
-==========================================
+===========================================
 
 The RTL with a row-indexed dependency store (three slots a row at the time) and the 39-bit walk hash was placed at ``TRACKER_DEPTH`` 32.
 

@@ -1,6 +1,6 @@
-==================================================
+====================================================
 Runs 4 and 5: depth 16 and setup repair at placement
-==================================================
+====================================================
 
 Run 4 placed the RTL of aed1ec9 at ``TRACKER_DEPTH`` 16 (60,480 synthesized cells, 11,724 flops, 297 clock gates).
 
