@@ -101,8 +101,9 @@ export ROUTE_HOLD_MARGIN = 10
 export ROUTE_SLEW_MARGIN = 20
 
 # ECO on the routed database, before the filler cells
-# It repairs slew and capacitance, setup on the worst tenth of its failing endpoints, and hold, on the
-# routed parasitics.
+# It repairs slew, capacitance and hold on the routed parasitics. It leaves setup alone: a setup repair
+# there stopped on run 12's database when a move asked the incremental global route for a pin's segment,
+# which a detailed-routed net does not have (GRT-0703).
 # On run 11's routed database the ECO inserted 351 hold buffers and routed their nets, with the 1,399
 # untouched nets that cross the new cells, to 0 violations in 12 passes, and took 58 minutes on
 # 4 threads. Hold went from -53.1 to +7.9 ps at SS and from -54.7 to -1.8 ps at FF.

@@ -41,9 +41,6 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 
-# repair setup at SS on the worst tenth of the failing endpoints
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 10 -verbose
-
 # repair hold at FF and SS without taking setup below its margin
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
