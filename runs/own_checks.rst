@@ -34,7 +34,7 @@ On run 5's placed database the floorplan, grid share, SLVT share and scan shift 
 The clock tree and GDS layer checks fail there, because there is no tree and no GDS yet.
 The reset X check passes on the RTL.
 The first-cycle check of the bench was not shown failing on its own, because other errors masked it in the bad variant that was tried.
-The bench's assertion that ``scan_en`` stays low in functional runs, on which the constraints' 10 ns bound for ``scan_en`` rests, was shown failing in a scratch copy of the bench that raised ``scan_en`` 5 ns into each run: every run failed with ``scan_en rose in a functional run``.
+The bench's assertion that ``scan_en`` stays low in functional runs, on which the functional constraints' hold of ``scan_en`` at 0 rests, was shown failing in a scratch copy of the bench that raised ``scan_en`` 5 ns into each run: every run failed with ``scan_en rose in a functional run``.
 
 The clock tree check read 463.5 ps in shift mode against 739.3 ps in func mode at SS on run 9.
 In shift mode ``scan_en`` is held at 1 by case analysis, and the timer then disables the CLK to GCLK arc of the kit's clock gate Liberty, so no rising clock reached the 9,900 gated registers and the check left them out without a word.
