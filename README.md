@@ -6,58 +6,54 @@ A miss reads the 128-byte group from the coherent fabric.
 Snoops of stores to the table invalidate the cached group, rerun the walks that used it and send the L2 TLB a shootdown mask from the line's dependency bits.
 The block is one flat level, `pwc`, in SystemVerilog, built with OpenROAD-flow-scripts on ASAP7 with the metal stack cut to M1 to M7, at 850 MHz, with 11 SRAM macros.
 
-![Final layout of run 11](runs/images/run11_final.png)
+![Final layout of run 12](runs/images/run12_final.png)
 
 ## Targets and results
 
-The figures are those of run 11 (`make signoff` in a clean clone; its record is `runs/run11.rst`) unless the Source column says otherwise.
+The figures are those of run 12 (`make signoff` in a clean clone; its record is `runs/run12.rst`) unless the Source column says otherwise.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 after routing | **-171.1 ps**, 933 endpoints (func); TT +94.0, FF +143.3, shift SS +778.4 | run 11, sign-off |
-| Hold at every corner | >= 0 | **-50.2 / -52.6 / -52.3 ps** at SS / TT / FF, 42 / 106 / 231 endpoints | run 11, sign-off |
-| Insertion delay at SS | at most 350 ps to every flop, gate and macro | **454.5 ps** (347.2 at TT, 286.2 at FF) | run 11, own check |
-| Clock-pin slew at TT | at most 60 ps | 37.6 ps | run 11, sign-off |
-| Port registers about their mean arrival | within 58.8 ps at every corner | **59.0 ps** at SS (5 of 1,679 over), 49.5 at TT, 44.8 at FF | run 11, sign-off |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | **255 pins over 320 ps** at SS, worst 578.9 ps; capacitance and fanout within | run 11, sign-off |
-| Constraints | every bound within one period | **scan_en's 10 ns bound over 1.176 ns** | run 11, sign-off |
+| Setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 after routing | **-134.1 ps**, 138 endpoints (func); TT +125.3, FF +155.9; shift SS +12.6 | run 12, sign-off |
+| Hold at every corner | >= 0 | +14.6 / +11.4 / +1.6 ps at SS / TT / FF, both modes | run 12, sign-off |
+| Insertion delay at SS | at most 350 ps to every flop, gate and macro | **375.9 ps** (287.1 at TT, 236.4 at FF) | run 12, own check |
+| Clock-pin slew at TT | at most 60 ps | **82.6 ps** at one pin, `u_dep/sd_mask[47]`; every other pin within | run 12, sign-off |
+| Port registers about their mean arrival | within 58.8 ps at every corner | within, at every corner (45.2 ps at SS by the clock report's set) | run 12, sign-off |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | **18 pins over 320 ps** at SS, worst 475.5 ps; capacitance and fanout within | run 12, sign-off |
+| Constraints | every bound within one period | within; the sign-off run failed sdc only on a pending row that no longer had a miss under it | run 12, sign-off |
 | Primary hit latency | at most 8 cycles | 6 | bench run test=workload |
 | Snoop to shootdown | at most 6 cycles | 5 | bench run test=workload |
 | Lookup and snoop shortfall | 0 | 0 and 0 | bench run test=workload |
-| Coverage of lines and branches | at least 90% | 100% and 100%, two arms left out with their reasons | run 11, sign-off |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; the two survivors argued equivalent in `runs/mutants.rst` | run 11, sign-off |
-| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | 60,145 at TRACKER_DEPTH 16, the smallest legal depth | run 11 |
-| Outline | die at most 47,210 um2 | 264.9 x 178.2 um, 47,209.5 um2; core 260.7 x 173.9 um | run 11, sign-off |
-| Utilization | 50% at the start, 1.5:1 | 50.7% at the start, 59.0% placed | run 11 |
-| SLVT share | at most 32% | 11.42% | run 11, own check |
-| Grid share of M6 and M7 tracks | at most 25% each | 21.53% and 18.34% | run 11, own check |
-| Routing on M1 to M7 | no violation, no shape above M7 | 0 router violations, 0 opens and shorts, no net above M7 | run 11, sign-off |
-| DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 11, sign-off |
-| Static IR drop | at most 3% a rail | VDD 2.75%, VSS 2.41% at 79.25 mW (TT, workload) | run 11, sign-off |
-| Scan | 16 chains | 16 chains of 733 or 734 flops, a port buffer on every scan port | run 11 |
-| Hand-off views read back | pins, directions and timing within 50 ps of the block | **setup at scan_en 66.5 ps under the block at SS**; every other figure within | run 11, view check |
+| Coverage of lines and branches | at least 90% | 100% and 100%, two arms left out with their reasons | run 12, sign-off |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 17 of 20; the three survivors argued equivalent in `runs/mutants.rst` | run 12, sign-off |
+| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | 61,012 at TRACKER_DEPTH 16, the smallest legal depth | run 12, sign-off |
+| Outline | die at most 47,210 um2 | 264.9 x 178.2 um, 47,209.5 um2; core 260.7 x 173.9 um | run 12, sign-off |
+| Utilization | 50% at the start, 1.5:1 | 50.8% at the start, 56% placed | run 12 |
+| SLVT share | at most 32% | 11.42% | run 12, own check |
+| Grid share of M6 and M7 tracks | at most 25% each | 21.53% and 18.34% | run 12, own check |
+| Routing on M1 to M7 | no violation, no shape above M7 | 0 router violations, 0 opens and shorts, no net above M7 | run 12, sign-off |
+| DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 12, sign-off |
+| Static IR drop | at most 3% a rail | VDD 2.18%, VSS 2.21% at 75.04 mW (TT, workload) | run 12, sign-off |
+| Scan | 16 chains | 16 chains of 733 or 734 flops, a port buffer on every scan port | run 12 |
+| Hand-off views read back | pins, directions and timing within 50 ps of the block | within, worst 36.7 ps at `rd_ready`'s setup at SS | run 12, view check |
 
 Figures in bold miss their target, and each stands in `signoff/pending` with its cause and the attempts made.
 
 ## What is closed and what is open
 
 The block is **not signed off**.
-At the release commit `1439a45`, `signoff run` on run 11's build ends **SIGNOFF OPEN**: 24 checks pass, and slack, clocks, electrical and sdc are open, each on its pending row.
-Within `make signoff` at its own commit the verdict was SIGNOFF FAIL, because sdc failed on a bound that the pending list of that commit did not yet hold.
-The figures come from run 11's build: synthesis to detailed route at `5cea761`, the rest at `8b3c13c`, which differs from it only in the filler step's hooks and in records.
+Run 12's `make signoff` ended **SIGNOFF FAIL**: 23 checks pass, slack, clocks and electrical are open on their pending rows, and sdc failed only because the row for the old 10 ns bound on `scan_en` had nothing left under it; that row is gone.
+Run 12 built the RTL of `09b8599`: synthesis to placement at that commit, the clock tree at `1c1cd3c` and the rest at `f6a27a3`, which change only the tree builder's arguments and the global route hook.
 
-Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with one change since, `c6c5de1`, for the review finding on the configuration transfer's clock ratio), the self-checking bench with twelve runs, coverage and mutants in CI, the seven-layer stack script, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths and clock gates split into local clusters, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`).
+Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with the changes since listed with their reasons in the Specification, section RTL freeze), the self-checking bench with twelve runs, coverage and mutants in CI, the seven-layer stack script, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths, clock gates split into local clusters on the clock ports' tree, and an ECO stage on the routed database, hold at every corner, the port-register spread, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`).
 
 Open, each on its row in `signoff/pending`:
 
-- setup at SS on the dependency rows' group registers, and hold on scan hops in the entry regions;
-- the port-register spread at SS, by 0.2 ps;
-- slew on long nets of the placement buffer trees;
-- the 10 ns bound on `scan_en`, over one core period;
-- insertion delay at SS, 454.5 ps against 350 ps (own check);
-- the SS timing view's setup at `scan_en`, 66.5 ps under the block's (view check).
+- setup at SS on the shootdown mask registers;
+- the clock-pin slew of one register, `u_dep/sd_mask[47]`, at TT;
+- slew on 18 pins of long nets at SS;
+- insertion delay at SS, 375.9 ps against 350 ps (own check).
 
-The hold ECO on the routed database (`make eco`) repairs hold but its detailed route does not converge yet, so the flow leaves it out.
 The known limitations of the design are in the Specification, section Known limitations.
 
 ### Imprecise shootdowns
@@ -98,8 +94,8 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 | `make clock-report` | insertion delay by group of sinks, port-register spread, clock-pin slew and tree counts at SS, TT and FF |
 | `make tree-image` | the picture of the clock tree |
 | `make final-image` | the picture of the final layout |
-| `make eco` | the hold ECO on the routed database, outside the default flow |
+| `make eco` | the ECO on the routed database again (slew, capacitance and hold); the flow runs it before the filler cells |
 
 Build output goes to `build/`, which is not committed.
 The flow and sign-off run at a fixed thread count (8), so that runs repeat.
-Run 11's flow took 93 minutes on 8 threads and its `signoff run` 25 minutes, while other runs shared the machine.
+Run 12's flow stages took about 91 minutes on 8 threads and its `signoff run` 25 minutes, while other runs shared the machine.
