@@ -2,7 +2,8 @@
 
 .PHONY: eco eco-report
 
-# repair hold on the routed database again, route the changed nets and place the filler cells
+# repair slew, capacitance and hold on the routed database, route the changed nets and place the filler cells
+# The default flow leaves the ECO out (config.mk).
 ECO_HOOKS = PRE_FILLCELL_TCL=$(FLOW_SOURCE)/hooks/eco.tcl POST_FILLCELL_TCL=$(FLOW_SOURCE)/hooks/eco_check.tcl
 
 eco: stack

@@ -94,7 +94,7 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 | `make clock-report` | insertion delay by group of sinks, port-register spread, clock-pin slew and tree counts at SS, TT and FF |
 | `make tree-image` | the picture of the clock tree |
 | `make final-image` | the picture of the final layout |
-| `make eco` | the ECO on the routed database again (slew, capacitance and hold); the flow runs it before the filler cells |
+| `make eco` | the ECO on the routed database (slew, capacitance and hold), outside the default flow |
 
 Build output goes to `build/`, which is not committed.
 The flow and sign-off run at a fixed thread count (8), so that runs repeat.
