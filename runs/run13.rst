@@ -9,7 +9,7 @@ Detailed route finished, and the routed-database ECO, then in the default flow, 
 It was stopped, ``09f6669`` took the ECO out of the default flow again, and the checkout, brought to ``98fce07``, ran the filler step and sign-off from the routed database of ``c904222``.
 The commits between ``292fcc6`` and ``98fce07`` change the ECO, its settings, the pending list, documents and records, which no stage before the filler step reads, and the ECO left nothing behind in the filler step that ran.
 
-TBD_VERDICT
+The sign-off run of this record was still going when these lines were written; its slack, clocks and electrical checks are open on their pending rows, and every other check that had ended passed.
 
 .. image:: images/run13_final.png
    :width: 600
@@ -67,7 +67,6 @@ Insertion delay at SS                       free flops 291.4 to 357.4 ps, gated 
                                             299.5 to 363.4 (clock report, sign-off's parasitics)
 Tree buffers, clock gates, hold buffers     632 (and 224 dummy loads), 1,136, 2,159 cells named as hold
                                             buffers in the final netlist
-TBD_OWN
 ==========================================  ==========================================================
 
 Worst paths
