@@ -6,54 +6,56 @@ A miss reads the 128-byte group from the coherent fabric.
 Snoops of stores to the table invalidate the cached group, rerun the walks that used it and send the L2 TLB a shootdown mask from the line's dependency bits.
 The block is one flat level, `pwc`, in SystemVerilog, built with OpenROAD-flow-scripts on ASAP7 with the metal stack cut to M1 to M7, at 850 MHz, with 11 SRAM macros.
 
-![Final layout of run 12](runs/images/run12_final.png)
+![Final layout of run 13](runs/images/run13_final.png)
 
 ## Targets and results
 
-The figures are those of run 12 (`make signoff` in a clean clone; its record is `runs/run12.rst`) unless the Source column says otherwise.
+The figures are those of run 13 (`make signoff`; its record is `runs/run13.rst`) unless the Source column says otherwise.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 after routing | **-134.1 ps**, 138 endpoints (func); TT +125.3, FF +155.9; shift SS +12.6 | run 12, sign-off |
-| Hold at every corner | >= 0 | +14.6 / +11.4 / +1.6 ps at SS / TT / FF, both modes | run 12, sign-off |
-| Insertion delay at SS | at most 350 ps to every flop, gate and macro | **375.9 ps** (287.1 at TT, 236.4 at FF) | run 12, own check |
-| Clock-pin slew at TT | at most 60 ps | **82.6 ps** at one pin, `u_dep/sd_mask[47]`; every other pin within | run 12, sign-off |
-| Port registers about their mean arrival | within 58.8 ps at every corner | within, at every corner (45.2 ps at SS by the clock report's set) | run 12, sign-off |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | **18 pins over 320 ps** at SS, worst 475.5 ps; capacitance and fanout within | run 12, sign-off |
-| Constraints | every bound within one period | within; the sign-off run failed sdc only on a pending row that no longer had a miss under it | run 12, sign-off |
+| Setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 after routing | **-50.0 ps**, 18 endpoints (func); TT +126.5, FF +148.2; **shift SS -0.9 ps**, 1 endpoint | run 13, sign-off |
+| Hold at every corner | >= 0 | +2.8 / +6.3 / +0.3 ps at SS / TT / FF, both modes | run 13, sign-off |
+| Insertion delay at SS | at most 350 ps to every flop, gate and macro | **368.6 ps** (279.5 at TT, 228.8 at FF) | run 13, clock report |
+| Clock-pin slew at TT | at most 60 ps | **93.8 ps** at one pin, `u_dep/s4_mask[3]`; every other pin within | run 13, sign-off |
+| Port registers about their mean arrival | within 58.8 ps at every corner | within, at every corner (36.8 ps at SS by the clock report's set) | run 13, sign-off |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | **2 pins over 320 ps** at SS, worst 347.8 ps; capacitance and fanout within | run 13, sign-off |
+| Constraints | every bound within one period | within | run 13, sign-off |
 | Primary hit latency | at most 8 cycles | 6 | bench run test=workload |
 | Snoop to shootdown | at most 6 cycles | 5 | bench run test=workload |
 | Lookup and snoop shortfall | 0 | 0 and 0 | bench run test=workload |
-| Coverage of lines and branches | at least 90% | 100% and 100%, two arms left out with their reasons | run 12, sign-off |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 17 of 20; the three survivors argued equivalent in `runs/mutants.rst` | run 12, sign-off |
-| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | 61,012 at TRACKER_DEPTH 16, the smallest legal depth | run 12, sign-off |
-| Outline | die at most 47,210 um2 | 264.9 x 178.2 um, 47,209.5 um2; core 260.7 x 173.9 um | run 12, sign-off |
-| Utilization | 50% at the start, 1.5:1 | 50.8% at the start, 56% placed | run 12 |
-| SLVT share | at most 32% | 11.42% | run 12, own check |
-| Grid share of M6 and M7 tracks | at most 25% each | 21.53% and 18.34% | run 12, own check |
-| Routing on M1 to M7 | no violation, no shape above M7 | 0 router violations, 0 opens and shorts, no net above M7 | run 12, sign-off |
-| DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 12, sign-off |
-| Static IR drop | at most 3% a rail | VDD 2.18%, VSS 2.21% at 75.04 mW (TT, workload) | run 12, sign-off |
-| Scan | 16 chains | 16 chains of 733 or 734 flops, a port buffer on every scan port | run 12 |
-| Hand-off views read back | pins, directions and timing within 50 ps of the block | within, worst 36.7 ps at `rd_ready`'s setup at SS | run 12, view check |
+| Coverage of lines and branches | at least 90% | 100% and 100%, two arms left out with their reasons | run 13, sign-off |
+| Mutants caught | 26 of 30 and 14 of 20 | TBD_MUTANTS | run 13, sign-off |
+| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | TBD_CELLS at TRACKER_DEPTH 16, the smallest legal depth | run 13, sign-off |
+| Outline | die at most 47,210 um2 | 264.9 x 178.2 um, 47,209.5 um2; core 260.7 x 173.9 um | run 13, sign-off |
+| Utilization | 50% at the start, 1.5:1 | 50.8% at the start, 56% placed | run 13 |
+| SLVT share | at most 32% | TBD_SLVT | run 13, own check |
+| Grid share of M6 and M7 tracks | at most 25% each | TBD_GRID | run 13, own check |
+| Routing on M1 to M7 | no violation, no shape above M7 | 0 router violations, 0 opens and shorts, no net above M7 | run 13, sign-off |
+| DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 13, sign-off |
+| Static IR drop | at most 3% a rail | VDD 2.26%, VSS 1.99% at TBD_POWER mW (TT, workload) | run 13, sign-off |
+| Scan | 16 chains | 16 chains of 733 or 734 flops, a port buffer on every scan port | run 13 |
+| Hand-off views read back | pins, directions and timing within 50 ps of the block | TBD_VIEWS | run 13, view check |
 
 Figures in bold miss their target, and each stands in `signoff/pending` with its cause and the attempts made.
 
 ## What is closed and what is open
 
 The block is **not signed off**.
-Run 12's `make signoff` ended **SIGNOFF FAIL**: 23 checks pass, slack, clocks and electrical are open on their pending rows, and sdc failed only because the row for the old 10 ns bound on `scan_en` had nothing left under it; that row is gone.
-Run 12 built the RTL of `09b8599`: synthesis to placement at that commit, the clock tree at `1c1cd3c` and the rest at `f6a27a3`, which change only the tree builder's arguments and the global route hook.
+TBD_VERDICT
+Run 13 built the RTL of `f020e95`: synthesis to global route on 4 threads in a checkout of that commit, and the rest on 8 threads after the checkout was brought to later commits that change only the routed-database ECO, the pending list, documents and records; its record says which stage ran at which commit.
+Run 12, the run before it, ended SIGNOFF FAIL with slack, clocks and electrical open and a stale pending row (`runs/run12.rst`).
 
-Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with the changes since listed with their reasons in the Specification, section RTL freeze), the self-checking bench with twelve runs, coverage and mutants in CI, the seven-layer stack script, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths, clock gates split into local clusters on the clock ports' tree, and an ECO stage on the routed database, hold at every corner, the port-register spread, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`).
+Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with the changes since listed with their reasons in the Specification, section RTL freeze), the self-checking bench with twelve runs, coverage and mutants in CI, the seven-layer stack script, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths and clock gates split into local clusters on the clock ports' tree, hold at every corner, the port-register spread, the constraints' bounds, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`).
 
 Open, each on its row in `signoff/pending`:
 
-- setup at SS on the shootdown mask registers;
-- the clock-pin slew of one register, `u_dep/sd_mask[47]`, at TT;
-- slew on 18 pins of long nets at SS;
-- insertion delay at SS, 375.9 ps against 350 ps (own check).
+- setup at SS on 18 endpoints of the dependency unit, worst -50.0 ps, and one `scan_en` path in shift mode by 0.9 ps;
+- the clock-pin slew of one register, `u_dep/s4_mask[3]`, at TT;
+- slew on 2 pins at SS;
+- insertion delay at SS, 368.6 ps against 350 ps (own check).
 
+The ECO on the routed database (`make eco`) repairs slew and hold on the routed parasitics, but its detailed route stalled on run 13's database after two restarts, so the flow leaves it out.
 The known limitations of the design are in the Specification, section Known limitations.
 
 ### Imprecise shootdowns
@@ -98,4 +100,4 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 
 Build output goes to `build/`, which is not committed.
 The flow and sign-off run at a fixed thread count (8), so that runs repeat.
-Run 12's flow stages took about 91 minutes on 8 threads and its `signoff run` 25 minutes, while other runs shared the machine.
+Run 12's flow stages took about 91 minutes on 8 threads and its `signoff run` 25 minutes, while other runs shared the machine; run 13's detailed route took 35 minutes on 8 threads.
