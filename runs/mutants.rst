@@ -8,7 +8,7 @@ The draw follows the RTL, so a change to the RTL draws other mutants.
 RTL of ``f020e95``
 ==================
 
-On the RTL of ``f020e95``, which forms the shootdown mask's found flag in the dependency unit, run 13's sign-off drew the same mutants and left the same three survivors, numbered 97, 107 and 109 there because one line moved, in 1,027 s on 8 threads: 30 of 30 caught over all modules and 17 of 20 in control logic, with 3 proved equivalent and replaced.
+On the RTL of ``f020e95``, which forms the shootdown mask's found flag in the dependency unit, run 13's sign-off left three survivors, numbered 97, 107 and 109, with the same mutations as survivors 97, 106 and 108 of the draw below one line further down, in 1,027 s on 8 threads: 30 of 30 caught over all modules and 17 of 20 in control logic, with 3 proved equivalent and replaced.
 The arguments below for survivors 97 (98 in the first draw), 106 and 108 hold for them unchanged, since the change touches neither the configuration transfer nor the rows' pending slots and groups.
 
 RTL of ``09b8599``
