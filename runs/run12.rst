@@ -66,7 +66,8 @@ Constraints                                 every bound within one core period; 
 Routing, DRC, LVS                           pass
 Power at TT on the workload                 75.04 mW
 IR drop                                     VDD 2.18% (15.2 mV), VSS 2.21% (15.5 mV), limit 3%
-Cells                                       61,012 synthesized by sign-off's count; 10,173.8 um2 of standard cells
+Cells                                       61,012 synthesized by sign-off's count; 10,173.8 um2 of standard cells,
+                                            placed utilization 56%
 Insertion delay, own check                  375.9 ps at SS, 287.1 at TT, 236.4 at FF (limit 350 at SS)
 Grid share, SLVT share                      M6 21.53%, M7 18.34%; SLVT 11.42%
 ==========================================  ==========================================================

@@ -9,7 +9,9 @@ Detailed route finished, and the routed-database ECO, then in the default flow, 
 It was stopped, ``09f6669`` took the ECO out of the default flow again, and the checkout, brought to ``98fce07``, ran the filler step and sign-off from the routed database of ``c904222``.
 The commits between ``292fcc6`` and ``98fce07`` change the ECO, its settings, the pending list, documents and records, which no stage before the filler step reads, and the ECO left nothing behind in the filler step that ran.
 
-The sign-off run of this record was still going when these lines were written; its slack, clocks and electrical checks are open on their pending rows, and every other check that had ended passed.
+The sign-off verdict is **SIGNOFF OPEN**: 24 checks pass, and slack, clocks and electrical are open on their pending rows.
+Lock is not applicable outside the project's own checkout, and antenna is not applicable, since ASAP7 has no antenna rules.
+The figures were written to ``runs/signoff.csv`` by ``--record``.
 
 .. image:: images/run13_final.png
    :width: 600
@@ -59,9 +61,10 @@ Data-net slew                               2 pins over 320 ps at SS, worst 347.
                                             330.4 ps at ``u_tracker/_10782_/Y``; none at TT and FF
 Constraints                                 pass
 Routing, DRC, LVS                           pass
-Power at TT on the workload                 74.8 mW, of which macros 52.89, clock 7.41, leakage 1.59
+Power at TT on the workload                 74.79 mW, of which macros 52.89, clock 7.41, leakage 1.59
 IR drop                                     VDD 2.26% (15.8 mV), VSS 1.99% (13.9 mV), limit 3%
-Cells                                       60,546 synthesized; utilization 56% placed
+Cells                                       60,535 synthesized by sign-off's count; 10,070 um2 of standard cells,
+                                            placed utilization 56%
 Insertion delay at SS                       free flops 291.4 to 357.4 ps, gated flops 288.6 to 368.6, clock
                                             gates 265.0 to 324.2, macros 298.9 to 353.4, port registers
                                             299.5 to 363.4 (clock report, sign-off's parasitics)
