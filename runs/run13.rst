@@ -10,7 +10,7 @@ It was stopped, ``09f6669`` took the ECO out of the default flow again, and the 
 The commits between ``292fcc6`` and ``98fce07`` change the ECO, its settings, the pending list, documents and records, which no stage before the filler step reads, and the ECO left nothing behind in the filler step that ran.
 
 The sign-off verdict is **SIGNOFF OPEN**: 24 checks pass, and slack, clocks and electrical are open on their pending rows.
-Lock is not applicable outside the project's own checkout, and antenna is not applicable, since ASAP7 has no antenna rules.
+Lock is not applicable in that checkout, and antenna is not applicable, since ASAP7 has no antenna rules.
 The figures were written to ``runs/signoff.csv`` by ``--record``.
 
 .. image:: images/run13_final.png
