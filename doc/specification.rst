@@ -731,10 +731,10 @@ These points are open in the design as it stands.
   A line refilled into that way while an older invalidate waits counts as a miss and costs one extra read.
 * A rerun walk that waits for its fill re-issues a lookup, which normally misses, instead of reading the line again directly, so it takes one more slot.
 * With two slots a row, the workload sends 41 to 48 imprecise shootdowns (bench run test=workload), each of which drops all 64 set groups of the L2 TLB.
-* At the smallest legal depth the design is 60,145 synthesized cells (run 11 in the Runs record) against the target of about 48,000.
-* The closure pass (run 11 in the Runs record) misses setup by 171.1 ps at SS, on the dependency rows' group registers, whose push groups fan out to 3,072 inputs after the L6 push decision.
-  It misses hold by up to 52.6 ps on scan hops between split clock gates, insertion delay by 104.5 ps at SS, the port-register spread by 0.2 ps at SS, and the slew limit on 255 pins of long placement buffer-tree nets.
-  The hold ECO on the routed database repairs hold but its detailed route does not converge yet, so the flow leaves it out.
+* At the smallest legal depth the design is 60,535 synthesized cells (run 13 in the Runs record) against the target of about 48,000.
+* The last closure run (run 13 in the Runs record) misses setup by 50.0 ps at SS on 18 endpoints of the dependency unit, through the 256-way selects that read a row's groups one cycle ahead and take a row's pending groups for a shootdown or a drain, and by 0.9 ps on one ``scan_en`` path in shift mode.
+  It misses insertion delay by 18.6 ps at SS, the clock-pin slew limit at one register that the tree builder hung on a branch net, and the slew limit on 2 pins at SS.
+  The ECO on the routed database repairs slew and hold, but its detailed route stalled on run 13's database, so the flow leaves it out.
 
 Timing across levels
 ====================

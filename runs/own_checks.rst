@@ -83,3 +83,25 @@ reset X check         pass    no unknown control output, for each order of the r
 ====================  ======  ==================================================================================
 
 The floorplan check's placed utilization on the final database (85.0%) counts the filler cells.
+
+Results on run 13
+=================
+
+``make signoff`` ran every own check on run 13's final database and GDS, and then the hand-off views and their check.
+
+====================  ======  ==================================================================================
+Check                 Result  Figure
+====================  ======  ==================================================================================
+floorplan             pass    core 260.7 x 173.9 um, starting utilization 50.8%, 5 channels free of rows, every
+                              entry compare and fill stage cell in its pair's region, 16 chains of 733 or 734 flops
+clock tree            fail    insertion 368.6 ps at SS to ``g_entry[6].u_entry_match/entry[11]`` in both modes,
+                              279.5 ps at TT, on sign-off's parasitics
+grid share            pass    M6 21.53%, M7 18.34% of track length, limit 25%
+SLVT share            pass    8,233 of 69,030 standard cells, 11.93%, limit 32%
+GDS layers            pass    4,604,906 shapes on M1 to M7, none on M8, M9, V7 or V8
+scan shift            pass    11,739 scan flops on 16 chains, each passing its pattern
+reset X check         pass    no unknown control output, for each order of the resets
+TBD_VIEWS_ROW
+====================  ======  ==================================================================================
+
+The chains were stitched again by leaf net once the tree was built, and the scan shift check passes on them.

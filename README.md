@@ -25,15 +25,15 @@ The figures are those of run 13 (`make signoff`; its record is `runs/run13.rst`)
 | Snoop to shootdown | at most 6 cycles | 5 | bench run test=workload |
 | Lookup and snoop shortfall | 0 | 0 and 0 | bench run test=workload |
 | Coverage of lines and branches | at least 90% | 100% and 100%, two arms left out with their reasons | run 13, sign-off |
-| Mutants caught | 26 of 30 and 14 of 20 | TBD_MUTANTS | run 13, sign-off |
-| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | TBD_CELLS at TRACKER_DEPTH 16, the smallest legal depth | run 13, sign-off |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 17 of 20; the three survivors argued equivalent in `runs/mutants.rst` | run 13, sign-off |
+| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | 60,535 at TRACKER_DEPTH 16, the smallest legal depth | run 13, sign-off |
 | Outline | die at most 47,210 um2 | 264.9 x 178.2 um, 47,209.5 um2; core 260.7 x 173.9 um | run 13, sign-off |
 | Utilization | 50% at the start, 1.5:1 | 50.8% at the start, 56% placed | run 13 |
-| SLVT share | at most 32% | TBD_SLVT | run 13, own check |
-| Grid share of M6 and M7 tracks | at most 25% each | TBD_GRID | run 13, own check |
+| SLVT share | at most 32% | 11.93% | run 13, own check |
+| Grid share of M6 and M7 tracks | at most 25% each | 21.53% and 18.34% | run 13, own check |
 | Routing on M1 to M7 | no violation, no shape above M7 | 0 router violations, 0 opens and shorts, no net above M7 | run 13, sign-off |
 | DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 13, sign-off |
-| Static IR drop | at most 3% a rail | VDD 2.26%, VSS 1.99% at TBD_POWER mW (TT, workload) | run 13, sign-off |
+| Static IR drop | at most 3% a rail | VDD 2.26%, VSS 1.99% at 74.79 mW (TT, workload) | run 13, sign-off |
 | Scan | 16 chains | 16 chains of 733 or 734 flops, a port buffer on every scan port | run 13 |
 | Hand-off views read back | pins, directions and timing within 50 ps of the block | TBD_VIEWS | run 13, view check |
 
@@ -42,7 +42,7 @@ Figures in bold miss their target, and each stands in `signoff/pending` with its
 ## What is closed and what is open
 
 The block is **not signed off**.
-TBD_VERDICT
+Run 13's `make signoff` ended **SIGNOFF OPEN**: 24 checks pass, and slack, clocks and electrical are open on their pending rows; of the project's own checks, only the clock tree check fails (368.6 ps against 350 ps).
 Run 13 built the RTL of `f020e95`: synthesis to global route on 4 threads in a checkout of that commit, and the rest on 8 threads after the checkout was brought to later commits that change only the routed-database ECO, the pending list, documents and records; its record says which stage ran at which commit.
 Run 12, the run before it, ended SIGNOFF FAIL with slack, clocks and electrical open and a stale pending row (`runs/run12.rst`).
 
