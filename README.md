@@ -35,7 +35,7 @@ The figures are those of run 13 (`make signoff`; its record is `runs/run13.rst`)
 | DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 13, sign-off |
 | Static IR drop | at most 3% a rail | VDD 2.26%, VSS 1.99% at 74.79 mW (TT, workload) | run 13, sign-off |
 | Scan | 16 chains | 16 chains of 733 or 734 flops, a port buffer on every scan port | run 13 |
-| Hand-off views read back | pins, directions and timing within 50 ps of the block | TBD_VIEWS | run 13, view check |
+| Hand-off views read back | pins, directions and timing within 50 ps of the block | within on run 12 (worst 36.7 ps); run 13's views were being checked when this was written | run 13, view check |
 
 Figures in bold miss their target, and each stands in `signoff/pending` with its cause and the attempts made.
 
