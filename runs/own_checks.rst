@@ -101,6 +101,8 @@ SLVT share            pass    8,233 of 69,030 standard cells, 11.93%, limit 32%
 GDS layers            pass    4,604,906 shapes on M1 to M7, none on M8, M9, V7 or V8
 scan shift            pass    11,739 scan flops on 16 chains, each passing its pattern
 reset X check         pass    no unknown control output, for each order of the resets
+views                 pass    worst difference 38.4 ps at ``rd_ready``'s setup at SS, FF clock-to-output below SS at
+                              320 of 320 outputs
 ====================  ======  ==================================================================================
 
 The chains were stitched again by leaf net once the tree was built, and the scan shift check passes on them.

@@ -70,6 +70,9 @@ Insertion delay at SS                       free flops 291.4 to 357.4 ps, gated 
                                             299.5 to 363.4 (clock report, sign-off's parasitics)
 Tree buffers, clock gates, hold buffers     632 (and 224 dummy loads), 1,136, 2,159 cells named as hold
                                             buffers in the final netlist
+Own checks                                  clock tree fails (368.6 ps at SS); floorplan, grid share (M6 21.53%,
+                                            M7 18.34%), SLVT share (11.93%), GDS layers, scan shift, reset X
+                                            check and the views (worst 38.4 ps) pass
 ==========================================  ==========================================================
 
 Worst paths

@@ -35,14 +35,14 @@ The figures are those of run 13 (`make signoff`; its record is `runs/run13.rst`)
 | DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 13, sign-off |
 | Static IR drop | at most 3% a rail | VDD 2.26%, VSS 1.99% at 74.79 mW (TT, workload) | run 13, sign-off |
 | Scan | 16 chains | 16 chains of 733 or 734 flops, a port buffer on every scan port | run 13 |
-| Hand-off views read back | pins, directions and timing within 50 ps of the block | within on run 12 (worst 36.7 ps); run 13's views were being checked when this was written | run 13, view check |
+| Hand-off views read back | pins, directions and timing within 50 ps of the block | within, worst 38.4 ps at `rd_ready`'s setup at SS | run 13, view check |
 
 Figures in bold miss their target, and each stands in `signoff/pending` with its cause and the attempts made.
 
 ## What is closed and what is open
 
 The block is **not signed off**.
-Run 13's `make signoff` ended **SIGNOFF OPEN**: 24 checks pass, and slack, clocks and electrical are open on their pending rows; of the project's own checks, only the clock tree check fails (368.6 ps against 350 ps).
+Run 13's `make signoff` ended **SIGNOFF OPEN**: 24 checks pass, and slack, clocks and electrical are open on their pending rows; of the project's own checks, only the clock tree check fails (368.6 ps against 350 ps), and the hand-off views pass their check.
 Run 13 built the RTL of `f020e95`: synthesis to global route on 4 threads in a checkout of that commit, and the rest on 8 threads after the checkout was brought to later commits that change only the routed-database ECO, the pending list, documents and records; its record says which stage ran at which commit.
 Run 12, the run before it, ended SIGNOFF FAIL with slack, clocks and electrical open and a stale pending row (`runs/run12.rst`).
 
