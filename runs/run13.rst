@@ -3,11 +3,11 @@ Run 13: the shootdown mask's found flag, and the ECO
 ========================================================
 
 Run 13 is ``make signoff SIGNOFF_RECORD=--record`` with the RTL of ``f020e95``, which forms the L5 response's bit of the shootdown mask from registers and gates it last with a found flag that the dependency unit takes from the eight entry matches.
-It began as a trial of that change: synthesis to global route ran on 4 threads in a fresh checkout of ``f020e95``, which is run 12's flow at ``292fcc6`` with the RTL change.
-Its global route read setup -5.6 ps at SS where run 12's had read -120.5 ps, so the change was taken into the main line (``65f6fec``), and the same checkout, brought to ``c904222``, went on from detailed route on 8 threads.
+It began as a trial of that change: synthesis to global route ran on 4 threads in a fresh checkout of ``65f6fec``, which is run 12's flow at ``292fcc6`` with the RTL change.
+Its global route read setup -5.6 ps at SS where run 12's had read -120.5 ps, so the main line took the change in by the merge ``f020e95``, whose message gives the reason, and the same checkout, brought to ``c904222``, went on from detailed route on 8 threads.
 Detailed route finished, and the routed-database ECO, then in the default flow, repaired 20 nets over the slew limit on the routed parasitics with 15 buffers; its detailed route hit pins without access points twice (DRT-1231), began again each time, and stayed at about 4,000 violations for four passes.
 It was stopped, ``09f6669`` took the ECO out of the default flow again, and the checkout, brought to ``98fce07``, ran the filler step and sign-off from the routed database of ``c904222``.
-The commits between ``292fcc6`` and ``98fce07`` change the ECO, its settings, the pending list, documents and records, which no stage before the filler step reads, and the ECO left nothing behind in the filler step that ran.
+The commits between ``65f6fec`` and ``98fce07`` change the ECO, its settings, the pending list, documents and records, which no stage before the filler step reads, and the ECO left nothing behind in the filler step that ran.
 
 The sign-off verdict is **SIGNOFF OPEN**: 24 checks pass, and slack, clocks and electrical are open on their pending rows.
 Lock is not applicable in that checkout, and antenna is not applicable, since ASAP7 has no antenna rules.
