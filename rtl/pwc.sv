@@ -474,6 +474,7 @@ module pwc #(
     .evict_valid(evict_valid),
     .clear_valid(clear_valid),
     .clear_row(clear_row),
+    .l4_row(l4_row),
     .l5_live(l5_live),
     .l5_matches(entry_matches),
     .l5_row(l5_row),

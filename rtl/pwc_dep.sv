@@ -13,7 +13,8 @@ module pwc_dep (
   input  logic        clear_valid,
   input  logic [7:0]  clear_row,
 
-  // responses in L5 and L6
+  // responses in L4, L5 and L6
+  input  logic [7:0]  l4_row,
   input  logic        l5_live,
   input  logic [7:0]  l5_matches,
   input  logic [7:0]  l5_row,
@@ -133,7 +134,8 @@ module pwc_dep (
   logic [63:0]              merge_mask;
   logic                     merge_remove;
 
-  assign merge_row = sd_request ? sd_request_row : candidate_row;
+  // The snoop hit comes last, since it is the latest of the three choices.
+  assign merge_row = s2_hit ? {s2_set, s2_way} : (evict_valid ? clear_row : candidate_row);
   assign merge_valid = slot_valid[merge_row];
   assign merge_remove = sd_request | drain_start;
 
@@ -220,16 +222,38 @@ module pwc_dep (
 
   assign push_valid = l6_slot_valid;
 
-  // Groups of the L6 row, read one cycle ahead from the L5 row
-  // A response loads its row's groups, so a response to the same row this cycle is passed through.
+  // Groups of the L6 row, read in two steps
+  // The L4 row's four ways are read first, then the L5 row's way, so neither step waits on a
+  // 256-way row select. Each step passes through this cycle's response, which loads its row's
+  // groups. The read row follows the L4 row on every edge; whenever a response reaches L6, it
+  // equals the L5 row that the response had (assertion below).
+  logic [7:0] l5_read_row;
+  logic [5:0] way_group [4][64][DEP_ROW_SLOTS];
+  logic [5:0] l5_way_groups [4][DEP_ROW_SLOTS];
   logic [5:0] l6_groups [DEP_ROW_SLOTS];
 
+  for (genvar way = 0; way < 4; way++) begin : g_way
+    for (genvar set = 0; set < 64; set++) begin : g_set
+      assign way_group[way][set] = slot_group[4*set + way];
+    end
+  end
+
   always_ff @(posedge clk) begin
+    l5_read_row <= l4_row;
+    for (int way = 0; way < 4; way++) begin
+      for (int slot = 0; slot < DEP_ROW_SLOTS; slot++) begin
+        if (l6_found && l6_row == {l4_row[7:2], 2'(way)}) begin
+          l5_way_groups[way][slot] <= push_groups[slot];
+        end else begin
+          l5_way_groups[way][slot] <= way_group[way][l4_row[7:2]][slot];
+        end
+      end
+    end
     for (int slot = 0; slot < DEP_ROW_SLOTS; slot++) begin
-      if (l6_found && l6_row == l5_row) begin
+      if (l6_found && l6_row == l5_read_row) begin
         l6_groups[slot] <= push_groups[slot];
       end else begin
-        l6_groups[slot] <= slot_group[l5_row][slot];
+        l6_groups[slot] <= l5_way_groups[l5_read_row[1:0]][slot];
       end
     end
   end
@@ -452,13 +476,14 @@ module pwc_dep (
   end
 
   // S4, the mask with responses still in the pipeline
-  // The entry compares' matches arrive last, from across the die, so the L5 response's bit is formed
-  // from registers and its found flag, taken here from the matches, gates it at the end.
+  // The entry compares' matches arrive last, from across the die, so the L5 response's bit is
+  // registered as its group and one hit flag, which its found flag, taken here from the matches,
+  // gates. The S4 mask is formed from these registers.
   logic [63:0] early_bits;
-  logic [63:0] l5_bits;
-  logic        l5_found_here;
   logic [63:0] s4_early;
-  logic [63:0] s4_late;
+  logic        s4_late_hit;
+  logic [5:0]  s4_late_group;
+  logic        l5_found_here;
 
   always_comb begin
     early_bits = s3_cleared ? '0 : dep_rdata;
@@ -466,12 +491,6 @@ module pwc_dep (
     if (l6_found && l6_row == s3_row) begin
       early_bits[l6_l2_group] = 1'b1;
     end
-    l5_bits = '0;
-    if (l5_row == s3_row) begin
-      l5_bits[l5_l2_group] = 1'b1;
-    end
-    s4_early = s3_imprecise ? '1 : early_bits;
-    s4_late = s3_imprecise ? '0 : l5_bits;
   end
 
   assign l5_found_here = l5_live & (|l5_matches);
@@ -480,15 +499,22 @@ module pwc_dep (
     if (!rst_sync_n) begin
       s4_valid <= 1'b0;
       s4_row <= '0;
-      s4_mask <= '0;
+      s4_early <= '0;
+      s4_late_hit <= 1'b0;
+      s4_late_group <= '0;
     end else begin
       s4_valid <= s3_valid;
       s4_row <= s3_row;
-      if (!s3_valid) begin
-        s4_mask <= '0;
-      end else begin
-        s4_mask <= s4_early | (s4_late & {64{l5_found_here}});
-      end
+      s4_early <= !s3_valid ? '0 : s3_imprecise ? '1 : early_bits;
+      s4_late_hit <= s3_valid & ~s3_imprecise & (l5_row == s3_row) & l5_found_here;
+      s4_late_group <= l5_l2_group;
+    end
+  end
+
+  always_comb begin
+    s4_mask = s4_early;
+    if (s4_late_hit) begin
+      s4_mask[s4_late_group] = 1'b1;
     end
   end
 
@@ -507,10 +533,11 @@ module pwc_dep (
     end
   end
 
-  // Shootdown reads never meet
+  // Shootdown reads never meet, and a live L5 response's row is the row that the L6 groups are read for
   always_ff @(posedge clk) begin
     if (rst_sync_n) begin
       assert (!(s2_hit && evict_valid));
+      assert (!l5_live || l5_read_row == l5_row);
     end
   end
 
