@@ -70,16 +70,18 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # clock tree
-# The tree is built of LVT buffers only, and the tree builder puts its root rule of double spacing on the trunks.
+# The tree is built of SLVT buffers and gates, whose delay at SS is about 15% below LVT's: with LVT the
+# latest sink read 368.6 ps at SS in run 13, against 350. The tree builder puts its root rule of double
+# spacing on the trunks.
 # Each clock gate is split into one gate for each cluster of at most 16 registers within 24 um, placed with
 # its cluster, and the tree is built on the clock ports' nets only, so each gate drives its cluster directly
 # as a leaf buffer would. With a tree below each gate as well, the register tree was padded with three
 # delay buffers to match it, and the tree stage read up to 304.0 ps at SS with 4,172 tree buffers, against
 # 231.3 ps with 667 on the same placement (run 12).
-export CLOCK_GATE_MASTER = ICGx5_ASAP7_75t_L
+export CLOCK_GATE_MASTER = ICGx5_ASAP7_75t_SL
 export CLOCK_GATE_SINKS = 16
 export CLOCK_GATE_SPAN = 24
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets {clk hclk}
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -clk_nets {clk hclk}
 export PRE_CTS_TCL = $(FLOW_DIR)/hooks/clock_tree.tcl
 
 # timing repair after the tree
@@ -96,7 +98,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl
 # so the hook repairs slew and setup only.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/route_repair.tcl
-# margins of the repair at global route: hold in ps, slew and capacitance in percent of the limit
+# margins of the repair at global route: setup and hold in ps, slew and capacitance in percent of the limit
+# Global route's estimate read the worst setup at -5.6 ps after its repair in run 13, and sign-off
+# read -50.0 ps on the same path after routing, so setup is repaired there to a margin.
+export ROUTE_SETUP_MARGIN = 20
 export ROUTE_HOLD_MARGIN = 10
 export ROUTE_SLEW_MARGIN = 20
 

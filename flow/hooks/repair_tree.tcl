@@ -17,6 +17,66 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
 }
 puts "clock tree: [llength $tree_nets] clk nets, [llength $leaf_drivers] leaves"
 
+# hang the registers that the tree builder left on branch nets on the nearest leaf of their tree
+# A register on a branch net shares it with the next level's buffers, and the branch's long wire
+# set its clock slew (93.8 ps at TT on u_dep/s4_mask[3] in run 13, against 60 ps).
+# The tree builder names leaf nets clknet_leaf_N_TREE or clknet_N_M__leaf_TREE.
+proc tree_name {net_name} {
+  regsub {^clknet_(leaf_)?([0-9]+_+)*(leaf_)?} $net_name {}
+}
+
+proc tree_leaves_and_branch_sinks {root} {
+  set nets [list $root]
+  set leaves {}
+  set branch_sinks {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    set leaf [regexp {^clknet_.*leaf_} [$net getName]]
+    if {$leaf} {
+      lappend leaves $net
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {!$leaf && ![string match clkload* [$inst getName]]} {
+        lappend branch_sinks $load
+      }
+    }
+  }
+  return [list $leaves $branch_sinks]
+}
+
+foreach root_name {clk hclk} {
+  lassign [tree_leaves_and_branch_sinks [$block findNet $root_name]] leaves branch_sinks
+  foreach pin $branch_sinks {
+    lassign [[$pin getInst] getLocation] pin_x pin_y
+    set branch [[$pin getNet] getName]
+    set best_distance inf
+    foreach leaf $leaves {
+      if {[tree_name [$leaf getName]] ne [tree_name $branch]} continue
+      lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_leaf $leaf
+      }
+    }
+    if {$best_distance eq "inf"} {
+      error "clock tree: no leaf of tree [tree_name $branch] for [[$pin getInst] getName] on $branch"
+    }
+    $pin disconnect
+    $pin connect $best_leaf
+    puts "clock tree: [[$pin getInst] getName] moved from branch net $branch to leaf net\
+      [$best_leaf getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
+  }
+  puts "clock tree: [llength $branch_sinks] sinks on branch nets of the $root_name tree moved to a leaf"
+}
+
 # hang each SRAM clock pin on the nearest free leaf
 # One SRAM a leaf keeps the leaf's slew within the clock slew limit.
 foreach pin $::sram_clock_pins {

@@ -21,7 +21,7 @@ route_repair_legalize
 
 # repair setup at SS on the worst tenth of the failing endpoints
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 10 -verbose
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 10 -verbose
 route_repair_legalize
 
 # repair hold at FF and SS on the global routes
@@ -46,10 +46,17 @@ route_repair_legalize
 # read slower: on run 12 the worst setup went from -20.7 ps after its repair to -137.2 ps here, on the
 # shootdown mask registers u_dep/s4_mask, and hold from +10.0 to -9.8 ps.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 10 -verbose
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 10 -verbose
 route_repair_legalize
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+route_repair_legalize
+
+# repair slew and capacitance a third time
+# The last timing repairs change loads too: run 13's one net over the slew limit at SS, 90 um from
+# an INVx1 in u_tracker to the output buffer output831, read 347.8 ps against 320 ps after routing.
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) -verbose
 route_repair_legalize
 
 # report the repaired timing
