@@ -208,7 +208,9 @@ S1     1      the duplicate tag macro takes the set address, and rerun flags are
 S2     2      hit and way from the way compare
 S3     3      the dependency macro takes row {set, way}, with first priority on the macro
 S4     4      the mask, which is the macro row ORed with the row's pending slots and the bits of
-              that row's responses still in L5 and L6, or all 64 bits if the line is imprecise
+              that row's responses still in L5 and L6, or all 64 bits if the line is imprecise;
+              the L5 response's bit is registered as its group and a hit flag, and the mask is
+              formed from these registers
 S5     5      ``sd_valid`` and ``sd_mask`` at the west edge
 =====  =====  ==========================================================================
 
@@ -271,7 +273,10 @@ The next shootdown from a flagged line carries all 64 bits.
 Lookups therefore never stall for dependency work.
 
 The groups of a row sit in flops behind one clock gate for each row.
-The groups, the slot valid bits and the imprecise flag of the row of the response in L6 are read one cycle ahead, from the row of the response in L5, with that cycle's updates to the row passed through, so no decision in L6 waits on a 256-way row select.
+The slot valid bits and the imprecise flag of the row of the response in L6 are read one cycle ahead, from the row of the response in L5, with that cycle's updates to the row passed through, so no decision in L6 waits on a 256-way row select.
+The groups of that row are read in two steps: the groups of the four ways of the L4 row's set one cycle ahead of the L5 row, through a 64-way select, and then the L5 row's way, through a 4-way select.
+Each step passes through the response that writes a row in that cycle.
+The unit keeps its own copy of the L4 row one edge later, which equals the L5 row whenever a response in L5 is live (a bench assertion holds this).
 Each row's gate opens on every found response in L6 to that row.
 The response writes its group into the free slot that a push would take, whether it pushes or not, and the row's own groups back into the other slots, so neither the gate enable nor the written groups wait for the push decision.
 A free slot's group is read only after a push has made the slot valid, and that push writes the slot's group at the same edge, so the extra writes change nothing at the ports.
@@ -761,7 +766,13 @@ Commit       Change                                                           Re
              registers and gated last by a found flag that the dependency     at SS from the entry compares' matches
              unit takes from the eight entry matches                          through the found flag at the west edge
                                                                               and back across the die to ``s4_mask``
+``c60a5a5``  the L6 row's groups read in two steps (the L4 row's four ways,   run 13's sign-off timing: setup -50.0 ps
+             then the L5 row's way); S4 registers the L5 response's group     at SS from ``u_select/l5_row`` through
+             and hit flag instead of gating 64 mask bits; the merge row       the 256-way select to ``l6_groups``,
+             chosen by the snoop hit last                                     -17.3 ps to ``s4_mask`` from the kill
+                                                                              flag, -8.6 ps to ``s3_merge`` from the
+                                                                              snoop hit
 ===========  ===============================================================  =========================================
 
-The last change to ``rtl/`` is ``f020e95``, and run 13 builds it; run 12 builds ``09b8599``.
-Both changes are meant to keep every cycle at the ports; the bench passes on each with the same figures (16 of 16 bench items, hit latency at most 6 cycles, shootdown latency at most 5, 48 imprecise shootdowns).
+The last change to ``rtl/`` is ``c60a5a5``, and run 14 builds it; run 13 builds ``f020e95`` and run 12 builds ``09b8599``.
+The changes are meant to keep every cycle at the ports; the bench passes on each with the same figures (16 of 16 bench items, hit latency at most 6 cycles, shootdown latency at most 5, 48 imprecise shootdowns).
