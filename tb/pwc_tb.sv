@@ -2053,6 +2053,7 @@ module pwc_tb;
         if (rsp_valid && from_line(rsp_data, storm_line)) storm_answers.push_back(cycle);
       end
       request_translation.delete();
+      request_group.delete();
       while (snoop_presenting || snoop_queue.size() > 0 || request_presenting) step();
       walks = model.outstanding;
       first_edge = logged_snoop(storm_line, 0);
