@@ -1949,6 +1949,107 @@ module pwc_tb;
     case_end();
   endtask
 
+  // lookups of one row one, two and three cycles apart, with other rows between, and each line's exact mask
+  // At two apart the later lookup reads its set's four ways while the earlier response writes one of them. The drain
+  // takes a row at most every second cycle, so some rows keep the earlier group pending until the later one writes.
+  // Each line's first group is written back before the stream, so a row read too early holds that older group.
+  task automatic case_dependency_read_ahead();
+    translation_t list[$];
+    translation_t line_translation[16][8];
+    group_t line[16];
+    bit [63:0] expected[16];
+    int order[$];
+    int lookup_number[$];
+    int spacing_seen[int];
+    int first_of[16];
+    longint accepted[$];
+    int chunk;
+    int line_index;
+    int accepted_before;
+    int waited;
+    int round;
+    case_begin("dependency_read_ahead");
+    fast_fabric();
+    for (int set = 44; set < 48; set++) empty_set(set);
+    round = 0;
+    for (int descending = 0; descending < 2; descending++) begin
+      for (int spacing = 1; spacing <= 3; spacing++) begin
+        if (descending) note($sformatf("dependency_read_ahead: lookups %0d apart, rows descending", spacing));
+        else note($sformatf("dependency_read_ahead: lookups %0d apart, rows ascending", spacing));
+
+        // write the lines again, since the last round's snoops stored to them
+        for (int i = 0; i < 16; i++) begin
+          make_line(main_config, (39'(24 + i % 4) << 6) | 39'(44 + i / 4), list);
+          for (int k = 0; k < 8; k++) line_translation[i][k] = list[k];
+          line[i] = main_config.origin | {18'b0, (39'(24 + i % 4) << 6) | 39'(44 + i / 4)};
+        end
+
+        // fill every line with its first group and let the drain write it back
+        for (int i = 0; i < 16; i++) begin
+          request(line_translation[i][0], 6'(5 * i + 3 * round));
+          expected[i] = 64'(1) << ((5 * i + 3 * round) % 64);
+        end
+        drain();
+        step(64);
+
+        // order the stream, the first lookup of each line in a chunk, then the second
+        order.delete();
+        lookup_number.delete();
+        for (int start = 0; start < 16; start += spacing) begin
+          chunk = (16 - start < spacing) ? 16 - start : spacing;
+          for (int pass = 1; pass <= 2; pass++) begin
+            for (int j = 0; j < chunk; j++) begin
+              line_index = descending ? 15 - (start + j) : start + j;
+              order.push_back(line_index);
+              lookup_number.push_back(pass);
+            end
+          end
+        end
+
+        // send the stream and note each acceptance edge
+        accepted_before = total_accepted;
+        foreach (order[n]) begin
+          request(line_translation[order[n]][lookup_number[n]], 6'(5 * order[n] + 3 * round + lookup_number[n]));
+          expected[order[n]] |= 64'(1) << ((5 * order[n] + 3 * round + lookup_number[n]) % 64);
+        end
+        accepted.delete();
+        waited = 0;
+        while (total_accepted - accepted_before < order.size() && waited < 200) begin
+          step();
+          waited++;
+          if (last_accept_cycle == cycle) accepted.push_back(cycle);
+        end
+        drain();
+
+        // check that the stream went one lookup a cycle
+        if (accepted.size() != order.size()) begin
+          fail($sformatf("read ahead: %0d of %0d lookups accepted", accepted.size(), order.size()));
+        end else begin
+          foreach (order[n]) begin
+            if (lookup_number[n] == 1) first_of[order[n]] = n;
+            if (lookup_number[n] == 2) spacing_seen[int'(accepted[n] - accepted[first_of[order[n]]])] = 1;
+          end
+          if (accepted[accepted.size() - 1] - accepted[0] != order.size() - 1) begin
+            fail($sformatf("read ahead: %0d lookups took %0d cycles", order.size(),
+                           accepted[accepted.size() - 1] - accepted[0] + 1));
+          end
+        end
+
+        // snoop every line and compare its mask
+        for (int i = 0; i < 16; i++) begin
+          expect_shootdown(line[i], expected[i], $sformatf("read ahead %0d apart, line %0d", spacing, i));
+        end
+        round++;
+      end
+    end
+
+    // require pairs one, two and three cycles apart
+    for (int s = 1; s <= 3; s++) begin
+      if (!spacing_seen.exists(s)) fail($sformatf("read ahead: no pair of lookups %0d cycles apart", s));
+    end
+    case_end();
+  endtask
+
   // snoop storm set-up and the bound on the walks after it
   localparam int STORM_FABRIC_LATENCY = 6;
   localparam int STORM_WALKS = 12;
@@ -2134,6 +2235,7 @@ module pwc_tb;
     case_hash_size_snoop();
     case_r22_two_snoops_one_line();
     case_snoop_storm();
+    case_dependency_read_ahead();
     sweep();
   endtask
 
