@@ -90,7 +90,7 @@ foreach inst [concat $added $resized] {
 set moved 0
 dict for {name state} $before {
   set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getLocation] ne [lindex $state 1]} {
+  if {$inst ne "NULL" && [lsearch -exact $resized $inst] < 0 && [$inst getLocation] ne [lindex $state 1]} {
     incr moved
   }
 }
@@ -174,6 +174,131 @@ dict for {name net} $crossing {
 }
 puts "eco: [dict size $crossing] untouched nets cross the new cells and are routed again"
 
+# take the wires off the nets whose pins earlier rounds could not reach
+set unreachable_file $::env(RESULTS_DIR)/5_3_eco_unreachable.txt
+set unreachable 0
+if {[file exists $unreachable_file]} {
+  set file [open $unreachable_file]
+  foreach name [split [string trim [read $file]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name from an earlier round"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set changed $name $net
+      incr unreachable
+    }
+  }
+  close $file
+}
+puts "eco: $unreachable nets of pins that earlier rounds could not reach are routed again"
+
+# take the wires off the nets that end on a pin at a boundary of the router's first three passes
+# In an incremental route, passes 0 to 2 split every kept wire at the edges of their 7 gcell windows
+# (offsets 0, -2 and -5 gcells) and look for the pins at the cut ends. A window that holds such an end
+# on a pin but none of the pin's access points stops the router (DRT-1231). On run 13's database the
+# M2 wires of two scan enables ended exactly on a window edge, 222 and 234 nm into a 1 um long
+# SE pin whose access points lie at its far end.
+
+# list the window edges
+set gcell_grid [$block getGCellGrid]
+set window_edges {}
+foreach axis {x y} lines [list [$gcell_grid getGridX] [$gcell_grid getGridY]] {
+  set edges {}
+  foreach offset {0 -2 -5} {
+    for {set index [expr {7 + $offset}]} {$index < [llength $lines]} {incr index 7} {
+      lappend edges [lindex $lines $index]
+    }
+  }
+  dict set window_edges $axis [lsort -integer -unique $edges]
+}
+
+# find the kept wires that cross or end on an edge within a pin shape above M1
+set decoder [odb::dbWireDecoder]
+set edge_nets [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} continue
+  set pin_shapes {}
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getRoutingLevel] > 1} {
+        lappend pin_shapes [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pin_shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if {$pin_shapes eq {}} continue
+  $decoder begin $wire
+  set last {}
+  while {![dict exists $edge_nets [$net getName]]} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } else {
+      set last {}
+      continue
+    }
+    set layer [$decoder getLayer]
+    if {$last ne {} && [lindex $last 2] eq $layer} {
+      lassign $last last_x last_y
+
+      # find the edges across the segment
+      set crossings {}
+      if {$last_y == $y && $last_x != $x} {
+        set low [expr {min($last_x, $x)}]
+        set high [expr {max($last_x, $x)}]
+        set edges [dict get $window_edges x]
+        set index [lsearch -integer -sorted -bisect $edges [expr {$low - 1}]]
+        for {incr index} {$index < [llength $edges] && [lindex $edges $index] <= $high} {incr index} {
+          lappend crossings [list [lindex $edges $index] $y $low $high {1 3} {2 4}]
+        }
+      } elseif {$last_x == $x && $last_y != $y} {
+        set low [expr {min($last_y, $y)}]
+        set high [expr {max($last_y, $y)}]
+        set edges [dict get $window_edges y]
+        set index [lsearch -integer -sorted -bisect $edges [expr {$low - 1}]]
+        for {incr index} {$index < [llength $edges] && [lindex $edges $index] <= $high} {incr index} {
+          lappend crossings [list [lindex $edges $index] $x $low $high {2 4} {1 3}]
+        }
+      }
+
+      # keep the crossing if the pin reaches past the edge on the side away from a part of the segment
+      foreach crossing $crossings {
+        lassign $crossing edge across low high along_sides across_sides
+        foreach shape $pin_shapes {
+          if {[lindex $shape 0] ne $layer} continue
+          lassign [lmap side $along_sides {lindex $shape $side}] pin_low pin_high
+          lassign [lmap side $across_sides {lindex $shape $side}] pin_bottom pin_top
+          if {$edge < $pin_low || $edge > $pin_high || $across < $pin_bottom || $across > $pin_top} continue
+          if {($low < $edge && $pin_high > $edge) || ($high > $edge && $pin_low < $edge)} {
+            dict set edge_nets [$net getName] $net
+          }
+        }
+      }
+    }
+    set last [list $x $y $layer]
+  }
+}
+
+# take their wires off
+dict for {name net} $edge_nets {
+  odb::dbWire_destroy [$net getWire]
+  dict set changed $name $net
+}
+puts "eco: [dict size $edge_nets] untouched nets end on a pin at a window edge and are routed again"
+
 # route the changed nets
 # Global routing counts every routed wire as an obstruction, so the tiles around the new cells
 # read as congested. The detailed router works on the real tracks and resolves them.
@@ -204,37 +329,33 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# route again after taking the wires off the nets of unreachable pins
-# The router stops on a pin that has lost its access points (DRT-1231), also on nets that
-# the repair did not touch. Those nets are routed from scratch in the next round.
-for {set round 1} {true} {incr round} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-      -drc_report_iter_step 1 {*}$route_args -verbose 1
-  } message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# route the changed nets
+# If the router still meets a pin without access points (DRT-1231), its state is no longer sound: a
+# second detailed_route in the same session began with the first one's violations and stalled at
+# about 4,000 on run 13's database. The pin's net is therefore recorded and the ECO stops, so that the
+# next round (eco.mk) starts again in a new session and takes that net's wire off as well.
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -drc_report_iter_step 1 {*}$route_args -verbose 1
+} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log line pin]} {
+    error "eco: detailed routing failed: $message"
   }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$round == 3 || [llength $pins] == 0} {
-    error "eco: detailed routing failed in round $round: $message"
+  set slash [string last / $pin]
+  set owner [string range $pin 0 [expr {$slash - 1}]]
+  set term [string range $pin [expr {$slash + 1}] end]
+  if {$owner eq "PIN"} {
+    set net [[$block findBTerm $term] getNet]
+  } else {
+    set net [[[$block findInst $owner] findITerm $term] getNet]
   }
-  foreach {line pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no cell for the unreachable pin $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        dict set changed [$net getName] $net
-      }
-    }
-    puts "eco: round $round, no access to $pin, its cell's nets are routed again"
-  }
+  set file [open $unreachable_file a]
+  puts $file [$net getName]
+  close $file
+  error "eco: no access to $pin, its net [$net getName] is routed again in the next round"
 }
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets after the ECO"
