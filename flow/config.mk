@@ -101,15 +101,16 @@ export ROUTE_HOLD_MARGIN = 10
 export ROUTE_SLEW_MARGIN = 20
 
 # ECO on the routed database, not in the default flow
-# On run 13's routed database its detailed route hit a pin without access points (DRT-1231) twice,
-# began again each time in the same session, and then stayed at about 4,000 violations for four passes,
-# so the default flow leaves it out until a restart no longer stalls the router. Run it with make eco.
-# It repairs slew, capacitance and hold on the routed parasitics. It leaves setup alone: a setup repair
-# there stopped on run 12's database when a move asked the incremental global route for a pin's segment,
-# which a detailed-routed net does not have (GRT-0703).
+# Run it with make eco. It repairs slew, capacitance and hold on the routed parasitics. It leaves setup
+# alone: a setup repair there stopped on run 12's database when a move asked the incremental global
+# route for a pin's segment, which a detailed-routed net does not have (GRT-0703).
 # On run 11's routed database the ECO inserted 351 hold buffers and routed their nets, with the 1,399
 # untouched nets that cross the new cells, to 0 violations in 12 passes, and took 58 minutes on
 # 4 threads. Hold went from -53.1 to +7.9 ps at SS and from -54.7 to -1.8 ps at FF.
+# On run 13's routed database it inserted 15 slew buffers and resized one cell, routed their 31 nets,
+# the 189 untouched nets that cross them and the 101 that end on a pin at a window edge of the router
+# to 0 violations in 7 passes in one round, and took 29 minutes on 4 threads. Pins over the slew limit
+# went from 3 to 0 by its extraction, and hold stayed at +8.0 ps at SS and +0.5 ps at FF.
 # The routed database is repaired to zero hold slack only: a 20 ps margin there added twice the cells
 # for the same hold TNS on run 9's database, and every new cell reroutes its nets.
 export ECO_HOLD_MARGIN = 0

@@ -29,4 +29,4 @@ puts "eco: $::env(ECO_STAGE) hold endpoints under 0 ps: [sta::endpoint_violation
 report_check_types -max_slew -max_capacitance -violators
 puts "eco: $::env(ECO_STAGE) pins over their slew limit: [sta::max_slew_violation_count],\
   over their capacitance limit: [sta::max_capacitance_violation_count],\
-  worst slew slack [sta::format_time [sta::max_slew_check_slack] 1] ps"
+  worst slew slack [format %.1f [sta::max_slew_check_slack]] ps"
