@@ -77,21 +77,23 @@ foreach inst [$block getInsts] {
 check_placement
 global_connect
 
+# find the unchanged cells that moved all the same
+set moved {}
+dict for {name state} $before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [lsearch -exact $resized $inst] < 0 && [$inst getLocation] ne [lindex $state 1]} {
+    lappend moved $inst
+  }
+}
+
 # take the wires off every net whose pins changed or moved
 set changed [dict create]
-foreach inst [concat $added $resized] {
+foreach inst [concat $added $resized $moved] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set changed [$net getName] $net
     }
-  }
-}
-set moved 0
-dict for {name state} $before {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [lsearch -exact $resized $inst] < 0 && [$inst getLocation] ne [lindex $state 1]} {
-    incr moved
   }
 }
 dict for {name net} $changed {
@@ -100,7 +102,7 @@ dict for {name net} $changed {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $moved unchanged cells moved, [dict size $changed] nets to route again"
+puts "eco: [llength $moved] unchanged cells moved, [dict size $changed] nets to route again"
 
 # take the wires off the untouched nets that cross a new or resized cell on M1 to M3
 # The router's first three passes route only the nets without wires and leave every other wire
