@@ -201,7 +201,7 @@ puts "eco: $unreachable nets of pins that earlier rounds could not reach are rou
 # (offsets 0, -2 and -5 gcells) and look for the pins at the cut ends. A window that holds such an end
 # on a pin but none of the pin's access points stops the router (DRT-1231). On run 13's database the
 # M2 wires of two scan enables ended exactly on a window edge, 222 and 234 nm into a 1 um long
-# SE pin whose access points lie at its far end.
+# SE pin whose access points all lie beyond that edge.
 
 # list the window edges
 set gcell_grid [$block getGCellGrid]
