@@ -110,7 +110,9 @@ export ROUTE_SLEW_MARGIN = 20
 # On run 13's routed database it inserted 15 slew buffers and resized one cell, routed their 31 nets,
 # the 189 untouched nets that cross them and the 101 that end on a pin at a window edge of the router
 # to 0 violations in 7 passes in one round, and took 29 minutes on 4 threads. Pins over the slew limit
-# went from 3 to 0 by its extraction, and hold stayed at +8.0 ps at SS and +0.5 ps at FF.
+# went from 3 to 0 by its extraction, and hold stayed at +8.0 ps at SS and +0.5 ps at FF. Sign-off's
+# slack and electrical checks then read no pin over the slew limit (worst 303.5 ps at SS), setup at SS
+# -17.6 ps in func mode (from -50.0) and -1.5 ps in shift mode (from -0.9), and hold +0.3 ps at FF.
 # The routed database is repaired to zero hold slack only: a 20 ps margin there added twice the cells
 # for the same hold TNS on run 9's database, and every new cell reroutes its nets.
 export ECO_HOLD_MARGIN = 0
