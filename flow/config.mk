@@ -100,13 +100,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/route_repair.tcl
 # margins of the repair at global route: setup and hold in ps, slew and capacitance in percent of the limit
 # Global route's estimate read the worst setup at -5.6 ps after its repair in run 13, and sign-off
-# read -50.0 ps on the same path after routing, so setup is repaired there to a margin.
-export ROUTE_SETUP_MARGIN = 20
+# read -50.0 ps on the same path after routing; in run 14 it read +16.1 ps after a repair to 20 ps,
+# and sign-off -8.3 ps. Setup is repaired there to 40 ps.
+export ROUTE_SETUP_MARGIN = 40
 export ROUTE_HOLD_MARGIN = 10
 export ROUTE_SLEW_MARGIN = 20
 
-# ECO on the routed database, not in the default flow
-# Run it with make eco. It repairs slew, capacitance and hold on the routed parasitics. It leaves setup
+# ECO on the routed database, in the default flow since run 15 (make route runs it, and make eco alone)
+# It repairs slew, capacitance and hold on the routed parasitics. It leaves setup
 # alone: a setup repair there stopped on run 12's database when a move asked the incremental global
 # route for a pin's segment, which a detailed-routed net does not have (GRT-0703).
 # On run 11's routed database the ECO inserted 351 hold buffers and routed their nets, with the 1,399
@@ -118,9 +119,11 @@ export ROUTE_SLEW_MARGIN = 20
 # went from 3 to 0 by its extraction, and hold stayed at +8.0 ps at SS and +0.5 ps at FF. Sign-off's
 # slack and electrical checks then read no pin over the slew limit (worst 303.5 ps at SS), setup at SS
 # -17.6 ps in func mode (from -50.0) and -1.5 ps in shift mode (from -0.9), and hold +0.3 ps at FF.
-# The routed database is repaired to zero hold slack only: a 20 ps margin there added twice the cells
-# for the same hold TNS on run 9's database, and every new cell reroutes its nets.
-export ECO_HOLD_MARGIN = 0
+# The routed database is repaired to a small hold margin only: a 20 ps margin there added twice the
+# cells for the same hold TNS on run 9's database, and every new cell reroutes its nets. The ECO's
+# extraction read hold at FF 0.2 ps above sign-off's on run 13, and run 14 missed hold at FF by 1.9 ps
+# on three port paths, so the margin is 5 ps.
+export ECO_HOLD_MARGIN = 5
 # slew and capacitance margin of the ECO, in percent of the limit
 export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)

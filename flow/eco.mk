@@ -3,7 +3,7 @@
 .PHONY: eco eco-report
 
 # repair slew, capacitance and hold on the routed database, route the changed nets and place the filler cells
-# The default flow leaves the ECO out (config.mk).
+# make route runs it once detailed routing is done.
 ECO_HOOKS = PRE_FILLCELL_TCL=$(FLOW_SOURCE)/hooks/eco.tcl POST_FILLCELL_TCL=$(FLOW_SOURCE)/hooks/eco_check.tcl
 ECO_UNREACHABLE = $(FLOW_RESULTS)/5_3_eco_unreachable.txt
 ECO_ROUNDS = 3

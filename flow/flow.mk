@@ -48,14 +48,19 @@ cts: stack
 global-route: stack
 	$(FLOW_MAKE) $(FLOW_RESULTS)/5_1_grt.odb
 
-# global and detailed routing, hold ECO and filler cells
+# global and detailed routing, the ECO on the routed database and filler cells
 route: stack
-	$(FLOW_MAKE) route
+	$(FLOW_MAKE) $(FLOW_RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory -f $(FLOW_SOURCE)/flow.mk $(FLOW_RESULTS)/5_route.odb
 
 include $(FLOW_SOURCE)/eco.mk
 
+# repair slew, capacitance and hold on the routed database, then place the filler cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory -f $(FLOW_SOURCE)/flow.mk eco
+
 # final report and GDS
-final: stack
+final: route
 	$(FLOW_MAKE) finish
 
 # timing and area of the placed design

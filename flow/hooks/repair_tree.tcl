@@ -51,6 +51,33 @@ proc tree_leaves_and_branch_sinks {root} {
   return [list $leaves $branch_sinks]
 }
 
+# hang the clock pins that the tree builder left unconnected on the nearest leaf of their tree
+# On run 14's placement one split clock gate's clock pin was on clk before clock_tree_synthesis
+# and on no net after it, which left its three registers unclocked.
+foreach sink $::clock_port_sinks {
+  lassign $sink inst_name pin_name root_name
+  set pin [[$block findInst $inst_name] findITerm $pin_name]
+  if {[$pin getNet] ne "NULL"} continue
+  set tree [expr {[string match ICG* [[[$pin getInst] getMaster] getName]] ? $root_name : "${root_name}_regs"}]
+  lassign [[$pin getInst] getLocation] pin_x pin_y
+  set best_distance inf
+  foreach leaf [lindex [tree_leaves_and_branch_sinks [$block findNet $root_name]] 0] {
+    if {[tree_name [$leaf getName]] ne $tree} continue
+    lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_leaf $leaf
+    }
+  }
+  if {$best_distance eq "inf"} {
+    error "clock tree: no leaf of tree $tree for the unconnected clock pin $inst_name/$pin_name"
+  }
+  $pin connect $best_leaf
+  puts "clock tree: $inst_name/$pin_name was left unconnected by the tree builder, hung on leaf net\
+    [$best_leaf getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
+}
+
 foreach root_name {clk hclk} {
   lassign [tree_leaves_and_branch_sinks [$block findNet $root_name]] leaves branch_sinks
   foreach pin $branch_sinks {
@@ -110,6 +137,20 @@ foreach latch [$block getInsts] {
       puts "clock tree: [$latch getName] clocked from [$leaf getName], the leaf of [[$iterm getInst] getName]"
     }
   }
+}
+
+# stop if any register, latch or clock gate clock pin is left without a net
+set unclocked {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master] && ![string match SDF* $master] && ![string match DFF* $master] && ![string match DLL* $master]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] eq "NULL"} {
+    lappend unclocked [$inst getName]
+  }
+}
+if {[llength $unclocked]} {
+  error "clock tree: [llength $unclocked] clock pins without a net: [lrange $unclocked 0 9]"
 }
 
 # read the constraints again with the tree built
