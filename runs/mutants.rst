@@ -5,6 +5,30 @@ Mutants and their answers
 The mutants check of ``signoff run signoff/pwc.toml --only design,bench,coverage,mutants`` draws 30 mutants over all modules and 20 in control logic, and runs every bench run on each.
 The draw follows the RTL, so a change to the RTL draws other mutants.
 
+RTL of ``c60a5a5``
+==================
+
+On the RTL of ``c60a5a5``, which reads the L6 row's groups in two steps, the check with the bench of ``0ee296a`` left one new survivor in the all-modules draw, in 291 s on 3 threads:
+
+.. code-block:: text
+
+           note: survivor 29 (all): rtl/pwc_dep.sv:245: 'l6_row == {l4_row[7:2], 2'(way)}' stuck at 0 in 'l6_found && l6_row == {l4_row[7:2], 2'(way)}', in the logic of u_dep.l5_way_groups
+
+No bench case needed the first step's pass-through, which hands the group of a response in L6 to a lookup of the same row two cycles behind it.
+The bench case ``dependency_read_ahead`` of ``3d3e0bf`` sends lookups of one row one, two and three cycles apart, with lookups of other rows between, and checks each row's shootdown mask exactly.
+With it the check caught survivor 29 in the directed run, which read a lost group at the two-cycle spacing (5 wrong masks, such as 0x500 for 0x700), in 252 s on 3 threads:
+
+=============  =================  ===============================
+Draw           Caught             Proved equivalent and replaced
+=============  =================  ===============================
+all modules    30 of 30           3
+control logic  18 of 20           0
+=============  =================  ===============================
+
+The two survivors of the control draw are survivors 97 and 107, whose mutations are those of survivors 97 and 106 of ``09b8599`` below; the arguments under Survivor 98 and Survivor 106 hold for them unchanged, since the change touches neither the configuration transfer nor the L6 row's imprecise flag.
+Run 14's sign-off, on 8 threads with the same bench, left the same two survivors.
+The case catches survivor 29 only when the drain has not taken the row between the two lookups, which the ports cannot show; in this draw that held for 2 of 16 lines in one round and 3 of 16 in another.
+
 RTL of ``f020e95``
 ==================
 

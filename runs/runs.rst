@@ -21,6 +21,7 @@ Run  RTL            Stage reached   Cells synth.  Cells placed  WNS (ps)  TNS (p
 11   c6c5de1, 16    sign-off        60,145        80,882        -171.1    -30,480   -52.3      0    0                 59.0%
 12   09b8599, 16    sign-off        61,012        see record    -134.1    -3,053    +1.6       0    0                 see record
 13   f020e95, 16    sign-off        60,535        see record    -50.0     -158      +0.3       0    0                 see record
+14   c60a5a5, 16    sign-off        60,878        70,660        -8.3      -27.3     -1.9       0    0                 56.2%
 ===  =============  ==============  ============  ============  ========  ========  =========  ===  ================  ===========
 
 The RTL column gives the commit, or the working state of that time where none was made, and ``TRACKER_DEPTH``.
@@ -32,8 +33,8 @@ Runs 8 and 9 give the sign-off run's figures on the final layout with extracted 
 Their placed cells count taps, end cells and filler cells.
 Run 10 takes run 9's synthesis through the new floorplan and tree to global route; its figures are those of global route after setup repair at SS, and its hold figure is at SS there, before any repair on the routed database.
 Its utilization is the placed one, and its three tree-stage variants are in its record.
-Run 11 gives the sign-off run's figures as runs 8 and 9 do, and so do runs 12 and 13, whose hold figures are at FF, where they are least.
-Their placed cell counts and utilization are in their records.
+Run 11 gives the sign-off run's figures as runs 8 and 9 do, and so do runs 12, 13 and 14, whose hold figures are at FF, where they are least.
+The placed cell counts and utilization of runs 12 and 13 are in their records; run 14's are sign-off's, and its verdict is SIGNOFF FAIL, since the tree builder left one split clock gate unclocked (its record).
 The mutants' record, ``mutants.rst``, gives the reasoning for each surviving mutant.
 ``signoff.csv`` holds the recorded figures of run 13, written by ``make signoff SIGNOFF_RECORD=--record``.
 It is generated, so do not edit it by hand.
