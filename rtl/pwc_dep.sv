@@ -234,7 +234,9 @@ module pwc_dep (
 
   for (genvar way = 0; way < 4; way++) begin : g_way
     for (genvar set = 0; set < 64; set++) begin : g_set
-      assign way_group[way][set] = slot_group[4*set + way];
+      for (genvar slot = 0; slot < DEP_ROW_SLOTS; slot++) begin : g_slot
+        assign way_group[way][set][slot] = slot_group[4*set + way][slot];
+      end
     end
   end
 

@@ -26,7 +26,7 @@ control logic  18 of 20           0
 =============  =================  ===============================
 
 The two survivors of the control draw are survivors 97 and 107, whose mutations are those of survivors 97 and 106 of ``09b8599`` below; the arguments under Survivor 98 and Survivor 106 hold for them unchanged, since the change touches neither the configuration transfer nor the L6 row's imprecise flag.
-Run 14's sign-off, on 8 threads with the same bench, left the same two survivors.
+The sign-off runs of runs 14 and 15, on 8 threads with the bench of ``3d3e0bf``, caught 30 of 30 and 18 of 20 with the same two survivors (989 s and 1,037 s).
 The case catches survivor 29 only when the drain has not taken the row between the two lookups, which the ports cannot show; in this draw that held for 2 of 16 lines in one round and 3 of 16 in another.
 
 RTL of ``f020e95``
