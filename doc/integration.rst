@@ -28,26 +28,25 @@ The chip's L2 TLB and fabric interface trees are matched to this cap.
 The port budgets count from the mean clock arrival at the block's port registers, so match your trees to the mean of each corner in the table below.
 Sign-off holds every port register within 5% of its clock's period of that mean, which is 58.8 ps on ``clk`` and 125 ps on ``hclk``.
 
-The table gives the insertion delay at the port registers of run 13's final layout, with sign-off's parasitics.
+The table gives the insertion delay at the port registers of run 15's final layout, with sign-off's parasitics.
 The minimum, maximum and mean are the clock report's (``make clock-report``), over its own set of 1,654 ``clk`` and 126 ``hclk`` registers on port paths.
-The last column is the arrival at the register that sign-off picks as nearest its mean, over its own set of registers on port paths, and the port budgets count from that register's clock pin, so match your trees to that column.
+The last column is sign-off's mean clock arrival over its own set of registers on port paths.
+The port budgets count from the clock pin of the register that sign-off picks as nearest that mean (named in each corner's effective SDC), so match your trees to that column; on run 13 that register's arrival lay within 6.0 ps of the mean.
 The two sets differ in the registers of the scan ports and of the reset synchronizer, and the two tools read arrivals differently, so the columns do not nest.
 
 ==========  ======  ==============  ==============  ==============  ====================
-Clock       Corner  Minimum (ps)    Maximum (ps)    Mean (ps)       Sign-off reference
-                                                                    (ps)
+Clock       Corner  Minimum (ps)    Maximum (ps)    Mean (ps)       Sign-off mean (ps)
 ==========  ======  ==============  ==============  ==============  ====================
-``clk``     SS      299.5 (run 13)  363.4 (run 13)  326.5 (run 13)  299.6 (run 13)
-``clk``     TT      224.0 (run 13)  272.9 (run 13)  246.3 (run 13)  226.0 (run 13)
-``clk``     FF      181.0 (run 13)  223.9 (run 13)  201.0 (run 13)  184.5 (run 13)
-``hclk``    SS      149.5 (run 13)  179.4 (run 13)  163.6 (run 13)  164.2 (run 13)
-``hclk``    TT      110.1 (run 13)  133.4 (run 13)  121.2 (run 13)  121.8 (run 13)
-``hclk``    FF      88.1 (run 13)   107.8 (run 13)  97.6 (run 13)   98.1 (run 13)
+``clk``     SS      258.0 (run 15)  324.1 (run 15)  287.1 (run 15)  263.5 (run 15)
+``clk``     TT      199.2 (run 15)  257.8 (run 15)  225.3 (run 15)  206.3 (run 15)
+``clk``     FF      168.1 (run 15)  222.9 (run 15)  192.2 (run 15)  175.9 (run 15)
+``hclk``    SS      117.6 (run 15)  141.8 (run 15)  129.6 (run 15)  125.2 (run 15)
+``hclk``    TT      88.7 (run 15)   108.3 (run 15)  98.5 (run 15)   95.5 (run 15)
+``hclk``    FF      73.4 (run 15)   90.2 (run 15)   81.8 (run 15)   79.5 (run 15)
 ==========  ======  ==============  ==============  ==============  ====================
 
-The block does not meet its 350 ps cap yet: run 13 reaches 368.6 ps at SS.
-Its port registers lie within the bound at every corner.
-The cap stands in the block's pending list.
+The block meets its 350 ps cap since run 15: the latest sink reads 326.8 ps at SS, at the dependency macro's clock pin (the project's clock tree check).
+Its port registers lie within the bound at every corner (spread 37.1 ps at SS by the clock report's set).
 
 Clock ratio
 -----------
@@ -196,12 +195,12 @@ The IR analysis adds 2.4 mW for each data macro, 2.0 mW for each tag macro and 1
 ===================================  ============================================  =========================
 Figure                               Measured                                      Limit
 ===================================  ============================================  =========================
-Grid share of M6 tracks              21.53% (run 13)                               25%
-Grid share of M7 tracks              18.34% (run 13)                               25%
-Static IR drop, VDD                  2.26%, 15.8 mV (run 13), estimate             3%, 21 mV
-Static IR drop, VSS                  1.99%, 13.9 mV (run 13), estimate             3%, 21 mV
-Power at TT on the workload          74.79 mW (run 13), estimate                   none
-Of which macros, clock, leakage      52.89, 7.41 and 1.59 mW (run 13), estimate    none
+Grid share of M6 tracks              21.53% (run 15)                               25%
+Grid share of M7 tracks              18.34% (run 15)                               25%
+Static IR drop, VDD                  2.25%, 15.7 mV (run 15), estimate             3%, 21 mV
+Static IR drop, VSS                  2.36%, 16.5 mV (run 15), estimate             3%, 21 mV
+Power at TT on the workload          77.32 mW (run 15), estimate                   none
+Of which macros, clock, leakage      52.88, 9.54 and 1.69 mW (run 15), estimate    none
 ===================================  ============================================  =========================
 
 The grid share is the share of each layer's track length that the straps take, measured by the project's grid share check.
@@ -246,7 +245,7 @@ The check holds each view to these rules:
 * Each timing view's clock-to-output and setup at the ports agree within 50 ps with the block timed from its netlist and parasitics at that corner.
 * The FF view's clock-to-output is below the SS view's at every output.
 
-On run 13 the check passed: the worst difference at SS was 38.4 ps, at ``rd_ready``'s setup, the worst clock-to-output difference 26.6 ps, at ``fill_ready``, and the FF view was below the SS view at all 320 timed outputs.
+On run 15 the check passed: the worst difference at SS was 36.4 ps, at ``rd_ready``'s setup, the worst clock-to-output difference 27.5 ps, at ``rd_id[1]``, and the FF view was below the SS view at all 320 timed outputs.
 Run 11's views missed the tolerance at ``scan_en``'s setup by 16.5 ps, when the functional constraints still timed ``scan_en``; they now hold it low, so the views carry no ``scan_en`` arc.
 
 ==============================================  ================================================================  ====================================
@@ -279,7 +278,7 @@ Note these caveats when you read the views:
 
 * The netlist escapes the slash inside flat names that the clock tree builder made under kept modules (``\/``), while the SPEF names them plainly and divides its hierarchy with ``|``. Make the escaped slashes plain after you link the netlist, and set the path divider to ``|`` while you read the SPEF, as the view scripts do, or those nets get no parasitics.
 * The timing views cover the ``func`` mode only. Time scan shift with the netlist, the SPEF and the ``shift`` constraints.
-* The timing views differ from the block's own timing by up to 38.4 ps at SS on run 13, within the check's 50 ps tolerance, and read optimistic by up to 43 ps on run 9, because a view lumps the wire at each port into a pin capacitance and leaves the derate off part of each path. Keep that margin on paths through the block's ports, or time the chip with the netlist and SPEF.
+* The timing views differ from the block's own timing by up to 36.4 ps at SS on run 15, within the check's 50 ps tolerance, and read optimistic by up to 43 ps on run 9, because a view lumps the wire at each port into a pin capacitance and leaves the derate off part of each path. Keep that margin on paths through the block's ports, or time the chip with the netlist and SPEF.
 * The written constraints give every port delay against the clock pin of the port register nearest the mean arrival, so they hold only with this netlist.
 * The three SPEF files hold the same extraction, because ASAP7 has one set of extraction rules.
 * The SRAM models are typical only. They serve every corner with a 10% derate, so every timing and power figure that passes through a macro is an estimate.

@@ -736,10 +736,9 @@ These points are open in the design as it stands.
   A line refilled into that way while an older invalidate waits counts as a miss and costs one extra read.
 * A rerun walk that waits for its fill re-issues a lookup, which normally misses, instead of reading the line again directly, so it takes one more slot.
 * With two slots a row, the workload sends 41 to 48 imprecise shootdowns (bench run test=workload), each of which drops all 64 set groups of the L2 TLB.
-* At the smallest legal depth the design is 60,535 synthesized cells (run 13 in the Runs record) against the target of about 48,000.
-* The last closure run (run 13 in the Runs record) misses setup by 50.0 ps at SS on 18 endpoints of the dependency unit, through the 256-way selects that read a row's groups one cycle ahead and take a row's pending groups for a shootdown or a drain, and by 0.9 ps on one ``scan_en`` path in shift mode.
-  It misses insertion delay by 18.6 ps at SS, the clock-pin slew limit at one register that the tree builder hung on a branch net, and the slew limit on 2 pins at SS.
-  The ECO on the routed database repairs slew and hold, but its detailed route stalled on run 13's database, so the flow leaves it out.
+* At the smallest legal depth the design is 60,878 synthesized cells (run 15 in the Runs record) against the target of about 48,000.
+* The last closure run (run 15 in the Runs record) misses setup by 29.0 ps at SS on 111 endpoints of the dependency unit, the merge registers ``drain_merge`` and ``s3_merge``, through the snoop hit's choice of the merge row and the 256-way select of that row's pending groups, and hold by 0.2 ps at FF on one scan input path.
+  Run 14 met those paths with the same RTL and missed by 8.3 ps on the first step of the L6 row's group read instead; the selects' placement and buffering change from run to run.
 
 Timing across levels
 ====================
@@ -772,7 +771,10 @@ Commit       Change                                                           Re
              chosen by the snoop hit last                                     -17.3 ps to ``s4_mask`` from the kill
                                                                               flag, -8.6 ps to ``s3_merge`` from the
                                                                               snoop hit
+``5dcaa4f``  the way-ordered view of the rows' groups assigned slot by slot,  run 15's reset X check: Icarus Verilog
+             the same logic                                                   does not take a whole unpacked array's
+                                                                              assignment (256 elaboration errors)
 ===========  ===============================================================  =========================================
 
-The last change to ``rtl/`` is ``c60a5a5``, and run 14 builds it; run 13 builds ``f020e95`` and run 12 builds ``09b8599``.
+The last change to ``rtl/`` is ``5dcaa4f``; runs 14 and 15 build ``c60a5a5``, whose logic it keeps (run 15's final sign-off compares ``5dcaa4f``'s RTL with run 15's netlist), run 13 builds ``f020e95`` and run 12 builds ``09b8599``.
 The changes are meant to keep every cycle at the ports; the bench passes on each with the same figures (16 of 16 bench items, hit latency at most 6 cycles, shootdown latency at most 5, 48 imprecise shootdowns).

@@ -84,6 +84,30 @@ reset X check         pass    no unknown control output, for each order of the r
 
 The floorplan check's placed utilization on the final database (85.0%) counts the filler cells.
 
+Results on run 15
+=================
+
+``make signoff`` ran every own check on run 15's final database and GDS, and then the hand-off views and their check.
+The reset X check failed there because Icarus Verilog, which compiles the RTL for it, does not take the whole-array assignment that ``c60a5a5`` added to the dependency unit (256 elaboration errors); ``5dcaa4f`` assigns it slot by slot, and the check then passed on the same run's files.
+
+====================  ======  ==================================================================================
+Check                 Result  Figure
+====================  ======  ==================================================================================
+floorplan             pass    core 260.7 x 173.9 um, starting utilization 50.9%, 5 channels free of rows, every
+                              entry compare and fill stage cell in its pair's region, 16 chains of 737 or 738 flops
+clock tree            pass    insertion 326.8 ps at SS to ``u_dep_macro/u_macro/clk`` in both modes, 261.6 ps at
+                              TT and 227.2 ps at FF, on sign-off's parasitics
+grid share            pass    M6 21.53%, M7 18.34% of track length, limit 25%
+SLVT share            pass    10,460 of 70,778 standard cells, 14.78%, limit 32%
+GDS layers            pass    4,827,362 shapes on M1 to M7, none on M8, M9, V7 or V8
+scan shift            pass    11,802 scan flops on 16 chains, each passing its pattern
+reset X check         fail,   on ``c60a5a5``: no verdict, since the RTL did not compile; on ``5dcaa4f``: no unknown
+                      then    control output, for each order of the resets
+                      pass
+views                 pass    worst difference 36.4 ps at ``rd_ready``'s setup at SS, FF clock-to-output below SS at
+                              320 of 320 outputs
+====================  ======  ==================================================================================
+
 Results on run 13
 =================
 

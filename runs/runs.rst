@@ -22,6 +22,7 @@ Run  RTL            Stage reached   Cells synth.  Cells placed  WNS (ps)  TNS (p
 12   09b8599, 16    sign-off        61,012        see record    -134.1    -3,053    +1.6       0    0                 see record
 13   f020e95, 16    sign-off        60,535        see record    -50.0     -158      +0.3       0    0                 see record
 14   c60a5a5, 16    sign-off        60,878        70,660        -8.3      -27.3     -1.9       0    0                 56.2%
+15   c60a5a5, 16    sign-off        60,878        70,778        -29.0     -1,482    -0.2       0    0                 56.2%
 ===  =============  ==============  ============  ============  ========  ========  =========  ===  ================  ===========
 
 The RTL column gives the commit, or the working state of that time where none was made, and ``TRACKER_DEPTH``.
@@ -33,9 +34,10 @@ Runs 8 and 9 give the sign-off run's figures on the final layout with extracted 
 Their placed cells count taps, end cells and filler cells.
 Run 10 takes run 9's synthesis through the new floorplan and tree to global route; its figures are those of global route after setup repair at SS, and its hold figure is at SS there, before any repair on the routed database.
 Its utilization is the placed one, and its three tree-stage variants are in its record.
-Run 11 gives the sign-off run's figures as runs 8 and 9 do, and so do runs 12, 13 and 14, whose hold figures are at FF, where they are least.
-The placed cell counts and utilization of runs 12 and 13 are in their records; run 14's are sign-off's, and its verdict is SIGNOFF FAIL, since the tree builder left one split clock gate unclocked (its record).
+Run 11 gives the sign-off run's figures as runs 8 and 9 do, and so do runs 12 to 15, whose hold figures are at FF, where they are least.
+The placed cell counts and utilization of runs 12 and 13 are in their records; those of runs 14 and 15 are sign-off's.
+Run 14's verdict is SIGNOFF FAIL, since the tree builder left one split clock gate unclocked (its record); run 15 takes run 14's placement on from the tree stage.
 The mutants' record, ``mutants.rst``, gives the reasoning for each surviving mutant.
-``signoff.csv`` holds the recorded figures of run 13, written by ``make signoff SIGNOFF_RECORD=--record``.
+``signoff.csv`` holds the recorded figures of run 15, written by its final ``signoff run --record`` (its record).
 It is generated, so do not edit it by hand.
 The records of the runs that decided something are in this folder.
