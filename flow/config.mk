@@ -122,8 +122,9 @@ export ROUTE_SLEW_MARGIN = 20
 # The routed database is repaired to a small hold margin only: a 20 ps margin there added twice the
 # cells for the same hold TNS on run 9's database, and every new cell reroutes its nets. The ECO's
 # extraction read hold at FF 0.2 ps above sign-off's on run 13, and run 14 missed hold at FF by 1.9 ps
-# on three port paths, so the margin is 5 ps.
-export ECO_HOLD_MARGIN = 5
+# on three port paths, so the margin was 5 ps. On run 15 the ECO's extraction read hold at FF +4.9 ps
+# where sign-off read -0.2 ps (scan_in[4] to u_array_pipe/update_row[157]/SI), so the margin is 10 ps.
+export ECO_HOLD_MARGIN = 10
 # slew and capacitance margin of the ECO, in percent of the limit
 export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)

@@ -7,16 +7,6 @@ source [file join [file dirname [info script]] .. regions.tcl]
 clock_gates_split $::env(CLOCK_GATE_MASTER) $::env(CLOCK_GATE_SINKS) $::env(CLOCK_GATE_SPAN)
 global_connect
 
-# record the clock pins on the clock ports' nets, to check them once the tree is built
-set ::clock_port_sinks {}
-foreach root_name {clk hclk} {
-  foreach iterm [[[ord::get_db_block] findNet $root_name] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend ::clock_port_sinks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $root_name]
-    }
-  }
-}
-
 # keep new buffers in their loads' region at the tree stage's legalization
 # The stock tree stage legalizes right after building the tree, with no hook between the two.
 rename detailed_placement regions_stock_detailed_placement
@@ -41,3 +31,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "clock tree: took [llength $::sram_clock_pins] SRAM clock pins off the clock net"
+
+# record the clock pins left on the clock ports' nets, to check them once the tree is built
+# The SRAM clock pins are off the nets by now; the tree repair hook hangs each on a leaf of its own.
+set ::clock_port_sinks {}
+foreach root_name {clk hclk} {
+  foreach iterm [[[ord::get_db_block] findNet $root_name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend ::clock_port_sinks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $root_name]
+    }
+  }
+}
