@@ -129,24 +129,41 @@ module pwc_dep (
   assign drain_start = candidate_valid & row_pending[candidate_row] & ~sd_request & ~clear_pending & ~clear_valid & ~drain_read & ~drain_pending & ~flush_clear;
 
   // Merge of the pending groups of one row
+  // The row is the snoop hit's, else the eviction's, else the drain candidate's. Each of the
+  // three has a row select of its own, straight from its registers, and the snoop hit and the
+  // eviction choose among the three masks last, so no 256-way select waits on the choice.
+  // A drain starts only without a shootdown read, so the drain takes the candidate's mask, and
+  // the S3 register takes the shootdown row's mask, which S4 reads only for a shootdown.
   logic [7:0]               merge_row;
-  logic [DEP_ROW_SLOTS-1:0] merge_valid;
-  logic [63:0]              merge_mask;
   logic                     merge_remove;
+  logic [7:0]               snoop_row;
+  logic [63:0]              snoop_mask;
+  logic [63:0]              clear_mask;
+  logic [63:0]              candidate_mask;
+  logic [63:0]              shootdown_mask;
 
-  // The snoop hit comes last, since it is the latest of the three choices.
   assign merge_row = s2_hit ? {s2_set, s2_way} : (evict_valid ? clear_row : candidate_row);
-  assign merge_valid = slot_valid[merge_row];
   assign merge_remove = sd_request | drain_start;
+  assign snoop_row = {s2_set, s2_way};
 
   always_comb begin
-    merge_mask = '0;
+    snoop_mask = '0;
+    clear_mask = '0;
+    candidate_mask = '0;
     for (int slot = 0; slot < DEP_ROW_SLOTS; slot++) begin
-      if (merge_valid[slot]) begin
-        merge_mask[slot_group[merge_row][slot]] = 1'b1;
+      if (slot_valid[snoop_row][slot]) begin
+        snoop_mask[slot_group[snoop_row][slot]] = 1'b1;
+      end
+      if (slot_valid[clear_row][slot]) begin
+        clear_mask[slot_group[clear_row][slot]] = 1'b1;
+      end
+      if (slot_valid[candidate_row][slot]) begin
+        candidate_mask[slot_group[candidate_row][slot]] = 1'b1;
       end
     end
   end
+
+  assign shootdown_mask = s2_hit ? snoop_mask : clear_mask;
 
   // Shootdown stages
   logic        s3_valid;
@@ -430,7 +447,7 @@ module pwc_dep (
       drain_read <= drain_start;
       if (drain_start) begin
         drain_row <= candidate_row;
-        drain_merge <= merge_mask;
+        drain_merge <= candidate_mask;
       end
       if (drain_read && !drain_write_now && !drain_read_cancel) begin
         drain_pending <= 1'b1;
@@ -461,7 +478,7 @@ module pwc_dep (
     end else begin
       s3_valid <= sd_request;
       s3_row <= sd_request_row;
-      s3_merge <= merge_mask;
+      s3_merge <= shootdown_mask;
       if (l6_found && l6_row == sd_request_row) begin
         s3_merge[l6_l2_group] <= 1'b1;
       end
@@ -535,10 +552,12 @@ module pwc_dep (
     end
   end
 
-  // Shootdown reads never meet, and a live L5 response's row is the row that the L6 groups are read for
+  // Shootdown reads never meet, a drain starts only without one, and a live L5 response's row
+  // is the row that the L6 groups are read for
   always_ff @(posedge clk) begin
     if (rst_sync_n) begin
       assert (!(s2_hit && evict_valid));
+      assert (!drain_start || (!s2_hit && !evict_valid));
       assert (!l5_live || l5_read_row == l5_row);
     end
   end
