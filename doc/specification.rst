@@ -775,7 +775,12 @@ Commit       Change                                                           Re
 ``5dcaa4f``  the way-ordered view of the rows' groups assigned slot by slot,  run 15's reset X check: Icarus Verilog
              the same logic                                                   does not take a whole unpacked array's
                                                                               assignment (256 elaboration errors)
+``4cf40a0``  a row select of its own for each row that a merge can take       run 15's sign-off timing: setup -29.0 ps
+             (the snoop hit's, the eviction's, the drain candidate's), the    at SS from ``u_snoop/count_snoop_hit``,
+             three masks chosen last; the drain takes the candidate's mask    merged with ``s2_hit``, through the merge
+                                                                              row's choice and the 256-way select to
+                                                                              ``drain_merge`` and ``s3_merge``
 ===========  ===============================================================  =========================================
 
-The last change to ``rtl/`` is ``5dcaa4f``; runs 14 and 15 build ``c60a5a5``, whose logic it keeps (run 15's final sign-off compares ``5dcaa4f``'s RTL with run 15's netlist), run 13 builds ``f020e95`` and run 12 builds ``09b8599``.
+The last change to ``rtl/`` is ``4cf40a0``, which run 17 builds; run 16 builds ``5dcaa4f``, runs 14 and 15 build ``c60a5a5``, whose logic ``5dcaa4f`` keeps (run 15's final sign-off compares ``5dcaa4f``'s RTL with run 15's netlist), run 13 builds ``f020e95`` and run 12 builds ``09b8599``.
 The changes are meant to keep every cycle at the ports; the bench passes on each with the same figures (16 of 16 bench items, hit latency at most 6 cycles, shootdown latency at most 5, 48 imprecise shootdowns).

@@ -5,6 +5,27 @@ Mutants and their answers
 The mutants check of ``signoff run signoff/pwc.toml --only design,bench,coverage,mutants`` draws 30 mutants over all modules and 20 in control logic, and runs every bench run on each.
 The draw follows the RTL, so a change to the RTL draws other mutants.
 
+RTL of ``4cf40a0``
+==================
+
+On the RTL of ``4cf40a0``, which gives each row that a merge can take a row select of its own, ``make bench`` (the check with the bench of ``3d3e0bf``) left the same two survivors in the control draw, in 198 s on 8 threads:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 198 s
+           note: survivor 97 (control): rtl/pwc_cfg_sync.sv:181: u_cfg_sync.count_deliver stuck at 1 as the condition of 'if (count_deliver) begin', in the logic of u_cfg_sync.count_value
+           note: survivor 107 (control): rtl/pwc_dep.sv:231: u_dep.l5_imprecise_next stuck at 0 in 'if (!rst_sync_n || flush_clear) begin', in the logic of u_dep.l6_imprecise
+
+=============  =================  ===============================
+Draw           Caught             Proved equivalent and replaced
+=============  =================  ===============================
+all modules    30 of 30           3
+control logic  18 of 20           0
+=============  =================  ===============================
+
+Survivor 107 is the mutation of survivor 107 of ``c60a5a5`` below, 17 lines further down, and survivor 97 is unchanged; the arguments under Survivor 98 and Survivor 106 hold for them, since the change touches neither the configuration transfer nor the L6 row's imprecise flag.
+No mutant of this draw falls in the three new row selects or the choice among their masks.
+
 RTL of ``c60a5a5``
 ==================
 
