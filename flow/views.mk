@@ -62,10 +62,11 @@ views-spef-%:
 	cp $(VIEWS_PARASITICS)/$*.spef $(VIEWS_OUT)/spef/pwc_$*.spef
 
 # write the timing view of each corner in a session of its own
+# The view leaves the inputs' driving cells out, since a parent drives the pins with its own cells.
 views-liberty-%: views-abstract views-spef-%
 	@mkdir -p $(VIEWS_OUT)/lib
 	$(VIEWS_TIME) env $(VIEWS_SESSION) VIEWS_CORNER=$* VIEWS_SPEF=$(VIEWS_OUT)/spef/pwc_$*.spef \
-		VIEWS_SDC="$(VIEWS_FUNC_SDC)" VIEWS_LIBERTY=$(VIEWS_OUT)/lib/pwc_$*.lib VIEWS_SDC_OUT= \
+		VIEWS_SDC="$(VIEWS_FUNC_SDC)" VIEWS_DRIVE=none VIEWS_LIBERTY=$(VIEWS_OUT)/lib/pwc_$*.lib VIEWS_SDC_OUT= \
 		$(VIEWS_OPENROAD) $(VIEWS_SOURCE)/views/timing.tcl > $(VIEWS_OUT)/lib/pwc_$*.log 2>&1 || \
 		{ tail -20 $(VIEWS_OUT)/lib/pwc_$*.log; exit 1; }
 	@grep '^views:\|^tns\|^wns' $(VIEWS_OUT)/lib/pwc_$*.log

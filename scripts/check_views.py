@@ -79,7 +79,8 @@ def main():
     for corner in CORNERS:
         tasks.append((f"reference {corner}", openroad, {
             **common, "CHECK_STEP": "reference", "VIEWS_CORNER": corner, "VIEWS_SPEF": views["spef"][corner],
-            "VIEWS_SDC": func_sdc, "CHECK_FIGURES": os.path.join(args.work, f"reference_{corner}.tsv")}))
+            "VIEWS_SDC": func_sdc, "VIEWS_DRIVE": "none",
+            "CHECK_FIGURES": os.path.join(args.work, f"reference_{corner}.tsv")}))
         tasks.append((f"views {corner}", openroad, {
             **common, "CHECK_STEP": "views", "VIEWS_CORNER": corner, "CHECK_TECH_LEF": views["tech_lef"],
             "CHECK_LEF": views["lef"], "CHECK_LIBERTY": views["liberty"][corner],

@@ -20,7 +20,9 @@ puts "clock tree: [llength $tree_nets] clk nets, [llength $leaf_drivers] leaves"
 # hang the registers that the tree builder left on branch nets on the nearest leaf of their tree
 # A register on a branch net shares it with the next level's buffers, and the branch's long wire
 # set its clock slew (93.8 ps at TT on u_dep/s4_mask[3] in run 13, against 60 ps).
-# The tree builder names leaf nets clknet_leaf_N_TREE or clknet_N_M__leaf_TREE.
+# A branch net drives a tree buffer and a leaf net drives none. The tree builder names leaf nets
+# clknet_leaf_N_TREE or clknet_N_M__leaf_TREE, but on run 16's placement the last level of the hclk
+# register tree was clknet_4_N_0_hclk_regs, so leaves are told by what they drive, not by name.
 proc tree_name {net_name} {
   regsub {^clknet_(leaf_)?([0-9]+_+)*(leaf_)?} $net_name {}
 }
@@ -31,10 +33,8 @@ proc tree_leaves_and_branch_sinks {root} {
   set branch_sinks {}
   for {set index 0} {$index < [llength $nets]} {incr index} {
     set net [lindex $nets $index]
-    set leaf [regexp {^clknet_.*leaf_} [$net getName]]
-    if {$leaf} {
-      lappend leaves $net
-    }
+    set sinks {}
+    set branch 0
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} continue
       set inst [$load getInst]
@@ -42,10 +42,16 @@ proc tree_leaves_and_branch_sinks {root} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
+          set branch 1
         }
-      } elseif {!$leaf && ![string match clkload* [$inst getName]]} {
-        lappend branch_sinks $load
+      } elseif {![string match clkload* [$inst getName]]} {
+        lappend sinks $load
       }
+    }
+    if {$branch} {
+      lappend branch_sinks {*}$sinks
+    } elseif {$net ne $root} {
+      lappend leaves $net
     }
   }
   return [list $leaves $branch_sinks]

@@ -95,9 +95,28 @@ if {[llength $unannotated]} {
 }
 
 # read the constraints as sign-off does, from the project root
+# With VIEWS_DRIVE set to none, the input drives are left out: write_timing_model counts a clock
+# port's driving cell into every arc of the view, and a parent counts its own driver of the pin
+# again. The parent's drivers then set the inputs' slews.
 set ::clock_tree_built 1
 cd $::env(VIEWS_ROOT)
-foreach sdc $::env(VIEWS_SDC) {
-  source $sdc
+set drive [expr {[info exists ::env(VIEWS_DRIVE)] ? $::env(VIEWS_DRIVE) : "sdc"}]
+if {$drive ni {sdc none}} {
+  error "VIEWS_DRIVE is $drive, not sdc or none"
 }
-puts "views: constraints $::env(VIEWS_SDC)"
+set dropped 0
+foreach sdc $::env(VIEWS_SDC) {
+  if {$drive eq "sdc"} {
+    source $sdc
+    continue
+  }
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  set dropped [expr {$dropped + [regsub -all -line {^[ \t]*set_driving_cell[ \t].*$} $text {} text]}]
+  uplevel #0 $text
+}
+if {$drive eq "none" && $dropped == 0} {
+  error "VIEWS_DRIVE is none, but $::env(VIEWS_SDC) set no driving cell to leave out"
+}
+puts "views: constraints $::env(VIEWS_SDC), input drives [expr {$drive eq {sdc} ? {as set} : "left out ($dropped commands)"}]"
