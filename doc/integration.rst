@@ -234,6 +234,9 @@ Hand-off views
 ``make views`` writes every hand-off view into ``build/views/``, after emptying that folder.
 It reads the final database and GDS in ``build/flow/results/asap7/pwc/base`` and the parasitics that the sign-off run extracted in ``build/signoff/pwc/parasitics``, so run it after ``make signoff`` or after its sign-off run.
 It runs two jobs at once by default (``VIEWS_THREADS``), and each corner's timing view is written in an OpenROAD session of its own, with only that corner's Liberty loaded.
+The timing views are written with the inputs' driving cells left out of the functional constraints: ``write_timing_model`` counts a clock port's driving cell into every arc, and a parent that drives the pin with its own cell would count it twice (on run 15's layout, leaving it out took ``rd_id[1]``'s clock-to-output at FF from 374.6 to 366.2 ps by the check below).
+A parent's own drivers set the inputs' slews.
+The SDC views keep the constraints as sign-off reads them.
 ``make check-views`` reads every view back with the tool that consumes it and ends with ``CHECK views PASS`` or ``CHECK views FAIL``.
 ``make signoff`` builds the views and runs this check after the sign-off run.
 
@@ -242,7 +245,7 @@ The check holds each view to these rules:
 * The pins of the abstract and of each timing view equal the netlist's ports, with their directions.
 * Every signal pin of the abstract is on M4 or M5 at an edge, and VDD and VSS are on M7 alone and cover every feed point.
 * The abstract has obstructions on M1 to M7, and the GDS has one top cell within the abstract's outline and no shape on M8, M9, V7 or V8.
-* Each timing view's clock-to-output and setup at the ports agree within 50 ps with the block timed from its netlist and parasitics at that corner.
+* Each timing view's clock-to-output and setup at the ports agree within 50 ps with the block timed from its netlist and parasitics at that corner, with the inputs' driving cells left out in both.
 * The FF view's clock-to-output is below the SS view's at every output.
 
 On run 15 the check passed: the worst difference at SS was 36.4 ps, at ``rd_ready``'s setup, the worst clock-to-output difference 27.5 ps, at ``rd_id[1]``, and the FF view was below the SS view at all 320 timed outputs.
