@@ -286,7 +286,7 @@ It reads the macro row at edge c, takes the row's pending slots and frees them a
 It writes the row back at c+1, ORed with the groups that it took, or later if a shootdown read or a row clear takes the macro at c+1, in which case a register holds the row.
 A group that arrives after the read waits in a slot for the next visit.
 A drain costs one read and one write however many updates it merges.
-The pending groups that a shootdown read or a drain takes come from three row selects, one for each row that can take them (the snoop hit's, the eviction's and the drain candidate's), each addressed straight from its registers; the snoop hit and the eviction choose among the three masks last, so no 256-way select waits on that choice.
+The drain and the S3 register take the pending slots of their row as they are, valid bits and groups, and decode them to a 64-bit mask after the edge, so the decode is not on the path through the row select; the S3 register also keeps the group of a response that reaches L6 for that row in the same cycle.
 
 Macro port
 ----------

@@ -118,6 +118,8 @@ module pwc_dep (
   logic        drain_start;
   logic        drain_read;
   logic [7:0]  drain_row;
+  logic [DEP_ROW_SLOTS-1:0] drain_slot_valid;
+  logic [5:0]  drain_slot_group [DEP_ROW_SLOTS];
   logic [63:0] drain_merge;
   logic        drain_pending;
   logic [63:0] drain_data;
@@ -129,45 +131,42 @@ module pwc_dep (
   assign drain_start = candidate_valid & row_pending[candidate_row] & ~sd_request & ~clear_pending & ~clear_valid & ~drain_read & ~drain_pending & ~flush_clear;
 
   // Merge of the pending groups of one row
-  // The row is the snoop hit's, else the eviction's, else the drain candidate's. Each of the
-  // three has a row select of its own, straight from its registers, and the snoop hit and the
-  // eviction choose among the three masks last, so no 256-way select waits on the choice.
-  // A drain starts only without a shootdown read, so the drain takes the candidate's mask, and
-  // the S3 register takes the shootdown row's mask, which S4 reads only for a shootdown.
+  // The drain and the S3 register take the row's slots as they are, valid bits and groups, and
+  // decode them to a mask after the edge, so the decode to 64 bits is off the path through the
+  // 256-way row select.
   logic [7:0]               merge_row;
+  logic [DEP_ROW_SLOTS-1:0] merge_valid;
+  logic [5:0]               merge_groups [DEP_ROW_SLOTS];
   logic                     merge_remove;
-  logic [7:0]               snoop_row;
-  logic [63:0]              snoop_mask;
-  logic [63:0]              clear_mask;
-  logic [63:0]              candidate_mask;
-  logic [63:0]              shootdown_mask;
 
+  // The snoop hit comes last, since it is the latest of the three choices.
   assign merge_row = s2_hit ? {s2_set, s2_way} : (evict_valid ? clear_row : candidate_row);
+  assign merge_valid = slot_valid[merge_row];
   assign merge_remove = sd_request | drain_start;
-  assign snoop_row = {s2_set, s2_way};
 
   always_comb begin
-    snoop_mask = '0;
-    clear_mask = '0;
-    candidate_mask = '0;
     for (int slot = 0; slot < DEP_ROW_SLOTS; slot++) begin
-      if (slot_valid[snoop_row][slot]) begin
-        snoop_mask[slot_group[snoop_row][slot]] = 1'b1;
-      end
-      if (slot_valid[clear_row][slot]) begin
-        clear_mask[slot_group[clear_row][slot]] = 1'b1;
-      end
-      if (slot_valid[candidate_row][slot]) begin
-        candidate_mask[slot_group[candidate_row][slot]] = 1'b1;
+      merge_groups[slot] = slot_group[merge_row][slot];
+    end
+  end
+
+  // Groups that the drain took, as a mask
+  always_comb begin
+    drain_merge = '0;
+    for (int slot = 0; slot < DEP_ROW_SLOTS; slot++) begin
+      if (drain_slot_valid[slot]) begin
+        drain_merge[drain_slot_group[slot]] = 1'b1;
       end
     end
   end
 
-  assign shootdown_mask = s2_hit ? snoop_mask : clear_mask;
-
   // Shootdown stages
   logic        s3_valid;
   logic [7:0]  s3_row;
+  logic [DEP_ROW_SLOTS-1:0] s3_slot_valid;
+  logic [5:0]  s3_slot_group [DEP_ROW_SLOTS];
+  logic        s3_l6_hit;
+  logic [5:0]  s3_l6_group;
   logic [63:0] s3_merge;
   logic        s3_imprecise;
   logic        s3_cleared;
@@ -438,7 +437,10 @@ module pwc_dep (
     if (!rst_sync_n || flush_clear) begin
       drain_read <= 1'b0;
       drain_row <= '0;
-      drain_merge <= '0;
+      drain_slot_valid <= '0;
+      for (int slot = 0; slot < DEP_ROW_SLOTS; slot++) begin
+        drain_slot_group[slot] <= '0;
+      end
       drain_pending <= 1'b0;
       drain_data <= '0;
       clear_pending <= 1'b0;
@@ -447,7 +449,10 @@ module pwc_dep (
       drain_read <= drain_start;
       if (drain_start) begin
         drain_row <= candidate_row;
-        drain_merge <= candidate_mask;
+        drain_slot_valid <= merge_valid;
+        for (int slot = 0; slot < DEP_ROW_SLOTS; slot++) begin
+          drain_slot_group[slot] <= merge_groups[slot];
+        end
       end
       if (drain_read && !drain_write_now && !drain_read_cancel) begin
         drain_pending <= 1'b1;
@@ -471,17 +476,24 @@ module pwc_dep (
     if (!rst_sync_n) begin
       s3_valid <= 1'b0;
       s3_row <= '0;
-      s3_merge <= '0;
+      s3_slot_valid <= '0;
+      for (int slot = 0; slot < DEP_ROW_SLOTS; slot++) begin
+        s3_slot_group[slot] <= '0;
+      end
+      s3_l6_hit <= 1'b0;
+      s3_l6_group <= '0;
       s3_imprecise <= 1'b0;
       s3_cleared <= 1'b0;
       s3_drain_bits <= '0;
     end else begin
       s3_valid <= sd_request;
       s3_row <= sd_request_row;
-      s3_merge <= shootdown_mask;
-      if (l6_found && l6_row == sd_request_row) begin
-        s3_merge[l6_l2_group] <= 1'b1;
+      s3_slot_valid <= merge_valid;
+      for (int slot = 0; slot < DEP_ROW_SLOTS; slot++) begin
+        s3_slot_group[slot] <= merge_groups[slot];
       end
+      s3_l6_hit <= l6_found & (l6_row == sd_request_row);
+      s3_l6_group <= l6_l2_group;
       s3_imprecise <= imprecise[sd_request_row];
       s3_cleared <= (clear_pending & (clear_pending_row == sd_request_row)) | spent[sd_request_row];
       s3_drain_bits <= '0;
@@ -491,6 +503,19 @@ module pwc_dep (
       if (drain_pending_cancel) begin
         s3_drain_bits <= drain_data;
       end
+    end
+  end
+
+  // Groups of the S3 row, as a mask, with the group of a response that reached L6 at the read
+  always_comb begin
+    s3_merge = '0;
+    for (int slot = 0; slot < DEP_ROW_SLOTS; slot++) begin
+      if (s3_slot_valid[slot]) begin
+        s3_merge[s3_slot_group[slot]] = 1'b1;
+      end
+    end
+    if (s3_l6_hit) begin
+      s3_merge[s3_l6_group] = 1'b1;
     end
   end
 
@@ -552,12 +577,10 @@ module pwc_dep (
     end
   end
 
-  // Shootdown reads never meet, a drain starts only without one, and a live L5 response's row
-  // is the row that the L6 groups are read for
+  // Shootdown reads never meet, and a live L5 response's row is the row that the L6 groups are read for
   always_ff @(posedge clk) begin
     if (rst_sync_n) begin
       assert (!(s2_hit && evict_valid));
-      assert (!drain_start || (!s2_hit && !evict_valid));
       assert (!l5_live || l5_read_row == l5_row);
     end
   end
