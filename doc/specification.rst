@@ -780,7 +780,12 @@ Commit       Change                                                           Re
              three masks chosen last; the drain takes the candidate's mask    merged with ``s2_hit``, through the merge
                                                                               row's choice and the 256-way select to
                                                                               ``drain_merge`` and ``s3_merge``
+``a6f57c1``  the drain and S3 registers take the merged row's pending slots,  run 18's placement: ``4cf40a0``'s three
+             valid bits and groups, and decode them after the edge; the row's selects took synthesis from 60,672 to
+             single select and the snoop hit's last choice as in ``5dcaa4f``  73,454 cells and setup at placement to
+             (it undoes ``4cf40a0``)                                          -418.9 ps; the decode to 64 bits lay on
+                                                                              the path that run 15 missed by 29.0 ps
 ===========  ===============================================================  =========================================
 
-The last change to ``rtl/`` is ``4cf40a0``, which run 17 builds; run 16 builds ``5dcaa4f``, runs 14 and 15 build ``c60a5a5``, whose logic ``5dcaa4f`` keeps (run 15's final sign-off compares ``5dcaa4f``'s RTL with run 15's netlist), run 13 builds ``f020e95`` and run 12 builds ``09b8599``.
+The last change to ``rtl/`` is ``a6f57c1``, which run 19 builds; runs 17 and 18 build ``4cf40a0``, run 16 builds ``5dcaa4f``, runs 14 and 15 build ``c60a5a5``, whose logic ``5dcaa4f`` keeps (run 15's final sign-off compares ``5dcaa4f``'s RTL with run 15's netlist), run 13 builds ``f020e95`` and run 12 builds ``09b8599``.
 The changes are meant to keep every cycle at the ports; the bench passes on each with the same figures (16 of 16 bench items, hit latency at most 6 cycles, shootdown latency at most 5, 48 imprecise shootdowns).

@@ -5,10 +5,44 @@ Mutants and their answers
 The mutants check of ``signoff run signoff/pwc.toml --only design,bench,coverage,mutants`` draws 30 mutants over all modules and 20 in control logic, and runs every bench run on each.
 The draw follows the RTL, so a change to the RTL draws other mutants.
 
+RTL of ``a6f57c1``
+==================
+
+On the RTL of ``a6f57c1``, which registers the merged row's pending slots in the drain and S3 registers and decodes them after the edge (it replaces the three row selects of ``4cf40a0`` below), ``make bench`` (the check with the bench of ``3d3e0bf``) left one new survivor in the all-modules draw and the same two in the control draw, in 179 s on 8 threads:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 179 s
+           note: survivor 21 (all): rtl/pwc_dep.sv:437: g_entry[0].u_entry_match.rst_sync_n stuck at 1 in '!rst_sync_n', in the logic of u_dep.drain_slot_group
+           note: survivor 97 (control): rtl/pwc_cfg_sync.sv:181: u_cfg_sync.count_deliver stuck at 1 as the condition of 'if (count_deliver) begin', in the logic of u_cfg_sync.count_value
+           note: survivor 107 (control): rtl/pwc_dep.sv:230: u_dep.l5_imprecise_next stuck at 0 in 'if (!rst_sync_n || flush_clear) begin', in the logic of u_dep.l6_imprecise
+
+=============  =================  ===============================
+Draw           Caught             Proved equivalent and replaced
+=============  =================  ===============================
+all modules    29 of 30           3
+control logic  18 of 20           0
+=============  =================  ===============================
+
+Survivors 97 and 107 are those of ``c60a5a5`` below (107 sixteen lines further down), and the arguments under Survivor 98 and Survivor 106 hold for them, since the change touches neither the configuration transfer nor the L6 row's imprecise flag.
+
+Survivor 21
+-----------
+
+The mutant keeps the core reset from clearing the drain's group registers, ``drain_slot_group``; a flush still clears them, and the reset still clears their valid bits, ``drain_slot_valid``.
+It changes nothing at the ports, for these reasons:
+
+#. The drain's mask, ``drain_merge``, takes a slot's group only where that slot's valid bit is set.
+#. The reset clears both valid bits, and a valid bit is set only at the edge where a drain starts, which loads both groups at that edge.
+#. So between the reset and that edge no group register is read, and after it the groups are those that the design loads.
+
+This is argued here, not proven: the check's equivalence proof did not settle it, since it needs the valid bits' invariant over cycles.
+The bench cannot catch the mutant, so no test is added for it, and the RTL is not changed for it.
+
 RTL of ``4cf40a0``
 ==================
 
-On the RTL of ``4cf40a0``, which gives each row that a merge can take a row select of its own, ``make bench`` (the check with the bench of ``3d3e0bf``) left the same two survivors in the control draw, in 198 s on 8 threads:
+On the RTL of ``4cf40a0``, which gave each row that a merge can take a row select of its own (``a6f57c1`` replaced it), ``make bench`` (the check with the bench of ``3d3e0bf``) left the same two survivors in the control draw, in 198 s on 8 threads:
 
 .. code-block:: text
 

@@ -28,7 +28,7 @@ Fix
 
 ``2eb8601`` tells a branch net by what it drives: a tree net that drives a tree buffer is a branch, one that drives none is a leaf, whatever its name.
 The tree stage was then replayed on run 16's placement with that hook (8 threads, 5 min 23 s): it moved no register, on either tree, hung the dropped gate pin as before, and inserted 4,589 hold buffers.
-Run 16 was not taken further, since its RTL is not the last; the run after it builds ``4cf40a0`` with this hook.
+Run 16 was not taken further, since its RTL was no longer the last; run 18 builds ``4cf40a0`` with this hook (its record).
 
 Run 17, ``make signoff`` from a clean checkout of ``4cf40a0``, was stopped during placement once run 16 had shown the fault, since its tree stage would have used the same hook; its synthesis gave 73,454 cells.
 
