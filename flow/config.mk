@@ -128,6 +128,11 @@ export ECO_HOLD_MARGIN = 10
 # slew and capacitance margin of the ECO, in percent of the limit
 export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+# setup margin of the ECO's swap of logic cells to SLVT, at the ECO's extraction, and its rounds
+# On run 19's routed database the ECO's extraction read -41.2 ps at SS before the ECO, on the
+# merged row's slot registers of the dependency unit from u_array_pipe/evict_valid.
+export ECO_VT_MARGIN = 10
+export ECO_VT_ROUNDS = 4
 
 # final report and GDS
 # The SRAM kit ships no layout, so the macro cells stay empty in the GDS.

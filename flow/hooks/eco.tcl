@@ -28,6 +28,15 @@ foreach corner {slow fast} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
+# swap the logic cells of the paths that miss setup to SLVT, which moves no cell and no wire
+# The ECO's extraction read setup at SS 28.4 ps below sign-off on run 15, and the route stage's
+# setup repair cannot run on the routed database (GRT-0703), so the margin is at the ECO's reading.
+source $::env(PROJECT_DIR)/flow/eco_vt.tcl
+set vt_swapped [eco_vt_swap $::env(ECO_VT_MARGIN) $::env(ECO_VT_ROUNDS)]
+puts [format "eco: %d cells swapped to SLVT; setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+  [llength $vt_swapped] [sta::worst_slack -max -scene slow] \
+  [sta::worst_slack -min -scene fast]]
+
 # note each cell's master, place and status
 set before [dict create]
 foreach inst [$block getInsts] {
