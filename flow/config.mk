@@ -127,6 +127,9 @@ export ROUTE_SLEW_MARGIN = 20
 export ECO_HOLD_MARGIN = 10
 # slew and capacitance margin of the ECO, in percent of the limit
 export ECO_SLEW_MARGIN = 10
+# buffer that the ECO puts halfway on a net that repair_design leaves over the slew limit
+# On run 19, sign-off read two pins of one 110 um net over the limit after the ECO (400.8 ps).
+export ECO_SLEW_BUFFER = BUFx10_ASAP7_75t_L
 export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 # setup margin of the ECO's swap of logic cells to SLVT, at the ECO's extraction, and its rounds
 # On run 19's routed database the ECO's extraction read -41.2 ps at SS before the ECO, on the

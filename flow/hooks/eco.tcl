@@ -50,6 +50,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 
+# buffer the nets that repair_design leaves over the slew limit
+source $::env(PROJECT_DIR)/flow/eco_slew.tcl
+puts "eco: [eco_mend_slew $::env(ECO_SLEW_BUFFER)] nets buffered after repair_design"
+
 # repair hold at FF and SS without taking setup below its margin
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
