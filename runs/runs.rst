@@ -23,6 +23,9 @@ Run  RTL            Stage reached   Cells synth.  Cells placed  WNS (ps)  TNS (p
 13   f020e95, 16    sign-off        60,535        see record    -50.0     -158      +0.3       0    0                 see record
 14   c60a5a5, 16    sign-off        60,878        70,660        -8.3      -27.3     -1.9       0    0                 56.2%
 15   c60a5a5, 16    sign-off        60,878        70,778        -29.0     -1,482    -0.2       0    0                 56.2%
+16   5dcaa4f, 16    clock tree      60,672        61,732        +0.3      0         none       n/a  not routed        54%
+17   4cf40a0, 16    placement       73,454        none          none      none      none       n/a  not routed        none
+18   4cf40a0, 16    placement       73,454        75,779        -418.9    -110,683  none       n/a  not routed        56%
 ===  =============  ==============  ============  ============  ========  ========  =========  ===  ================  ===========
 
 The RTL column gives the commit, or the working state of that time where none was made, and ``TRACKER_DEPTH``.
@@ -37,6 +40,8 @@ Its utilization is the placed one, and its three tree-stage variants are in its 
 Run 11 gives the sign-off run's figures as runs 8 and 9 do, and so do runs 12 to 15, whose hold figures are at FF, where they are least.
 The placed cell counts and utilization of runs 12 and 13 are in their records; those of runs 14 and 15 are sign-off's.
 Run 14's verdict is SIGNOFF FAIL, since the tree builder left one split clock gate unclocked (its record); run 15 takes run 14's placement on from the tree stage.
+Run 16 stopped in the tree stage, on the tree hook's fault that its record describes; its figures are those of placement's last repair, with the placed cells counted without taps and end cells and the flow's own utilization of the placed cells.
+Run 17 was stopped during placement, and run 18 after it; run 18's figures are OpenSTA's on its placed database (SS, placement parasitics, ideal clocks), counted as run 16's.
 The mutants' record, ``mutants.rst``, gives the reasoning for each surviving mutant.
 ``signoff.csv`` holds the recorded figures of run 15, written by its final ``signoff run --record`` (its record).
 It is generated, so do not edit it by hand.

@@ -37,6 +37,14 @@ puts [format "eco: %d cells swapped to SLVT; setup WNS %.1f ps at SS, hold WNS %
   [llength $vt_swapped] [sta::worst_slack -max -scene slow] \
   [sta::worst_slack -min -scene fast]]
 
+# read the parasitics again
+# A master swap leaves the parasitics' state inconsistent for the router and the resizer (EST-0104
+# at the next command on run 20), so they are estimated and read as at the start.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
 # note each cell's master, place and status
 set before [dict create]
 foreach inst [$block getInsts] {
