@@ -28,7 +28,7 @@ The chip's L2 TLB and fabric interface trees are matched to this cap.
 The port budgets count from the mean clock arrival at the block's port registers, so match your trees to the mean of each corner in the table below.
 Sign-off holds every port register within 5% of its clock's period of that mean, which is 58.8 ps on ``clk`` and 125 ps on ``hclk``.
 
-The table gives the insertion delay at the port registers of run 15's final layout, with sign-off's parasitics.
+The table gives the insertion delay at the port registers of run 21's final layout, with sign-off's parasitics.
 The minimum, maximum and mean are the clock report's (``make clock-report``), over its own set of 1,654 ``clk`` and 126 ``hclk`` registers on port paths.
 The last column is sign-off's mean clock arrival over its own set of registers on port paths.
 The port budgets count from the clock pin of the register that sign-off picks as nearest that mean (named in each corner's effective SDC), so match your trees to that column; on run 13 that register's arrival lay within 6.0 ps of the mean.
@@ -37,16 +37,16 @@ The two sets differ in the registers of the scan ports and of the reset synchron
 ==========  ======  ==============  ==============  ==============  ====================
 Clock       Corner  Minimum (ps)    Maximum (ps)    Mean (ps)       Sign-off mean (ps)
 ==========  ======  ==============  ==============  ==============  ====================
-``clk``     SS      258.0 (run 15)  324.1 (run 15)  287.1 (run 15)  263.5 (run 15)
-``clk``     TT      199.2 (run 15)  257.8 (run 15)  225.3 (run 15)  206.3 (run 15)
-``clk``     FF      168.1 (run 15)  222.9 (run 15)  192.2 (run 15)  175.9 (run 15)
-``hclk``    SS      117.6 (run 15)  141.8 (run 15)  129.6 (run 15)  125.2 (run 15)
-``hclk``    TT      88.7 (run 15)   108.3 (run 15)  98.5 (run 15)   95.5 (run 15)
-``hclk``    FF      73.4 (run 15)   90.2 (run 15)   81.8 (run 15)   79.5 (run 15)
+``clk``     SS      249.0 (run 21)  312.3 (run 21)  284.1 (run 21)  262.7 (run 21)
+``clk``     TT      192.4 (run 21)  245.6 (run 21)  221.0 (run 21)  204.8 (run 21)
+``clk``     FF      162.2 (run 21)  212.0 (run 21)  187.4 (run 21)  174.0 (run 21)
+``hclk``    SS      125.2 (run 21)  139.6 (run 21)  132.2 (run 21)  125.6 (run 21)
+``hclk``    TT      94.1 (run 21)   105.8 (run 21)  99.7 (run 21)   95.0 (run 21)
+``hclk``    FF      77.8 (run 21)   88.4 (run 21)   82.8 (run 21)   79.1 (run 21)
 ==========  ======  ==============  ==============  ==============  ====================
 
-The block meets its 350 ps cap since run 15: the latest sink reads 326.8 ps at SS, at the dependency macro's clock pin (the project's clock tree check).
-Its port registers lie within the bound at every corner (spread 37.1 ps at SS by the clock report's set).
+The block meets its 350 ps cap since run 15: on run 21 the latest sink reads 320.9 ps at SS, at the dependency macro's clock pin (the project's clock tree check).
+Its port registers lie within the bound at every corner (spread 35.1 ps at SS by the clock report's set, 30.9 ps by sign-off's).
 
 Clock ratio
 -----------
@@ -195,12 +195,12 @@ The IR analysis adds 2.4 mW for each data macro, 2.0 mW for each tag macro and 1
 ===================================  ============================================  =========================
 Figure                               Measured                                      Limit
 ===================================  ============================================  =========================
-Grid share of M6 tracks              21.53% (run 15)                               25%
-Grid share of M7 tracks              18.34% (run 15)                               25%
-Static IR drop, VDD                  2.25%, 15.7 mV (run 15), estimate             3%, 21 mV
-Static IR drop, VSS                  2.36%, 16.5 mV (run 15), estimate             3%, 21 mV
-Power at TT on the workload          77.32 mW (run 15), estimate                   none
-Of which macros, clock, leakage      52.88, 9.54 and 1.69 mW (run 15), estimate    none
+Grid share of M6 tracks              21.53% (run 21)                               25%
+Grid share of M7 tracks              18.34% (run 21)                               25%
+Static IR drop, VDD                  2.17%, 15.2 mV (run 21), estimate             3%, 21 mV
+Static IR drop, VSS                  2.16%, 15.1 mV (run 21), estimate             3%, 21 mV
+Power at TT on the workload          78.01 mW (run 21), estimate                   none
+Of which macros, clock, leakage      52.86, 10.28 and 1.69 mW (run 21), estimate   none
 ===================================  ============================================  =========================
 
 The grid share is the share of each layer's track length that the straps take, measured by the project's grid share check.
@@ -248,7 +248,7 @@ The check holds each view to these rules:
 * Each timing view's clock-to-output and setup at the ports agree within 50 ps with the block timed from its netlist and parasitics at that corner, with the inputs' driving cells left out in both.
 * The FF view's clock-to-output is below the SS view's at every output.
 
-On run 15 the check passed: the worst difference at SS was 36.4 ps, at ``rd_ready``'s setup, the worst clock-to-output difference 27.5 ps, at ``rd_id[1]``, and the FF view was below the SS view at all 320 timed outputs.
+On run 21 the check passed: the worst difference at SS was 37.0 ps, at ``req_valid``'s setup, the worst clock-to-output difference 27.6 ps, at ``rd_id[0]``, and the FF view was below the SS view at all 320 timed outputs.
 Run 11's views missed the tolerance at ``scan_en``'s setup by 16.5 ps, when the functional constraints still timed ``scan_en``; they now hold it low, so the views carry no ``scan_en`` arc.
 
 ==============================================  ================================================================  ====================================
@@ -281,7 +281,7 @@ Note these caveats when you read the views:
 
 * The netlist escapes the slash inside flat names that the clock tree builder made under kept modules (``\/``), while the SPEF names them plainly and divides its hierarchy with ``|``. Make the escaped slashes plain after you link the netlist, and set the path divider to ``|`` while you read the SPEF, as the view scripts do, or those nets get no parasitics.
 * The timing views cover the ``func`` mode only. Time scan shift with the netlist, the SPEF and the ``shift`` constraints.
-* The timing views differ from the block's own timing by up to 36.4 ps at SS on run 15, within the check's 50 ps tolerance, and read optimistic by up to 43 ps on run 9, because a view lumps the wire at each port into a pin capacitance and leaves the derate off part of each path. Keep that margin on paths through the block's ports, or time the chip with the netlist and SPEF.
+* The timing views differ from the block's own timing by up to 37.0 ps at SS on run 21, within the check's 50 ps tolerance, and read optimistic by up to 43 ps on run 9, because a view lumps the wire at each port into a pin capacitance and leaves the derate off part of each path. Keep that margin on paths through the block's ports, or time the chip with the netlist and SPEF.
 * The written constraints give every port delay against the clock pin of the port register nearest the mean arrival, so they hold only with this netlist.
 * The three SPEF files hold the same extraction, because ASAP7 has one set of extraction rules.
 * The SRAM models are typical only. They serve every corner with a 10% derate, so every timing and power figure that passes through a macro is an estimate.

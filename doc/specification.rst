@@ -737,9 +737,9 @@ These points are open in the design as it stands.
   A line refilled into that way while an older invalidate waits counts as a miss and costs one extra read.
 * A rerun walk that waits for its fill re-issues a lookup, which normally misses, instead of reading the line again directly, so it takes one more slot.
 * With two slots a row, the workload sends 41 to 48 imprecise shootdowns (bench run test=workload), each of which drops all 64 set groups of the L2 TLB.
-* At the smallest legal depth the design is 60,878 synthesized cells (run 15 in the Runs record) against the target of about 48,000.
-* The last closure run (run 15 in the Runs record) misses setup by 29.0 ps at SS on 111 endpoints of the dependency unit, the merge registers ``drain_merge`` and ``s3_merge``, through the snoop hit's choice of the merge row and the 256-way select of that row's pending groups, and hold by 0.2 ps at FF on one scan input path.
-  Run 14 met those paths with the same RTL and missed by 8.3 ps on the first step of the L6 row's group read instead; the selects' placement and buffering change from run to run.
+* At the smallest legal depth the design is 60,784 synthesized cells (run 21 in the Runs record) against the target of about 48,000.
+* Run 21 in the Runs record meets setup and hold at every corner, but by 2.3 ps only in shift mode at SS, on ``scan_en`` to clock gates' scan-enable pins, and by 6.9 ps of hold at FF.
+  Its closure rests on the routed-database ECO, which swaps 185 logic cells of the dependency unit's merge path and others to SLVT; run 19, the same layout up to detailed routing with an ECO that had no such swap, missed setup by 3.75 ps on one merge register.
 
 Timing across levels
 ====================

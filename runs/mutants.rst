@@ -24,6 +24,7 @@ all modules    29 of 30           3
 control logic  18 of 20           0
 =============  =================  ===============================
 
+The sign-off runs of runs 19 and 21, on 8 threads, drew the same mutants and left the same three survivors (1,078 s and 1,036 s).
 Survivors 97 and 107 are those of ``c60a5a5`` below (107 sixteen lines further down), and the arguments under Survivor 98 and Survivor 106 hold for them, since the change touches neither the configuration transfer nor the L6 row's imprecise flag.
 
 Survivor 21

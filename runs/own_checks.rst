@@ -84,6 +84,28 @@ reset X check         pass    no unknown control output, for each order of the r
 
 The floorplan check's placed utilization on the final database (85.0%) counts the filler cells.
 
+Results on run 21
+=================
+
+``make signoff`` ran every own check on run 21's final database and GDS, and then the hand-off views and their check.
+Run 19, ``make signoff`` from a clean checkout of the same layout before its later ECO, passed every own check too; its figures are in its record.
+
+====================  ======  ==================================================================================
+Check                 Result  Figure
+====================  ======  ==================================================================================
+floorplan             pass    core 260.7 x 173.9 um, starting utilization 50.8%, 5 channels free of rows, every
+                              entry compare and fill stage cell in its pair's region, 16 chains of 731 or 732 flops
+clock tree            pass    insertion 320.9 ps at SS to ``u_dep_macro/u_macro/clk`` in both modes, 256.5 ps at
+                              TT and 222.7 ps at FF, on sign-off's parasitics
+grid share            pass    M6 21.53%, M7 18.34% of track length, limit 25%
+SLVT share            pass    10,116 of 71,046 standard cells, 14.24%, limit 32%
+GDS layers            pass    4,874,805 shapes on M1 to M7, none on M8, M9, V7 or V8
+scan shift            pass    11,709 scan flops on 16 chains, each passing its pattern
+reset X check         pass    no unknown control output, for each order of the resets
+views                 pass    worst difference 37.0 ps at ``req_valid``'s setup at SS, FF clock-to-output below SS at
+                              320 of 320 outputs
+====================  ======  ==================================================================================
+
 Results on run 15
 =================
 

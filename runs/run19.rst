@@ -59,8 +59,8 @@ Port-register spread at SS                  pass, 30.9 ps (sign-off), 35.1 ps by
 Data-net slew                               2 pins over at every corner, worst 400.8 ps at SS
 Power at TT on the workload                 78.0 mW
 IR drop                                     VDD 2.17% (15.2 mV), VSS 2.16% (15.1 mV), limit 3%
-Cells                                       60,784 synthesized; 71,055 placed, physical-only cells left
-                                            out; 10,390 um2 of standard cells
+Cells                                       60,784 synthesized; 71,044 placed (sign-off's count);
+                                            10,390 um2 of standard cells, utilization 56.4%
 Routing, DRC, LVS                           pass; 1,099,500 um of wire
 Own checks                                  floorplan, clock tree (320.8 ps at SS), grid share (M6 21.53%,
                                             M7 18.34%), SLVT share (13.98%), GDS layers, scan shift, reset X
@@ -73,15 +73,15 @@ Clock tree
 
 The clock report on sign-off's parasitics (``make clock-report`` on the final database):
 
-=====================  ======  ==============  ==============  ==============
-Group of ``clk`` sinks  Sinks  SS min / max    TT max          FF max
-=====================  ======  ==============  ==============  ==============
-free flops             2,293   272.4 / 318.2   251.7           218.1
-gated flops            9,221   244.3 / 312.5   247.6           215.3
-clock gates            1,454   223.2 / 286.9   230.9           201.5
-macros                 11      252.2 / 320.8   256.4           222.6
-port registers         1,654   248.8 / 312.5   245.9           212.0
-=====================  ======  ==============  ==============  ==============
+======================  ======  ==============  ==============  ==============
+Group of ``clk`` sinks  Sinks   SS min / max    TT max          FF max
+======================  ======  ==============  ==============  ==============
+free flops              2,293   272.4 / 318.2   251.7           218.1
+gated flops             9,221   244.3 / 312.5   247.6           215.3
+clock gates             1,454   223.2 / 286.9   230.9           201.5
+macros                  11      252.2 / 320.8   256.4           222.6
+port registers          1,654   248.8 / 312.5   245.9           212.0
+======================  ======  ==============  ==============  ==============
 
 Port-register spread about their mean: 35.1 / 28.6 / 25.3 ps at SS / TT / FF (limit 58.8).
 Worst clock-pin slew: 48.5 ps at SS, 37.1 ps at TT.

@@ -26,6 +26,9 @@ Run  RTL            Stage reached   Cells synth.  Cells placed  WNS (ps)  TNS (p
 16   5dcaa4f, 16    clock tree      60,672        61,732        +0.3      0         none       n/a  not routed        54%
 17   4cf40a0, 16    placement       73,454        none          none      none      none       n/a  not routed        none
 18   4cf40a0, 16    placement       73,454        75,779        -418.9    -110,683  none       n/a  not routed        56%
+19   a6f57c1, 16    sign-off        60,784        71,044        -3.8      -3.8      +6.6       0    0                 56.4%
+20   a6f57c1, 16    ECO (stopped)   60,784        none          none      none      none       n/a  0                 none
+21   a6f57c1, 16    sign-off        60,784        71,046        +2.3      0         +6.9       0    0                 56.4%
 ===  =============  ==============  ============  ============  ========  ========  =========  ===  ================  ===========
 
 The RTL column gives the commit, or the working state of that time where none was made, and ``TRACKER_DEPTH``.
@@ -42,7 +45,9 @@ The placed cell counts and utilization of runs 12 and 13 are in their records; t
 Run 14's verdict is SIGNOFF FAIL, since the tree builder left one split clock gate unclocked (its record); run 15 takes run 14's placement on from the tree stage.
 Run 16 stopped in the tree stage, on the tree hook's fault that its record describes; its figures are those of placement's last repair, with the placed cells counted without taps and end cells and the flow's own utilization of the placed cells.
 Run 17 was stopped during placement, and run 18 after it; run 18's figures are OpenSTA's on its placed database (SS, placement parasitics, ideal clocks), counted as run 16's.
+Run 19 is ``make signoff`` from a clean checkout and gives the sign-off run's figures as runs 8 to 15 do; its verdict is SIGNOFF FAIL (its record).
+Runs 20 and 21 take run 19's stages up to detailed route on from the ECO, with a later ECO; run 20 stopped in the ECO, and run 21 gives its sign-off run's figures, whose worst setup is in shift mode (+31.8 ps in func mode), with the verdict SIGNOFF PASS.
 The mutants' record, ``mutants.rst``, gives the reasoning for each surviving mutant.
-``signoff.csv`` holds the recorded figures of run 15, written by its final ``signoff run --record`` (its record).
+``signoff.csv`` holds the recorded figures of run 21, written by its ``make signoff SIGNOFF_RECORD=--record`` (its record).
 It is generated, so do not edit it by hand.
 The records of the runs that decided something are in this folder.

@@ -6,51 +6,52 @@ A miss reads the 128-byte group from the coherent fabric.
 Snoops of stores to the table invalidate the cached group, rerun the walks that used it and send the L2 TLB a shootdown mask from the line's dependency bits.
 The block is one flat level, `pwc`, in SystemVerilog, built with OpenROAD-flow-scripts on ASAP7 with the metal stack cut to M1 to M7, at 850 MHz, with 11 SRAM macros.
 
-![Final layout of run 15](runs/images/run15_final.png)
+![Final layout of run 19, which run 21 keeps](runs/images/run19_final.png)
 
 ## Targets and results
 
-The figures are those of run 15 (`make signoff` and a final `signoff run`; its record is `runs/run15.rst`) unless the Source column says otherwise.
+The figures are those of run 21 (its record is `runs/run21.rst`) unless the Source column says otherwise.
+Run 21 is run 19's `make signoff` from a clean checkout of `a6f57c1`, taken on from the routed-database ECO by `make signoff SIGNOFF_RECORD=--record` at `ceab32c`, whose only flow changes are in that ECO; its sign-off ran at `a686b08`, which empties the pending list.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 after routing | **-29.0 ps**, 111 endpoints (func); TT +132.9, FF +153.1; shift SS +24.1 | run 15, sign-off |
-| Hold at every corner | >= 0 | +6.8 / +4.3 / **-0.2** ps at SS / TT / FF, both modes (1 endpoint at FF) | run 15, sign-off |
-| Insertion delay at SS | at most 350 ps to every flop, gate and macro | 326.8 ps (261.6 at TT, 227.2 at FF) | run 15, own check |
-| Clock-pin slew at TT | at most 60 ps | within, worst 47.6 ps | run 15, sign-off |
-| Port registers about their mean arrival | within 58.8 ps at every corner | within, at every corner (37.1 ps at SS by the clock report's set) | run 15, sign-off |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | within at every corner | run 15, sign-off |
-| Constraints | every bound within one period | within | run 15, sign-off |
+| Setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 after routing | +31.8 ps (func), +2.3 ps (shift); TT +126.0 and +95.2, FF +147.4 and +143.0 | run 21, sign-off |
+| Hold at every corner | >= 0 | +25.1 / +17.6 / +6.9 ps at SS / TT / FF, both modes | run 21, sign-off |
+| Insertion delay at SS | at most 350 ps to every flop, gate and macro | 320.9 ps (256.5 at TT, 222.7 at FF) | run 21, own check |
+| Clock-pin slew at TT | at most 60 ps | within, worst 37.07 ps | run 21, sign-off |
+| Port registers about their mean arrival | within 58.8 ps at every corner | within, at every corner (30.9 ps at SS; 35.1 ps by the clock report's set) | run 21, sign-off |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | within at every corner, worst slew 302.2 ps against 320 | run 21, sign-off |
+| Constraints | every bound within one period | within | run 21, sign-off |
 | Primary hit latency | at most 8 cycles | 6 | bench run test=workload |
 | Snoop to shootdown | at most 6 cycles | 5 | bench run test=workload |
 | Lookup and snoop shortfall | 0 | 0 and 0 | bench run test=workload |
-| Coverage of lines and branches | at least 90% | 100% and 100%, two arms left out with their reasons | run 15, sign-off |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; the two survivors argued equivalent in `runs/mutants.rst` | run 15, sign-off |
-| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | 60,878 at TRACKER_DEPTH 16, the smallest legal depth | run 15, sign-off |
-| Outline | die at most 47,210 um2 | 264.9 x 178.2 um, 47,209.5 um2; core 260.7 x 173.9 um | run 15, sign-off |
-| Utilization | 50% at the start, 1.5:1 | 50.9% at the start, 56.2% placed | run 15 |
-| SLVT share | at most 32% | 14.78% | run 15, own check |
-| Grid share of M6 and M7 tracks | at most 25% each | 21.53% and 18.34% | run 15, own check |
-| Routing on M1 to M7 | no violation, no shape above M7 | 0 router violations, 0 opens and shorts, no net above M7 | run 15, sign-off |
-| DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 15, sign-off |
-| Static IR drop | at most 3% a rail | VDD 2.25%, VSS 2.36% at 77.32 mW (TT, workload) | run 15, sign-off |
-| Scan | 16 chains | 16 chains of 737 or 738 flops, a port buffer on every scan port | run 15 |
-| Hand-off views read back | pins, directions and timing within 50 ps of the block | within, worst 36.4 ps at `rd_ready`'s setup at SS | run 15, view check |
-
-Figures in bold miss their target, and each stands in `signoff/pending` with its cause and the attempts made.
+| Coverage of lines and branches | at least 90% | 100% and 100%, two arms left out with their reasons | run 21, sign-off |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors argued equivalent in `runs/mutants.rst` | run 21, sign-off |
+| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | 60,784 at TRACKER_DEPTH 16, the smallest legal depth | run 21, sign-off |
+| Outline | die at most 47,210 um2 | 264.9 x 178.2 um, 47,209.5 um2; core 260.7 x 173.9 um | run 21, sign-off |
+| Utilization | 50% at the start, 1.5:1 | 50.8% at the start, 56.4% placed | run 21 |
+| SLVT share | at most 32% | 14.24% | run 21, own check |
+| Grid share of M6 and M7 tracks | at most 25% each | 21.53% and 18.34% | run 21, own check |
+| Routing on M1 to M7 | no violation, no shape above M7 | 0 router violations, 0 opens and shorts, no net above M7 | run 21, sign-off |
+| DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 21, sign-off |
+| Static IR drop | at most 3% a rail | VDD 2.17%, VSS 2.16% at 78.01 mW (TT, workload) | run 21, sign-off |
+| Scan | 16 chains | 16 chains of 731 or 732 flops, a port buffer on every scan port | run 21 |
+| Hand-off views read back | pins, directions and timing within 50 ps of the block | within, worst 37.0 ps at `req_valid`'s setup at SS | run 21, view check |
 
 ## What is closed and what is open
 
-The block is **not signed off**.
-Run 15's final `signoff run` ended **SIGNOFF OPEN**: 26 checks pass, and slack is open on its pending row; every project's own check and the hand-off views' check pass.
-Run 15 took run 14's synthesis, floorplan and placement (RTL of `c60a5a5`) on from the tree stage with `make signoff` in a checkout of `2ace3ff`; that run ended SIGNOFF FAIL only because the electrical row of the pending list had nothing left under it, and the final `signoff run` on the same layout, after the row was removed and the RTL was brought to `5dcaa4f` (the same logic, assigned slot by slot), gave the verdict above; its record says which stage ran at which commit.
-Run 14, the run before it, ended SIGNOFF FAIL because the tree builder left one split clock gate unclocked (`runs/run14.rst`).
+Run 21's `make signoff` ended **SIGNOFF PASS**: 27 checks pass, and lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge; every own check and the hand-off views' check pass.
+The pending list is empty.
+Run 21 is not a `make signoff` from a clean checkout: it takes run 19's synthesis to detailed route on from the ECO, with two ECO steps that run 19 did not have.
+Run 19, which is `make signoff` from a clean checkout of `a6f57c1`, ended **SIGNOFF FAIL**: two pins of one long net over the slew limit, its figures not recorded, and setup -3.75 ps at SS on one endpoint (`runs/run19.rst`).
+The flow repeats exactly at its fixed thread count and the commits after `a6f57c1` change no input of the stages before the ECO, but a clean-checkout `make signoff` of the current commit has not been run.
 
-Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with the changes since listed with their reasons in the Specification, section RTL freeze), the self-checking bench with twelve runs, coverage and mutants in CI, the seven-layer stack script, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths, clock gates split into local clusters on the clock ports' tree of SLVT buffers, and the ECO on the routed database, the insertion delay, the clock-pin slew, the port-register spread, slew, capacitance and fanout, setup in shift mode, the constraints' bounds, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`).
+Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with the changes since listed with their reasons in the Specification, section RTL freeze), the self-checking bench with twelve runs, coverage and mutants in CI, the seven-layer stack script, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths, clock gates split into local clusters on the clock ports' tree of SLVT buffers, and the ECO on the routed database (SLVT twins on failing setup paths, slew, hold), setup and hold in both modes at every corner, the insertion delay, the clock-pin slew, the port-register spread, slew, capacitance and fanout, the constraints' bounds, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`).
 
-Open, on its row in `signoff/pending`:
+Open:
 
-- setup at SS in func mode, worst -29.0 ps on 111 endpoints, the dependency unit's merge registers `drain_merge` and `s3_merge`, which take the pending groups of the row that a shootdown or a drain picks through a 256-way select; and hold at FF on one scan input path, by 0.2 ps.
+- a `make signoff` from a clean checkout of the current commit;
+- setup in shift mode at SS passes by 2.3 ps only, on `scan_en` to clock gates' scan-enable pins, which the ECO's swap to SLVT does not see.
 
 The known limitations of the design are in the Specification, section Known limitations.
 
@@ -92,8 +93,8 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 | `make clock-report` | insertion delay by group of sinks, port-register spread, clock-pin slew and tree counts at SS, TT and FF |
 | `make tree-image` | the picture of the clock tree |
 | `make final-image` | the picture of the final layout |
-| `make eco` | the ECO on the routed database (slew, capacitance and hold) alone; `make route` runs it after detailed routing |
+| `make eco` | the ECO on the routed database alone: logic cells of failing setup paths swapped to their SLVT twins, slew, capacitance and hold repair; `make route` runs it after detailed routing |
 
 Build output goes to `build/`, which is not committed.
 The flow and sign-off run at a fixed thread count (8), so that runs repeat.
-Run 14's flow stages took about 92 minutes on 8 threads; run 15's tree stage to final report took about 96 minutes, of which the ECO 20 minutes and detailed routing 37, and its `make signoff` sign-off run 19 minutes, while other runs shared the machine.
+Run 19's flow stages took about 115 minutes on 8 threads (detailed routing 38 and the ECO 25), and its sign-off run about 19; run 21's ECO took 26 minutes, its filler and final report 6, its sign-off run about 19 and the own checks and views about 25, while other runs shared the machine.
