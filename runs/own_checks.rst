@@ -89,6 +89,7 @@ Results on run 21
 
 ``make signoff`` ran every own check on run 21's final database and GDS, and then the hand-off views and their check.
 Run 19, ``make signoff`` from a clean checkout of the same layout before its later ECO, passed every own check too; its figures are in its record.
+Run 22, ``make signoff`` from a clean checkout of ``4908a9f``, passed every own check with run 21's figures (its record).
 
 ====================  ======  ==================================================================================
 Check                 Result  Figure

@@ -29,6 +29,7 @@ Run  RTL            Stage reached   Cells synth.  Cells placed  WNS (ps)  TNS (p
 19   a6f57c1, 16    sign-off        60,784        71,044        -3.8      -3.8      +6.6       0    0                 56.4%
 20   a6f57c1, 16    ECO (stopped)   60,784        none          none      none      none       n/a  0                 none
 21   a6f57c1, 16    sign-off        60,784        71,046        +2.3      0         +6.9       0    0                 56.4%
+22   a6f57c1, 16    sign-off        60,784        71,046        +2.3      0         +6.9       0    0                 56.4%
 ===  =============  ==============  ============  ============  ========  ========  =========  ===  ================  ===========
 
 The RTL column gives the commit, or the working state of that time where none was made, and ``TRACKER_DEPTH``.
@@ -48,6 +49,7 @@ Run 17 was stopped during placement, and run 18 after it; run 18's figures are O
 Run 19 is ``make signoff`` from a clean checkout and gives the sign-off run's figures as runs 8 to 15 do; its verdict is SIGNOFF FAIL (its record).
 Runs 20 and 21 take run 19's stages up to detailed route on from the ECO, with a later ECO; run 20 stopped in the ECO, and run 21 gives its sign-off run's figures, whose worst setup is in shift mode (+31.8 ps in func mode), with the verdict SIGNOFF PASS.
 The mutants' record, ``mutants.rst``, gives the reasoning for each surviving mutant.
-``signoff.csv`` holds the recorded figures of run 21, written by its ``make signoff SIGNOFF_RECORD=--record`` (its record).
+Run 22 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``4908a9f``, with SIGNOFF PASS and run 21's sign-off figures.
+``signoff.csv`` holds the recorded figures of runs 21 and 22, which are equal, written by their ``make signoff SIGNOFF_RECORD=--record`` (their records).
 It is generated, so do not edit it by hand.
 The records of the runs that decided something are in this folder.

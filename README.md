@@ -11,7 +11,7 @@ The block is one flat level, `pwc`, in SystemVerilog, built with OpenROAD-flow-s
 ## Targets and results
 
 The figures are those of run 21 (its record is `runs/run21.rst`) unless the Source column says otherwise.
-Run 21 is run 19's `make signoff` from a clean checkout of `a6f57c1`, taken on from the routed-database ECO by `make signoff SIGNOFF_RECORD=--record` at `ceab32c`, whose only flow changes are in that ECO; its sign-off ran at `a686b08`, which empties the pending list.
+Run 22, `make signoff SIGNOFF_RECORD=--record` from a clean checkout of `4908a9f` (`runs/run22.rst`), gave the same sign-off figures, figure for figure, and the same verdict.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -40,17 +40,14 @@ Run 21 is run 19's `make signoff` from a clean checkout of `a6f57c1`, taken on f
 
 ## What is closed and what is open
 
-Run 21's `make signoff` ended **SIGNOFF PASS**: 27 checks pass, and lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge; every own check and the hand-off views' check pass.
-The pending list is empty.
-Run 21 is not a `make signoff` from a clean checkout: it takes run 19's synthesis to detailed route on from the ECO, with two ECO steps that run 19 did not have.
-Run 19, which is `make signoff` from a clean checkout of `a6f57c1`, ended **SIGNOFF FAIL**: two pins of one long net over the slew limit, its figures not recorded, and setup -3.75 ps at SS on one endpoint (`runs/run19.rst`).
-The flow repeats exactly at its fixed thread count and the commits after `a6f57c1` change no input of the stages before the ECO, but a clean-checkout `make signoff` of the current commit has not been run.
+The block is **signed off**: run 22, `make signoff SIGNOFF_RECORD=--record` from a clean checkout of `4908a9f`, ended **SIGNOFF PASS**: 27 checks pass, and lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge; every own check and the hand-off views' check pass.
+The pending list is empty, and `runs/signoff.csv` holds run 22's recorded figures, which equal run 21's.
+Run 21 had taken run 19's layout (`make signoff` from a clean checkout of `a6f57c1`, which ended SIGNOFF FAIL on two pins over the slew limit and a 3.75 ps setup miss, `runs/run19.rst`) on from the ECO with the swap to SLVT and the halfway slew buffers; run 22 repeats both runs from an empty build folder.
 
 Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with the changes since listed with their reasons in the Specification, section RTL freeze), the self-checking bench with twelve runs, coverage and mutants in CI, the seven-layer stack script, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths, clock gates split into local clusters on the clock ports' tree of SLVT buffers, and the ECO on the routed database (SLVT twins on failing setup paths, slew, hold), setup and hold in both modes at every corner, the insertion delay, the clock-pin slew, the port-register spread, slew, capacitance and fanout, the constraints' bounds, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`).
 
 Open:
 
-- a `make signoff` from a clean checkout of the current commit;
 - setup in shift mode at SS passes by 2.3 ps only, on `scan_en` to clock gates' scan-enable pins, which the ECO's swap to SLVT does not see.
 
 The known limitations of the design are in the Specification, section Known limitations.
@@ -97,4 +94,4 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 
 Build output goes to `build/`, which is not committed.
 The flow and sign-off run at a fixed thread count (8), so that runs repeat.
-Run 19's flow stages took about 115 minutes on 8 threads (detailed routing 38 and the ECO 25), and its sign-off run about 19; run 21's ECO took 26 minutes, its filler and final report 6, its sign-off run about 19 and the own checks and views about 25, while other runs shared the machine.
+Run 22's flow stages took about 109 minutes on 8 threads (global routing 27, detailed routing 37 and the ECO 25), its sign-off run about 20 and the own checks and views about 5, while one other run shared the machine at its start.
