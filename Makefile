@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/pwc.toml
 SIGNOFF_THREADS := 8
 CI_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: all bench ci ci-signoff ci-early ci-floorplan signoff
+.PHONY: all bench ci ci-signoff ci-early ci-floorplan signoff signoff-command
 
 all: place
 
@@ -36,8 +36,11 @@ ci-floorplan: ci-flow
 # SIGNOFF_RECORD=--record also writes the run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
+# The steps run in order, each whether or not the one before failed, and make fails if any did.
+# The line that calls make calls nothing else, so make -n prints the sign-off command and runs none.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) ; status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-views || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -j1 -k signoff-command own-checks signoff-views
+
+# run the sign-off command on the built layout
+signoff-command:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)

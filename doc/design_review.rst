@@ -5,6 +5,7 @@ Zipaquira-PWC design review
 Each row is a fault that a reader showed in the design with a concrete failing case, the change that answers it and the test, run or check that covers it.
 Findings R1 to R12 come from a review of the architecture before design work started, and R13 to R16 from a second reading of it.
 R17 and R18 are counterexamples of the pipeline model, R19 to R21 are faults that the testbench found in the RTL, R22 is covered by a directed case, and R23 is a review finding on the configuration transfer's clock ratio.
+R24 to R28 are findings on the flow, its checks and its records, made before release 1.1.
 The message and pipeline models are described in the Protocol models document.
 A bench run is named by its plusargs, and a directed case by the name that the run prints.
 
@@ -155,3 +156,28 @@ A bench run is named by its plusargs, and a directed case by the name that the r
      - * bench run test=reset_fabric at the specified clocks, ``hresetn`` in each of six ``hclk`` cycles after a write, at four phases
        * bench run test=reset_fabric +hclk_period_ns=1.176, the same at the limit
        * Neither run fails on the old settle, since the simulation has no crossing delay. With ``clk`` at 1.68 and 2.35 to 2.94 ``hclk`` periods the old settle failed and the new one passed, in runs outside the bench list.
+   * - R24
+     - low
+     - ``make -n signoff`` ran the sign-off command on run 20's incomplete build folder, because the recipe line that called it also called make, and make runs such a line in a dry run.
+     - The ``signoff`` target makes ``signoff-command``, ``own-checks`` and ``signoff-views`` in one call of make with ``-k``, on a line that does nothing else, and the own checks run the same way.
+     - ``make -n -o final signoff`` prints ``signoff run signoff/pwc.toml -j 8`` and runs nothing (a dry run in a checkout with an empty build folder, which stayed empty)
+   * - R25
+     - low
+     - The floorplan check's placed utilization on the final database counted the filler, decap and tap cells, and read 85.0% on run 22.
+     - The check counts the macros and the standard cells other than CORE SPACER and CORE WELLTAP, and prints how many of each it counted and left out. On run 22's final database it reads 56.1%, with 71,046 cells (10,390.1 um2) counted and 109,043 left out.
+     - own check ``check-outline``
+   * - R26
+     - low
+     - The records gave 4,771 hold buffers inserted and 2,137 in the final netlist. The 4,771 are the resizer's messages, and the 2,137 are the clock report's count of top-level names, which missed the buffers that the resizer places in a module's scope (``u_dep/hold20294``).
+     - The clock report counts both forms. Run 22's final database holds 5,101 hold buffers, and the first hold repair at global route left 552 where its message reads 222. The Flow notes, section Hold buffers, give the count for each stage and the command that counts them.
+     - ``make clock-report``, line ``RESULT count hold_buffers``
+   * - R27
+     - medium
+     - The tree builder leaves one clock gate's clock pin on no net in some runs (runs 14 to 16, 19 and 22), which in run 14 left three registers unclocked and failed eight sign-off checks.
+     - The tree repair hook hangs such a pin on the nearest leaf of its tree, and stops the flow if any clock pin is left without a net. The cause inside the tree builder was not found. The Flow notes, section The clock tree, say what is known.
+     - the hook's last step, and sign-off's gate simulation, equivalence and structure checks, which failed on run 14
+   * - R28
+     - low
+     - Run 22's global route database differed in sha1 from run 19's, from the same inputs on 8 threads, while its log matched.
+     - None needed: the DEF, the Verilog netlist and the route guides written from both are equal, and detailed routing wrote equal databases. The list of the database that holds the difference was not traced.
+     - the Flow notes, section Repeatability

@@ -80,13 +80,18 @@ if {abs($aspect / $aspect_target - 1) > 0.02} {
 }
 set macro_area 0.0
 set cell_area 0.0
+set cell_count 0
+set fill_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / $micron / $micron}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    incr fill_count
   } else {
     set cell_area [expr {$cell_area + $area}]
+    incr cell_count
   }
 }
 set core_area [expr {$core_width * $core_height}]
@@ -102,6 +107,8 @@ if {abs($starting_utilization - $utilization_target) > 0.05} {
 }
 puts [format "check: core %.1f x %.1f um, starting utilization %.1f%%, placed %.1f%%" $core_width $core_height \
   [expr {100 * $starting_utilization}] [expr {100 * $placed_utilization}]]
+puts "check: placed utilization counts the macros and $cell_count standard cells\
+  ([format %.1f $cell_area] um2), and leaves out $fill_count filler, decap and tap cells"
 
 # find the macros by master and order the data macros by entry
 set data {}

@@ -470,7 +470,8 @@ set failed [catch {
   }
 
   # count the tree buffers, dummy loads, clock gates and hold buffers
-  # The resizer names the buffers that hold repair inserts hold followed by a number.
+  # The resizer names the buffers that hold repair inserts hold followed by a number, after the scope
+  # of the module whose net it buffers (u_dep/hold123) or at the top level.
   set tree_buffers 0
   set dummy_loads 0
   dict for {name instance} $tree_instances {
@@ -504,7 +505,7 @@ set failed [catch {
     if {[$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
       incr cells
     }
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
       incr hold_buffers
     }
   }

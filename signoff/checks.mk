@@ -23,13 +23,10 @@ OWN_CHECKS = check-outline check-clock-tree check-grid-share check-vt-share chec
 .PHONY: own-checks $(OWN_CHECKS)
 
 # run every own check, and fail when any fails
+# With -k each check runs after a failed one, and make names every check that failed.
 own-checks:
-	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/signoff/checks.mk $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed"
+	$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/signoff/checks.mk -j1 -k $(OWN_CHECKS)
+	@echo "own checks passed"
 
 # outline, utilization, macros, pins and scan chains of the final layout
 check-outline:
