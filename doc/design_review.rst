@@ -5,7 +5,7 @@ Zipaquira-PWC design review
 Each row is a fault that a reader showed in the design with a concrete failing case, the change that answers it and the test, run or check that covers it.
 Findings R1 to R12 come from a review of the architecture before design work started, and R13 to R16 from a second reading of it.
 R17 and R18 are counterexamples of the pipeline model, R19 to R21 are faults that the testbench found in the RTL, R22 is covered by a directed case, and R23 is a review finding on the configuration transfer's clock ratio.
-R24 to R28 are findings on the flow, its checks and its records, made before release 1.1.
+R24 to R29 are findings on the flow, its checks and its records, made before release 1.1.
 The message and pipeline models are described in the Protocol models document.
 A bench run is named by its plusargs, and a directed case by the name that the run prints.
 
@@ -181,3 +181,8 @@ A bench run is named by its plusargs, and a directed case by the name that the r
      - Run 22's global route database differed in sha1 from run 19's, from the same inputs on 8 threads, while its log matched.
      - None needed: the DEF, the Verilog netlist and the route guides written from both are equal, and detailed routing wrote equal databases. The list of the database that holds the difference was not traced.
      - the Flow notes, section Repeatability
+   * - R29
+     - medium
+     - The ECO's extraction read setup at SS 42.3 ps below sign-off on run 22 (-10.5 against +31.8 ps in func mode), so it swapped cells to SLVT that sign-off did not need, and its hold reading at FF was 2.8 ps above sign-off's on sign-off's worst hold path.
+     - Traced to two causes: the ECO extracts with the seven-layer stack's rules file, which reads 5.6% more wire capacitance than the kit's file on the same layout (15.9 to 20.2 ps of setup on the paths timed), and it reads the global route SDC, which times ``scan_en`` in func mode (21.4 ps of the 42.3). Release 1.1 keeps the ECO as it is and states its margins against these figures. Extracting with the kit's file and reading the mode constraints again brought the ECO's session within 1 ps of sign-off on run 22.
+     - the Flow notes, section The ECO, with the four paths timed with each ingredient exchanged

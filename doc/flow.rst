@@ -119,6 +119,66 @@ other mixes                                41               72
 total                                      4,327            5,101
 =========================================  ===============  ==============
 
+The ECO
+=======
+
+The ECO runs on the detailed-routed database, before the filler cells.
+It extracts the routed wires in a session of its own and times both corners with them.
+It swaps the logic cells of paths that miss setup to their SLVT twins, which have the same outline and pins, so no cell moves and no wire changes.
+It then repairs slew and capacitance, buffers halfway any net that the repair leaves over the slew limit, repairs hold, and routes the changed nets again.
+
+=====================  ============================  ==================================================================
+Setting                Value                         What it sets
+=====================  ============================  ==================================================================
+``ECO_VT_MARGIN``      10 ps                         setup slack, at the ECO's extraction, below which cells are swapped
+``ECO_VT_ROUNDS``      4                             rounds of the swap, each timing the paths again
+``ECO_SLEW_MARGIN``    10%                           slew and capacitance margin of the repair, of the limit
+``ECO_SLEW_BUFFER``    ``BUFx10_ASAP7_75t_L``        the halfway buffer
+``ECO_HOLD_MARGIN``    10 ps                         hold slack, at the ECO's extraction, to which hold is repaired
+``ECO_ROUNDS``         3                             routing rounds, each after a pin without access points
+=====================  ============================  ==================================================================
+
+Its extraction against sign-off's
+---------------------------------
+
+On run 22's final database the ECO's extraction reads setup at SS -10.5 ps and hold at FF +9.4 ps, where sign-off reads setup +31.8 ps in func mode and +2.3 ps in shift mode, and hold +6.9 ps at FF.
+Two ingredients explain the whole difference, found by timing four paths with one ingredient of the ECO's session exchanged for sign-off's at a time.
+
+* The extraction rules.
+  The ECO extracts with the rules file of the seven-layer stack, from which ``flow/stack.py`` drops the tables above M7.
+  Sign-off extracts with the kit's file.
+  On the same database the stack's file reads 209.7 pF of wire capacitance, the kit's 198.6 pF (grounded 83.6 against 70.7 pF, coupling 126.2 against 128.0 pF), more on every layer and most on M3 (10.6%).
+  Why the dropped tables raise the capacitance of M1 to M7 wires was not found, since both files edited to the other's layer count crash the extractor.
+* The constraints.
+  The ECO reads the global route stage's SDC, in which ``scan_en`` is free in func mode and the port budgets count from the reference pins chosen at the tree stage.
+  Sign-off times ``scan_en`` in shift mode only, with the reference pins chosen on the final layout.
+
+Via resistances, corners, derates, the Liberty files, clock reconvergence and the filler stage change none of the four paths.
+
+===================================================  ========  ===========  ==============  ================
+Path                                                 ECO       Sign-off     Rules file      Constraints
+===================================================  ========  ===========  ==============  ================
+Setup at SS, ``u_tracker/fill_walk[1]`` to           +15.95    +31.80       +15.85          0.00
+``u_array_pipe/update_row[43]``, func
+Setup at SS, ``scan_en`` to the scan-enable pin of   -10.53    +2.32        +20.24          -7.39
+``u_array_pipe_u_l4_gate_u_cell_split_1``, shift
+Hold at FF, ``u_array_pipe/update_row[171]`` to      +9.78     +6.94        -2.84           0.00
+``u_duplicate_tag``'s macro
+Hold at FF, ``fill_data[162]`` to                    +9.37     +14.21       -0.37           +5.21
+``g_pair[3].u_fill_stage/beat[162]``
+===================================================  ========  ===========  ==============  ================
+
+The figures are slacks in ps on run 22's final database, and the last two columns give what each of sign-off's ingredients adds to the ECO's slack.
+Of the 42.3 ps between the ECO's worst setup and sign-off's in func mode, 21.4 ps come from timing ``scan_en`` in func mode and 20.9 ps from the rules file.
+
+The margins follow from these figures.
+The ECO's setup reading at SS is 15.9 to 20.2 ps below sign-off's on the same path, so the 10 ps swap margin amounts to 26 to 30 ps at sign-off.
+On run 22's routed database before the ECO, the stack's file read 43 endpoints under the swap margin and the kit's file 4, so most of the 185 swaps answer the rules file, not the layout.
+The ECO's hold reading at FF is up to 2.8 ps above sign-off's, so the 10 ps hold margin leaves about 7 ps at sign-off, and sign-off read +6.9 ps.
+With the kit's file and the project's mode constraints read again on the routed layout, the ECO's own session read setup +3.29 ps at SS, hold +6.94 ps at FF and +26.02 ps at SS on run 22's final database, within 1 ps of sign-off's +2.32, +6.94 and +25.07.
+The flow of this release keeps the stack's file and the global route SDC in the ECO.
+The flow's final report extracts with the stack's file too, so its slacks carry the same offset against sign-off's.
+
 Repeatability
 =============
 

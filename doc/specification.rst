@@ -737,9 +737,11 @@ These points are open in the design as it stands.
   A line refilled into that way while an older invalidate waits counts as a miss and costs one extra read.
 * A rerun walk that waits for its fill re-issues a lookup, which normally misses, instead of reading the line again directly, so it takes one more slot.
 * With two slots a row, the workload sends 41 to 48 imprecise shootdowns (bench run test=workload), each of which drops all 64 set groups of the L2 TLB.
-* At the smallest legal depth the design is 60,784 synthesized cells (run 21 in the Runs record) against the target of about 48,000.
-* Run 21 in the Runs record meets setup and hold at every corner, but by 2.3 ps only in shift mode at SS, on ``scan_en`` to clock gates' scan-enable pins, and by 6.9 ps of hold at FF.
+* At the smallest legal depth the design is 60,784 synthesized cells (run 23 in the Runs record, the build of release 1.1) against the target of about 48,000.
+* Run 23 meets setup and hold at every corner, but by 2.3 ps only in shift mode at SS, on ``scan_en`` to clock gates' scan-enable pins, and by 6.9 ps of hold at FF, on the duplicate tag SRAM's write data.
   Its closure rests on the routed-database ECO, which swaps 185 logic cells of the dependency unit's merge path and others to SLVT; run 19, the same layout up to detailed routing with an ECO that had no such swap, missed setup by 3.75 ps on one merge register.
+  The ECO reads setup at SS 16 to 20 ps below sign-off, because it extracts with the seven-layer stack's rules file, so most of those swaps answer its reading and not the layout (the Flow notes, section The ECO).
+* The layout holds 5,101 hold buffers, 2,569 of them on the data SRAMs' write data, whose models hold every input 50 ps at each corner, and the clock tree 240 dummy loads and 1,458 clock gates, 663 of which drive fewer than 4 registers (run 24).
 
 Timing across levels
 ====================
@@ -781,9 +783,9 @@ Commit       Change                                                           Re
                                                                               row's choice and the 256-way select to
                                                                               ``drain_merge`` and ``s3_merge``
 ``a6f57c1``  the drain and S3 registers take the merged row's pending slots,  run 18's placement: ``4cf40a0``'s three
-             valid bits and groups, and decode them after the edge; the row's selects took synthesis from 60,672 to
-             single select and the snoop hit's last choice as in ``5dcaa4f``  73,454 cells and setup at placement to
-             (it undoes ``4cf40a0``)                                          -418.9 ps; the decode to 64 bits lay on
+             valid bits and groups, and decode them after the edge; the       selects took synthesis from 60,672 to
+             row's single select and the snoop hit's last choice as in        73,454 cells and setup at placement to
+             ``5dcaa4f`` (it undoes ``4cf40a0``)                              -418.9 ps; the decode to 64 bits lay on
                                                                               the path that run 15 missed by 29.0 ps
 ===========  ===============================================================  =========================================
 

@@ -82,7 +82,30 @@ scan shift            pass    11,736 scan flops on 16 chains, each passing its p
 reset X check         pass    no unknown control output, for each order of the resets
 ====================  ======  ==================================================================================
 
-The floorplan check's placed utilization on the final database (85.0%) counts the filler cells.
+The floorplan check's placed utilization on the final database (85.0%) counted the filler cells then; since ``c146f10`` it leaves out filler, decap and tap cells.
+
+Results on run 23
+=================
+
+``make signoff`` ran every own check on run 23's final database and GDS, the build of release 1.1, and then the hand-off views and their check.
+Every figure equals run 21's, but the floorplan check's placed utilization, which now counts the macros and the 71,046 standard cells (10,390.1 um2) and leaves out 109,043 filler, decap and tap cells.
+
+====================  ======  ==================================================================================
+Check                 Result  Figure
+====================  ======  ==================================================================================
+floorplan             pass    core 260.7 x 173.9 um, starting utilization 50.8%, placed 56.1%, 5 channels free of
+                              rows, every entry compare and fill stage cell in its pair's region, 16 chains of 731
+                              or 732 flops
+clock tree            pass    insertion 320.9 ps at SS to ``u_dep_macro/u_macro/clk`` in both modes, 256.5 ps at
+                              TT, on sign-off's parasitics
+grid share            pass    M6 21.53%, M7 18.34% of track length, limit 25%
+SLVT share            pass    10,116 of 71,046 standard cells, 14.24%, limit 32%
+GDS layers            pass    4,874,805 shapes on M1 to M7, none on M8, M9, V7 or V8
+scan shift            pass    11,709 scan flops on 16 chains, each passing its pattern
+reset X check         pass    no unknown control output, for each order of the resets
+views                 pass    worst difference 37.0 ps at ``req_valid``'s setup at SS, FF clock-to-output below SS at
+                              320 of 320 outputs
+====================  ======  ==================================================================================
 
 Results on run 21
 =================

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Run 16: a tree stage that stopped on a leaf's name
-=================================================
+==================================================
 
 Run 16 is ``make signoff`` from a clean checkout of ``437450e`` on 8 threads (RTL ``5dcaa4f``, the logic of runs 14 and 15).
 ``437450e`` records the clock ports' sinks after the SRAM clock pins are taken off the net and repairs hold in the ECO to 10 ps instead of 5.

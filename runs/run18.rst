@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Run 18: three row selects, stopped after placement
-=================================================
+==================================================
 
 Run 18 is ``make signoff`` from a clean checkout of ``2eb8601`` on 8 threads, with the RTL of ``4cf40a0``: a row select of its own for each row that a merge can take (the snoop hit's, the eviction's and the drain candidate's), the three masks chosen last.
 It was stopped after placement, at the start of the tree stage, since placement's timing was far from any that routing could close.

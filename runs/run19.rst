@@ -41,7 +41,7 @@ ECO                      24 min 43 s  by its own extraction before: setup -41.2 
                                       0 violations; after: setup -40.0 ps, hold +8.5 ps at FF, 11 pins
                                       over the slew limit
 Filler and final report  5 min 39 s
-Sign-off run             about 19 min on 8 threads, beside other runs
+Sign-off run             19 min       about, on 8 threads, beside other runs
 =======================  ===========  ==================================================================
 
 Sign-off figures

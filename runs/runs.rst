@@ -30,6 +30,8 @@ Run  RTL            Stage reached   Cells synth.  Cells placed  WNS (ps)  TNS (p
 20   a6f57c1, 16    ECO (stopped)   60,784        none          none      none      none       n/a  0                 none
 21   a6f57c1, 16    sign-off        60,784        71,046        +2.3      0         +6.9       0    0                 56.4%
 22   a6f57c1, 16    sign-off        60,784        71,046        +2.3      0         +6.9       0    0                 56.4%
+23   a6f57c1, 16    sign-off        60,784        71,046        +2.3      0         +6.9       0    0                 56.4%
+24   a6f57c1, 16    global route    60,784        none          +32.1     0         -2.6       n/a  0                 none
 ===  =============  ==============  ============  ============  ========  ========  =========  ===  ================  ===========
 
 The RTL column gives the commit, or the working state of that time where none was made, and ``TRACKER_DEPTH``.
@@ -50,6 +52,8 @@ Run 19 is ``make signoff`` from a clean checkout and gives the sign-off run's fi
 Runs 20 and 21 take run 19's stages up to detailed route on from the ECO, with a later ECO; run 20 stopped in the ECO, and run 21 gives its sign-off run's figures, whose worst setup is in shift mode (+31.8 ps in func mode), with the verdict SIGNOFF PASS.
 The mutants' record, ``mutants.rst``, gives the reasoning for each surviving mutant.
 Run 22 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``4908a9f``, with SIGNOFF PASS and run 21's sign-off figures.
-``signoff.csv`` holds the recorded figures of runs 21 and 22, which are equal, written by their ``make signoff SIGNOFF_RECORD=--record`` (their records).
+Run 23 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``c146f10``, the build of release 1.1, with SIGNOFF PASS and the figures of runs 21 and 22.
+Run 24 breaks run 22's power and cells down by cause and tries changes to the tree stage on run 22's placement; its row gives trial 6 at global route, after the repairs there, with setup at the route estimate (its record).
+``signoff.csv`` holds the recorded figures of runs 21, 22 and 23, which are equal, written by their ``make signoff SIGNOFF_RECORD=--record`` (their records).
 It is generated, so do not edit it by hand.
 The records of the runs that decided something are in this folder.

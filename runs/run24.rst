@@ -1,0 +1,121 @@
+=========================================================
+Run 24: where run 22's power goes, and tree-stage trials
+=========================================================
+
+Run 24 reads run 22's final database for its power and cells by cause, and then tries changes to the clock tree stage on run 22's placement, each judged at the tree stage and the best at global route.
+Every trial starts from run 22's placed database (``3_place.odb``, the same sha1 as runs 19, 22 and 23) in a worktree of its own, on 4 threads (3 for trials 5, 7 and 8).
+A replay of run 22's tree stage on 4 threads wrote run 22's database byte for byte (sha1 ``232da35dbccd``), so the tree stage does not depend on the thread count and the trials compare with run 22 directly.
+
+Power and cells by cause
+========================
+
+The breakdown loads what sign-off's power check loads on run 22's final database (TT Liberty, TT parasitics, the port loads and the workload's activity) and takes each instance's power from ``sta::instance_power``, the call that the check makes.
+Every one of the 180,100 instances matches sign-off's instance table, and the total is sign-off's 78.011 mW.
+It is the sum of the instances, 53.611 mW, and the 24.400 mW that sign-off adds for the SRAMs (2.4, 2.0 and 1.2 mW an instance).
+The clock cells are found by walking the clock nets from the ``clk`` and ``hclk`` ports through buffers, inverters and clock gates, and each cell is counted once, in the first row that takes it.
+
+========================================  =======  ==========  ===========================  ============  ==========
+Cause                                       Cells  Area (um2)  Switching and internal (mW)  Leakage (mW)  Total (mW)
+========================================  =======  ==========  ===========================  ============  ==========
+Clock tree buffers and inverters              682       159.1                        8.555         0.024       8.579
+Clock tree dummy loads (``clkload*``)         240        27.0                        0.174         0.001       0.176
+Clock gates (ICGx5, SLVT)                   1,458       467.7                        1.456         0.072       1.528
+Registers on the free-running clock         2,427       884.7                        2.592         0.006       2.598
+Registers behind a clock gate               9,285     3,384.3                        3.127         0.027       3.154
+Hold buffers (``hold*``)                    5,101       371.9                        0.489         0.004       0.493
+Placement repair buffers (``place*``)       5,092       525.3                        3.175         0.016       3.192
+Long-wire buffers (``wire*``)               1,956       349.7                        1.105         0.010       1.115
+Slew buffers (``load_slew*``)                 300        63.4                        0.104         0.003       0.106
+Input port buffers (``input*``)               496        36.3                        0.458         0.000       0.458
+Output port buffers (``output*``)             300        21.9                        0.059         0.000       0.059
+Timing rebuffers (``rebuffer*``)               38         4.4                        0.007         0.001       0.008
+Load split buffers (``split*``)                 1         0.1                        0.000         0.000       0.000
+Cloned buffers (``clone*``)                    12         3.0                        0.000         0.000       0.001
+ECO slew buffers (``eco_slew_buffer_*``)        3         0.6                        0.004         0.000       0.004
+Scan port buffers (``scan_*_buffer_*``)        32         2.3                        0.002         0.000       0.002
+Other logic, SLVT                           7,495       782.5                        0.974         0.072       1.046
+Other logic, LVT                           36,128     3,305.9                        2.601         0.030       2.631
+Other logic, RVT                                0         0.0                        0.000         0.000       0.000
+Tap, decap and filler cells               109,043    13,104.5                        0.000         0.000       0.000
+SRAM macros, by their Liberty                  11    15,050.3                       27.043         1.418      28.461
+SRAM macros, sign-off's added power                                                 24.400                    24.400
+Total                                     180,100    38,545.0                       76.325         1.685      78.011
+========================================  =======  ==========  ===========================  ============  ==========
+
+
+* The clock tree's 682 buffers are all ``BUFx12_ASAP7_75t_SL``.
+  The tree builder puts the clock gates on its macro tree and clusters them at most 4 to a leaf, so 364 leaf buffers drive 1,454 gates, where a register leaf drives about 10 registers.
+  The tree to the gates and 9 SRAMs takes 5.28 mW, and the register trees 3.28 mW.
+* 663 of the 1,458 clock gates drive fewer than 4 registers (325 drive one).
+  With their share of the leaf buffers they take 2.44 mW, to gate registers whose clock pins take 0.05 mW.
+  The dependency rows' 256 gates became 870 copies, 553 of them under 4 registers.
+* The gates' enables are high under 10% of cycles for 1,205 gates (6,834 registers), 10 to 50% for 105 (966) and 50 to 90% for 148 (1,485), and over 90% for none.
+* Of the 2,427 registers on the free-running clocks, 1,806 change in under 1% of cycles, and their clock pins take 1.83 mW (``u_dep``'s slot valid, imprecise and spent flags, 1,024 of them).
+* Each SRAM's Liberty view charges its clock pin on every edge whatever ``ce_in`` is, 2.29 mW a macro, while ``ce_in`` is high 55 to 71% of cycles.
+* The SLVT cells are 14.2% of the standard cells and leak 68% of their 0.267 mW, while the macros leak 1.418 mW of the 1.685 mW.
+
+Hold buffers by what they pad
+=============================
+
+Run 22 holds 5,101 hold buffers (the Flow notes, section Hold buffers, give the count for each stage).
+2,493 of the 4,327 that the tree stage inserted pad the write data of the data SRAMs, against 735 on scan inputs and 727 on flop data inputs.
+The SRAM models hold every input 50 ps at each corner (55 ps with the derate), and the tree clocked each SRAM from a leaf of the same level as the registers that drive its write data, so each write-data bit needed about 2.6 ``BUFx2``.
+The tree stage's hold repair does not cover only a skew that routing will change.
+On the 11,693 scan hops, the clock skew from launch to capture at FF moves from the tree stage's placement parasitics to sign-off's by +0.3 ps on average (standard deviation 2.1 ps), by at most 5.8 ps on 99% of hops and by at most 23.0 ps on any.
+
+Trials at the tree stage
+========================
+
+======  ===================================================  ==============  ===============  =============
+Trial   Change from run 22                                   Hold buffers    Setup TNS / WNS  Clock power
+                                                             at the tree     (ps) at the      (mW, estimate)
+                                                             stage           tree stage
+======  ===================================================  ==============  ===============  =============
+0       none, run 22's tree stage on 4 threads               4,327           -282.0 / -31.1   13.93
+1       each SRAM clock pin on the net one level above its   4,052           -278.4 / -33.2
+        leaf
+2       each scan segment's leaf groups in order of clock    3,697           -293.9 / -31.9
+        arrival, latest first
+3       each SRAM clocked by a buffer of its own from the    1,738           -221.8 / -24.9
+        net two levels above its leaf
+4       trials 2 and 3                                       1,156           -31.4 / -4.7
+5       trial 4, clock gate clusters of fewer than 8         980             -778.1 / -22.6
+        registers not cut for span, ``ICGx2`` for clusters
+        of up to 4, no dummy loads, up to 8 gates a leaf
+6       trial 3 and trial 5's tree changes                   1,973           -774.1 / -22.6
+7       trial 6 without the ``ICGx2`` gates                  1,972           -774.1 / -22.6   11.16
+8       trial 7 with the tree builder's 4 gates a leaf       2,227           -23.4 / -3.8     12.24
+======  ===================================================  ==============  ===============  =============
+
+The clock power column is OpenSTA's clock group at TT on the tree stage's database, with placement parasitics and the default activity, so it compares trials with each other and not with sign-off's figure.
+
+* Trial 1 took the data SRAMs' hold buffers from 2,493 to 1,584, but the 25 fF SRAM pin on the upper net slowed that net's other leaves, and the buffers on scan and data inputs rose by 611.
+* Trial 3 gives each SRAM a ``BUFx12`` of its own on the net two levels up, which clocked the SRAMs about 35 ps earlier at SS by the tree stage's estimate (123.8 to 142.4 ps on trial 4, against 155.9 to 179.3 ps) without loading the upper net.
+  The write-data buffers fell to 106, and setup improved too, since the SRAMs' reads launch earlier: every SRAM input had at least 224 ps of setup slack at SS in run 22, so none of them is near its limit.
+* Trial 2 cut the scan-input buffers from 735 to 318, but it lengthened the scan wires by half (half-perimeter 120.6 to 181.6 mm on trial 4), and on trial 4 global route then added 3,183 slew buffers in 1,061 nets against run 22's 1,813 in 710.
+  It costs more cells than it saves, so it was left out after trial 4.
+* Trials 5 to 7 split 297 gates into 999 copies instead of 1,458, and trial 5's tree has 469 buffers and no dummy loads, against 682 and 240.
+  The gates' larger clusters and leaves move the gated clocks by a few ps, so the scan-input buffers rise (1,271 on trial 6, against 795 on trial 3).
+  ``ICGx2`` made no difference (trial 7), and the tree builder's own 4 gates a leaf (trial 8) costs 1.1 mW of clock power and 255 hold buffers, though it reads setup at the tree stage at -23.4 ps of TNS against -774.1 ps.
+* The setup misses at the tree stage are repaired at global route, where trial 6 ends at +32.1 ps (below).
+
+Trial 6 at global route
+=======================
+
+==========================================  ==============  ==============
+Figure at global route                      Run 22          Trial 6
+==========================================  ==============  ==============
+Wire length                                 1,225,486 um    1,215,255 um
+Overflow                                    0               0
+Slew buffers, first repair                  1,813 in 710    1,703 in 719
+                                            nets            nets
+Setup WNS after repair (40 ps margin)       +28.2 ps        +32.1 ps
+Hold WNS after repair                       -2.3 ps         -2.6 ps
+Hold buffers in the database                4,917           2,638
+Clock power (mW, estimate as above)         13.83           11.09
+Standard cells, area                        70,790,         67,427,
+                                            10,362.1 um2    9,938.5 um2
+==========================================  ==============  ==============
+
+Both runs end global route at -2.3 and -2.6 ps of hold on the same fill stage input (``g_pair[3].u_fill_stage/beat[66]``), which the ECO repairs on the routed parasitics.
+Trial 6's hold buffers are now mostly on scan inputs (1,583 of 2,638), since the data SRAMs need few.

@@ -6,49 +6,67 @@ A miss reads the 128-byte group from the coherent fabric.
 Snoops of stores to the table invalidate the cached group, rerun the walks that used it and send the L2 TLB a shootdown mask from the line's dependency bits.
 The block is one flat level, `pwc`, in SystemVerilog, built with OpenROAD-flow-scripts on ASAP7 with the metal stack cut to M1 to M7, at 850 MHz, with 11 SRAM macros.
 
-![Final layout of run 19, which run 21 keeps](runs/images/run19_final.png)
+![Final layout of run 23, release 1.1](runs/images/run23_final.png)
+
+## Release 1.1
+
+Release 1.1 is the signed-off block.
+It is commit `c146f10`, built by run 23 (`runs/run23.rst`): `make signoff SIGNOFF_RECORD=--record` from a clean checkout of that commit, with an empty build folder, on 8 threads.
+On that build the sign-off command printed:
+
+    SIGNOFF PASS pwc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and `signoff run signoff/pwc.toml --release` printed:
+
+    SIGNOFF PASS pwc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every own check and the hand-off views' read-back check passed, and `make signoff` ended with status 0.
+`make signoff` took 163 min 11 s and the `--release` run 20 min 50 s, on 8 threads each, while trials on 3 and 4 threads shared the machine.
+The record check of the `--release` run passed against `runs/signoff.csv`, so no figure moved from runs 21 and 22; the lock check had nothing to compare in the build's checkout, and `signoff lock` passes on this repository.
+The commit after `c146f10` on main that records release 1.1 changes only records and documents, which no flow stage or check reads.
+The release notes are in `doc/release_notes.rst`.
 
 ## Targets and results
 
-The figures are those of run 21 (its record is `runs/run21.rst`) unless the Source column says otherwise.
-Run 22, `make signoff SIGNOFF_RECORD=--record` from a clean checkout of `4908a9f` (`runs/run22.rst`), gave the same sign-off figures, figure for figure, and the same verdict.
+The figures are those of run 23, the build of release 1.1 (`runs/run23.rst`), unless the Source column says otherwise.
+Runs 21 and 22 gave the same figures, figure for figure.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 after routing | +31.8 ps (func), +2.3 ps (shift); TT +126.0 and +95.2, FF +147.4 and +143.0 | run 21, sign-off |
-| Hold at every corner | >= 0 | +25.1 / +17.6 / +6.9 ps at SS / TT / FF, both modes | run 21, sign-off |
-| Insertion delay at SS | at most 350 ps to every flop, gate and macro | 320.9 ps (256.5 at TT, 222.7 at FF) | run 21, own check |
-| Clock-pin slew at TT | at most 60 ps | within, worst 37.07 ps | run 21, sign-off |
-| Port registers about their mean arrival | within 58.8 ps at every corner | within, at every corner (30.9 ps at SS; 35.1 ps by the clock report's set) | run 21, sign-off |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | within at every corner, worst slew 302.2 ps against 320 | run 21, sign-off |
-| Constraints | every bound within one period | within | run 21, sign-off |
+| Setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 after routing | +31.8 ps (func), +2.3 ps (shift); TT +126.0 and +95.2, FF +147.4 and +143.0 | run 23, sign-off |
+| Hold at every corner | >= 0 | +25.1 / +17.6 / +6.9 ps at SS / TT / FF, both modes | run 23, sign-off |
+| Insertion delay at SS | at most 350 ps to every flop, gate and macro | 320.9 ps (256.5 at TT, 222.7 at FF) | run 23, own check |
+| Clock-pin slew at TT | at most 60 ps | within, worst 37.07 ps | run 23, sign-off |
+| Port registers about their mean arrival | within 58.8 ps at every corner | within, at every corner (30.9 ps at SS; 35.1 ps by the clock report's set) | run 23, sign-off |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | within at every corner, worst slew 313.0 ps (FF) against 320 | run 23, sign-off |
+| Constraints | every bound within one period | within | run 23, sign-off |
 | Primary hit latency | at most 8 cycles | 6 | bench run test=workload |
 | Snoop to shootdown | at most 6 cycles | 5 | bench run test=workload |
 | Lookup and snoop shortfall | 0 | 0 and 0 | bench run test=workload |
-| Coverage of lines and branches | at least 90% | 100% and 100%, two arms left out with their reasons | run 21, sign-off |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors argued equivalent in `runs/mutants.rst` | run 21, sign-off |
-| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | 60,784 at TRACKER_DEPTH 16, the smallest legal depth | run 21, sign-off |
-| Outline | die at most 47,210 um2 | 264.9 x 178.2 um, 47,209.5 um2; core 260.7 x 173.9 um | run 21, sign-off |
-| Utilization | 50% at the start, 1.5:1 | 50.8% at the start, 56.4% placed | run 21 |
-| SLVT share | at most 32% | 14.24% | run 21, own check |
-| Grid share of M6 and M7 tracks | at most 25% each | 21.53% and 18.34% | run 21, own check |
-| Routing on M1 to M7 | no violation, no shape above M7 | 0 router violations, 0 opens and shorts, no net above M7 | run 21, sign-off |
-| DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 21, sign-off |
-| Static IR drop | at most 3% a rail | VDD 2.17%, VSS 2.16% at 78.01 mW (TT, workload) | run 21, sign-off |
-| Scan | 16 chains | 16 chains of 731 or 732 flops, a port buffer on every scan port | run 21 |
-| Hand-off views read back | pins, directions and timing within 50 ps of the block | within, worst 37.0 ps at `req_valid`'s setup at SS | run 21, view check |
+| Coverage of lines and branches | at least 90% | 100% and 100%, two arms left out with their reasons | run 23, sign-off |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors argued equivalent in `runs/mutants.rst` | run 23, sign-off |
+| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | 60,784 at TRACKER_DEPTH 16, the smallest legal depth | run 23, sign-off |
+| Outline | die at most 47,210 um2 | 264.9 x 178.2 um, 47,209.5 um2; core 260.7 x 173.9 um | run 23, sign-off |
+| Utilization | 50% at the start, 1.5:1 | 50.8% at the start, 56.4% placed (56.1% without the tap cells) | run 23, sign-off and own check |
+| SLVT share | at most 32% | 14.24% | run 23, own check |
+| Grid share of M6 and M7 tracks | at most 25% each | 21.53% and 18.34% | run 23, own check |
+| Routing on M1 to M7 | no violation, no shape above M7 | 0 router violations, 0 opens and shorts, no net above M7 | run 23, sign-off |
+| DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 23, sign-off |
+| Static IR drop | at most 3% a rail | VDD 2.17%, VSS 2.16% at 78.01 mW (TT, workload) | run 23, sign-off |
+| Scan | 16 chains | 16 chains of 731 or 732 flops, a port buffer on every scan port | run 23, own check |
+| Hand-off views read back | pins, directions and timing within 50 ps of the block | within, worst 37.0 ps at `req_valid`'s setup at SS | run 23, view check |
 
 ## What is closed and what is open
 
-The block is **signed off**: run 22, `make signoff SIGNOFF_RECORD=--record` from a clean checkout of `4908a9f`, ended **SIGNOFF PASS**: 27 checks pass, and lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge; every own check and the hand-off views' check pass.
-The pending list is empty, and `runs/signoff.csv` holds run 22's recorded figures, which equal run 21's.
-Run 21 had taken run 19's layout (`make signoff` from a clean checkout of `a6f57c1`, which ended SIGNOFF FAIL on two pins over the slew limit and a 3.75 ps setup miss, `runs/run19.rst`) on from the ECO with the swap to SLVT and the halfway slew buffers; run 22 repeats both runs from an empty build folder.
+The block is **signed off** by release 1.1 (above): 27 sign-off checks pass, and lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge in `make signoff SIGNOFF_RECORD=--record`; every own check and the hand-off views' check pass.
+The pending list is empty, and `runs/signoff.csv` holds run 23's recorded figures, which equal those of runs 21 and 22.
 
-Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with the changes since listed with their reasons in the Specification, section RTL freeze), the self-checking bench with twelve runs, coverage and mutants in CI, the seven-layer stack script, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths, clock gates split into local clusters on the clock ports' tree of SLVT buffers, and the ECO on the routed database (SLVT twins on failing setup paths, slew, hold), setup and hold in both modes at every corner, the insertion delay, the clock-pin slew, the port-register spread, slew, capacitance and fanout, the constraints' bounds, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`).
+Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with the changes since listed with their reasons in the Specification, section RTL freeze), the self-checking bench with twelve runs, coverage and mutants in CI, the seven-layer stack script, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths, clock gates split into local clusters on the clock ports' tree of SLVT buffers, and the ECO on the routed database (SLVT twins on failing setup paths, slew, hold), setup and hold in both modes at every corner, the insertion delay, the clock-pin slew, the port-register spread, slew, capacitance and fanout, the constraints' bounds, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`) and the flow notes (`doc/flow.rst`).
 
-Open:
+Thin, though met:
 
-- setup in shift mode at SS passes by 2.3 ps only, on `scan_en` to clock gates' scan-enable pins, which the ECO's swap to SLVT does not see.
+- setup in shift mode at SS passes by 2.3 ps only, on `scan_en` to clock gates' scan-enable pins, where the ECO's swap to SLVT finds no cell left to swap;
+- hold at FF passes by 6.9 ps, on write data of the duplicate tag SRAM.
 
 The known limitations of the design are in the Specification, section Known limitations.
 
@@ -94,4 +112,5 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 
 Build output goes to `build/`, which is not committed.
 The flow and sign-off run at a fixed thread count (8), so that runs repeat.
-Run 22's flow stages took about 109 minutes on 8 threads (global routing 27, detailed routing 37 and the ECO 25), its sign-off run about 20 and the own checks and views about 5, while one other run shared the machine at its start.
+Run 23's flow stages took about 124 minutes on 8 threads (global routing 33, detailed routing 41 and the ECO 27), its sign-off run about 20 and the own checks and views about 19, while trials on 3 and 4 threads shared the machine; the whole `make signoff` took 163 minutes.
+`make -n signoff` prints the commands of the flow's remaining stages, the sign-off command, the own checks and the views, and runs none of them.
