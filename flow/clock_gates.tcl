@@ -23,8 +23,10 @@ proc clock_gates_sinks {net} {
 }
 
 # Cut a list of pins in two along the longer side of their box, at the median, until each part
-# has at most max_sinks pins and spans at most max_span um on each side.
-proc clock_gates_cluster {pins max_sinks max_span} {
+# has at most max_sinks pins and spans at most max_span um on each side. A part of fewer than
+# twice min_sinks pins is not cut for its span, since a gate copy for a few registers costs more
+# clock power than their longer wire.
+proc clock_gates_cluster {pins max_sinks max_span {min_sinks 1}} {
   set xs {}
   set ys {}
   foreach pin $pins {
@@ -35,7 +37,8 @@ proc clock_gates_cluster {pins max_sinks max_span} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($micron)}]
   set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
-  if {[llength $pins] <= $max_sinks && $width <= $max_span && $height <= $max_span} {
+  if {[llength $pins] <= $max_sinks && (($width <= $max_span && $height <= $max_span)
+      || [llength $pins] < 2 * $min_sinks)} {
     return [list $pins]
   }
 
@@ -47,19 +50,26 @@ proc clock_gates_cluster {pins max_sinks max_span} {
   }
   set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [clock_gates_cluster [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span] \
-    [clock_gates_cluster [lrange $sorted $half end] $max_sinks $max_span]]
+  return [concat [clock_gates_cluster [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span $min_sinks] \
+    [clock_gates_cluster [lrange $sorted $half end] $max_sinks $max_span $min_sinks]]
 }
 
 # Split every clock gate into one gate for each local cluster of its registers.
 # A gate at the leaf drives its cluster as a leaf buffer would, so gated and free registers
 # sit at the same depth of the tree. Each copy takes the gate's clock, enable and test enable.
-proc clock_gates_split {master_name max_sinks max_span} {
+proc clock_gates_split {master_name max_sinks max_span {min_sinks 1} {small_master_name ""} {small_sinks 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
     error "clock gates: no master $master_name"
+  }
+  set small_master $master
+  if {$small_master_name ne ""} {
+    set small_master [$db findMaster $small_master_name]
+    if {$small_master eq "NULL"} {
+      error "clock gates: no master $small_master_name"
+    }
   }
   set gates {}
   foreach inst [$block getInsts] {
@@ -69,6 +79,7 @@ proc clock_gates_split {master_name max_sinks max_span} {
   }
 
   set copies 0
+  set small 0
   set removed 0
   set largest 0
   foreach gate $gates {
@@ -92,7 +103,7 @@ proc clock_gates_split {master_name max_sinks max_span} {
     }
 
     # give each cluster a gate of the leaf master at its centre
-    set clusters [clock_gates_cluster $sinks $max_sinks $max_span]
+    set clusters [clock_gates_cluster $sinks $max_sinks $max_span $min_sinks]
     set clock [[$gate findITerm CLK] getNet]
     set enable [[$gate findITerm ENA] getNet]
     set test_enable [[$gate findITerm SE] getNet]
@@ -101,12 +112,16 @@ proc clock_gates_split {master_name max_sinks max_span} {
     set index 0
     foreach cluster $clusters {
       set largest [expr {max($largest, [llength $cluster])}]
+      set cluster_master [expr {[llength $cluster] <= $small_sinks ? $small_master : $master}]
+      if {$cluster_master ne $master} {
+        incr small
+      }
       if {$index == 0} {
         set copy $gate
-        $copy swapMaster $master
+        $copy swapMaster $cluster_master
         set cluster_net $net
       } else {
-        set copy [odb::dbInst_create $block $master "${base}_split_$index"]
+        set copy [odb::dbInst_create $block $cluster_master "${base}_split_$index"]
         [$copy findITerm CLK] connect $clock
         [$copy findITerm ENA] connect $enable
         [$copy findITerm SE] connect $test_enable
@@ -135,5 +150,5 @@ proc clock_gates_split {master_name max_sinks max_span} {
     }
   }
   puts "clock gates: [llength $gates] gates split into [expr {[llength $gates] + $copies}] of $master_name,\
-    at most $largest registers each, $removed buffers removed"
+    $small of them $small_master_name, at most $largest registers each, $removed buffers removed"
 }

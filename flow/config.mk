@@ -81,6 +81,14 @@ export SETUP_SLACK_MARGIN = 0
 export CLOCK_GATE_MASTER = ICGx5_ASAP7_75t_SL
 export CLOCK_GATE_SINKS = 16
 export CLOCK_GATE_SPAN = 24
+# A cluster of fewer than twice CLOCK_GATE_MIN_SINKS registers is not cut for its span, and a cluster of up
+# to CLOCK_GATE_SMALL_SINKS registers gets the small gate. Release 1.1 cuts every cluster and uses one gate.
+# Run 25 set 4 and 4, and built the tree with up to 8 gates on a leaf and no dummy loads
+# (-macro_clustering_size 8 -dont_use_dummy_load), which gave 999 gates instead of 1,458 and cut the tree
+# stage's estimate of clock power from 13.93 to 11.16 mW (run 24, trials 5 and 7).
+export CLOCK_GATE_MIN_SINKS = 1
+export CLOCK_GATE_SMALL_MASTER = ICGx2_ASAP7_75t_SL
+export CLOCK_GATE_SMALL_SINKS = 0
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -clk_nets {clk hclk}
 export PRE_CTS_TCL = $(FLOW_DIR)/hooks/clock_tree.tcl
 
@@ -89,6 +97,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/hooks/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILES = $(SDC_FILE) $(SCAN_SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/repair_tree.tcl
+# tree levels between the net that clocks each SRAM through a buffer of its own and the leaf nearest to it
+# At 0 each SRAM is hung on the leaf itself, as in release 1.1. The SRAM models hold every input 50 ps at
+# each corner: clocked from a leaf, the SRAMs took 2,493 hold buffers on their write data at the tree stage
+# of run 22, and 106 at 2 levels, clocked about 35 ps earlier at SS (run 24, trial 3). Every SRAM input
+# had at least 224 ps of setup slack at SS in run 22.
+export CLOCK_SRAM_LEVELS = 0
 
 # routing
 export MIN_ROUTING_LAYER = M2

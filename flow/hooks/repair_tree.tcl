@@ -112,6 +112,7 @@ foreach root_name {clk hclk} {
 
 # hang each SRAM clock pin on the nearest free leaf
 # One SRAM a leaf keeps the leaf's slew within the clock slew limit.
+set sram_buffers 0
 foreach pin $::sram_clock_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best_distance inf
@@ -124,9 +125,38 @@ foreach pin $::sram_clock_pins {
     }
   }
   set leaf_drivers [lsearch -all -inline -not -exact $leaf_drivers $best_driver]
-  $pin connect [$best_driver getNet]
-  puts "clock tree: [[$pin getInst] getName] clocked from [[$best_driver getNet] getName],\
-    [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
+  if {$::env(CLOCK_SRAM_LEVELS) == 0} {
+    $pin connect [$best_driver getNet]
+    puts "clock tree: [[$pin getInst] getName] clocked from [[$best_driver getNet] getName],\
+      [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
+    continue
+  }
+
+  # clock the SRAM from a buffer of its own on a net above the leaf
+  # The SRAM models hold every input 50 ps at each corner, which the write data met only with
+  # hold buffers, so the SRAM is clocked ahead of the flops that drive it.
+  for {set level 0} {$level < $::env(CLOCK_SRAM_LEVELS)} {incr level} {
+    set net [[[$best_driver getInst] findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set best_driver $iterm
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block [[$best_driver getInst] getMaster] clkbuf_sram_$sram_buffers]
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set sram_net [odb::dbNet_create $block clknet_sram_$sram_buffers]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  puts "clock tree: [[$pin getInst] getName] clocked from [$net getName] through clkbuf_sram_$sram_buffers,\
+    $::env(CLOCK_SRAM_LEVELS) levels above the leaf [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  incr sram_buffers
+}
+if {$sram_buffers} {
+  global_connect
 }
 
 # keep each leaf's flops together in their scan chain
