@@ -32,6 +32,7 @@ Run  RTL            Stage reached   Cells synth.  Cells placed  WNS (ps)  TNS (p
 22   a6f57c1, 16    sign-off        60,784        71,046        +2.3      0         +6.9       0    0                 56.4%
 23   a6f57c1, 16    sign-off        60,784        71,046        +2.3      0         +6.9       0    0                 56.4%
 24   a6f57c1, 16    global route    60,784        none          +32.1     0         -2.6       n/a  0                 none
+25   a6f57c1, 16    sign-off        60,784        67,613        -9.9      -32.2     -0.5       0    0                 55.4%
 ===  =============  ==============  ============  ============  ========  ========  =========  ===  ================  ===========
 
 The RTL column gives the commit, or the working state of that time where none was made, and ``TRACKER_DEPTH``.
@@ -54,6 +55,7 @@ The mutants' record, ``mutants.rst``, gives the reasoning for each surviving mut
 Run 22 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``4908a9f``, with SIGNOFF PASS and run 21's sign-off figures.
 Run 23 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``c146f10``, the build of release 1.1, with SIGNOFF PASS and the figures of runs 21 and 22.
 Run 24 breaks run 22's power and cells down by cause and tries changes to the tree stage on run 22's placement; its row gives trial 6 at global route, after the repairs there, with setup at the route estimate (its record).
+Run 25 takes run 24's trial 6 through routing and sign-off, with SIGNOFF FAIL on clock-pin slew, the port-register spread, setup in shift mode and hold at SS (its record); its hold figure is at SS, where it is least, and its utilization is sign-off's.
 ``signoff.csv`` holds the recorded figures of runs 21, 22 and 23, which are equal, written by their ``make signoff SIGNOFF_RECORD=--record`` (their records).
 It is generated, so do not edit it by hand.
 The records of the runs that decided something are in this folder.

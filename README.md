@@ -26,6 +26,9 @@ The record check of the `--release` run passed against `runs/signoff.csv`, so no
 The commit after `c146f10` on main that records release 1.1 changes only records and documents, which no flow stage or check reads.
 The release notes are in `doc/release_notes.rst`.
 
+Main has moved on from release 1.1 by tree-stage options for clock power and SRAM hold, which are off by default: with the defaults the tree stage on run 22's placement writes run 22's database byte for byte, and no other stage changed (runs 24 and 25 in `runs/`).
+Set on, in run 25, they took the power at TT to 74.62 mW and the hold buffers to 2,767, but failed sign-off on clock-pin slew (258.8 ps), so they are not part of any release.
+
 ## Targets and results
 
 The figures are those of run 23, the build of release 1.1 (`runs/run23.rst`), unless the Source column says otherwise.
