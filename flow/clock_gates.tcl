@@ -24,9 +24,9 @@ proc clock_gates_sinks {net} {
 
 # Cut a list of pins in two along the longer side of their box, at the median, until each part
 # has at most max_sinks pins and spans at most max_span um on each side. A part of fewer than
-# twice min_sinks pins is not cut for its span, since a gate copy for a few registers costs more
-# clock power than their longer wire.
-proc clock_gates_cluster {pins max_sinks max_span {min_sinks 1}} {
+# twice min_sinks pins is cut only beyond merge_span um, since a gate copy for a few registers
+# costs more clock power than their longer wire.
+proc clock_gates_cluster {pins max_sinks max_span {min_sinks 1} {merge_span 0}} {
   set xs {}
   set ys {}
   foreach pin $pins {
@@ -38,7 +38,7 @@ proc clock_gates_cluster {pins max_sinks max_span {min_sinks 1}} {
   set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($micron)}]
   set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
   if {[llength $pins] <= $max_sinks && (($width <= $max_span && $height <= $max_span)
-      || [llength $pins] < 2 * $min_sinks)} {
+      || ([llength $pins] < 2 * $min_sinks && $width <= $merge_span && $height <= $merge_span))} {
     return [list $pins]
   }
 
@@ -50,14 +50,14 @@ proc clock_gates_cluster {pins max_sinks max_span {min_sinks 1}} {
   }
   set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [clock_gates_cluster [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span $min_sinks] \
-    [clock_gates_cluster [lrange $sorted $half end] $max_sinks $max_span $min_sinks]]
+  return [concat [clock_gates_cluster [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span $min_sinks $merge_span] \
+    [clock_gates_cluster [lrange $sorted $half end] $max_sinks $max_span $min_sinks $merge_span]]
 }
 
 # Split every clock gate into one gate for each local cluster of its registers.
 # A gate at the leaf drives its cluster as a leaf buffer would, so gated and free registers
 # sit at the same depth of the tree. Each copy takes the gate's clock, enable and test enable.
-proc clock_gates_split {master_name max_sinks max_span {min_sinks 1} {small_master_name ""} {small_sinks 0}} {
+proc clock_gates_split {master_name max_sinks max_span {min_sinks 1} {merge_span 0} {small_master_name ""} {small_sinks 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set master [$db findMaster $master_name]
@@ -103,7 +103,7 @@ proc clock_gates_split {master_name max_sinks max_span {min_sinks 1} {small_mast
     }
 
     # give each cluster a gate of the leaf master at its centre
-    set clusters [clock_gates_cluster $sinks $max_sinks $max_span $min_sinks]
+    set clusters [clock_gates_cluster $sinks $max_sinks $max_span $min_sinks $merge_span]
     set clock [[$gate findITerm CLK] getNet]
     set enable [[$gate findITerm ENA] getNet]
     set test_enable [[$gate findITerm SE] getNet]

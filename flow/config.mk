@@ -81,12 +81,15 @@ export SETUP_SLACK_MARGIN = 0
 export CLOCK_GATE_MASTER = ICGx5_ASAP7_75t_SL
 export CLOCK_GATE_SINKS = 16
 export CLOCK_GATE_SPAN = 24
-# A cluster of fewer than twice CLOCK_GATE_MIN_SINKS registers is not cut for its span, and a cluster of up
-# to CLOCK_GATE_SMALL_SINKS registers gets the small gate. Release 1.1 cuts every cluster and uses one gate.
-# Run 25 set 4 and 4, and built the tree with up to 8 gates on a leaf and no dummy loads
-# (-macro_clustering_size 8 -dont_use_dummy_load), which gave 999 gates instead of 1,458 and cut the tree
-# stage's estimate of clock power from 13.93 to 11.16 mW (run 24, trials 5 and 7).
+# A cluster of fewer than twice CLOCK_GATE_MIN_SINKS registers is cut for its span only beyond
+# CLOCK_GATE_MERGE_SPAN um, and a cluster of up to CLOCK_GATE_SMALL_SINKS registers gets the small gate.
+# Release 1.1 cuts every cluster at CLOCK_GATE_SPAN and uses one gate. Run 25 set 4, no span limit and 4, and
+# built the tree with up to 8 gates on a leaf and no dummy loads (-macro_clustering_size 8
+# -dont_use_dummy_load), which gave 999 gates instead of 1,458 and cut the tree stage's estimate of clock
+# power from 13.93 to 11.16 mW (run 24, trials 5 and 7), but one dependency row's gate then drove 6 registers
+# over 157 um, with 258.8 ps of clock slew at TT at sign-off.
 export CLOCK_GATE_MIN_SINKS = 1
+export CLOCK_GATE_MERGE_SPAN = 48
 export CLOCK_GATE_SMALL_MASTER = ICGx2_ASAP7_75t_SL
 export CLOCK_GATE_SMALL_SINKS = 0
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -clk_nets {clk hclk}

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] .. regions.tcl]
 
 # split the clock gates into one for each local cluster of registers
 clock_gates_split $::env(CLOCK_GATE_MASTER) $::env(CLOCK_GATE_SINKS) $::env(CLOCK_GATE_SPAN) \
-  $::env(CLOCK_GATE_MIN_SINKS) $::env(CLOCK_GATE_SMALL_MASTER) $::env(CLOCK_GATE_SMALL_SINKS)
+  $::env(CLOCK_GATE_MIN_SINKS) $::env(CLOCK_GATE_MERGE_SPAN) $::env(CLOCK_GATE_SMALL_MASTER) $::env(CLOCK_GATE_SMALL_SINKS)
 global_connect
 
 # keep new buffers in their loads' region at the tree stage's legalization
