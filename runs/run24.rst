@@ -85,6 +85,7 @@ Trial   Change from run 22                                   Hold buffers    Set
 6       trial 3 and trial 5's tree changes                   1,973           -774.1 / -22.6
 7       trial 6 without the ``ICGx2`` gates                  1,972           -774.1 / -22.6   11.16
 8       trial 7 with the tree builder's 4 gates a leaf       2,227           -23.4 / -3.8     12.24
+9       trial 7, with clusters left uncut only within 48 um  1,968           -1033.9 / -35.6  11.39
 ======  ===================================================  ==============  ===============  =============
 
 The clock power column is OpenSTA's clock group at TT on the tree stage's database, with placement parasitics and the default activity, so it compares trials with each other and not with sign-off's figure.
@@ -119,3 +120,28 @@ Standard cells, area                        70,790,         67,427,
 
 Both runs end global route at -2.3 and -2.6 ps of hold on the same fill stage input (``g_pair[3].u_fill_stage/beat[66]``), which the ECO repairs on the routed parasitics.
 Trial 6's hold buffers are now mostly on scan inputs (1,583 of 2,638), since the data SRAMs need few.
+
+Trial 9 at global route
+=======================
+
+Run 25 failed on the clock slew of trial 6's uncut clusters (its record), so trial 9 cuts a cluster of fewer than 8 registers beyond 48 um (``CLOCK_GATE_MERGE_SPAN``) and leaves out the ``ICGx2`` gates.
+The clock report on the global route databases, with parasitics estimated from global routing, read trial 6's worst clock-pin slew at 294.9 ps at TT, where sign-off read 258.8 ps on run 25, so the estimate there serves to judge the clusters.
+
+==========================================  ==============  ==============
+Figure at global route                      Trial 6         Trial 9
+==========================================  ==============  ==============
+Clock gates                                 999             1,232
+Wire length                                 1,215,255 um    1,195,570 um
+Setup WNS after repair (40 ps margin)       +32.1 ps        +36.3 ps
+Hold WNS after repair                       -2.6 ps         +7.6 ps
+Hold buffers in the database                2,638           2,537
+Clock-pin slew at TT (estimate)             294.9 ps        70.2 ps
+Latest gated flop at SS (estimate)          454.0 ps        372.9 ps
+Port-register spread at SS (estimate)       18.7 ps         29.2 ps
+Clock power (mW, estimate as above)         11.09           11.31
+Standard cells, area                        67,427,         67,490,
+                                            9,938.5 um2     9,989.1 um2
+==========================================  ==============  ==============
+
+Trial 9's worst clock-pin slew, 70.2 ps at TT on ``u_dep/g_row[143].g_slot[0].group_stored[4]``, is still over the specification's 60 ps, and its latest gated flop over the 350 ps cap by this estimate, so 48 um is too long for a dependency row's cluster.
+Trial 9 was not routed.
