@@ -104,8 +104,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/hooks/repair_tree.tcl
 # At 0 each SRAM is hung on the leaf itself, as in release 1.1. The SRAM models hold every input 50 ps at
 # each corner: clocked from a leaf, the SRAMs took 2,493 hold buffers on their write data at the tree stage
 # of run 22, and 106 at 2 levels, clocked about 35 ps earlier at SS (run 24, trial 3). Every SRAM input
-# had at least 224 ps of setup slack at SS in run 22.
-export CLOCK_SRAM_LEVELS = 0
+# had at least 224 ps of setup slack at SS in run 22. Release 1.2 clocks the SRAMs from 2 levels up.
+export CLOCK_SRAM_LEVELS = 2
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -26,7 +26,7 @@ The record check of the `--release` run passed against `runs/signoff.csv`, so no
 The commit after `c146f10` on main that records release 1.1 changes only records and documents, which no flow stage or check reads.
 The release notes are in `doc/release_notes.rst`.
 
-Main has moved on from release 1.1 by tree-stage options for clock power and SRAM hold, which are off by default: with the defaults the tree stage on run 22's placement writes run 22's database byte for byte, and no other stage changed (runs 24 and 25 in `runs/`).
+Main has moved on from release 1.1 by tree-stage options for clock power and SRAM hold (runs 24 and 25 in `runs/`). Of them only `CLOCK_SRAM_LEVELS` is on, at 2: each SRAM is clocked by a buffer of its own from the net two levels above its leaf, which took the SRAMs' write-data hold buffers from 2,493 to 106 at run 22's tree stage (run 24, trial 3). Main's layout has not been signed off with it yet.
 Set on, in run 25, they took the power at TT to 74.62 mW and the hold buffers to 2,767, but failed sign-off on clock-pin slew (258.8 ps), so they are not part of any release.
 
 ## Targets and results
