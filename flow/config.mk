@@ -83,16 +83,19 @@ export CLOCK_GATE_SINKS = 16
 export CLOCK_GATE_SPAN = 24
 # A cluster of fewer than twice CLOCK_GATE_MIN_SINKS registers is cut for its span only beyond
 # CLOCK_GATE_MERGE_SPAN um, and a cluster of up to CLOCK_GATE_SMALL_SINKS registers gets the small gate.
-# Release 1.1 cuts every cluster at CLOCK_GATE_SPAN and uses one gate. Run 25 set 4, no span limit and 4, and
-# built the tree with up to 8 gates on a leaf and no dummy loads (-macro_clustering_size 8
-# -dont_use_dummy_load), which gave 999 gates instead of 1,458 and cut the tree stage's estimate of clock
-# power from 13.93 to 11.16 mW (run 24, trials 5 and 7), but one dependency row's gate then drove 6 registers
-# over 157 um, with 258.8 ps of clock slew at TT at sign-off.
-export CLOCK_GATE_MIN_SINKS = 1
-export CLOCK_GATE_MERGE_SPAN = 48
+# Release 1.1 cut every cluster at CLOCK_GATE_SPAN, used one gate and built the tree with the tree builder's
+# 4 gates on a leaf and its dummy loads. Run 25 left small clusters uncut at any span and gave 999 gates
+# instead of 1,458, but one dependency row's gate then drove 6 registers over 157 um, with 258.8 ps of
+# clock slew at TT at sign-off. Here clusters of fewer than 8 registers are left uncut within 32 um, and
+# the tree takes up to 8 gates on a leaf and no dummy loads: on run 22's placement that gave 1,357 gates,
+# 482 tree buffers, a clock power estimate of 11.69 mW against 13.83 and a worst clock-pin slew of 36.5 ps
+# at TT by global route's estimate (run 24, trial 10).
+export CLOCK_GATE_MIN_SINKS = 4
+export CLOCK_GATE_MERGE_SPAN = 32
 export CLOCK_GATE_SMALL_MASTER = ICGx2_ASAP7_75t_SL
 export CLOCK_GATE_SMALL_SINKS = 0
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -clk_nets {clk hclk}
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -clk_nets {clk hclk} \
+  -dont_use_dummy_load -macro_clustering_size 8
 export PRE_CTS_TCL = $(FLOW_DIR)/hooks/clock_tree.tcl
 
 # timing repair after the tree
