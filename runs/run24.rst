@@ -145,3 +145,57 @@ Standard cells, area                        67,427,         67,490,
 
 Trial 9's worst clock-pin slew, 70.2 ps at TT on ``u_dep/g_row[143].g_slot[0].group_stored[4]``, is still over the specification's 60 ps, and its latest gated flop over the 350 ps cap by this estimate, so 48 um is too long for a dependency row's cluster.
 Trial 9 was not routed.
+
+Trials 10 to 12 at global route
+===============================
+
+Trials 10 to 12 keep trial 9's SRAM clocking (2 levels up), its 8 gates a leaf and its lack of dummy loads, and bound the clusters left uncut more tightly.
+Each ran from run 22's placement to global route on 3 threads, and each figure below is global route's estimate (the clock report and the clock power estimate on the global route database, the shift-mode check of ``scan_en`` with sign-off's shift-mode constraints at SS, parasitics from the global routes).
+Run 22's column is its own global route database read the same way.
+
+* Trial 10 leaves clusters of fewer than 8 registers uncut within 32 um.
+* Trial 11 cuts every cluster at 24 um, as release 1.1 does, so it shows what the 8 gates a leaf and the missing dummy loads do alone.
+* Trial 12 is trial 10 with ``scan_en`` bounded 30 ps tighter than shift mode bounds it, from the tree stage on, since ``scan_en``'s path to a clock gate's test enable was release 1.1's worst in shift mode (+2.3 ps at SS at sign-off, +28.7 ps here).
+
+==========================================  ==============  ==============  ==============  ==============
+Figure at global route                      Run 22          Trial 10        Trial 11        Trial 12
+==========================================  ==============  ==============  ==============  ==============
+Clock gates                                 1,458           1,357           1,458           1,357
+Tree buffers, dummy loads                   682, 240        482, 0          495, 0          482, 0
+Wire length                                 1,225,486 um    1,190,729 um    1,187,340 um    1,189,895 um
+Setup WNS after repair (40 ps margin)       +28.2 ps        +22.7 ps        +25.9 ps        +30.2 ps
+Hold WNS after repair                       -2.3 ps         -7.2 ps         +0.2 ps         +2.3 ps
+Shift mode, ``scan_en`` at SS               +28.7 ps        +44.5 ps        not read        +51.9 ps
+Hold buffers in the database                4,917           2,417           2,326           2,630
+Clock-pin slew at TT                        39.4 ps         36.5 ps         37.2 ps         41.0 ps
+Latest sink at SS                           335.1 ps        354.9 ps        353.3 ps        374.0 ps
+                                            (macro)         (gated flop)    (gated flop)    (gated flop)
+Port-register spread at SS                  25.9 ps         35.6 ps         23.1 ps         23.6 ps
+Clock power (mW, estimate as above)         13.83           11.69           12.04           11.69
+Standard cells, area                        70,790,         67,474,         67,518,         67,669,
+                                            10,362.1 um2    10,019.8 um2    10,054.9 um2    10,033.7 um2
+==========================================  ==============  ==============  ==============  ==============
+
+* The 32 um bound holds the merged clusters' slew: trial 10's worst clock-pin slew, 36.5 ps at TT, is below run 22's, where trial 9's 48 um read 70.2 ps.
+* The latest sink is the same gated flop in trials 10 to 12, ``u_array_pipe/reserve_row[185]``, which run 22 clocks at 331.9 ps.
+  With 8 gates a leaf the leaf buffer ``clkbuf_leaf_103_clk`` lies about 84 um from its parent ``clkbuf_4_14__f_clk``, and that branch read 83.8 ps in trial 10 and 102.4 ps in trial 12, whose tree cells stand where trial 10's do (their positions were compared in the tree stage and global route databases); only the branch's global route differs.
+  So the latest sink's estimate moves by some 20 ps with the global routes alone, and trial 12's 374.0 ps is over the specification's 350 ps by this estimate.
+  Run 22's latest sink read 335.1 ps here and 320.9 ps at sign-off, run 25's 454.0 and 427.5.
+* Trial 12's tighter bound on ``scan_en`` gained 7.4 ps on its shift-mode path over trial 10 and added 213 hold buffers.
+* Trial 10's settings are main's flow since ``0eef79b``; trials 11 and 12 were not routed.
+
+Threshold voltage by slack on run 22's layout
+=============================================
+
+The layout's SLVT cells were swapped back to LVT where timing allows, on sign-off's own inputs, with no change to the layout, since an ASAP7 cell and its twin of another threshold voltage have one outline and one set of pins.
+At SS, with sign-off's func-mode constraints and ``scan_en`` timed to shift mode's bound, every SLVT logic cell (registers, latches, clock gates and clock-network cells left out) whose pins all had at least 60 ps of setup slack was swapped, and then the swapped cells on any path under 25 ps were put back, until no path under 25 ps held one.
+
+* Of 24,263 SLVT cells, 14,147 are filler and decap cells, which hold no timing and take no power in sign-off's report, and were left as they are.
+  Of the other 10,116, 2,140 are clock gates and tree buffers, which the swap leaves alone, and 7,379 of the 7,976 logic cells had 60 ps on every pin; 543 were put back in three rounds, and 6,836 stayed LVT.
+* Setup at SS stayed at +2.3 ps (the ``scan_en`` path, which holds no swapped cell), hold at SS at +25.1 ps, and no pin went over its slew limit at SS or FF (worst slew slack 17.8 ps at SS and 7.0 ps at FF, unchanged).
+  Hold at FF went from +6.9 to +7.7 ps, since LVT cells are slower.
+* Sign-off's power inputs at TT (its Liberty, parasitics, port loads and the workload's activity) read the standard cells and the SRAMs' Liberty at 53.609 mW before and 53.413 mW after: -0.196 mW, of which -0.061 mW is leakage and -0.123 mW internal power.
+  On sign-off's total of 78.01 mW that is 0.25%.
+
+So threshold voltage by slack is safe on this layout but worth about 0.2 mW, as the breakdown above foretold (the SLVT cells leak 0.18 mW in all).
+The swap was read in these sessions only and was not written to any database, and the flow does not make it.
