@@ -27,7 +27,7 @@ The commit after `c146f10` on main that records release 1.1 changes only records
 The release notes are in `doc/release_notes.rst`.
 
 Main has moved on from release 1.1 by tree-stage options for clock power and SRAM hold (runs 24 and 25 in `runs/`), now on: each SRAM is clocked by a buffer of its own from the net two levels above its leaf (`CLOCK_SRAM_LEVELS` 2), clock-gate clusters of fewer than 8 registers are left uncut within 32 um (`CLOCK_GATE_MIN_SINKS` 4, `CLOCK_GATE_MERGE_SPAN` 32), and the tree takes up to 8 gates on a leaf and no dummy loads. On run 22's placement they gave 1,357 clock gates instead of 1,458, 482 tree buffers instead of 682 and 2,417 hold buffers at global route instead of 4,917 (run 24, trial 10). Main's layout has not been signed off with them yet.
-Set on, in run 25, they took the power at TT to 74.62 mW and the hold buffers to 2,767, but failed sign-off on clock-pin slew (258.8 ps), so they are not part of any release.
+Set on with no span bound on the merged clusters, in run 25, they took the power at TT to 74.62 mW and the hold buffers to 2,767, but failed sign-off on clock-pin slew (258.8 ps).
 
 ## Targets and results
 
