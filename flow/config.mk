@@ -156,6 +156,11 @@ export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 # merged row's slot registers of the dependency unit from u_array_pipe/evict_valid.
 export ECO_VT_MARGIN = 10
 export ECO_VT_ROUNDS = 4
+# setup slack, in ps at the ECO's extraction, that every pin of an SLVT logic cell must have for the ECO
+# to swap it back to LVT, and the slack under which a path's swapped cells are put back
+# Off (0): run 28 took it through sign-off at 60 and 25 ps and lost 25.4 ps of setup at SS for 0.188 mW.
+export ECO_VT_RECOVER_MARGIN = 0
+export ECO_VT_RECOVER_FLOOR = 25
 
 # final report and GDS
 # The SRAM kit ships no layout, so the macro cells stay empty in the GDS.

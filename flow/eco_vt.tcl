@@ -48,3 +48,61 @@ proc eco_vt_swap {margin_ps rounds} {
   }
   return $swapped
 }
+
+# eco_vt_recover swaps back to LVT every SLVT logic cell whose pins all have at least margin_ps of
+# setup slack, and then puts back the swapped cells of every path that ends under floor_ps, until no
+# such path holds one. It leaves registers, latches, clock gates and every cell of a clock network
+# as they are, and returns the names of the cells that stay LVT.
+proc eco_vt_recover {margin_ps floor_ps rounds} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(.*)_ASAP7_75t_SL$} [$master getName] -> stem]} continue
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $stem]} continue
+    set twin [$db findMaster ${stem}_ASAP7_75t_L]
+    if {$twin eq "NULL"} continue
+    set worst ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      if {[sta::is_clock $pin]} {
+        set worst clock
+        break
+      }
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    if {$worst eq "" || $worst eq "clock" || $worst < $margin_ps} continue
+    dict set swapped [$inst getName] [list $inst $master]
+  }
+  puts "eco: threshold recovery, [dict size $swapped] SLVT logic cells with $margin_ps ps on every pin go to LVT"
+  dict for {name item} $swapped {
+    regexp {^(.*)_ASAP7_75t_SL$} [[lindex $item 1] getName] -> stem
+    [lindex $item 0] swapMaster [$db findMaster ${stem}_ASAP7_75t_L]
+  }
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set back 0
+    foreach end [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $floor_ps] {
+      foreach pin [[$end path] pins] {
+        if {[$pin is_top_level_port]} continue
+        set name [sta::get_full_name [$pin instance]]
+        if {[dict exists $swapped $name]} {
+          set item [dict get $swapped $name]
+          [lindex $item 0] swapMaster [lindex $item 1]
+          dict unset swapped $name
+          incr back
+        }
+      }
+    }
+    puts [format "eco: threshold recovery round %d, %d cells put back to SLVT, setup WNS %.1f ps" \
+      $round $back [sta::worst_slack -max]]
+    if {$back == 0} break
+  }
+  return [dict keys $swapped]
+}

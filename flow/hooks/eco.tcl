@@ -37,6 +37,19 @@ puts [format "eco: %d cells swapped to SLVT; setup WNS %.1f ps at SS, hold WNS %
   [llength $vt_swapped] [sta::worst_slack -max -scene slow] \
   [sta::worst_slack -min -scene fast]]
 
+# swap the SLVT logic cells with setup slack to spare back to LVT, which moves no cell and no wire
+# On release 1.1's layout with sign-off's own inputs at SS, this kept 6,836 of the 7,976 SLVT logic
+# cells at LVT with 60 ps and 25 ps, for 0.196 mW less at TT on the workload, no pin over its slew
+# limit and hold at FF from +6.9 to +7.7 ps (run 24). In the ECO on run 26's routed database it kept
+# 6,681 (run 28): sign-off read 0.188 mW less, but setup at SS fell from +41.2 to +15.8 ps in func
+# mode and from +17.4 to +8.0 ps in shift mode, and the fourth round still put cells back. A margin
+# of 0 leaves them as they are.
+if {$::env(ECO_VT_RECOVER_MARGIN) > 0} {
+  set vt_recovered [eco_vt_recover $::env(ECO_VT_RECOVER_MARGIN) $::env(ECO_VT_RECOVER_FLOOR) $::env(ECO_VT_ROUNDS)]
+  puts [format "eco: %d cells swapped back to LVT; setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+    [llength $vt_recovered] [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+}
+
 # read the parasitics again
 # A master swap leaves the parasitics' state inconsistent for the router and the resizer (EST-0104
 # at the next command on run 20), so they are estimated and read as at the start.
