@@ -186,3 +186,13 @@ A bench run is named by its plusargs, and a directed case by the name that the r
      - The ECO's extraction read setup at SS 42.3 ps below sign-off on run 22 (-10.5 against +31.8 ps in func mode), so it swapped cells to SLVT that sign-off did not need, and its hold reading at FF was 2.8 ps above sign-off's on sign-off's worst hold path.
      - Traced to two causes: the ECO extracts with the seven-layer stack's rules file, which reads 5.6% more wire capacitance than the kit's file on the same layout (15.9 to 20.2 ps of setup on the paths timed), and it reads the global route SDC, which times ``scan_en`` in func mode (21.4 ps of the 42.3). Release 1.1 keeps the ECO as it is and states its margins against these figures. Extracting with the kit's file and reading the mode constraints again brought the ECO's session within 1 ps of sign-off on run 22.
      - the Flow notes, section The ECO, with the four paths timed with each ingredient exchanged
+   * - R30
+     - medium
+     - Merged clock-gate clusters with no span bound let one dependency row's gate drive 6 registers over 157 um, and run 25 failed sign-off on 258.8 ps of clock slew at TT, on the port-register spread and on the latest gated flop.
+     - A cluster of fewer than 8 registers is left uncut only within 32 um (``CLOCK_GATE_MERGE_SPAN``). Judged at global route on run 22's placement (run 24, trial 10: 36.5 ps at TT by global route's estimate, against 70.2 ps at 48 um), then signed off in run 27 at 33.6 ps.
+     - sign-off's clocks check and the project's clock tree check, on run 27
+   * - R31
+     - low
+     - Global route's estimate of the latest sink moved by some 20 ps between two runs whose tree cells stand in the same places (run 24, trials 10 and 12: 354.9 and 374.0 ps at SS), so an estimate near the 350 ps cap decides nothing.
+     - None in the flow. Trial 10's 354.9 ps read 323.3 ps at sign-off in run 27; records give global route's estimate with sign-off's figure beside it where both exist.
+     - run 27's record, section Clock tree

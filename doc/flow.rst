@@ -54,8 +54,10 @@ The clock tree
 
 The tree is built on the clock ports' nets only.
 Each clock gate is split into one gate for each cluster of at most 16 registers within 24 um and placed with its cluster, so each gate drives its cluster as a leaf buffer would.
+A cluster of fewer than twice ``CLOCK_GATE_MIN_SINKS`` (4) registers is cut for its span only beyond ``CLOCK_GATE_MERGE_SPAN`` (32 um), since a gate copy for a few registers costs more clock power than their longer wire; run 25 left such clusters uncut at any span, and one dependency row's gate then drove 6 registers over 157 um at 258.8 ps of clock slew.
+The tree builder takes up to 8 gates on a leaf (``-macro_clustering_size 8``) and puts in no dummy loads (``-dont_use_dummy_load``).
 The SRAM clock pins are taken off the clock net before the tree builder runs, because it would give the macros a tree of their own, clocked well ahead of the flops.
-The tree repair hook then hangs each SRAM on a leaf of its own.
+The tree repair hook then gives each SRAM a ``BUFx12`` of its own, driven from the net ``CLOCK_SRAM_LEVELS`` (2) levels above the leaf nearest to the SRAM, so the SRAMs are clocked ahead of the registers that write them; at 0 it hangs each SRAM on a leaf of its own, as release 1.1 did.
 
 Before the tree is built, the clock tree hook records every clock pin left on the ``clk`` and ``hclk`` nets.
 After the stock tree stage, the tree repair hook does three things with them:
@@ -86,6 +88,7 @@ Count them in the final DEF with ``grep -cE '^ *- (\S+/)?hold[0-9]+ ' 6_final.de
 
 Run 22's final database holds 5,101 hold buffers, 2,137 at the top level and 2,964 in module scopes.
 Earlier records gave 2,137, which counted the top-level names only.
+Run 27's, the build of release 1.2, holds 2,583: 1,921 from the tree stage, 496 from global route and 166 from the ECO, counted in its databases as below.
 
 ===============================  ====================  =================  ===========================
 Stage of run 22                  Resizer's message     Hold buffers in    Added by the stage
@@ -118,6 +121,8 @@ dependency SRAM write data only            48               48
 other mixes                                41               72
 total                                      4,327            5,101
 =========================================  ===============  ==============
+
+Release 1.2 clocks each SRAM two levels up, and the data SRAMs' write data then needs almost none: of run 27's 2,583, 1,099 chains end on scan inputs alone, 345 on flop data inputs alone, 18 on SRAM inputs, and most of the rest on repair buffers and inverters ahead of flops.
 
 The ECO
 =======

@@ -28,7 +28,7 @@ The chip's L2 TLB and fabric interface trees are matched to this cap.
 The port budgets count from the mean clock arrival at the block's port registers, so match your trees to the mean of each corner in the table below.
 Sign-off holds every port register within 5% of its clock's period of that mean, which is 58.8 ps on ``clk`` and 125 ps on ``hclk``.
 
-The table gives the insertion delay at the port registers of run 23's final layout (release 1.1), with sign-off's parasitics.
+The table gives the insertion delay at the port registers of run 27's final layout (release 1.2), with sign-off's parasitics.
 The minimum, maximum and mean are the clock report's (``make clock-report``), over its own set of 1,654 ``clk`` and 126 ``hclk`` registers on port paths.
 The last column is sign-off's mean clock arrival over its own set of registers on port paths.
 The port budgets count from the clock pin of the register that sign-off picks as nearest that mean (named in each corner's effective SDC), so match your trees to that column; on run 13 that register's arrival lay within 6.0 ps of the mean.
@@ -37,16 +37,17 @@ The two sets differ in the registers of the scan ports and of the reset synchron
 ==========  ======  ==============  ==============  ==============  ====================
 Clock       Corner  Minimum (ps)    Maximum (ps)    Mean (ps)       Sign-off mean (ps)
 ==========  ======  ==============  ==============  ==============  ====================
-``clk``     SS      249.0 (run 23)  312.3 (run 23)  284.1 (run 23)  262.7 (run 23)
-``clk``     TT      192.4 (run 23)  245.6 (run 23)  221.0 (run 23)  204.8 (run 23)
-``clk``     FF      162.2 (run 23)  212.0 (run 23)  187.4 (run 23)  174.0 (run 23)
-``hclk``    SS      125.2 (run 23)  139.6 (run 23)  132.2 (run 23)  125.6 (run 23)
-``hclk``    TT      94.1 (run 23)   105.8 (run 23)  99.7 (run 23)   95.0 (run 23)
-``hclk``    FF      77.8 (run 23)   88.4 (run 23)   82.8 (run 23)   79.1 (run 23)
+``clk``     SS      256.1 (run 27)  318.3 (run 27)  287.7 (run 27)  264.9 (run 27)
+``clk``     TT      197.7 (run 27)  250.1 (run 27)  224.0 (run 27)  206.4 (run 27)
+``clk``     FF      166.2 (run 27)  214.1 (run 27)  190.2 (run 27)  175.2 (run 27)
+``hclk``    SS      127.4 (run 27)  139.7 (run 27)  133.5 (run 27)  126.9 (run 27)
+``hclk``    TT      96.1 (run 27)   106.2 (run 27)  101.0 (run 27)  96.3 (run 27)
+``hclk``    FF      79.5 (run 27)   88.7 (run 27)   83.9 (run 27)   80.3 (run 27)
 ==========  ======  ==============  ==============  ==============  ====================
 
-The block meets its 350 ps cap since run 15: on run 23 the latest sink reads 320.9 ps at SS, at the dependency macro's clock pin (the project's clock tree check).
-Its port registers lie within the bound at every corner (spread 35.1 ps at SS by the clock report's set, 30.9 ps by sign-off's).
+The block meets its 350 ps cap since run 15: on run 27 the latest sink reads 323.3 ps at SS, at ``u_array_pipe/reserve_row[185]`` (the project's clock tree check).
+Its port registers lie within the bound at every corner (spread 31.6 ps at SS by the clock report's set, 32.2 ps by sign-off's).
+Release 1.2 clocks the SRAMs earlier than release 1.1 did (262.2 ps at SS at the latest, against 320.9), which matters only inside the block.
 
 Clock ratio
 -----------
@@ -195,12 +196,12 @@ The IR analysis adds 2.4 mW for each data macro, 2.0 mW for each tag macro and 1
 ===================================  ============================================  =========================
 Figure                               Measured                                      Limit
 ===================================  ============================================  =========================
-Grid share of M6 tracks              21.53% (run 23)                               25%
-Grid share of M7 tracks              18.34% (run 23)                               25%
-Static IR drop, VDD                  2.17%, 15.2 mV (run 23), estimate             3%, 21 mV
-Static IR drop, VSS                  2.16%, 15.1 mV (run 23), estimate             3%, 21 mV
-Power at TT on the workload          78.01 mW (run 23), estimate                   none
-Of which macros, clock, leakage      52.86, 10.28 and 1.69 mW (run 23), estimate   none
+Grid share of M6 tracks              21.53% (run 27)                               25%
+Grid share of M7 tracks              18.34% (run 27)                               25%
+Static IR drop, VDD                  2.52%, 17.7 mV (run 27), estimate             3%, 21 mV
+Static IR drop, VSS                  2.08%, 14.5 mV (run 27), estimate             3%, 21 mV
+Power at TT on the workload          75.50 mW (run 27), estimate                   none
+Of which macros, clock, leakage      52.84, 8.17 and 1.67 mW (run 27), estimate    none
 ===================================  ============================================  =========================
 
 The grid share is the share of each layer's track length that the straps take, measured by the project's grid share check.
@@ -248,7 +249,7 @@ The check holds each view to these rules:
 * Each timing view's clock-to-output and setup at the ports agree within 50 ps with the block timed from its netlist and parasitics at that corner, with the inputs' driving cells left out in both.
 * The FF view's clock-to-output is below the SS view's at every output.
 
-On run 23 the check passed: the worst difference at SS was 37.0 ps, at ``req_valid``'s setup, the worst clock-to-output difference 27.6 ps, at ``rd_id[0]``, and the FF view was below the SS view at all 320 timed outputs.
+On run 27 the check passed: the worst difference at SS was 35.8 ps, at ``req_valid``'s setup, the worst clock-to-output difference 26.2 ps, at ``rd_id[0]``, and the FF view was below the SS view at all 320 timed outputs.
 Run 11's views missed the tolerance at ``scan_en``'s setup by 16.5 ps, when the functional constraints still timed ``scan_en``; they now hold it low, so the views carry no ``scan_en`` arc.
 
 .. list-table::
@@ -256,11 +257,11 @@ Run 11's views missed the tolerance at ``scan_en``'s setup by 16.5 ps, when the 
    :widths: 30 12 38 20
 
    * - File in ``build/views/``
-     - Size (run 23)
+     - Size (run 27)
      - Content
      - Read by
    * - ``gds/pwc.gds``
-     - 133.2 MB
+     - 126.7 MB
      - final layout, streamed with the platform's layer map
      - KLayout, the kit's DRC deck
    * - ``gds/asap7.lyt``, ``gds/asap7.lyp``
@@ -272,11 +273,11 @@ Run 11's views missed the tolerance at ``scan_en``'s setup by 16.5 ps, when the 
      - abstract with the outline, signal pins on M4 and M5, supply pins on M7 and obstructions over the whole outline on M1 to M7
      - OpenROAD
    * - ``netlist/pwc.v``
-     - 12.1 MB
+     - 11.6 MB
      - final Verilog netlist with the scan chains, without taps, fillers and decaps
      - OpenSTA, OpenROAD, gate simulation
    * - ``netlist/pwc_physical.v``
-     - 16.6 MB
+     - 16.1 MB
      - the same netlist with the physical-only cells
      - LVS tools
    * - ``lib/pwc_SS.lib``, ``pwc_TT.lib``, ``pwc_FF.lib``
@@ -284,11 +285,11 @@ Run 11's views missed the tolerance at ``scan_en``'s setup by 16.5 ps, when the 
      - timing view of each corner in the ``func`` mode
      - OpenSTA, OpenROAD
    * - ``spef/pwc_SS.spef``, ``pwc_TT.spef``, ``pwc_FF.spef``
-     - 177.1 MB each
+     - 166.1 MB each
      - parasitics that the sign-off run extracted from the final layout, one file for each corner
      - OpenSTA
    * - ``sdc/pwc_func.sdc``, ``sdc/pwc_shift.sdc``
-     - 0.40 MB each
+     - 0.37 MB each
      - constraints of each mode with the scan ports, as the sign-off run reads them, written at SS
      - OpenSTA
    * - ``stack/lef/asap7_tech_1x_201209.lef``
@@ -324,7 +325,7 @@ Note these caveats when you read the views:
 
 * The netlist escapes the slash inside flat names that the clock tree builder made under kept modules (``\/``), while the SPEF names them plainly and divides its hierarchy with ``|``. Make the escaped slashes plain after you link the netlist, and set the path divider to ``|`` while you read the SPEF, as the view scripts do, or those nets get no parasitics.
 * The timing views cover the ``func`` mode only. Time scan shift with the netlist, the SPEF and the ``shift`` constraints.
-* The timing views differ from the block's own timing by up to 37.0 ps at SS on run 23, within the check's 50 ps tolerance, and read optimistic by up to 43 ps on run 9, because a view lumps the wire at each port into a pin capacitance and leaves the derate off part of each path. Keep that margin on paths through the block's ports, or time the chip with the netlist and SPEF.
+* The timing views differ from the block's own timing by up to 35.8 ps at SS on run 27, within the check's 50 ps tolerance, and read optimistic by up to 43 ps on run 9, because a view lumps the wire at each port into a pin capacitance and leaves the derate off part of each path. Keep that margin on paths through the block's ports, or time the chip with the netlist and SPEF.
 * The written constraints give every port delay against the clock pin of the port register nearest the mean arrival, so they hold only with this netlist.
 * The three SPEF files hold the same extraction, because ASAP7 has one set of extraction rules.
 * The stack's ``rcx_patterns.rules`` is the kit's file with the tables above M7 dropped, and it reads more wire capacitance than the kit's file on the same layout: 209.7 against 198.6 pF on run 22's final layout, 5.6% more and 10.6% more on nets mainly on M3. The SPEF views come from sign-off's extraction with the kit's file. If you extract the block with the stack's file, expect setup about 16 to 20 ps below the block's figures at SS and hold at FF up to 3 ps above them. The flow's ECO extracts this way, and the Flow notes, section The ECO, give its margins against that difference.

@@ -2,6 +2,137 @@
 Zipaquira-PWC release notes
 =============================
 
+Release 1.2
+===========
+
+Release 1.2 hands over the block as run 27 in the Runs record built it, from a clean checkout of ``0eef79b`` with an empty build folder on 7 threads: the RTL of ``a6f57c1``, the flow to GDS on ASAP7 with the metal stack cut to M1 to M7, and the hand-off views that the same ``make signoff`` built and read back.
+It takes power and area out of release 1.1 without giving a signed-off figure away.
+The README names the release commit and the verdicts of both sign-off runs on that build.
+
+What is signed off
+------------------
+
+The block is signed off.
+On run 27's build, ``make signoff SIGNOFF_RECORD=--record`` printed::
+
+    SIGNOFF PASS pwc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and ``signoff run signoff/pwc.toml --release`` printed::
+
+    SIGNOFF PASS pwc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every own check passes (floorplan, clock tree, grid share, SLVT share, GDS layers, scan shift and reset X), and so does the read-back check of the hand-off views.
+The pending list is empty.
+``make signoff`` took 160 min 14 s on 7 threads and the ``--release`` run 20 min 44 s on 8 threads.
+The ``--release`` run's record check passed against ``runs/signoff.csv``, which run 27's ``--record`` wrote.
+The commits on main after ``0eef79b`` that record release 1.2 change only records and documents, and the ECO's threshold-voltage recovery, which is off.
+
+=================================  ================================  ================================
+Figure                             Run 27 (release 1.2)              Run 23 (release 1.1)
+=================================  ================================  ================================
+Setup slack at SS, func and shift  +39.2 and +25.5 ps                +31.8 and +2.3 ps
+Setup slack at TT, func and shift  +126.1 and +106.8 ps              +126.0 and +95.2 ps
+Setup slack at FF, func and shift  +147.3 and +148.3 ps              +147.4 and +143.0 ps
+Hold slack at SS, TT and FF        +28.7, +17.4 and +8.9 ps, both    +25.1, +17.6 and +6.9 ps, both
+                                   modes                             modes
+Insertion delay at SS              323.3 ps                          320.9 ps (limit 350)
+Clock-pin slew at TT               33.58 ps                          37.07 ps (limit 60)
+Port-register spread at SS         32.2 ps                           30.9 ps (limit 58.8)
+Data-net slew, worst               282.0 ps at SS                    313.0 ps at FF (limit 320)
+Power at TT on the workload        75.50 mW: macros 52.84, clock     78.01 mW: macros 52.86, clock
+                                   8.17, combinational 8.73,         10.28, combinational 9.12,
+                                   sequential 5.76; leakage 1.67     sequential 5.75; leakage 1.69
+Power outside the macros           22.66 mW                          25.15 mW
+Static IR drop, VDD and VSS        2.52% and 2.08%                   2.17% and 2.16%
+Cells                              60,784 synthesized, 67,685        60,784 synthesized, 71,046
+                                   placed, 10,041.4 um2              placed, 10,390.1 um2
+Hold buffers in the layout         2,583                             5,101
+Clock tree                         482 buffers, no dummy load,       682 buffers, 240 dummy loads,
+                                   1,357 clock gates                 1,458 clock gates
+Routing, DRC, LVS                  0 violations, 0 in the judged     the same
+                                   rules, pass (traced)
+Wire                               1,054,681 um, 952,818 vias        1,099,179 um, 1,007,132 vias
+Grid share of M6 and M7            21.53% and 18.34%                 21.53% and 18.34%
+SLVT share                         14.47%                            14.24%
+Hand-off views                     read back within 35.8 ps          read back within 37.0 ps
+=================================  ================================  ================================
+
+The function is release 1.1's: the RTL, the bench and its figures (hit latency at most 6 cycles, shootdown latency at most 5, no lookup or snoop shortfall, 48 imprecise shootdowns on the workload), coverage (100% of lines and branches) and mutants (29 of 30, and 18 of 20 in the control logic) are unchanged.
+
+Changes since release 1.1
+-------------------------
+
+Only the tree stage changed, by four settings, each justified by a line of run 24's breakdown of release 1.1's power and cells:
+
+* Each SRAM is clocked by a ``BUFx12`` of its own from the net two levels above its nearest leaf (``CLOCK_SRAM_LEVELS`` 2).
+  Clocked from a leaf, the SRAMs needed 2,493 hold buffers on their write data at release 1.1's tree stage, since their models hold every input 50 ps; clocked about 60 ps earlier, they need almost none, and every SRAM input had over 224 ps of setup slack at SS.
+  Run 26 made this change alone and signed off at 77.74 mW, 10,159.7 um2 and 2,752 hold buffers.
+* Clock-gate clusters of fewer than 8 registers are left uncut within 32 um (``CLOCK_GATE_MIN_SINKS`` 4, ``CLOCK_GATE_MERGE_SPAN`` 32), which gives 1,357 gates instead of 1,458.
+  Release 1.1 split 663 gates to fewer than 4 registers each, whose leaf-buffer share took 2.44 mW to gate registers whose clock pins take 0.05 mW.
+* The tree builder takes up to 8 clock gates on a leaf (``-macro_clustering_size 8``) instead of its 4, which halves the leaves of the gates' tree, and it puts in no dummy loads (``-dont_use_dummy_load``).
+  The tree has 482 buffers instead of 682, and sign-off's clock group fell from 10.28 to 8.17 mW.
+* Run 25 had made the last two changes with no span bound on the merged clusters, and one dependency row's gate then drove 6 registers over 157 um, at 258.8 ps of clock slew; the 32 um bound holds the worst clock-pin slew at 33.6 ps at TT.
+
+The targets of this release and how far each got:
+
+==========================  ===============  ===============  ==================================================
+Target                      Release 1.1      Release 1.2      Verdict
+==========================  ===============  ===============  ==================================================
+Power at TT, at most        78.01 mW         75.50 mW         met, by 0.002 mW (75.498 mW). Outside the macros
+75.5 mW                                                       it fell by 9.9% (25.15 to 22.66 mW), short of the
+                                                              10% that the target was set from.
+Hold buffers, at most       5,101            2,583            missed; the three attempts are below
+1,500
+Cell area, at most          10,390.1 um2     10,041.4 um2     missed; the three attempts are below
+9,870 um2
+Shift-mode setup at SS, at  +2.3 ps          +25.5 ps         met
+least release 1.1's
+==========================  ===============  ===============  ==================================================
+
+Attempts at the hold-buffer target, each from run 22's placement (runs 24 to 27):
+
+* Scan groups ordered by clock arrival, latest first, so that each hop between leaves launches late and captures early (run 24, trial 2): the scan-input buffers fell from 735 to 318 at the tree stage, but the scan wires grew by half and global route added 1,370 more slew buffers than it saved, so it was dropped.
+* SRAMs clocked two levels up (run 26): 5,101 to 2,752, signed off.
+* Fewer, merged clock gates and no dummy loads on top (runs 25 and 27): 2,767 (run 25, not signed off) and 2,583 (run 27).
+
+What limits it: 1,921 of run 27's 2,583 buffers were inserted at the tree stage, 496 at global route and 166 by the ECO.
+Of the 2,583, 1,099 end their chain on a scan input, 345 on a flop's data input and 18 on an SRAM input, and most of the rest on repair buffers and inverters ahead of flops, so the scan hops between leaves are now the main cause.
+The tree stage repairs hold to 10 ps on top of the SDC's 10 ps of uncertainty; run 24's correlation figure (the skew of a scan hop moves by at most 5.8 ps on 99% of hops from placement to sign-off) would allow a smaller margin there, which was not tried.
+
+Attempts at the area target:
+
+* Run 25 (merged gates with no span bound): 9,960.6 um2, but not signed off.
+* Run 26 (SRAMs two levels up): 10,159.7 um2.
+* Run 27 (release 1.2): 10,041.4 um2.
+
+What limits it: the changes reach only the tree stage and what follows it, while the 5,092 placement repair buffers (526.3 um2) are inserted before it; the 1,694 long-wire buffers of global route take 298.5 um2 and the 1,357 clock gates, all ``ICGx5``, 435.3 um2 (run 27's breakdown). Sizing the gates for their load went only as far as ``ICGx2`` for clusters of up to 4 registers, in run 25, which was not signed off; release 1.2 has none.
+
+Threshold voltage by slack was tried after the release settings were fixed: swapping SLVT logic cells with setup to spare back to LVT saved 0.196 mW on release 1.1's layout by sign-off's own inputs (run 24), and 0.188 mW in the ECO on run 26's routed database (run 28), where sign-off read setup at SS 25.4 ps lower in func mode and 9.4 ps lower in shift mode. It is in the flow but off (``ECO_VT_RECOVER_MARGIN`` 0).
+
+Thin margins
+------------
+
+============================  ==============  ========================================================
+Figure                        Run 27          Where it is thin
+============================  ==============  ========================================================
+Power at TT on the workload   75.498 mW       0.002 mW under this release's own target of 75.5 mW.
+                                              The activity comes from the bench's workload run, and
+                                              the SRAMs' power rests on their Liberty views and the
+                                              added per-macro figures.
+Hold at FF                    +8.9 ps         A fill stage's beat register to another. The ECO
+                                              repairs hold to 10 ps at its extraction, which reads
+                                              hold at FF up to 2.8 ps above sign-off (the Flow
+                                              notes, section The ECO).
+Insertion delay at SS         323.3 ps        26.7 ps under the 350 ps cap; global route's estimate
+                                              of the same sink moved by some 20 ps with the routes
+                                              alone (run 24, trials 10 and 12).
+============================  ==============  ========================================================
+
+Known limitations
+-----------------
+
+* Release 1.1's limitations stand (below), but for the hold buffers, dummy loads and power, which are now 2,583, none and 75.50 mW, of which the macros take 52.84 mW.
+
 Release 1.1
 ===========
 

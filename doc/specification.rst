@@ -605,7 +605,8 @@ Its insertion delay is at most 350 ps at the slow corner to every flop, clock ga
 The slew at every clock pin is held to the sign-off limit of 60 ps at the typical corner, which is why the data macros' clock pins sit at the channel mouths.
 Port registers are clocked near the mean clock arrival, because port budgets count from it.
 The flow splits each clock gate into one ICGx5 for each cluster of at most 16 registers within 24 um, placed with its cluster, and builds the tree on the clock ports' nets only, so each gate drives its cluster directly, as a leaf buffer would.
-The SRAM clock pins are then hung on the nearest free leaf of the register tree.
+A cluster of fewer than 8 registers is left uncut within 32 um, since a gate copy for a few registers costs more clock power than their longer wire, and the tree builder takes up to 8 gates on a leaf and puts in no dummy loads.
+Each SRAM clock pin is then driven by a buffer of its own from the net two levels above its nearest leaf of the register tree, so the SRAMs are clocked ahead of the registers that write them (at their latest 59.6 ps earlier at SS than from the leaf, run 26), which their 50 ps input hold time favours.
 The ``hclk`` tree reaches only the AHB-Lite slave and the ``hclk`` side of the synchronizers, near the east edge.
 
 Clock gates are instantiated through ``pwc_clock_gate`` on every tracker entry, the pipeline data registers, the fill stages and the AHB-Lite registers.
@@ -737,11 +738,11 @@ These points are open in the design as it stands.
   A line refilled into that way while an older invalidate waits counts as a miss and costs one extra read.
 * A rerun walk that waits for its fill re-issues a lookup, which normally misses, instead of reading the line again directly, so it takes one more slot.
 * With two slots a row, the workload sends 41 to 48 imprecise shootdowns (bench run test=workload), each of which drops all 64 set groups of the L2 TLB.
-* At the smallest legal depth the design is 60,784 synthesized cells (run 23 in the Runs record, the build of release 1.1) against the target of about 48,000.
-* Run 23 meets setup and hold at every corner, but by 2.3 ps only in shift mode at SS, on ``scan_en`` to clock gates' scan-enable pins, and by 6.9 ps of hold at FF, on the duplicate tag SRAM's write data.
-  Its closure rests on the routed-database ECO, which swaps 185 logic cells of the dependency unit's merge path and others to SLVT; run 19, the same layout up to detailed routing with an ECO that had no such swap, missed setup by 3.75 ps on one merge register.
+* At the smallest legal depth the design is 60,784 synthesized cells (run 27 in the Runs record, the build of release 1.2) against the target of about 48,000.
+* Run 27 meets setup and hold at every corner, with +25.5 ps in shift mode at SS and 8.9 ps of hold at FF, on a fill stage's beat registers.
+  Its closure rests on the routed-database ECO, which swaps 173 logic cells to SLVT; run 19, an earlier layout with an ECO that had no such swap, missed setup by 3.75 ps on one merge register.
   The ECO reads setup at SS 16 to 20 ps below sign-off, because it extracts with the seven-layer stack's rules file, so most of those swaps answer its reading and not the layout (the Flow notes, section The ECO).
-* The layout holds 5,101 hold buffers, 2,569 of them on the data SRAMs' write data, whose models hold every input 50 ps at each corner, and the clock tree 240 dummy loads and 1,458 clock gates, 663 of which drive fewer than 4 registers (run 24).
+* The layout holds 2,583 hold buffers, 1,099 of which end on scan inputs, and 1,357 clock gates (run 27); release 1.1 held 5,101, 2,569 of them on the data SRAMs' write data, before the SRAMs were clocked two levels up.
 
 Timing across levels
 ====================

@@ -84,6 +84,30 @@ reset X check         pass    no unknown control output, for each order of the r
 
 The floorplan check's placed utilization on the final database (85.0%) counted the filler cells then; since ``c146f10`` it leaves out filler, decap and tap cells.
 
+Results on run 27
+=================
+
+``make signoff`` ran every own check on run 27's final database and GDS, the build of release 1.2, and then the hand-off views and their check.
+
+====================  ======  ==================================================================================
+Check                 Result  Figure
+====================  ======  ==================================================================================
+floorplan             pass    core 260.7 x 173.9 um, starting utilization 50.8%, placed 55.4% (the macros and
+                              67,685 standard cells, 10,041.4 um2), 5 channels free of rows, every entry compare
+                              and fill stage cell in its pair's region, 16 chains of 731 or 732 flops
+clock tree            pass    insertion 323.3 ps at SS to ``u_array_pipe/reserve_row[185]`` in both modes, 259.1 ps
+                              at TT and 225.8 ps at FF, on sign-off's parasitics
+grid share            pass    M6 21.53%, M7 18.34% of track length, limit 25%
+SLVT share            pass    9,795 of 67,685 standard cells, 14.47%, limit 32%
+GDS layers            pass    4,684,516 shapes on M1 to M7, none on M8, M9, V7 or V8
+scan shift            pass    11,709 scan flops on 16 chains, each passing its pattern
+reset X check         pass    no unknown control output, for each order of the resets
+views                 pass    worst difference 35.8 ps at ``req_valid``'s setup at SS, FF clock-to-output below SS at
+                              320 of 320 outputs
+====================  ======  ==================================================================================
+
+Run 26, ``make signoff`` from a clean checkout of ``05858d6``, passed every own check too (insertion 331.4 ps at SS, placed 55.6%, SLVT 14.79%, views within 38.0 ps; its record).
+
 Results on run 23
 =================
 

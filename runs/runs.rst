@@ -33,6 +33,9 @@ Run  RTL            Stage reached   Cells synth.  Cells placed  WNS (ps)  TNS (p
 23   a6f57c1, 16    sign-off        60,784        71,046        +2.3      0         +6.9       0    0                 56.4%
 24   a6f57c1, 16    global route    60,784        none          +32.1     0         -2.6       n/a  0                 none
 25   a6f57c1, 16    sign-off        60,784        67,613        -9.9      -32.2     -0.5       0    0                 55.4%
+26   a6f57c1, 16    sign-off        60,784        68,389        +17.4     0         +8.2       0    0                 55.9%
+27   a6f57c1, 16    sign-off        60,784        67,685        +25.5     0         +8.9       0    0                 55.6%
+28   a6f57c1, 16    sign-off        60,784        68,378        +8.0      0         +8.3       0    0                 55.9%
 ===  =============  ==============  ============  ============  ========  ========  =========  ===  ================  ===========
 
 The RTL column gives the commit, or the working state of that time where none was made, and ``TRACKER_DEPTH``.
@@ -56,6 +59,9 @@ Run 22 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``49
 Run 23 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``c146f10``, the build of release 1.1, with SIGNOFF PASS and the figures of runs 21 and 22.
 Run 24 breaks run 22's power and cells down by cause and tries changes to the tree stage on run 22's placement; its row gives trial 6 at global route, after the repairs there, with setup at the route estimate (its record).
 Run 25 takes run 24's trial 6 through routing and sign-off, with SIGNOFF FAIL on clock-pin slew, the port-register spread, setup in shift mode and hold at SS (its record); its hold figure is at SS, where it is least, and its utilization is sign-off's.
-``signoff.csv`` holds the recorded figures of runs 21, 22 and 23, which are equal, written by their ``make signoff SIGNOFF_RECORD=--record`` (their records).
+Run 26 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``05858d6``, with the SRAMs clocked two levels up, and SIGNOFF PASS; its worst setup is in shift mode (+41.2 ps in func mode).
+Run 27 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``0eef79b``, the build of release 1.2, with SIGNOFF PASS; its worst setup is in shift mode (+39.2 ps in func mode).
+Run 28 takes run 26's routed database through the ECO with the threshold-voltage recovery on, and through sign-off, whose verdict is SIGNOFF FAIL on the record check alone, since its checkout's ``signoff.csv`` held release 1.1's figures (its record).
+``signoff.csv`` holds the recorded figures of run 27, written by its ``make signoff SIGNOFF_RECORD=--record``; runs 21, 22 and 23 wrote equal figures before it.
 It is generated, so do not edit it by hand.
 The records of the runs that decided something are in this folder.

@@ -6,12 +6,12 @@ A miss reads the 128-byte group from the coherent fabric.
 Snoops of stores to the table invalidate the cached group, rerun the walks that used it and send the L2 TLB a shootdown mask from the line's dependency bits.
 The block is one flat level, `pwc`, in SystemVerilog, built with OpenROAD-flow-scripts on ASAP7 with the metal stack cut to M1 to M7, at 850 MHz, with 11 SRAM macros.
 
-![Final layout of run 23, release 1.1](runs/images/run23_final.png)
+![Final layout of run 27, release 1.2](runs/images/run27_final.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the signed-off block.
-It is commit `c146f10`, built by run 23 (`runs/run23.rst`): `make signoff SIGNOFF_RECORD=--record` from a clean checkout of that commit, with an empty build folder, on 8 threads.
+Release 1.2 is the signed-off block.
+It is commit `0eef79b`, built by run 27 (`runs/run27.rst`): `make signoff SIGNOFF_RECORD=--record` from a clean checkout of that commit, with an empty build folder, on 7 threads.
 On that build the sign-off command printed:
 
     SIGNOFF PASS pwc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
@@ -21,55 +21,62 @@ and `signoff run signoff/pwc.toml --release` printed:
     SIGNOFF PASS pwc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Every own check and the hand-off views' read-back check passed, and `make signoff` ended with status 0.
-`make signoff` took 163 min 11 s and the `--release` run 20 min 50 s, on 8 threads each, while trials on 3 and 4 threads shared the machine.
-The record check of the `--release` run passed against `runs/signoff.csv`, so no figure moved from runs 21 and 22; the lock check had nothing to compare in the build's checkout, and `signoff lock` passes on this repository.
-The commit after `c146f10` on main that records release 1.1 changes only records and documents, which no flow stage or check reads.
+`make signoff` took 160 min 14 s on 7 threads and the `--release` run 20 min 44 s on 8 threads; runs 26 and 28 shared the machine until about the ECO.
+The record check of the `--release` run passed against `runs/signoff.csv`, which run 27's `--record` wrote.
+The lock check had nothing to compare in the build's checkout, and `signoff lock` passes on this repository.
 The release notes are in `doc/release_notes.rst`.
 
-Main has moved on from release 1.1 by tree-stage options for clock power and SRAM hold (runs 24 and 25 in `runs/`), now on: each SRAM is clocked by a buffer of its own from the net two levels above its leaf (`CLOCK_SRAM_LEVELS` 2), clock-gate clusters of fewer than 8 registers are left uncut within 32 um (`CLOCK_GATE_MIN_SINKS` 4, `CLOCK_GATE_MERGE_SPAN` 32), and the tree takes up to 8 gates on a leaf and no dummy loads. On run 22's placement they gave 1,357 clock gates instead of 1,458, 482 tree buffers instead of 682 and 2,417 hold buffers at global route instead of 4,917 (run 24, trial 10). Main's layout has not been signed off with them yet.
-Set on with no span bound on the merged clusters, in run 25, they took the power at TT to 74.62 mW and the hold buffers to 2,767, but failed sign-off on clock-pin slew (258.8 ps).
+Release 1.2 changes only the tree stage from release 1.1: each SRAM is clocked by a buffer of its own from the net two levels above its leaf, clock-gate clusters of fewer than 8 registers are left uncut within 32 um, and the tree takes up to 8 gates on a leaf and no dummy loads.
+Against release 1.1 (run 23) it signs off at 75.50 mW instead of 78.01 (the clock group 8.17 mW instead of 10.28), 10,041.4 um2 of standard cells instead of 10,390.1, 2,583 hold buffers instead of 5,101, and 482 tree buffers, no dummy load and 1,357 clock gates instead of 682, 240 and 1,458, with setup in shift mode at SS at +25.5 ps instead of +2.3.
+Of its own targets, power (at most 75.5 mW) is met by 0.002 mW, and the hold buffers (at most 1,500) and the cell area (at most 9,870 um2) are not; the release notes give the attempts and what limits each.
+
+Main after `0eef79b` holds records, documents and the ECO's swap of SLVT cells back to LVT by slack, which is off (`ECO_VT_RECOVER_MARGIN` 0; run 28 in `runs/`); with it off the ECO skips that step and runs the steps that it ran in run 27, which was not rebuilt to show it.
+
+Release 1.1 is commit `c146f10`, built by run 23 (`runs/run23.rst`), with SIGNOFF PASS from `make signoff` and from the `--release` run on that build.
 
 ## Targets and results
 
-The figures are those of run 23, the build of release 1.1 (`runs/run23.rst`), unless the Source column says otherwise.
-Runs 21 and 22 gave the same figures, figure for figure.
+The figures are those of run 27, the build of release 1.2 (`runs/run27.rst`), unless the Source column says otherwise.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 after routing | +31.8 ps (func), +2.3 ps (shift); TT +126.0 and +95.2, FF +147.4 and +143.0 | run 23, sign-off |
-| Hold at every corner | >= 0 | +25.1 / +17.6 / +6.9 ps at SS / TT / FF, both modes | run 23, sign-off |
-| Insertion delay at SS | at most 350 ps to every flop, gate and macro | 320.9 ps (256.5 at TT, 222.7 at FF) | run 23, own check |
-| Clock-pin slew at TT | at most 60 ps | within, worst 37.07 ps | run 23, sign-off |
-| Port registers about their mean arrival | within 58.8 ps at every corner | within, at every corner (30.9 ps at SS; 35.1 ps by the clock report's set) | run 23, sign-off |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | within at every corner, worst slew 313.0 ps (FF) against 320 | run 23, sign-off |
-| Constraints | every bound within one period | within | run 23, sign-off |
+| Setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 after routing | +39.2 ps (func), +25.5 ps (shift); TT +126.1 and +106.8, FF +147.3 and +148.3 | run 27, sign-off |
+| Hold at every corner | >= 0 | +28.7 / +17.4 / +8.9 ps at SS / TT / FF, both modes | run 27, sign-off |
+| Insertion delay at SS | at most 350 ps to every flop, gate and macro | 323.3 ps (259.1 at TT, 225.8 at FF) | run 27, own check |
+| Clock-pin slew at TT | at most 60 ps | within, worst 33.58 ps | run 27, sign-off |
+| Port registers about their mean arrival | within 58.8 ps at every corner | within, at every corner (32.2 ps at SS) | run 27, sign-off |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | within at every corner, worst slew 282.0 ps (SS) against 320 | run 27, sign-off |
+| Constraints | every bound within one period | within | run 27, sign-off |
 | Primary hit latency | at most 8 cycles | 6 | bench run test=workload |
 | Snoop to shootdown | at most 6 cycles | 5 | bench run test=workload |
 | Lookup and snoop shortfall | 0 | 0 and 0 | bench run test=workload |
-| Coverage of lines and branches | at least 90% | 100% and 100%, two arms left out with their reasons | run 23, sign-off |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors argued equivalent in `runs/mutants.rst` | run 23, sign-off |
-| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | 60,784 at TRACKER_DEPTH 16, the smallest legal depth | run 23, sign-off |
-| Outline | die at most 47,210 um2 | 264.9 x 178.2 um, 47,209.5 um2; core 260.7 x 173.9 um | run 23, sign-off |
-| Utilization | 50% at the start, 1.5:1 | 50.8% at the start, 56.4% placed (56.1% without the tap cells) | run 23, sign-off and own check |
-| SLVT share | at most 32% | 14.24% | run 23, own check |
-| Grid share of M6 and M7 tracks | at most 25% each | 21.53% and 18.34% | run 23, own check |
-| Routing on M1 to M7 | no violation, no shape above M7 | 0 router violations, 0 opens and shorts, no net above M7 | run 23, sign-off |
-| DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 23, sign-off |
-| Static IR drop | at most 3% a rail | VDD 2.17%, VSS 2.16% at 78.01 mW (TT, workload) | run 23, sign-off |
-| Scan | 16 chains | 16 chains of 731 or 732 flops, a port buffer on every scan port | run 23, own check |
+| Coverage of lines and branches | at least 90% | 100% and 100%, two arms left out with their reasons | run 27, sign-off |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors argued equivalent in `runs/mutants.rst` | run 27, sign-off |
+| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | 60,784 at TRACKER_DEPTH 16, the smallest legal depth | run 27, sign-off |
+| Outline | die at most 47,210 um2 | 264.9 x 178.2 um, 47,209.5 um2; core 260.7 x 173.9 um | run 27, sign-off |
+| Utilization | 50% at the start, 1.5:1 | 50.8% at the start, 55.6% placed (55.4% without the tap cells) | run 27, sign-off and own check |
+| SLVT share | at most 32% | 14.47% | run 27, own check |
+| Grid share of M6 and M7 tracks | at most 25% each | 21.53% and 18.34% | run 27, own check |
+| Routing on M1 to M7 | no violation, no shape above M7 | 0 router violations, 0 opens and shorts, no net above M7 | run 27, sign-off |
+| DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 27, sign-off |
+| Static IR drop | at most 3% a rail | VDD 2.52%, VSS 2.08% at 75.50 mW (TT, workload) | run 27, sign-off |
+| Scan | 16 chains | 16 chains of 731 or 732 flops, a port buffer on every scan port | run 27, own check |
 | Hand-off views read back | pins, directions and timing within 50 ps of the block | within, worst 37.0 ps at `req_valid`'s setup at SS | run 23, view check |
 
 ## What is closed and what is open
 
-The block is **signed off** by release 1.1 (above): 27 sign-off checks pass, and lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge in `make signoff SIGNOFF_RECORD=--record`; every own check and the hand-off views' check pass.
-The pending list is empty, and `runs/signoff.csv` holds run 23's recorded figures, which equal those of runs 21 and 22.
+The block is **signed off** by release 1.2 (above): 27 sign-off checks pass, and lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge in `make signoff SIGNOFF_RECORD=--record`; every own check and the hand-off views' check pass.
+The pending list is empty, and `runs/signoff.csv` holds run 27's recorded figures.
 
-Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with the changes since listed with their reasons in the Specification, section RTL freeze), the self-checking bench with twelve runs, coverage and mutants in CI, the seven-layer stack script, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths, clock gates split into local clusters on the clock ports' tree of SLVT buffers, and the ECO on the routed database (SLVT twins on failing setup paths, slew, hold), setup and hold in both modes at every corner, the insertion delay, the clock-pin slew, the port-register spread, slew, capacitance and fanout, the constraints' bounds, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`) and the flow notes (`doc/flow.rst`).
+Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with the changes since listed with their reasons in the Specification, section RTL freeze), the self-checking bench with twelve runs, coverage and mutants in CI, the seven-layer stack script, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths, clock gates split into local clusters on the clock ports' tree of SLVT buffers, with small clusters merged within 32 um and the SRAMs clocked two levels up, and the ECO on the routed database (SLVT twins on failing setup paths, slew, hold), setup and hold in both modes at every corner, the insertion delay, the clock-pin slew, the port-register spread, slew, capacitance and fanout, the constraints' bounds, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`) and the flow notes (`doc/flow.rst`).
 
 Thin, though met:
 
-- setup in shift mode at SS passes by 2.3 ps only, on `scan_en` to clock gates' scan-enable pins, where the ECO's swap to SLVT finds no cell left to swap;
-- hold at FF passes by 6.9 ps, on write data of the duplicate tag SRAM.
+- hold at FF passes by 8.9 ps, on a fill stage's beat registers;
+- the power at TT, 75.498 mW, is 0.002 mW under release 1.2's own target of 75.5 mW;
+- the insertion delay at SS, 323.3 ps, is 26.7 ps under the 350 ps cap, and global route's estimate of the latest sink moves by some 20 ps with the routes alone (run 24, trials 10 and 12).
+
+Open, as release 1.2's own targets: the hold buffers (2,583 against 1,500) and the cell area (10,041.4 um2 against 9,870), each after three attempts that the release notes list.
 
 The known limitations of the design are in the Specification, section Known limitations.
 
@@ -114,6 +121,6 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 | `make eco` | the ECO on the routed database alone: logic cells of failing setup paths swapped to their SLVT twins, slew, capacitance and hold repair; `make route` runs it after detailed routing |
 
 Build output goes to `build/`, which is not committed.
-The flow and sign-off run at a fixed thread count (8), so that runs repeat.
-Run 23's flow stages took about 124 minutes on 8 threads (global routing 33, detailed routing 41 and the ECO 27), its sign-off run about 20 and the own checks and views about 19, while trials on 3 and 4 threads shared the machine; the whole `make signoff` took 163 minutes.
+The flow and sign-off run at a fixed thread count (8, set by `FLOW_THREADS` and `SIGNOFF_THREADS`), so that runs repeat; the tree stage and the figures of global route did not change between 3, 7 and 8 threads (runs 24 and 27).
+Run 27's flow stages took about 120 minutes on 7 threads (global routing 30, detailed routing 43 and the ECO 25), its sign-off run about 22 and the own checks and views about 18; the whole `make signoff` took 160 minutes.
 `make -n signoff` prints the commands of the flow's remaining stages, the sign-off command, the own checks and the views, and runs none of them.
