@@ -128,6 +128,7 @@ The ECO
 =======
 
 The ECO runs on the detailed-routed database, before the filler cells.
+With ``ECO_VT_RECOVER_MARGIN`` above 0 it also swaps SLVT logic cells whose pins all have that much setup slack back to LVT, right after its swap of failing paths to SLVT; release 1.2 leaves it at 0, since run 28 lost 25.4 ps of setup at SS for 0.188 mW with it at 60 ps.
 It extracts the routed wires in a session of its own and times both corners with them.
 It swaps the logic cells of paths that miss setup to their SLVT twins, which have the same outline and pins, so no cell moves and no wire changes.
 It then repairs slew and capacitance, buffers halfway any net that the repair leaves over the slew limit, repairs hold, and routes the changed nets again.

@@ -4,8 +4,9 @@ Run 25: the power trials taken to sign-off, FAIL
 
 Run 25 takes trial 6 of run 24 through detailed routing, the ECO, the final report and a whole sign-off run, on 4 threads for the flow and 8 for sign-off.
 Trial 6 starts from run 22's placement and changes the tree stage only: each SRAM is clocked by a buffer of its own from the net two levels above its leaf, a clock gate cluster of fewer than 8 registers is not cut for its span, clusters of up to 4 registers get an ``ICGx2``, and the tree builder puts up to 8 gates on a leaf and inserts no dummy loads.
-The flow of trial 6 is kept on main behind settings that default to release 1.1's flow (``CLOCK_SRAM_LEVELS`` 2, ``CLOCK_GATE_MIN_SINKS`` 4, ``CLOCK_GATE_MERGE_SPAN`` above the die's size, ``CLOCK_GATE_SMALL_SINKS`` 4 and ``-dont_use_dummy_load -macro_clustering_size 8`` in ``CTS_ARGS`` give trial 6).
+When run 25 was made, the flow of trial 6 was kept on main behind settings that defaulted to release 1.1's flow (``CLOCK_SRAM_LEVELS`` 2, ``CLOCK_GATE_MIN_SINKS`` 4, ``CLOCK_GATE_MERGE_SPAN`` above the die's size, ``CLOCK_GATE_SMALL_SINKS`` 4 and ``-dont_use_dummy_load -macro_clustering_size 8`` in ``CTS_ARGS`` give trial 6).
 With the defaults, the tree stage on run 22's placement wrote run 22's database byte for byte (sha1 ``232da35dbccd``), on 4 threads.
+Release 1.2 (run 27) sets ``CLOCK_SRAM_LEVELS`` 2, ``CLOCK_GATE_MIN_SINKS`` 4, ``CLOCK_GATE_MERGE_SPAN`` 32, no ``ICGx2`` and the same ``CTS_ARGS``; run 27 took the first of the fixes below and run 26 the second, and the third was not made.
 
 The verdict is **SIGNOFF FAIL**::
 

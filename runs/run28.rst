@@ -42,6 +42,10 @@ Cells placed, area                          68,378,           68,389,
 SLVT share                                  not read          14.79%
 ==========================================  ================  ================
 
+Run 28's tree is run 26's (693 buffers, 240 dummy loads, 1,458 clock gates), and sign-off read its clock-pin slew at 34.6 ps at TT and its port-register spread at 36.8 ps at SS, as on run 26; the clock report and the project's own checks were not run on it.
+Its layout holds 2,735 hold buffers (run 26: 2,752), and the IR drop reads 2.32% on VDD and 2.14% on VSS.
+Sign-off's power groups: macros 52.83 mW, clock 10.44, combinational 8.53, sequential 5.76, as run 26's but for the combinational group; the breakdown by cause was not made for this run, and its layout differs from run 26's only in the ECO's cells and the masters of the swapped cells, so no picture of its own is kept.
+
 Run 28's worst setup path in func mode runs from ``rd_ready`` to ``u_tracker/rerun_flag[4]``, and in shift mode from ``scan_en`` to ``u_array_pipe_u_l4_gate_u_cell_split_1``'s scan-enable pin.
 
 Diagnosis
