@@ -121,6 +121,6 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 | `make eco` | the ECO on the routed database alone: logic cells of failing setup paths swapped to their SLVT twins, slew, capacitance and hold repair; `make route` runs it after detailed routing |
 
 Build output goes to `build/`, which is not committed.
-The flow and sign-off run at a fixed thread count (8, set by `FLOW_THREADS` and `SIGNOFF_THREADS`), so that runs repeat; the tree stage and the figures of global route did not change between 3, 7 and 8 threads (runs 24 and 27).
+The flow and sign-off run at a fixed thread count (8, set by `FLOW_THREADS` and `SIGNOFF_THREADS`), so that runs repeat; where runs compared thread counts, the tree stage's database did not change between 4 and 8 threads (run 24) nor between 3 and 7, and global route's figures did not change between 3 and 7 (run 27).
 Run 27's flow stages took about 120 minutes on 7 threads (global routing 30, detailed routing 43 and the ECO 25), its sign-off run about 22 and the own checks and views about 18; the whole `make signoff` took 160 minutes.
 `make -n signoff` prints the commands of the flow's remaining stages, the sign-off command, the own checks and the views, and runs none of them.
