@@ -97,7 +97,7 @@ Attempts at the hold-buffer target, each from run 22's placement (runs 24 to 27)
 
 What limits it: 1,921 of run 27's 2,583 buffers were inserted at the tree stage, 496 at global route and 166 by the ECO.
 Of the 2,583, 1,099 end their chain on a scan input, 345 on a flop's data input and 18 on an SRAM input, and most of the rest on repair buffers and inverters ahead of flops, so the scan hops between leaves are now the main cause.
-The tree stage repairs hold to 10 ps on top of the SDC's 10 ps of uncertainty; run 24's correlation figure (the skew of a scan hop moves by at most 5.8 ps on 99% of hops from placement to sign-off) would allow a smaller margin there, which was not tried.
+The tree stage repairs hold to 10 ps on top of the SDC's 10 ps of uncertainty; run 24's correlation figure (the skew of a scan hop moves by at most 5.8 ps on 99% of hops from placement to sign-off) allows a smaller margin there, and run 24's trial 13, at 6 ps, ended global route with 2,009 instead of 2,417, since global route's own 10 ps repair put back 266 of the 674 saved; it was not routed or signed off, and at run 27's ECO count it would still hold some 2,180.
 
 Attempts at the area target:
 

@@ -199,3 +199,29 @@ At SS, with sign-off's func-mode constraints and ``scan_en`` timed to shift mode
 
 So threshold voltage by slack is safe on this layout but worth about 0.2 mW, as the breakdown above foretold (the SLVT cells leak 0.18 mW in all).
 The swap was read in these sessions only and was not written to any database, and the flow does not make it.
+
+Trial 13: a smaller hold margin at the tree stage
+=================================================
+
+Trial 13 is release 1.2's flow (trial 10's settings) with the tree stage's hold margin at 6 ps instead of 10 (``HOLD_SLACK_MARGIN``), from run 22's placement to global route on 4 threads; global route and the ECO keep their 10 ps.
+The correlation figure above (a scan hop's skew moves by at most 5.8 ps on 99% of hops from placement parasitics to sign-off's) is what the smaller margin rests on.
+
+==========================================  ==============  ==============
+Figure at global route                      Trial 10        Trial 13
+==========================================  ==============  ==============
+Hold buffers after the tree stage           1,921           1,247
+Of which end on scan inputs, flop data      803, 343        412, 276
+Hold buffers after global route             2,417           2,009
+Of which end on scan inputs, flop data      1,050, 344      858, 285
+Setup WNS after repair (40 ps margin)       +22.7 ps        +32.6 ps
+Hold WNS after repair                       -7.2 ps         +4.8 ps
+Shift mode, ``scan_en`` at SS               +44.5 ps        +50.4 ps
+Latest sink at SS                           354.9 ps        344.1 ps
+Clock-pin slew at TT                        36.5 ps         36.0 ps
+Port-register spread at SS                  35.6 ps         35.6 ps
+Wire length                                 1,190,729 um    1,187,925 um
+==========================================  ==============  ==============
+
+The tree stage inserted 674 fewer hold buffers, and global route's repair, at its 10 ps margin on global route's estimate, put back 266 of them, so trial 13 ends global route with 408 fewer.
+By run 27's ECO (166 added), that would leave some 2,180 in the layout, still over the 1,500 of release 1.2's target.
+Trial 13 was not routed or signed off, so its hold at sign-off is not known.
