@@ -41,6 +41,7 @@ module pwc_dep (
 
   // Pending groups of each row
   localparam int DEP_ROW_SLOTS = 2;
+  localparam int DEP_SPARE_SLOTS = 2;
   localparam int ROWS = 256;
 
   logic [DEP_ROW_SLOTS-1:0] slot_valid [ROWS];
@@ -63,56 +64,82 @@ module pwc_dep (
   assign sd_request = s2_hit | evict_valid;
   assign sd_request_row = s2_hit ? {s2_set, s2_way} : clear_row;
 
-  // Drain candidate, the next pending row in turn
-  logic [7:0]  drain_turn;
-  logic [15:0] block_pending;
-  logic [15:0] block_ahead;
-  logic [15:0] turn_rows;
-  logic [3:0]  next_block;
-  logic        next_block_valid;
-  logic [15:0] next_rows;
-  logic [3:0]  next_row;
-  logic        candidate_valid;
-  logic [7:0]  candidate_row;
+  // Drain candidates, full rows first
+  // A full row is taken out of turn, since its next new group needs a spare slot. After
+  // DRAIN_SKIP_LIMIT drains out of turn the next one goes to the row in turn, so no pending
+  // row waits more than DRAIN_WAIT_BOUND drain starts.
+  localparam int DRAIN_SKIP_LIMIT = 3;
+  localparam int DRAIN_WAIT_BOUND = 257 * (DRAIN_SKIP_LIMIT + 1);
+
+  logic [ROWS-1:0] row_full;
 
   always_comb begin
-    for (int position = 0; position < 16; position++) begin
-      turn_rows[position] = 4'(position) >= drain_turn[3:0];
-    end
-    for (int block = 0; block < 16; block++) begin
-      block_pending[block] = |row_pending[16*block +: 16];
-      block_ahead[block] = 1'b0;
-      if (4'(block) > drain_turn[7:4]) begin
-        block_ahead[block] = block_pending[block];
-      end
-      if (4'(block) == drain_turn[7:4]) begin
-        block_ahead[block] = |(row_pending[16*block +: 16] & turn_rows);
-      end
-    end
-    next_block = '0;
-    next_block_valid = 1'b0;
-    for (int block = 15; block >= 0; block--) begin
-      if (block_pending[block]) begin
-        next_block = 4'(block);
-        next_block_valid = 1'b1;
-      end
-    end
-    for (int block = 15; block >= 0; block--) begin
-      if (block_ahead[block]) begin
-        next_block = 4'(block);
-      end
-    end
-    next_rows = row_pending[16*next_block +: 16];
-    if (next_block == drain_turn[7:4] && |(next_rows & turn_rows)) begin
-      next_rows = next_rows & turn_rows;
-    end
-    next_row = '0;
-    for (int position = 15; position >= 0; position--) begin
-      if (next_rows[position]) begin
-        next_row = 4'(position);
-      end
+    for (int row = 0; row < ROWS; row++) begin
+      row_full[row] = &slot_valid[row];
     end
   end
+
+  // Find the first row of a set at or after the turn, in two levels of 16
+  function automatic logic [8:0] first_row(input logic [ROWS-1:0] rows, input logic [7:0] turn);
+    logic [15:0] block_rows;
+    logic [15:0] block_ahead;
+    logic [15:0] turn_rows;
+    logic [3:0]  block;
+    logic        found;
+    logic [15:0] chosen_rows;
+    logic [3:0]  position;
+
+    for (int index = 0; index < 16; index++) begin
+      turn_rows[index] = 4'(index) >= turn[3:0];
+    end
+    for (int index = 0; index < 16; index++) begin
+      block_rows[index] = |rows[16*index +: 16];
+      block_ahead[index] = 1'b0;
+      if (4'(index) > turn[7:4]) begin
+        block_ahead[index] = block_rows[index];
+      end
+      if (4'(index) == turn[7:4]) begin
+        block_ahead[index] = |(rows[16*index +: 16] & turn_rows);
+      end
+    end
+    block = '0;
+    found = 1'b0;
+    for (int index = 15; index >= 0; index--) begin
+      if (block_rows[index]) begin
+        block = 4'(index);
+        found = 1'b1;
+      end
+    end
+    for (int index = 15; index >= 0; index--) begin
+      if (block_ahead[index]) begin
+        block = 4'(index);
+      end
+    end
+    chosen_rows = rows[16*block +: 16];
+    if (block == turn[7:4] && |(chosen_rows & turn_rows)) begin
+      chosen_rows = chosen_rows & turn_rows;
+    end
+    position = '0;
+    for (int index = 15; index >= 0; index--) begin
+      if (chosen_rows[index]) begin
+        position = 4'(index);
+      end
+    end
+    return {found, block, position};
+  endfunction
+
+  logic [7:0] drain_turn;
+  logic [1:0] drain_skips;
+  logic [8:0] turn_choice;
+  logic [8:0] full_choice;
+  logic       take_full;
+  logic       candidate_valid;
+  logic [7:0] candidate_row;
+  logic       candidate_in_turn;
+
+  assign turn_choice = first_row(row_pending, drain_turn);
+  assign full_choice = first_row(row_full, drain_turn);
+  assign take_full = full_choice[8] & (drain_skips != 2'(DRAIN_SKIP_LIMIT)) & (full_choice[7:0] != turn_choice[7:0]);
 
   // Drain state
   logic        drain_start;
@@ -121,13 +148,14 @@ module pwc_dep (
   logic [DEP_ROW_SLOTS-1:0] drain_slot_valid;
   logic [5:0]  drain_slot_group [DEP_ROW_SLOTS];
   logic [63:0] drain_merge;
+  logic [63:0] drain_spare_bits;
   logic        drain_pending;
   logic [63:0] drain_data;
   logic [63:0] drain_value;
   logic        clear_pending;
   logic [7:0]  clear_pending_row;
 
-  assign drain_value = dep_rdata | drain_merge;
+  assign drain_value = dep_rdata | drain_merge | drain_spare_bits;
   assign drain_start = candidate_valid & row_pending[candidate_row] & ~sd_request & ~clear_pending & ~clear_valid & ~drain_read & ~drain_pending & ~flush_clear;
 
   // Merge of the pending groups of one row
@@ -171,6 +199,8 @@ module pwc_dep (
   logic        s3_imprecise;
   logic        s3_cleared;
   logic [63:0] s3_drain_bits;
+  logic [DEP_SPARE_SLOTS-1:0] s3_spare_valid;
+  logic [5:0]  s3_spare_group [DEP_SPARE_SLOTS];
   logic        s4_valid;
   logic [7:0]  s4_row;
   logic [63:0] s4_mask;
@@ -292,8 +322,79 @@ module pwc_dep (
     end
   end
 
-  assign push_insert = l6_found & ~push_covered & ~l6_imprecise & ~push_duplicate & push_free & ~flush_clear;
-  assign push_overflow = l6_found & ~push_covered & ~l6_imprecise & ~push_duplicate & ~push_free & ~flush_clear;
+  // Spare slots, shared by all rows
+  // A new group for a full row waits in a spare slot instead of flagging the row. The drain
+  // takes its row's spare slots at its read, one edge after the row's own slots, so a group
+  // that reaches the row at the drain's start is kept too. Every spare slot's row is full
+  // or in that read (assertion below).
+  logic [DEP_SPARE_SLOTS-1:0] spare_valid;
+  logic [7:0]                 spare_row [DEP_SPARE_SLOTS];
+  logic [5:0]                 spare_group [DEP_SPARE_SLOTS];
+  logic                       spare_duplicate;
+  logic                       spare_free;
+  logic [DEP_SPARE_SLOTS-1:0] spare_slot;
+  logic                       spare_insert;
+  logic [DEP_SPARE_SLOTS-1:0] spare_read_hit;
+  logic [DEP_SPARE_SLOTS-1:0] spare_drain_hit;
+  logic [DEP_SPARE_SLOTS-1:0] spare_clear_hit;
+  logic                       push_new;
+
+  always_comb begin
+    spare_duplicate = 1'b0;
+    spare_free = 1'b0;
+    spare_slot = '0;
+    for (int spare = DEP_SPARE_SLOTS - 1; spare >= 0; spare--) begin
+      if (spare_valid[spare] && spare_row[spare] == l6_row && spare_group[spare] == l6_l2_group) begin
+        spare_duplicate = 1'b1;
+      end
+      if (!spare_valid[spare]) begin
+        spare_free = 1'b1;
+        spare_slot = '0;
+        spare_slot[spare] = 1'b1;
+      end
+    end
+  end
+
+  assign push_new = l6_found & ~push_covered & ~l6_imprecise & ~push_duplicate & ~flush_clear;
+  assign push_insert = push_new & push_free;
+  assign spare_insert = push_new & ~push_free & ~spare_duplicate & spare_free;
+  assign push_overflow = push_new & ~push_free & ~spare_duplicate & ~spare_free;
+
+  // Take the spare slots of the row that a shootdown reads, a drain reads or a fill clears
+  always_comb begin
+    for (int spare = 0; spare < DEP_SPARE_SLOTS; spare++) begin
+      spare_read_hit[spare] = spare_valid[spare] &
+                              (s2_hit ? spare_row[spare] == {s2_set, s2_way} : evict_valid & spare_row[spare] == clear_row);
+      spare_drain_hit[spare] = spare_valid[spare] & drain_read & (spare_row[spare] == drain_row);
+      spare_clear_hit[spare] = spare_valid[spare] & clear_valid & (spare_row[spare] == clear_row);
+    end
+  end
+
+  always_comb begin
+    drain_spare_bits = '0;
+    for (int spare = 0; spare < DEP_SPARE_SLOTS; spare++) begin
+      if (spare_drain_hit[spare]) begin
+        drain_spare_bits[spare_group[spare]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || flush_clear) begin
+      spare_valid <= '0;
+    end else begin
+      spare_valid <= (spare_valid & ~(spare_read_hit | spare_drain_hit | spare_clear_hit)) | (spare_insert ? spare_slot : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int spare = 0; spare < DEP_SPARE_SLOTS; spare++) begin
+      if (spare_insert && spare_slot[spare]) begin
+        spare_row[spare] <= l6_row;
+        spare_group[spare] <= l6_l2_group;
+      end
+    end
+  end
 
   // Pending slots
   always_ff @(posedge clk) begin
@@ -354,12 +455,19 @@ module pwc_dep (
     if (!rst_sync_n || flush_clear) begin
       candidate_valid <= 1'b0;
       candidate_row <= '0;
+      candidate_in_turn <= 1'b1;
       drain_turn <= '0;
+      drain_skips <= '0;
     end else begin
-      candidate_valid <= next_block_valid & ~drain_start;
-      candidate_row <= {next_block, next_row};
-      if (drain_start) begin
+      candidate_valid <= turn_choice[8] & ~drain_start;
+      candidate_row <= take_full ? full_choice[7:0] : turn_choice[7:0];
+      candidate_in_turn <= ~take_full;
+      if (drain_start && candidate_in_turn) begin
         drain_turn <= candidate_row + 8'd1;
+        drain_skips <= '0;
+      end
+      if (drain_start && !candidate_in_turn) begin
+        drain_skips <= drain_skips + 2'd1;
       end
     end
   end
@@ -485,6 +593,10 @@ module pwc_dep (
       s3_imprecise <= 1'b0;
       s3_cleared <= 1'b0;
       s3_drain_bits <= '0;
+      s3_spare_valid <= '0;
+      for (int spare = 0; spare < DEP_SPARE_SLOTS; spare++) begin
+        s3_spare_group[spare] <= '0;
+      end
     end else begin
       s3_valid <= sd_request;
       s3_row <= sd_request_row;
@@ -496,6 +608,10 @@ module pwc_dep (
       s3_l6_group <= l6_l2_group;
       s3_imprecise <= imprecise[sd_request_row];
       s3_cleared <= (clear_pending & (clear_pending_row == sd_request_row)) | spent[sd_request_row];
+      s3_spare_valid <= spare_read_hit;
+      for (int spare = 0; spare < DEP_SPARE_SLOTS; spare++) begin
+        s3_spare_group[spare] <= spare_group[spare];
+      end
       s3_drain_bits <= '0;
       if (drain_read_cancel) begin
         s3_drain_bits <= drain_value;
@@ -512,6 +628,11 @@ module pwc_dep (
     for (int slot = 0; slot < DEP_ROW_SLOTS; slot++) begin
       if (s3_slot_valid[slot]) begin
         s3_merge[s3_slot_group[slot]] = 1'b1;
+      end
+    end
+    for (int spare = 0; spare < DEP_SPARE_SLOTS; spare++) begin
+      if (s3_spare_valid[spare]) begin
+        s3_merge[s3_spare_group[spare]] = 1'b1;
       end
     end
     if (s3_l6_hit) begin
@@ -577,11 +698,33 @@ module pwc_dep (
     end
   end
 
-  // Shootdown reads never meet, and a live L5 response's row is the row that the L6 groups are read for
+  // Count the drain starts that each pending row has waited, for the assertion below
+  // Synthesis drops these counters, since only the assertion reads them.
+  logic [10:0] row_wait [ROWS];
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < ROWS; row++) begin
+      if (!rst_sync_n || flush_clear || !row_pending[row] || (merge_remove && merge_row == 8'(row)) ||
+          (clear_valid && clear_row == 8'(row))) begin
+        row_wait[row] <= '0;
+      end else if (drain_start) begin
+        row_wait[row] <= row_wait[row] + 11'd1;
+      end
+    end
+  end
+
+  // Shootdown reads never meet, a live L5 response's row is the row that the L6 groups are read for,
+  // and no row waits more than DRAIN_WAIT_BOUND drain starts
   always_ff @(posedge clk) begin
     if (rst_sync_n) begin
       assert (!(s2_hit && evict_valid));
       assert (!l5_live || l5_read_row == l5_row);
+      for (int row = 0; row < ROWS; row++) begin
+        assert (row_wait[row] < 11'(DRAIN_WAIT_BOUND));
+      end
+      for (int spare = 0; spare < DEP_SPARE_SLOTS; spare++) begin
+        assert (!spare_valid[spare] || row_full[spare_row[spare]] || (drain_read && drain_row == spare_row[spare]));
+      end
     end
   end
 
