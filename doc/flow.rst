@@ -151,10 +151,15 @@ On run 22's final database the ECO's extraction reads setup at SS -10.5 ps and h
 Two ingredients explain the whole difference, found by timing four paths with one ingredient of the ECO's session exchanged for sign-off's at a time.
 
 * The extraction rules.
-  The ECO extracts with the rules file of the seven-layer stack, from which ``flow/stack.py`` drops the tables above M7.
-  Sign-off extracts with the kit's file.
-  On the same database the stack's file reads 209.7 pF of wire capacitance, the kit's 198.6 pF (grounded 83.6 against 70.7 pF, coupling 126.2 against 128.0 pF), more on every layer and most on M3 (10.6%).
-  Why the dropped tables raise the capacitance of M1 to M7 wires was not found, since both files edited to the other's layer count crash the extractor.
+  The ECO extracts with the rules file of the seven-layer stack, from which ``flow/stack.py`` drops the tables above M7 and whose ``LayerCount`` it sets to 7.
+  Sign-off extracts with the kit's file, whose ``LayerCount`` is 10.
+  On the same database the stack's file reads 209.7 pF of wire capacitance, the kit's 198.6 pF (grounded 83.6 against 70.7 pF, coupling 126.2 against 128.0 pF), 16.3% more on M3, 5.8% on M5 and under 3% on M2, M4 and M6, with M7 equal.
+  OpenRCX files the table of a wire between a wire below and a wire above at an index counted with the rules file's ``LayerCount``, and looks it up with the database's count of routing layers.
+  On the seven-layer database it therefore reads the kit's file with the tables of other layer pairs for M3 to M6 wires over anything but M1, and with empty tables, which add nothing, for four pairs such as M3 between M2 and M6.
+  The stack's file is read with the tables of the right pairs, so its figures are the physical ones and sign-off's extraction reads low.
+  A stack file whose over-under tables are replaced by the kit's tables at the same index (``tests/cases/rcx_kit_as_read.py``) reads the kit's file's 198.636 pF to the last digit, so this indexing accounts for the whole difference.
+  Test wires on each layer (``tests/cases/rcx_single_wires.tcl``) read equal with both files alone, beside others, over or under crossing wires, and differ only between crossing wires, by 16% to 78% on M3 to M6, where the kit's file reads no capacitance at all for an M3 wire between M2 and M6.
+  On run 27's final database the stack's file reads 199.2 pF and the kit's 188.8 pF.
 * The constraints.
   The ECO reads the global route stage's SDC, in which ``scan_en`` is free in func mode and the port budgets count from the reference pins chosen at the tree stage.
   Sign-off times ``scan_en`` in shift mode only, with the reference pins chosen on the final layout.
@@ -183,6 +188,7 @@ On run 22's routed database before the ECO, the stack's file read 43 endpoints u
 The ECO's hold reading at FF is up to 2.8 ps above sign-off's, so the 10 ps hold margin leaves about 7 ps at sign-off, and sign-off read +6.9 ps.
 With the kit's file and the project's mode constraints read again on the routed layout, the ECO's own session read setup +3.29 ps at SS, hold +6.94 ps at FF and +26.02 ps at SS on run 22's final database, within 1 ps of sign-off's +2.32, +6.94 and +25.07.
 The flow of this release keeps the stack's file and the global route SDC in the ECO.
+A stack file that read like the kit's would have to hold the wrong tables, so ``flow/stack.py`` is unchanged.
 The flow's final report extracts with the stack's file too, so its slacks carry the same offset against sign-off's.
 
 Repeatability

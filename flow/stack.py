@@ -51,6 +51,8 @@ def trim_lef(text, removed):
 def trim_rcx(text, top_level):
     """Keep the rule tables of metals 1 to top_level whose neighbours are also kept."""
     sections = re.split(r"\n(?=Metal \d+ )", text)
+    # OpenRCX files the over-under tables by LayerCount and finds them by the database's count of
+    # routing layers, so the two must agree. The kit's file, at 10, reads other layer pairs' tables here.
     head = re.sub(r"LayerCount \d+", f"LayerCount {top_level}", sections[0])
     kept = [head]
     dropped = 0
@@ -117,6 +119,9 @@ def main():
         print(f"stack: {name} without {count} lines above {args.top}")
 
     # trim the extraction rules
+    routing = len(re.findall(r"^LAYER \S+\s+TYPE ROUTING", lef, flags=re.M))
+    if routing != top_level:
+        sys.exit(f"stack: the technology LEF has {routing} routing layers, the rules file {top_level}")
     rules_path = os.path.join(args.out, "rcx_patterns.rules")
     rules, count = trim_rcx(read(rules_path), top_level)
     write(rules_path, rules)
