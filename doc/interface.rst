@@ -285,6 +285,7 @@ A snoop to any other address has no effect.
 
 A shootdown's mask holds the ``l2_group`` bit of every found response that the invalidated or evicted line supplied and that left in the same or an earlier cycle than the shootdown, unless an earlier shootdown of that line already carried it.
 The mask holds no other bits, except that it holds all 64 bits when the line was marked imprecise.
+A line is marked imprecise when a found response brings it a new ``l2_group`` while the line already holds two groups that the block has not yet written to its dependency bits, and the two spare places that all lines share are taken.
 The workload and first-use runs count those as ``FIGURE imprecise_shootdowns``.
 A bit is never repeated: from the fill of a line to its invalidation or eviction, each ``l2_group`` bit is in at most one shootdown of that line, other than an all-64 mask.
 This holds for two snoops to one line as well, as described in `Where requests meet`_.
@@ -376,7 +377,7 @@ Resets at the ports
    * - after ``rst_n``
      - ``req_ready`` and ``snp_ready`` stay low for the 64-cycle tag invalidation, and no shootdown is sent. The block stays disabled, and counter reads get ERROR, until the registers arrive from ``hclk``.
    * - ``hresetn`` low
-     - ``hreadyout`` is 1 and ``hresp`` is OKAY in every cycle, the first included, and the registers take their reset values.
+     - ``hreadyout`` is 1 and ``hresp`` is OKAY in every cycle, the first included, and the registers take their reset values. These two outputs follow ``hresetn`` through a gate, as given below.
    * - after ``hresetn``
      - The slave samples an address phase at the first ``hclk`` edge. After seven ``hclk`` cycles the reset values are sent to the core side, which stops accepting requests and finishes its walks.
 
@@ -388,6 +389,22 @@ Reset         Minimum length
 ============  ================================
 
 Both resets can be asserted together, each for at least its minimum, and released in either order.
+
+``hreadyout`` and ``hresp`` are the only outputs that do not come straight from a register.
+Each is the register's value gated by ``hresetn``, so that the slave is ready with OKAY from the moment ``hresetn`` falls, as AHB-Lite asks of a slave in reset, and not only from the next ``hclk`` edge, where the synchronous reset acts.
+The arcs are kept rather than registered because a register would need an asynchronous reset on ``hresetn``, which the fabric side does not otherwise have.
+The Liberty views hold both arcs, and your timing of the reset net must include them.
+
+==============  ============  ==========================  ==========================  ==========================
+Arc             Sense         SS, rise / fall (ps)        TT, rise / fall (ps)        FF, rise / fall (ps)
+==============  ============  ==========================  ==========================  ==========================
+``hresetn`` to  negative      120.7 / 109.8               83.9 / 77.5                 63.3 / 59.2
+``hreadyout``
+``hresetn`` to  positive      127.1 / 127.4               89.2 / 89.4                 68.0 / 68.0
+``hresp``
+==============  ============  ==========================  ==========================  ==========================
+
+The delays are those of run 27's Liberty views (release 1.2) with 5 fF on the output, read by ``scripts/reset_arcs.py``.
 
 Where requests meet
 ===================
@@ -414,6 +431,15 @@ a snoop hit and an eviction of one line     When a fill evicts a line that a sno
                                             snoop hit's shootdown and an eviction's never leave in one cycle.
 a snoop hit on a line just filled           The mask holds only bits of responses from the new line, never the bits of the
                                             line that it replaced, even before the new line's dependency row is cleared.
+many new groups on one line                 A line holds two new groups at a time until the block writes them to its
+                                            dependency bits, which it does for such a line within a few cycles unless
+                                            shootdowns and fills keep the dependency macro busy. Two more new groups, of
+                                            this line or any other, wait in two places that all lines share. The next new
+                                            group marks the line imprecise, and its next shootdown carries all 64 bits.
+                                            Otherwise the shootdown's mask is exact, whether the line's groups are still
+                                            waiting, in a shared place, being written or already written.
+a shootdown and a response in one cycle     A response of the line that leaves in the shootdown's cycle is in the mask, also
+                                            when it brings the line's fifth new group, and it marks nothing imprecise.
 two snoops on one line                      A second snoop accepted 1 to 5 cycles after the first hits the line again,
                                             because the first one's invalidate writes the tags 7 edges after its acceptance
                                             (its probe holds ``snp_ready`` low at edge 6). The second hit takes an

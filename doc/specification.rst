@@ -44,6 +44,8 @@ Fabric clock and reset        ``hclk`` (asynchronous to ``clk``), ``hresetn`` (a
 Modes                         ``func``, ``shift`` (both clocks at 10 ns)
 ``TRACKER_DEPTH``             walks held by the tracker, default 16, legal 16 to 48
 ``DEP_ROW_SLOTS``             2 pending dependency slots for each row, a local parameter of ``pwc_dep``
+``DEP_SPARE_SLOTS``           2 spare dependency slots shared by all rows, a local parameter of ``pwc_dep``
+``DRAIN_SKIP_LIMIT``          3 drains out of turn before the row in turn, a local parameter of ``pwc_dep``
 ============================  ==========================================================
 
 ``TRACKER_DEPTH`` sets the size of the block.
@@ -268,7 +270,8 @@ Pending updates
 
 Recorded groups wait in a pending store indexed by row, with ``DEP_ROW_SLOTS`` slots of {valid, group} for each of the 256 rows.
 A response whose group is already in its row's slots adds nothing, and otherwise it takes a free slot of the row.
-When the row has no free slot, the response sets the row's imprecise flag instead (one flop for each row), and a row that is flagged takes no more updates.
+When the row is full, the response takes one of the ``DEP_SPARE_SLOTS`` spare slots of {valid, row, group}, which all rows share, unless a spare slot already holds that row and group.
+When the row is full and both spare slots are taken, the response sets the row's imprecise flag instead (one flop for each row), and a row that is flagged takes no more updates.
 The next shootdown from a flagged line carries all 64 bits.
 Lookups therefore never stall for dependency work.
 
@@ -281,11 +284,16 @@ Each row's gate opens on every found response in L6 to that row.
 The response writes its group into the free slot that a push would take, whether it pushes or not, and the row's own groups back into the other slots, so neither the gate enable nor the written groups wait for the push decision.
 A free slot's group is read only after a push has made the slot valid, and that push writes the slot's group at the same edge, so the extra writes change nothing at the ports.
 
-A drain takes the rows with pending slots in turn, from a round-robin pointer.
-It reads the macro row at edge c, takes the row's pending slots and frees them at the same edge.
+A drain takes full rows first, and otherwise the rows with pending slots in turn from a round-robin pointer.
+The first full row at or after the pointer is taken out of turn, and the pointer moves only when a drain takes the row in turn.
+After ``DRAIN_SKIP_LIMIT`` drains out of turn, the next drain takes the row in turn, so no row waits without bound (derived in `Sizes and margins`_).
+The choice is made one cycle ahead into a candidate register, so the second row select adds nothing to the drain's start.
+A drain reads the macro row at edge c, takes the row's pending slots and frees them at the same edge.
+At c+1 it takes the row's spare slots and frees them, so a group that reached the full row at c is kept.
 It writes the row back at c+1, ORed with the groups that it took, or later if a shootdown read or a row clear takes the macro at c+1, in which case a register holds the row.
 A group that arrives after the read waits in a slot for the next visit.
 A drain costs one read and one write however many updates it merges.
+A spare slot's row is always full or in its drain's read, which a bench assertion holds.
 The drain and the S3 register take the pending slots of their row as they are, valid bits and groups, and decode them to a 64-bit mask after the edge, so the decode is not on the path through the row select; the S3 register also keeps the group of a response that reaches L6 for that row in the same cycle.
 
 Macro port
@@ -298,13 +306,13 @@ The dependency macro has one port, which serves in this order of priority:
 #. the write-back of a drain that has read its row,
 #. the read of a new drain, which does not start while a row clear is requested or waiting.
 
-A fill that writes a line frees the new row's pending slots and clears its imprecise flag at T+2, and its zero write of the row waits from T+2.
+A fill that writes a line frees the new row's pending slots and spare slots and clears its imprecise flag at T+2, and its zero write of the row waits from T+2.
 The zero write reaches the macro at T+3 at the earliest, after the victim read of T+2 when the fill evicted a line.
 While a row's zero write is waiting, a shootdown read of that row takes the macro row as zero, because the macro still holds the previous line's bits.
 
 A shootdown read at edge R forms its mask at R+1.
-It takes the macro row, every pending slot of the row, a drain of the same row that has read but not yet written (whose write is then cancelled), the response of that row in L6 in the cycle before R and the responses of that row in L5 and L6 in the cycle after R.
-It then frees the row's slots and clears its imprecise flag, and the responses that it took push nothing.
+It takes the macro row, every pending slot and spare slot of the row, a drain of the same row that has read but not yet written (whose write is then cancelled), the response of that row in L6 in the cycle before R and the responses of that row in L5 and L6 in the cycle after R.
+It then frees the row's slots and spare slots and clears its imprecise flag, and the responses that it took push nothing.
 
 A snoop hit also marks its row as spent at S2, and the mark stays until a fill writes a new line into the row.
 A later shootdown read of a spent row takes nothing from the macro row.
@@ -688,6 +696,7 @@ AHB-Lite                                  ``hclk``    1,125 ps           1,340 p
 
 The internal time is the period less the external delay and the 35 ps setup uncertainty.
 Every input goes straight into a register and every output comes from one, so the internal time covers the wire between the pin and that register and one flop's setup or clock to output.
+The exceptions are ``hreadyout`` and ``hresp``, which ``hresetn`` also reaches through one gate, as the Interface document gives in its section Resets at the ports.
 The longest such wire is the fill data's, from the east edge to the fill stage of the westmost pair, about 200 um.
 
 Dependency slots
@@ -698,10 +707,20 @@ In the sustained first-use case, 128 lines are hit in rotation with one found re
 The drain keeps up only if it merges two updates at each visit, so each row is visited once every 256 cycles and gets two updates between visits.
 Two slots a row are therefore the least that keep up, with no margin for the cycles that shootdown reads and fill clears take from the drain.
 
-``DEP_ROW_SLOTS`` is 2.
-The first-use run then sends no imprecise shootdown (bench run test=first_use).
-The workload, whose snoops and fills also take the macro, sends 41 to 48 imprecise shootdowns (bench run test=workload).
-A third slot would add cells to a design that is already above its cell target, so the workload's figure stands as a known limitation.
+In the workload the drain visits 0.39 rows a cycle, because shootdown reads and fill row clears take the macro first.
+A row that is full then waits 46 cycles on average for the drain when rows are taken in turn, and a third new group flags it (run 29 in the Runs record).
+Taking full rows first cuts that wait to about 5 cycles and makes more visits merge two groups.
+The groups that still reach a full row within those cycles wait in the two spare slots.
+
+``DEP_ROW_SLOTS`` is 2 and ``DEP_SPARE_SLOTS`` is 2.
+The first-use and workload runs then send no imprecise shootdown (bench runs test=first_use and test=workload).
+
+No row waits without bound.
+A drain in turn takes the first pending row at or after the pointer, as chosen one cycle earlier, and moves the pointer past it.
+A row that becomes pending can therefore be passed once, by a choice made in the cycle before, and is then reached within 256 more drains in turn.
+At most ``DRAIN_SKIP_LIMIT`` drains out of turn come before each drain in turn, so a pending row is taken within 257 x (``DRAIN_SKIP_LIMIT`` + 1) = 1,028 drain starts.
+An assertion in ``pwc_dep`` counts each row's drain starts while it is pending and checks this bound.
+A shootdown read, a row clear or an enable can take the row sooner, and each drain start needs a cycle in which no shootdown read or row clear takes the macro.
 
 Cells
 -----
@@ -788,7 +807,14 @@ Commit       Change                                                           Re
              row's single select and the snoop hit's last choice as in        73,454 cells and setup at placement to
              ``5dcaa4f`` (it undoes ``4cf40a0``)                              -418.9 ps; the decode to 64 bits lay on
                                                                               the path that run 15 missed by 29.0 ps
+``0504b83``  the drain takes full rows first, with the row in turn after      the Known limitations and bench run
+             three drains out of turn, and two spare slots shared by all      test=workload: 48 of 188 shootdowns
+             rows take the group that would flag a full row                   carried all 64 groups, where the line
+                                                                              owed about 5.5, because a full row waited
+                                                                              46 cycles for a drain that visits 0.39
+                                                                              rows a cycle (run 29 in the Runs record)
 ===========  ===============================================================  =========================================
 
-The last change to ``rtl/`` is ``a6f57c1``, which run 19 builds; runs 17 and 18 build ``4cf40a0``, run 16 builds ``5dcaa4f``, runs 14 and 15 build ``c60a5a5``, whose logic ``5dcaa4f`` keeps (run 15's final sign-off compares ``5dcaa4f``'s RTL with run 15's netlist), run 13 builds ``f020e95`` and run 12 builds ``09b8599``.
-The changes are meant to keep every cycle at the ports; the bench passes on each with the same figures (16 of 16 bench items, hit latency at most 6 cycles, shootdown latency at most 5, 48 imprecise shootdowns).
+The last change to ``rtl/`` is ``0504b83``, which changes what the shootdown port sends and which release 1.3 builds; ``a6f57c1`` is built by runs 19 to 28; runs 17 and 18 build ``4cf40a0``, run 16 builds ``5dcaa4f``, runs 14 and 15 build ``c60a5a5``, whose logic ``5dcaa4f`` keeps (run 15's final sign-off compares ``5dcaa4f``'s RTL with run 15's netlist), run 13 builds ``f020e95`` and run 12 builds ``09b8599``.
+The changes up to ``a6f57c1`` are meant to keep every cycle at the ports; the bench passes on each with the same figures (16 of 16 bench items, hit latency at most 6 cycles, shootdown latency at most 5, 48 imprecise shootdowns).
+``0504b83`` keeps the latencies and changes the masks that the shootdown port sends, with 0 imprecise shootdowns on the workload run.
