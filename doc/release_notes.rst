@@ -65,7 +65,7 @@ Changes since release 1.1
 Only the tree stage changed, by four settings, each justified by a line of run 24's breakdown of release 1.1's power and cells:
 
 * Each SRAM is clocked by a ``BUFx12`` of its own from the net two levels above its nearest leaf (``CLOCK_SRAM_LEVELS`` 2).
-  Clocked from a leaf, the SRAMs needed 2,493 hold buffers on their write data at release 1.1's tree stage, since their models hold every input 50 ps; clocked about 60 ps earlier, they need almost none, and every SRAM input had over 224 ps of setup slack at SS.
+  Clocked from a leaf, the SRAMs needed 2,493 hold buffers on their write data at release 1.1's tree stage, since their models hold every input 50 ps; clocked two levels up, where run 27's clock report at SS has their clock pins at 197.2 to 262.2 ps against the gated flops' 251.6 to 323.3 ps, they need almost none, and every SRAM input had over 224 ps of setup slack at SS.
   Run 26 made this change alone and signed off at 77.74 mW, 10,159.7 um2 and 2,752 hold buffers.
 * Clock-gate clusters of fewer than 8 registers are left uncut within 32 um (``CLOCK_GATE_MIN_SINKS`` 4, ``CLOCK_GATE_MERGE_SPAN`` 32), which gives 1,357 gates instead of 1,458.
   Release 1.1 split 663 gates to fewer than 4 registers each, whose leaf-buffer share took 2.44 mW to gate registers whose clock pins take 0.05 mW.

@@ -106,8 +106,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/hooks/repair_tree.tcl
 # tree levels between the net that clocks each SRAM through a buffer of its own and the leaf nearest to it
 # At 0 each SRAM is hung on the leaf itself, as in release 1.1. The SRAM models hold every input 50 ps at
 # each corner: clocked from a leaf, the SRAMs took 2,493 hold buffers on their write data at the tree stage
-# of run 22, and 106 at 2 levels, clocked about 35 ps earlier at SS (run 24, trial 3). Every SRAM input
-# had at least 224 ps of setup slack at SS in run 22. Release 1.2 clocks the SRAMs from 2 levels up.
+# of run 22, and 106 at 2 levels (run 24, trial 3). In run 27's clock report at SS the SRAM clock pins
+# arrive at 197.2 to 262.2 ps and the gated flops at 251.6 to 323.3 ps, 54 to 61 ps later. Every SRAM
+# input had at least 224 ps of setup slack at SS in run 22. Release 1.2 clocks the SRAMs from 2 levels up.
 export CLOCK_SRAM_LEVELS = 2
 
 # routing

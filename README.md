@@ -61,7 +61,7 @@ The figures are those of run 27, the build of release 1.2 (`runs/run27.rst`), un
 | DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 27, sign-off |
 | Static IR drop | at most 3% a rail | VDD 2.52%, VSS 2.08% at 75.50 mW (TT, workload) | run 27, sign-off |
 | Scan | 16 chains | 16 chains of 731 or 732 flops, a port buffer on every scan port | run 27, own check |
-| Hand-off views read back | pins, directions and timing within 50 ps of the block | within, worst 37.0 ps at `req_valid`'s setup at SS | run 23, view check |
+| Hand-off views read back | pins, directions and timing within 50 ps of the block | within, worst 35.8 ps at `req_valid`'s setup at SS | run 27, view check |
 
 ## What is closed and what is open
 
