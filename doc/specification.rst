@@ -756,7 +756,9 @@ These points are open in the design as it stands.
 * The check at L3 for a line that a snoop will invalidate compares {set, way} and not the tag.
   A line refilled into that way while an older invalidate waits counts as a miss and costs one extra read.
 * A rerun walk that waits for its fill re-issues a lookup, which normally misses, instead of reading the line again directly, so it takes one more slot.
-* With two slots a row, the workload sends 41 to 48 imprecise shootdowns (bench run test=workload), each of which drops all 64 set groups of the L2 TLB.
+* A line that gets a fifth new group before its drain, with both spare slots taken, still goes imprecise, and its next shootdown drops all 64 set groups of the L2 TLB.
+  The workload and first-use runs send none, but a storm of snoop hits or fills that holds the drain off can still flag lines.
+* A pending row is bounded in drain starts, not in cycles: while shootdown reads and row clears take the macro in every cycle, no drain starts at all.
 * At the smallest legal depth the design is 60,784 synthesized cells (run 27 in the Runs record, the build of release 1.2) against the target of about 48,000.
 * Run 27 meets setup and hold at every corner, with +25.5 ps in shift mode at SS and 8.9 ps of hold at FF, on a fill stage's beat registers.
   Its closure rests on the routed-database ECO, which swaps 173 logic cells to SLVT; run 19, an earlier layout with an ECO that had no such swap, missed setup by 3.75 ps on one merge register.
