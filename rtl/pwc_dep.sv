@@ -67,7 +67,8 @@ module pwc_dep (
   // Drain candidates, full rows first
   // A full row is taken out of turn, since its next new group needs a spare slot. After
   // DRAIN_SKIP_LIMIT drains out of turn the next one goes to the row in turn, so no pending
-  // row waits more than DRAIN_WAIT_BOUND drain starts.
+  // row waits more than DRAIN_WAIT_BOUND drain starts. A full row that is also the row in
+  // turn counts as in turn, decided beside the row's choice rather than ahead of it.
   localparam int DRAIN_SKIP_LIMIT = 3;
   localparam int DRAIN_WAIT_BOUND = 257 * (DRAIN_SKIP_LIMIT + 1);
 
@@ -139,7 +140,7 @@ module pwc_dep (
 
   assign turn_choice = first_row(row_pending, drain_turn);
   assign full_choice = first_row(row_full, drain_turn);
-  assign take_full = full_choice[8] & (drain_skips != 2'(DRAIN_SKIP_LIMIT)) & (full_choice[7:0] != turn_choice[7:0]);
+  assign take_full = full_choice[8] & (drain_skips != 2'(DRAIN_SKIP_LIMIT));
 
   // Drain state
   logic        drain_start;
@@ -461,7 +462,7 @@ module pwc_dep (
     end else begin
       candidate_valid <= turn_choice[8] & ~drain_start;
       candidate_row <= take_full ? full_choice[7:0] : turn_choice[7:0];
-      candidate_in_turn <= ~take_full;
+      candidate_in_turn <= ~take_full | (full_choice[7:0] == turn_choice[7:0]);
       if (drain_start && candidate_in_turn) begin
         drain_turn <= candidate_row + 8'd1;
         drain_skips <= '0;
