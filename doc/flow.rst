@@ -129,20 +129,31 @@ The ECO
 
 The ECO runs on the detailed-routed database, before the filler cells.
 With ``ECO_VT_RECOVER_MARGIN`` above 0 it also swaps SLVT logic cells whose pins all have that much setup slack back to LVT, right after its swap of failing paths to SLVT; release 1.2 leaves it at 0, since run 28 lost 25.4 ps of setup at SS for 0.188 mW with it at 60 ps.
-It extracts the routed wires in a session of its own and times both corners with them.
+It extracts the routed wires in a session of its own and times them with sign-off's constraints.
+Each mode of ``signoff/pwc.toml`` (func and shift) is read at each corner (SS and FF) as a mode of its own with one scene, so the repairs see the four scenes that sign-off times in four sessions.
+The constraints are read after the routed parasitics, so the port budgets count from reference pins chosen on the routed layout, at each corner, as sign-off chooses them on the final layout.
+``scan_en`` is then timed in shift mode only, and the global route stage's SDC, which times it in func mode as well, is not used.
 It swaps the logic cells of paths that miss setup to their SLVT twins, which have the same outline and pins, so no cell moves and no wire changes.
 It then repairs slew and capacitance, buffers halfway any net that the repair leaves over the slew limit, repairs hold, and routes the changed nets again.
 
-=====================  ============================  ==================================================================
-Setting                Value                         What it sets
-=====================  ============================  ==================================================================
-``ECO_VT_MARGIN``      10 ps                         setup slack, at the ECO's extraction, below which cells are swapped
-``ECO_VT_ROUNDS``      4                             rounds of the swap, each timing the paths again
-``ECO_SLEW_MARGIN``    10%                           slew and capacitance margin of the repair, of the limit
-``ECO_SLEW_BUFFER``    ``BUFx10_ASAP7_75t_L``        the halfway buffer
-``ECO_HOLD_MARGIN``    10 ps                         hold slack, at the ECO's extraction, to which hold is repaired
-``ECO_ROUNDS``         3                             routing rounds, each after a pin without access points
-=====================  ============================  ==================================================================
+=========================  ====================================  ====================================================================
+Setting                    Value                                 What it sets
+=========================  ====================================  ====================================================================
+``ECO_VT_MARGIN``          10 ps                                 setup slack, at the ECO's extraction, below which cells are swapped
+``ECO_VT_ROUNDS``          4                                     rounds of the swap, each timing the paths again
+``ECO_SLEW_MARGIN``        10%                                   slew and capacitance margin of the repair, of the limit
+``ECO_SLEW_BUFFER``        ``BUFx10_ASAP7_75t_L``                the halfway buffer
+``ECO_HOLD_MARGIN``        10 ps                                 hold slack, at the ECO's extraction, to which hold is repaired
+``ECO_ROUNDS``             3                                     routing rounds, each after a pin without access points
+``ECO_MODES``              func shift                            modes that the ECO times
+``ECO_FUNC_SDC_FILES``     ``pwc_func.sdc``, ``pwc_scan.sdc``    constraints of func mode, as sign-off reads them
+``ECO_SHIFT_SDC_FILES``    ``pwc_shift.sdc``, ``pwc_scan.sdc``   constraints of shift mode, as sign-off reads them
+=========================  ====================================  ====================================================================
+
+Two details of the installed timer shape ``flow/eco_modes.tcl``.
+Scenes that share one set of parasitics share its reduced net models as well, so each scene reads the SPEF under its own name.
+With one shared set, every scene after the first read other delays than a session of its own (hold at FF 3.2 ps below sign-off's on run 27's final database), and the placement estimate after the SLVT swap stopped on an assertion.
+The helper ``/opt/signoff/sdc.tcl`` keeps one record of the input delays with a reference pin for the whole session, so the record is cleared before each mode's constraints are read.
 
 Its extraction against sign-off's
 ---------------------------------
@@ -187,9 +198,34 @@ The ECO's setup reading at SS is 15.9 to 20.2 ps below sign-off's on the same pa
 On run 22's routed database before the ECO, the stack's file read 43 endpoints under the swap margin and the kit's file 4, so most of the 185 swaps answer the rules file, not the layout.
 The ECO's hold reading at FF is up to 2.8 ps above sign-off's, so the 10 ps hold margin leaves about 7 ps at sign-off, and sign-off read +6.9 ps.
 With the kit's file and the project's mode constraints read again on the routed layout, the ECO's own session read setup +3.29 ps at SS, hold +6.94 ps at FF and +26.02 ps at SS on run 22's final database, within 1 ps of sign-off's +2.32, +6.94 and +25.07.
-The flow of this release keeps the stack's file and the global route SDC in the ECO.
+Release 1.2 kept the stack's file and the global route SDC in the ECO.
+The ECO now reads the mode constraints as above, and keeps the stack's file (``RCX_RULES``).
 A stack file that read like the kit's would have to hold the wrong tables, so ``flow/stack.py`` is unchanged.
-The flow's final report extracts with the stack's file too, so its slacks carry the same offset against sign-off's.
+The flow's final report extracts with the stack's file too, so its slacks carry the rules file's offset against sign-off's.
+
+The table gives the four paths on run 27's final database, where the ECO's session is run on its own with each rules file.
+Run 27's worst startpoint to ``u_array_pipe/update_row[43]`` is ``u_tracker/fill_walk[2]``, and the table gives the endpoint's slack.
+
+==========================================================  ========  ===============  ===============  ===============
+Path on run 27's final database                             Sign-off  Release 1.2's    The mode          The mode
+                                                                      ECO, kit's file  constraints,      constraints,
+                                                                                       kit's file        stack's file
+==========================================================  ========  ===============  ===============  ===============
+Setup at SS to ``u_array_pipe/update_row[43]``, func        +115.50   +115.50          +115.50          +102.23
+Setup at SS, ``scan_en`` to the scan-enable pin of          +60.89    +72.41           +60.54           +41.15
+``u_array_pipe_u_l4_gate_u_cell_split_1``, shift
+Hold at FF, ``u_array_pipe/update_row[171]`` to             +66.81    +66.81           +66.81           +70.85
+``u_duplicate_tag``'s macro
+Hold at FF, ``fill_data[162]`` to                           +27.82    +20.81           +27.72           +28.58
+``g_pair[3].u_fill_stage/beat[162]``
+Worst setup at SS, func                                     +39.16    +37.00           +39.16           +13.57
+Worst setup at SS, shift                                    +25.48                     +25.13           +4.12
+Worst hold at FF                                            +8.89     +8.89            +8.89            +9.31
+==========================================================  ========  ===============  ===============  ===============
+
+The figures are slacks in ps.
+Release 1.2's ECO has one mode, so its worst setup at SS covers both modes' paths, and its scan-enable path is timed in that one mode.
+With the kit's file, the mode constraints bring the ECO within 0.4 ps of sign-off on every path and worst slack of the table.
 
 Repeatability
 =============

@@ -1,8 +1,9 @@
 # Routed parasitics for the ECO
 
+# load the routed database
+# load_design reads the global route SDC, whose scenes are left unconstrained once the modes are made.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_DATABASE) 5_1_grt.sdc
-set_propagated_clock [all_clocks]
 
 # rename the bracketed cells as the final report does
 source $::env(PROJECT_DIR)/flow/hooks/final_names.tcl
@@ -13,14 +14,12 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_SPEF)
 puts "eco: parasitics of $::env(ECO_DATABASE) in $::env(ECO_SPEF)"
 
-# report setup and hold at each corner
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-foreach corner {slow fast} {
-  puts [format "eco: %-6s %-4s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps" \
-    $::env(ECO_STAGE) $corner [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+# report setup and hold in each mode at each corner
+source $::env(PROJECT_DIR)/flow/eco_modes.tcl
+foreach scene $eco_scenes {
+  puts [format "eco: %-6s %-10s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps" \
+    $::env(ECO_STAGE) $scene [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+    [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
 }
 puts "eco: $::env(ECO_STAGE) hold endpoints under 0 ps: [sta::endpoint_violation_count min],\
   setup endpoints under 0 ps: [sta::endpoint_violation_count max]"

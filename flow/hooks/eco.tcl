@@ -19,14 +19,18 @@ close $file
 # rename the bracketed cells as the extraction did
 source $::env(PROJECT_DIR)/flow/hooks/final_names.tcl
 
-# read the routed parasitics at each corner
-# Nets that the repair makes or changes get placement estimates.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+# read the routed parasitics and each mode's constraints
+source $::env(PROJECT_DIR)/flow/eco_modes.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# give the new scenes the layer parasitics
+# Nets that the repair makes or changes get placement estimates, and the estimator holds its layer
+# tables by scene.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+foreach scene $eco_scenes {
+  read_spef -name $scene $::env(ECO_SPEF)
+}
 
 # swap the logic cells of the paths that miss setup to SLVT, which moves no cell and no wire
 # The ECO's extraction read setup at SS 28.4 ps below sign-off on run 15, and the route stage's
@@ -34,8 +38,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PROJECT_DIR)/flow/eco_vt.tcl
 set vt_swapped [eco_vt_swap $::env(ECO_VT_MARGIN) $::env(ECO_VT_ROUNDS)]
 puts [format "eco: %d cells swapped to SLVT; setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
-  [llength $vt_swapped] [sta::worst_slack -max -scene slow] \
-  [sta::worst_slack -min -scene fast]]
+  [llength $vt_swapped] [eco_worst_slack max slow] [eco_worst_slack min fast]]
 
 # swap the SLVT logic cells with setup slack to spare back to LVT, which moves no cell and no wire
 # On release 1.1's layout with sign-off's own inputs at SS, this kept 6,836 of the 7,976 SLVT logic
@@ -47,15 +50,15 @@ puts [format "eco: %d cells swapped to SLVT; setup WNS %.1f ps at SS, hold WNS %
 if {$::env(ECO_VT_RECOVER_MARGIN) > 0} {
   set vt_recovered [eco_vt_recover $::env(ECO_VT_RECOVER_MARGIN) $::env(ECO_VT_RECOVER_FLOOR) $::env(ECO_VT_ROUNDS)]
   puts [format "eco: %d cells swapped back to LVT; setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
-    [llength $vt_recovered] [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+    [llength $vt_recovered] [eco_worst_slack max slow] [eco_worst_slack min fast]]
 }
 
 # read the parasitics again
 # A master swap leaves the parasitics' state inconsistent for the router and the resizer (EST-0104
 # at the next command on run 20), so they are estimated and read as at the start.
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
+foreach scene $eco_scenes {
+  read_spef -name $scene $::env(ECO_SPEF)
 }
 
 # note each cell's master, place and status
