@@ -130,9 +130,12 @@ The ECO
 The ECO runs on the detailed-routed database, before the filler cells.
 With ``ECO_VT_RECOVER_MARGIN`` above 0 it also swaps SLVT logic cells whose pins all have that much setup slack back to LVT, right after its swap of failing paths to SLVT; release 1.2 leaves it at 0, since run 28 lost 25.4 ps of setup at SS for 0.188 mW with it at 60 ps.
 It extracts the routed wires in a session of its own and times them with sign-off's constraints.
-Each mode of ``signoff/pwc.toml`` (func and shift) is read at each corner (SS and FF) as a mode of its own with one scene, so the repairs see the four scenes that sign-off times in four sessions.
+Each mode of ``signoff/pwc.toml`` (func and shift) is read at each corner (SS and FF) as a mode of its own with one scene, the four scenes that sign-off times in four sessions.
 The constraints are read after the routed parasitics, so the port budgets count from reference pins chosen on the routed layout, at each corner, as sign-off chooses them on the final layout.
-``scan_en`` is then timed in shift mode only, and the global route stage's SDC, which times it in func mode as well, is not used.
+``scan_en`` is then timed in shift mode only.
+That session chooses the cells to swap to SLVT and lists them in ``5_3_eco_swaps.txt``.
+The repair session makes the same swaps, and repairs slew, capacitance and hold with the global route stage's SDC at SS and FF.
+It cannot hold the mode scenes, because the placement estimator keeps layer tables only for the scenes that exist when the design is loaded, and ``set_layer_rc`` with the four scenes added stopped on an assertion.
 It swaps the logic cells of paths that miss setup to their SLVT twins, which have the same outline and pins, so no cell moves and no wire changes.
 It then repairs slew and capacitance, buffers halfway any net that the repair leaves over the slew limit, repairs hold, and routes the changed nets again.
 
@@ -152,7 +155,7 @@ Setting                    Value                                 What it sets
 
 Two details of the installed timer shape ``flow/eco_modes.tcl``.
 Scenes that share one set of parasitics share its reduced net models as well, so each scene reads the SPEF under its own name.
-With one shared set, every scene after the first read other delays than a session of its own (hold at FF 3.2 ps below sign-off's on run 27's final database), and the placement estimate after the SLVT swap stopped on an assertion.
+With one shared set, every scene after the first read other delays than a session of its own (hold at FF 3.2 ps below sign-off's on run 27's final database).
 The helper ``/opt/signoff/sdc.tcl`` keeps one record of the input delays with a reference pin for the whole session, so the record is cleared before each mode's constraints are read.
 
 Its extraction against sign-off's
@@ -199,8 +202,7 @@ On run 22's routed database before the ECO, the stack's file read 43 endpoints u
 The ECO's hold reading at FF is up to 2.8 ps above sign-off's, so the 10 ps hold margin leaves about 7 ps at sign-off, and sign-off read +6.9 ps.
 With the kit's file and the project's mode constraints read again on the routed layout, the ECO's own session read setup +3.29 ps at SS, hold +6.94 ps at FF and +26.02 ps at SS on run 22's final database, within 1 ps of sign-off's +2.32, +6.94 and +25.07.
 Release 1.2 kept the stack's file and the global route SDC in the ECO.
-The ECO now reads the mode constraints as above, and keeps the stack's file (``RCX_RULES``).
-A stack file that read like the kit's would have to hold the wrong tables, so ``flow/stack.py`` is unchanged.
+The ECO now times its SLVT swap and its reports with the mode constraints as above, and keeps the stack's file (``RCX_RULES``), so that it takes the stack's rules once ``flow/stack.py`` writes them within 1% of the kit's.
 The flow's final report extracts with the stack's file too, so its slacks carry the rules file's offset against sign-off's.
 
 The table gives the four paths on run 27's final database, where the ECO's session is run on its own with each rules file.

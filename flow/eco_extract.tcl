@@ -29,3 +29,16 @@ report_check_types -max_slew -max_capacitance -violators
 puts "eco: $::env(ECO_STAGE) pins over their slew limit: [sta::max_slew_violation_count],\
   over their capacitance limit: [sta::max_capacitance_violation_count],\
   worst slew slack [format %.1f [sta::max_slew_check_slack]] ps"
+
+# swap the logic cells of the paths that miss setup in any mode to SLVT, and list them for the ECO
+if {$::env(ECO_STAGE) eq "before"} {
+  source $::env(PROJECT_DIR)/flow/eco_vt.tcl
+  set swapped [eco_vt_swap $::env(ECO_VT_MARGIN) $::env(ECO_VT_ROUNDS)]
+  set file [open $::env(ECO_SWAPS) w]
+  foreach name $swapped {
+    puts $file "$name [[[[ord::get_db_block] findInst $name] getMaster] getName]"
+  }
+  close $file
+  puts [format "eco: %d cells to swap to SLVT; setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+    [llength $swapped] [eco_worst_slack max slow] [eco_worst_slack min fast]]
+}

@@ -8,6 +8,7 @@ set eco_start [clock seconds]
 set ::env(ECO_DATABASE) 5_2_route.odb
 set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_2_route.spef
 set ::env(ECO_STAGE) before
+set ::env(ECO_SWAPS) $::env(RESULTS_DIR)/5_3_eco_swaps.txt
 set log $::env(LOG_DIR)/5_3_eco_before.log
 puts "eco: extracting 5_2_route.odb, log in $log"
 exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
@@ -19,26 +20,34 @@ close $file
 # rename the bracketed cells as the extraction did
 source $::env(PROJECT_DIR)/flow/hooks/final_names.tcl
 
-# read the routed parasitics and each mode's constraints
-source $::env(PROJECT_DIR)/flow/eco_modes.tcl
+# read the routed parasitics at each corner
+# Nets that the repair makes or changes get placement estimates. This session keeps the global route
+# SDC: the placement estimator holds layer tables only for the scenes that exist when the design is
+# loaded, and set_layer_rc with the four mode scenes added stopped on an assertion (run 27's routed
+# database), so the mode scenes live in the extraction session, which estimates nothing.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
-# give the new scenes the layer parasitics
-# Nets that the repair makes or changes get placement estimates, and the estimator holds its layer
-# tables by scene.
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-foreach scene $eco_scenes {
-  read_spef -name $scene $::env(ECO_SPEF)
-}
-
-# swap the logic cells of the paths that miss setup to SLVT, which moves no cell and no wire
+# swap to SLVT the logic cells that the extraction session chose, which moves no cell and no wire
 # The ECO's extraction read setup at SS 28.4 ps below sign-off on run 15, and the route stage's
 # setup repair cannot run on the routed database (GRT-0703), so the margin is at the ECO's reading.
 source $::env(PROJECT_DIR)/flow/eco_vt.tcl
-set vt_swapped [eco_vt_swap $::env(ECO_VT_MARGIN) $::env(ECO_VT_ROUNDS)]
+set vt_swapped {}
+set file [open $::env(ECO_SWAPS)]
+foreach line [split [string trim [read $file]] \n] {
+  if {$line eq ""} continue
+  lassign $line name master
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  lappend vt_swapped $name
+}
+close $file
 puts [format "eco: %d cells swapped to SLVT; setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
-  [llength $vt_swapped] [eco_worst_slack max slow] [eco_worst_slack min fast]]
+  [llength $vt_swapped] [sta::worst_slack -max -scene slow] \
+  [sta::worst_slack -min -scene fast]]
 
 # swap the SLVT logic cells with setup slack to spare back to LVT, which moves no cell and no wire
 # On release 1.1's layout with sign-off's own inputs at SS, this kept 6,836 of the 7,976 SLVT logic
@@ -50,15 +59,15 @@ puts [format "eco: %d cells swapped to SLVT; setup WNS %.1f ps at SS, hold WNS %
 if {$::env(ECO_VT_RECOVER_MARGIN) > 0} {
   set vt_recovered [eco_vt_recover $::env(ECO_VT_RECOVER_MARGIN) $::env(ECO_VT_RECOVER_FLOOR) $::env(ECO_VT_ROUNDS)]
   puts [format "eco: %d cells swapped back to LVT; setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
-    [llength $vt_recovered] [eco_worst_slack max slow] [eco_worst_slack min fast]]
+    [llength $vt_recovered] [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
 }
 
 # read the parasitics again
 # A master swap leaves the parasitics' state inconsistent for the router and the resizer (EST-0104
 # at the next command on run 20), so they are estimated and read as at the start.
 estimate_parasitics -placement
-foreach scene $eco_scenes {
-  read_spef -name $scene $::env(ECO_SPEF)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 # note each cell's master, place and status
