@@ -229,6 +229,10 @@ The figures are slacks in ps.
 Release 1.2's ECO has one mode, so its worst setup at SS covers both modes' paths, and its scan-enable path is timed in that one mode.
 With the kit's file, the mode constraints bring the ECO within 0.4 ps of sign-off on every path and worst slack of the table.
 
+On run 27's routed database, the ECO with the mode constraints and the stack's file swapped 173 cells to SLVT, the same count as release 1.2's ECO, since the shift-mode paths under the margin (``scan_en`` to clock-gate enables) hold no logic cell to swap.
+With the kit's file in its place, the extraction session read setup at SS +10.4 ps in func mode and +14.7 ps in shift mode before the ECO, no endpoint under ``ECO_VT_MARGIN``, and no cell to swap.
+So all 173 swaps answer the stack's rules file, and a stack file within 1% of the kit's should leave most of them out, which was not run through the ECO.
+
 Repeatability
 =============
 

@@ -36,7 +36,7 @@ if {$::env(ECO_STAGE) eq "before"} {
   set swapped [eco_vt_swap $::env(ECO_VT_MARGIN) $::env(ECO_VT_ROUNDS)]
   set file [open $::env(ECO_SWAPS) w]
   foreach name $swapped {
-    puts $file "$name [[[[ord::get_db_block] findInst $name] getMaster] getName]"
+    puts $file [list $name [[[[ord::get_db_block] findInst $name] getMaster] getName]]
   }
   close $file
   puts [format "eco: %d cells to swap to SLVT; setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
