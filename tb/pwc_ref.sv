@@ -81,6 +81,9 @@ class pwc_ref;
   int merged_shootdowns;
   int repeated_shootdowns;
   int shootdowns;
+  int precise_masks;
+  int precise_mask_groups;
+  int imprecise_owed_groups;
   int flushes;
   int accepted;
   int responses;
@@ -118,6 +121,9 @@ class pwc_ref;
     merged_shootdowns = 0;
     repeated_shootdowns = 0;
     shootdowns = 0;
+    precise_masks = 0;
+    precise_mask_groups = 0;
+    imprecise_owed_groups = 0;
     flushes = 0;
     clear_counts();
   endfunction
@@ -596,10 +602,15 @@ class pwc_ref;
     if ((mask & ~allowed) != 0) begin
       if (mask == '1 && (from_snoop || from_eviction)) begin
         imprecise_shootdowns++;
+        imprecise_owed_groups += $countones(allowed);
       end else begin
         fail($sformatf("shootdown mask %h holds bits %h that no snooped or evicted line owes (%s)",
                        mask, mask & ~allowed, describe_sources(from_snoop, snooped, candidates)));
       end
+    end
+    if (mask != '1) begin
+      precise_masks++;
+      precise_mask_groups += $countones(mask);
     end
     if (from_snoop && from_eviction) begin
       owed = 0;

@@ -2050,6 +2050,401 @@ module pwc_tb;
     case_end();
   endtask
 
+  // lines of the spare-slot cases, each in a way of an emptied set
+  translation_t dep_translation[24][8];
+  group_t dep_line[24];
+
+  // make line n in a set and cache it with one set group
+  task automatic cache_dep_line(int n, int set, int tag, bit [5:0] l2_group);
+    translation_t list[$];
+    bit [38:0] index;
+    index = (39'(tag) << 6) | 39'(set);
+    make_line(main_config, index, list);
+    foreach (list[i]) dep_translation[n][i] = list[i];
+    dep_line[n] = main_config.origin | {18'b0, index};
+    request(dep_translation[n][0], l2_group);
+    drain();
+  endtask
+
+  // snoop a line and expect exactly the groups that it owes, or no shootdown when it owes none
+  task automatic expect_owed(group_t line, string what);
+    bit [63:0] owed;
+    owed = model.owes(line);
+    if (owed != 0) begin
+      expect_shootdown(line, owed, what);
+    end else begin
+      model.clear_logs();
+      snoop(line);
+      drain();
+      if (model.log_shootdown_mask.size() != 0) begin
+        fail($sformatf("%s: shootdown with mask %h from a line that owes nothing", what, model.log_shootdown_mask[0]));
+      end
+    end
+  endtask
+
+  // snoop lines 0 to count-1 of the case together, and expect from each snoop exactly the groups that its line owes
+  task automatic expect_owed_lines(int count, string what);
+    bit [63:0] owed[24];
+    longint snoop_edge;
+    bit found;
+    for (int n = 0; n < count; n++) owed[n] = model.owes(dep_line[n]);
+    model.clear_logs();
+    for (int n = 0; n < count; n++) snoop(dep_line[n]);
+    drain();
+    for (int n = 0; n < count; n++) begin
+      snoop_edge = logged_snoop(dep_line[n], 0);
+      if (snoop_edge < 0) begin
+        fail($sformatf("%s, line %0d: snoop not accepted", what, n));
+        continue;
+      end
+      found = 1'b0;
+      foreach (model.log_shootdown_edge[i]) begin
+        if (model.log_shootdown_edge[i] != snoop_edge + SNOOP_SHOOTDOWN_LATENCY) continue;
+        found = 1'b1;
+        if (model.log_shootdown_mask[i] != owed[n]) begin
+          fail($sformatf("%s, line %0d: mask %h, expected %h", what, n, model.log_shootdown_mask[i], owed[n]));
+        end
+      end
+      if (!found && owed[n] != 0) fail($sformatf("%s, line %0d: no shootdown, expected %h", what, n, owed[n]));
+    end
+  endtask
+
+  // leave a single pending group on a line's row, so that the drain takes it in turn and its pointer moves past it
+  task automatic point_drain_after(int n, bit [5:0] l2_group);
+    request(dep_translation[n][1], l2_group);
+    drain();
+    step(16);
+  endtask
+
+  // a row given more groups than its own slots and both spare slots still goes imprecise
+  // Line 0 is drained alone first, so that its row comes last for the drain and the full rows of lines 1 to 3 go
+  // ahead of it. Snoop hits on lines 4 and 5, two cycles apart, take the macro from a later offset in each scenario.
+  // Where the drain reaches the row only after its fifth new group, the row must go imprecise and its shootdown must
+  // carry all 64 set groups, and at least one scenario must get there.
+  task automatic case_dependency_spare_overflow();
+    int imprecise_seen;
+    bit [63:0] owed;
+    bit [63:0] seen;
+    case_begin("dependency_spare_overflow");
+    fast_fabric();
+    request_cap = 16;
+    for (int set = 52; set < 55; set++) empty_set(set);
+    imprecise_seen = 0;
+    for (int d = 0; d < 12; d++) begin
+      // cache the lines again, since the last scenario snooped them
+      cache_dep_line(0, 52, d, 6'd60);
+      for (int k = 1; k < 4; k++) cache_dep_line(k, 53, d + 16 * k, 6'(k));
+      cache_dep_line(4, 54, d, 6'd4);
+      cache_dep_line(5, 54, d + 16, 6'd5);
+      point_drain_after(0, 6'd61);
+
+      // full rows of lines 1 to 3, then eight new groups to line 0, and a snoop hit on another line
+      for (int k = 1; k < 4; k++) begin
+        request(dep_translation[k][1], 6'(10 + k));
+        request(dep_translation[k][2], 6'(20 + k));
+      end
+      for (int i = 0; i < 8; i++) request(dep_translation[0][i], 6'(30 + i));
+      step(d);
+      snoop(dep_line[4]);
+      step(2);
+      snoop(dep_line[5]);
+      drain();
+
+      // all 64 set groups, or exactly the owed ones
+      owed = model.owes(dep_line[0]);
+      model.clear_logs();
+      snoop(dep_line[0]);
+      drain();
+      seen = 0;
+      foreach (model.log_shootdown_mask[i]) seen |= model.log_shootdown_mask[i];
+      if (model.log_shootdown_mask.size() != 1) begin
+        fail($sformatf("spare overflow offset %0d: %0d shootdowns for the line, expected one", d, model.log_shootdown_mask.size()));
+      end else if (seen == '1) begin
+        imprecise_seen++;
+        note($sformatf("dependency_spare_overflow: offset %0d, imprecise, the line owed %0d set groups", d, $countones(owed)));
+      end else if (seen != owed) begin
+        fail($sformatf("spare overflow offset %0d: mask %h, expected all ones or %h", d, seen, owed));
+      end
+      for (int k = 1; k < 4; k++) expect_owed(dep_line[k], $sformatf("spare overflow offset %0d, full row %0d", d, k));
+    end
+    note($sformatf("dependency_spare_overflow: %0d of 12 scenarios imprecise", imprecise_seen));
+    if (imprecise_seen == 0) fail("spare overflow: no shootdown of the overfilled line carried all 64 set groups");
+    request_cap = 12;
+    case_end();
+  endtask
+
+  // a row that fills while the drain works through single groups ahead of it is taken out of turn
+  // Line 0 moves the drain's pointer to just past its row (144), lines 1 to 12 then leave one group each in rows 148
+  // to 159, and line 13 in row 160 gets new groups. In turn, the drain would reach row 160 only after twelve others.
+  // In the first round line 13 gets four groups at once, which overflow two slots alone. In the second it gets eight,
+  // one every second cycle, which overflow the spare slots too unless the drain takes the full row out of turn.
+  task automatic case_dependency_full_first();
+    int sets[14] = '{36, 37, 37, 37, 37, 38, 38, 38, 38, 39, 39, 39, 39, 40};
+    bit [63:0] expected;
+    case_begin("dependency_full_first");
+    fast_fabric();
+    request_cap = 16;
+    for (int set = 36; set < 41; set++) empty_set(set);
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("dependency_full_first: round %0d", round));
+      for (int n = 0; n < 14; n++) cache_dep_line(n, sets[n], 20 + n + 20 * round, 6'(n));
+      point_drain_after(0, 6'd50);
+      for (int n = 1; n < 13; n++) request(dep_translation[n][1], 6'(10 + n));
+      if (round == 0) begin
+        for (int i = 1; i < 5; i++) request(dep_translation[13][i], 6'(30 + i));
+      end else begin
+        step(12);
+        for (int i = 0; i < 8; i++) begin
+          request(dep_translation[13][i], 6'(40 + i));
+          step(2);
+        end
+      end
+      drain();
+      expected = model.owes(dep_line[13]);
+      expect_shootdown(dep_line[13], expected, $sformatf("full row first, round %0d", round));
+      expect_owed_lines(13, $sformatf("full row first, round %0d", round));
+    end
+    request_cap = 12;
+    case_end();
+  endtask
+
+  // a row with one group waits in turn while full rows keep coming
+  // Sixteen lines take rows 32 to 47. Fifteen of them get two new groups each in ascending row order, one lookup a
+  // cycle for 2,400 cycles, so that the drain takes each row as it fills. Line 8 (row 40) gets one group in the first
+  // pass, in place of the second one of row 39, and then none, so that the stream has no gap. The design's own
+  // assertion bounds the row's wait in drain starts, and the bench checks every mask.
+  task automatic case_dependency_wait_bound();
+    int rounds;
+    longint start;
+    case_begin("dependency_wait_bound");
+    fast_fabric();
+    request_cap = 16;
+    for (int set = 8; set < 12; set++) empty_set(set);
+    for (int n = 0; n < 16; n++) cache_dep_line(n, 8 + n / 4, 40 + n, 6'(n));
+    rounds = 80;
+    start = cycle;
+    note($sformatf("dependency_wait_bound: %0d passes of 30 lookups over rows 32 to 47", rounds));
+    for (int round = 0; round < rounds; round++) begin
+      for (int n = 0; n < 16; n++) begin
+        if (n == 8) continue;
+        request(dep_translation[n][(2 * round) % 8], 6'((2 * round + n) % 64));
+        if (round == 0 && n == 7) request(dep_translation[8][1], 6'd40);
+        else request(dep_translation[n][(2 * round + 1) % 8], 6'((2 * round + n + 1) % 64));
+      end
+    end
+    drain(8000);
+    note($sformatf("dependency_wait_bound: %0d lookups in %0d cycles", 30 * rounds, cycle - start));
+    expect_owed_lines(16, "wait bound");
+    request_cap = 12;
+    case_end();
+  endtask
+
+  // queue snoops at offsets in cycles from now, in ascending order
+  task automatic snoop_schedule(int offsets[$], group_t lines[$]);
+    int now_offset;
+    now_offset = 0;
+    foreach (offsets[i]) begin
+      if (offsets[i] > now_offset) step(offsets[i] - now_offset);
+      if (offsets[i] > now_offset) now_offset = offsets[i];
+      snoop(lines[i]);
+    end
+  endtask
+
+  // a shootdown read against the spare slots, the drain's read and its held write, swept over a burst of lookups
+  // Line 0 is drained alone first, so that its row comes last for the drain. It then gets new groups at once, so its
+  // row fills and groups wait in the spare slots until the drain's read. Variant 0 has nothing else. In variant 1
+  // lines 1 and 2 fill their rows first, so the drain comes later. In variant 2 a snoop hit on line 3 goes one cycle
+  // ahead of the snoop of line 0, so that the drain's write can wait behind its read. In these three the snoop of
+  // line 0 goes in at each offset of the burst. In variant 3 the rows of lines 4 to 6 fill first and snoop hits on
+  // lines 9 and 10 take the macro, and the snoop of line 0 again goes in at each offset. In variant 4 lines 1 and 2
+  // get three groups each behind three full rows while snoop hits on lines 3, 9, 10 and 11 start at each offset,
+  // so line 0 may find no free spare slot and go imprecise, which only that variant allows. Every mask is checked
+  // against the owed groups and the responses that left up to the shootdown.
+  task automatic case_dependency_spare_snoop();
+    int sets[12] = '{56, 59, 59, 60, 57, 57, 57, 57, 58, 60, 60, 60};
+    int offsets[$];
+    group_t lines[$];
+    group_t line;
+    bit [63:0] owed;
+    bit [63:0] expected;
+    longint first_edge;
+    bit seen;
+    int base;
+    int imprecise_seen;
+    int scenario_errors;
+    int snoop_offset;
+    translation_t list[$];
+    bit [38:0] index;
+    case_begin("dependency_spare_snoop");
+    fast_fabric();
+    request_cap = 16;
+    for (int set = 56; set < 61; set++) empty_set(set);
+    imprecise_seen = 0;
+    base = 0;
+    for (int variant = 0; variant < 5; variant++) begin
+      note($sformatf("dependency_spare_snoop: variant %0d", variant));
+      for (int d = 0; d < 12; d++) begin
+        // cache the lines again, since the last scenario snooped them
+        for (int n = 0; n < 12; n++) begin
+          index = (39'(base + 2 * n) << 6) | 39'(sets[n]);
+          make_line(main_config, index, list);
+          foreach (list[i]) dep_translation[n][i] = list[i];
+          dep_line[n] = main_config.origin | {18'b0, index};
+          request(dep_translation[n][0], 6'(n));
+        end
+        drain();
+        base = (base + 1) % 30;
+        line = dep_line[0];
+        point_drain_after(0, 6'd62);
+        owed = model.owes(line);
+        model.clear_logs();
+        scenario_errors = model.errors;
+
+        // rows ahead of line 0, then its burst
+        if (variant == 1) begin
+          for (int k = 1; k < 3; k++) begin
+            request(dep_translation[k][1], 6'(10 + k));
+            request(dep_translation[k][2], 6'(20 + k));
+          end
+        end
+        if (variant >= 3) begin
+          for (int k = 4; k < 7; k++) begin
+            request(dep_translation[k][1], 6'(10 + k));
+            request(dep_translation[k][2], 6'(20 + k));
+          end
+        end
+        if (variant == 4) begin
+          for (int k = 1; k < 3; k++) begin
+            for (int i = 1; i < 4; i++) request(dep_translation[k][i], 6'(10 * i + k));
+          end
+        end
+        for (int i = 1; i < (variant == 4 ? 4 : 5); i++) request(dep_translation[0][i], 6'(40 + i + d));
+
+        // snoops in offset order
+        offsets.delete();
+        lines.delete();
+        snoop_offset = d;
+        if (variant == 3) begin
+          offsets = '{6, 8};
+          lines = '{dep_line[9], dep_line[10]};
+        end
+        if (variant == 4) begin
+          offsets = '{d, d + 2, d + 4, d + 6};
+          lines = '{dep_line[3], dep_line[9], dep_line[10], dep_line[11]};
+          snoop_offset = 40;
+        end
+        if (variant == 2) begin
+          offsets.push_back(d);
+          lines.push_back(dep_line[3]);
+        end
+        for (int i = 0; i <= offsets.size(); i++) begin
+          if (i == offsets.size() || offsets[i] > snoop_offset) begin
+            offsets.insert(i, snoop_offset);
+            lines.insert(i, line);
+            break;
+          end
+        end
+        snoop_schedule(offsets, lines);
+        drain();
+
+        // the shootdown five cycles after the snoop with the owed groups and every response up to it
+        first_edge = logged_snoop(line, 0);
+        if (first_edge < 0) begin
+          fail($sformatf("spare snoop variant %0d offset %0d: snoop not accepted", variant, d));
+          continue;
+        end
+        expected = owed | logged_bits(line, -1, first_edge + SNOOP_SHOOTDOWN_LATENCY);
+        seen = 1'b0;
+        foreach (model.log_shootdown_edge[i]) begin
+          if (model.log_shootdown_edge[i] != first_edge + SNOOP_SHOOTDOWN_LATENCY) continue;
+          seen = 1'b1;
+          if (variant == 4 && model.log_shootdown_mask[i] == '1) begin
+            imprecise_seen++;
+          end else if (model.log_shootdown_mask[i] != expected) begin
+            fail($sformatf("spare snoop variant %0d offset %0d: mask %h, expected %h", variant, d,
+                           model.log_shootdown_mask[i], expected));
+          end
+        end
+        if (!seen && expected != 0) fail($sformatf("spare snoop variant %0d offset %0d: no shootdown for the snoop", variant, d));
+        if (model.errors != scenario_errors) begin
+          note($sformatf("spare snoop variant %0d offset %0d: owed %h before the burst", variant, d, owed));
+          show_logs(line);
+        end
+        expect_owed_lines(12, $sformatf("spare snoop variant %0d offset %0d", variant, d));
+      end
+    end
+    note($sformatf("dependency_spare_snoop: %0d imprecise shootdowns in variant 4", imprecise_seen));
+    request_cap = 12;
+    case_end();
+  endtask
+
+  // an eviction's read of a victim row whose groups wait in its own and the spare slots, swept over a burst
+  // Lines 0 to 3 of set 61 fill its ways and line 4's fill, held at the fabric, evicts one of them. Sixteen lookups
+  // give each of the four lines four new groups, one line after the other, and the fill is let go at each offset of
+  // the burst, so that the victim's read meets its row full, its spare slots, the drain's read or write, and
+  // responses in flight. The eviction's mask must be exactly the victim's owed groups and its responses up to the
+  // shootdown, and a mask of all 64 set groups is allowed only where the spare slots ran out.
+  task automatic case_dependency_spare_eviction();
+    bit [63:0] owed[4];
+    bit [63:0] candidate;
+    bit [63:0] mask;
+    longint shootdown_at;
+    int victims;
+    int evictions;
+    int imprecise_seen;
+    case_begin("dependency_spare_eviction");
+    fast_fabric();
+    request_cap = 20;
+    evictions = 0;
+    imprecise_seen = 0;
+    for (int d = 0; d < 16; d++) begin
+      make_set(main_config, 61, 1 + 3 * d);
+      empty_set(61);
+      prime_set(0);
+      for (int k = 0; k < 4; k++) owed[k] = model.owes(set_line[k]);
+      model.clear_logs();
+      fabric_hold = 1'b1;
+      request(set_translation[4][0], 6'd4);
+      wait_reads(1);
+      wait_due();
+      for (int i = 0; i < 16; i++) request(set_translation[i / 4][1 + i % 4], 6'(8 + i + d));
+      step(d);
+      fabric_hold = 1'b0;
+      drain();
+
+      // each shootdown belongs to exactly one line of the set, with exactly its bits
+      foreach (model.log_shootdown_edge[j]) begin
+        shootdown_at = model.log_shootdown_edge[j];
+        mask = model.log_shootdown_mask[j];
+        if (mask == '1) begin
+          imprecise_seen++;
+          continue;
+        end
+        victims = 0;
+        for (int k = 0; k < 4; k++) begin
+          candidate = owed[k] | logged_bits(set_line[k], -1, shootdown_at);
+          if ((candidate & mask) == 0) continue;
+          victims++;
+          if (candidate != mask) begin
+            fail($sformatf("spare eviction offset %0d: shootdown at %0d has mask %h, line %0d owed %h", d, shootdown_at,
+                           mask, k, candidate));
+          end
+        end
+        if (victims != 1) begin
+          fail($sformatf("spare eviction offset %0d: shootdown at %0d with mask %h belongs to %0d lines", d, shootdown_at,
+                         mask, victims));
+        end
+        evictions++;
+      end
+      clear_set();
+    end
+    note($sformatf("dependency_spare_eviction: %0d eviction shootdowns checked, %0d with all 64 set groups", evictions,
+                   imprecise_seen));
+    if (evictions == 0) fail("spare eviction: no eviction shootdown");
+    request_cap = 12;
+    case_end();
+  endtask
+
   // snoop storm set-up and the bound on the walks after it
   localparam int STORM_FABRIC_LATENCY = 6;
   localparam int STORM_WALKS = 12;
@@ -2236,8 +2631,34 @@ module pwc_tb;
     case_r22_two_snoops_one_line();
     case_snoop_storm();
     case_dependency_read_ahead();
+    case_dependency_full_first();
+    case_dependency_spare_overflow();
+    case_dependency_spare_snoop();
+    case_dependency_spare_eviction();
+    case_dependency_wait_bound();
     sweep();
   endtask
+
+  // groups that the shootdown masks carried, and those that imprecise masks dropped for nothing
+  // A dropped group is one of the 64 that an imprecise mask sent but the line did not owe.
+  function automatic void report_masks();
+    int imprecise;
+    int dropped;
+    real precise_mean;
+    real owed_mean;
+    imprecise = model.imprecise_shootdowns;
+    dropped = 64 * imprecise - model.imprecise_owed_groups;
+    precise_mean = model.precise_masks > 0 ? real'(model.precise_mask_groups) / real'(model.precise_masks) : 0.0;
+    owed_mean = imprecise > 0 ? real'(model.imprecise_owed_groups) / real'(imprecise) : 0.0;
+    note($sformatf("masks: %0d shootdowns, %0d precise carrying %0.2f set groups on average",
+                   model.shootdowns, model.precise_masks, precise_mean));
+    note($sformatf("masks: %0d imprecise, owing %0.2f set groups on average, %0d groups dropped needlessly",
+                   imprecise, owed_mean, dropped));
+    $display("FIGURE shootdowns %0d", model.shootdowns);
+    $display("FIGURE precise_mask_groups_mean %0.2f", precise_mean);
+    $display("FIGURE imprecise_owed_groups_mean %0.2f", owed_mean);
+    $display("FIGURE groups_dropped_needlessly %0d", dropped);
+  endfunction
 
   // sustained traffic and the workload figures
   task automatic test_workload();
@@ -2307,6 +2728,7 @@ module pwc_tb;
     $display("FIGURE lookup_shortfall %0d", lookup_shortfall);
     $display("FIGURE snoop_shortfall %0d", snoop_shortfall);
     $display("FIGURE imprecise_shootdowns %0d", model.imprecise_shootdowns);
+    report_masks();
     if (lookup_shortfall > 0) fail($sformatf("req_ready low %0d cycles more than fills, invalidates, secondary lookups and replays explain", lookup_shortfall));
     if (snoop_shortfall > 0) fail($sformatf("snp_ready low %0d cycles more than fills and invalidates explain", snoop_shortfall));
   endtask
