@@ -2174,20 +2174,26 @@ module pwc_tb;
   endtask
 
   // a row that fills while the drain works through single groups ahead of it is taken out of turn
-  // Line 0 moves the drain's pointer to just past its row (144), lines 1 to 12 then leave one group each in rows 148
-  // to 159, and line 13 in row 160 gets new groups. In turn, the drain would reach row 160 only after twelve others.
-  // In the first round line 13 gets four groups at once, which overflow two slots alone. In the second it gets eight,
-  // one every second cycle, which overflow the spare slots too unless the drain takes the full row out of turn.
+  // Line 0 of a group of five sets moves the drain's pointer to just past its row, lines 1 to 12 then leave one group
+  // each in the next twelve rows, and line 13 gets new groups in the row after them. In turn, the drain would reach
+  // line 13 only after twelve others. In the first round it gets four groups at once, which overflow two slots
+  // alone. In the others it gets eight, one every second cycle, which overflow the spare slots too unless the drain
+  // takes the full row out of turn. The rows under test are 160 (sets 36 to 40), 205 (sets 47 to 51, behind line 14
+  // in way 0) and 64 (sets 12 to 16), so that the row selects of several blocks of sixteen rows are used.
   task automatic case_dependency_full_first();
-    int sets[14] = '{36, 37, 37, 37, 37, 38, 38, 38, 38, 39, 39, 39, 39, 40};
+    int first_sets[4] = '{36, 36, 47, 12};
     bit [63:0] expected;
+    int first;
     case_begin("dependency_full_first");
     fast_fabric();
     request_cap = 16;
-    for (int set = 36; set < 41; set++) empty_set(set);
-    for (int round = 0; round < 2; round++) begin
-      note($sformatf("dependency_full_first: round %0d", round));
-      for (int n = 0; n < 14; n++) cache_dep_line(n, sets[n], 20 + n + 20 * round, 6'(n));
+    for (int round = 0; round < 4; round++) begin
+      first = first_sets[round];
+      note($sformatf("dependency_full_first: round %0d, sets %0d to %0d", round, first, first + 4));
+      for (int set = first; set < first + 5; set++) empty_set(set);
+      for (int n = 0; n < 13; n++) cache_dep_line(n, first + (n + 3) / 4, 2 + n + 15 * round, 6'(n));
+      if (round == 2) cache_dep_line(14, first + 4, 16 + 15 * round, 6'd14);
+      cache_dep_line(13, first + 4, 15 + 15 * round, 6'd13);
       point_drain_after(0, 6'd50);
       for (int n = 1; n < 13; n++) request(dep_translation[n][1], 6'(10 + n));
       if (round == 0) begin
@@ -2202,7 +2208,7 @@ module pwc_tb;
       drain();
       expected = model.owes(dep_line[13]);
       expect_shootdown(dep_line[13], expected, $sformatf("full row first, round %0d", round));
-      expect_owed_lines(13, $sformatf("full row first, round %0d", round));
+      expect_owed_lines(round == 2 ? 15 : 13, $sformatf("full row first, round %0d", round));
     end
     request_cap = 12;
     case_end();
