@@ -2245,6 +2245,58 @@ module pwc_tb;
     case_end();
   endtask
 
+  // a full row is drained ahead of a single-group row that comes first in turn, and the turn looks ahead by blocks
+  // Line 3 gets eight or twelve new groups back to back, and line 1 one group at an offset in that burst. A snoop hit
+  // on a line of set 30 then holds the drain off for a cycle, so that line 3's row fills with both spare slots taken
+  // before its drain. In the first part line 1 takes row 173, which comes before line 3's row 177 in turn once the
+  // drain's pointer has passed 177, so the full row must still go first. In the second part the pointer stands in
+  // block 0 past its last pending row, line 3 takes row 20 in block 1 and line 1 row 36 in block 2, so the row in
+  // turn is row 20. In every scenario one drain of line 1's row ahead of line 3's flags line 3's row on its fifth
+  // new group, so each mask must be exact.
+  task automatic case_dependency_drain_order();
+    int sets[2][4] = '{'{43, 43, 44, 44}, '{2, 9, 44, 5}};
+    int burst[7] = '{8, 8, 12, 12, 8, 8, 8};
+    int single_at[7] = '{1, 1, 4, 4, -1, 0, 1};
+    int snoop_at[7] = '{7, 8, 10, 11, 5, 6, 6};
+    int part;
+    bit [63:0] owed;
+    case_begin("dependency_drain_order");
+    fast_fabric();
+    request_cap = 16;
+    for (int scenario = 0; scenario < 7; scenario++) begin
+      part = scenario < 4 ? 0 : 1;
+      note($sformatf("dependency_drain_order: part %0d, burst of %0d, single group at %0d, snoop hit at %0d", part,
+                     burst[scenario], single_at[scenario], snoop_at[scenario]));
+
+      // cache the lines again, since the last scenario snooped them
+      for (int k = 0; k < 4; k++) empty_set(sets[part][k]);
+      empty_set(30);
+      for (int k = 0; k < 4; k++) cache_dep_line(k, sets[part][k], 3 + k + 8 * scenario, 6'(k));
+      cache_dep_line(4, 30, 7 + 8 * scenario, 6'd4);
+      point_drain_after(0, 6'd9);
+
+      // the burst with line 1's group in it, then the snoop hit
+      if (single_at[scenario] < 0) begin
+        request(dep_translation[1][1], 6'd20);
+        step(-single_at[scenario]);
+      end
+      for (int i = 0; i < burst[scenario]; i++) begin
+        if (i == single_at[scenario]) request(dep_translation[1][1], 6'd20);
+        request(dep_translation[3][i % 8], 6'(30 + i));
+      end
+      step(snoop_at[scenario]);
+      snoop(dep_line[4]);
+      drain();
+
+      // exact masks, line 3 first
+      owed = model.owes(dep_line[3]);
+      expect_shootdown(dep_line[3], owed, $sformatf("drain order, scenario %0d, line 3", scenario));
+      expect_owed_lines(3, $sformatf("drain order, scenario %0d", scenario));
+    end
+    request_cap = 12;
+    case_end();
+  endtask
+
   // queue snoops at offsets in cycles from now, in ascending order
   task automatic snoop_schedule(int offsets[$], group_t lines[$]);
     int now_offset;
@@ -2642,6 +2694,7 @@ module pwc_tb;
     case_dependency_spare_snoop();
     case_dependency_spare_eviction();
     case_dependency_wait_bound();
+    case_dependency_drain_order();
     sweep();
   endtask
 
