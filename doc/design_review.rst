@@ -5,7 +5,7 @@ Zipaquira-PWC design review
 Each row is a fault that a reader showed in the design with a concrete failing case, the change that answers it and the test, run or check that covers it.
 Findings R1 to R12 come from a review of the architecture before design work started, and R13 to R16 from a second reading of it.
 R17 and R18 are counterexamples of the pipeline model, R19 to R21 are faults that the testbench found in the RTL, R22 is covered by a directed case, and R23 is a review finding on the configuration transfer's clock ratio.
-R24 to R29 are findings on the flow, its checks and its records, made before release 1.1.
+R24 to R29 are findings on the flow, its checks and its records, made before release 1.1, and R32 to R36 are findings on release 1.2.
 The message and pipeline models are described in the Protocol models document.
 A bench run is named by its plusargs, and a directed case by the name that the run prints.
 
@@ -196,3 +196,28 @@ A bench run is named by its plusargs, and a directed case by the name that the r
      - Global route's estimate of the latest sink moved by some 20 ps between two runs whose tree cells stand in the same places (run 24, trials 10 and 12: 354.9 and 374.0 ps at SS), so an estimate near the 350 ps cap decides nothing.
      - None in the flow. Trial 10's 354.9 ps read 323.3 ps at sign-off in run 27; records give global route's estimate with sign-off's figure beside it where both exist.
      - run 27's record, section Clock tree
+   * - R32
+     - medium
+     - On bench run test=workload 48 of release 1.2's 188 shootdowns carried all 64 set groups where the line owed about 5.5, because a full dependency row waited 46 cycles on average for a drain that took rows in turn and merged one group at 939 of its 1,184 visits (run 29).
+     - The drain takes full rows first, with the row in turn after three drains out of turn, and two spare slots shared by all rows take the group that would flag a full row (``0504b83``). The workload run sends no imprecise shootdown. A row's wait is bounded at 1,028 drain starts, which an assertion checks.
+     - bench runs test=workload and test=first_use, the directed run's dependency cases, and run 29's probe figures
+   * - R33
+     - medium
+     - The seven-layer stack's rules file read 209.7 pF of wire capacitance on run 22's layout where the kit's read 198.6 pF, although removing M8 and M9 should not raise the capacitance of M1 to M7 wires.
+     - OpenRCX files a wire's over-under tables by the rules file's ``LayerCount`` and finds them by the database's count of routing layers, so on the seven-layer database it reads the kit's file with other layer pairs' tables, and empty ones for four pairs, while it reads the stack's file with the right ones. ``flow/stack.py`` is kept and stops if the two counts disagree, and sign-off extracts with the stack's file at every corner. Run 27's layout still passes sign-off's timing with it, at +13.6 ps in func mode and +5.3 ps in shift mode at SS.
+     - test wires on each layer (``tests/cases/rcx_single_wires.tcl``), the as-read file (``tests/cases/rcx_kit_as_read.py``), and the Flow notes, section The ECO
+   * - R34
+     - medium
+     - The ECO timed ``scan_en`` in func mode with the global route SDC and the tree stage's reference pins, so its slacks differed from sign-off's on the correlation table's paths by up to 7.4 ps from the constraints alone.
+     - The ECO's extraction session reads each mode of ``signoff/pwc.toml`` at SS and FF as a scene of its own after the routed parasitics, so its reference pins are chosen on the routed layout, and it chooses the SLVT swaps and gives its readings in both modes. With the same rules file it reads sign-off's worst slacks within 0.4 ps on run 27's final database. Its hold and slew repair still read the global route SDC, because the placement estimator stopped on an assertion with the mode scenes in the repair session, so this part stays open.
+     - the Flow notes, section The ECO, and each run's ECO log (``5_3_eco_before.log``)
+   * - R35
+     - low
+     - ``hreadyout`` and ``hresp`` are gated by ``hresetn`` in ``pwc_ahb_regs``, while the Specification said that every output comes from a register.
+     - Kept, so that the slave is ready with OKAY from the moment ``hresetn`` falls, as AHB-Lite asks, and written down: the Specification names the two exceptions, and the Interface document and the integration notes give both arcs with the Liberty views' delays at each corner.
+     - the Interface document, section Resets at the ports, and ``scripts/reset_arcs.py`` on the views
+   * - R36
+     - low
+     - The README's views row gave run 23's 37.0 ps where run 27 read 35.8 ps, and the SRAMs' clock advance was about 35 ps at SS in ``flow/config.mk`` and about 60 ps in the release notes.
+     - Both give run 27's figures: 35.8 ps, and the clock report's SRAM pins at 197.2 to 262.2 ps against the gated flops' 251.6 to 323.3 ps at SS.
+     - run 27's record, sections Clock tree and Sign-off

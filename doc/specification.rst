@@ -815,8 +815,11 @@ Commit       Change                                                           Re
                                                                               owed about 5.5, because a full row waited
                                                                               46 cycles for a drain that visits 0.39
                                                                               rows a cycle (run 29 in the Runs record)
+``15043d0``  the candidate row chosen by the full row's valid flag and the    run 29's global route: setup -13.3 ps at
+             skip count alone, and whether it counts as in turn decided       SS to ``u_dep/candidate_row`` through
+             beside that choice, the same order of drains                     the compare of the two row selects
 ===========  ===============================================================  =========================================
 
-The last change to ``rtl/`` is ``0504b83``, which changes what the shootdown port sends and which release 1.3 builds; ``a6f57c1`` is built by runs 19 to 28; runs 17 and 18 build ``4cf40a0``, run 16 builds ``5dcaa4f``, runs 14 and 15 build ``c60a5a5``, whose logic ``5dcaa4f`` keeps (run 15's final sign-off compares ``5dcaa4f``'s RTL with run 15's netlist), run 13 builds ``f020e95`` and run 12 builds ``09b8599``.
+The last change to ``rtl/`` is ``15043d0``, which release 1.3 builds, on top of ``0504b83``, which changes what the shootdown port sends; ``a6f57c1`` is built by runs 19 to 28; runs 17 and 18 build ``4cf40a0``, run 16 builds ``5dcaa4f``, runs 14 and 15 build ``c60a5a5``, whose logic ``5dcaa4f`` keeps (run 15's final sign-off compares ``5dcaa4f``'s RTL with run 15's netlist), run 13 builds ``f020e95`` and run 12 builds ``09b8599``.
 The changes up to ``a6f57c1`` are meant to keep every cycle at the ports; the bench passes on each with the same figures (16 of 16 bench items, hit latency at most 6 cycles, shootdown latency at most 5, 48 imprecise shootdowns).
-``0504b83`` keeps the latencies and changes the masks that the shootdown port sends, with 0 imprecise shootdowns on the workload run.
+``0504b83`` keeps the latencies and changes the masks that the shootdown port sends, with 0 imprecise shootdowns on the workload run, and ``15043d0`` keeps every cycle of ``0504b83`` at the ports.

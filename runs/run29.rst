@@ -1,6 +1,6 @@
-==============================================================
+===============================================================
 Run 29: the dependency drain under the workload, and its change
-==============================================================
+===============================================================
 
 Run 29 measures why the workload sends imprecise shootdowns, chooses a change to the dependency unit from the figures, and judges it on the bench, at synthesis and at placement before any routing.
 Every bench figure below comes from ``scripts/dep_probe.sh``, which builds the bench with a probe bound into ``pwc_dep`` (``scripts/dep_probe/pwc_dep_probe.sv``) and counts in the workload's 3,000-cycle measuring window and the first-use run's window.
@@ -83,3 +83,26 @@ worst and total
 The change adds 1,732 cells, all in the dependency unit: the second row select of 256 full flags, the spare slots with their compares, and the wider push decision.
 Placement's worst path is release 1.2's, from ``u_snoop/count_snoop_hit`` through the merge row's choice to ``u_dep/drain_slot_group``, 4.1 ps worse, and no path of the new logic is among the worst.
 It is within 5% of the period (58.8 ps), so the change went on to routing.
+
+Global route
+============
+
+Both RTL versions were taken through the tree stage and global route in builds of their own, on 4 threads, with release 1.2's settings.
+
+=============================================  ===============  ===============  ===============
+Figure at the end of global route              Release 1.2      ``0504b83``      ``15043d0``
+                                               (run 27)
+=============================================  ===============  ===============  ===============
+Setup at SS after the tree stage's repair      -1.1 ps          -24.3 ps         -37.5 ps
+Setup at SS, worst                             +22.7 ps         -172.2 ps        +32.1 ps
+Hold, worst                                    -7.2 ps          -3.4 ps          +4.7 ps
+Hold buffers, tree stage and global route      1,921 and 496    1,371 and 249    1,920 and 106
+Wire, global route                             1,190,729 um     1,250,525 um     1,174,069 um
+Overflow                                       0                0                0
+=============================================  ===============  ===============  ===============
+
+On ``0504b83`` global route's repair put 1,567 buffers on slew violations, and legalizing them moved cells by up to 127 um out of the crowded band of the dependency rows, so the worst path (``g_entry[0].u_entry_match/match`` to ``u_select/rsp_data[69]``) ran across the die and back three times.
+Its placement had already put twice as many buffers in ``u_dep`` as release 1.2's (4,210 against 2,064), and global route's setup repair ended at -13.3 ps on ``u_dep/candidate_row``, behind the compare of the two row choices that sat ahead of the candidate's 8-bit choice.
+Which of the new paths drew placement's extra buffers was not traced.
+``15043d0`` moves that compare beside the choice, and its placement put 2,763 buffers in ``u_dep`` and met setup at SS (0.0 ps worst, 0.0 ps total).
+Its worst path after the tree stage runs from ``rd_ready`` across the die to the tracker's read address and back, and global route's repair brought the worst setup to +32.1 ps, above release 1.2's +22.7 ps, so ``15043d0`` is the RTL of release 1.3.
