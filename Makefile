@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/pwc.toml
 SIGNOFF_THREADS := 8
 CI_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: all bench ci ci-signoff ci-early ci-floorplan signoff signoff-command
+.PHONY: all bench ci ci-signoff ci-early ci-floorplan signoff signoff-command dep-probe
 
 all: place
 
@@ -17,6 +17,10 @@ include model/model.mk
 # run the bench through signoff
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(CI_CHECKS) --out build/signoff/bench
+
+# count the dependency drain's figures on the workload and first-use runs
+dep-probe:
+	scripts/dep_probe.sh . build/dep_probe
 
 # run the checks of continuous integration
 ci: ci-signoff ci-flow ci-early ci-floorplan
