@@ -128,16 +128,14 @@ The ECO
 =======
 
 The ECO runs on the detailed-routed database, before the filler cells.
-With ``ECO_VT_RECOVER_MARGIN`` above 0 it also swaps SLVT logic cells whose pins all have that much setup slack back to LVT, right after its swap of failing paths to SLVT; release 1.2 leaves it at 0, since run 28 lost 25.4 ps of setup at SS for 0.188 mW with it at 60 ps.
-It extracts the routed wires in a session of its own and times them with sign-off's constraints.
-Each mode of ``signoff/pwc.toml`` (func and shift) is read at each corner (SS and FF) as a mode of its own with one scene, the four scenes that sign-off times in four sessions.
-The constraints are read after the routed parasitics, so the port budgets count from reference pins chosen on the routed layout, at each corner, as sign-off chooses them on the final layout.
-``scan_en`` is then timed in shift mode only.
-That session chooses the cells to swap to SLVT and lists them in ``5_3_eco_swaps.txt``.
-The repair session makes the same swaps, and repairs slew, capacitance and hold with the global route stage's SDC at SS and FF.
-It cannot hold the mode scenes, because the placement estimator keeps layer tables only for the scenes that exist when the design is loaded, and ``set_layer_rc`` with the four scenes added stopped on an assertion.
-It swaps the logic cells of paths that miss setup to their SLVT twins, which have the same outline and pins, so no cell moves and no wire changes.
+It extracts the routed wires in a session of its own, with the seven-layer stack's rules file, which sign-off also reads at every corner.
+That session reads each mode of ``signoff/pwc.toml`` (func and shift) at each corner (SS and FF) as a mode of its own with one scene, the four that sign-off times in four sessions.
+The constraints are read after the routed parasitics, so the port budgets count from reference pins chosen on the routed layout at each corner, and ``scan_en`` is timed in shift mode only.
+The session chooses the logic cells of paths that miss setup in either mode by ``ECO_VT_MARGIN`` and lists them in ``5_3_eco_swaps.txt``.
+The repair session swaps them to their SLVT twins, which have the same outline and pins, so no cell moves and no wire changes.
 It then repairs slew and capacitance, buffers halfway any net that the repair leaves over the slew limit, repairs hold, and routes the changed nets again.
+A last extraction session gives the readings of each scene after the ECO.
+With ``ECO_VT_RECOVER_MARGIN`` above 0 the repair session also swaps SLVT logic cells whose pins all have that much setup slack back to LVT, right after the swap. It is 0, since run 28 lost 25.4 ps of setup at SS for 0.188 mW with it at 60 ps.
 
 =========================  ====================================  ====================================================================
 Setting                    Value                                 What it sets
@@ -153,60 +151,48 @@ Setting                    Value                                 What it sets
 ``ECO_SHIFT_SDC_FILES``    ``pwc_shift.sdc``, ``pwc_scan.sdc``   constraints of shift mode, as sign-off reads them
 =========================  ====================================  ====================================================================
 
+The repair session still reads the global route stage's SDC at SS and FF, so its slew and hold repair do not see the modes.
+It cannot hold the mode scenes, because the placement estimator keeps layer tables only for the scenes that exist when the design is loaded, and ``set_layer_rc`` with the four scenes added stopped on an assertion (run 27's routed database).
+
 Two details of the installed timer shape ``flow/eco_modes.tcl``.
 Scenes that share one set of parasitics share its reduced net models as well, so each scene reads the SPEF under its own name.
 With one shared set, every scene after the first read other delays than a session of its own (hold at FF 3.2 ps below sign-off's on run 27's final database).
 The helper ``/opt/signoff/sdc.tcl`` keeps one record of the input delays with a reference pin for the whole session, so the record is cleared before each mode's constraints are read.
 
-Its extraction against sign-off's
----------------------------------
+The extraction rules
+--------------------
 
-On run 22's final database the ECO's extraction reads setup at SS -10.5 ps and hold at FF +9.4 ps, where sign-off reads setup +31.8 ps in func mode and +2.3 ps in shift mode, and hold +6.9 ps at FF.
-Two ingredients explain the whole difference, found by timing four paths with one ingredient of the ECO's session exchanged for sign-off's at a time.
+``flow/stack.py`` drops the rule tables above M7 from the kit's rules file and sets its ``LayerCount`` to 7, the number of routing layers in the stack's LEF.
+OpenRCX files the table of a wire between a wire below and a wire above at an index counted with the rules file's ``LayerCount``, and looks it up with the database's count of routing layers.
+On the seven-layer database it therefore reads the kit's file (``LayerCount`` 10) with the tables of other layer pairs for M3 to M6 wires over anything but M1, and with empty tables, which add nothing, for four pairs such as M3 between M2 and M6.
+It reads the stack's file with the tables of the right pairs.
+A stack file whose over-under tables are replaced by the kit's tables at the same index (``tests/cases/rcx_kit_as_read.py``) reads the kit's file's figures to the last digit on run 22's and run 27's layouts, so this indexing accounts for the whole difference.
+Test wires on each layer (``tests/cases/rcx_single_wires.tcl``) read equal with both files alone, beside others, and over or under crossing wires, and differ only between crossing wires, by 16% to 78% on M3 to M6.
+``flow/stack.py`` stops if the two counts disagree.
 
-* The extraction rules.
-  The ECO extracts with the rules file of the seven-layer stack, from which ``flow/stack.py`` drops the tables above M7 and whose ``LayerCount`` it sets to 7.
-  Sign-off extracts with the kit's file, whose ``LayerCount`` is 10.
-  On the same database the stack's file reads 209.7 pF of wire capacitance, the kit's 198.6 pF (grounded 83.6 against 70.7 pF, coupling 126.2 against 128.0 pF), 16.3% more on M3, 5.8% on M5 and under 3% on M2, M4 and M6, with M7 equal.
-  OpenRCX files the table of a wire between a wire below and a wire above at an index counted with the rules file's ``LayerCount``, and looks it up with the database's count of routing layers.
-  On the seven-layer database it therefore reads the kit's file with the tables of other layer pairs for M3 to M6 wires over anything but M1, and with empty tables, which add nothing, for four pairs such as M3 between M2 and M6.
-  The stack's file is read with the tables of the right pairs, so its figures are the physical ones and sign-off's extraction reads low.
-  A stack file whose over-under tables are replaced by the kit's tables at the same index (``tests/cases/rcx_kit_as_read.py``) reads the kit's file's 198.636 pF to the last digit, so this indexing accounts for the whole difference.
-  Test wires on each layer (``tests/cases/rcx_single_wires.tcl``) read equal with both files alone, beside others, over or under crossing wires, and differ only between crossing wires, by 16% to 78% on M3 to M6, where the kit's file reads no capacitance at all for an M3 wire between M2 and M6.
-  On run 27's final database the stack's file reads 199.2 pF and the kit's 188.8 pF.
-* The constraints.
-  The ECO reads the global route stage's SDC, in which ``scan_en`` is free in func mode and the port budgets count from the reference pins chosen at the tree stage.
-  Sign-off times ``scan_en`` in shift mode only, with the reference pins chosen on the final layout.
+==========  ===================  ===================  ============
+Layer       Kit's file (pF)      Stack's file (pF)    Difference
+==========  ===================  ===================  ============
+M2          31.710               32.140               +1.4%
+M3          39.717               45.961               +15.7%
+M4          48.167               49.328               +2.4%
+M5          19.259               20.408               +6.0%
+M6          31.654               31.780               +0.4%
+M7          3.993                3.994                0.0%
+Vias        14.327               15.555               +8.6%
+All         188.828              199.165              +5.5%
+==========  ===================  ===================  ============
 
-Via resistances, corners, derates, the Liberty files, clock reconvergence and the filler stage change none of the four paths.
+The figures are the wire capacitance of run 27's final layout by layer (``tests/cases/rcx_layer_split.py``), which has no signal wire on M1.
+Until release 1.2 sign-off extracted with the kit's file, which read setup at SS +39.2 ps in func mode and +25.5 ps in shift mode on run 27's layout, where the stack's file reads +13.6 and +5.3 ps.
+Since release 1.3 sign-off, the ECO, the final report and the SPEF views all read the stack's file.
 
-===================================================  ========  ===========  ==============  ================
-Path                                                 ECO       Sign-off     Rules file      Constraints
-===================================================  ========  ===========  ==============  ================
-Setup at SS, ``u_tracker/fill_walk[1]`` to           +15.95    +31.80       +15.85          0.00
-``u_array_pipe/update_row[43]``, func
-Setup at SS, ``scan_en`` to the scan-enable pin of   -10.53    +2.32        +20.24          -7.39
-``u_array_pipe_u_l4_gate_u_cell_split_1``, shift
-Hold at FF, ``u_array_pipe/update_row[171]`` to      +9.78     +6.94        -2.84           0.00
-``u_duplicate_tag``'s macro
-Hold at FF, ``fill_data[162]`` to                    +9.37     +14.21       -0.37           +5.21
-``g_pair[3].u_fill_stage/beat[162]``
-===================================================  ========  ===========  ==============  ================
+Its readings against sign-off's
+-------------------------------
 
-The figures are slacks in ps on run 22's final database, and the last two columns give what each of sign-off's ingredients adds to the ECO's slack.
-Of the 42.3 ps between the ECO's worst setup and sign-off's in func mode, 21.4 ps come from timing ``scan_en`` in func mode and 20.9 ps from the rules file.
-
-The margins follow from these figures.
-The ECO's setup reading at SS is 15.9 to 20.2 ps below sign-off's on the same path, so the 10 ps swap margin amounts to 26 to 30 ps at sign-off.
-On run 22's routed database before the ECO, the stack's file read 43 endpoints under the swap margin and the kit's file 4, so most of the 185 swaps answer the rules file, not the layout.
-The ECO's hold reading at FF is up to 2.8 ps above sign-off's, so the 10 ps hold margin leaves about 7 ps at sign-off, and sign-off read +6.9 ps.
-With the kit's file and the project's mode constraints read again on the routed layout, the ECO's own session read setup +3.29 ps at SS, hold +6.94 ps at FF and +26.02 ps at SS on run 22's final database, within 1 ps of sign-off's +2.32, +6.94 and +25.07.
-Release 1.2 kept the stack's file and the global route SDC in the ECO.
-The ECO now times its SLVT swap and its reports with the mode constraints as above, and keeps the stack's file (``RCX_RULES``), so that it takes the stack's rules once ``flow/stack.py`` writes them within 1% of the kit's.
-The flow's final report extracts with the stack's file too, so its slacks carry the rules file's offset against sign-off's.
-
-The table gives the four paths on run 27's final database, where the ECO's session is run on its own with each rules file.
+On run 27's final database the ECO's session, run on its own, gave these slacks in ps.
 Run 27's worst startpoint to ``u_array_pipe/update_row[43]`` is ``u_tracker/fill_walk[2]``, and the table gives the endpoint's slack.
+Sign-off's column is release 1.2's run, which read the kit's file.
 
 ==========================================================  ========  ===============  ===============  ===============
 Path on run 27's final database                             Sign-off  Release 1.2's    The mode          The mode
@@ -225,13 +211,10 @@ Worst setup at SS, shift                                    +25.48              
 Worst hold at FF                                            +8.89     +8.89            +8.89            +9.31
 ==========================================================  ========  ===============  ===============  ===============
 
-The figures are slacks in ps.
-Release 1.2's ECO has one mode, so its worst setup at SS covers both modes' paths, and its scan-enable path is timed in that one mode.
-With the kit's file, the mode constraints bring the ECO within 0.4 ps of sign-off on every path and worst slack of the table.
-
-On run 27's routed database, the ECO with the mode constraints and the stack's file swapped 173 cells to SLVT, the same count as release 1.2's ECO, since the shift-mode paths under the margin (``scan_en`` to clock-gate enables) hold no logic cell to swap.
-With the kit's file in its place, the extraction session read setup at SS +10.4 ps in func mode and +14.7 ps in shift mode before the ECO, no endpoint under ``ECO_VT_MARGIN``, and no cell to swap.
-So all 173 swaps answer the stack's rules file, and a stack file within 1% of the kit's should leave most of them out, which was not run through the ECO.
+Release 1.2's ECO had one mode, the global route SDC's, so its worst setup at SS covered both modes' paths and it timed the scan-enable path in that mode.
+With the same rules file as sign-off, the mode constraints bring the ECO within 0.4 ps of sign-off on every path and worst slack of the table.
+Sign-off's timing with the stack's file on run 27's final database read +13.57 ps in func mode and +5.35 ps in shift mode at SS, and +9.31 ps of hold at FF, against the last column's +13.57, +4.12 and +9.31.
+On run 27's routed database the ECO with the mode constraints and the stack's file chose the same 173 swaps as release 1.2's ECO, and the four shift-mode endpoints left under the margin (``scan_en`` to clock-gate enables) hold no logic cell to swap.
 
 Repeatability
 =============

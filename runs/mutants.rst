@@ -5,6 +5,33 @@ Mutants and their answers
 The mutants check of ``signoff run signoff/pwc.toml --only design,bench,coverage,mutants`` draws 30 mutants over all modules and 20 in control logic, and runs every bench run on each.
 The draw follows the RTL, so a change to the RTL draws other mutants.
 
+RTL of ``15043d0``
+==================
+
+The RTL of ``15043d0`` takes full dependency rows first and gives two spare slots to the groups that would flag a full row (the Specification, section Dependency bits), so the draw changed in ``pwc_dep``.
+With the bench of ``302f237`` and ``c8b20c0`` the check left survivors 23 and 24 in the drain order, besides survivor 25 (survivor 21 below) and the control draw's 98 and 108:
+
+.. code-block:: text
+
+           note: survivor 23 (all): rtl/pwc_dep.sv:79: bit 1 of slot_valid[row] stuck at 1 in '&slot_valid[row]', in the logic of u_dep.row_full
+           note: survivor 24 (all): rtl/pwc_dep.sv:99: bit 0 of a constant inverted in '4'(index) > turn[7:4]', in the logic of u_dep.turn_choice
+
+Survivor 23 counts row 173 as full while it holds one group, and survivor 24 never sees block 1 (rows 16 to 31) as ahead of the pointer in the choice in turn.
+Either changes only the order of drains, and a drain order shows at the ports only when it holds a full row off until its fifth new group flags it.
+The directed case ``dependency_drain_order`` of ``a2c854e`` builds exactly that: a burst of 8 or 12 new groups on one line, one group on another line placed where the mutant drains it first, and a snoop hit that holds the drain off for a cycle, with the first line's mask checked exactly.
+Each of its seven scenarios was found by sweeping the burst, the second line's place and the snoop's cycle on scratch copies of the RTL with each mutation, and the design passes every one.
+With it the check caught both, in 205 s on 6 threads:
+
+=============  =================  ===============================
+Draw           Caught             Proved equivalent and replaced
+=============  =================  ===============================
+all modules    29 of 30           3
+control logic  18 of 20           0
+=============  =================  ===============================
+
+Survivor 25 is survivor 21 of ``a6f57c1`` below, the drain's group registers without their reset, and survivors 98 and 108 are survivors 97 and 107 of ``a6f57c1``; their arguments hold, since the change touches neither the drain's group registers' reset nor the configuration transfer nor the L6 row's imprecise flag.
+The scenarios rest on exact cycle timing of back-to-back hits and the snoop, so a change to the pipeline's timing can move them off the cycle that matters, and the case would then need its sweep again.
+
 RTL of ``a6f57c1``
 ==================
 
