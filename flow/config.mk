@@ -146,10 +146,6 @@ export ROUTE_SLEW_MARGIN = 20
 # on three port paths, so the margin was 5 ps. On run 15 the ECO's extraction read hold at FF +4.9 ps
 # where sign-off read -0.2 ps (scan_in[4] to u_array_pipe/update_row[157]/SI), so the margin is 10 ps.
 export ECO_HOLD_MARGIN = 10
-# modes that the ECO times, each with the constraints that sign-off reads for it (signoff/pwc.toml)
-export ECO_MODES = func shift
-export ECO_FUNC_SDC_FILES = constraints/pwc_func.sdc constraints/pwc_scan.sdc
-export ECO_SHIFT_SDC_FILES = constraints/pwc_shift.sdc constraints/pwc_scan.sdc
 # slew and capacitance margin of the ECO, in percent of the limit
 export ECO_SLEW_MARGIN = 10
 # buffer that the ECO puts halfway on a net that repair_design leaves over the slew limit

@@ -8,7 +8,6 @@ set eco_start [clock seconds]
 set ::env(ECO_DATABASE) 5_2_route.odb
 set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_2_route.spef
 set ::env(ECO_STAGE) before
-set ::env(ECO_SWAPS) $::env(RESULTS_DIR)/5_3_eco_swaps.txt
 set log $::env(LOG_DIR)/5_3_eco_before.log
 puts "eco: extracting 5_2_route.odb, log in $log"
 exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
@@ -21,10 +20,7 @@ close $file
 source $::env(PROJECT_DIR)/flow/hooks/final_names.tcl
 
 # read the routed parasitics at each corner
-# Nets that the repair makes or changes get placement estimates. This session keeps the global route
-# SDC: the placement estimator holds layer tables only for the scenes that exist when the design is
-# loaded, and set_layer_rc with the four mode scenes added stopped on an assertion (run 27's routed
-# database), so the mode scenes live in the extraction session, which estimates nothing.
+# Nets that the repair makes or changes get placement estimates.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -32,19 +28,11 @@ foreach corner {slow fast} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
-# swap to SLVT the logic cells that the extraction session chose, which moves no cell and no wire
+# swap the logic cells of the paths that miss setup to SLVT, which moves no cell and no wire
 # The ECO's extraction read setup at SS 28.4 ps below sign-off on run 15, and the route stage's
 # setup repair cannot run on the routed database (GRT-0703), so the margin is at the ECO's reading.
 source $::env(PROJECT_DIR)/flow/eco_vt.tcl
-set vt_swapped {}
-set file [open $::env(ECO_SWAPS)]
-foreach line [split [string trim [read $file]] \n] {
-  if {$line eq ""} continue
-  lassign $line name master
-  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-  lappend vt_swapped $name
-}
-close $file
+set vt_swapped [eco_vt_swap $::env(ECO_VT_MARGIN) $::env(ECO_VT_ROUNDS)]
 puts [format "eco: %d cells swapped to SLVT; setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
   [llength $vt_swapped] [sta::worst_slack -max -scene slow] \
   [sta::worst_slack -min -scene fast]]
