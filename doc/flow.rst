@@ -128,36 +128,36 @@ The ECO
 =======
 
 The ECO runs on the detailed-routed database, before the filler cells.
-It extracts the routed wires in a session of its own, with the seven-layer stack's rules file, which sign-off also reads at every corner.
-That session reads each mode of ``signoff/pwc.toml`` (func and shift) at each corner (SS and FF) as a mode of its own with one scene, the four that sign-off times in four sessions.
-The constraints are read after the routed parasitics, so the port budgets count from reference pins chosen on the routed layout at each corner, and ``scan_en`` is timed in shift mode only.
-The session chooses the logic cells of paths that miss setup in either mode by ``ECO_VT_MARGIN`` and lists them in ``5_3_eco_swaps.txt``.
-The repair session swaps them to their SLVT twins, which have the same outline and pins, so no cell moves and no wire changes.
+It extracts the routed wires in a session of its own, with the seven-layer stack's rules file, which sign-off also reads at every corner, and times both corners with them and the global route stage's SDC.
+It swaps the logic cells of paths that miss setup to their SLVT twins, which have the same outline and pins, so no cell moves and no wire changes.
 It then repairs slew and capacitance, buffers halfway any net that the repair leaves over the slew limit, repairs hold, and routes the changed nets again.
-A last extraction session gives the readings of each scene after the ECO.
-With ``ECO_VT_RECOVER_MARGIN`` above 0 the repair session also swaps SLVT logic cells whose pins all have that much setup slack back to LVT, right after the swap. It is 0, since run 28 lost 25.4 ps of setup at SS for 0.188 mW with it at 60 ps.
+With ``ECO_VT_RECOVER_MARGIN`` above 0 it also swaps SLVT logic cells whose pins all have that much setup slack back to LVT, right after its swap of failing paths to SLVT.
+It is 0, since run 28 lost 25.4 ps of setup at SS for 0.188 mW with it at 60 ps.
 
-=========================  ====================================  ====================================================================
-Setting                    Value                                 What it sets
-=========================  ====================================  ====================================================================
-``ECO_VT_MARGIN``          10 ps                                 setup slack, at the ECO's extraction, below which cells are swapped
-``ECO_VT_ROUNDS``          4                                     rounds of the swap, each timing the paths again
-``ECO_SLEW_MARGIN``        10%                                   slew and capacitance margin of the repair, of the limit
-``ECO_SLEW_BUFFER``        ``BUFx10_ASAP7_75t_L``                the halfway buffer
-``ECO_HOLD_MARGIN``        10 ps                                 hold slack, at the ECO's extraction, to which hold is repaired
-``ECO_ROUNDS``             3                                     routing rounds, each after a pin without access points
-``ECO_MODES``              func shift                            modes that the ECO times
-``ECO_FUNC_SDC_FILES``     ``pwc_func.sdc``, ``pwc_scan.sdc``    constraints of func mode, as sign-off reads them
-``ECO_SHIFT_SDC_FILES``    ``pwc_shift.sdc``, ``pwc_scan.sdc``   constraints of shift mode, as sign-off reads them
-=========================  ====================================  ====================================================================
+=====================  ============================  ==================================================================
+Setting                Value                         What it sets
+=====================  ============================  ==================================================================
+``ECO_VT_MARGIN``      10 ps                         setup slack, at the ECO's extraction, below which cells are swapped
+``ECO_VT_ROUNDS``      4                             rounds of the swap, each timing the paths again
+``ECO_SLEW_MARGIN``    10%                           slew and capacitance margin of the repair, of the limit
+``ECO_SLEW_BUFFER``    ``BUFx10_ASAP7_75t_L``        the halfway buffer
+``ECO_HOLD_MARGIN``    10 ps                         hold slack, at the ECO's extraction, to which hold is repaired
+``ECO_ROUNDS``         3                             routing rounds, each after a pin without access points
+=====================  ============================  ==================================================================
 
-The repair session still reads the global route stage's SDC at SS and FF, so its slew and hold repair do not see the modes.
-It cannot hold the mode scenes, because the placement estimator keeps layer tables only for the scenes that exist when the design is loaded, and ``set_layer_rc`` with the four scenes added stopped on an assertion (run 27's routed database).
+The global route SDC leaves ``scan_en`` free in func mode, so the ECO times the scan-enable paths in that one mode, with the shift mode's bound, and the port budgets count from the reference pins chosen at the tree stage.
+Sign-off times ``scan_en`` in shift mode only, with the reference pins chosen on the final layout.
 
-Two details of the installed timer shape ``flow/eco_modes.tcl``.
-Scenes that share one set of parasitics share its reduced net models as well, so each scene reads the SPEF under its own name.
-With one shared set, every scene after the first read other delays than a session of its own (hold at FF 3.2 ps below sign-off's on run 27's final database).
-The helper ``/opt/signoff/sdc.tcl`` keeps one record of the input delays with a reference pin for the whole session, so the record is cleared before each mode's constraints are read.
+The mode constraints
+--------------------
+
+An ECO that times each mode with sign-off's constraints was built and tried on run 27's routed database, and it is not in the flow.
+Its extraction session read each mode of ``signoff/pwc.toml`` (func and shift) at SS and FF as a mode of its own with one scene, after the routed parasitics, so that the port budgets counted from reference pins chosen on the routed layout.
+It chose the same 173 swaps as the flow's ECO, and the four shift-mode endpoints left under the margin (``scan_en`` to clock-gate enables) hold no logic cell to swap.
+Its repair session could not hold the mode scenes, because the placement estimator keeps layer tables only for the scenes that exist when the design is loaded, and ``set_layer_rc`` with the four scenes added stopped on an assertion, so its slew and hold repair kept the global route SDC.
+Its last extraction session, which reads the scenes on the ECO's database, stopped on a segmentation violation after the ECO had routed its nets (2,143 s on 4 threads), and the extraction session had stopped the same way twice with the kit's rules file, so release 1.3 keeps the single-mode ECO.
+Two details of the timer shaped it: scenes that share one set of parasitics share its reduced net models as well, so each scene had to read the SPEF under its own name, and the helper ``/opt/signoff/sdc.tcl`` keeps one record of the input delays with a reference pin for the whole session, so the record had to be cleared before each mode's constraints.
+The code is in the history, from ``b9b4b1e`` to ``6a020e2``, and ``ab0f33f`` takes it out.
 
 The extraction rules
 --------------------
@@ -192,7 +192,7 @@ Its readings against sign-off's
 
 On run 27's final database the ECO's session, run on its own, gave these slacks in ps.
 Run 27's worst startpoint to ``u_array_pipe/update_row[43]`` is ``u_tracker/fill_walk[2]``, and the table gives the endpoint's slack.
-Sign-off's column is release 1.2's run, which read the kit's file.
+Sign-off's column is release 1.2's run, which read the kit's file, and the ECO's columns are sessions of the flow's ECO and of the ECO with the mode constraints described above.
 
 ==========================================================  ========  ===============  ===============  ===============
 Path on run 27's final database                             Sign-off  Release 1.2's    The mode          The mode
@@ -211,10 +211,10 @@ Worst setup at SS, shift                                    +25.48              
 Worst hold at FF                                            +8.89     +8.89            +8.89            +9.31
 ==========================================================  ========  ===============  ===============  ===============
 
-Release 1.2's ECO had one mode, the global route SDC's, so its worst setup at SS covered both modes' paths and it timed the scan-enable path in that mode.
-With the same rules file as sign-off, the mode constraints bring the ECO within 0.4 ps of sign-off on every path and worst slack of the table.
+The flow's ECO has one mode, the global route SDC's, so its worst setup at SS covers both modes' paths and it times the scan-enable path in that mode.
+With the same rules file as sign-off, the mode constraints brought the ECO's session within 0.4 ps of sign-off on every path and worst slack of the table.
 Sign-off's timing with the stack's file on run 27's final database read +13.57 ps in func mode and +5.35 ps in shift mode at SS, and +9.31 ps of hold at FF, against the last column's +13.57, +4.12 and +9.31.
-On run 27's routed database the ECO with the mode constraints and the stack's file chose the same 173 swaps as release 1.2's ECO, and the four shift-mode endpoints left under the margin (``scan_en`` to clock-gate enables) hold no logic cell to swap.
+The flow's ECO, with the stack's file, reads the scan-enable path of the table 13.0 ps above the mode constraints (+54.16 against +41.15 ps), so on scan-enable paths its swap margin of 10 ps can stand for no margin at all at sign-off.
 
 Repeatability
 =============
