@@ -15,7 +15,8 @@ include signoff/checks.mk
 include model/model.mk
 
 # run the bench through signoff
-bench:
+# The sign-off configuration names the stack's rules file at every corner, so the stack comes first.
+bench: stack
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(CI_CHECKS) --out build/signoff/bench
 
 # count the dependency drain's figures on the workload and first-use runs
@@ -25,7 +26,7 @@ dep-probe:
 # run the checks of continuous integration
 ci: ci-signoff ci-flow ci-early ci-floorplan
 
-ci-signoff:
+ci-signoff: stack
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(CI_CHECKS) --out build/signoff/ci
 
 ci-early: ci-flow
