@@ -209,7 +209,7 @@ A bench run is named by its plusargs, and a directed case by the name that the r
    * - R34
      - medium
      - The ECO timed ``scan_en`` in func mode with the global route SDC and the tree stage's reference pins, so its slacks differed from sign-off's on the correlation table's paths by up to 7.4 ps from the constraints alone.
-     - Open. An ECO whose extraction session read each mode of ``signoff/pwc.toml`` at SS and FF as a scene of its own, with reference pins chosen on the routed layout, read sign-off's worst slacks within 0.4 ps on run 27's final database with the same rules file and chose the same 173 swaps on run 27's routed database. Its repair session could not hold the scenes (the placement estimator stopped on an assertion), and its last extraction session stopped on a segmentation violation on the ECO's database, so release 1.3 keeps the single-mode ECO, whose reading of the table's scan-enable path is 13.0 ps above the mode constraints'.
+     - Open. An ECO whose extraction session read each mode of ``signoff/pwc.toml`` at SS and FF as a scene of its own, with reference pins chosen on the routed layout, read sign-off's worst slacks within 0.4 ps on run 27's final database with the same rules file and chose the same 173 swaps on run 27's routed database. Its repair session could not hold the scenes (the placement estimator stopped on an assertion), and its last extraction session stopped on a segmentation violation on the ECO's database, so the flow keeps the single-mode ECO, whose reading of the table's scan-enable path is 13.0 ps above the mode constraints'.
      - the Flow notes, section The ECO, and each run's ECO log (``5_3_eco_before.log``)
    * - R35
      - low

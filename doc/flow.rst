@@ -155,7 +155,7 @@ An ECO that times each mode with sign-off's constraints was built and tried on r
 Its extraction session read each mode of ``signoff/pwc.toml`` (func and shift) at SS and FF as a mode of its own with one scene, after the routed parasitics, so that the port budgets counted from reference pins chosen on the routed layout.
 It chose the same 173 swaps as the flow's ECO, and the four shift-mode endpoints left under the margin (``scan_en`` to clock-gate enables) hold no logic cell to swap.
 Its repair session could not hold the mode scenes, because the placement estimator keeps layer tables only for the scenes that exist when the design is loaded, and ``set_layer_rc`` with the four scenes added stopped on an assertion, so its slew and hold repair kept the global route SDC.
-Its last extraction session, which reads the scenes on the ECO's database, stopped on a segmentation violation after the ECO had routed its nets (2,143 s on 4 threads), and the extraction session had stopped the same way twice with the kit's rules file, so release 1.3 keeps the single-mode ECO.
+Its last extraction session, which reads the scenes on the ECO's database, stopped on a segmentation violation after the ECO had routed its nets (2,143 s on 4 threads), and the extraction session had stopped the same way twice with the kit's rules file, so the flow keeps the single-mode ECO.
 Two details of the timer shaped it: scenes that share one set of parasitics share its reduced net models as well, so each scene had to read the SPEF under its own name, and the helper ``/opt/signoff/sdc.tcl`` keeps one record of the input delays with a reference pin for the whole session, so the record had to be cleared before each mode's constraints.
 The code is in the history, from ``b9b4b1e`` to ``6a020e2``, and ``ab0f33f`` takes it out.
 
@@ -185,7 +185,7 @@ All         188.828              199.165              +5.5%
 
 The figures are the wire capacitance of run 27's final layout by layer (``tests/cases/rcx_layer_split.py``), which has no signal wire on M1.
 Until release 1.2 sign-off extracted with the kit's file, which read setup at SS +39.2 ps in func mode and +25.5 ps in shift mode on run 27's layout, where the stack's file reads +13.6 and +5.3 ps.
-Since release 1.3 sign-off, the ECO, the final report and the SPEF views all read the stack's file.
+From run 30 on, sign-off, the ECO, the final report and the SPEF views all read the stack's file.
 
 Its readings against sign-off's
 -------------------------------

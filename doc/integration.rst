@@ -331,5 +331,5 @@ Note these caveats when you read the views:
 * The timing views differ from the block's own timing by up to 35.8 ps at SS on run 27, within the check's 50 ps tolerance, and read optimistic by up to 43 ps on run 9, because a view lumps the wire at each port into a pin capacitance and leaves the derate off part of each path. Keep that margin on paths through the block's ports, or time the chip with the netlist and SPEF.
 * The written constraints give every port delay against the clock pin of the port register nearest the mean arrival, so they hold only with this netlist.
 * The three SPEF files hold the same extraction, because ASAP7 has one set of extraction rules.
-* The stack's ``rcx_patterns.rules`` is the kit's file with the tables above M7 dropped and ``LayerCount`` set to 7, the number of routing layers in the stack's LEF. OpenRCX finds the table of a wire between a wire below and a wire above by the database's count of routing layers, so on this block it reads the stack's file with the right tables and the kit's file with the tables of other layer pairs. On run 27's final layout the kit's file reads 188.8 pF of wire capacitance and the stack's 199.2 pF, 5.5% more and 15.7% more on M3. Since release 1.3 the sign-off run, the flow and the SPEF views all extract with the stack's file. Extract the block with it, and only on a database with the seven-layer stack, since the extractor crashes with it on a database with the kit's ten routing layers. If you extract with the kit's file, expect setup at SS up to 26 ps above the block's figures (run 27: +39.2 ps in func mode with the kit's file, +13.6 with the stack's).
+* The stack's ``rcx_patterns.rules`` is the kit's file with the tables above M7 dropped and ``LayerCount`` set to 7, the number of routing layers in the stack's LEF. OpenRCX finds the table of a wire between a wire below and a wire above by the database's count of routing layers, so on this block it reads the stack's file with the right tables and the kit's file with the tables of other layer pairs. On run 27's final layout the kit's file reads 188.8 pF of wire capacitance and the stack's 199.2 pF, 5.5% more and 15.7% more on M3. On main after release 1.2 (from run 30 on) the sign-off run, the flow and the SPEF views all extract with the stack's file, while release 1.2's views come from the kit's file. Extract the block with it, and only on a database with the seven-layer stack, since the extractor crashes with it on a database with the kit's ten routing layers. If you extract with the kit's file, expect setup at SS up to 26 ps above the block's figures (run 27: +39.2 ps in func mode with the kit's file, +13.6 with the stack's).
 * The SRAM models are typical only. They serve every corner with a 10% derate, so every timing and power figure that passes through a macro is an estimate.

@@ -105,4 +105,4 @@ On ``0504b83`` global route's repair put 1,567 buffers on slew violations, and l
 Its placement had already put twice as many buffers in ``u_dep`` as release 1.2's (4,210 against 2,064), and global route's setup repair ended at -13.3 ps on ``u_dep/candidate_row``, behind the compare of the two row choices that sat ahead of the candidate's 8-bit choice.
 Which of the new paths drew placement's extra buffers was not traced.
 ``15043d0`` moves that compare beside the choice, and its placement put 2,763 buffers in ``u_dep`` and met setup at SS (0.0 ps worst, 0.0 ps total).
-Its worst path after the tree stage runs from ``rd_ready`` across the die to the tracker's read address and back, and global route's repair brought the worst setup to +32.1 ps, above release 1.2's +22.7 ps, so ``15043d0`` is the RTL of release 1.3.
+Its worst path after the tree stage runs from ``rd_ready`` across the die to the tracker's read address and back, and global route's repair brought the worst setup to +32.1 ps, above release 1.2's +22.7 ps, so ``15043d0`` is the RTL that run 30 builds.

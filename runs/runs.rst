@@ -36,6 +36,8 @@ Run  RTL            Stage reached   Cells synth.  Cells placed  WNS (ps)  TNS (p
 26   a6f57c1, 16    sign-off        60,784        68,389        +17.4     0         +8.2       0    0                 55.9%
 27   a6f57c1, 16    sign-off        60,784        67,685        +25.5     0         +8.9       0    0                 55.6%
 28   a6f57c1, 16    sign-off        60,784        68,378        +8.0      0         +8.3       0    0                 55.9%
+29   15043d0, 16    global route    62,731        none          +32.1     0         +4.7       n/a  0                 none
+30   15043d0, 16    sign-off        62,720        69,871        +6.6      0         +9.5       0    0                 56.1%
 ===  =============  ==============  ============  ============  ========  ========  =========  ===  ================  ===========
 
 The RTL column gives the commit, or the working state of that time where none was made, and ``TRACKER_DEPTH``.
@@ -62,6 +64,9 @@ Run 25 takes run 24's trial 6 through routing and sign-off, with SIGNOFF FAIL on
 Run 26 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``05858d6``, with the SRAMs clocked two levels up, and SIGNOFF PASS; its worst setup is in shift mode (+41.2 ps in func mode).
 Run 27 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``0eef79b``, the build of release 1.2, with SIGNOFF PASS; its worst setup is in shift mode (+39.2 ps in func mode).
 Run 28 takes run 26's routed database through the ECO with the threshold-voltage recovery on, and through sign-off, whose verdict is SIGNOFF FAIL on the record check alone, since its checkout's ``signoff.csv`` held release 1.1's figures (its record).
+Run 29 measures the dependency drain on the bench's workload and takes two versions of its change to global route in builds of their own; its row gives ``15043d0``'s global route after the repairs there, with setup at the route estimate (its record).
+Run 30 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``ab0f33f``, the candidate for release 1.3, with SIGNOFF FAIL on the slew of five pins, and the project's clock tree check fails on the insertion delay at SS (its record); its sign-off extracts with the seven-layer stack's rules file.
 ``signoff.csv`` holds the recorded figures of run 27, written by its ``make signoff SIGNOFF_RECORD=--record``; runs 21, 22 and 23 wrote equal figures before it.
+Run 30's ``--record`` wrote its figures in its own checkout, and they were not committed, since it did not sign off.
 It is generated, so do not edit it by hand.
 The records of the runs that decided something are in this folder.

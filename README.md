@@ -30,9 +30,30 @@ Release 1.2 changes only the tree stage from release 1.1: each SRAM is clocked b
 Against release 1.1 (run 23) it signs off at 75.50 mW instead of 78.01 (the clock group 8.17 mW instead of 10.28), 10,041.4 um2 of standard cells instead of 10,390.1, 2,583 hold buffers instead of 5,101, and 482 tree buffers, no dummy load and 1,357 clock gates instead of 682, 240 and 1,458, with setup in shift mode at SS at +25.5 ps instead of +2.3.
 Of its own targets, power (at most 75.5 mW) is met by 0.002 mW, and the hold buffers (at most 1,500) and the cell area (at most 9,870 um2) are not; the release notes give the attempts and what limits each.
 
-Main after `0eef79b` holds records, documents and the ECO's swap of SLVT cells back to LVT by slack, which is off (`ECO_VT_RECOVER_MARGIN` 0; run 28 in `runs/`); with it off the ECO skips that step and runs the steps that it ran in run 27, which was not rebuilt to show it.
+Main after `0eef79b` holds the candidate for release 1.3 (below), whose RTL, bench, sign-off configuration and documents differ from release 1.2's, and the ECO's swap of SLVT cells back to LVT by slack, which is off (`ECO_VT_RECOVER_MARGIN` 0; run 28 in `runs/`).
 
 Release 1.1 is commit `c146f10`, built by run 23 (`runs/run23.rst`), with SIGNOFF PASS from `make signoff` and from the `--release` run on that build.
+
+## Release 1.3, not signed off
+
+Release 1.2 remains the signed-off release.
+Main holds the candidate for release 1.3, whose build from a clean checkout did not sign off.
+
+The candidate changes the dependency drain, so that the workload's shootdowns are precise.
+The drain takes full rows first, with the row in turn after three drains out of turn, and two spare slots shared by all rows take the groups that would flag a full row (`15043d0`; the Specification, sections Dependency bits and Sizes and margins).
+On bench run test=workload the imprecise shootdowns fall from 48 of 188 to 0 of 190, and the groups dropped needlessly from 2,808 to 0; hit latency (6 cycles), shootdown latency (5) and the lookup and snoop shortfall (0 and 0) are unchanged (`runs/run29.rst` gives the drain's figures before and after).
+Sign-off now extracts at every corner with the seven-layer stack's rules file, which the extractor reads with the right tables, where it read the kit's file with other layer pairs' tables and 5.5% less wire capacitance (the Flow notes, section The ECO).
+
+Run 30 (`runs/run30.rst`) is `make signoff SIGNOFF_RECORD=--record` from a clean checkout of `ab0f33f` with an empty build folder, on 8 threads.
+Its sign-off run printed:
+
+    SIGNOFF FAIL pwc (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The electrical check failed on 5 pins over the 320 ps slew limit at SS, the worst 493.1 ps at `g_pair[0].u_fill_stage/beat[173]`'s data pin, which a `BUFx3` placement buffer drives over about 100 um; the ECO's slew repair left them, and its own reading after the ECO showed the same 5 pins.
+Every other sign-off check that ran passed, setup and hold among them, as the record gives.
+Of the own checks, the clock tree check failed on the insertion delay at SS, 354.4 ps against 350 ps at one fill-stage register, and the rest passed, as did the views' read-back check.
+The `--release` run was not made, since the block did not sign off.
+What is still to do for release 1.3 is in `runs/run30.rst`, section What is open.
 
 ## Targets and results
 
@@ -78,14 +99,16 @@ Thin, though met:
 
 Open, as release 1.2's own targets: the hold buffers (2,583 against 1,500) and the cell area (10,041.4 um2 against 9,870), each after three attempts that the release notes list.
 
+Main after release 1.2 holds the candidate for release 1.3, which run 30 built and which fails sign-off on the slew of five pins, and whose own clock tree check reads the insertion delay at SS over its cap (its record); the RTL, the bench, the sign-off configuration and the documents on main describe that candidate.
+
 The known limitations of the design are in the Specification, section Known limitations.
 
 ### Imprecise shootdowns
 
-The workload run sends 48 of its 188 shootdowns as masks of all 64 set groups (bench run test=workload; 41 to 48 across the bench's runs).
-Each dependency row holds two pending slots, and a row that gets a third new group before the drain reaches it is flagged imprecise.
-The drain visits about 0.30 rows a cycle against a ceiling of 0.5, because shootdown reads and fill row clears take the dependency macro first, so a busy row waits about a hundred cycles (counted with counters added to a scratch copy of the dependency unit, on the workload run).
-Each imprecise shootdown clears the whole L2 TLB where the line owed 5.5 set groups on average: about 58 groups, 91% of them, are dropped needlessly, and every translation in them must be walked again.
+In release 1.2 the workload run sends 48 of its 188 shootdowns as masks of all 64 set groups (bench run test=workload).
+Each imprecise shootdown clears the whole L2 TLB where the line owed 5.5 set groups on average, so 2,808 groups, 58.5 a shootdown, are dropped needlessly and every translation in them must be walked again.
+Run 29's probe of the dependency drain (`make dep-probe`) found the cause: the drain visits 0.395 rows a cycle with the macro idle in 408 of the window's 3,000 cycles, but it takes rows in turn, so 939 of its 1,184 visits merge a single group, a full row waits 46 cycles on average, and 49 rows get a third new group in that wait.
+The RTL on main takes full rows first and gives two spare slots to the groups that would flag a full row, and sends no imprecise shootdown on the workload; it is the candidate for release 1.3 above, which has not signed off.
 
 ## Release 1.0
 
@@ -112,6 +135,7 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 | `make ci` | the test command of continuous integration: `signoff run` of lock, design, bench, coverage and mutants, the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make` | the stack set-up and the flow through placement |
 | `make model` | the protocol models (outside CI) |
+| `make dep-probe` | the dependency drain's figures on the workload and first-use runs, counted by a probe bound into the dependency unit in a bench build of its own (outside CI) |
 | `make signoff` | the flow to GDS, the whole `signoff run`, the project's own checks, and the hand-off views with their read-back check; `SIGNOFF_RECORD=--record` also writes `runs/signoff.csv` |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without physical-only cells, SPEF at each corner, the SDC of each mode and the seven-layer stack |
 | `make check-views` | reads each view back with the tool that consumes it and compares it with the netlist and the block's timing |
