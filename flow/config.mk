@@ -126,6 +126,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/route_repair.tcl
 export ROUTE_SETUP_MARGIN = 40
 export ROUTE_HOLD_MARGIN = 10
 export ROUTE_SLEW_MARGIN = 20
+# rounds of halfway buffers on the nets that are still over the margin after the last repair_design
+export ROUTE_SLEW_ROUNDS = 3
 
 # ECO on the routed database, in the default flow since run 15 (make route runs it, and make eco alone)
 # It repairs slew, capacitance and hold on the routed parasitics. It leaves setup

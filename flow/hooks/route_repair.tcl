@@ -6,10 +6,37 @@ source [file join [file dirname [info script]] .. regions.tcl]
 # The slew repair puts repeaters along the global routes, which cross the macros, and the legalizer's
 # default reach of 27 um left one of them, wire18081, unplaced on run 12. A repeater on a macro can lie
 # farther than that from any row, so the reach here covers a macro.
+#
+# The registers, clock gates and tree buffers are locked while the legalizer runs, so that the tree
+# keeps the sinks that it was built for. On run 30, the repairs' legalizations moved 371 registers and
+# 26 clock gates of pair 1's region by more than 2 um, with the region 42% full. One gate copy's
+# registers then spread over 28.7 um in place of 7.9, and its latest register's insertion delay, 354.4
+# ps at SS, broke the specification's 350 ps.
 proc route_repair_legalize {} {
   global_route -start_incremental
   regions_adopt_buffers
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set master [$inst getMaster]
+    set clocked [$master isSequential]
+    if {!$clocked} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+    }
+    if {$clocked} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement -max_displacement {1500 300}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "route repair: [llength $locked] registers, clock gates and tree buffers held in place"
   global_route -end_incremental
 }
 
@@ -58,6 +85,21 @@ route_repair_legalize
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) -verbose
 route_repair_legalize
+
+# buffer the nets that the repairs leave over the slew margin
+# repair_design judges a buffer's reach by Steiner estimates, while the global routes around the pair
+# regions run two to three times the nets' bounding box. Run 30 left 20 pins over the limit here,
+# worst 675.0 ps at place14272/A on a fill beat that reaches all four pairs' fill stages, and the routed
+# database read the same nets up to 782.4 ps.
+source [file join [file dirname [info script]] .. eco_slew.tcl]
+for {set round 1} {$round <= $::env(ROUTE_SLEW_ROUNDS)} {incr round} {
+  estimate_parasitics -global_routing
+  set mended [eco_mend_slew $::env(ECO_SLEW_BUFFER) [expr {1.0 - $::env(ROUTE_SLEW_MARGIN) / 100.0}] \
+    route_slew_$round]
+  puts "route repair: slew round $round, $mended nets buffered"
+  if {$mended == 0} break
+  route_repair_legalize
+}
 
 # report the repaired timing
 estimate_parasitics -global_routing
