@@ -44,7 +44,12 @@ if {$over > 0} {
   global_route -start_incremental
   set mended [eco_mend_slew $::env(ECO_SLEW_BUFFER) [expr {1.0 - $::env(ECO_SLEW_MARGIN) / 100.0}] eco_slew_check]
   puts "eco: $mended nets buffered on the routed ECO database"
+
+  # repair hold again, since the buffers change the loads of the nets that they cut
+  # In run 31's trial 3, a round that buffered 4 nets and repaired nothing else left hold at FF at
+  # -4.4 ps on one endpoint.
   if {$mended > 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
     lassign [eco_place_and_route $before 2] added resized routed violations
     puts "eco: slew round: [llength $added] cells inserted, [llength $resized] cells resized,\
       $routed nets routed again, $violations routing violations left"
