@@ -41,10 +41,10 @@ Stages and hooks
      - dropped and branch sinks hung on leaves, the SRAMs on leaves of their own, scan chains regrouped by leaf, timing repair
    * - Global route
      - ``global_route.tcl``, ``route_repair.tcl``
-     - the clock on M5 to M7, slew, setup and hold repair on the global routes
+     - the clock on M5 to M7, slew, setup and hold repair on the global routes with the tree's cells held in place, and halfway buffers on the nets left over the slew margin
    * - ECO
      - ``eco.tcl``, ``eco_check.tcl``
-     - on the routed database, the SLVT swap on failing setup paths, slew, capacitance and hold repair, and the changed nets routed
+     - on the routed database, the SLVT swap on failing setup paths, halfway buffers on the routed parasitics, slew, capacitance and hold repair, the changed nets routed, and a slew round if the ECO's database still reads a pin over the limit
    * - Final report
      - ``final_report.tcl``
      - parasitics read for each corner
@@ -124,13 +124,32 @@ total                                      4,327            5,101
 
 Release 1.2 clocks each SRAM two levels up, and the data SRAMs' write data then needs almost none: of run 27's 2,583, 1,099 chains end on scan inputs alone, 345 on flop data inputs alone, 18 on SRAM inputs, and most of the rest on repair buffers and inverters ahead of flops.
 
+Global route
+============
+
+The global route hook repairs slew, setup and hold on the global routes three times over, and legalizes the new cells after each repair.
+Each legalization holds the registers, clock gates and tree buffers where the tree stage left them (status ``LOCKED``), so that only the new cells and the logic move.
+In run 30, where nothing was held, the legalizations moved 371 registers and 26 clock gates of pair 1's region by more than 2 um, although the region was 42% full.
+One copy of pair 1's beat gate then drove registers spread over 28.7 um in place of the 7.9 um that it was built for, and its latest register's insertion delay, 354.4 ps at SS, broke the 350 ps of the Specification.
+Which step of the legalizer moved the region's cells was not traced.
+With the tree's cells held, global route on the same tree-stage database kept every copy of that gate on its own cluster, 7.9 um for the same copy (run 31, trial 1).
+
+``repair_design`` judges how far a buffer reaches by Steiner estimates, while the global routes between the pair regions run two to three times the nets' bounding box: in run 30 a fill beat from a ``BUFx2`` to two fill stages 49 and 98 um away had 313 um of routed wire.
+Run 30's repair therefore left 20 pins over the slew limit by global route's own estimate, worst 675.0 ps at ``place14272/A``.
+After the last ``repair_design``, up to ``ROUTE_SLEW_ROUNDS`` (3) rounds buffer each net still over the slew margin (``ROUTE_SLEW_MARGIN``, 20% of the limit) halfway, by the ECO's procedure (``flow/eco_slew.tcl``), and legalize the buffers.
+On run 30's tree-stage database the rounds buffered 4 nets, then 1, then none, and global route's estimate then read no pin over the limit, with setup at +32.1 ps and hold at +4.4 ps, against run 30's +32.1 and +4.7 ps (run 31, trial 1).
+
 The ECO
 =======
 
 The ECO runs on the detailed-routed database, before the filler cells.
 It extracts the routed wires in a session of its own, with the seven-layer stack's rules file, which sign-off also reads at every corner, and times both corners with them and the global route stage's SDC.
 It swaps the logic cells of paths that miss setup to their SLVT twins, which have the same outline and pins, so no cell moves and no wire changes.
-It then repairs slew and capacitance, buffers halfway any net that the repair leaves over the slew limit, repairs hold, and routes the changed nets again.
+It then buffers halfway each net over the slew margin on the routed parasitics, repairs slew and capacitance, buffers halfway any net that the repair leaves over the slew limit, repairs hold, and routes the changed nets again.
+The halfway buffers go first because ``repair_design`` estimates each net that it changes from then on: in run 30 it took a fill beat that read 581.5 ps on the routed parasitics, the net still read 493.1 ps after the ECO's route, and no step read it over the limit in between.
+The same ECO on run 30's routed database buffered 69 nets first, and its extraction afterwards read no pin over the limit, worst slew 291.7 ps against 320 (run 31, trial 2).
+The check hook extracts the ECO's database in a session of its own, and if a pin still reads over the limit it buffers the nets over the margin once more, places and routes them as the ECO does (``flow/eco_route.tcl``), writes the database again and extracts it again.
+It prints how many pins are left over the limit, and sign-off's electrical check judges them.
 With ``ECO_VT_RECOVER_MARGIN`` above 0 it also swaps SLVT logic cells whose pins all have that much setup slack back to LVT, right after its swap of failing paths to SLVT.
 It is 0, since run 28 lost 25.4 ps of setup at SS for 0.188 mW with it at 60 ps.
 
