@@ -5,7 +5,7 @@ Zipaquira-PWC design review
 Each row is a fault that a reader showed in the design with a concrete failing case, the change that answers it and the test, run or check that covers it.
 Findings R1 to R12 come from a review of the architecture before design work started, and R13 to R16 from a second reading of it.
 R17 and R18 are counterexamples of the pipeline model, R19 to R21 are faults that the testbench found in the RTL, R22 is covered by a directed case, and R23 is a review finding on the configuration transfer's clock ratio.
-R24 to R29 are findings on the flow, its checks and its records, made before release 1.1, R32 to R36 are findings on release 1.2, and R37 and R38 are findings on run 30, the first candidate for release 1.3.
+R24 to R29 are findings on the flow, its checks and its records, made before release 1.1, R32 to R36 are findings on release 1.2, and R37 and R38 are findings on run 30, the first build of release 1.3's RTL.
 The message and pipeline models are described in the Protocol models document.
 A bench run is named by its plusargs, and a directed case by the name that the run prints.
 
@@ -225,9 +225,9 @@ A bench run is named by its plusargs, and a directed case by the name that the r
      - high
      - Run 30 failed sign-off on the slew of 5 pins, worst 493.1 ps at SS against 320 ps on a fill beat that a ``BUFx2`` drove over 313 um of routed wire. Global route's repair had left 20 pins over the limit by its own estimate, because ``repair_design`` judges a buffer's reach by Steiner estimates while the routes between the pair regions run two to three times the bounding box, and the ECO's ``repair_design`` took the worst net first, after which it read by placement estimates and no step read it over the limit again.
      - Global route ends with up to three rounds of halfway buffers on the nets over the 20% slew margin. The ECO puts its halfway buffers first, on the routed parasitics at its 10% margin, and its check hook runs one more slew round, placed and routed like the ECO's edits, if its extraction still reads a pin over the limit (``77e16e4``). The Flow notes, sections Global route and The ECO, give the readings on run 30's databases.
-     - sign-off's electrical check on run 31, and the slew lines of the ECO's logs (``5_3_eco_after.log``, ``5_3_eco_slew.log``)
+     - sign-off's electrical check on run 32 (no pin over the limit, worst 296.5 ps at SS), its ECO's extraction before the ECO (4 pins over, worst slack -11.7 ps, against run 30's 25 pins) and the slew lines of the ECO's logs (``5_3_eco_after.log``, ``5_3_eco_slew.log``)
    * - R38
      - medium
      - In run 30 the latest register behind pair 1's beat gate had 354.4 ps of insertion delay at SS against 350 ps, because global route's legalizations moved 371 registers and 26 clock gates of pair 1's region by more than 2 um, so one gate copy drove registers spread over 28.7 um in place of 7.9 um.
      - Global route's legalizations hold the registers, clock gates and tree buffers in place (``77e16e4``). Which step of the legalizer moved the region's cells, in a region 42% full, was not traced.
-     - the project's clock tree check and sign-off's clocks check on run 31
+     - the project's clock tree check and sign-off's clocks check on run 32 (latest sink 335.3 ps at SS, port-register spread 35.2 ps)

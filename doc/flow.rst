@@ -138,6 +138,7 @@ With the tree's cells held, global route on the same tree-stage database kept ev
 Run 30's repair therefore left 20 pins over the slew limit by global route's own estimate, worst 675.0 ps at ``place14272/A``.
 After the last ``repair_design``, up to ``ROUTE_SLEW_ROUNDS`` (3) rounds buffer each net still over the slew margin (``ROUTE_SLEW_MARGIN``, 20% of the limit) halfway, by the ECO's procedure (``flow/eco_slew.tcl``), and legalize the buffers.
 On run 30's tree-stage database the rounds buffered 4 nets, then 1, then none, and global route's estimate then read no pin over the limit, with setup at +32.1 ps and hold at +4.4 ps, against run 30's +32.1 and +4.7 ps (run 31, trial 1).
+Run 32 read the same figures from a clean checkout, the ECO's extraction of its routed database then read 4 pins over the limit, worst slack -11.7 ps, where run 30's had read 25, and its latest sink at SS was 335.3 ps by sign-off's parasitics.
 
 The ECO
 =======
@@ -148,6 +149,7 @@ It swaps the logic cells of paths that miss setup to their SLVT twins, which hav
 It then buffers halfway each net over the slew margin on the routed parasitics, repairs slew and capacitance, buffers halfway any net that the repair leaves over the slew limit, repairs hold, and routes the changed nets again.
 The halfway buffers go first because ``repair_design`` estimates each net that it changes from then on: in run 30 it took a fill beat that read 581.5 ps on the routed parasitics, the net still read 493.1 ps after the ECO's route, and no step read it over the limit in between.
 The same ECO on run 30's routed database buffered 69 nets first, and its extraction afterwards read no pin over the limit, worst slew 291.7 ps against 320 (run 31, trial 2).
+In run 32 the ECO buffered 49 nets first, and its extraction after it read no pin over the limit, worst slew slack +23.5 ps, which is sign-off's 296.5 ps at SS, so the check hook's slew round did not run there.
 The check hook extracts the ECO's database in a session of its own, and if a pin still reads over the limit it buffers the nets over the margin once more, places and routes them as the ECO does (``flow/eco_route.tcl``), writes the database again and extracts it again.
 It prints how many pins are left over the limit, and sign-off's electrical check judges them.
 With ``ECO_VT_RECOVER_MARGIN`` above 0 it also swaps SLVT logic cells whose pins all have that much setup slack back to LVT, right after its swap of failing paths to SLVT.

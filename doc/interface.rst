@@ -398,13 +398,13 @@ The Liberty views hold both arcs, and your timing of the reset net must include 
 ==============  ============  ==========================  ==========================  ==========================
 Arc             Sense         SS, rise / fall (ps)        TT, rise / fall (ps)        FF, rise / fall (ps)
 ==============  ============  ==========================  ==========================  ==========================
-``hresetn`` to  negative      120.7 / 109.8               83.9 / 77.5                 63.3 / 59.2
+``hresetn`` to  negative      118.4 / 112.4               81.3 / 76.4                 60.0 / 55.7
 ``hreadyout``
-``hresetn`` to  positive      127.1 / 127.4               89.2 / 89.4                 68.0 / 68.0
+``hresetn`` to  positive      130.8 / 126.1               88.9 / 87.5                 65.4 / 65.3
 ``hresp``
 ==============  ============  ==========================  ==========================  ==========================
 
-The delays are those of run 27's Liberty views (release 1.2) with 5 fF on the output, read by ``scripts/reset_arcs.py``.
+The delays are those of run 32's Liberty views (release 1.3) with 5 fF on the output, read by ``scripts/reset_arcs.py``.
 
 Where requests meet
 ===================

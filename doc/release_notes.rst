@@ -2,6 +2,194 @@
 Zipaquira-PWC release notes
 =============================
 
+Release 1.3
+===========
+
+Release 1.3 hands over the block as run 32 in the Runs record built it, from a clean checkout of ``8b753d9`` with an empty build folder on 8 threads: the RTL of ``15043d0``, the flow to GDS on ASAP7 with the metal stack cut to M1 to M7, and the hand-off views that the same ``make signoff`` built and read back.
+It makes the workload's shootdowns precise, and its layout is extracted with the seven-layer stack's rules file at every corner.
+The README names the release commit and the verdicts of both sign-off runs on that build.
+
+What is signed off
+------------------
+
+The block is signed off.
+On run 32's build, ``make signoff SIGNOFF_RECORD=--record`` printed::
+
+    SIGNOFF PASS pwc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and ``signoff run signoff/pwc.toml --release -j 8 --out build/signoff/release`` printed::
+
+    SIGNOFF PASS pwc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every own check passes (floorplan, clock tree, grid share, SLVT share, GDS layers, scan shift and reset X), and so does the read-back check of the hand-off views.
+The pending list is empty.
+``make signoff`` took 224 min 19 s on 8 threads and the ``--release`` run 30 min 9 s on 8 threads, beside the own checks and views.
+The ``--release`` run's record check passed against ``runs/signoff.csv``, which run 32's ``--record`` wrote.
+The commits on main after ``8b753d9`` change only records and documents.
+
+Figures
+-------
+
+=================================  ================================  ================================
+Figure                             Run 32 (release 1.3)              Run 27 (release 1.2)
+=================================  ================================  ================================
+Setup slack at SS, func and shift  +10.9 and +27.4 ps                +39.2 and +25.5 ps (kit's rules
+                                                                     file)
+Setup slack at TT, func and shift  +126.8 and +115.8 ps              +126.1 and +106.8 ps
+Setup slack at FF, func and shift  +149.7 and +160.3 ps              +147.3 and +148.3 ps
+Hold slack at SS, TT and FF        func +23.1, +15.6 and +10.0 ps,   +28.7, +17.4 and +8.9 ps, both
+                                   shift +18.7, +15.6 and +10.0 ps   modes
+Insertion delay at SS              335.3 ps                          323.3 ps (limit 350)
+Clock-pin slew at TT               39.7 ps                           33.58 ps (limit 60)
+Port-register spread at SS         35.2 ps                           32.2 ps (limit 58.8)
+Data-net slew, worst               296.5 ps at SS                    282.0 ps at SS (limit 320)
+Power at TT on the workload        76.18 mW: macros 52.92, clock     75.50 mW: macros 52.84, clock
+                                   7.94, combinational 9.46,         8.17, combinational 8.73,
+                                   sequential 5.86; leakage 1.67     sequential 5.76; leakage 1.67
+Static IR drop, VDD and VSS        2.57% and 2.19%                   2.52% and 2.08%
+Cells                              62,720 synthesized, 69,564        60,784 synthesized, 67,685
+                                   placed, 10,209.0 um2              placed, 10,041.4 um2
+Hold buffers in the layout         2,475                             2,583
+Clock tree                         502 buffers, no dummy load,       482 buffers, no dummy load,
+                                   1,251 clock gates                 1,357 clock gates
+Routing, DRC, LVS                  0 violations, 0 in the judged     the same
+                                   rules, pass (traced)
+Wire                               1,055,871 um, 981,705 vias,       1,054,681 um, 952,818 vias,
+                                   199.8 pF (stack's file)           188.8 pF (kit's file)
+Grid share of M6 and M7            21.53% and 18.34%                 21.53% and 18.34%
+SLVT share                         14.72%                            14.47%
+Hand-off views                     read back within 36.2 ps          read back within 35.8 ps
+=================================  ================================  ================================
+
+Release 1.2's timing was read with the kit's rules file, which reads 5.5% less wire capacitance.
+With the stack's file run 27's layout reads +13.6 ps in func mode and +5.3 ps in shift mode at SS, and +9.3 ps of hold at FF (the Flow notes, section The ECO).
+The power breakdown by cause is in run 32's record: of the 0.68 mW more than release 1.2, 0.23 mW are in the logic, 0.21 mW in the long-wire buffers, 0.18 mW in the placement repair buffers, 0.10 mW in the registers and 0.09 mW in the SRAMs, and the clock tree and gates take 0.23 mW less.
+
+The outline, the pins, the power grid and the seven-layer stack are release 1.2's.
+
+Changes since release 1.2
+-------------------------
+
+The function
+^^^^^^^^^^^^
+
+In release 1.2, 48 of the workload's 188 shootdowns carried all 64 set groups, where the line owed about 5.5, so 2,808 groups were dropped from the L2 TLB needlessly and walked again.
+Run 29's probe of the dependency drain on the workload found the cause: the drain took rows in turn, 939 of its 1,184 visits merged a single group, a full row waited 46 cycles on average for its turn, and 49 rows got a third new group in that wait.
+The dependency macro was not the limit, since it was idle in 408 of the window's 3,000 cycles.
+
+* ``0504b83`` has the drain take full rows first, with the row in turn after three drains out of turn, and gives the group that would flag a full row one of two spare slots shared by all rows.
+  A pending row is taken within 1,028 drain starts, which an assertion in ``pwc_dep`` checks (the Specification, section Dependency slots).
+* ``15043d0`` chooses the candidate row by the full row's valid flag and the skip count alone, the same order of drains, after global route of ``0504b83`` left setup at SS at -13.3 ps on ``u_dep/candidate_row`` (run 29).
+
+Run 29 chose this change among seven drain orders and spare-slot counts, each run on the whole bench.
+Full rows first alone left 6 to 8 rows imprecise, and spare slots alone 5 to 10.
+
+=================================================  ==============  ==============
+Bench run test=workload                            Release 1.2     Release 1.3
+=================================================  ==============  ==============
+Shootdowns                                         188             190
+Imprecise shootdowns, all 64 set groups            48              0
+Set groups a precise mask carries, mean            3.69            4.03
+Set groups dropped needlessly                      2,808           0
+Full rows, cycles to their drain, mean             46.1            5.1
+Drains that merge two groups                       245 of 1,184    533 of 1,183
+=================================================  ==============  ==============
+
+The first-use run sends no imprecise shootdown with either release.
+Hit latency (at most 6 cycles), snoop to shootdown (at most 5) and the lookup and snoop shortfall (0 and 0) are release 1.2's.
+The bench gained the directed cases ``dependency_full_first``, ``dependency_spare_overflow``, ``dependency_spare_snoop``, ``dependency_spare_eviction``, ``dependency_wait_bound`` and ``dependency_drain_order``, among them a row given more groups than it can hold that still goes imprecise and sends all 64 bits, and it prints the workload's mask figures.
+Coverage stays at 100% of lines and branches, and the mutants caught at 29 of 30 and 18 of 20, with the survivors argued in the mutants record.
+The change costs 1,936 synthesized cells (62,720 against 60,784).
+
+Extraction
+^^^^^^^^^^
+
+Sign-off, the flow's ECO, the final report and the SPEF views extract with the seven-layer stack's rules file at every corner.
+OpenRCX files a rules file's over-under tables by its ``LayerCount`` and looks them up by the database's count of routing layers, so on the seven-layer database it read the kit's file with other layer pairs' tables, 5.5% less wire capacitance on run 27's layout and 15.7% less on M3, and read the stack's file with the right ones (the Flow notes, section The ECO).
+``flow/stack.py`` keeps its derivation and stops if the two counts disagree.
+
+The flow
+^^^^^^^^
+
+* Global route holds the registers, clock gates and tree buffers in place at each legalization, and ends with up to three rounds of halfway buffers on the nets over its 20% slew margin (``77e16e4``, review rows R37 and R38).
+* The ECO buffers halfway each net over its 10% slew margin on the routed parasitics before its ``repair_design``, and its check hook runs one more slew round, with hold repair, if its extraction after the ECO still reads a pin over the limit (``77e16e4``, ``d5fb6d5``).
+* Both answer run 30, the first build of this RTL, which failed sign-off on the slew of five pins (worst 493.1 ps at SS against 320) and the project's clock tree check on 354.4 ps of insertion delay at SS against 350 (run 30's record).
+
+The ports
+^^^^^^^^^
+
+``hreadyout`` and ``hresp`` stay gated by ``hresetn`` in ``pwc_ahb_regs``, so that the slave is ready with OKAY from the moment ``hresetn`` falls, as AHB-Lite asks.
+The Specification names the two exceptions to outputs from registers, and the Interface document and the integration notes give both arcs with the Liberty views' delays at each corner.
+
+The targets of this release and how far each got:
+
+==============================  ===============  ===============  ==================================================
+Target                          Release 1.2      Release 1.3      Verdict
+==============================  ===============  ===============  ==================================================
+Imprecise shootdowns on         48 of 188        0 of 190         met; test=first_use sends none with either
+test=workload, at most 5                                          release
+Hit latency at most 8, snoop    6, 5, 0 and 0    6, 5, 0 and 0    met
+to shootdown at most 6, no
+lookup or snoop shortfall
+Coverage and mutants at least   100%, 100%; 29   the same         met
+release 1.2's                   of 30, 18 of 20
+Power at TT on the workload,    75.50 mW         76.18 mW         met, by 0.82 mW
+at most 77.0 mW
+Setup at SS after placement,    -0.56 ps (run    +2.4 ps (run     met, by the detailed placement report with ideal
+within 5% of the period (58.8   29)              32)              clocks; the tree stage then reads -37.5 ps, and
+ps) before routing                                                global route's repair +32.1 ps
+SIGNOFF PASS from a clean       pass, pass       pass, pass         met (run 32)
+checkout and from --release
+Same outline, pins, grid and    yes              yes              met
+stack
+Stack's rules file within 1%    none             kept as is       the kit's file is the one misread (R33): on the
+of the kit's on M1 to M7 wires                                    seven-layer database the extractor takes its
+                                                                  tables for other layer pairs, and the stack's
+                                                                  file, read with the right ones, is kept and
+                                                                  used by sign-off, the ECO and the views
+ECO timing func and shift with  single mode      single mode      not met (R34); an ECO with mode scenes read
+the mode SDCs, within 2 ps of                                     sign-off's worst slacks within 0.4 ps and chose
+sign-off on the correlation                                       the same 173 swaps as the single-mode ECO on run
+table's paths                                                     27's routed database, but its sessions failed,
+                                                                  so release 1.3's ECO swapped 95 cells with the
+                                                                  single-mode timing
+``hreadyout`` and ``hresp``     combinational    documented       the two arcs given with the Liberty views'
+arcs from ``hresetn``           from             arcs             delays (R35), kept so that the slave is ready
+                                ``hresetn``                       with OKAY as soon as ``hresetn`` falls
+==============================  ===============  ===============  ==================================================
+
+
+Thin margins
+------------
+
+============================  ==============  ========================================================
+Figure                        Run 32          Where it is thin
+============================  ==============  ========================================================
+Setup in func mode at SS      +10.9 ps        ``u_array_pipe/evict_valid`` to the dependency drain's
+                                              slot group, the merge path that has held the worst
+                                              functional slack since release 1.1. The ECO's reading
+                                              equals sign-off's there.
+Hold at FF                    +10.0 ps        A dependency row's group register to the next row's
+                                              scan input. The ECO repairs hold to 10 ps at its
+                                              extraction, which read +9.1 ps here.
+Insertion delay at SS         335.3 ps        14.7 ps under the 350 ps cap, at an entry compare's
+                                              register; global route's estimate of a sink moves by
+                                              some 20 ps with the routes alone (review row R31).
+Power at TT on the workload   76.18 mW        0.82 mW under this release's bound of 77.0 mW, with the
+                                              SRAMs' power resting on their Liberty views and the
+                                              added per-macro figures.
+============================  ==============  ========================================================
+
+Known limitations
+-----------------
+
+* The ECO still times one mode, with the global route SDC and the tree stage's reference pins (review row R34).
+  An ECO that timed each mode of the sign-off configuration at SS and FF as a scene of its own read sign-off's worst slacks within 0.4 ps on run 27's final database and chose the same 173 swaps on run 27's routed database, but its repair session could not hold the scenes and its last extraction session stopped on a segmentation violation, so it is not in the flow.
+* Which step of global route's legalizer moved pair 1's registers in run 30, in a region 42% full, was not traced, and release 1.3 holds the tree's cells in place instead.
+* A line that gets a fifth new group before its drain, with both spare slots taken, still goes imprecise.
+  The workload and first-use runs send none, but a storm of snoop hits or fills that holds the drain off can still flag lines, and a pending row is bounded in drain starts, not in cycles.
+* Release 1.2's limitations stand otherwise (below), with 2,475 hold buffers and 76.18 mW at TT, of which the macros take 52.92 mW.
+
 Release 1.2
 ===========
 

@@ -759,11 +759,11 @@ These points are open in the design as it stands.
 * A line that gets a fifth new group before its drain, with both spare slots taken, still goes imprecise, and its next shootdown drops all 64 set groups of the L2 TLB.
   The workload and first-use runs send none, but a storm of snoop hits or fills that holds the drain off can still flag lines.
 * A pending row is bounded in drain starts, not in cycles: while shootdown reads and row clears take the macro in every cycle, no drain starts at all.
-* At the smallest legal depth the design is 62,720 synthesized cells (run 30 in the Runs record) against the target of about 48,000; the dependency drain's change added 1,936 of them.
-* Run 30, the build of the RTL as it stands, meets setup and hold at every corner, with +6.6 ps in func mode at SS on the dependency unit's merge path and 9.5 ps of hold at FF, but it misses the slew limit on five pins, two of them on one fill-data net that the ECO's slew repair left, and it does not sign off (its record).
-  Its closure rests on the routed-database ECO, which swapped 106 logic cells to SLVT.
+* At the smallest legal depth the design is 62,720 synthesized cells (runs 30 and 32 in the Runs record) against the target of about 48,000; the dependency drain's change added 1,936 of them.
+* Run 32, the build of release 1.3, meets setup and hold at every corner with +10.9 ps in func mode at SS, on the dependency unit's merge path, and 10.0 ps of hold at FF (its record).
+  Its closure rests on the routed-database ECO, which swapped 95 logic cells to SLVT and buffered 49 nets on the routed parasitics.
   The ECO and sign-off read the same rules file, and the ECO's worst setup at SS after it equals sign-off's in func mode, but the ECO times one mode only, with the global route SDC (the Flow notes, section The ECO).
-* The layout of release 1.2 holds 2,583 hold buffers, 1,099 of which end on scan inputs, and 1,357 clock gates (run 27); release 1.1 held 5,101, 2,569 of them on the data SRAMs' write data, before the SRAMs were clocked two levels up.
+* The layout of release 1.3 holds 2,475 hold buffers and 1,251 clock gates (run 32); release 1.2's held 2,583, 1,099 of which end on scan inputs, and 1,357 clock gates (run 27), and release 1.1's held 5,101, 2,569 of them on the data SRAMs' write data, before the SRAMs were clocked two levels up.
 
 Timing across levels
 ====================
@@ -820,6 +820,6 @@ Commit       Change                                                           Re
              beside that choice, the same order of drains                     the compare of the two row selects
 ===========  ===============================================================  =========================================
 
-The last change to ``rtl/`` is ``15043d0``, which run 30 builds, on top of ``0504b83``, which changes what the shootdown port sends; ``a6f57c1`` is built by runs 19 to 28; runs 17 and 18 build ``4cf40a0``, run 16 builds ``5dcaa4f``, runs 14 and 15 build ``c60a5a5``, whose logic ``5dcaa4f`` keeps (run 15's final sign-off compares ``5dcaa4f``'s RTL with run 15's netlist), run 13 builds ``f020e95`` and run 12 builds ``09b8599``.
+The last change to ``rtl/`` is ``15043d0``, which runs 30 and 32 build (run 32 is release 1.3), on top of ``0504b83``, which changes what the shootdown port sends; ``a6f57c1`` is built by runs 19 to 28; runs 17 and 18 build ``4cf40a0``, run 16 builds ``5dcaa4f``, runs 14 and 15 build ``c60a5a5``, whose logic ``5dcaa4f`` keeps (run 15's final sign-off compares ``5dcaa4f``'s RTL with run 15's netlist), run 13 builds ``f020e95`` and run 12 builds ``09b8599``.
 The changes up to ``a6f57c1`` are meant to keep every cycle at the ports; the bench passes on each with the same figures (16 of 16 bench items, hit latency at most 6 cycles, shootdown latency at most 5, 48 imprecise shootdowns).
 ``0504b83`` keeps the latencies and changes the masks that the shootdown port sends, with 0 imprecise shootdowns on the workload run, and ``15043d0`` keeps every cycle of ``0504b83`` at the ports.

@@ -38,6 +38,8 @@ Run  RTL            Stage reached   Cells synth.  Cells placed  WNS (ps)  TNS (p
 28   a6f57c1, 16    sign-off        60,784        68,378        +8.0      0         +8.3       0    0                 55.9%
 29   15043d0, 16    global route    62,731        none          +32.1     0         +4.7       n/a  0                 none
 30   15043d0, 16    sign-off        62,720        69,871        +6.6      0         +9.5       0    0                 56.1%
+31   15043d0, 16    global route    62,720        none          none      none      none       n/a  none              none
+32   15043d0, 16    sign-off        62,720        69,564        +10.9     0         +10.0      0    0                 56.0%
 ===  =============  ==============  ============  ============  ========  ========  =========  ===  ================  ===========
 
 The RTL column gives the commit, or the working state of that time where none was made, and ``TRACKER_DEPTH``.
@@ -66,7 +68,9 @@ Run 27 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``0e
 Run 28 takes run 26's routed database through the ECO with the threshold-voltage recovery on, and through sign-off, whose verdict is SIGNOFF FAIL on the record check alone, since its checkout's ``signoff.csv`` held release 1.1's figures (its record).
 Run 29 measures the dependency drain on the bench's workload and takes two versions of its change to global route in builds of their own; its row gives ``15043d0``'s global route after the repairs there, with setup at the route estimate (its record).
 Run 30 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``ab0f33f``, the candidate for release 1.3, with SIGNOFF FAIL on the slew of five pins, and the project's clock tree check fails on the insertion delay at SS (its record); its sign-off extracts with the seven-layer stack's rules file.
-``signoff.csv`` holds the recorded figures of run 27, written by its ``make signoff SIGNOFF_RECORD=--record``; runs 21, 22 and 23 wrote equal figures before it.
+Run 31 tries global route's slew rounds and held tree cells and the ECO's changes on run 30's databases (its record); its own run from a clean checkout of ``77e16e4`` was cut in global route when its machine was shut down, and its row gives no figures.
+Run 32 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``8b753d9``, the build of release 1.3, with SIGNOFF PASS from it and from the ``--release`` run on its build; its worst setup is in func mode (+27.4 ps in shift mode).
+``signoff.csv`` holds the recorded figures of run 32, written by its ``make signoff SIGNOFF_RECORD=--record``; run 27's, those of release 1.2, are in the history.
 Run 30's ``--record`` wrote its figures in its own checkout, and they were not committed, since it did not sign off.
 It is generated, so do not edit it by hand.
 The records of the runs that decided something are in this folder.

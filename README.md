@@ -6,109 +6,123 @@ A miss reads the 128-byte group from the coherent fabric.
 Snoops of stores to the table invalidate the cached group, rerun the walks that used it and send the L2 TLB a shootdown mask from the line's dependency bits.
 The block is one flat level, `pwc`, in SystemVerilog, built with OpenROAD-flow-scripts on ASAP7 with the metal stack cut to M1 to M7, at 850 MHz, with 11 SRAM macros.
 
-![Final layout of run 27, release 1.2](runs/images/run27_final.png)
+![Final layout of run 32, release 1.3](runs/images/run32_final.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the signed-off block.
-It is commit `0eef79b`, built by run 27 (`runs/run27.rst`): `make signoff SIGNOFF_RECORD=--record` from a clean checkout of that commit, with an empty build folder, on 7 threads.
+Release 1.3 is the signed-off block.
+It is commit `8b753d9`, built by run 32 (`runs/run32.rst`): `make signoff SIGNOFF_RECORD=--record` from a clean checkout of that commit, with an empty build folder, on 8 threads.
 On that build the sign-off command printed:
 
     SIGNOFF PASS pwc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-and `signoff run signoff/pwc.toml --release` printed:
+and `signoff run signoff/pwc.toml --release -j 8 --out build/signoff/release` printed:
 
     SIGNOFF PASS pwc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Every own check and the hand-off views' read-back check passed, and `make signoff` ended with status 0.
-`make signoff` took 160 min 14 s on 7 threads and the `--release` run 20 min 44 s on 8 threads; runs 26 and 28 shared the machine until about the ECO.
-The record check of the `--release` run passed against `runs/signoff.csv`, which run 27's `--record` wrote.
-The lock check had nothing to compare in the build's checkout, and `signoff lock` passes on this repository.
+`make signoff` took 224 min 19 s on 8 threads and the `--release` run 30 min 9 s, beside the own checks and views, on 8 threads.
+The record check of the `--release` run passed against `runs/signoff.csv`, which run 32's `--record` wrote.
+The lock check had nothing to compare in the build's checkout.
 The release notes are in `doc/release_notes.rst`.
 
-Release 1.2 changes only the tree stage from release 1.1: each SRAM is clocked by a buffer of its own from the net two levels above its leaf, clock-gate clusters of fewer than 8 registers are left uncut within 32 um, and the tree takes up to 8 gates on a leaf and no dummy loads.
-Against release 1.1 (run 23) it signs off at 75.50 mW instead of 78.01 (the clock group 8.17 mW instead of 10.28), 10,041.4 um2 of standard cells instead of 10,390.1, 2,583 hold buffers instead of 5,101, and 482 tree buffers, no dummy load and 1,357 clock gates instead of 682, 240 and 1,458, with setup in shift mode at SS at +25.5 ps instead of +2.3.
-Of its own targets, power (at most 75.5 mW) is met by 0.002 mW, and the hold buffers (at most 1,500) and the cell area (at most 9,870 um2) are not; the release notes give the attempts and what limits each.
+Release 1.3 makes the workload's shootdowns precise.
+The dependency drain takes full rows first, with the row in turn after three drains out of turn, and two spare slots shared by all rows take the groups that would flag a full row (`0504b83` and `15043d0`, described in the Specification, sections Dependency slots and RTL freeze).
+On bench run test=workload the imprecise shootdowns fall from 48 of 188 to 0 of 190, the set groups that a precise mask carries rise from 3.69 to 4.03 on average, and the groups dropped needlessly fall from 2,808 to 0.
+Bench run test=first_use sends none with either release.
+Hit latency (6 cycles), snoop to shootdown (5) and the lookup and snoop shortfall (0 and 0) are release 1.2's, and so are coverage (100% of lines and branches) and the mutants caught (29 of 30, and 18 of 20 in the control logic).
+The change costs 1,936 synthesized cells (62,720 against 60,784).
 
-Main after `0eef79b` holds the candidate for release 1.3 (below), whose RTL, bench, sign-off configuration and documents differ from release 1.2's, and the ECO's swap of SLVT cells back to LVT by slack, which is off (`ECO_VT_RECOVER_MARGIN` 0; run 28 in `runs/`).
+Sign-off, the ECO and the SPEF views now extract with the seven-layer stack's rules file at every corner, which the extractor reads with the right tables, where it read the kit's file with other layer pairs' tables and 5.5% less wire capacitance (the Flow notes, section The ECO).
+Global route holds the tree's cells in place and ends with slew rounds, and the ECO buffers the slow nets of its routed parasitics first, after run 30, the first build of this RTL, failed sign-off on the slew of five pins and its own clock tree check on the insertion delay (`runs/run30.rst`, `runs/run31.rst`).
+
+| Figure | Release 1.3 (run 32) | Release 1.2 (run 27) |
+|---|---|---|
+| Setup at SS, func and shift | +10.9 and +27.4 ps | +39.2 and +25.5 ps (kit's rules file) |
+| Hold at SS, TT and FF | +23.1, +15.6 and +10.0 ps (func); +18.7, +15.6 and +10.0 ps (shift) | +28.7, +17.4 and +8.9 ps |
+| Power at TT on the workload | 76.18 mW (bound 77.0) | 75.50 mW |
+| Insertion delay at SS | 335.3 ps (cap 350) | 323.3 ps |
+| Imprecise shootdowns, test=workload | 0 of 190 | 48 of 188 |
+| Cells | 62,720 synthesized, 69,564 placed, 10,209.0 um2 | 60,784, 67,685, 10,041.4 um2 |
+| Hold buffers | 2,475 | 2,583 |
+
+Release 1.2's setup figures were read with the kit's rules file, and the stack's file reads run 27's layout at +13.6 ps in func mode and +5.3 ps in shift mode at SS (the Flow notes, section The ECO).
+The outline, the pins, the power grid and the stack are release 1.2's.
+Setup in func mode at SS, +10.9 ps on the dependency unit's merge path, and hold at FF, +10.0 ps, are the thinnest margins, and the release notes list them with the rest.
+
+## Release 1.2
+
+Release 1.2 is commit `0eef79b`, built by run 27 (`runs/run27.rst`), with SIGNOFF PASS from `make signoff SIGNOFF_RECORD=--record` (27 passed) and from `signoff run signoff/pwc.toml --release` (28 passed) on that build, and every own check and the views check passing.
+It changed only the tree stage from release 1.1: each SRAM is clocked by a buffer of its own from the net two levels above its leaf, clock-gate clusters of fewer than 8 registers are left uncut within 32 um, and the tree takes up to 8 gates on a leaf and no dummy loads.
+Against release 1.1 (run 23) it signed off at 75.50 mW instead of 78.01, 10,041.4 um2 of standard cells instead of 10,390.1 and 2,583 hold buffers instead of 5,101.
+Of its own targets, power (at most 75.5 mW) was met by 0.002 mW, and the hold buffers (at most 1,500) and the cell area (at most 9,870 um2) were not; the release notes give the attempts and what limits each.
 
 Release 1.1 is commit `c146f10`, built by run 23 (`runs/run23.rst`), with SIGNOFF PASS from `make signoff` and from the `--release` run on that build.
 
-## Release 1.3, not signed off
-
-Release 1.2 remains the signed-off release.
-Main holds the candidate for release 1.3, whose build from a clean checkout did not sign off.
-
-The candidate changes the dependency drain, so that the workload's shootdowns are precise.
-The drain takes full rows first, with the row in turn after three drains out of turn, and two spare slots shared by all rows take the groups that would flag a full row (`15043d0`; the Specification, sections Dependency bits and Sizes and margins).
-On bench run test=workload the imprecise shootdowns fall from 48 of 188 to 0 of 190, and the groups dropped needlessly from 2,808 to 0; hit latency (6 cycles), shootdown latency (5) and the lookup and snoop shortfall (0 and 0) are unchanged (`runs/run29.rst` gives the drain's figures before and after).
-Sign-off now extracts at every corner with the seven-layer stack's rules file, which the extractor reads with the right tables, where it read the kit's file with other layer pairs' tables and 5.5% less wire capacitance (the Flow notes, section The ECO).
-
-Run 30 (`runs/run30.rst`) is `make signoff SIGNOFF_RECORD=--record` from a clean checkout of `ab0f33f` with an empty build folder, on 8 threads.
-Its sign-off run printed:
-
-    SIGNOFF FAIL pwc (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-
-The electrical check failed on 5 pins over the 320 ps slew limit at SS, the worst 493.1 ps at `g_pair[0].u_fill_stage/beat[173]`'s data pin, which a `BUFx3` placement buffer drives over about 100 um; the ECO's slew repair left them, and its own reading after the ECO showed the same 5 pins.
-Every other sign-off check that ran passed, setup and hold among them, as the record gives.
-Of the own checks, the clock tree check failed on the insertion delay at SS, 354.4 ps against 350 ps at one fill-stage register, and the rest passed, as did the views' read-back check.
-The `--release` run was not made, since the block did not sign off.
-What is still to do for release 1.3 is in `runs/run30.rst`, section What is open.
+Main after `8b753d9` changes only records and documents.
+The ECO's swap of SLVT cells back to LVT by slack, added after release 1.2, is in release 1.3 and off (`ECO_VT_RECOVER_MARGIN` is 0, and run 28 in `runs/` gives its figures).
 
 ## Targets and results
 
-The figures are those of run 27, the build of release 1.2 (`runs/run27.rst`), unless the Source column says otherwise.
+The figures are those of run 32, the build of release 1.3 (`runs/run32.rst`), unless the Source column says otherwise.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 after routing | +39.2 ps (func), +25.5 ps (shift); TT +126.1 and +106.8, FF +147.3 and +148.3 | run 27, sign-off |
-| Hold at every corner | >= 0 | +28.7 / +17.4 / +8.9 ps at SS / TT / FF, both modes | run 27, sign-off |
-| Insertion delay at SS | at most 350 ps to every flop, gate and macro | 323.3 ps (259.1 at TT, 225.8 at FF) | run 27, own check |
-| Clock-pin slew at TT | at most 60 ps | within, worst 33.58 ps | run 27, sign-off |
-| Port registers about their mean arrival | within 58.8 ps at every corner | within, at every corner (32.2 ps at SS) | run 27, sign-off |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | within at every corner, worst slew 282.0 ps (SS) against 320 | run 27, sign-off |
-| Constraints | every bound within one period | within | run 27, sign-off |
+| Setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 after routing | +10.9 ps (func), +27.4 ps (shift); TT +126.8 and +115.8, FF +149.7 and +160.3 | run 32, sign-off |
+| Hold at every corner | >= 0 | +23.1 / +15.6 / +10.0 ps at SS / TT / FF in func mode, +18.7 / +15.6 / +10.0 ps in shift mode | run 32, sign-off |
+| Insertion delay at SS | at most 350 ps to every flop, gate and macro | 335.3 ps (263.3 at TT, 224.5 at FF) | run 32, own check |
+| Clock-pin slew at TT | at most 60 ps | within, worst 39.7 ps | run 32, sign-off |
+| Port registers about their mean arrival | within 58.8 ps at every corner | within, at every corner (35.2 ps at SS) | run 32, sign-off |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | within at every corner, worst slew 296.5 ps (SS) against 320 | run 32, sign-off |
+| Constraints | every bound within one period | within | run 32, sign-off |
 | Primary hit latency | at most 8 cycles | 6 | bench run test=workload |
 | Snoop to shootdown | at most 6 cycles | 5 | bench run test=workload |
 | Lookup and snoop shortfall | 0 | 0 and 0 | bench run test=workload |
-| Coverage of lines and branches | at least 90% | 100% and 100%, two arms left out with their reasons | run 27, sign-off |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors argued equivalent in `runs/mutants.rst` | run 27, sign-off |
-| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | 60,784 at TRACKER_DEPTH 16, the smallest legal depth | run 27, sign-off |
-| Outline | die at most 47,210 um2 | 264.9 x 178.2 um, 47,209.5 um2; core 260.7 x 173.9 um | run 27, sign-off |
-| Utilization | 50% at the start, 1.5:1 | 50.8% at the start, 55.6% placed (55.4% without the tap cells) | run 27, sign-off and own check |
-| SLVT share | at most 32% | 14.47% | run 27, own check |
-| Grid share of M6 and M7 tracks | at most 25% each | 21.53% and 18.34% | run 27, own check |
-| Routing on M1 to M7 | no violation, no shape above M7 | 0 router violations, 0 opens and shorts, no net above M7 | run 27, sign-off |
-| DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 27, sign-off |
-| Static IR drop | at most 3% a rail | VDD 2.52%, VSS 2.08% at 75.50 mW (TT, workload) | run 27, sign-off |
-| Scan | 16 chains | 16 chains of 731 or 732 flops, a port buffer on every scan port | run 27, own check |
-| Hand-off views read back | pins, directions and timing within 50 ps of the block | within, worst 35.8 ps at `req_valid`'s setup at SS | run 27, view check |
+| Imprecise shootdowns | at most 5 on test=workload, none on test=first_use (release 1.3) | 0 of 190, and none | bench runs test=workload and test=first_use |
+| Coverage of lines and branches | at least 90% | 100% and 100%, two arms left out with their reasons | run 32, sign-off |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors argued equivalent in `runs/mutants.rst` | run 32, sign-off |
+| Power at TT on the workload | at most 77.0 mW (release 1.3) | 76.18 mW | run 32, sign-off |
+| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | 62,720 at TRACKER_DEPTH 16, the smallest legal depth | run 32, sign-off |
+| Outline | die at most 47,210 um2 | 264.9 x 178.2 um, 47,209.5 um2; core 260.7 x 173.9 um | run 32, sign-off |
+| Utilization | 50% at the start, 1.5:1 | 51.2% at the start, 56.0% placed (55.7% without the tap cells) | run 32, sign-off and own check |
+| SLVT share | at most 32% | 14.72% | run 32, own check |
+| Grid share of M6 and M7 tracks | at most 25% each | 21.53% and 18.34% | run 32, own check |
+| Routing on M1 to M7 | no violation, no shape above M7 | 0 router violations, 0 opens and shorts, no net above M7 | run 32, sign-off |
+| DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 32, sign-off |
+| Static IR drop | at most 3% a rail | VDD 2.57%, VSS 2.19% at 76.18 mW (TT, workload) | run 32, sign-off |
+| Scan | 16 chains | 16 chains of 734 or 735 flops, a port buffer on every scan port | run 32, own check |
+| Hand-off views read back | pins, directions and timing within 50 ps of the block | within, worst 36.2 ps at `req_valid`'s setup at SS | run 32, view check |
 
 ## What is closed and what is open
 
-The block is **signed off** by release 1.2 (above): 27 sign-off checks pass, and lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge in `make signoff SIGNOFF_RECORD=--record`; every own check and the hand-off views' check pass.
-The pending list is empty, and `runs/signoff.csv` holds run 27's recorded figures.
+The block is **signed off** by release 1.3 (above): 27 sign-off checks pass, and lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge in `make signoff SIGNOFF_RECORD=--record`; every own check and the hand-off views' check pass.
+The pending list is empty, and `runs/signoff.csv` holds run 32's recorded figures.
 
-Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with the changes since listed with their reasons in the Specification, section RTL freeze), the self-checking bench with twelve runs, coverage and mutants in CI, the seven-layer stack script, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths, clock gates split into local clusters on the clock ports' tree of SLVT buffers, with small clusters merged within 32 um and the SRAMs clocked two levels up, and the ECO on the routed database (SLVT twins on failing setup paths, slew, hold), setup and hold in both modes at every corner, the insertion delay, the clock-pin slew, the port-register spread, slew, capacitance and fanout, the constraints' bounds, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`) and the flow notes (`doc/flow.rst`).
+Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with the changes since listed with their reasons in the Specification, section RTL freeze), the self-checking bench with twelve runs and the dependency drain's directed cases, coverage and mutants in CI, the seven-layer stack script and its rules file, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths, clock gates split into local clusters on the clock ports' tree of SLVT buffers, with small clusters merged within 32 um and the SRAMs clocked two levels up, global route with the tree's cells held in place and slew rounds, and the ECO on the routed database (SLVT twins on failing setup paths, halfway buffers on the routed parasitics, slew, hold), setup and hold in both modes at every corner, the insertion delay, the clock-pin slew, the port-register spread, slew, capacitance and fanout, the constraints' bounds, the imprecise shootdowns on the workload, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`) and the flow notes (`doc/flow.rst`).
 
 Thin, though met:
 
-- hold at FF passes by 8.9 ps, on a fill stage's beat registers;
-- the power at TT, 75.498 mW, is 0.002 mW under release 1.2's own target of 75.5 mW;
-- the insertion delay at SS, 323.3 ps, is 26.7 ps under the 350 ps cap, and global route's estimate of the latest sink moves by some 20 ps with the routes alone (run 24, trials 10 and 12).
+- setup in func mode at SS passes by 10.9 ps, on the dependency unit's merge path from `u_array_pipe/evict_valid`;
+- hold at FF passes by 10.0 ps, between two dependency rows' group registers on the scan path;
+- the insertion delay at SS, 335.3 ps, is 14.7 ps under the 350 ps cap;
+- the power at TT, 76.18 mW, is 0.82 mW under release 1.3's bound of 77.0 mW.
 
-Open, as release 1.2's own targets: the hold buffers (2,583 against 1,500) and the cell area (10,041.4 um2 against 9,870), each after three attempts that the release notes list.
+Open:
 
-Main after release 1.2 holds the candidate for release 1.3, which run 30 built and which fails sign-off on the slew of five pins, and whose own clock tree check reads the insertion delay at SS over its cap (its record); the RTL, the bench, the sign-off configuration and the documents on main describe that candidate.
+- The ECO times one mode, with the global route SDC, and not func and shift with the mode constraints (review row R34).
+  An ECO with mode scenes was built and tried, and is not in the flow (the Flow notes, section The mode constraints).
+- Which step of global route's legalizer moved pair 1's registers in run 30 was not traced, and release 1.3 holds the tree's cells in place instead (review row R38).
+- Release 1.2's own targets for the hold buffers (at most 1,500) and the cell area (at most 9,870 um2) stay missed: release 1.3 has 2,475 and 10,209.0 um2.
 
 The known limitations of the design are in the Specification, section Known limitations.
 
 ### Imprecise shootdowns
 
-In release 1.2 the workload run sends 48 of its 188 shootdowns as masks of all 64 set groups (bench run test=workload).
-Each imprecise shootdown clears the whole L2 TLB where the line owed 5.5 set groups on average, so 2,808 groups, 58.5 a shootdown, are dropped needlessly and every translation in them must be walked again.
-Run 29's probe of the dependency drain (`make dep-probe`) found the cause: the drain visits 0.395 rows a cycle with the macro idle in 408 of the window's 3,000 cycles, but it takes rows in turn, so 939 of its 1,184 visits merge a single group, a full row waits 46 cycles on average, and 49 rows get a third new group in that wait.
-The RTL on main takes full rows first and gives two spare slots to the groups that would flag a full row, and sends no imprecise shootdown on the workload; it is the candidate for release 1.3 above, which has not signed off.
+In release 1.2 the workload run sent 48 of its 188 shootdowns as masks of all 64 set groups (bench run test=workload).
+Each imprecise shootdown cleared the whole L2 TLB where the line owed 5.5 set groups on average, so 2,808 groups, 58.5 a shootdown, were dropped needlessly and every translation in them had to be walked again.
+Run 29's probe of the dependency drain (`make dep-probe`) found the cause: the drain visits 0.395 rows a cycle with the macro idle in 408 of the window's 3,000 cycles, but it took rows in turn, so 939 of its 1,184 visits merged a single group, a full row waited 46 cycles on average, and 49 rows got a third new group in that wait.
+Release 1.3 takes full rows first and gives two spare slots to the groups that would flag a full row, and the workload run sends no imprecise shootdown (`runs/run29.rst` gives the drain's figures before and after).
+A line that gets a fifth new group before its drain, with both spare slots taken, still goes imprecise and sends all 64 set groups, which the bench's directed case `dependency_spare_overflow` checks.
 
 ## Release 1.0
 
@@ -142,9 +156,10 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 | `make clock-report` | insertion delay by group of sinks, port-register spread, clock-pin slew and tree counts at SS, TT and FF |
 | `make tree-image` | the picture of the clock tree |
 | `make final-image` | the picture of the final layout |
-| `make eco` | the ECO on the routed database alone: logic cells of failing setup paths swapped to their SLVT twins, slew, capacitance and hold repair; `make route` runs it after detailed routing |
+| `make eco` | the ECO on the routed database alone: logic cells of failing setup paths swapped to their SLVT twins, halfway buffers on the routed parasitics, slew, capacitance and hold repair; `make route` runs it after detailed routing |
 
 Build output goes to `build/`, which is not committed.
 The flow and sign-off run at a fixed thread count (8, set by `FLOW_THREADS` and `SIGNOFF_THREADS`), so that runs repeat; where runs compared thread counts, the tree stage's database did not change between 4 and 8 threads (run 24) nor between 3 and 7, and global route's figures did not change between 3 and 7 (run 27).
-Run 27's flow stages took about 120 minutes on 7 threads (global routing 30, detailed routing 43 and the ECO 25), its sign-off run about 22 and the own checks and views about 18; the whole `make signoff` took 160 minutes.
+Run 32's flow stages took about 161 minutes on 8 threads (global routing 42, detailed routing 52 and the ECO 30), its sign-off run about 32 and the own checks and views about 32, beside the `--release` run, and the whole `make signoff` took 224 minutes.
+Run 30's took 140 minutes on a machine of the same kind, and the cause of the difference was not traced.
 `make -n signoff` prints the commands of the flow's remaining stages, the sign-off command, the own checks and the views, and runs none of them.
