@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/pwc.toml
 SIGNOFF_THREADS := 8
 CI_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: all bench ci ci-signoff ci-early ci-floorplan signoff signoff-command dep-probe
+.PHONY: all bench ci ci-signoff ci-early ci-floorplan signoff signoff-command dep-probe power-causes
 
 all: place
 
@@ -22,6 +22,16 @@ bench: stack
 # count the dependency drain's figures on the workload and first-use runs
 dep-probe:
 	scripts/dep_probe.sh . build/dep_probe
+
+# break the sign-off run's power down by cause
+# Sign-off adds 2.4 mW for each data macro, 2.0 for each tag macro and 1.2 for the dependency macro.
+POWER_ADDED_MW = 24.4
+
+power-causes:
+	mkdir -p build/checks
+	CAUSES_ODB=build/signoff/pwc/layout/final.odb CAUSES_OUT=build/checks/power_causes.tsv \
+		openroad -no_splash -exit scripts/power_causes.tcl
+	python3 scripts/power_causes.py build/checks/power_causes.tsv build/signoff/pwc/power/instances.tsv $(POWER_ADDED_MW)
 
 # run the checks of continuous integration
 ci: ci-signoff ci-flow ci-early ci-floorplan

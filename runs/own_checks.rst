@@ -28,6 +28,8 @@ SLVT share            ``vt_share_all_slvt.tcl``           ``FAIL SLVT 100.00% of
 GDS layers            ``gds_layers_make.py``              ``FAIL 2 shapes on M8, M9, V7 or V8``
 scan shift            ``scan_broken_chain.tcl``           ``CHECK scan_shift FAIL 1 of 16 chains pass no pattern``
 reset X check         ``reset_sync_unreset.sv``           ``FAIL 400 of 588 samples with an unknown control output``
+power by cause        ``power_causes_dropped_instance``   ``FAIL 1 instances of the database are not in the power table`` (run 32's
+                      ``.sh``                             sign-off tables)
 ====================  ==================================  ===========================================================================
 
 On run 5's placed database the floorplan, grid share, SLVT share and scan shift checks pass.

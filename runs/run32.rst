@@ -134,7 +134,7 @@ The layout holds 2,475 hold buffers (release 1.2: 2,583, run 30: 2,677), by the 
 Power and cells by cause
 ========================
 
-The breakdown of run 24 on run 32's final database takes each instance's power from sign-off's instance table (``build/signoff/pwc/power/instances.tsv``) and each instance's cause from the final database.
+The breakdown of run 24, now ``make power-causes`` (``scripts/power_causes.tcl`` and ``scripts/power_causes.py``), takes each instance's power from sign-off's instance table (``build/signoff/pwc/power/instances.tsv``) and each instance's cause from sign-off's final database.
 All 176,962 instances of the table are in the database and the other way round, and the total is sign-off's 76.182 mW, the instances' 51.782 mW and the 24.400 mW that sign-off adds for the SRAMs.
 The clock cells are found by walking the clock nets from the ``clk`` and ``hclk`` ports through buffers, inverters and clock gates, and the registers are split by whether a clock gate lies on that walk.
 

@@ -153,6 +153,7 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 | `make signoff` | the flow to GDS, the whole `signoff run`, the project's own checks, and the hand-off views with their read-back check; `SIGNOFF_RECORD=--record` also writes `runs/signoff.csv` |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without physical-only cells, SPEF at each corner, the SDC of each mode and the seven-layer stack |
 | `make check-views` | reads each view back with the tool that consumes it and compares it with the netlist and the block's timing |
+| `make power-causes` | sign-off's power at TT on the workload by cause (clock tree, gates, registers, each kind of repair buffer, logic, macros), from the power check's instance table after `make signoff` |
 | `make clock-report` | insertion delay by group of sinks, port-register spread, clock-pin slew and tree counts at SS, TT and FF |
 | `make tree-image` | the picture of the clock tree |
 | `make final-image` | the picture of the final layout |
