@@ -25,7 +25,7 @@ Every own check passes (floorplan, clock tree, grid share, SLVT share, GDS layer
 The pending list is empty.
 ``make signoff`` took 224 min 19 s on 8 threads and the ``--release`` run 30 min 9 s on 8 threads, beside the own checks and views.
 The ``--release`` run's record check passed against ``runs/signoff.csv``, which run 32's ``--record`` wrote.
-The commits on main after ``8b753d9`` change only records and documents.
+The commits on main after ``8b753d9`` change only records, documents and the power breakdown by cause (``make power-causes``), which no flow stage or check reads.
 
 Figures
 -------

@@ -59,7 +59,7 @@ Of its own targets, power (at most 75.5 mW) was met by 0.002 mW, and the hold bu
 
 Release 1.1 is commit `c146f10`, built by run 23 (`runs/run23.rst`), with SIGNOFF PASS from `make signoff` and from the `--release` run on that build.
 
-Main after `8b753d9` changes only records and documents.
+Main after `8b753d9` changes only records, documents and the power breakdown by cause (`make power-causes`), which no flow stage or check reads.
 The ECO's swap of SLVT cells back to LVT by slack, added after release 1.2, is in release 1.3 and off (`ECO_VT_RECOVER_MARGIN` is 0, and run 28 in `runs/` gives its figures).
 
 ## Targets and results
