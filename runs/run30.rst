@@ -205,3 +205,5 @@ What is open
 * The insertion delay at SS, 354.4 ps against 350 ps, on one fill-stage register behind the latest beat gate of pair 1, which fails the project's clock tree check.
 * The port-register spread at SS, 57.6 ps against 58.8, is thin, and so is setup in func mode at SS, +6.6 ps, on the dependency unit's merge path.
 * The ECO still times one mode (the Flow notes, section The mode constraints).
+
+Runs 31 and 32 answer the first two items with global route's held tree cells and slew rounds and the ECO's halfway buffers first, and run 32 signs off as release 1.3 (their records).
