@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.111,
+      "target_ns": 1.111
     },
     {
       "port": "hclk",
@@ -61,7 +61,7 @@
       "+test=directed",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_fabric +hclk_period_ns=1.176",
+      "+test=reset_fabric +hclk_period_ns=1.111",
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2",
       "+test=config",

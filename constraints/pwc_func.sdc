@@ -3,8 +3,11 @@
 # Times are in ps and loads in fF, the units of the ASAP7 libraries.
 source /opt/signoff/sdc.tcl
 
-# core clock
-create_clock -name clk -period 1176 [get_ports clk]
+# core clock, 900 MHz
+# The Specification allows periods up to 1176 ps (850 MHz). Every bound below that counts in core
+# periods takes this variable, and the flow reads it for synthesis.
+set clk_period 1111
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -67,12 +70,12 @@ set_output_delay {*}$bus_side -min 0 $bus_outputs
 
 # rst_n is asserted asynchronously and released through the reset synchronizer.
 # Its paths are bounded to one core cycle and have no hold check.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The clocks are asynchronous. Every crossing goes through a synchronizer or a held register,
 # so its paths are bounded to one core cycle and have no hold check.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -169,7 +169,14 @@ set failed [catch {
     # The view's arcs carry the block's own derates, so none is set here. The clocks are propagated,
     # as in a parent, so the view's clock tree paths give the latency inside the block.
     set_cmd_units -time ps -capacitance fF
-    create_clock -name clk -period 1176 [get_ports clk]
+    # the core period of the functional constraints
+    set sdc_file [open $::env(VIEWS_ROOT)/constraints/pwc_func.sdc]
+    set sdc_text [read $sdc_file]
+    close $sdc_file
+    if {![regexp -line {^set clk_period (\S+)$} $sdc_text -> clk_period]} {
+      error "views: the functional constraints set no clk_period"
+    }
+    create_clock -name clk -period $clk_period [get_ports clk]
     create_clock -name hclk -period 2500 [get_ports hclk]
     set_propagated_clock [all_clocks]
     set_load 5 [all_outputs]

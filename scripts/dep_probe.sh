@@ -8,6 +8,8 @@ out=$(mkdir -p "${2:-$here/build/dep_probe}" && cd "${2:-$here/build/dep_probe}"
 
 # list the design and bench files
 files=$(cd "$source_dir" && python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+# the core clock period of the design file
+period=$(cd "$source_dir" && python3 -c "import json; print([c for c in json.load(open('design.json'))['clocks'] if c['port'] == 'clk'][0]['period_ns'])")
 sources=""
 for file in $files; do sources="$sources $source_dir/$file"; done
 
@@ -22,7 +24,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 # run the two runs that open a measuring window
 for test in workload first_use; do
   echo "dep_probe: running test=$test"
-  "$out/obj/probe" +verilator+seed+1 +test=$test +period_ns=1.176 > "$out/$test.log" 2>&1
+  "$out/obj/probe" +verilator+seed+1 +test=$test +period_ns="$period" > "$out/$test.log" 2>&1
   grep -q '^BENCH PASS' "$out/$test.log" || { echo "dep_probe: test=$test did not pass"; tail -5 "$out/$test.log"; exit 1; }
   grep -q '^PROBE window' "$out/$test.log" || { echo "dep_probe: test=$test printed no probe figures"; exit 1; }
   echo "== test=$test"
