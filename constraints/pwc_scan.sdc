@@ -10,10 +10,12 @@ set_input_delay {*}$core_side -max 470 $scan_inputs
 set_input_delay {*}$core_side -min 0 $scan_inputs
 
 # Functional mode holds scan_en low, so its budget applies in shift mode, where the tester switches it
-# between shift and capture at the tester's clock. Its paths are bounded to one core period at every
-# flop, with the clock latencies counted. The bound is tighter than the tester's period that the clk
-# flops would get, and it replaces the crossings' bound at the hclk flops, which counts no capture
-# latency while this port's budget counts from the clk registers' mean arrival.
+# between shift and capture at the tester's clock. Its paths are bounded at every flop, with the clock
+# latencies counted, to 1176 ps, the longest core period that the Specification allows. The bound does
+# not follow the functional clock's period, since the tester switches scan_en only between edges of its
+# own clocks, 10 ns apart. It is tighter than the tester's period that the clk flops would get, and it
+# replaces the crossings' bound at the hclk flops, which counts no capture latency while this port's
+# budget counts from the clk registers' mean arrival.
 set_max_delay 1176 -from [get_ports scan_en]
 
 # chain outputs on clk

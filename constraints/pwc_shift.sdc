@@ -68,7 +68,9 @@ set_output_delay {*}$bus_side -max 1125 $bus_outputs
 set_output_delay {*}$bus_side -min 0 $bus_outputs
 
 # The tester runs the clocks from unrelated sources. Paths cross through synchronizers or, in a chain,
-# a lockup latch, so each crossing is bounded to one core cycle and has no hold check.
+# a lockup latch, so each crossing is bounded and has no hold check. Shift mode has no functional clock,
+# so the bound is 1176 ps, the longest core period that the Specification allows, and does not follow
+# the functional period. The functional constraints bound the synchronizer crossings to the functional period.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -8,10 +8,8 @@
 #
 # PERIOD_MODE      func or shift
 # PERIOD_ODB       database to time
-# PERIOD_SPEF      parasitics to read, or an estimate: "placement" (ideal clocks, as the placement stage
-#                  times), "tree" (the placement estimate with the built tree, as the tree stage's repair
-#                  times) or "global_route" (routed again globally with the flow's layers and adjustment, as
-#                  global route's repair times)
+# PERIOD_SPEF      parasitics to read, or an estimate from the placement: "placement" (ideal clocks, as the
+#                  placement stage times) or "tree" (with the built tree, as the tree stage's repair times)
 # PERIOD_LIBS      Liberty files, separated by spaces
 # PERIOD_SDC       constraint files of the mode, separated by spaces, read from PERIOD_ROOT
 # PERIOD_ROOT      the project's root
@@ -32,7 +30,7 @@ foreach lib $::env(PERIOD_LIBS) {
 }
 read_db $::env(PERIOD_ODB)
 
-set estimate [expr {$::env(PERIOD_SPEF) in {placement tree global_route} ? $::env(PERIOD_SPEF) : ""}]
+set estimate [expr {$::env(PERIOD_SPEF) in {placement tree} ? $::env(PERIOD_SPEF) : ""}]
 set placed [expr {$estimate eq "placement"}]
 if {$estimate eq ""} {
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(PERIOD_SPEF)] 1]
@@ -66,15 +64,8 @@ if {$estimate ne ""} {
     set_wire_rc -clock -layer M5
   }
 }
-if {$estimate in {placement tree}} {
+if {$estimate ne ""} {
   estimate_parasitics -placement
-} elseif {$estimate eq "global_route"} {
-  # the platform's and the global route hook's layer settings
-  set_global_routing_layer_adjustment M2-M7 0.25
-  set_routing_layers -signal M2-M7 -clock M5-M7
-  pin_access
-  global_route
-  estimate_parasitics -global_routing
 }
 # Shift mode runs clk at the tester's period, and there the core period reaches only the bounds that take it.
 set period [get_property [get_clocks clk] period]
