@@ -158,6 +158,11 @@ export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 # On run 19's routed database the ECO's extraction read -41.2 ps at SS before the ECO, on the
 # merged row's slot registers of the dependency unit from u_array_pipe/evict_valid.
 export ECO_VT_MARGIN = 10
+# setup margin of the swap on paths from scan_en, in ps at the ECO's extraction
+# The ECO times one mode with the global route constraints, which read the scan_en path 13.0 ps above
+# the mode constraints on run 27's routed database (the Flow notes, section The ECO). Until the ECO
+# times the mode constraints, paths from scan_en take the swap's margin and that gap.
+export ECO_SCAN_EN_MARGIN = 23
 export ECO_VT_ROUNDS = 4
 # setup slack, in ps at the ECO's extraction, that every pin of an SLVT logic cell must have for the ECO
 # to swap it back to LVT, and the slack under which a path's swapped cells are put back

@@ -17,13 +17,18 @@ proc eco_vt_twin {master_name} {
   return $twin
 }
 
-proc eco_vt_swap {margin_ps rounds} {
+# Paths from scan_en take scan_en_margin_ps, where it is the larger.
+proc eco_vt_swap {margin_ps rounds {scan_en_margin_ps 0}} {
   set db [ord::get_db]
   set swapped {}
   for {set round 1} {$round <= $rounds} {incr round} {
     set swaps [dict create]
     set ends [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max $margin_ps -sort_by_slack]
+    if {$scan_en_margin_ps > $margin_ps} {
+      lappend ends {*}[sta::find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $scan_en_margin_ps -sort_by_slack]
+    }
     foreach end $ends {
       foreach pin [[$end path] pins] {
         if {[sta::is_clock $pin] || [$pin is_top_level_port]} continue
@@ -37,8 +42,8 @@ proc eco_vt_swap {margin_ps rounds} {
         }
       }
     }
-    puts "eco: threshold round $round, [llength $ends] setup endpoints under $margin_ps ps,\
-      [dict size $swaps] cells to swap to SLVT"
+    puts "eco: threshold round $round, [llength $ends] setup endpoints under $margin_ps ps\
+      (from scan_en under [expr {max($margin_ps, $scan_en_margin_ps)}] ps), [dict size $swaps] cells to swap to SLVT"
     if {[dict size $swaps] == 0} break
     dict for {name twin} $swaps {
       set db_inst [[ord::get_db_block] findInst $name]

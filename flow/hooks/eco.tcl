@@ -32,7 +32,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The ECO's extraction read setup at SS 28.4 ps below sign-off on run 15, and the route stage's
 # setup repair cannot run on the routed database (GRT-0703), so the margin is at the ECO's reading.
 source $::env(PROJECT_DIR)/flow/eco_vt.tcl
-set vt_swapped [eco_vt_swap $::env(ECO_VT_MARGIN) $::env(ECO_VT_ROUNDS)]
+set vt_swapped [eco_vt_swap $::env(ECO_VT_MARGIN) $::env(ECO_VT_ROUNDS) $::env(ECO_SCAN_EN_MARGIN)]
 puts [format "eco: %d cells swapped to SLVT; setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
   [llength $vt_swapped] [sta::worst_slack -max -scene slow] \
   [sta::worst_slack -min -scene fast]]
