@@ -4,6 +4,7 @@
     "rtl/pwc_sync.sv",
     "rtl/pwc_reset_sync.sv",
     "rtl/pwc_clock_gate.sv",
+    "rtl/pwc_late_select.sv",
     "rtl/pwc_sram_data.sv",
     "rtl/pwc_sram_tag.sv",
     "rtl/pwc_sram_dep.sv",

@@ -80,29 +80,35 @@ module pwc_dep (
     end
   end
 
+  // The turn, held decoded
+  // turn_rows marks the positions at or after the turn's position in a block of 16, turn_block is the
+  // turn's block and turn_after marks the blocks after it. The three change together, to the row after
+  // the one drained, at each drain in turn. Held so, the turn reaches the choice of the candidate
+  // through no compare. Held as a row number, it led the path with 27 levels of logic to the candidate
+  // register, which missed setup at 1.111 ns by 46.3 ps at SS on release 1.3's layout (run 33).
+  logic [15:0] turn_rows;
+  logic [15:0] turn_block;
+  logic [15:0] turn_after;
+
   // Find the first row of a set at or after the turn, in two levels of 16
-  function automatic logic [8:0] first_row(input logic [ROWS-1:0] rows, input logic [7:0] turn);
+  // The turn's block comes first of the blocks ahead of the turn, so the choice lies in it exactly when
+  // it holds a row at or after the turn, and only then are the rows before the turn left out.
+  function automatic logic [8:0] first_row(input logic [ROWS-1:0] rows, input logic [15:0] at_rows,
+                                           input logic [15:0] at_block, input logic [15:0] after_blocks);
     logic [15:0] block_rows;
     logic [15:0] block_ahead;
-    logic [15:0] turn_rows;
+    logic        turn_hit;
     logic [3:0]  block;
     logic        found;
     logic [15:0] chosen_rows;
     logic [3:0]  position;
 
     for (int index = 0; index < 16; index++) begin
-      turn_rows[index] = 4'(index) >= turn[3:0];
-    end
-    for (int index = 0; index < 16; index++) begin
       block_rows[index] = |rows[16*index +: 16];
-      block_ahead[index] = 1'b0;
-      if (4'(index) > turn[7:4]) begin
-        block_ahead[index] = block_rows[index];
-      end
-      if (4'(index) == turn[7:4]) begin
-        block_ahead[index] = |(rows[16*index +: 16] & turn_rows);
-      end
+      block_ahead[index] = (after_blocks[index] & block_rows[index])
+                         | (at_block[index] & |(rows[16*index +: 16] & at_rows));
     end
+    turn_hit = |(block_ahead & at_block);
     block = '0;
     found = 1'b0;
     for (int index = 15; index >= 0; index--) begin
@@ -117,8 +123,8 @@ module pwc_dep (
       end
     end
     chosen_rows = rows[16*block +: 16];
-    if (block == turn[7:4] && |(chosen_rows & turn_rows)) begin
-      chosen_rows = chosen_rows & turn_rows;
+    if (turn_hit) begin
+      chosen_rows = chosen_rows & at_rows;
     end
     position = '0;
     for (int index = 15; index >= 0; index--) begin
@@ -129,7 +135,6 @@ module pwc_dep (
     return {found, block, position};
   endfunction
 
-  logic [7:0] drain_turn;
   logic [1:0] drain_skips;
   logic [8:0] turn_choice;
   logic [8:0] full_choice;
@@ -138,8 +143,8 @@ module pwc_dep (
   logic [7:0] candidate_row;
   logic       candidate_in_turn;
 
-  assign turn_choice = first_row(row_pending, drain_turn);
-  assign full_choice = first_row(row_full, drain_turn);
+  assign turn_choice = first_row(row_pending, turn_rows, turn_block, turn_after);
+  assign full_choice = first_row(row_full, turn_rows, turn_block, turn_after);
   assign take_full = full_choice[8] & (drain_skips != 2'(DRAIN_SKIP_LIMIT));
 
   // Drain state
@@ -451,20 +456,41 @@ module pwc_dep (
     end
   end
 
+  // The row after the candidate, decoded as the turn is held
+  logic [7:0]  next_turn;
+  logic [15:0] next_turn_rows;
+  logic [15:0] next_turn_block;
+  logic [15:0] next_turn_after;
+
+  assign next_turn = candidate_row + 8'd1;
+
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      next_turn_rows[index] = 4'(index) >= next_turn[3:0];
+      next_turn_block[index] = 4'(index) == next_turn[7:4];
+      next_turn_after[index] = 4'(index) > next_turn[7:4];
+    end
+  end
+
   // Candidate register
+  // At reset the turn is row 0.
   always_ff @(posedge clk) begin
     if (!rst_sync_n || flush_clear) begin
       candidate_valid <= 1'b0;
       candidate_row <= '0;
       candidate_in_turn <= 1'b1;
-      drain_turn <= '0;
+      turn_rows <= '1;
+      turn_block <= 16'h0001;
+      turn_after <= 16'hfffe;
       drain_skips <= '0;
     end else begin
       candidate_valid <= turn_choice[8] & ~drain_start;
       candidate_row <= take_full ? full_choice[7:0] : turn_choice[7:0];
       candidate_in_turn <= ~take_full | (full_choice[7:0] == turn_choice[7:0]);
       if (drain_start && candidate_in_turn) begin
-        drain_turn <= candidate_row + 8'd1;
+        turn_rows <= next_turn_rows;
+        turn_block <= next_turn_block;
+        turn_after <= next_turn_after;
         drain_skips <= '0;
       end
       if (drain_start && !candidate_in_turn) begin

@@ -241,7 +241,6 @@ module pwc_tracker #(
   logic [63:7] port_primary;
   logic [63:7] port_secondary;
   logic [63:7] port_group;
-  logic        read_load;
   logic        fill_group_load;
 
   assign reissue_walk = reissue_stage_walk[2];
@@ -394,8 +393,27 @@ module pwc_tracker #(
   // Read request offer and output register
 
   // The port's choice must not wait for rd_ready, which arrives late in the cycle.
+  // The port takes a request where it is free or rd_ready takes the one it holds, read_accept. The
+  // output registers' next values are formed without rd_ready, and read_accept chooses them last, as
+  // it chooses each walk's next state and the next read offer below: on release 1.3's layout at 1.111
+  // ns, rd_ready reached these registers through 9 to 14 levels of logic and missed setup by up to
+  // 33.7 ps at SS (run 33).
+  logic        read_accept;
+  logic [63:0] rd_next;
+  logic [63:0] rd_held;
+  logic [63:0] rd_chosen;
+
   assign port_read = read_offer_valid & (phase[read_offer_walk[INDEX_WIDTH-1:0]] == PHASE_READ_REQUEST) & ~port_reissue & ~fill_group_needed;
-  assign read_load = port_read & (~rd_valid | rd_ready);
+  assign read_accept = ~rd_valid | rd_ready;
+  assign rd_next = port_read ? {1'b1, read_offer_walk, port_group} : {1'b0, rd_id, rd_addr[63:7]};
+  assign rd_held = {rd_valid, rd_id, rd_addr[63:7]};
+
+  pwc_late_select #(.WIDTH(64)) u_read_port_select (
+    .choose(read_accept),
+    .chosen(rd_next),
+    .other(rd_held),
+    .out(rd_chosen)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -403,13 +421,9 @@ module pwc_tracker #(
       rd_id <= '0;
       rd_addr <= '0;
     end else begin
-      if (read_load) begin
-        rd_valid <= 1'b1;
-        rd_id <= read_offer_walk;
-        rd_addr <= {port_group, 7'b0};
-      end else if (rd_ready) begin
-        rd_valid <= 1'b0;
-      end
+      rd_valid <= rd_chosen[63];
+      rd_id <= rd_chosen[62:57];
+      rd_addr <= {rd_chosen[56:0], 7'b0};
     end
   end
 
@@ -494,82 +508,109 @@ module pwc_tracker #(
     end
   end
 
-  // Next phase of every walk
-  always_comb begin
-    for (int walk = 0; walk < DEPTH; walk++) begin
-      logic [2:0] event_phase;
-      logic       event_secondary;
-      logic       event_rerun;
+  // Next state of every walk
+  // Each walk's next phase, secondary flag, rerun flag and whether it goes idle are formed twice, with
+  // and without the read port's load of its request, and the late read_accept chooses between the two
+  // for the walk that the port offers.
+  function automatic logic [5:0] walk_next(input int walk, input logic read_taken);
+    logic [2:0] event_phase;
+    logic       event_secondary;
+    logic       event_rerun;
 
-      event_phase = phase[walk];
-      event_secondary = secondary[walk];
-      event_rerun = rerun_flag[walk];
+    event_phase = phase[walk];
+    event_secondary = secondary[walk];
+    event_rerun = rerun_flag[walk];
 
-      // Events of the walk's own progress
-      if (allocate && allocate_walk == 6'(walk)) begin
-        event_phase = PHASE_LOOKUP;
-        event_secondary = 1'b0;
-        event_rerun = 1'b0;
+    // Events of the walk's own progress
+    if (allocate && allocate_walk == 6'(walk)) begin
+      event_phase = PHASE_LOOKUP;
+      event_secondary = 1'b0;
+      event_rerun = 1'b0;
+    end
+    if (reissue_offer_valid && reissue_taken && reissue_offer_walk == 6'(walk)) begin
+      event_phase = PHASE_LOOKUP;
+    end
+    if (tag_done_valid && tag_done_miss && tag_done_walk == 6'(walk)) begin
+      event_phase = rerun_flag[walk] ? PHASE_REISSUE : PHASE_READ_REQUEST;
+      event_rerun = 1'b0;
+    end
+    // A snoop after the kill decision still restarts the walk from its group
+    if (select_done_valid && select_done_walk == 6'(walk)) begin
+      event_rerun = 1'b0;
+      if (select_done_respond) begin
+        event_phase = PHASE_IDLE;
+      end else if (select_done_killed || rerun_flag[walk]) begin
+        event_phase = PHASE_REISSUE;
+      end else begin
+        event_phase = PHASE_REISSUE;
+        event_secondary = 1'b1;
       end
-      if (reissue_offer_valid && reissue_taken && reissue_offer_walk == 6'(walk)) begin
-        event_phase = PHASE_LOOKUP;
+    end
+    if (read_taken) begin
+      event_phase = PHASE_READ_WAIT;
+    end
+    if (fill_first && fill_walk == 6'(walk)) begin
+      if (fill_first_keep) begin
+        event_phase = PHASE_FILLING;
       end
-      if (tag_done_valid && tag_done_miss && tag_done_walk == 6'(walk)) begin
-        event_phase = rerun_flag[walk] ? PHASE_REISSUE : PHASE_READ_REQUEST;
-        event_rerun = 1'b0;
-      end
-      // A snoop after the kill decision still restarts the walk from its group
-      if (select_done_valid && select_done_walk == 6'(walk)) begin
-        event_rerun = 1'b0;
-        if (select_done_respond) begin
-          event_phase = PHASE_IDLE;
-        end else if (select_done_killed || rerun_flag[walk]) begin
-          event_phase = PHASE_REISSUE;
-        end else begin
-          event_phase = PHASE_REISSUE;
-          event_secondary = 1'b1;
-        end
-      end
-      if (read_load && read_offer_walk == 6'(walk)) begin
-        event_phase = PHASE_READ_WAIT;
-      end
-      if (fill_first && fill_walk == 6'(walk)) begin
-        if (fill_first_keep) begin
-          event_phase = PHASE_FILLING;
-        end
-        if (fill_first_discard) begin
-          event_phase = PHASE_REISSUE;
-          event_rerun = 1'b0;
-        end
-      end
-      if (fill_done_valid && fill_walk == 6'(walk)) begin
+      if (fill_first_discard) begin
         event_phase = PHASE_REISSUE;
         event_rerun = 1'b0;
       end
-
-      // Snoop on a group searched or being searched
-      if (event_phase == PHASE_LOOKUP || event_phase == PHASE_READ_WAIT || event_phase == PHASE_FILLING) begin
-        if (match_primary[walk]) begin
-          event_rerun = 1'b1;
-          event_secondary = 1'b0;
-        end else if (match_secondary[walk] && event_secondary) begin
-          event_rerun = 1'b1;
-        end
-      end else if (event_phase == PHASE_READ_REQUEST) begin
-        if (match_primary[walk] && event_secondary) begin
-          event_phase = PHASE_REISSUE;
-          event_secondary = 1'b0;
-        end
-      end else if (event_phase == PHASE_REISSUE) begin
-        if (match_primary[walk]) begin
-          event_secondary = 1'b0;
-        end
-      end
-
-      phase_next[walk] = event_phase;
-      secondary_next[walk] = event_secondary;
-      rerun_next[walk] = event_rerun;
     end
+    if (fill_done_valid && fill_walk == 6'(walk)) begin
+      event_phase = PHASE_REISSUE;
+      event_rerun = 1'b0;
+    end
+
+    // Snoop on a group searched or being searched
+    if (event_phase == PHASE_LOOKUP || event_phase == PHASE_READ_WAIT || event_phase == PHASE_FILLING) begin
+      if (match_primary[walk]) begin
+        event_rerun = 1'b1;
+        event_secondary = 1'b0;
+      end else if (match_secondary[walk] && event_secondary) begin
+        event_rerun = 1'b1;
+      end
+    end else if (event_phase == PHASE_READ_REQUEST) begin
+      if (match_primary[walk] && event_secondary) begin
+        event_phase = PHASE_REISSUE;
+        event_secondary = 1'b0;
+      end
+    end else if (event_phase == PHASE_REISSUE) begin
+      if (match_primary[walk]) begin
+        event_secondary = 1'b0;
+      end
+    end
+
+    return {event_phase, event_secondary, event_rerun, event_phase == PHASE_IDLE};
+  endfunction
+
+  logic [DEPTH-1:0] walk_read_taken;
+  logic [5:0]       walk_quiet [DEPTH];
+  logic [5:0]       walk_read [DEPTH];
+  logic [5:0]       walk_chosen [DEPTH];
+  logic [DEPTH-1:0] idle_next;
+
+  always_comb begin
+    for (int walk = 0; walk < DEPTH; walk++) begin
+      walk_quiet[walk] = walk_next(walk, 1'b0);
+      walk_read[walk] = walk_next(walk, 1'b1);
+      walk_read_taken[walk] = port_read & (read_offer_walk == 6'(walk)) & read_accept;
+    end
+  end
+
+  for (genvar walk = 0; walk < DEPTH; walk++) begin : g_walk_next
+    pwc_late_select #(.WIDTH(6)) u_walk_select (
+      .choose(walk_read_taken[walk]),
+      .chosen(walk_read[walk]),
+      .other(walk_quiet[walk]),
+      .out(walk_chosen[walk])
+    );
+
+    assign phase_next[walk] = walk_chosen[walk][5:3];
+    assign secondary_next[walk] = walk_chosen[walk][2];
+    assign rerun_next[walk] = walk_chosen[walk][1];
+    assign idle_next[walk] = walk_chosen[walk][0];
   end
 
   always_ff @(posedge clk) begin
@@ -589,7 +630,7 @@ module pwc_tracker #(
           address_valid[walk] <= 1'b0;
         end else if (l0_valid && l0_walk == 6'(walk)) begin
           address_valid[walk] <= 1'b1;
-        end else if (phase_next[walk] == PHASE_IDLE) begin
+        end else if (idle_next[walk]) begin
           address_valid[walk] <= 1'b0;
         end
       end
@@ -605,27 +646,44 @@ module pwc_tracker #(
   end
 
   // Offers, lowest waiting walk first
+  // The next read offer is found both with and without the walk that the port offers now, and
+  // read_accept chooses between them last.
   logic [5:0] reissue_first;
   logic       reissue_any;
   logic [5:0] read_first;
   logic       read_any;
+  logic [6:0] read_first_all;
+  logic [6:0] read_first_others;
+  logic [6:0] read_first_chosen;
 
   always_comb begin
     reissue_first = '0;
     reissue_any = 1'b0;
-    read_first = '0;
-    read_any = 1'b0;
+    read_first_all = '0;
+    read_first_others = '0;
     for (int walk = DEPTH - 1; walk >= 0; walk--) begin
       if (phase[walk] == PHASE_REISSUE && !(reissue_taken && reissue_offer_walk == 6'(walk))) begin
         reissue_first = 6'(walk);
         reissue_any = 1'b1;
       end
-      if (phase[walk] == PHASE_READ_REQUEST && !(read_load && read_offer_walk == 6'(walk))) begin
-        read_first = 6'(walk);
-        read_any = 1'b1;
+      if (phase[walk] == PHASE_READ_REQUEST) begin
+        read_first_all = {1'b1, 6'(walk)};
+      end
+      if (phase[walk] == PHASE_READ_REQUEST && !(port_read && read_offer_walk == 6'(walk))) begin
+        read_first_others = {1'b1, 6'(walk)};
       end
     end
   end
+
+  pwc_late_select #(.WIDTH(7)) u_read_offer_select (
+    .choose(read_accept),
+    .chosen(read_first_others),
+    .other(read_first_all),
+    .out(read_first_chosen)
+  );
+
+  assign read_any = read_first_chosen[6];
+  assign read_first = read_first_chosen[5:0];
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
