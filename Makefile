@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/pwc.toml
 SIGNOFF_THREADS := 8
 CI_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: all bench ci ci-signoff ci-early ci-floorplan signoff signoff-command dep-probe power-causes
+.PHONY: all bench ci ci-signoff ci-early ci-floorplan signoff signoff-command dep-probe power-causes period-paths rtl-equiv
 
 all: place
 
@@ -32,6 +32,21 @@ power-causes:
 	CAUSES_ODB=build/signoff/pwc/layout/final.odb CAUSES_OUT=build/checks/power_causes.tsv \
 		openroad -no_splash -exit scripts/power_causes.tcl
 	python3 scripts/power_causes.py build/checks/power_causes.tsv build/signoff/pwc/power/instances.tsv $(POWER_ADDED_MW)
+
+# time a stage's database at another core period and group its setup paths by class
+# PERIOD_STAGE is place, tree or final, PERIOD_MODE func or shift; the final stage needs make signoff first.
+PERIOD_PS ?= 1111
+PERIOD_STAGE ?= final
+PERIOD_MODE ?= func
+PERIOD_SLACK_PS ?= 0
+
+period-paths:
+	PERIOD_PS=$(PERIOD_PS) PERIOD_STAGE=$(PERIOD_STAGE) PERIOD_MODE=$(PERIOD_MODE) PERIOD_SLACK_PS=$(PERIOD_SLACK_PS) \
+		scripts/period_paths.sh
+
+# prove the tracker and the drain's choice equal to release 1.3's RTL
+rtl-equiv:
+	scripts/rtl_equiv.sh 8b753d9 build/rtl_equiv
 
 # run the checks of continuous integration
 ci: ci-signoff ci-flow ci-early ci-floorplan

@@ -11,7 +11,8 @@ A snoop port watches stores and invalidates to the table.
 A snoop that hits invalidates the cached group, reruns every walk that used the group, and sends the L2 TLB a shootdown mask built from the line's dependency bits.
 
 The block is one flat level, ``pwc``, in SystemVerilog, built with OpenROAD-flow-scripts on ASAP7 with the metal stack cut to M1 to M7.
-It runs at 850 MHz (1.176 ns) at the slow corner with 11 SRAM macros, and its target is about 48,000 placed cells.
+Its core clock runs at 900 MHz (1.111 ns) at the slow corner, the speed grade of release 1.4; release 1.3 was signed off at 850 MHz (1.176 ns), the longest ``clk`` period that this document allows.
+It has 11 SRAM macros, and its target is about 48,000 placed cells.
 The ports, field layouts, registers and ordering rules that you see from outside are given in the Interface document.
 This document describes how the block produces them.
 
@@ -370,7 +371,7 @@ A transfer started before it arrives would take that acknowledge as its own, and
 Only the rise of that acknowledge has to arrive within the settle, because a transfer also waits for the synchronized acknowledge to be low.
 
 The latest rise comes from a request that rose one ``hclk`` cycle before the reset edge.
-With C the ``clk`` period, H the ``hclk`` period and D the delay of each crossing path (at most 1.176 ns in the constraints), it takes these steps from the reset edge:
+With C the ``clk`` period, H the ``hclk`` period and D the delay of each crossing path (at most one ``clk`` period in the functional constraints: 1.111 ns at 900 MHz, 1.176 ns at 850 MHz), it takes these steps from the reset edge:
 
 * the first request flop on ``clk`` captures the request at most one ``clk`` cycle after it arrives, and no later than its drop arrives, which is min(C - H, 0) + D after the reset edge,
 * the second request flop and the acknowledge flop add two ``clk`` cycles,
@@ -383,15 +384,16 @@ Flop delays and the skew within each clock are left out.
 
 The ``clk`` period must therefore be at most the ``hclk`` period, and the margins are:
 
-====================  ======  ======  =========  =========  ========
-Clocks                C (ns)  H (ns)  Sum (ns)   7H (ns)    Margin
-====================  ======  ======  =========  =========  ========
-specified             1.176   2.5     8.38       17.5       9.12 ns
-limit, C equal to H   2.5     2.5     12.35      17.5       5.15 ns
-====================  ======  ======  =========  =========  ========
+======================  ======  ======  ======  =========  =========  ========
+Clocks                  C (ns)  H (ns)  D (ns)  Sum (ns)   7H (ns)    Margin
+======================  ======  ======  ======  =========  =========  ========
+900 MHz                 1.111   2.5     1.111   8.06       17.5       9.44 ns
+850 MHz                 1.176   2.5     1.176   8.38       17.5       9.12 ns
+limit, C equal to H     2.5     2.5     1.111   12.22      17.5       5.28 ns
+======================  ======  ======  ======  =========  =========  ========
 
-The settle still holds up to a ``clk`` period of 5.07 ns, about twice the ``hclk`` period.
-The testbench runs ``hresetn`` in each ``hclk`` cycle of a transfer at the specified clocks and at the limit.
+With the crossings bounded to 1.111 ns, the settle still holds up to a ``clk`` period of 5.13 ns, about twice the ``hclk`` period.
+The testbench runs ``hresetn`` in each ``hclk`` cycle of a transfer at the specified clocks and with ``hclk`` at the ``clk`` period, 1.111 ns, which tests equal periods.
 Its simulation has no crossing delay and no metastability, so a settle that is too short fails there only with ``clk`` well beyond the limit.
 In the ``shift`` mode both clocks run at 10 ns, which is within the rule, and no transfer matters there.
 
@@ -818,8 +820,17 @@ Commit       Change                                                           Re
 ``15043d0``  the candidate row chosen by the full row's valid flag and the    run 29's global route: setup -13.3 ps at
              skip count alone, and whether it counts as in turn decided       SS to ``u_dep/candidate_row`` through
              beside that choice, the same order of drains                     the compare of the two row selects
+``39f7132``  the tracker forms the read port's registers, each walk's next    run 33's timing of release 1.3 at 1.111
+             state and the next read offer both with and without the read     ns: setup -33.7 ps at SS from
+             port taking a request, and ``~rd_valid | rd_ready`` chooses      ``rd_ready`` through 9 to 14 levels,
+             last, in a select that synthesis keeps (``pwc_late_select``);    where the flow's global route stopped at
+             the drain's turn held as three decoded masks of 16 bits          -22.5 ps; -46.3 ps from
+                                                                              ``u_dep/drain_turn`` to
+                                                                              ``u_dep/candidate_row`` through 27
+                                                                              levels
 ===========  ===============================================================  =========================================
 
-The last change to ``rtl/`` is ``15043d0``, which runs 30 and 32 build (run 32 is release 1.3), on top of ``0504b83``, which changes what the shootdown port sends; ``a6f57c1`` is built by runs 19 to 28; runs 17 and 18 build ``4cf40a0``, run 16 builds ``5dcaa4f``, runs 14 and 15 build ``c60a5a5``, whose logic ``5dcaa4f`` keeps (run 15's final sign-off compares ``5dcaa4f``'s RTL with run 15's netlist), run 13 builds ``f020e95`` and run 12 builds ``09b8599``.
+The last change to ``rtl/`` is ``39f7132``, which run 35 builds at 1.111 ns; ``scripts/rtl_equiv.sh`` proves its tracker equal to release 1.3's, register by register over three cycles, and its drain choice equal to release 1.3's for every row set and turn, and the register that holds the turn decoded loads the decode of the row after the candidate at the edges where release 1.3's turn register loads that row.
+Before it, the last change is ``15043d0``, which runs 30 and 32 build (run 32 is release 1.3), on top of ``0504b83``, which changes what the shootdown port sends; ``a6f57c1`` is built by runs 19 to 28; runs 17 and 18 build ``4cf40a0``, run 16 builds ``5dcaa4f``, runs 14 and 15 build ``c60a5a5``, whose logic ``5dcaa4f`` keeps (run 15's final sign-off compares ``5dcaa4f``'s RTL with run 15's netlist), run 13 builds ``f020e95`` and run 12 builds ``09b8599``.
 The changes up to ``a6f57c1`` are meant to keep every cycle at the ports; the bench passes on each with the same figures (16 of 16 bench items, hit latency at most 6 cycles, shootdown latency at most 5, 48 imprecise shootdowns).
 ``0504b83`` keeps the latencies and changes the masks that the shootdown port sends, with 0 imprecise shootdowns on the workload run, and ``15043d0`` keeps every cycle of ``0504b83`` at the ports.

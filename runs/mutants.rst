@@ -5,6 +5,37 @@ Mutants and their answers
 The mutants check of ``signoff run signoff/pwc.toml --only design,bench,coverage,mutants`` draws 30 mutants over all modules and 20 in control logic, and runs every bench run on each.
 The draw follows the RTL, so a change to the RTL draws other mutants.
 
+Bench at 1.111 ns
+=================
+
+With ``clk`` at 1.111 ns in the design file (``849c8a0``), ``make bench`` on release 1.3's RTL (``15043d0``) drew the same 30 and 20 mutants as run 32, and three that test=random caught at 1.176 ns survived, in 385 s on 8 threads:
+
+.. code-block:: text
+
+           note: survivor 16 (all): rtl/pwc_tracker.sv:390: 'address_valid[walk]' stuck at 0, in the logic of u_tracker.match_secondary
+           note: survivor 103 (control): rtl/pwc_dep.sv:434: 'l6_row == 8'(row)' stuck at 0, in the logic of u_dep.g_row[127].row_load
+           note: survivor 109 (control): rtl/pwc_dep.sv:434: 'l6_row == 8'(row)' inverted, in the logic of u_dep.g_row[118].row_load
+
+=============  ======================  ======================  ===============================
+Draw           Caught at 1.176 ns      Caught at 1.111 ns      Proved equivalent and replaced
+=============  ======================  ======================  ===============================
+all modules    29 of 30                28 of 30                3
+control logic  18 of 20                16 of 20                0
+=============  ======================  ======================  ===============================
+
+Run 32's check caught survivor 16 in test=random with seed 2, and survivors 103 and 109 in test=random with seed 1.
+The random runs draw their requests, snoops and fills cycle by cycle, and with the core clock at 1.111 ns against the fabric clock's 2.5 ns their traffic falls on other cycles, so neither run meets these three mutants any more.
+None of the three is equivalent:
+
+* Survivor 16 keeps every snoop from matching a walk's secondary group, so a walk that searches, reads or fills its secondary group is not run again when a snoop hits that group, and can answer with a translation that the snoop removed.
+  A later bench needs a directed case that snoops a walk's secondary group while the walk searches it, and checks that the walk runs again.
+* Survivor 103 keeps dependency row 127 from storing the groups of its responses, and survivor 109 stores every other row's groups in row 118 and none of its own, so a shootdown of such a row sends a wrong mask.
+  A later bench needs a directed case that gives rows 118 and 127 a group, gives other rows groups while they wait, and checks both rows' shootdown masks exactly.
+
+The bench is locked for the 900 MHz grade, so no case is added, and the RTL is not changed for them; the README and the release notes list the three as misses of the bench.
+The RTL of ``39f7132`` (the tracker's late select and the drain's turn held decoded) drew a set that differs from this one in four mutants, those in the changed code, and left the same six survivors, the tracker's numbered 0 instead of 16, in 324 s on 8 threads: 28 of 30 and 16 of 20.
+Survivors 25, 98 and 108 are those of ``15043d0`` below, whose arguments hold.
+
 RTL of ``15043d0``
 ==================
 

@@ -30,6 +30,9 @@ scan shift            ``scan_broken_chain.tcl``           ``CHECK scan_shift FAI
 reset X check         ``reset_sync_unreset.sv``           ``FAIL 400 of 588 samples with an unknown control output``
 power by cause        ``power_causes_dropped_instance``   ``FAIL 1 instances of the database are not in the power table`` (run 32's
                       ``.sh``                             sign-off tables)
+period classes        ``period_classes_hold_path.sh``     ``period classes: ... holds a min path`` (run 33's placed database)
+RTL equivalence       ``rtl_equiv_late_accept.sh``        ``rtl_equiv: FAIL the tracker differs from 8b753d9's: Of those cells 5727 are
+                                                          proven and 149 are unproven``
 ====================  ==================================  ===========================================================================
 
 On run 5's placed database the floorplan, grid share, SLVT share and scan shift checks pass.

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run is on ASAP7 with the seven-layer stack, at the 1.176 ns core clock from the first run, with 16 scan chains, clock gates, 5% derate and 35 ps setup uncertainty.
+Every run is on ASAP7 with the seven-layer stack, at the 1.176 ns core clock from the first run to run 32 and at 1.111 ns from run 33 on, with 16 scan chains, clock gates, 5% derate and 35 ps setup uncertainty.
 For runs 1 to 5, slack figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, read after detailed placement, and hold is the fast-corner figure before any hold repair.
 
 ===  =============  ==============  ============  ============  ========  ========  =========  ===  ================  ===========
@@ -40,6 +40,9 @@ Run  RTL            Stage reached   Cells synth.  Cells placed  WNS (ps)  TNS (p
 30   15043d0, 16    sign-off        62,720        69,871        +6.6      0         +9.5       0    0                 56.1%
 31   15043d0, 16    global route    62,720        none          none      none      none       n/a  none              none
 32   15043d0, 16    sign-off        62,720        69,564        +10.9     0         +10.0      0    0                 56.0%
+33   15043d0, 16    global route    62,731        none          -21.8     -1,656    +6.8       n/a  0                 none
+34   2bc83c2, 16    clock tree      54,973        none          -269.0    -134,389  none       n/a  not routed        none
+35   39f7132, 16    global route    63,131        none          +37.4     0         +3.3       n/a  0                 none
 ===  =============  ==============  ============  ============  ========  ========  =========  ===  ================  ===========
 
 The RTL column gives the commit, or the working state of that time where none was made, and ``TRACKER_DEPTH``.
@@ -70,6 +73,9 @@ Run 29 measures the dependency drain on the bench's workload and takes two versi
 Run 30 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``ab0f33f``, the candidate for release 1.3, with SIGNOFF FAIL on the slew of five pins, and the project's clock tree check fails on the insertion delay at SS (its record); its sign-off extracts with the seven-layer stack's rules file.
 Run 31 tries global route's slew rounds and held tree cells and the ECO's changes on run 30's databases (its record); its own run from a clean checkout of ``77e16e4`` was cut in global route when its machine was shut down, and its row gives no figures.
 Run 32 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``8b753d9``, the build of release 1.3, with SIGNOFF PASS from it and from the ``--release`` run on its build; its worst setup is in func mode (+27.4 ps in shift mode).
+Run 33 times release 1.3's databases at 1.111 ns and takes release 1.3's RTL and flow at 1.111 ns to global route, which ends at -21.8 ps at SS on ``rd_ready`` to the tracker (its record); its row gives global route after the repairs there.
+Run 34 takes one-hot row selects in the dependency unit (``2bc83c2``, not on main) to the tree stage, where it was stopped on the tree stage's own report of -269.0 ps; its row gives that report.
+Run 35 takes ``39f7132``, the tracker's late select and the decoded turn, to global route at 1.111 ns, at +37.4 ps, and on to routing and sign-off (its record); its row gives global route after the repairs there.
 ``signoff.csv`` holds the recorded figures of run 32, written by its ``make signoff SIGNOFF_RECORD=--record``; run 27's, those of release 1.2, are in the history.
 Run 30's ``--record`` wrote its figures in its own checkout, and they were not committed, since it did not sign off.
 It is generated, so do not edit it by hand.
