@@ -5,7 +5,7 @@ Zipaquira-PWC design review
 Each row is a fault that a reader showed in the design with a concrete failing case, the change that answers it and the test, run or check that covers it.
 Findings R1 to R12 come from a review of the architecture before design work started, and R13 to R16 from a second reading of it.
 R17 and R18 are counterexamples of the pipeline model, R19 to R21 are faults that the testbench found in the RTL, R22 is covered by a directed case, and R23 is a review finding on the configuration transfer's clock ratio.
-R24 to R29 are findings on the flow, its checks and its records, made before release 1.1, R32 to R36 are findings on release 1.2, and R37 and R38 are findings on run 30, the first build of release 1.3's RTL.
+R24 to R29 are findings on the flow, its checks and its records, made before release 1.1, R32 to R36 are findings on release 1.2, R37 and R38 are findings on run 30, the first build of release 1.3's RTL, and R39 to R44 are the items of the plan review for the 900 MHz grade.
 The message and pipeline models are described in the Protocol models document.
 A bench run is named by its plusargs, and a directed case by the name that the run prints.
 
@@ -231,3 +231,37 @@ A bench run is named by its plusargs, and a directed case by the name that the r
      - In run 30 the latest register behind pair 1's beat gate had 354.4 ps of insertion delay at SS against 350 ps, because global route's legalizations moved 371 registers and 26 clock gates of pair 1's region by more than 2 um, so one gate copy drove registers spread over 28.7 um in place of 7.9 um.
      - Global route's legalizations hold the registers, clock gates and tree buffers in place (``77e16e4``). Which step of the legalizer moved the region's cells, in a region 42% full, was not traced.
      - the project's clock tree check and sign-off's clocks check on run 32 (latest sink 335.3 ps at SS, port-register spread 35.2 ps)
+   * - R39
+     - high
+     - At a ``clk`` period of 1.111 ns, ``rd_ready`` reaches the tracker's read port registers, walk states and next read offer through 9 to 14 levels of logic and across the die: release 1.3's layout reads -33.7 ps at SS there, and release 1.3's flow at 1.111 ns ends global route at -21.8 ps on ``u_tracker/secondary[4]`` (run 33).
+     - The tracker forms each of those next values with and without the read port taking a request, and ``~rd_valid | rd_ready`` chooses last in a select that synthesis keeps (``39f7132``); no cycle at the ports changes, and no stage that the pipeline model follows moves.
+     - * ``make rtl-equiv``: the tracker equal to release 1.3's over three cycles
+       * bench runs at 1.111 ns, unchanged
+       * run 35: the class at +27.2 ps at the tree stage, global route at +37.4 ps
+   * - R40
+     - medium
+     - The bounds that count in core periods were written as 1176 ps; at 1.111 ns the ``scan_en`` bound, if it followed the period, reads -37.6 ps at SS in shift mode on release 1.3's layout (run 33).
+     - ``rst_n`` and the crossings in func mode take ``clk_period``; ``scan_en``'s bound and shift mode's crossings keep 1176 ps, the Specification's longest period, since the tester switches ``scan_en`` only between its own 10 ns edges and shift mode has no functional clock, with the reasons in the constraints.
+     - * run 33's shift-mode reading
+       * sign-off's sdc, constrained and exceptions checks on run 35
+   * - R41
+     - medium
+     - With the bench's ``clk`` at 1.111 ns, test=random no longer meets three mutants that it caught at 1.176 ns: a snoop that never matches a walk's secondary group, and dependency rows 127 and 118 that lose their groups (28 of 30 and 16 of 20 caught, against 29 of 30 and 18 of 20).
+     - None in the bench, which is locked for the grade, and none in the design; the three are listed as misses of the bench with the directed cases that a later bench needs.
+     - the Mutants record, section Bench at 1.111 ns
+   * - R42
+     - low
+     - The equal-clock run of the fabric reset ran ``hclk`` at 1.176 ns, which at a ``clk`` period of 1.111 ns no longer tests equal periods (R23).
+     - ``design.json`` runs it with ``hclk`` at 1.111 ns.
+     - bench run test=reset_fabric with ``hclk_period_ns=1.111``
+   * - R43
+     - medium
+     - A routed layout whose global route ends below its margin reads the ECO's first setup 55 to 82 ps below global route's (runs 30 and 32), so detailed routing from a global route near 0 ps spends two hours on a layout that cannot close.
+     - Detailed routing starts only from a global route at about +30 ps or more at SS with no overflow.
+     - * run 33, stopped at global route at -21.8 ps
+       * run 35, routed from +37.4 ps
+   * - R44
+     - medium
+     - The ECO times one mode with the global route SDC, which read the ``scan_en`` path 13.0 ps above the mode constraints on run 27 (R34), so its threshold swap can leave a ``scan_en`` path that sign-off reads below 0 ps.
+     - Until the ECO times the mode constraints, paths from ``scan_en`` take the swap's 10 ps and that gap, 23 ps (``ECO_SCAN_EN_MARGIN``, ``5a728f7``).
+     - the ECO's log, which gives the endpoints under each margin; no routed run has used the margin yet, since run 35 builds ``39f7132``, from before ``5a728f7``
