@@ -237,6 +237,16 @@ With the same rules file as sign-off, the mode constraints brought the ECO's ses
 Sign-off's timing with the stack's file on run 27's final database read +13.57 ps in func mode and +5.35 ps in shift mode at SS, and +9.31 ps of hold at FF, against the last column's +13.57, +4.12 and +9.31.
 The flow's ECO, with the stack's file, reads the scan-enable path of the table 13.0 ps above the mode constraints (+54.16 against +41.15 ps), so on scan-enable paths its swap margin of 10 ps can stand for no margin at all at sign-off.
 
+Since ``5a728f7`` the ECO's threshold swap takes paths from ``scan_en`` to a margin of 23 ps (``ECO_SCAN_EN_MARGIN``), the swap's 10 ps and this 13.0 ps gap, until the ECO times the mode constraints (review rows R34 and R44).
+
+The core period
+===============
+
+The functional constraints set ``clk_period`` once, 1111 ps for the 900 MHz grade, and ``clk``'s period, ``rst_n``'s bound and the crossings' bounds in func mode take it.
+The flow reads the same line for synthesis: ORFS takes the first ``set clk_period`` of ``SDC_FILE`` as ABC's delay target (``-D 1111`` in run 33's synthesis log).
+At 1111 ps the mapped netlist of release 1.3's RTL had the same 62,731 cells as at 1176 ps, so the target did not change the mapping; placement's and global route's repairs, which time the constraints, are where the period acts.
+``scripts/period_paths.tcl`` reads a database with ``clk_period`` replaced, so that one layout can be timed at another grade (``make period-paths``); run 33 used it on release 1.3's databases.
+
 Repeatability
 =============
 
