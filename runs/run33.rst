@@ -126,6 +126,14 @@ Global route  55 min 50 s
 
 Other runs shared the machine throughout (the bench, run 34, run 35 and the analysis sessions), so these times are not comparable with run 32's.
 
+Placement buffers in the dependency unit
+----------------------------------------
+
+Release 1.3's placement (run 32) put 2,763 buffers in ``u_dep`` against release 1.2's 2,064, and run 33's placement at 1.111 ns put 3,235.
+Each placement buffer of run 33's placed database was traced back through the buffers ahead of it to the first cell that is not one.
+The largest trees carry the select bits of the dependency unit's wide reads: 141 buffers under the bit that merges ``s2_way[0]`` with the eviction's and the candidate's rows, the lowest select bit of the merge's 256-way read, 35 under the next bit from ``s2_set[1]``, and 78 and 27 under ``l4_row[2]`` and ``l4_row[3]``, the L4 row's 64-way set select.
+Release 1.2's placed database is not on this machine, so which path drew the 699 more buffers of release 1.3 was not traced.
+
 Run 32's run time
 =================
 
