@@ -398,17 +398,21 @@ module pwc_tracker #(
   // it chooses each walk's next state and the next read offer below: on release 1.3's layout at 1.111
   // ns, rd_ready reached these registers through 9 to 14 levels of logic and missed setup by up to
   // 33.7 ps at SS (run 33).
-  logic        read_accept;
-  logic [63:0] rd_next;
-  logic [63:0] rd_held;
-  logic [63:0] rd_chosen;
+  // The select takes only the walk index's INDEX_WIDTH bits, since the offers' upper bits are 0, so
+  // that synthesis still finds rd_id's upper bits constant through the kept select.
+  localparam int READ_PORT_WIDTH = 1 + INDEX_WIDTH + 57;
+
+  logic                       read_accept;
+  logic [READ_PORT_WIDTH-1:0] rd_next;
+  logic [READ_PORT_WIDTH-1:0] rd_held;
+  logic [READ_PORT_WIDTH-1:0] rd_chosen;
 
   assign port_read = read_offer_valid & (phase[read_offer_walk[INDEX_WIDTH-1:0]] == PHASE_READ_REQUEST) & ~port_reissue & ~fill_group_needed;
   assign read_accept = ~rd_valid | rd_ready;
-  assign rd_next = port_read ? {1'b1, read_offer_walk, port_group} : {1'b0, rd_id, rd_addr[63:7]};
-  assign rd_held = {rd_valid, rd_id, rd_addr[63:7]};
+  assign rd_next = port_read ? {1'b1, read_offer_walk[INDEX_WIDTH-1:0], port_group} : {1'b0, rd_id[INDEX_WIDTH-1:0], rd_addr[63:7]};
+  assign rd_held = {rd_valid, rd_id[INDEX_WIDTH-1:0], rd_addr[63:7]};
 
-  pwc_late_select #(.WIDTH(64)) u_read_port_select (
+  pwc_late_select #(.WIDTH(READ_PORT_WIDTH)) u_read_port_select (
     .choose(read_accept),
     .chosen(rd_next),
     .other(rd_held),
@@ -421,8 +425,8 @@ module pwc_tracker #(
       rd_id <= '0;
       rd_addr <= '0;
     end else begin
-      rd_valid <= rd_chosen[63];
-      rd_id <= rd_chosen[62:57];
+      rd_valid <= rd_chosen[READ_PORT_WIDTH-1];
+      rd_id <= 6'(rd_chosen[57 +: INDEX_WIDTH]);
       rd_addr <= {rd_chosen[56:0], 7'b0};
     end
   end
@@ -654,7 +658,7 @@ module pwc_tracker #(
   logic       read_any;
   logic [6:0] read_first_all;
   logic [6:0] read_first_others;
-  logic [6:0] read_first_chosen;
+  logic [INDEX_WIDTH:0] read_first_chosen;
 
   always_comb begin
     reissue_first = '0;
@@ -675,15 +679,16 @@ module pwc_tracker #(
     end
   end
 
-  pwc_late_select #(.WIDTH(7)) u_read_offer_select (
+  // The walk index's upper bits are 0 and stay out of the select, as in the read port's select above.
+  pwc_late_select #(.WIDTH(INDEX_WIDTH + 1)) u_read_offer_select (
     .choose(read_accept),
-    .chosen(read_first_others),
-    .other(read_first_all),
+    .chosen({read_first_others[6], read_first_others[INDEX_WIDTH-1:0]}),
+    .other({read_first_all[6], read_first_all[INDEX_WIDTH-1:0]}),
     .out(read_first_chosen)
   );
 
-  assign read_any = read_first_chosen[6];
-  assign read_first = read_first_chosen[5:0];
+  assign read_any = read_first_chosen[INDEX_WIDTH];
+  assign read_first = 6'(read_first_chosen[INDEX_WIDTH-1:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
