@@ -44,7 +44,79 @@ Global route
 Global route's first setup repair ended at +34.5 ps at SS (run 33: -22.5 ps), with 1,008 cells resized (726 of them to SLVT), 75 buffers and 6 clones.
 After the hold, slew and second setup repairs, global route ended at +37.4 ps at SS on ``u_dep/drain_slot_group[0][9]`` (the merge from the snoop unit), with no endpoint under 0 ps, hold at +3.3 ps at FF, and no overflow on any layer.
 The repairs inserted 972 buffers for slew and capacitance, 75 for setup, 502 for hold and 7 clones.
-That meets the gate for detailed routing (+30 ps, no overflow), and run 35 went on to detailed routing, the ECO and sign-off from the same build.
+That meets the gate for detailed routing (+30 ps, no overflow), and run 35 went on to detailed routing, the ECO and sign-off from the same build with ``make signoff``.
+
+.. image:: images/run35_final.png
+   :width: 600
+
+Detailed route and the ECO
+==========================
+
+Detailed routing ended with no violation after its eighth pass over the stubborn tiles.
+The ECO's extraction of the routed database read setup at SS at -18.7 ps over 29 endpoints (56.1 ps below global route's +37.4 ps), hold at FF at +3.6 ps, and 10 pins over the slew limit, worst slack -34.4 ps.
+It swapped 125 logic cells to SLVT in two rounds (setup +1.4 ps at SS by its reading), buffered 36 nets halfway on the routed parasitics and added 146 cells in all, and routed their nets with 0 violations.
+After it, its extraction read setup at +3.4 ps at SS, hold at +9.4 ps at FF and no pin over the slew limit.
+Run 35 is cloned from ``39f7132``, so its ECO did not yet give paths from ``scan_en`` their 23 ps margin (``5a728f7``).
+
+Sign-off
+========
+
+The sign-off command printed::
+
+    SIGNOFF FAIL pwc (not signed off): 26 passed; failed: structure, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+* structure: the allow list names ``rd_id[4]`` and ``rd_id[5]`` as constant outputs, and in this netlist they were not.
+  The tracker's kept select passed all six bits of the read offer's walk index, so synthesis no longer saw the upper two bits as the constant 0 that they are, and kept them in registers.
+  ``1fb00bf`` passes only the index's used bits through both selects; its synthesized netlist ties ``rd_id[4]`` and ``rd_id[5]`` to the same constant as ``rd_addr[6:0]``, as release 1.3's does, ``make rtl-equiv`` still proves the tracker equal to release 1.3's, and the bench passes unchanged.
+  No layout of ``1fb00bf`` has been built.
+* record: the committed ``runs/signoff.csv`` holds release 1.3's figures, and six of this run's are outside their tolerance, among them the period (1.111 against 1.176 ns), the power (78.509 against 76.182 mW) and the workload's shootdowns (181 against 190).
+  A release run writes the file anew with ``--record``.
+
+Every other check that had something to judge passed, slack, clocks, electrical, power, IR drop, DRC, LVS, the gate-level simulation and the mutants among them.
+
+=====  ======  =====  =========  ==========  ====================================================================
+Mode   Corner  Check  Slack      Run 32      Path
+=====  ======  =====  =========  ==========  ====================================================================
+func   SS      setup  +3.4 ps    +10.9 ps    ``u_snoop/count_snoop_hit`` to ``u_dep/drain_slot_group[0][0]``
+func   TT      setup  +119.1     +126.8      ``rd_ready`` to ``u_tracker/rd_id[1]``
+func   FF      setup  +159.9     +149.7      the same
+shift  SS      setup  +10.2      +27.4       ``scan_en`` to a tracker walk-data clock gate's ``SE``
+shift  TT      setup  +104.2     +115.8      the same
+shift  FF      setup  +153.2     +160.3      the same
+func   SS      hold   +26.7      +23.1       ``fill_data[147]`` to ``g_pair[2].u_fill_stage/beat[147]``
+func   TT      hold   +16.4      +15.6       ``u_tracker/lookup_walk[5]`` to ``u_array_pipe/l2_walk[5]``
+func   FF      hold   +9.4       +10.0       ``u_dep/slot_valid[111][0]`` to ``u_dep/slot_valid[108][0]``
+shift  SS      hold   +26.7      +18.7       as func at SS
+shift  TT      hold   +16.4      +15.6       as func at TT
+shift  FF      hold   +9.4       +10.0       as func at FF
+=====  ======  =====  =========  ==========  ====================================================================
+
+Run 32's column is release 1.3 at 1.176 ns.
+``scan_en`` keeps its 1176 ps bound (the constraints give the reason); bounded to 1111 ps, the shift path would read about -54.8 ps.
+
+=================================  ==========================  ==========================
+Figure                             Run 35 (1.111 ns)           Run 32 (release 1.3)
+=================================  ==========================  ==========================
+Latest sink at SS, TT, FF          330.7, 261.5, 224.8 ps      335.3, 263.3, 224.5 ps
+Port-register spread               37.6 ps (limit 55.5)        35.2 ps (limit 58.8)
+Clock-pin slew at TT               43.7 ps                     39.7 ps
+Power at TT on the workload        78.509 mW                   76.182 mW
+IR drop, VDD and VSS               2.22% and 2.15%             2.57% and 2.19%
+Cells synthesized and placed       63,120 and 69,533           62,720 and 69,564
+Standard-cell area                 10,235.1 um2                10,209.0 um2
+Hold buffers                       2,260                       2,475
+Wire length                        1,029,302 um                1,055,871 um
+=================================  ==========================  ==========================
+
+The latest sink is ``g_pair[1].u_fill_stage/beat[182]`` (the project's clock tree check), 19.3 ps under the 350 ps cap.
+SLVT cells are 15.7% of the cells (10,887 of 69,533; run 32: 14.72%), under the 32% limit, and the grid takes 21.53% of M6's and 18.34% of M7's tracks (the project's checks).
+
+Power by cause
+--------------
+
+``make power-causes`` on this run's sign-off tables, in mW at TT on the workload (run 32 in brackets):
+clock tree buffers 6.869 (6.420), clock gates 1.614 (1.518), free-running registers 2.847 (2.651), gated registers 3.359 (3.207), hold buffers 0.379 (0.410), placement buffers 3.529 (3.420), long-wire buffers 0.791 (1.006), slew buffers 0.071 (0.106), halfway slew buffers 0.038 (0.061), port, rebuffer, clone and scan buffers 0.512 (0.534), SLVT logic 1.252 (1.173), LVT logic 2.761 (2.751), the SRAMs by their Liberty 30.088 (28.525), and the SRAMs' added power 24.400 (24.400).
+The total, 78.509 mW, is 3.0 mW under the grade's bound of 81.5 mW.
 
 Stage times
 ===========

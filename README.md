@@ -4,9 +4,40 @@ Zipaquira-PWC is the hashed page-table group cache of a server core's MMU, with 
 A walk request from the TLB miss queue is hashed into a primary and a secondary group, the group is found in a four-way, 64-set tag SRAM, and its eight entries are read from eight data SRAMs in parallel.
 A miss reads the 128-byte group from the coherent fabric.
 Snoops of stores to the table invalidate the cached group, rerun the walks that used it and send the L2 TLB a shootdown mask from the line's dependency bits.
-The block is one flat level, `pwc`, in SystemVerilog, built with OpenROAD-flow-scripts on ASAP7 with the metal stack cut to M1 to M7, at 850 MHz, with 11 SRAM macros.
+The block is one flat level, `pwc`, in SystemVerilog, built with OpenROAD-flow-scripts on ASAP7 with the metal stack cut to M1 to M7, with 11 SRAM macros.
+Release 1.3 is signed off at 850 MHz; main works towards release 1.4 at 900 MHz, which is not signed off yet.
 
 ![Final layout of run 32, release 1.3](runs/images/run32_final.png)
+
+## Main: the 900 MHz grade, not signed off
+
+Release 1.3 (`8b753d9`, 850 MHz) remains the signed-off release.
+Main's constraints run `clk` at 1.111 ns (900 MHz) at SS, from one variable, `clk_period`, in `constraints/pwc_func.sdc`, and the bench's clocks in `design.json` follow; main at 1.111 ns is **not signed off**.
+The bench is release 1.3's and passes unchanged at 1.111 ns: hit latency 6 cycles, snoop to shootdown 5, no lookup or snoop shortfall, no imprecise shootdown on test=workload (0 of 181) or test=first_use, and 100% of lines and branches.
+The equal-clock run of the fabric reset runs `hclk` at 1.111 ns.
+
+Run 35 (`runs/run35.rst`) built `39f7132` at 1.111 ns from a clean checkout through sign-off, which printed:
+
+    SIGNOFF FAIL pwc (not signed off): 26 passed; failed: structure, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Setup, hold, the clocks and every other check that had something to judge passed: setup at SS +3.4 ps in func mode and +10.2 ps in shift mode, hold at FF +9.4 ps, the latest sink 330.7 ps at SS, and 78.51 mW at TT on the workload against the grade's bound of 81.5 mW.
+The structure check failed on two names of the allow list, `rd_id[4]` and `rd_id[5]`, which that netlist no longer held constant; `1fb00bf` restores them, with the tracker still proven equal to release 1.3's, but no layout of it has been built.
+The record check compares with release 1.3's `runs/signoff.csv`, which a release run writes anew.
+Release 1.4 needs `make signoff SIGNOFF_RECORD=--record` from a clean checkout of its commit and the `--release` run on that build; neither has been run.
+
+| Attempt | What changed | Result | Record |
+|---|---|---|---|
+| 1 | release 1.3's RTL and flow at 1.111 ns, the repairs aiming at the new period | placed -4.3 ps, tree stage -55.1 ps, global route stopped at -21.8 ps on `rd_ready` to the tracker; not routed | `runs/run33.rst` |
+| 2 | one-hot row selects in the dependency unit (`2bc83c2`, not on main) | 7,758 fewer cells, but 2,712 split clock gates instead of 1,300 and the tree stage at -269.0 ps; stopped | `runs/run34.rst` |
+| 3 | `rd_ready` chooses last in the tracker, and the drain's turn held decoded (`39f7132`) | global route +37.4 ps; routed +3.4 ps at SS; SIGNOFF FAIL on the allow list and the record only | `runs/run35.rst` |
+
+Release 1.3's own layout read -54.1 ps at SS at 1.111 ns, with 459 endpoints under 0 ps; `runs/run33.rst` groups them by path class and unit, with each class's depth and cell and wire delay, and gives what cleared each class.
+The bounds at 1.111 ns: `rst_n` and the crossings in func mode take the period; `scan_en` (shift mode's worst path) and shift mode's crossings keep 1176 ps, the longest period of the Specification, with the reason beside each in the constraints.
+Thin at 1.111 ns (run 35): setup at SS +3.4 ps on the dependency merge from the snoop unit, shift mode +10.2 ps on `scan_en`, hold at FF +9.4 ps.
+
+Misses of the bench at 1.111 ns: the mutants check catches 28 of 30 and 16 of 20, where release 1.3 at 1.176 ns caught 29 of 30 and 18 of 20, with the same draw.
+With the faster core clock, test=random no longer meets three mutants that it caught at 1.176 ns, none of them equivalent: a snoop that never matches a walk's secondary group, and dependency rows 127 and 118 that lose their groups.
+The bench is locked for this grade, so they stay as misses; `runs/mutants.rst` gives the directed cases that a later bench needs.
 
 ## Release 1.3
 
@@ -59,7 +90,7 @@ Of its own targets, power (at most 75.5 mW) was met by 0.002 mW, and the hold bu
 
 Release 1.1 is commit `c146f10`, built by run 23 (`runs/run23.rst`), with SIGNOFF PASS from `make signoff` and from the `--release` run on that build.
 
-Main after `8b753d9` changes only records, documents and the power breakdown by cause (`make power-causes`), which no flow stage or check reads.
+Main after `8b753d9` first added records, documents and the power breakdown by cause (`make power-causes`), which no flow stage or check reads, and then the 900 MHz work above.
 The ECO's swap of SLVT cells back to LVT by slack, added after release 1.2, is in release 1.3 and off (`ECO_VT_RECOVER_MARGIN` is 0, and run 28 in `runs/` gives its figures).
 
 ## Targets and results
@@ -95,7 +126,7 @@ The figures are those of run 32, the build of release 1.3 (`runs/run32.rst`), un
 
 ## What is closed and what is open
 
-The block is **signed off** by release 1.3 (above): 27 sign-off checks pass, and lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge in `make signoff SIGNOFF_RECORD=--record`; every own check and the hand-off views' check pass.
+The block is **signed off** at 850 MHz by release 1.3 (above), and not at 900 MHz (section Main, above): 27 sign-off checks pass, and lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge in `make signoff SIGNOFF_RECORD=--record`; every own check and the hand-off views' check pass.
 The pending list is empty, and `runs/signoff.csv` holds run 32's recorded figures.
 
 Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with the changes since listed with their reasons in the Specification, section RTL freeze), the self-checking bench with twelve runs and the dependency drain's directed cases, coverage and mutants in CI, the seven-layer stack script and its rules file, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths, clock gates split into local clusters on the clock ports' tree of SLVT buffers, with small clusters merged within 32 um and the SRAMs clocked two levels up, global route with the tree's cells held in place and slew rounds, and the ECO on the routed database (SLVT twins on failing setup paths, halfway buffers on the routed parasitics, slew, hold), setup and hold in both modes at every corner, the insertion delay, the clock-pin slew, the port-register spread, slew, capacitance and fanout, the constraints' bounds, the imprecise shootdowns on the workload, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`) and the flow notes (`doc/flow.rst`).
@@ -109,6 +140,8 @@ Thin, though met:
 
 Open:
 
+- The 900 MHz grade, release 1.4: run 35's layout of `39f7132` passes every sign-off check that judges the layout, but its structure check fails on `rd_id[4]` and `rd_id[5]` and no build of `1fb00bf` and no release run exist yet; at 1.111 ns setup at SS is +3.4 ps, thinner than any release so far.
+- At 1.111 ns the bench misses three mutants that it caught at 1.176 ns (28 of 30 and 16 of 20), listed with the cases that a later bench needs in `runs/mutants.rst`.
 - The ECO times one mode, with the global route SDC, and not func and shift with the mode constraints (review row R34).
   An ECO with mode scenes was built and tried, and is not in the flow (the Flow notes, section The mode constraints).
 - Which step of global route's legalizer moved pair 1's registers in run 30 was not traced, and release 1.3 holds the tree's cells in place instead (review row R38).
@@ -154,6 +187,8 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 | `make views` | the hand-off views in `build/views/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without physical-only cells, SPEF at each corner, the SDC of each mode and the seven-layer stack |
 | `make check-views` | reads each view back with the tool that consumes it and compares it with the netlist and the block's timing |
 | `make power-causes` | sign-off's power at TT on the workload by cause (clock tree, gates, registers, each kind of repair buffer, logic, macros), from the power check's instance table after `make signoff` |
+| `make period-paths` | a stage's database (`PERIOD_STAGE` place, tree or final) timed at another core period (`PERIOD_PS`), with its setup endpoints grouped by path class and unit; the final stage reads sign-off's parasitics |
+| `make rtl-equiv` | proves the tracker equal to release 1.3's register by register, and the drain's choice equal for every row set and turn (outside CI) |
 | `make clock-report` | insertion delay by group of sinks, port-register spread, clock-pin slew and tree counts at SS, TT and FF |
 | `make tree-image` | the picture of the clock tree |
 | `make final-image` | the picture of the final layout |
@@ -162,5 +197,5 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 Build output goes to `build/`, which is not committed.
 The flow and sign-off run at a fixed thread count (8, set by `FLOW_THREADS` and `SIGNOFF_THREADS`), so that runs repeat; where runs compared thread counts, the tree stage's database did not change between 4 and 8 threads (run 24) nor between 3 and 7, and global route's figures did not change between 3 and 7 (run 27).
 Run 32's flow stages took about 161 minutes on 8 threads (global routing 42, detailed routing 52 and the ECO 30), its sign-off run about 32 and the own checks and views about 32, beside the `--release` run, and the whole `make signoff` took 224 minutes.
-Run 30's took 140 minutes on a machine of the same kind, and the cause of the difference was not traced.
+Run 30's took 140 minutes on a machine of the same kind; every stage of run 32 took 1.42 to 1.85 times as long, single-threaded synthesis among them for 3% more cells, so the machine's cores, not the work, made the difference (`runs/run33.rst`, section Run 32's run time).
 `make -n signoff` prints the commands of the flow's remaining stages, the sign-off command, the own checks and the views, and runs none of them.
