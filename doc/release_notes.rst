@@ -2,6 +2,17 @@
 Zipaquira-PWC release notes
 =============================
 
+Towards release 1.4 (not released)
+===================================
+
+Release 1.4 is to run ``clk`` at 1.111 ns (900 MHz) at SS with release 1.3's function and bench.
+It is not cut: main's constraints and bench run at 1.111 ns, and release 1.3 remains the signed-off release.
+
+* What changed on main: the period from one variable in the functional constraints, with ``rst_n`` and the func-mode crossings following it and ``scan_en`` and shift mode's crossings keeping 1176 ps with their reasons; the tracker's ``rd_ready`` choosing last among outcomes formed ahead of it and the drain's turn held decoded (``39f7132``, ``1fb00bf``), both proven equal to release 1.3's RTL; the ECO's 23 ps margin on paths from ``scan_en``.
+* Why: release 1.3's layout read -54.1 ps at SS at 1.111 ns, and its flow at that period stopped global route at -21.8 ps on ``rd_ready`` to the tracker (run 33 in the Runs record).
+* Result so far: run 35 built ``39f7132`` at 1.111 ns with setup +3.4 ps at SS (release 1.3: +10.9 ps at 1.176 ns), hold +9.4 ps at FF, 78.51 mW against the bound of 81.5 mW, and IR drop 2.22% and 2.15%; its sign-off failed on two constant outputs of the allow list, which ``1fb00bf`` restores, and on the record of release 1.3.
+* Limitations: the bench misses three mutants at 1.111 ns that it caught at 1.176 ns (the Mutants record); setup at SS at 1.111 ns has 3.4 ps to spare.
+
 Release 1.3
 ===========
 

@@ -765,6 +765,8 @@ These points are open in the design as it stands.
 * Run 32, the build of release 1.3, meets setup and hold at every corner with +10.9 ps in func mode at SS, on the dependency unit's merge path, and 10.0 ps of hold at FF (its record).
   Its closure rests on the routed-database ECO, which swapped 95 logic cells to SLVT and buffered 49 nets on the routed parasitics.
   The ECO and sign-off read the same rules file, and the ECO's worst setup at SS after it equals sign-off's in func mode, but the ECO times one mode only, with the global route SDC (the Flow notes, section The ECO).
+* The 900 MHz grade is not signed off.
+  Run 35's layout of ``39f7132`` meets setup and hold at every corner at 1.111 ns, with +3.4 ps of setup at SS on the dependency merge from the snoop unit and +10.2 ps in shift mode on ``scan_en``, but its netlist kept ``rd_id[4]`` and ``rd_id[5]`` in registers, which ``1fb00bf`` ties to 0 again; no layout of ``1fb00bf`` has been built.
 * The layout of release 1.3 holds 2,475 hold buffers and 1,251 clock gates (run 32); release 1.2's held 2,583, 1,099 of which end on scan inputs, and 1,357 clock gates (run 27), and release 1.1's held 5,101, 2,569 of them on the data SRAMs' write data, before the SRAMs were clocked two levels up.
 
 Timing across levels
@@ -828,9 +830,13 @@ Commit       Change                                                           Re
                                                                               ``u_dep/drain_turn`` to
                                                                               ``u_dep/candidate_row`` through 27
                                                                               levels
+``1fb00bf``  the tracker's late selects take only the walk index's used       run 35's sign-off: the structure check
+             bits, so ``rd_id[5:4]`` are constant 0 again                     found ``rd_id[4]`` and ``rd_id[5]``,
+                                                                              listed as constant outputs, held in
+                                                                              registers
 ===========  ===============================================================  =========================================
 
-The last change to ``rtl/`` is ``39f7132``, which run 35 builds at 1.111 ns; ``scripts/rtl_equiv.sh`` proves its tracker equal to release 1.3's, register by register over three cycles, and its drain choice equal to release 1.3's for every row set and turn, and the register that holds the turn decoded loads the decode of the row after the candidate at the edges where release 1.3's turn register loads that row.
+The last change to ``rtl/`` is ``1fb00bf``, of which no layout has been built; ``39f7132``, before it, is built by run 35 at 1.111 ns. ``scripts/rtl_equiv.sh`` proves the tracker of each equal to release 1.3's, register by register over three cycles, and its drain choice equal to release 1.3's for every row set and turn, and the register that holds the turn decoded loads the decode of the row after the candidate at the edges where release 1.3's turn register loads that row.
 Before it, the last change is ``15043d0``, which runs 30 and 32 build (run 32 is release 1.3), on top of ``0504b83``, which changes what the shootdown port sends; ``a6f57c1`` is built by runs 19 to 28; runs 17 and 18 build ``4cf40a0``, run 16 builds ``5dcaa4f``, runs 14 and 15 build ``c60a5a5``, whose logic ``5dcaa4f`` keeps (run 15's final sign-off compares ``5dcaa4f``'s RTL with run 15's netlist), run 13 builds ``f020e95`` and run 12 builds ``09b8599``.
 The changes up to ``a6f57c1`` are meant to keep every cycle at the ports; the bench passes on each with the same figures (16 of 16 bench items, hit latency at most 6 cycles, shootdown latency at most 5, 48 imprecise shootdowns).
 ``0504b83`` keeps the latencies and changes the masks that the shootdown port sends, with 0 imprecise shootdowns on the workload run, and ``15043d0`` keeps every cycle of ``0504b83`` at the ports.

@@ -42,7 +42,7 @@ Run  RTL            Stage reached   Cells synth.  Cells placed  WNS (ps)  TNS (p
 32   15043d0, 16    sign-off        62,720        69,564        +10.9     0         +10.0      0    0                 56.0%
 33   15043d0, 16    global route    62,731        none          -21.8     -1,656    +6.8       n/a  0                 none
 34   2bc83c2, 16    clock tree      54,973        none          -269.0    -134,389  none       n/a  not routed        none
-35   39f7132, 16    global route    63,131        none          +37.4     0         +3.3       n/a  0                 none
+35   39f7132, 16    sign-off        63,120        69,533        +3.4      0         +9.4       0    0                 56.0%
 ===  =============  ==============  ============  ============  ========  ========  =========  ===  ================  ===========
 
 The RTL column gives the commit, or the working state of that time where none was made, and ``TRACKER_DEPTH``.
@@ -75,7 +75,7 @@ Run 31 tries global route's slew rounds and held tree cells and the ECO's change
 Run 32 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``8b753d9``, the build of release 1.3, with SIGNOFF PASS from it and from the ``--release`` run on its build; its worst setup is in func mode (+27.4 ps in shift mode).
 Run 33 times release 1.3's databases at 1.111 ns and takes release 1.3's RTL and flow at 1.111 ns to global route, which ends at -21.8 ps at SS on ``rd_ready`` to the tracker (its record); its row gives global route after the repairs there.
 Run 34 takes one-hot row selects in the dependency unit (``2bc83c2``, not on main) to the tree stage, where it was stopped on the tree stage's own report of -269.0 ps; its row gives that report.
-Run 35 takes ``39f7132``, the tracker's late select and the decoded turn, to global route at 1.111 ns, at +37.4 ps, and on to routing and sign-off (its record); its row gives global route after the repairs there.
+Run 35 takes ``39f7132``, the tracker's late select and the decoded turn, through global route at +37.4 ps to routing and sign-off at 1.111 ns, with SIGNOFF FAIL on the structure check's allow list and the record check alone (its record); its row gives the sign-off run's figures.
 ``signoff.csv`` holds the recorded figures of run 32, written by its ``make signoff SIGNOFF_RECORD=--record``; run 27's, those of release 1.2, are in the history.
 Run 30's ``--record`` wrote its figures in its own checkout, and they were not committed, since it did not sign off.
 It is generated, so do not edit it by hand.
