@@ -58,6 +58,11 @@ It swapped 125 logic cells to SLVT in two rounds (setup +1.4 ps at SS by its rea
 After it, its extraction read setup at +3.4 ps at SS, hold at +9.4 ps at FF and no pin over the slew limit.
 Run 35 is cloned from ``39f7132``, so its ECO did not yet give paths from ``scan_en`` their 23 ps margin (``5a728f7``).
 
+The ECO times one mode with the global route constraints (review row R34).
+Its last reading, setup +3.4 ps at SS on ``u_dep/drain_slot_group[0][0]`` and hold +9.4 ps at FF, equals sign-off's in func mode, path and figure.
+A session of this record with the ECO's inputs (the ECO's parasitics of the filled database, the global route constraints and sign-off's SS libraries) read the worst ``scan_en`` path, to a tracker walk-data gate's ``SE``, at +17.1 ps, where sign-off's shift mode reads +10.2 ps: the single-mode ECO reads that path 6.9 ps high at 1.111 ns, against 13.0 ps on run 27.
+So the 23 ps margin of ``5a728f7`` covers the gap measured here.
+
 Sign-off
 ========
 
@@ -73,6 +78,8 @@ The sign-off command printed::
   A release run writes the file anew with ``--record``.
 
 Every other check that had something to judge passed, slack, clocks, electrical, power, IR drop, DRC, LVS, the gate-level simulation and the mutants among them.
+Every own check passed (floorplan, clock tree, grid share, SLVT share, GDS layers, scan shift and reset X), and so did the read-back check of the hand-off views, worst difference 33.5 ps at ``req_valid``'s setup at SS (limit 50 ps).
+``make signoff`` ended with status 2, from the sign-off command, after 145 min 51 s from detailed routing on, with CI and other sessions on the machine for part of it.
 
 =====  ======  =====  =========  ==========  ====================================================================
 Mode   Corner  Check  Slack      Run 32      Path
@@ -132,3 +139,4 @@ Global route  41 min 10 s
 ============  ===========
 
 Run 33's global route and the bench shared the machine during run 35's synthesis to tree stage.
+Detailed route took 48 min 54 s, the ECO 30 min 23 s, and the final report, fill and GDS 9 min 0 s.
