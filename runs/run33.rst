@@ -85,7 +85,7 @@ The flow of release 1.3 ran from a clean checkout of ``849c8a0`` with an empty b
 Synthesis mapped for 1111 ps (``-D 1111``, read from the constraints) and gave 62,731 cells, the same count as run 32, which mapped for 1176 ps.
 
 Placement's own repair now aims at 1111 ps, and the placed database read -4.3 ps at SS (ideal clocks, 12 endpoints under 0 ps, all ``rd_ready`` to the tracker), well inside the 5% of the period (-55.5 ps) that the tree stage needs.
-The tree stage's own report ended at -55.1 ps; this session's reading of its database gave -48.6 ps.
+The tree stage's own report ended at -55.1 ps; ``scripts/period_paths.tcl``'s reading of its database gave -48.6 ps.
 
 =========================  ===============================  ==============  ==================  =====  ======  =====
 Class                      Unit                             Placed          Tree stage          Depth  Cell    Wire
@@ -140,6 +140,6 @@ Run 32's run time
 Run 32 took 224 min 19 s where run 30 took 140 min 30 s on a machine of the same kind.
 Every stage took longer, by 1.42 times (the ECO) to 1.85 times (synthesis): synthesis 1 min 36 s against 2 min 58 s, floorplan 1 min 4 s against 1 min 52 s, placement 8 min 28 s against 14 min 47 s, the tree stage 4 min 9 s against 6 min 34 s, global route 25 min 58 s against 42 min 27 s and detailed route 34 min 46 s against 52 min 26 s.
 Run 32's RTL had 3% more cells than run 30's (62,720 against 60,784 synthesized), and run 32's synthesis, which runs on one thread, used 156 s of CPU time in 158 s.
-The same synthesis of ``8b753d9`` in this session used 176 s of CPU time in 193 s, with other runs on the machine.
+The same synthesis of ``8b753d9``, run again beside run 33 on the same kind of machine, used 176 s of CPU time in 193 s.
 A single-threaded stage that does 3% more work but takes 1.85 times as long points to the machine, not the work: the cores of run 32's machine ran slower, or were shared, than run 30's.
 Run 30's logs were lost with its machine, so its CPU times, the router's iterations and the repair counts could not be set beside run 32's; run 32's detailed route ended after 4 optimization iterations with no violation, and its global route repairs inserted 1,016, 141 and 39 slew buffers and 304 hold buffers.

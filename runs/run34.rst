@@ -16,7 +16,7 @@ What it gave
   The dependency classes were near zero (drain -11.1 ps, merge from the snoop unit -2.6 ps), but the port paths fell: ``rd_ready`` -58.8 ps, ``fill_valid`` to the tracker -56.6 ps and to the fill stages' gates -46.0 ps.
 * The tree stage split the 297 clock gates into 2,712 gates of at most 16 registers within 24 um, where run 33 split them into 1,300.
   So each row's group registers no longer lay within one cluster; each register now feeds one bit's AND-OR of 256 terms, which may pull the rows apart along the bits, but the placement was not traced further.
-  The tree stage's own report ended at -269.0 ps, with a total of -134,388.6 ps, and this session's reading of its database gave -171.5 ps on the fill stages' gate enables, -133.8 ps on the tracker's, -125.9 ps on 205 of the dependency rows' gate enables and -67.3 ps on 255 paths from ``u_select`` into ``u_dep``.
+  The tree stage's own report ended at -269.0 ps, with a total of -134,388.6 ps, and ``scripts/period_paths.tcl``'s reading of its database gave -171.5 ps on the fill stages' gate enables, -133.8 ps on the tracker's, -125.9 ps on 205 of the dependency rows' gate enables and -67.3 ps on 255 paths from ``u_select`` into ``u_dep``.
 
 Global route's repair started from that tree and was stopped, since no repair takes back a tree of twice the gates.
 The one-hot selects are not kept; ``39f7132`` keeps only the decoded turn (run 35).

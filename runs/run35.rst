@@ -18,7 +18,7 @@ Placement and the tree stage
 
 Synthesis gave 63,131 cells, 400 more than run 33, for the walks' next states formed twice.
 The placed database read +1.1 ps at SS with ideal clocks and no endpoint under 0 ps.
-The tree stage's own report ended at -16.5 ps (run 33: -55.1 ps), and this session's reading of its database gave +2.1 ps.
+The tree stage's own report ended at -16.5 ps (run 33: -55.1 ps), and ``scripts/period_paths.tcl``'s reading of its database gave +2.1 ps.
 
 ===============================  =================================  ==================  ==============  ============  =====  ======  =====
 Class                            Unit                               Run 33, tree        Run 35, placed  Run 35, tree  Depth  Cell    Wire
@@ -60,7 +60,7 @@ Run 35 is cloned from ``39f7132``, so its ECO did not yet give paths from ``scan
 
 The ECO times one mode with the global route constraints (review row R34).
 Its last reading, setup +3.4 ps at SS on ``u_dep/drain_slot_group[0][0]`` and hold +9.4 ps at FF, equals sign-off's in func mode, path and figure.
-A session of this record with the ECO's inputs (the ECO's parasitics of the filled database, the global route constraints and sign-off's SS libraries) read the worst ``scan_en`` path, to a tracker walk-data gate's ``SE``, at +17.1 ps, where sign-off's shift mode reads +10.2 ps: the single-mode ECO reads that path 6.9 ps high at 1.111 ns, against 13.0 ps on run 27.
+An OpenROAD session with the ECO's inputs (the ECO's parasitics of the filled database, the global route constraints and sign-off's SS libraries) read the worst ``scan_en`` path, to a tracker walk-data gate's ``SE``, at +17.1 ps, where sign-off's shift mode reads +10.2 ps: the single-mode ECO reads that path 6.9 ps high at 1.111 ns, against 13.0 ps on run 27.
 So the 23 ps margin of ``5a728f7`` covers the gap measured here.
 
 Sign-off
