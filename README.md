@@ -31,7 +31,9 @@ Release 1.4 needs `make signoff SIGNOFF_RECORD=--record` from a clean checkout o
 | 2 | one-hot row selects in the dependency unit (`2bc83c2`, not on main) | 7,758 fewer cells, but 2,712 split clock gates instead of 1,300 and the tree stage at -269.0 ps; stopped | `runs/run34.rst` |
 | 3 | `rd_ready` chooses last in the tracker, and the drain's turn held decoded (`39f7132`) | global route +37.4 ps; routed +3.4 ps at SS; SIGNOFF FAIL on the allow list and the record only | `runs/run35.rst` |
 
-Release 1.3's own layout read -54.1 ps at SS at 1.111 ns, with 459 endpoints under 0 ps; `runs/run33.rst` groups them by path class and unit, with each class's depth and cell and wire delay, and gives what cleared each class.
+![Final layout of run 35, 39f7132 at 1.111 ns](runs/images/run35_final.png)
+
+Release 1.3's own layout read -54.1 ps at SS at 1.111 ns, with 459 endpoints under 0 ps; `runs/run33.rst` groups them by path class and unit, with each class's depth and cell and wire delay, and `runs/run35.rst` gives the classes again after the late select and the decoded turn.
 The bounds at 1.111 ns: `rst_n` and the crossings in func mode take the period; `scan_en` (shift mode's worst path) and shift mode's crossings keep 1176 ps, the longest period of the Specification, with the reason beside each in the constraints.
 Thin at 1.111 ns (run 35): setup at SS +3.4 ps on the dependency merge from the snoop unit, shift mode +10.2 ps on `scan_en`, hold at FF +9.4 ps.
 
