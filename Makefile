@@ -35,7 +35,7 @@ power-causes:
 
 # time a stage's database at another core period and group its setup paths by class
 # PERIOD_STAGE is place, tree or final, PERIOD_MODE func or shift; the final stage needs make signoff first.
-PERIOD_PS ?= 1111
+PERIOD_PS ?= 1176
 PERIOD_STAGE ?= final
 PERIOD_MODE ?= func
 PERIOD_SLACK_PS ?= 0

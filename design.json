@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.176,
+      "target_ns": 1.176
     },
     {
       "port": "hclk",
@@ -62,7 +62,7 @@
       "+test=directed",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_fabric +hclk_period_ns=1.111",
+      "+test=reset_fabric +hclk_period_ns=1.176",
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2",
       "+test=config",

@@ -3,10 +3,10 @@
 # Times are in ps and loads in fF, the units of the ASAP7 libraries.
 source /opt/signoff/sdc.tcl
 
-# core clock, 900 MHz
-# The Specification allows periods up to 1176 ps (850 MHz). Every bound below that counts in core
-# periods takes this variable, and the flow reads it for synthesis.
-set clk_period 1111
+# core clock, 850 MHz
+# 1176 ps is the longest core period that the Specification allows. Every bound below that counts in
+# core periods takes this variable, and the flow reads it for synthesis.
+set clk_period 1176
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]

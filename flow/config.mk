@@ -128,6 +128,8 @@ export ROUTE_HOLD_MARGIN = 10
 export ROUTE_SLEW_MARGIN = 20
 # rounds of halfway buffers on the nets that are still over the margin after the last repair_design
 export ROUTE_SLEW_ROUNDS = 3
+# setup paths at SS that the stage writes from its final estimate (flow/grt_paths.tcl), one to an endpoint
+export GRT_PATHS_COUNT = 200
 
 # ECO on the routed database, in the default flow since run 15 (make route runs it, and make eco alone)
 # It repairs slew, capacitance and hold on the routed parasitics. It leaves setup

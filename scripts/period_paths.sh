@@ -1,9 +1,11 @@
 #!/bin/bash
 # Setup paths of one stage's database at a chosen core period, grouped by class
-# Usage: PERIOD_STAGE=place|tree|final PERIOD_MODE=func|shift PERIOD_PS=1111 PERIOD_SLACK_PS=0 scripts/period_paths.sh
-# The libraries are those that sign-off's timing session read at SS in the same mode, so a sign-off run
-# of the build comes first. The placed database is timed with ideal clocks, the tree stage's with
-# the built tree, both on the placement estimate, and the final one with sign-off's parasitics at SS.
+# Usage: PERIOD_STAGE=place|tree|final PERIOD_MODE=func|shift PERIOD_PS=1176 PERIOD_SLACK_PS=0 scripts/period_paths.sh
+# The placed database is timed with ideal clocks and the tree stage's with the built tree, both on the
+# placement estimate and with the platform's SS libraries of the three threshold voltages and the SRAMs,
+# as the flow's stages read them. The final database is timed with sign-off's parasitics at SS and the
+# libraries that sign-off's timing session read at SS in the same mode, so a sign-off run of the build
+# comes first.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -25,12 +27,28 @@ case "$mode" in
   shift) sdc="constraints/pwc_shift.sdc constraints/pwc_scan.sdc" ;;
   *) fail "PERIOD_MODE is $mode, not func or shift" ;;
 esac
-session=build/signoff/pwc/timing/$mode/SS/sta.tcl
 [ -f "$odb" ] || fail "no database $odb"
 [ "$spef" = placement ] || [ "$spef" = tree ] || [ -f "$spef" ] || fail "no parasitics $spef"
-[ -f "$session" ] || fail "no sign-off timing session $session, whose libraries this reads"
-libs=$(python3 -c 'import re, sys; text = open(sys.argv[1]).read(); found = re.search(r"set ::so::libs \[list (.*?)\]\n", text); print(" ".join(re.findall(r"\"([^\"]+)\"", found.group(1))) if found else "")' "$session")
-[ -n "$libs" ] || fail "no libraries in $session"
+if [ "$stage" = final ]; then
+  session=build/signoff/pwc/timing/$mode/SS/sta.tcl
+  [ -f "$session" ] || fail "no sign-off timing session $session, whose libraries this reads"
+  libs=$(python3 -c 'import re, sys; text = open(sys.argv[1]).read(); found = re.search(r"set ::so::libs \[list (.*?)\]\n", text); print(" ".join(re.findall(r"\"([^\"]+)\"", found.group(1))) if found else "")' "$session")
+  [ -n "$libs" ] || fail "no libraries in $session"
+else
+  nldm=build/flow/platform/asap7/lib/NLDM
+  libs=""
+  for vt in RVT LVT SLVT; do
+    for kind in AO INVBUF OA SEQ SIMPLE; do
+      found=$(ls $nldm/asap7sc7p5t_${kind}_${vt}_SS_nldm_*.lib* 2>/dev/null | head -1)
+      [ -n "$found" ] || fail "no $kind $vt library at SS in $nldm"
+      libs="$libs $found"
+    done
+  done
+  for sram in fakeram_256x128 fakeram7_64x256 fakeram_256x64; do
+    [ -f $nldm/$sram.lib ] || fail "no library $nldm/$sram.lib"
+    libs="$libs $nldm/$sram.lib"
+  done
+fi
 mkdir -p build/period
 out=build/period/${stage}_${mode}_${PERIOD_PS:?PERIOD_PS is the core period in ps}.json
 PERIOD_MODE=$mode PERIOD_ODB=$odb PERIOD_SPEF=$spef PERIOD_LIBS="$libs" PERIOD_SDC="$sdc" PERIOD_ROOT=$root \

@@ -113,3 +113,8 @@ report_check_types -max_slew -max_capacitance -violators
 
 # write the guides again after the repair's reroutes
 write_guides $::env(RESULTS_DIR)/route.guide
+
+# write the final estimate's worst setup paths at SS, their nets' lengths and the estimate itself
+source [file join [file dirname [info script]] .. grt_paths.tcl]
+grt_paths_write $::env(RESULTS_DIR)/5_1_grt_estimate.spef $::env(REPORTS_DIR)/5_1_grt_paths.json \
+  $::env(REPORTS_DIR)/5_1_grt_lengths.txt $::env(GRT_PATHS_COUNT)

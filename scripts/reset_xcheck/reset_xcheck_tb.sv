@@ -4,7 +4,7 @@
 
 module reset_xcheck_tb;
 
-  localparam real CORE_PERIOD = 1.111;
+  localparam real CORE_PERIOD = 1.176;
   localparam real BUS_PERIOD = 2.5;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int BUS_RESET_CYCLES = 1;
