@@ -17,7 +17,11 @@ proc grt_paths_write {spef_file paths_file lengths_file count} {
                       -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
     foreach pin [[$path_end path] pins] {
       set net [get_nets -quiet -of_objects $pin]
-      if {$net ne ""} {
+      if {$net eq "" || $net eq "NULL"} {
+        # a top-level port gives no net of its pin; its net has the port's name
+        set net [get_nets -quiet [get_full_name $pin]]
+      }
+      if {$net ne "" && $net ne "NULL"} {
         dict set nets [get_full_name $net] 1
       }
     }
