@@ -122,14 +122,29 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/route_repair.tcl
 # margins of the repair at global route: setup and hold in ps, slew and capacitance in percent of the limit
 # Global route's estimate read the worst setup at -5.6 ps after its repair in run 13, and sign-off
 # read -50.0 ps on the same path after routing; in run 14 it read +16.1 ps after a repair to 20 ps,
-# and sign-off -8.3 ps. Setup is repaired there to 40 ps.
-export ROUTE_SETUP_MARGIN = 40
+# and sign-off -8.3 ps. Release 1.3 repaired setup there to 40 ps, and the ECO's extraction read the
+# routed layout 54.5 ps below global route's +32.1 ps (run 32). With the routing layers' capacitance
+# from the stack's rules file (flow/stack.py), the routed extraction of run 32 timed with its coupling
+# scaled to the kit's capacitance read 38.8 ps higher, which leaves 15.7 ps of that drop to lengths,
+# resistance and the clock tree. The aim of +30 ps at sign-off and those 15.7 ps give 45.7 ps; the
+# repair ended 7.9 ps under its margin on run 32, so setup is repaired to 54 ps.
+export ROUTE_SETUP_MARGIN = 54
 export ROUTE_HOLD_MARGIN = 10
 export ROUTE_SLEW_MARGIN = 20
 # rounds of halfway buffers on the nets that are still over the margin after the last repair_design
 export ROUTE_SLEW_ROUNDS = 3
 # setup paths at SS that the stage writes from its final estimate (flow/grt_paths.tcl), one to an endpoint
 export GRT_PATHS_COUNT = 200
+# setup slack at SS, in ps, that global route must reach, with no overflow, before detailed routing
+# The gate is the bar, a sign-off slack of 0 ps, plus the drop from global route's estimate to the
+# routed extraction that remains with the capacitance from the rules file, 15.7 ps by run 32's
+# extraction with its coupling scaled, plus the spread between builds of one RTL and flow at the
+# pinned thread count, which no two builds had measured before this gate was set, so it counts 0 ps.
+export ROUTE_GATE_SETUP = 16
+# ps by which global route's repairs tighten scan_en's bound
+# The flow's functional timing read the scan_en path 13.0 ps above sign-off's shift mode on run 27's
+# routed database and 6.9 ps on run 35's; shift mode read +27.4 ps in release 1.3 (run 32).
+export SCAN_EN_ROUTE_MARGIN = 13
 
 # ECO on the routed database, in the default flow since run 15 (make route runs it, and make eco alone)
 # It repairs slew, capacitance and hold on the routed parasitics. It leaves setup
@@ -158,13 +173,15 @@ export ECO_SLEW_BUFFER = BUFx10_ASAP7_75t_L
 export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 # setup margin of the ECO's swap of logic cells to SLVT, at the ECO's extraction, and its rounds
 # On run 19's routed database the ECO's extraction read -41.2 ps at SS before the ECO, on the
-# merged row's slot registers of the dependency unit from u_array_pipe/evict_valid.
-export ECO_VT_MARGIN = 10
+# merged row's slot registers of the dependency unit from u_array_pipe/evict_valid. Release 1.3 swapped
+# to 10 ps. The ECO's last reading equals sign-off's func mode (run 35), so the margin is the aim of
+# +30 ps at sign-off.
+export ECO_VT_MARGIN = 30
 # setup margin of the swap on paths from scan_en, in ps at the ECO's extraction
 # The ECO times one mode with the global route constraints, which read the scan_en path 13.0 ps above
 # the mode constraints on run 27's routed database (the Flow notes, section The ECO). Until the ECO
-# times the mode constraints, paths from scan_en take the swap's margin and that gap.
-export ECO_SCAN_EN_MARGIN = 23
+# times the mode constraints, paths from scan_en take the aim of +30 ps and that gap.
+export ECO_SCAN_EN_MARGIN = 43
 export ECO_VT_ROUNDS = 4
 # setup slack, in ps at the ECO's extraction, that every pin of an SLVT logic cell must have for the ECO
 # to swap it back to LVT, and the slack under which a path's swapped cells are put back

@@ -40,6 +40,15 @@ proc route_repair_legalize {} {
   global_route -end_incremental
 }
 
+# aim the repairs at the paths from scan_en above the bound that shift mode checks
+# The flow times scan_en under the functional constraints, which read its paths above sign-off's
+# shift mode (Flow notes, section The ECO), so its bound is tightened by that gap while the stage
+# repairs, and set back before the stage reports and writes its constraints.
+source [file join [file dirname [info script]] .. scan_en.tcl]
+set scan_en_bound [scan_en_bound $::env(PROJECT_DIR)/constraints/pwc_scan.sdc]
+set_max_delay [expr {$scan_en_bound - $::env(SCAN_EN_ROUTE_MARGIN)}] -from [get_ports scan_en]
+puts "route repair: scan_en bounded at [expr {$scan_en_bound - $::env(SCAN_EN_ROUTE_MARGIN)}] ps while the stage repairs"
+
 # repair slew and capacitance on the global routes
 # Run 11's routed nets read up to 15% over the slew that this repair left at the limit, so it
 # repairs to a margin.
@@ -101,6 +110,9 @@ for {set round 1} {$round <= $::env(ROUTE_SLEW_ROUNDS)} {incr round} {
   route_repair_legalize
 }
 
+# scan_en's bound as the constraints give it
+set_max_delay $scan_en_bound -from [get_ports scan_en]
+
 # report the repaired timing
 estimate_parasitics -global_routing
 report_tns -max -digits 1
@@ -118,3 +130,12 @@ write_guides $::env(RESULTS_DIR)/route.guide
 source [file join [file dirname [info script]] .. grt_paths.tcl]
 grt_paths_write $::env(RESULTS_DIR)/5_1_grt_estimate.spef $::env(REPORTS_DIR)/5_1_grt_paths.json \
   $::env(REPORTS_DIR)/5_1_grt_lengths.txt $::env(GRT_PATHS_COUNT)
+
+# stop before detailed routing unless setup at SS is at least the gate
+# Global route itself stops on overflow, so a database that reaches here has none.
+set grt_worst [sta::worst_slack -max -scene slow]
+if {$grt_worst < $::env(ROUTE_GATE_SETUP)} {
+  error [format "route repair: setup at SS %.1f ps, under the gate of %s ps before detailed routing" \
+    $grt_worst $::env(ROUTE_GATE_SETUP)]
+}
+puts [format "route repair: setup at SS %.1f ps, at least the gate of %s ps" $grt_worst $::env(ROUTE_GATE_SETUP)]
