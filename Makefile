@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/pwc.toml
 SIGNOFF_THREADS := 8
 CI_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: all bench ci ci-signoff ci-early ci-floorplan signoff signoff-command dep-probe power-causes period-paths rtl-equiv
+.PHONY: all bench ci ci-signoff ci-early ci-floorplan signoff signoff-command dep-probe power-causes period-paths grt-correlation rtl-equiv
 
 all: place
 
@@ -43,6 +43,10 @@ PERIOD_SLACK_PS ?= 0
 period-paths:
 	PERIOD_PS=$(PERIOD_PS) PERIOD_STAGE=$(PERIOD_STAGE) PERIOD_MODE=$(PERIOD_MODE) PERIOD_SLACK_PS=$(PERIOD_SLACK_PS) \
 		scripts/period_paths.sh
+
+# compare global route's estimate with the routed extraction on global route's worst setup paths
+grt-correlation:
+	scripts/grt_correlation.sh
 
 # prove the tracker and the drain's choice equal to release 1.3's RTL
 rtl-equiv:

@@ -139,7 +139,9 @@ export GRT_PATHS_COUNT = 200
 # The gate is the bar, a sign-off slack of 0 ps, plus the drop from global route's estimate to the
 # routed extraction that remains with the capacitance from the rules file, 15.7 ps by run 32's
 # extraction with its coupling scaled, plus the spread between builds of one RTL and flow at the
-# pinned thread count, which no two builds had measured before this gate was set, so it counts 0 ps.
+# pinned thread count: builds of one commit repeat at 8 threads (runs 19 and 22, the Flow notes,
+# section Repeatability), so it counts 0 ps. Runs 35 and 36, whose RTL differs in the tracker's read
+# offer, ended global route 22.8 ps apart.
 export ROUTE_GATE_SETUP = 16
 # ps by which global route's repairs tighten scan_en's bound
 # The flow's functional timing read the scan_en path 13.0 ps above sign-off's shift mode on run 27's

@@ -19,7 +19,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_SOURCE)/config.mk WORK_HOME=$(FLOW_WORK) PLATFORM_DIR=$(FLOW_PLATFORM) \
 	NUM_CORES=$(FLOW_THREADS) "DONT_USE_CELLS=$(FLOW_DONT_USE)" TMPDIR=/tmp
 
-.PHONY: stack synth floorplan place place-report cts global-route route final ci-flow ci-check place-image final-image \
+.PHONY: stack synth floorplan place place-report grt-correlation-session cts global-route route final ci-flow ci-check place-image final-image \
 	check-floorplan
 
 # derive the seven-layer stack from the installed kit
@@ -66,6 +66,11 @@ final: route
 # timing and area of the placed design
 place-report:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SOURCE)/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# one timing session of the study of global route's estimate against the routed extraction
+# scripts/grt_correlation.sh sets its CORR_ variables.
+grt-correlation-session:
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SOURCE)/../scripts/grt_correlation.tcl RUN_LOG_NAME_STEM=$(CORR_LOG)
 
 # CI flow through global placement and its checks
 ci-flow: stack

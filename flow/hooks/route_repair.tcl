@@ -133,9 +133,4 @@ grt_paths_write $::env(RESULTS_DIR)/5_1_grt_estimate.spef $::env(REPORTS_DIR)/5_
 
 # stop before detailed routing unless setup at SS is at least the gate
 # Global route itself stops on overflow, so a database that reaches here has none.
-set grt_worst [sta::worst_slack -max -scene slow]
-if {$grt_worst < $::env(ROUTE_GATE_SETUP)} {
-  error [format "route repair: setup at SS %.1f ps, under the gate of %s ps before detailed routing" \
-    $grt_worst $::env(ROUTE_GATE_SETUP)]
-}
-puts [format "route repair: setup at SS %.1f ps, at least the gate of %s ps" $grt_worst $::env(ROUTE_GATE_SETUP)]
+route_gate [sta::worst_slack -max -scene slow] $::env(ROUTE_GATE_SETUP)
