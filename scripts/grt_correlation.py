@@ -386,6 +386,28 @@ def report(folder):
           f"least {drops[0]:.1f} ps, most {drops[-1]:.1f} ps")
 
     print()
+    print("# Worst slack by class over the worst 1000 endpoints of each path group, each case timed on its own")
+    print("class\tunit\tendpoints (routed)\t" + "\t".join(cases) + "\tdrop from estimate")
+    worst_by_case = {}
+    ends_by_case = {}
+    for case in cases:
+        worst_by_case[case] = {}
+        ends_by_case[case] = {}
+        for path in worst_paths(load_paths(os.path.join(folder, f"worst_{case}.json")), 10 ** 9):
+            key = period_classes.classify(path)
+            slack = path["slack"] * 1e12
+            worst_by_case[case][key] = min(worst_by_case[case].get(key, slack), slack)
+            ends_by_case[case][key] = ends_by_case[case].get(key, 0) + 1
+    keys = sorted(set().union(*[set(worst_by_case[case]) for case in cases]),
+                  key=lambda k: worst_by_case["routed"].get(k, 1e9))
+    for key in keys:
+        values = [worst_by_case[case].get(key) for case in cases]
+        text = ["" if value is None else f"{value:.1f}" for value in values]
+        drop = "" if values[0] is None or values[-1] is None else f"{values[0] - values[-1]:.1f}"
+        print("\t".join([period_classes.TITLES[key[0]], key[1], str(ends_by_case["routed"].get(key, 0))] + text +
+                         [drop]))
+
+    print()
     print("# The same paths stage by stage, routed less global route, in ps (mean over the class's paths)")
     print("class\tunit\tpaths\tlaunch clock\tcells\twires\tcapture clock\tslack")
     for key in sorted(stage_rows):

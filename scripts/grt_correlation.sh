@@ -9,7 +9,9 @@
 #   detour    as clock, with each path net's estimate scaled by its routed length over its global route length
 #   paths     as clock, with the path nets routed
 #   routed    the routed extraction for every net, as the ECO's first reading
-# scripts/grt_correlation.py then gives the drop by class and its parts, the same paths stage by stage,
+# Each session also reports the worst 1000 endpoints of each path group, so that classes that global
+# route's sample leaves out are compared too (the estimate read on the routed database against the routed
+# extraction). scripts/grt_correlation.py then gives the drop by class and its parts, the same paths stage by stage,
 # the path nets' capacitance, resistance, lengths and vias, and the cells that changed between the two.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -40,7 +42,7 @@ session() {
   if [ "$1" = routed ]; then
     spef="$out/routed.spef"
   fi
-  CORR_DATABASE=$2 CORR_DETAIL=$3 CORR_DIR="$out" CORR_SPEF="$spef" CORR_PATHS="$out/paths.tcl" \
+  CORR_DATABASE=$2 CORR_DETAIL=$3 CORR_DIR="$out" CORR_SPEF="$spef" CORR_PATHS="$out/paths.tcl" CORR_CASE=$1 CORR_WORST=1000 \
     CORR_SLACKS="$out/slack_$1.tsv" make --no-print-directory -f flow/flow.mk grt-correlation-session \
     CORR_LOG=correlation_$1 > "$out/$1.log" 2>&1 || true
 }

@@ -9,6 +9,8 @@
 # CORR_SPEF      parasitics of the case (not read for the cell list)
 # CORR_PATHS     the paths, as scripts/grt_correlation.py paths writes them
 # CORR_SLACKS    file to write each path's endpoint and slack to
+# CORR_CASE      the case's name, for its report of the worst endpoints of each path group
+# CORR_WORST     how many endpoints of each path group that report takes
 # CORR_DETAIL    1: also write the paths' JSON report, the path nets' routed lengths, the clock nets
 #                and the cell list, to CORR_DIR
 # CORR_DIR       the study's folder
@@ -37,7 +39,7 @@ if {$::env(CORR_DETAIL) eq "cells"} {
   return
 }
 
-foreach name {CORR_SPEF CORR_PATHS CORR_SLACKS} {
+foreach name {CORR_SPEF CORR_PATHS CORR_SLACKS CORR_CASE CORR_WORST} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "grt correlation: $name is not set"
   }
@@ -96,6 +98,9 @@ foreach entry $::corr_paths {
   }
 }
 close $slacks
+# the worst path to each of the worst endpoints of each path group, for the classes beyond the sample
+report_checks -path_delay max -scenes slow -group_path_count $::env(CORR_WORST) -endpoint_path_count 1 \
+  -unique_paths_to_endpoint -sort_by_slack -format json > $::env(CORR_DIR)/worst_$::env(CORR_CASE).json
 puts "grt correlation: $found of [llength $::corr_paths] paths timed again with $::env(CORR_SPEF)"
 puts [format "grt correlation: worst setup at SS %.1f ps with %s" [sta::worst_slack -max -scene slow] \
   $::env(CORR_SPEF)]
