@@ -18,7 +18,7 @@ Clocks
 ==========  ================  ===============  ========================================================
 Clock       ``func``          ``shift``        Pin
 ==========  ================  ===============  ========================================================
-``clk``     1.111 ns          10 ns            south edge, M5, within 4 um of the middle, about x = 132.5 um
+``clk``     1.176 ns          10 ns            south edge, M5, within 4 um of the middle, about x = 132.5 um
 ``hclk``    2.5 ns            10 ns            south edge, M5, within 4 um of the middle, about x = 132.5 um
 ==========  ================  ===============  ========================================================
 
@@ -28,7 +28,7 @@ The exact pin positions of a build are in its abstract view.
 The insertion delay on ``clk`` is at most 350 ps at SS to every flop, clock gate and macro clock pin.
 The chip's L2 TLB and fabric interface trees are matched to this cap.
 The port budgets count from the mean clock arrival at the block's port registers, so match your trees to the mean of each corner in the table below.
-Sign-off holds every port register within 5% of its clock's period of that mean, which is 55.5 ps on ``clk`` at 1.111 ns (58.8 ps at release 1.3's 1.176 ns) and 125 ps on ``hclk``.
+Sign-off holds every port register within 5% of its clock's period of that mean, which is 58.8 ps on ``clk`` and 125 ps on ``hclk``.
 
 The table gives the insertion delay at the port registers of run 32's final layout (release 1.3), with sign-off's parasitics.
 The minimum, maximum and mean are the clock report's (``make clock-report``), over its own set of 1,654 ``clk`` and 126 ``hclk`` registers on port paths.
@@ -63,12 +63,11 @@ The Specification, section Transfer to clk, derives the latest acknowledge from 
 ====================  ==========  ===========  ===========  ===================  ==========  ========
 Clocks                ``clk``     ``hclk``     Crossings    Latest acknowledge   Settle      Margin
 ====================  ==========  ===========  ===========  ===================  ==========  ========
-900 MHz               1.111 ns    2.5 ns       1.111 ns     8.06 ns              17.5 ns     9.44 ns
-850 MHz, release 1.3  1.176 ns    2.5 ns       1.176 ns     8.38 ns              17.5 ns     9.12 ns
-limit, equal periods  2.5 ns      2.5 ns       1.111 ns     12.22 ns             17.5 ns     5.28 ns
+850 MHz               1.176 ns    2.5 ns       1.176 ns     8.38 ns              17.5 ns     9.12 ns
+limit, equal periods  2.5 ns      2.5 ns       1.176 ns     12.35 ns             17.5 ns     5.15 ns
 ====================  ==========  ===========  ===========  ===================  ==========  ========
 
-The settle still covers a ``clk`` period of up to 5.13 ns, but that figure leaves out flop delays and clock skew, so keep to the rule.
+The settle still covers a ``clk`` period of up to 5.07 ns, but that figure leaves out flop delays and clock skew, so keep to the rule.
 If you throttle the core clock, keep its period at or below the ``hclk`` period.
 In the ``shift`` mode both clocks run at 10 ns, which is within the rule.
 

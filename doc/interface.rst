@@ -27,7 +27,7 @@ Clocks, resets and test
 ==============  ===  =====  =====================================================================
 Port            Dir  Width  Meaning
 ==============  ===  =====  =====================================================================
-``clk``         in   1      core clock, 1.111 ns (900 MHz), at most 1.176 ns
+``clk``         in   1      core clock, 1.176 ns (850 MHz)
 ``rst_n``       in   1      core reset, active low, asserted asynchronously
 ``hclk``        in   1      fabric clock, 2.5 ns, asynchronous to ``clk``
 ``hresetn``     in   1      AHB-Lite reset, active low, synchronous to ``hclk``

@@ -371,7 +371,7 @@ A transfer started before it arrives would take that acknowledge as its own, and
 Only the rise of that acknowledge has to arrive within the settle, because a transfer also waits for the synchronized acknowledge to be low.
 
 The latest rise comes from a request that rose one ``hclk`` cycle before the reset edge.
-With C the ``clk`` period, H the ``hclk`` period and D the delay of each crossing path (at most one ``clk`` period in the functional constraints: 1.111 ns at 900 MHz, 1.176 ns at 850 MHz), it takes these steps from the reset edge:
+With C the ``clk`` period, H the ``hclk`` period and D the delay of each crossing path (at most one ``clk`` period in the functional constraints, 1.176 ns), it takes these steps from the reset edge:
 
 * the first request flop on ``clk`` captures the request at most one ``clk`` cycle after it arrives, and no later than its drop arrives, which is min(C - H, 0) + D after the reset edge,
 * the second request flop and the acknowledge flop add two ``clk`` cycles,
@@ -387,13 +387,12 @@ The ``clk`` period must therefore be at most the ``hclk`` period, and the margin
 ======================  ======  ======  ======  =========  =========  ========
 Clocks                  C (ns)  H (ns)  D (ns)  Sum (ns)   7H (ns)    Margin
 ======================  ======  ======  ======  =========  =========  ========
-900 MHz                 1.111   2.5     1.111   8.06       17.5       9.44 ns
 850 MHz                 1.176   2.5     1.176   8.38       17.5       9.12 ns
-limit, C equal to H     2.5     2.5     1.111   12.22      17.5       5.28 ns
+limit, C equal to H     2.5     2.5     1.176   12.35      17.5       5.15 ns
 ======================  ======  ======  ======  =========  =========  ========
 
-With the crossings bounded to 1.111 ns, the settle still holds up to a ``clk`` period of 5.13 ns, about twice the ``hclk`` period.
-The testbench runs ``hresetn`` in each ``hclk`` cycle of a transfer at the specified clocks and with ``hclk`` at the ``clk`` period, 1.111 ns, which tests equal periods.
+With the crossings bounded to 1.176 ns, the settle still holds up to a ``clk`` period of 5.07 ns, about twice the ``hclk`` period.
+The testbench runs ``hresetn`` in each ``hclk`` cycle of a transfer at the specified clocks and with ``hclk`` at the ``clk`` period, 1.176 ns, which tests equal periods.
 Its simulation has no crossing delay and no metastability, so a settle that is too short fails there only with ``clk`` well beyond the limit.
 In the ``shift`` mode both clocks run at 10 ns, which is within the rule, and no transfer matters there.
 

@@ -5,6 +5,29 @@ Mutants and their answers
 The mutants check of ``signoff run signoff/pwc.toml --only design,bench,coverage,mutants`` draws 30 mutants over all modules and 20 in control logic, and runs every bench run on each.
 The draw follows the RTL, so a change to the RTL draws other mutants.
 
+RTL of ``1fb00bf`` at 1.176 ns
+==============================
+
+With ``clk`` back at 1.176 ns in the design file (``6eb8fea``), ``make bench``'s check (``signoff run signoff/pwc.toml --only lock,design,bench,coverage,mutants``) on the RTL of ``1fb00bf`` (the tracker's late select and the drain's turn held decoded) and the locked bench left three survivors, in 333 s on 4 threads:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 333 s
+           note: survivor 25 (all): rtl/pwc_dep.sv:572: g_entry[0].u_entry_match.rst_sync_n stuck at 1 in '!rst_sync_n', in the logic of u_dep.drain_slot_group
+           note: survivor 98 (control): rtl/pwc_cfg_sync.sv:181: u_cfg_sync.count_deliver stuck at 1 as the condition of 'if (count_deliver) begin', in the logic of u_cfg_sync.count_value
+           note: survivor 108 (control): rtl/pwc_dep.sv:266: u_dep.l5_imprecise_next stuck at 0 in 'if (!rst_sync_n || flush_clear) begin', in the logic of u_dep.l6_imprecise
+
+=============  ======================  ======================  ===============================
+Draw           Release 1.3 (run 32)    ``1fb00bf``, 1.176 ns   Proved equivalent and replaced
+=============  ======================  ======================  ===============================
+all modules    29 of 30                29 of 30                3
+control logic  18 of 20                18 of 20                0
+=============  ======================  ======================  ===============================
+
+The three survivors are release 1.3's survivors 25, 98 and 108 of ``15043d0`` below, the drain's group registers without their reset (``drain_slot_group``, line 572 here and 546 in release 1.3, since the decoded turn added lines above it; survivor 108 moved from line 261 to 266), the configuration transfer's count delivery and the L6 row's imprecise flag; their arguments hold, since ``39f7132`` and ``1fb00bf`` touch neither the drain's group registers' reset nor the configuration transfer nor the L6 row's imprecise flag.
+The three mutants that test=random missed at 1.111 ns (section Bench at 1.111 ns) are caught again at 1.176 ns, so the locked bench has no listed miss at the released period.
+The sign-off runs of runs 38 and 39 draw the same mutants, since they build the same RTL.
+
 Bench at 1.111 ns
 =================
 
