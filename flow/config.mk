@@ -147,6 +147,13 @@ export ROUTE_GATE_SETUP = 16
 # The flow's functional timing read the scan_en path 13.0 ps above sign-off's shift mode on run 27's
 # routed database and 6.9 ps on run 35's; shift mode read +27.4 ps in release 1.3 (run 32).
 export SCAN_EN_ROUTE_MARGIN = 13
+# the most scan-enable pins that a net of scan_en's buffer tree may reach and still take a hold buffer
+# In run 39 global route's hold repair put a BUFx2 on scan_en's port net, before its input buffer, for
+# the hold at FF of registers near the port (u_tracker/snoop_copy_bits[40], +17.9 ps after it), and it
+# delayed every scan_en path by 24.6 ps at SS: the worst, to u_ahb_regs/ready_state, ended global route
+# at +32.7 ps, the stage's worst. Hold repairs keep off the nets that reach more than this many pins,
+# so a hold buffer delays only the few paths it serves.
+export SCAN_EN_HOLD_REACH = 64
 
 # ECO on the routed database, in the default flow since run 15 (make route runs it, and make eco alone)
 # It repairs slew, capacitance and hold on the routed parasitics. It leaves setup

@@ -84,7 +84,10 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 puts "eco: [eco_mend_slew $::env(ECO_SLEW_BUFFER) 1.0 eco_slew] nets buffered after repair_design"
 
 # repair hold at FF and SS without taking setup below its margin
+source $::env(PROJECT_DIR)/flow/scan_en.tcl
+scan_en_hold_guard 1
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+scan_en_hold_guard 0
 
 # place the edits and route the changed nets
 source $::env(PROJECT_DIR)/flow/eco_route.tcl

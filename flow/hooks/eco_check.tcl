@@ -49,7 +49,10 @@ if {$over > 0} {
   # In run 31's trial 3, a round that buffered 4 nets and repaired nothing else left hold at FF at
   # -4.4 ps on one endpoint.
   if {$mended > 0} {
+    source $::env(PROJECT_DIR)/flow/scan_en.tcl
+    scan_en_hold_guard 1
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    scan_en_hold_guard 0
     lassign [eco_place_and_route $before 2] added resized routed violations
     puts "eco: slew round: [llength $added] cells inserted, [llength $resized] cells resized,\
       $routed nets routed again, $violations routing violations left"

@@ -204,8 +204,10 @@ estimate_parasitics -placement
 # ran for over half an hour, so it stops at the worst tenth.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 10 -verbose
 
-# repair hold at FF and SS
+# repair hold at FF and SS, off scan_en's trunk
+scan_en_hold_guard 1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+scan_en_hold_guard 0
 
 # legalize the repair buffers, each in its loads' region
 regions_adopt_buffers

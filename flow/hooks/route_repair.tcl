@@ -66,7 +66,9 @@ route_repair_legalize
 # Global route reads the branches as routed within a few ps (run 10: -35.3 ps here, -35.2 ps routed).
 # The new cells are estimated, not rerouted, one at a time, and routed together after the repair.
 estimate_parasitics -global_routing
+scan_en_hold_guard 1
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+scan_en_hold_guard 0
 route_repair_legalize
 
 # repair slew and capacitance again
@@ -85,7 +87,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 10 -verbose
 route_repair_legalize
 estimate_parasitics -global_routing
+scan_en_hold_guard 1
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+scan_en_hold_guard 0
 route_repair_legalize
 
 # repair slew and capacitance a third time
