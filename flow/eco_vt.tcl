@@ -17,32 +17,43 @@ proc eco_vt_twin {master_name} {
   return $twin
 }
 
+# the SLVT twins of the logic cells on the paths to a list of path ends, added to a dictionary
+proc eco_vt_collect {ends swaps_name} {
+  upvar $swaps_name swaps
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {[sta::is_clock $pin] || [$pin is_top_level_port]} continue
+      set db_inst [sta::sta_to_db_inst [$pin instance]]
+      if {$db_inst eq "NULL"} continue
+      set master [[$db_inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} continue
+      set twin [eco_vt_twin $master]
+      if {$twin ne ""} {
+        dict set swaps [$db_inst getName] $twin
+      }
+    }
+  }
+}
+
 # Paths from scan_en take scan_en_margin_ps, where it is the larger.
 proc eco_vt_swap {margin_ps rounds {scan_en_margin_ps 0}} {
   set db [ord::get_db]
   set swapped {}
   for {set round 1} {$round <= $rounds} {incr round} {
     set swaps [dict create]
+    # Each search frees the path ends of the one before, so each list is read before the next search:
+    # run 38's ECO stopped on a segmentation violation when it read the first list after the second.
     set ends [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max $margin_ps -sort_by_slack]
+    set count [llength $ends]
+    eco_vt_collect $ends swaps
     if {$scan_en_margin_ps > $margin_ps} {
-      lappend ends {*}[sta::find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 100000 \
+      set ends [sta::find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 100000 \
         -endpoint_path_count 1 -slack_max $scan_en_margin_ps -sort_by_slack]
+      incr count [llength $ends]
+      eco_vt_collect $ends swaps
     }
-    foreach end $ends {
-      foreach pin [[$end path] pins] {
-        if {[sta::is_clock $pin] || [$pin is_top_level_port]} continue
-        set db_inst [sta::sta_to_db_inst [$pin instance]]
-        if {$db_inst eq "NULL"} continue
-        set master [[$db_inst getMaster] getName]
-        if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} continue
-        set twin [eco_vt_twin $master]
-        if {$twin ne ""} {
-          dict set swaps [$db_inst getName] $twin
-        }
-      }
-    }
-    puts "eco: threshold round $round, [llength $ends] setup endpoints under $margin_ps ps\
+    puts "eco: threshold round $round, $count setup endpoints under $margin_ps ps\
       (from scan_en under [expr {max($margin_ps, $scan_en_margin_ps)}] ps), [dict size $swaps] cells to swap to SLVT"
     if {[dict size $swaps] == 0} break
     dict for {name twin} $swaps {
