@@ -39,9 +39,12 @@ Stages and hooks
    * - Tree repair
      - ``repair_tree.tcl``
      - dropped and branch sinks hung on leaves, the SRAMs on leaves of their own, scan chains regrouped by leaf, timing repair
+   * - Stack
+     - ``flow/stack.py``
+     - the seven-layer technology LEF, tracks and rules file, and the routing layers' resistance and capacitance from that rules file
    * - Global route
      - ``global_route.tcl``, ``route_repair.tcl``
-     - the clock on M5 to M7, slew, setup and hold repair on the global routes with the tree's cells held in place, and halfway buffers on the nets left over the slew margin
+     - the clock on M5 to M7, slew, setup and hold repair on the global routes with the tree's cells held in place and ``scan_en``'s bound tightened, halfway buffers on the nets left over the slew margin, the final estimate and its worst paths written for ``make grt-correlation``, and the gate before detailed routing
    * - ECO
      - ``eco.tcl``, ``eco_check.tcl``
      - on the routed database, the SLVT swap on failing setup paths, halfway buffers on the routed parasitics, slew, capacitance and hold repair, the changed nets routed, and a slew round if the ECO's database still reads a pin over the limit
@@ -155,16 +158,17 @@ It prints how many pins are left over the limit, and sign-off's electrical check
 With ``ECO_VT_RECOVER_MARGIN`` above 0 it also swaps SLVT logic cells whose pins all have that much setup slack back to LVT, right after its swap of failing paths to SLVT.
 It is 0, since run 28 lost 25.4 ps of setup at SS for 0.188 mW with it at 60 ps.
 
-=====================  ============================  ==================================================================
-Setting                Value                         What it sets
-=====================  ============================  ==================================================================
-``ECO_VT_MARGIN``      10 ps                         setup slack, at the ECO's extraction, below which cells are swapped
-``ECO_VT_ROUNDS``      4                             rounds of the swap, each timing the paths again
-``ECO_SLEW_MARGIN``    10%                           slew and capacitance margin of the repair, of the limit
-``ECO_SLEW_BUFFER``    ``BUFx10_ASAP7_75t_L``        the halfway buffer
-``ECO_HOLD_MARGIN``    10 ps                         hold slack, at the ECO's extraction, to which hold is repaired
-``ECO_ROUNDS``         3                             routing rounds, each after a pin without access points
-=====================  ============================  ==================================================================
+========================  ========================  ======================================================================
+Setting                   Value                     What it sets
+========================  ========================  ======================================================================
+``ECO_VT_MARGIN``         30 ps                     setup slack, at the ECO's extraction, below which cells are swapped
+``ECO_SCAN_EN_MARGIN``    43 ps                     the same on paths from ``scan_en``
+``ECO_VT_ROUNDS``         4                         rounds of the swap, each timing the paths again
+``ECO_SLEW_MARGIN``       10%                       slew and capacitance margin of the repair, of the limit
+``ECO_SLEW_BUFFER``       ``BUFx10_ASAP7_75t_L``    the halfway buffer
+``ECO_HOLD_MARGIN``       10 ps                     hold slack, at the ECO's extraction, to which hold is repaired
+``ECO_ROUNDS``            3                         routing rounds, each after a pin without access points
+========================  ========================  ======================================================================
 
 The global route SDC leaves ``scan_en`` free in func mode, so the ECO times the scan-enable paths in that one mode, with the shift mode's bound, and the port budgets count from the reference pins chosen at the tree stage.
 Sign-off times ``scan_en`` in shift mode only, with the reference pins chosen on the final layout.
@@ -237,16 +241,93 @@ With the same rules file as sign-off, the mode constraints brought the ECO's ses
 Sign-off's timing with the stack's file on run 27's final database read +13.57 ps in func mode and +5.35 ps in shift mode at SS, and +9.31 ps of hold at FF, against the last column's +13.57, +4.12 and +9.31.
 The flow's ECO, with the stack's file, reads the scan-enable path of the table 13.0 ps above the mode constraints (+54.16 against +41.15 ps), so on scan-enable paths its swap margin of 10 ps can stand for no margin at all at sign-off.
 
-Since ``5a728f7`` the ECO's threshold swap takes paths from ``scan_en`` to a margin of 23 ps (``ECO_SCAN_EN_MARGIN``), the swap's 10 ps and this 13.0 ps gap, until the ECO times the mode constraints (review rows R34 and R44).
+Since ``5a728f7`` the ECO's threshold swap takes paths from ``scan_en`` to a margin of the swap's own margin and this 13.0 ps gap (``ECO_SCAN_EN_MARGIN``), until the ECO times the mode constraints (review rows R34 and R44): 23 ps with the swap at 10 ps, and 43 ps since the swap aims at +30 ps (section Parasitics and margins).
+
+Parasitics and margins
+======================
+
+Placement and global route time the design with wire parasitics estimated from each layer's resistance and capacitance per um, which the platform's ``setRC.tcl`` sets.
+The kit's values are, by the file's own comment, a correlation result of four ten-layer designs.
+Since ``a7d0503``, ``flow/stack.py`` writes the routing layers' values from the stack's rules file instead, at build time: the resistance is the rules file's value at the layer's width, and the capacitance that of a wire of the layer's width over the layer below and under the layer above (M7: over M6), with its neighbouring tracks half occupied at the layer's minimum spacing.
+The signal wires before routing take the mean of the six routing layers, and the clock wires M5, as the tree stage already did; M1, which carries no signal wire, and the vias keep the kit's values, since the rules file gives no via resistance.
+
+===========================  ============  ===================  ===========  ==================
+Layer                        Kit (ohm/um)  Rules file (ohm/um)  Kit (fF/um)  Rules file (fF/um)
+===========================  ============  ===================  ===========  ==================
+M2                           46.23         29.71                0.1845       0.1828
+M3                           36.33         31.29                0.1540       0.1880
+M4                           20.31         18.04                0.1894       0.2101
+M5                           19.30         18.99                0.1716       0.2074
+M6                           11.86         11.88                0.1761       0.1976
+M7                           12.53         12.51                0.1470       0.1979
+signal wires before routing  32.32         20.40                0.1733       0.1973
+===========================  ============  ===================  ===========  ==================
+
+The half-occupied neighbours lie between the open case (no neighbour) and the dense case (a neighbour on both sides at the minimum spacing), which the rules file gives too.
+Over run 32's routed nets (release 1.3's layout, nets over 5 um, clock nets left out), the extraction reads 1.093 of the kit's capacitance at the routed lengths by layer, 0.963 of the rules file's half-occupied values, 1.314 of the open case and 0.745 of the dense case.
+On the same database, the extraction timed with its coupling scaled so that its total equals the kit's values read the worst setup at SS at +16.4 ps in place of -22.4 ps, so the kit's capacitance accounted for 38.8 ps of the 54.5 ps drop from global route's +32.1 ps.
+The signal wires' resistance before routing, 20.4 ohm/um, lies below the mean of run 32's routed nets with their vias, 36.4 ohm/um, so placement's estimate of a long net is optimistic in resistance; the kit's 32.3 ohm/um was closer, and this stays open.
+
+Global route against the routed extraction
+------------------------------------------
+
+Global route writes its final estimate as SPEF, its worst 200 setup paths at SS of each path group as the timer's JSON report and their nets' lengths by layer (``flow/grt_paths.tcl``), since a later session that routes the saved database again reads it differently.
+``make grt-correlation`` (``scripts/grt_correlation.sh``) reads them with the routed database before the ECO and times the worst 200 paths again through the same pins, and each class's worst endpoint over the worst 1000 of each path group, with these parasitics:
+
+* the estimate: global route's SPEF for every net,
+* the clock nets routed and every other net estimated,
+* the clock nets routed and each path net's estimate scaled by its routed length over its global route length,
+* the clock nets and the path nets routed,
+* the routed extraction, the ECO's first reading.
+
+The differences between them split the drop into the session (global route's own reading against its estimate read back), the clock tree, the lengths, the parasitics per routed length, and the rest; it also gives each path's stage delays, the path nets' capacitance, resistance, lengths and vias, and the cells that changed between the two databases.
+
+=====================================  ===============  ===============
+Figure                                 Run 38 (kit)     Run 39 (rules)
+=====================================  ===============  ===============
+Global route, worst setup at SS        +42.1 ps         +32.7 ps
+ECO's first extraction, worst          -21.5 ps         +0.8 ps
+Drop of the worst                      63.6 ps          31.9 ps
+Dependency unit's classes, drop        59 to 75 ps      35 to 50 ps
+Tracker's and port classes, drop       2 to 32 ps       19 to 43 ps
+``scan_en`` classes, drop              2 to 53 ps       -1 to 66 ps
+Path nets, routed over global length   0.848            0.812
+Path nets, capacitance per um          0.1512 / 0.1828  0.1640 / 0.1741
+Path nets, resistance per um           38.6 / 39.4      38.1 / 46.1
+Path nets, vias                        12,407 / 22,201  7,664 / 13,185
+=====================================  ===============  ===============
+
+The pairs are global route's estimate against the routed extraction, capacitance in fF/um and resistance in ohm/um, each over its own lengths; the runs' records give every class.
+Global route's tiles make its lengths 15% to 23% longer than the routed ones, and with the kit's values the extraction gives 21% more capacitance per routed um, so the sums nearly agree while the paths that the lengths do not inflate read slow after routing.
+With the rules file's values the capacitance per um agrees within 6%, the drop of the worst path halves and the dependency unit's classes fall 11 to 37 ps less, while the tracker's classes fall 16 to 20 ps more; what is left lies in the path nets at their routed length, mostly resistance, since the routed wires have about 1.7 times global route's vias and the estimate counts the kit's via resistance, and in the clock tree, which the extraction reads 21 to 27 ps earlier at the clock gates on the ``scan_en`` paths of run 39.
+Global route's own reading lies 4 to 11 ps below its estimate read back on the same database (runs 38 and 39), which was not traced.
+
+The margins
+-----------
+
+The flow aims its repairs above sign-off's slack, and the constraints and the hand-off SDC keep 1.176 ns.
+
+========================  =======  ======================================================================================================================================================
+Setting                   Value    Reason
+========================  =======  ======================================================================================================================================================
+``ROUTE_SETUP_MARGIN``    54 ps    the aim of +30 ps at sign-off, 15.7 ps of drop left by run 32's scaled extraction and 7.9 ps by which run 32's repair ended under its margin
+``SCAN_EN_ROUTE_MARGIN``  13 ps    the gap by which the flow's functional timing read the ``scan_en`` path above sign-off's shift mode on run 27
+``SCAN_EN_HOLD_REACH``    64 pins  hold repairs keep off the nets of ``scan_en``'s tree that reach more pins (run 39's hold buffer on the port's net cost every ``scan_en`` path 24.6 ps)
+``ROUTE_GATE_SETUP``      16 ps    the bar (0 ps) plus the drop expected after the fix and the spread between builds of one commit (0 ps, section Repeatability)
+``ECO_VT_MARGIN``         30 ps    the aim, since the ECO's last reading equals sign-off's func mode (run 35)
+``ECO_SCAN_EN_MARGIN``    43 ps    the aim and the 13.0 ps gap of run 27 on paths from ``scan_en``
+========================  =======  ======================================================================================================================================================
+
+``ROUTE_GATE_SETUP`` was set before run 39 measured the drop after the fix, 31.9 ps on the worst path; with builds of one commit repeating, the gate that the measurement gives is 32 ps, and run 39's +32.7 ps would have passed it.
 
 The core period
 ===============
 
-The functional constraints set ``clk_period`` once, 1111 ps for the 900 MHz grade, and ``clk``'s period, ``rst_n``'s bound and the crossings' bounds in func mode take it.
-The flow reads the same line for synthesis: ORFS takes the first ``set clk_period`` of ``SDC_FILE`` as ABC's delay target (``-D 1111`` in run 33's synthesis log).
-At 1111 ps the mapped netlist of release 1.3's RTL had the same 62,731 cells as at 1176 ps, so the target did not change the mapping; placement's and global route's repairs, which time the constraints, are where the period acts.
-``scripts/period_paths.tcl`` reads a database with ``clk_period`` replaced, so that one layout can be timed at another grade (``make period-paths``); run 33 used it on release 1.3's databases.
-At 1111 ps global route's repair ended the dependency merge from the snoop unit at +37.4 ps in run 35 and at +14.6 ps in run 36, whose RTL differs only in the tracker's read offer; both setup repairs of run 36 stopped with that endpoint unrepaired, and the gate for detailed routing (about +30 ps, review row R43) stopped the run.
+The functional constraints set ``clk_period`` once, 1176 ps (850 MHz), and ``clk``'s period, ``rst_n``'s bound and the crossings' bounds in func mode take it.
+The flow reads the same line for synthesis: ORFS takes the first ``set clk_period`` of ``SDC_FILE`` as ABC's delay target.
+``scripts/period_paths.tcl`` reads a database with ``clk_period`` replaced, so that one layout can be timed at another period (``make period-paths``); at placement and the tree stage it takes the platform's SS libraries, as the flow's stages do, and at the final stage sign-off's.
+Runs 33 to 37 timed the 900 MHz grade (1111 ps), which was not reached; the README and the release notes keep that history.
+At 1111 ps the mapped netlist of release 1.3's RTL had the same 62,731 cells as at 1176 ps (run 33), so the target did not change the mapping; placement's and global route's repairs, which time the constraints, are where the period acts.
 
 Repeatability
 =============

@@ -204,7 +204,8 @@ class Spef:
 def final_name(name):
     """A name as the routed extraction writes it: top-level cells lose their brackets."""
     instance, _, pin = name.rpartition(":")
-    if instance and "/" not in instance and "\\[" in instance:
+    # a net's own nodes are numbered; only a cell's pin is renamed
+    if instance and not pin.isdigit() and "/" not in instance and "\\[" in instance:
         instance = instance.replace("\\[", "_").replace("\\]", "")
         return instance + ":" + pin
     return name
