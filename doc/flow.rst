@@ -299,8 +299,9 @@ Path nets, vias                        12,407 / 22,201  7,664 / 13,185
 
 The pairs are global route's estimate against the routed extraction, capacitance in fF/um and resistance in ohm/um, each over its own lengths; the runs' records give every class.
 Global route's tiles make its lengths 15% to 23% longer than the routed ones, and with the kit's values the extraction gives 21% more capacitance per routed um, so the sums nearly agree while the paths that the lengths do not inflate read slow after routing.
-With the rules file's values the capacitance per um agrees within 6%, the drop of the worst path halves and the dependency unit's classes fall 11 to 37 ps less, while the tracker's classes fall 16 to 20 ps more; what is left lies in the path nets at their routed length, mostly resistance, since the routed wires have about 1.7 times global route's vias and the estimate counts the kit's via resistance, and in the clock tree, which the extraction reads 21 to 27 ps earlier at the clock gates on the ``scan_en`` paths of run 39.
-Global route's own reading lies 4 to 11 ps below its estimate read back on the same database (runs 38 and 39), which was not traced.
+With the rules file's values the capacitance per um agrees within 6%, the drop of the worst path halves and the dependency unit's classes fall 11 to 37 ps less, while the tracker's classes fall 16 to 20 ps more; what is left lies in the path nets at their routed length, where the extraction gives 21% more resistance per um than the estimate (run 39) and the routed wires have about 1.7 times global route's vias, and in the clock tree, which the extraction reads 21 to 27 ps earlier at the clock gates on the ``scan_en`` paths of run 39.
+The technology LEF gives no via resistance and the rules file none either, and which part of the extraction's resistance the vias make was not traced; the estimate counts the kit's 17.2 ohm per via on V1 to V3.
+Global route's own reading lies 4 to 11 ps below its estimate read back on the same database (runs 38 and 39), which was not traced either.
 
 The margins
 -----------

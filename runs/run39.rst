@@ -70,7 +70,7 @@ port input                       ``rd_ready`` to ``u_tracker``  2.3           +6
 With the rules file's values the dependency unit's classes fall 35 to 50 ps from the estimate to the routed extraction, against 59 to 75 ps in run 38, while the tracker's read and re-issue and ``rd_ready`` fall 42.8 and 18.9 ps, against 22.7 and 2.3 ps; the worst path of the design falls 31.9 ps against 63.6 ps, and the aim of about 20 ps is not reached.
 On the paths' 591 nets, global route's lengths are 23% longer than the routed ones (12,879 against 10,463 um; median per net 0.719), the extraction gives 6% more capacitance per routed um than the estimate gives per global route um (0.1741 against 0.1640 fF/um), and 21% more resistance per um (46.1 against 38.1 ohm/um, with 13,185 vias routed against 7,664).
 Over all 200 paths, routing the clock nets alone gives back 5 to 9 ps on the ``scan_en`` paths, whose capture clock arrives 21 to 27 ps earlier at the clock gates by the routed extraction than by global route's own reading; global route's reading lies 4 to 9 ps below its estimate read back.
-What is left lies in the path nets at their routed length, as in run 38, with the resistance now the larger part: the rules file gives no via resistance, so the estimate keeps the kit's 17.2 ohm per via on V1 to V3, while the routed wires have 72% more vias than global route's.
+What is left lies in the path nets at their routed length, as in run 38, where the resistance per um now differs more than the capacitance; the technology LEF and the rules file give no via resistance, the estimate keeps the kit's 17.2 ohm per via on V1 to V3, and the routed wires have 72% more vias than global route's; which part of the extraction's resistance the vias make was not traced.
 
 Stage times
 ===========
