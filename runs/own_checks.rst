@@ -33,6 +33,13 @@ power by cause        ``power_causes_dropped_instance``   ``FAIL 1 instances of 
 period classes        ``period_classes_hold_path.sh``     ``period classes: ... holds a min path`` (run 33's placed database)
 RTL equivalence       ``rtl_equiv_late_accept.sh``        ``rtl_equiv: FAIL the tracker differs from 8b753d9's: Of those cells 5727 are
                                                           proven and 149 are unproven``
+route gate            ``route_gate_under.tcl``            ``route repair: setup at SS 15.9 ps, under the gate of 16 ps before detailed
+                                                          routing``, and the same stop on ``INF`` and on an empty slack
+stack derivation      ``stack_rules_missing_table.sh``    ``stack: no table (4, 'OVER', '3', 'UNDER 5') at width 0.024 in the rules
+                                                          file``
+correlation study     ``grt_correlation_bad_lengths.sh``  ``grt correlation: ...: cannot read 'grt: u_dep/net8652 13.68 3 6 0 3.42
+                                                          10.26 0 0 0'`` (the lengths of release 1.3's global route database, routed
+                                                          again in a session of its own)
 ====================  ==================================  ===========================================================================
 
 On run 5's placed database the floorplan, grid share, SLVT share and scan shift checks pass.
