@@ -5,7 +5,7 @@ Zipaquira-PWC design review
 Each row is a fault that a reader showed in the design with a concrete failing case, the change that answers it and the test, run or check that covers it.
 Findings R1 to R12 come from a review of the architecture before design work started, and R13 to R16 from a second reading of it.
 R17 and R18 are counterexamples of the pipeline model, R19 to R21 are faults that the testbench found in the RTL, R22 is covered by a directed case, and R23 is a review finding on the configuration transfer's clock ratio.
-R24 to R29 are findings on the flow, its checks and its records, made before release 1.1, R32 to R36 are findings on release 1.2, R37 and R38 are findings on run 30, the first build of release 1.3's RTL, R39 to R44 are the items of the plan review for the 900 MHz grade, and R45 and R46 are findings on its runs 36 and 37.
+R24 to R29 are findings on the flow, its checks and its records, made before release 1.1, R32 to R36 are findings on release 1.2, R37 and R38 are findings on run 30, the first build of release 1.3's RTL, R39 to R44 are the items of the plan review for the 900 MHz grade, R45 and R46 are findings on its runs 36 and 37, T1 to T5 are the faults that a review of the plan for release 1.4 found, and R47 to R56 are that plan's items and the findings of its runs.
 The message and pipeline models are described in the Protocol models document.
 A bench run is named by its plusargs, and a directed case by the name that the run prints.
 
@@ -276,3 +276,86 @@ A bench run is named by its plusargs, and a directed case by the name that the r
      - Selecting a row's slots by each of the three rows, with the eviction and the snoop hit choosing last (``0f60435``), takes the snoop hit off the 256-way select but adds 13,695 cells.
      - Not taken. At placement the drain's 557 endpoints from the candidate row to the rows' valid bits fell to -60.2 ps (run 36: +35.8 ps), with the wire delay of its worst path up from 74.4 to 187.1 ps, and the merge from the array pipeline to -93.1 ps (run 36: -0.5 ps), since the candidate and eviction rows each drive a second 256-way tree. The dependency unit on that branch was proven equal to ``765a3e5``'s and passed the bench unchanged.
      - run 37, stopped at placement
+   * - T1
+     - high
+     - Run 35's databases are not kept and global route's estimate is not saved, and a session that routes a saved global route database again reads it 27.4 to 152 ps off (runs 32 and 36), so the drop to the routed extraction cannot be traced from a later session.
+     - Global route writes its final estimate as SPEF, its worst setup paths at SS and their nets' lengths (``flow/grt_paths.tcl``), and the first build of release 1.4's work is a measurement run through detailed routing and the ECO's first extraction.
+     - * run 38, the measurement run
+       * ``make grt-correlation`` on runs 38 and 39
+   * - T2
+     - high
+     - Resistance and capacitance fitted to a past run's extraction would add figures that the kit does not give, and need a committed extraction.
+     - The values come from the stack's rules file at build time (``flow/stack.py``); what is left of the drop stays a margin in the flow's configuration with its measured figure.
+     - * ``tests/cases/stack_rules_missing_table.sh``
+       * run 39's ``make grt-correlation``
+   * - T3
+     - medium
+     - A gate before detailed routing at the aim plus the drop (86 to 112 ps) would stop every build, the release build among them, and would have stopped release 1.3.
+     - The gate is the bar plus the drop left after the fix plus the spread between builds of one commit (``ROUTE_GATE_SETUP``); the aim lives in the repair margins.
+     - * ``tests/cases/route_gate_under.tcl``
+       * runs 39 and 41, past the gate
+   * - T4
+     - medium
+     - ``make period-paths`` has no global route stage and stops without a sign-off run of the build.
+     - Global route's classes come from the stage's own path report, grouped by ``scripts/period_classes.py``, and placement and the tree stage take the platform's libraries.
+     - * runs 38 and 39, placed and tree-stage classes of release 1.3's and ``1fb00bf``'s RTL
+   * - T5
+     - medium
+     - ``scan_en``'s 1176 ps bound does not follow the period and the ECO has no logic cell on its paths to swap, so a margin of 23 ps gives 10 to 16 ps at sign-off against a +30 ps aim.
+     - Global route repairs the paths from ``scan_en`` to 13 ps under their bound (``SCAN_EN_ROUTE_MARGIN``), hold repairs keep off the nets of ``scan_en``'s tree that reach more than 64 pins (``SCAN_EN_HOLD_REACH``), and the ECO's ``scan_en`` margin is the aim plus the measured gap, 43 ps.
+     - * run 39's global route (the hold buffer on the port's net)
+       * run 41's sign-off in shift mode
+   * - R47
+     - high
+     - Main ran ``clk`` at 1.111 ns, the grade that was not reached, so a chip team taking main took a block that fails sign-off.
+     - ``clk_period`` is 1176 ps again; ``rst_n``, the func-mode crossings, ``design.json``'s ``clk`` and the equal-clock fabric reset run follow, and ``scan_en`` keeps 1176 ps.
+     - * the bench at 1.176 ns (16 of 16 items)
+       * run 41's sign-off
+   * - R48
+     - medium
+     - Release 1.3's RTL loses 46.4 ps at the tree stage at 1.176 ns on ``rd_ready`` to the tracker's read address, 110 endpoints (run 32's tree-stage database).
+     - Main keeps the RTL of ``1fb00bf``, whose tree stage reads that class at +2.1 ps (run 38); its synthesized netlist ties ``rd_id[4]``, ``rd_id[5]`` and ``rd_addr[6:0]`` to one tie cell, as release 1.3's does.
+     - * run 38's ``make period-paths`` at placement and the tree stage
+       * the structure check of run 41's sign-off
+   * - R49
+     - high
+     - Global route's estimate read the routed layout 55 to 82 ps high (runs 30, 32 and 35); with the kit's values its lengths run 18% long and its capacitance per routed um 21% short, and the worst path fell 63.6 ps (run 38).
+     - The routing layers' resistance and capacitance come from the stack's rules file; the worst path's drop fell to 31.9 ps and the dependency unit's classes' to 35 to 50 ps (run 39), short of the aim of about 20 ps, with the rest in resistance per um, vias and the clock tree (the Flow notes, section Parasitics and margins).
+     - * ``make grt-correlation`` on runs 38 and 39
+   * - R50
+     - medium
+     - The repairs aimed at sign-off's slack while the routed reading falls below global route's, so release 1.3 signed off at +10.9 ps.
+     - Global route repairs setup to 54 ps, the ECO swaps to 30 ps and to 43 ps from ``scan_en``, each with its reason in ``flow/config.mk``; the gate stops a build under 16 ps at SS before detailed routing.
+     - * runs 39 and 41
+   * - R51
+     - high
+     - The ECO's threshold swap read its first list of failing paths after the search from ``scan_en``, which frees it, and stopped on a segmentation violation (runs 38 and 39, the first routed runs with ``5a728f7``'s ``scan_en`` margin).
+     - ``e359124`` reads each list before the next search.
+     - * the swap on run 38's routed database (151 cells in its first round)
+       * run 41's ECO
+   * - R52
+     - medium
+     - Global route's hold repair put a buffer on ``scan_en``'s port net, before its input buffer, for the hold of a few registers near the port, and every ``scan_en`` path lost 24.6 ps at SS (run 39).
+     - Hold repairs at the tree stage, global route and the ECO keep off the nets of ``scan_en``'s tree that reach more than 64 pins (``21be087``).
+     - * a session on run 39's global route database, with the buffer removed and hold repaired with the guard
+       * run 41
+   * - R53
+     - medium
+     - Global route's own reading lies 4 to 11 ps below its saved estimate read back on the same database (runs 38 and 39), and the rules file and the technology LEF give no via resistance.
+     - Open; the study reports the session difference on every path, and the via resistance's part of the extraction was not traced.
+     - * ``make grt-correlation``
+   * - R54
+     - low
+     - The signal wires' resistance before routing, the mean of the routing layers (20.4 ohm/um), lies below run 32's routed mean with vias (36.4 ohm/um), so placement's estimate of a long net is optimistic in resistance.
+     - Open; the kit's 32.3 ohm/um was closer, and the tree stage read the ``scan_en`` paths at +8.4 ps where global route read them at +32.7 ps after its repair (run 39).
+     - * runs 39 and 41, tree-stage reports
+   * - R55
+     - medium
+     - The ECO times one mode with the global route SDC (R34), so its reading of each mode can differ from sign-off's.
+     - The ECO's setup and hold at SS and FF are given against sign-off's by mode after each routed run; its ``scan_en`` margin keeps the measured gap.
+     - * run 41's record, section The ECO against sign-off
+   * - R56
+     - low
+     - Builds of one RTL ended global route 22.8 ps apart (runs 35 and 36), whose RTL differs in the tracker's read offer.
+     - Builds of one commit at 8 threads repeat (runs 19 and 22); each build of this work gives global route's worst setup at SS and its class, and CI's global placement is compared with the release build's.
+     - * the Runs record, rows 38 to 41

@@ -11,7 +11,7 @@ A snoop port watches stores and invalidates to the table.
 A snoop that hits invalidates the cached group, reruns every walk that used the group, and sends the L2 TLB a shootdown mask built from the line's dependency bits.
 
 The block is one flat level, ``pwc``, in SystemVerilog, built with OpenROAD-flow-scripts on ASAP7 with the metal stack cut to M1 to M7.
-Its constraints run the core clock at 900 MHz (1.111 ns) at the slow corner, the speed grade that release 1.4 was to have and did not reach; release 1.3 is signed off at 850 MHz (1.176 ns), the longest ``clk`` period that this document allows.
+Its constraints run the core clock at 850 MHz (1.176 ns) at the slow corner, the longest ``clk`` period that this document allows; a 900 MHz grade (1.111 ns) was tried and not reached.
 It has 11 SRAM macros, and its target is about 48,000 placed cells.
 The ports, field layouts, registers and ordering rules that you see from outside are given in the Interface document.
 This document describes how the block produces them.
@@ -837,7 +837,9 @@ Commit       Change                                                           Re
                                                                               registers
 ===========  ===============================================================  =========================================
 
-The last change to ``rtl/`` is ``1fb00bf``, whose build (run 36) stopped at global route; ``39f7132``, before it, is built by run 35 at 1.111 ns. ``scripts/rtl_equiv.sh`` proves the tracker of each equal to release 1.3's, register by register over three cycles, and its drain choice equal to release 1.3's for every row set and turn, and the register that holds the turn decoded loads the decode of the row after the candidate at the edges where release 1.3's turn register loads that row.
+The last change to ``rtl/`` is ``1fb00bf``, which runs 38 to 41 build at 1.176 ns and run 36 at 1.111 ns; ``39f7132``, before it, is built by run 35 at 1.111 ns.
+Main keeps it at 1.176 ns: ``make period-paths`` reads release 1.3's tree-stage database (run 32) at -46.4 ps at SS on ``rd_ready`` to the tracker's read address, 110 endpoints, and run 38's, of ``1fb00bf``, at +2.1 ps on that class and -0.3 ps at worst (run 38's record, section The RTL at 1.176 ns).
+Its synthesized netlist ties ``rd_id[4]``, ``rd_id[5]`` and ``rd_addr[6:0]`` through buffers to one tie cell in the tracker, as release 1.3's does, which the structure check's allow list expects. ``scripts/rtl_equiv.sh`` proves the tracker of each equal to release 1.3's, register by register over three cycles, and its drain choice equal to release 1.3's for every row set and turn, and the register that holds the turn decoded loads the decode of the row after the candidate at the edges where release 1.3's turn register loads that row.
 Before it, the last change is ``15043d0``, which runs 30 and 32 build (run 32 is release 1.3), on top of ``0504b83``, which changes what the shootdown port sends; ``a6f57c1`` is built by runs 19 to 28; runs 17 and 18 build ``4cf40a0``, run 16 builds ``5dcaa4f``, runs 14 and 15 build ``c60a5a5``, whose logic ``5dcaa4f`` keeps (run 15's final sign-off compares ``5dcaa4f``'s RTL with run 15's netlist), run 13 builds ``f020e95`` and run 12 builds ``09b8599``.
 The changes up to ``a6f57c1`` are meant to keep every cycle at the ports; the bench passes on each with the same figures (16 of 16 bench items, hit latency at most 6 cycles, shootdown latency at most 5, 48 imprecise shootdowns).
 ``0504b83`` keeps the latencies and changes the masks that the shootdown port sends, with 0 imprecise shootdowns on the workload run, and ``15043d0`` keeps every cycle of ``0504b83`` at the ports.
