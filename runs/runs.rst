@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run is on ASAP7 with the seven-layer stack, at the 1.176 ns core clock from the first run to run 32 and at 1.111 ns from run 33 on, with 16 scan chains, clock gates, 5% derate and 35 ps setup uncertainty.
+Every run is on ASAP7 with the seven-layer stack, at the 1.176 ns core clock from the first run to run 32, at 1.111 ns from run 33 to run 37 and at 1.176 ns again from run 38 on, with 16 scan chains, clock gates, 5% derate and 35 ps setup uncertainty.
 For runs 1 to 5, slack figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, read after detailed placement, and hold is the fast-corner figure before any hold repair.
 
 ===  =============  ==============  ============  ============  ========  ========  =========  ===  ================  ===========
@@ -45,6 +45,9 @@ Run  RTL            Stage reached   Cells synth.  Cells placed  WNS (ps)  TNS (p
 35   39f7132, 16    sign-off        63,120        69,533        +3.4      0         +9.4       0    0                 56.0%
 36   1fb00bf, 16    global route    62,778        none          +14.6     0         +10.0      n/a  0                 none
 37   0f60435, 16    placement       76,473        none          -93.1     -23,509   none       n/a  not routed        56%
+38   1fb00bf, 16    detailed route  62,778        none          -21.5     -351.0    -4.0       0    0                 none
+39   1fb00bf, 16    detailed route  62,778        none          +0.8      0         -1.5       0    0                 none
+40   1fb00bf, 16    global route    62,778        none          none      none      none       n/a  not routed        none
 ===  =============  ==============  ============  ============  ========  ========  =========  ===  ================  ===========
 
 The RTL column gives the commit, or the working state of that time where none was made, and ``TRACKER_DEPTH``.
@@ -80,6 +83,9 @@ Run 34 takes one-hot row selects in the dependency unit (``2bc83c2``, not on mai
 Run 35 takes ``39f7132``, the tracker's late select and the decoded turn, through global route at +37.4 ps to routing and sign-off at 1.111 ns, with SIGNOFF FAIL on the structure check's allow list and the record check alone (its record); its row gives the sign-off run's figures.
 Run 36 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``765a3e5``, with the RTL of ``1fb00bf``, stopped as detailed routing began, since global route ended at +14.6 ps at SS, under the gate of about +30 ps (its record); its row gives global route after the repairs there.
 Run 37 takes ``0f60435`` (not on main), the dependency unit's row select by each of three rows, to placement, where it was stopped at -93.1 ps with ideal clocks (its record); its utilization is that at the start of placement.
+Run 38 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``aae4c43``, release 1.3's flow at 1.176 ns on the RTL of ``1fb00bf`` with global route's estimate saved, the measurement run; its ECO stopped on a segmentation violation after its first extraction, whose figures its row gives (global route +42.1 ps at SS).
+Run 39 is the same from ``a7d0503``, with the routing layers' resistance and capacitance from the stack's rules file and the new margins; its ECO stopped the same way, and its row gives the ECO's first extraction (global route +32.7 ps at SS).
+Run 40, from ``21be087`` (hold repairs off ``scan_en``'s trunk), was stopped in global route when runs 38 and 39 found the ECO's fault, and run 41 builds its flow with the fix.
 ``signoff.csv`` holds the recorded figures of run 32, written by its ``make signoff SIGNOFF_RECORD=--record``; run 27's, those of release 1.2, are in the history.
 Run 30's ``--record`` wrote its figures in its own checkout, and they were not committed, since it did not sign off.
 It is generated, so do not edit it by hand.
