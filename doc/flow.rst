@@ -314,12 +314,13 @@ Setting                   Value    Reason
 ``ROUTE_SETUP_MARGIN``    54 ps    the aim of +30 ps at sign-off, 15.7 ps of drop left by run 32's scaled extraction and 7.9 ps by which run 32's repair ended under its margin
 ``SCAN_EN_ROUTE_MARGIN``  13 ps    the gap by which the flow's functional timing read the ``scan_en`` path above sign-off's shift mode on run 27
 ``SCAN_EN_HOLD_REACH``    64 pins  hold repairs keep off the nets of ``scan_en``'s tree that reach more pins (run 39's hold buffer on the port's net cost every ``scan_en`` path 24.6 ps)
-``ROUTE_GATE_SETUP``      16 ps    the bar (0 ps) plus the drop expected after the fix and the spread between builds of one commit (0 ps, section Repeatability)
+``ROUTE_GATE_SETUP``      49 ps    the bar (0 ps) plus the drop measured after the fix (48.7 ps, run 41) and the spread between builds of one commit (0 ps, section Repeatability)
 ``ECO_VT_MARGIN``         30 ps    the aim, since the ECO's last reading equals sign-off's func mode (run 35)
 ``ECO_SCAN_EN_MARGIN``    43 ps    the aim and the 13.0 ps gap of run 27 on paths from ``scan_en``
 ========================  =======  ======================================================================================================================================================
 
-``ROUTE_GATE_SETUP`` was set before run 39 measured the drop after the fix, 31.9 ps on the worst path; with builds of one commit repeating, the gate that the measurement gives is 32 ps, and run 39's +32.7 ps would have passed it.
+With the guard, global route ended hold at +0.6 ps at FF on ``u_tracker/snoop_copy_bits[40]/SE``, a register near the ``scan_en`` port, and the ECO's hold repair could not add its delay (RSZ-0064), also with a guard that leaves out the nets that drive a scan-enable pin themselves, so that hold reads +1.7 ps at FF in shift mode at sign-off (run 41).
+``ROUTE_GATE_SETUP`` was 16 ps in release 1.4's build, set before run 39 measured the drop after the fix; the worst path then fell 31.9 ps (run 39) and 48.7 ps (run 41), and with builds of one commit repeating main's gate is 49 ps, which run 41's global route, +57.6 ps, passes.
 
 The core period
 ===============
@@ -338,3 +339,4 @@ Runs 19 and 22 wrote byte-equal databases at every stage from synthesis to the t
 Their global route databases differ in sha1 (84,953,186 and 84,953,194 bytes), while the logs agree line for line but for run times.
 The DEF, the Verilog netlist and the route guides written from the two databases are equal, so the difference lies in the order of object ids in an internal list of the database and in 8 bytes of its length.
 Which list that is was not traced, and detailed routing wrote equal databases from both.
+Runs 39, 40 and 41, three builds of the same RTL whose flows differ only in the hold repairs' guard on ``scan_en``'s tree and in the ECO, wrote byte-equal databases at global placement, detailed placement and the tree stage, beside one another on one machine, and CI's run of ``e6e04d7`` wrote the same global placement.

@@ -2,12 +2,96 @@
 Zipaquira-PWC release notes
 =============================
 
+Release 1.4
+===========
+
+Release 1.4 hands over the block as run 41 in the Runs record built it, from a clean checkout of ``e359124`` with an empty build folder on 8 threads: ``clk`` at 1.176 ns (850 MHz), the RTL of ``1fb00bf``, the flow to GDS on ASAP7 with the metal stack cut to M1 to M7, and the hand-off views that the same ``make signoff`` built and read back.
+The README names the release commit and the verdicts of both sign-off runs on that build.
+
+What is signed off
+------------------
+
+The block is signed off.
+On run 41's build, ``make signoff SIGNOFF_RECORD=--record`` printed::
+
+    SIGNOFF PASS pwc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and ``signoff run signoff/pwc.toml --release -j 8 --out build/signoff/release`` printed::
+
+    SIGNOFF PASS pwc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+in 19 min 43 s on 8 threads; its record check passed against ``runs/signoff.csv``.
+Every own check passes (floorplan, clock tree, grid share, SLVT share, GDS layers, scan shift and reset X), and so does the read-back check of the hand-off views, worst difference 33.7 ps at ``req_valid``'s setup at SS against 50 ps.
+The pending list is empty.
+``make signoff`` took 133 min 15 s on 8 threads.
+``runs/signoff.csv`` holds run 41's figures, which its ``--record`` wrote.
+Main after ``e359124`` changes records, documents, the correlation study's script and the gate before detailed routing (49 ps, from the drop that run 41 measured), which run 41's global route passes, so a clean checkout of main builds the same layout.
+
+What changed and why
+--------------------
+
+* ``clk`` at 1.176 ns again, from ``clk_period`` in the functional constraints, with ``rst_n``, the func-mode crossings, ``design.json``'s ``clk`` and the equal-clock fabric reset run following; ``scan_en`` keeps 1176 ps. Main had run at 1.111 ns for the 900 MHz grade, which was not reached (below).
+* The RTL of ``1fb00bf``: the tracker's late select and the drain's decoded turn, proven equal to release 1.3's RTL. At 1.176 ns release 1.3's tree stage loses 46.4 ps on ``rd_ready`` to the tracker (110 endpoints), where ``1fb00bf``'s reads +2.1 ps (run 38).
+* The routing layers' resistance and capacitance for placement and global route come from the stack's rules file at build time: with the kit's values the routed extraction gave 21% more capacitance per routed um than global route's estimate and the worst path fell 63.6 ps after routing (run 38); with the rules file's it fell 31.9 ps (run 39).
+* Global route repairs setup to 54 ps and the paths from ``scan_en`` to 13 ps under their bound; hold repairs keep off the nets of ``scan_en``'s tree that reach more than 64 pins, since run 39's hold buffer on the port's net cost every ``scan_en`` path 24.6 ps; the ECO swaps to SLVT up to 30 ps (43 ps from ``scan_en``).
+* The ECO's threshold swap reads each list of paths before its next search; runs 38 and 39 stopped on a segmentation violation there, the first routed runs with ``5a728f7``'s ``scan_en`` margin.
+* Global route saves its estimate and worst paths, ``make grt-correlation`` compares them with the routed extraction, and ``make period-paths`` times placement and the tree stage with the platform's libraries.
+
+Figures
+-------
+
+===================================  ========================  ========================
+Figure                               Release 1.4 (run 41)      Release 1.3 (run 32)
+===================================  ========================  ========================
+Setup at SS, func / shift            +16.4 / +5.7 ps           +10.9 / +27.4 ps
+Setup at TT, func / shift            +129.6 / +112.1 ps        +126.8 / +115.8 ps
+Setup at FF, func / shift            +150.6 / +156.7 ps        +149.7 / +160.3 ps
+Hold at SS / TT / FF, func           +30.6 / +17.9 / +9.8 ps   +23.1 / +15.6 / +10.0 ps
+Hold at SS / TT / FF, shift          +6.3 / +4.3 / +1.7 ps     +18.7 / +15.6 / +10.0 ps
+Power at TT on the workload          75.24 mW                  76.18 mW
+Latest sink at SS / TT / FF          334.3 / 262.0 / 223.9 ps  335.3 / 263.3 / 224.5 ps
+Port registers about their mean, SS  43.0 ps                   35.2 ps
+Clock-pin slew at TT                 39.4 ps                   39.7 ps
+Cells synthesized / placed           62,767 / 68,028           62,720 / 69,564
+Standard-cell area                   10,051.0 um2              10,209.0 um2
+SLVT share                           15.56%                    14.72%
+Hold buffers                         1,928                     2,475
+IR drop VDD / VSS                    2.13% / 2.05%             2.57% / 2.19%
+Mutants caught                       29 of 30, 18 of 20        29 of 30, 18 of 20
+===================================  ========================  ========================
+
+Power by cause against release 1.3 is in the README, section Release 1.4, and in run 41's record.
+
+Thin margins
+------------
+
+* Setup in shift mode at SS, +5.7 ps, on ``scan_en`` to a dependency row's clock gate: 21.7 ps less than release 1.3's.
+* Hold in shift mode, +1.7 ps at FF, +4.3 ps at TT and +6.3 ps at SS, on ``scan_en`` to ``u_tracker/snoop_copy_bits[40]``, a register near the port; the routed hold repair could not add its delay (RSZ-0064).
+* Hold in func mode at FF, +9.8 ps, between two array-pipeline registers on a scan path.
+* Setup in func mode at SS, +16.4 ps, on the dependency merge from the snoop unit.
+* The latest sink at SS, 334.3 ps, is 15.7 ps under the 350 ps cap.
+
+The aim and the targets missed
+------------------------------
+
+Release 1.4 aimed at +30 ps of setup at SS in each mode and at +10.0 ps of hold at every corner in both modes, and misses both after three attempts (runs 38, 39 and 41); it is cut at SIGNOFF PASS with these figures.
+Func mode's setup is 5.5 ps over release 1.3's; shift mode's setup is 21.7 ps under it and its hold 8.3 ps under it at FF.
+What limits them: the ``scan_en`` tree's routed nets read 57.4 ps slower than global route's estimate and hold no logic cell for the ECO to swap; the register near the ``scan_en`` port needs a hold delay that costs every ``scan_en`` path when it sits on the tree's trunk and that the routed repair did not add on its branch; the merge from the snoop unit falls 51.4 ps from the estimate to the routed extraction.
+Global route's estimate still reads the worst path 31.9 to 48.7 ps high (runs 39 and 41), against the aim of about 20 ps; the rest lies in the resistance per routed um with its vias, the clock tree and 4 to 11 ps between global route's reading and its saved estimate (the Flow notes, section Parasitics and margins).
+
+Limitations
+-----------
+
+The Specification's section Known limitations lists them; release 1.4 adds none to the design, whose RTL keeps every cycle of release 1.3 at the ports.
+The bench is release 1.3's, as locked; at 1.176 ns it catches release 1.3's 29 of 30 and 18 of 20 mutants with the three survivors argued in the Mutants record.
+
 The 900 MHz grade (not released)
 ================================
 
-Release 1.4 was to run ``clk`` at 1.111 ns (900 MHz) at SS with release 1.3's function and bench.
-It was not cut: after four attempts no layout at 1.111 ns passes sign-off, and release 1.3 remains the signed-off release.
-Main's constraints and bench run at 1.111 ns, and main is not signed off.
+This section is the history of the 900 MHz work between releases 1.3 and 1.4.
+
+Release 1.4 was first to run ``clk`` at 1.111 ns (900 MHz) at SS with release 1.3's function and bench.
+After four attempts no layout at 1.111 ns passed sign-off, and release 1.4 was then cut at 1.176 ns (above).
 
 * What changed on main: the period from one variable in the functional constraints, with ``rst_n`` and the func-mode crossings following it and ``scan_en`` and shift mode's crossings keeping 1176 ps with their reasons; the tracker's ``rd_ready`` choosing last among outcomes formed ahead of it and the drain's turn held decoded (``39f7132``, ``1fb00bf``), both proven equal to release 1.3's RTL; the ECO's 23 ps margin on paths from ``scan_en``.
 * Why: release 1.3's layout read -54.1 ps at SS at 1.111 ns, and its flow at that period stopped global route at -21.8 ps on ``rd_ready`` to the tracker (run 33 in the Runs record).
@@ -45,7 +129,7 @@ The merge feeds the drain's copy of the row's slots and the S3 copy of the shoot
 The S3 copy lies on the 5 cycles from a snoop hit to the shootdown mask, which the locked bench keeps.
 A further attempt would retime the merge across these registers without moving those cycles, in the pipeline model first where it moves a stage that the model follows, or would place the dependency unit so that its wires shorten.
 
-Limitations of main at 1.111 ns: the bench misses three mutants that it caught at 1.176 ns, 28 of 30 and 16 of 20 against release 1.3's 29 of 30 and 18 of 20 with the same draw (the Mutants record), and main is not signed off.
+At 1.111 ns the bench missed three mutants that it caught at 1.176 ns, 28 of 30 and 16 of 20 against release 1.3's 29 of 30 and 18 of 20 with the same draw (the Mutants record).
 
 Release 1.3
 ===========

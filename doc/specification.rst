@@ -761,14 +761,14 @@ These points are open in the design as it stands.
   The workload and first-use runs send none, but a storm of snoop hits or fills that holds the drain off can still flag lines.
 * A pending row is bounded in drain starts, not in cycles: while shootdown reads and row clears take the macro in every cycle, no drain starts at all.
 * At the smallest legal depth the design is 62,720 synthesized cells (runs 30 and 32 in the Runs record) against the target of about 48,000; the dependency drain's change added 1,936 of them.
-* Run 32, the build of release 1.3, meets setup and hold at every corner with +10.9 ps in func mode at SS, on the dependency unit's merge path, and 10.0 ps of hold at FF (its record).
-  Its closure rests on the routed-database ECO, which swapped 95 logic cells to SLVT and buffered 49 nets on the routed parasitics.
-  The ECO and sign-off read the same rules file, and the ECO's worst setup at SS after it equals sign-off's in func mode, but the ECO times one mode only, with the global route SDC (the Flow notes, section The ECO).
-* The 900 MHz grade was not reached, and release 1.3 at 850 MHz is the signed-off release.
+* Run 41, the build of release 1.4, meets setup and hold at every corner with +16.4 ps in func mode and +5.7 ps in shift mode at SS, and +1.7 ps of hold at FF in shift mode, on ``scan_en`` to a register near its port, ``u_tracker/snoop_copy_bits[40]`` (its record); release 1.4's aim of +30 ps of setup in each mode and +10.0 ps of hold was not reached.
+  Its closure rests on the routed-database ECO, which buffered 41 nets on the routed parasitics and added 114 hold buffers; the ECO and sign-off read the same rules file and the ECO's func-mode setup at SS equals sign-off's, but the ECO times one mode only, with the global route SDC, and reads the ``scan_en`` paths 8 to 11 ps off shift mode (the Flow notes, section The ECO).
+  Global route's estimate, with the routing layers' values from the stack's rules file, reads the worst path 31.9 to 48.7 ps above the routed extraction (runs 39 and 41; the Flow notes, section Parasitics and margins).
+* The 900 MHz grade was not reached, and release 1.4 at 850 MHz is the signed-off release.
   Run 35's layout of ``39f7132`` meets setup and hold at every corner at 1.111 ns, with +3.4 ps of setup at SS on the dependency merge from the snoop unit and +10.2 ps in shift mode on ``scan_en``, but its netlist kept ``rd_id[4]`` and ``rd_id[5]`` in registers, which ``1fb00bf`` ties to 0 again.
   The build of ``1fb00bf`` from a clean checkout (run 36) ended global route at +14.6 ps at SS on the same merge, under the gate of about +30 ps for detailed routing, and was not routed.
   At 1.111 ns the merge from the snoop unit, through the merge row's select bits into the 256-way select of a row's slots, and three more classes end global route within about 20 ps of each other; selecting the slots by each of the three rows instead (run 37) moved the slack to the drain and cost 13,695 cells.
-* The layout of release 1.3 holds 2,475 hold buffers and 1,251 clock gates (run 32); release 1.2's held 2,583, 1,099 of which end on scan inputs, and 1,357 clock gates (run 27), and release 1.1's held 5,101, 2,569 of them on the data SRAMs' write data, before the SRAMs were clocked two levels up.
+* The layout of release 1.4 holds 1,928 hold buffers and 1,191 clock gates (run 41), release 1.3's held 2,475 and 1,251 (run 32); release 1.2's held 2,583, 1,099 of which end on scan inputs, and 1,357 clock gates (run 27), and release 1.1's held 5,101, 2,569 of them on the data SRAMs' write data, before the SRAMs were clocked two levels up.
 
 Timing across levels
 ====================

@@ -48,6 +48,7 @@ Run  RTL            Stage reached   Cells synth.  Cells placed  WNS (ps)  TNS (p
 38   1fb00bf, 16    detailed route  62,778        none          -21.5     -351.0    -4.0       0    0                 none
 39   1fb00bf, 16    detailed route  62,778        none          +0.8      0         -1.5       0    0                 none
 40   1fb00bf, 16    global route    62,778        none          none      none      none       n/a  not routed        none
+41   1fb00bf, 16    sign-off        62,767        68,028        +5.7      0         +1.7       0    0                 55.6%
 ===  =============  ==============  ============  ============  ========  ========  =========  ===  ================  ===========
 
 The RTL column gives the commit, or the working state of that time where none was made, and ``TRACKER_DEPTH``.
@@ -86,7 +87,8 @@ Run 37 takes ``0f60435`` (not on main), the dependency unit's row select by each
 Run 38 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``aae4c43``, release 1.3's flow at 1.176 ns on the RTL of ``1fb00bf`` with global route's estimate saved, the measurement run; its ECO stopped on a segmentation violation after its first extraction, whose figures its row gives (global route +42.1 ps at SS).
 Run 39 is the same from ``a7d0503``, with the routing layers' resistance and capacitance from the stack's rules file and the new margins; its ECO stopped the same way, and its row gives the ECO's first extraction (global route +32.7 ps at SS).
 Run 40, from ``21be087`` (hold repairs off ``scan_en``'s trunk), was stopped in global route when runs 38 and 39 found the ECO's fault, and run 41 builds its flow with the fix.
-``signoff.csv`` holds the recorded figures of run 32, written by its ``make signoff SIGNOFF_RECORD=--record``; run 27's, those of release 1.2, are in the history.
+Run 41 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``e359124``, the build of release 1.4, with SIGNOFF PASS from it and from the ``--release`` run on its build; its worst setup is in shift mode (+16.4 ps in func mode) and its worst hold in shift mode at FF (its record).
+``signoff.csv`` holds the recorded figures of run 41, written by its ``make signoff SIGNOFF_RECORD=--record``; run 32's, those of release 1.3, and run 27's, those of release 1.2, are in the history.
 Run 30's ``--record`` wrote its figures in its own checkout, and they were not committed, since it did not sign off.
 It is generated, so do not edit it by hand.
 The records of the runs that decided something are in this folder.

@@ -8,16 +8,16 @@ pwc,bench_precise_mask_groups_mean,4.03
 pwc,bench_shootdown_latency_max,5
 pwc,bench_shootdowns,190
 pwc,bench_snoop_shortfall,0
-pwc,cell_area_um2,10209
+pwc,cell_area_um2,10051
 pwc,core_area_um2,45332.6
 pwc,die_area_um2,47209.5
-pwc,excepted_endpoints,13961
+pwc,excepted_endpoints,13939
 pwc,exceptions,15
-pwc,hold_slack_ns,0.010046
+pwc,hold_slack_ns,0.001707
 pwc,max_delays_ns,1.176
 pwc,period_ns,1.176
-pwc,power_mw,76.1818
-pwc,setup_slack_ns,0.010916
-pwc,synth_cells,62720
-pwc,timed_endpoints,66592
-pwc,wire_length_um,1.05587e+06
+pwc,power_mw,75.24
+pwc,setup_slack_ns,0.005695
+pwc,synth_cells,62767
+pwc,timed_endpoints,66602
+pwc,wire_length_um,1.00035e+06

@@ -4,18 +4,111 @@ Zipaquira-PWC is the hashed page-table group cache of a server core's MMU, with 
 A walk request from the TLB miss queue is hashed into a primary and a secondary group, the group is found in a four-way, 64-set tag SRAM, and its eight entries are read from eight data SRAMs in parallel.
 A miss reads the 128-byte group from the coherent fabric.
 Snoops of stores to the table invalidate the cached group, rerun the walks that used it and send the L2 TLB a shootdown mask from the line's dependency bits.
-The block is one flat level, `pwc`, in SystemVerilog, built with OpenROAD-flow-scripts on ASAP7 with the metal stack cut to M1 to M7, with 11 SRAM macros.
-Release 1.3 is signed off at 850 MHz; the 900 MHz grade was not reached after four attempts, and main, whose constraints run at 900 MHz, is not signed off.
+The block is one flat level, `pwc`, in SystemVerilog, built with OpenROAD-flow-scripts on ASAP7 with the metal stack cut to M1 to M7, at 850 MHz, with 11 SRAM macros.
+Release 1.4 is signed off at 850 MHz: `clk` at 1.176 ns, with more setup margin than release 1.3 in func mode and less in shift mode; its aim of +30 ps in each mode was not reached.
 
-![Final layout of run 32, release 1.3](runs/images/run32_final.png)
+![Final layout of run 41, release 1.4](runs/images/run41_final.png)
 
-## The 900 MHz grade: not reached
+## Targets and results
 
-Release 1.3 (`8b753d9`, 850 MHz) remains the signed-off release.
-The 900 MHz grade, release 1.4, was not reached: after four attempts no layout at a `clk` period of 1.111 ns passes sign-off, and no release 1.4 was cut.
-Main's constraints run `clk` at 1.111 ns at SS, from one variable, `clk_period`, in `constraints/pwc_func.sdc`, and the bench's clocks in `design.json` follow; main at 1.111 ns is **not signed off**.
-The bench is release 1.3's and passes unchanged at 1.111 ns: hit latency 6 cycles, snoop to shootdown 5, no lookup or snoop shortfall, no imprecise shootdown on test=workload (0 of 181) or test=first_use, and 100% of lines and branches.
-The equal-clock run of the fabric reset runs `hclk` at 1.111 ns.
+The figures are those of run 41, the build of release 1.4 (`runs/run41.rst`), unless the Source column says otherwise.
+
+| Target | Specification | Result | Source |
+|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 after routing; release 1.4's aim +30 ps in each mode | +16.4 ps (func), +5.7 ps (shift); TT +129.6 and +112.1, FF +150.6 and +156.7; the aim is missed in both modes | run 41, sign-off |
+| Hold at every corner | >= 0; release 1.4: at least +10.0 ps | +30.6 / +17.9 / +9.8 ps at SS / TT / FF in func mode, +6.3 / +4.3 / +1.7 ps in shift mode; the +10.0 ps target is missed at FF in func mode and at every corner in shift mode | run 41, sign-off |
+| Insertion delay at SS | at most 350 ps to every flop, gate and macro | 334.3 ps (262.0 at TT, 223.9 at FF) | run 41, own check |
+| Clock-pin slew at TT | at most 60 ps | within, worst 39.4 ps | run 41, sign-off |
+| Port registers about their mean arrival | within 58.8 ps at every corner | within, at every corner (43.0 ps at SS) | run 41, sign-off |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | within at every corner, worst slew 302.2 ps (FF) against 320 | run 41, sign-off |
+| Constraints | every bound within one period | within | run 41, sign-off |
+| Primary hit latency | at most 8 cycles | 6 | bench run test=workload |
+| Snoop to shootdown | at most 6 cycles | 5 | bench run test=workload |
+| Lookup and snoop shortfall | 0 | 0 and 0 | bench run test=workload |
+| Imprecise shootdowns | at most 5 on test=workload, none on test=first_use | 0 of 190, and none | bench runs test=workload and test=first_use |
+| Coverage of lines and branches | at least 90% | 100% and 100%, two arms left out with their reasons | run 41, sign-off |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors argued equivalent in `runs/mutants.rst` | run 41, sign-off |
+| Power at TT on the workload | at most 77.0 mW (release 1.4) | 75.24 mW (release 1.3: 76.18) | run 41, sign-off |
+| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | 62,767 at TRACKER_DEPTH 16, the smallest legal depth | run 41, sign-off |
+| Outline | die at most 47,210 um2 | 264.9 x 178.2 um, 47,209.5 um2; core 260.7 x 173.9 um | run 41, sign-off |
+| Utilization | 50% at the start, 1.5:1 | 51.3% at the start, 55.6% placed | run 41, sign-off |
+| SLVT share | at most 32% | 15.56% | run 41, own check |
+| Grid share of M6 and M7 tracks | at most 25% each | 21.53% and 18.34% | run 41, own check |
+| Routing on M1 to M7 | no violation, no shape above M7 | 0 router violations, 0 opens and shorts, no net above M7 | run 41, sign-off |
+| DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 41, sign-off |
+| Static IR drop | at most 3% a rail | VDD 2.13%, VSS 2.05% at 75.24 mW (TT, workload) | run 41, sign-off |
+| Scan | 16 chains | 16 chains of 737 or 738 flops, a port buffer on every scan port | run 41, own check |
+| Hand-off views read back | pins, directions and timing within 50 ps of the block | within, worst 33.7 ps at `req_valid`'s setup at SS | run 41, view check |
+
+## Release 1.4
+
+Release 1.4 is commit `e359124`, built by run 41 (`runs/run41.rst`): `make signoff SIGNOFF_RECORD=--record` from a clean checkout of that commit, with an empty build folder, on 8 threads.
+On that build the sign-off command printed:
+
+    SIGNOFF PASS pwc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and `signoff run signoff/pwc.toml --release -j 8 --out build/signoff/release` printed:
+
+    SIGNOFF PASS pwc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its record check passed against `runs/signoff.csv`, which run 41's `--record` wrote, and the lock check had nothing to compare in the build's checkout.
+Every own check and the hand-off views' read-back check passed, and `make signoff` ended with status 0.
+`runs/signoff.csv` holds run 41's figures, which its `--record` wrote; the release notes are in `doc/release_notes.rst`.
+Main after `e359124` changes records and documents, the correlation study's script and the gate's value before detailed routing, which leaves run 41's layout as it is (section What is closed and what is open).
+
+What changed from release 1.3:
+
+- `clk` runs at 1.176 ns (850 MHz) again from the one variable `clk_period` in `constraints/pwc_func.sdc`, after the 900 MHz work below; `rst_n`, the func-mode crossings, `design.json`'s `clk` and the equal-clock fabric reset run follow it, and `scan_en` keeps 1176 ps.
+- The RTL is `1fb00bf`'s: the tracker's `rd_ready` chooses last among outcomes formed ahead of it, and the drain's turn is held decoded, both proven equal to release 1.3's RTL (`make rtl-equiv`). At 1.176 ns release 1.3's tree stage loses 46.4 ps on `rd_ready` to the tracker, 110 endpoints, where `1fb00bf`'s reads +2.1 ps (`runs/run38.rst`).
+- Placement and global route take the routing layers' resistance and capacitance from the stack's rules file (`flow/stack.py`), in place of the kit's values, which run 38's routed extraction read 21% short in capacitance per routed um.
+- Global route repairs setup to 54 ps and the paths from `scan_en` to 13 ps under their bound, hold repairs keep off the nets of `scan_en`'s tree that reach more than 64 pins, global route stops under 16 ps at SS before detailed routing, and the ECO swaps to SLVT up to 30 ps (43 ps from `scan_en`); each margin has its reason and figure in `flow/config.mk`.
+- The ECO's threshold swap reads each list of failing paths before its next search; with the `scan_en` margin of `5a728f7` it had stopped on a segmentation violation (runs 38 and 39).
+- Global route saves its final estimate and worst paths, and `make grt-correlation` compares them with the routed extraction.
+
+| Figure | Release 1.4 (run 41) | Release 1.3 (run 32) |
+|---|---|---|
+| Setup at SS, func and shift | +16.4 and +5.7 ps | +10.9 and +27.4 ps |
+| Hold at SS, TT and FF | +30.6, +17.9 and +9.8 ps (func); +6.3, +4.3 and +1.7 ps (shift) | +23.1, +15.6 and +10.0 ps (func); +18.7, +15.6 and +10.0 ps (shift) |
+| Power at TT on the workload | 75.24 mW (bound 77.0) | 76.18 mW |
+| Insertion delay at SS | 334.3 ps (cap 350) | 335.3 ps |
+| Port registers about their mean, SS | 43.0 ps (limit 58.8) | 35.2 ps |
+| Cells | 62,767 synthesized, 68,028 placed, 10,051.0 um2 | 62,720, 69,564, 10,209.0 um2 |
+| SLVT share and hold buffers | 15.56%, 1,928 | 14.72%, 2,475 |
+| IR drop, VDD and VSS | 2.13% and 2.05% | 2.57% and 2.19% |
+
+Power by cause (`make power-causes`, mW, release 1.3 in brackets): clock tree 6.537 (6.420), clock gates 1.467 (1.518), free-running registers 2.690 (2.651), gated registers 3.192 (3.207), hold buffers 0.348 (0.410), placement buffers 3.064 (3.420), long-wire buffers 0.594 (1.006), slew buffers 0.071 (0.106), halfway slew buffers 0.044 (0.061), port, rebuffer, clone and scan buffers 0.590 (0.534), SLVT logic 1.146 (1.173), LVT logic 2.583 (2.751), SRAMs by Liberty 28.515 (28.525), SRAMs added 24.400 (24.400).
+
+The aim of +30 ps of setup at SS in each mode was missed after three attempts, and the target of +10.0 ps of hold at every corner in both modes too:
+
+| Attempt | What changed | Result | Record |
+|---|---|---|---|
+| 1 (run 38) | release 1.3's flow at 1.176 ns on `1fb00bf`'s RTL, global route's estimate saved | global route +42.1 ps at SS; the ECO's first extraction -21.5 ps (a drop of 63.6 ps); the ECO stopped on its fault | `runs/run38.rst` |
+| 2 (run 39) | the rules file's resistance and capacitance, setup repaired to 54 ps, the ECO's swap to 30 ps | global route +32.7 ps, limited by a hold buffer on `scan_en`'s port net; the ECO's first extraction +0.8 ps (a drop of 31.9 ps); the ECO stopped on its fault | `runs/run39.rst` |
+| 3 (run 41) | hold repairs off `scan_en`'s trunk, the ECO's fault fixed | global route +57.6 ps; routed +16.4 ps (func) and +5.7 ps (shift) at SS; SIGNOFF PASS | `runs/run41.rst` |
+
+What limits the margins of release 1.4:
+
+- Shift mode's setup, +5.7 ps, is the `scan_en` tree to the dependency rows' clock gates: its routed nets read 57.4 ps slower than global route's estimate, and the paths hold only buffers, which the ECO's swap leaves alone.
+- Shift mode's hold, +1.7 ps at FF, is `u_tracker/snoop_copy_bits[40]`, a register near the `scan_en` port whose clock arrives late: the routed hold repair could not add its delay, and the hold buffer that global route put on the port's net in run 39 to hold it cost every `scan_en` path 24.6 ps.
+- Func mode's setup, +16.4 ps, is the dependency merge from the snoop unit, which falls 51.4 ps from global route's estimate to the routed extraction.
+- Func mode's hold at FF, +9.8 ps, lies between two registers of the array pipeline on a scan path.
+
+## Global route against the routed extraction
+
+The ECO's first reading of a routed layout fell 55 to 82 ps below global route's worst setup at SS in releases 1.2 and 1.3 (runs 30, 32 and 35).
+Global route now writes its own final estimate, and `make grt-correlation` times global route's worst paths again on the routed database with that estimate, with the routed extraction and with mixes of the two, so that the drop splits into global route's session, the clock tree, the lengths and the parasitics per routed length (the Flow notes, section Parasitics and margins).
+
+- With the kit's values (run 38) global route's lengths run 18% long on the worst paths' nets and its capacitance per routed um 21% short; the worst path fell 63.6 ps and the dependency unit's classes 59 to 75 ps.
+- With the rules file's values (run 39) the capacitance per um agrees within 6%; the worst path fell 31.9 ps and the dependency unit's classes 35 to 50 ps, while the tracker's classes fell 16 to 20 ps more than before.
+- The aim of about 20 ps is not reached: what is left is the path nets' resistance per routed um (21% over the estimate's, with about 1.7 times global route's vias), the clock tree (21 to 27 ps earlier at the clock gates by the routed extraction on run 39's `scan_en` paths) and a difference of 4 to 11 ps between global route's own reading and its estimate read back, which was not traced.
+- In run 41 the worst path fell 48.7 ps, on `scan_en`'s tree.
+
+## The 900 MHz grade: not reached (history)
+
+This section is the history of the 900 MHz work between releases 1.3 and 1.4, which was not released.
+The 900 MHz grade was not reached: after four attempts no layout at a `clk` period of 1.111 ns passed sign-off.
+Main ran `clk` at 1.111 ns during that work, and release 1.4 runs it at 1.176 ns again.
+The bench, release 1.3's, passed unchanged at 1.111 ns: hit latency 6 cycles, snoop to shootdown 5, no lookup or snoop shortfall, no imprecise shootdown on test=workload (0 of 181) or test=first_use, and 100% of lines and branches.
 
 | Attempt | What changed | Result | Record |
 |---|---|---|---|
@@ -45,11 +138,11 @@ The bounds at 1.111 ns: `rst_n` and the crossings in func mode take the period; 
 
 Misses of the bench at 1.111 ns: the mutants check catches 28 of 30 and 16 of 20, where release 1.3 at 1.176 ns caught 29 of 30 and 18 of 20, with the same draw.
 With the faster core clock, test=random no longer meets three mutants that it caught at 1.176 ns, none of them equivalent: a snoop that never matches a walk's secondary group, and dependency rows 127 and 118 that lose their groups.
-The bench is locked for this grade, so they stay as misses; `runs/mutants.rst` gives the directed cases that a later bench needs.
+The bench is locked, so they stayed as misses at 1.111 ns; at 1.176 ns the same bench catches them again (`runs/mutants.rst`).
 
 ## Release 1.3
 
-Release 1.3 is the signed-off block.
+Release 1.3 was the signed-off block until release 1.4.
 It is commit `8b753d9`, built by run 32 (`runs/run32.rst`): `make signoff SIGNOFF_RECORD=--record` from a clean checkout of that commit, with an empty build folder, on 8 threads.
 On that build the sign-off command printed:
 
@@ -98,62 +191,35 @@ Of its own targets, power (at most 75.5 mW) was met by 0.002 mW, and the hold bu
 
 Release 1.1 is commit `c146f10`, built by run 23 (`runs/run23.rst`), with SIGNOFF PASS from `make signoff` and from the `--release` run on that build.
 
-Main after `8b753d9` first added records, documents and the power breakdown by cause (`make power-causes`), which no flow stage or check reads, and then the 900 MHz work above, which was not released.
-The ECO's swap of SLVT cells back to LVT by slack, added after release 1.2, is in release 1.3 and off (`ECO_VT_RECOVER_MARGIN` is 0, and run 28 in `runs/` gives its figures).
-
-## Targets and results
-
-The figures are those of run 32, the build of release 1.3 (`runs/run32.rst`), unless the Source column says otherwise.
-
-| Target | Specification | Result | Source |
-|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 after routing | +10.9 ps (func), +27.4 ps (shift); TT +126.8 and +115.8, FF +149.7 and +160.3 | run 32, sign-off |
-| Hold at every corner | >= 0 | +23.1 / +15.6 / +10.0 ps at SS / TT / FF in func mode, +18.7 / +15.6 / +10.0 ps in shift mode | run 32, sign-off |
-| Insertion delay at SS | at most 350 ps to every flop, gate and macro | 335.3 ps (263.3 at TT, 224.5 at FF) | run 32, own check |
-| Clock-pin slew at TT | at most 60 ps | within, worst 39.7 ps | run 32, sign-off |
-| Port registers about their mean arrival | within 58.8 ps at every corner | within, at every corner (35.2 ps at SS) | run 32, sign-off |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | within at every corner, worst slew 296.5 ps (SS) against 320 | run 32, sign-off |
-| Constraints | every bound within one period | within | run 32, sign-off |
-| Primary hit latency | at most 8 cycles | 6 | bench run test=workload |
-| Snoop to shootdown | at most 6 cycles | 5 | bench run test=workload |
-| Lookup and snoop shortfall | 0 | 0 and 0 | bench run test=workload |
-| Imprecise shootdowns | at most 5 on test=workload, none on test=first_use (release 1.3) | 0 of 190, and none | bench runs test=workload and test=first_use |
-| Coverage of lines and branches | at least 90% | 100% and 100%, two arms left out with their reasons | run 32, sign-off |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors argued equivalent in `runs/mutants.rst` | run 32, sign-off |
-| Power at TT on the workload | at most 77.0 mW (release 1.3) | 76.18 mW | run 32, sign-off |
-| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | 62,720 at TRACKER_DEPTH 16, the smallest legal depth | run 32, sign-off |
-| Outline | die at most 47,210 um2 | 264.9 x 178.2 um, 47,209.5 um2; core 260.7 x 173.9 um | run 32, sign-off |
-| Utilization | 50% at the start, 1.5:1 | 51.2% at the start, 56.0% placed (55.7% without the tap cells) | run 32, sign-off and own check |
-| SLVT share | at most 32% | 14.72% | run 32, own check |
-| Grid share of M6 and M7 tracks | at most 25% each | 21.53% and 18.34% | run 32, own check |
-| Routing on M1 to M7 | no violation, no shape above M7 | 0 router violations, 0 opens and shorts, no net above M7 | run 32, sign-off |
-| DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 32, sign-off |
-| Static IR drop | at most 3% a rail | VDD 2.57%, VSS 2.19% at 76.18 mW (TT, workload) | run 32, sign-off |
-| Scan | 16 chains | 16 chains of 734 or 735 flops, a port buffer on every scan port | run 32, own check |
-| Hand-off views read back | pins, directions and timing within 50 ps of the block | within, worst 36.2 ps at `req_valid`'s setup at SS | run 32, view check |
+After `8b753d9` main added records, documents and the power breakdown by cause (`make power-causes`), then the 900 MHz work, which was not released, and then release 1.4.
+The ECO's swap of SLVT cells back to LVT by slack, added after release 1.2, is in releases 1.3 and 1.4 and off (`ECO_VT_RECOVER_MARGIN` is 0, and run 28 in `runs/` gives its figures).
 
 ## What is closed and what is open
 
-The block is **signed off** at 850 MHz by release 1.3 (above), and not at 900 MHz (section The 900 MHz grade, above): 27 sign-off checks pass, and lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge in `make signoff SIGNOFF_RECORD=--record`; every own check and the hand-off views' check pass.
-The pending list is empty, and `runs/signoff.csv` holds run 32's recorded figures.
+The block is **signed off** at 850 MHz by release 1.4 (above): 27 sign-off checks pass, and lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge in `make signoff SIGNOFF_RECORD=--record`; every own check and the hand-off views' check pass.
+The pending list is empty, and `runs/signoff.csv` holds run 41's recorded figures.
+A clean checkout of main builds run 41's layout: its flow, RTL and constraints are `e359124`'s, but for the gate before detailed routing, which main sets at 49 ps from run 41's measured drop and which run 41's global route, +57.6 ps at SS, passes, and builds of one commit repeat at 8 threads (`runs/run41.rst`).
 
-Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with the changes since listed with their reasons in the Specification, section RTL freeze), the self-checking bench with twelve runs and the dependency drain's directed cases, coverage and mutants in CI, the seven-layer stack script and its rules file, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths, clock gates split into local clusters on the clock ports' tree of SLVT buffers, with small clusters merged within 32 um and the SRAMs clocked two levels up, global route with the tree's cells held in place and slew rounds, and the ECO on the routed database (SLVT twins on failing setup paths, halfway buffers on the routed parasitics, slew, hold), setup and hold in both modes at every corner, the insertion delay, the clock-pin slew, the port-register spread, slew, capacitance and fanout, the constraints' bounds, the imprecise shootdowns on the workload, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`) and the flow notes (`doc/flow.rst`).
+Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with the changes since listed with their reasons in the Specification, section RTL freeze), the self-checking bench with twelve runs and the dependency drain's directed cases, coverage and mutants in CI, the seven-layer stack script with its rules file and the routing layers' resistance and capacitance taken from it, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths, clock gates split into local clusters on the clock ports' tree of SLVT buffers, with small clusters merged within 32 um and the SRAMs clocked two levels up, global route with the tree's cells held in place, slew rounds, its estimate saved and a gate before detailed routing, and the ECO on the routed database (SLVT twins on failing setup paths, halfway buffers on the routed parasitics, slew, hold), setup and hold in both modes at every corner, the insertion delay, the clock-pin slew, the port-register spread, slew, capacitance and fanout, the constraints' bounds, the imprecise shootdowns on the workload, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`) and the flow notes (`doc/flow.rst`).
 
 Thin, though met:
 
-- setup in func mode at SS passes by 10.9 ps, on the dependency unit's merge path from `u_array_pipe/evict_valid`;
-- hold at FF passes by 10.0 ps, between two dependency rows' group registers on the scan path;
-- the insertion delay at SS, 335.3 ps, is 14.7 ps under the 350 ps cap;
-- the power at TT, 76.18 mW, is 0.82 mW under release 1.3's bound of 77.0 mW.
+- setup in shift mode at SS passes by 5.7 ps, on `scan_en` to a dependency row's clock gate, and in func mode by 16.4 ps, on the dependency merge from the snoop unit;
+- hold passes by 1.7 ps at FF, 4.3 ps at TT and 6.3 ps at SS in shift mode, on `scan_en` to `u_tracker/snoop_copy_bits[40]`, and by 9.8 ps at FF in func mode;
+- the insertion delay at SS, 334.3 ps, is 15.7 ps under the 350 ps cap;
+- the power at TT, 75.24 mW, is 1.76 mW under release 1.4's bound of 77.0 mW.
 
 Open:
 
-- The 900 MHz grade was not reached after four attempts: run 35's layout of `39f7132` meets setup at 1.111 ns by 3.4 ps but fails the structure check on `rd_id[4]` and `rd_id[5]`, the build of `1fb00bf` that fixes them stopped at global route at +14.6 ps (run 36), and the three-way row select of run 37 stopped at placement; a further attempt would retime the dependency merge without moving the 5 cycles from a snoop hit to the shootdown, in the pipeline model first, or place the dependency unit so that its wires shorten.
-- At 1.111 ns the bench misses three mutants that it caught at 1.176 ns (28 of 30 and 16 of 20), listed with the cases that a later bench needs in `runs/mutants.rst`.
-- The ECO times one mode, with the global route SDC, and not func and shift with the mode constraints (review row R34).
+- Release 1.4's aim of +30 ps of setup at SS in each mode, and its target of +10.0 ps of hold at every corner in both modes, were missed after three attempts (section Release 1.4); shift mode has less setup and hold margin than release 1.3's.
+- Global route's estimate still reads the routed layout 31.9 to 48.7 ps high on the worst path (runs 39 and 41), against the aim of about 20 ps; the vias' part of the routed resistance and the 4 to 11 ps between global route's own reading and its saved estimate were not traced (review row R53).
+- The signal wires' resistance before routing, the mean of the routing layers, lies below the routed mean with vias, so placement's estimate of a long net is optimistic (review row R54).
+- The routed hold repair could not add delay to `u_tracker/snoop_copy_bits[40]/SE` (RSZ-0064), which sign-off's shift mode reads at +1.7 ps at FF; why was not traced.
+- The 900 MHz grade was not reached after four attempts (section The 900 MHz grade, history); a further attempt would retime the dependency merge without moving the 5 cycles from a snoop hit to the shootdown, in the pipeline model first, or place the dependency unit so that its wires shorten.
+- The ECO times one mode, with the global route SDC, and not func and shift with the mode constraints (review row R34); on run 41 its readings of func mode equal sign-off's but for hold at SS (11.1 ps, on paths that it does not repair), and its readings of the `scan_en` paths lie 8.3 to 11.0 ps off shift mode's.
   An ECO with mode scenes was built and tried, and is not in the flow (the Flow notes, section The mode constraints).
-- Which step of global route's legalizer moved pair 1's registers in run 30 was not traced, and release 1.3 holds the tree's cells in place instead (review row R38).
-- Release 1.2's own targets for the hold buffers (at most 1,500) and the cell area (at most 9,870 um2) stay missed: release 1.3 has 2,475 and 10,209.0 um2.
+- Which step of global route's legalizer moved pair 1's registers in run 30 was not traced, and the flow holds the tree's cells in place instead (review row R38).
+- Release 1.2's own targets for the hold buffers (at most 1,500) and the cell area (at most 9,870 um2) stay missed: release 1.4 has 1,928 and 10,051.0 um2.
 
 The known limitations of the design are in the Specification, section Known limitations.
 
@@ -195,7 +261,8 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 | `make views` | the hand-off views in `build/views/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without physical-only cells, SPEF at each corner, the SDC of each mode and the seven-layer stack |
 | `make check-views` | reads each view back with the tool that consumes it and compares it with the netlist and the block's timing |
 | `make power-causes` | sign-off's power at TT on the workload by cause (clock tree, gates, registers, each kind of repair buffer, logic, macros), from the power check's instance table after `make signoff` |
-| `make period-paths` | a stage's database (`PERIOD_STAGE` place, tree or final) timed at another core period (`PERIOD_PS`), with its setup endpoints grouped by path class and unit; the final stage reads sign-off's parasitics |
+| `make period-paths` | a stage's database (`PERIOD_STAGE` place, tree or final) timed at a core period (`PERIOD_PS`, 1176 by default), with its setup endpoints grouped by path class and unit; placement and the tree stage take the platform's libraries, the final stage sign-off's libraries and parasitics |
+| `make grt-correlation` | global route's saved estimate against the routed extraction, on global route's worst setup paths and each class's worst endpoints, with the drop split into session, clock tree, lengths and parasitics per length (after `make route`) |
 | `make rtl-equiv` | proves the tracker equal to release 1.3's register by register, and the drain's choice equal for every row set and turn (outside CI) |
 | `make clock-report` | insertion delay by group of sinks, port-register spread, clock-pin slew and tree counts at SS, TT and FF |
 | `make tree-image` | the picture of the clock tree |
@@ -204,6 +271,5 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 
 Build output goes to `build/`, which is not committed.
 The flow and sign-off run at a fixed thread count (8, set by `FLOW_THREADS` and `SIGNOFF_THREADS`), so that runs repeat; where runs compared thread counts, the tree stage's database did not change between 4 and 8 threads (run 24) nor between 3 and 7, and global route's figures did not change between 3 and 7 (run 27).
-Run 32's flow stages took about 161 minutes on 8 threads (global routing 42, detailed routing 52 and the ECO 30), its sign-off run about 32 and the own checks and views about 32, beside the `--release` run, and the whole `make signoff` took 224 minutes.
-Run 30's took 140 minutes on a machine of the same kind; every stage of run 32 took 1.42 to 1.85 times as long, single-threaded synthesis among them for 3% more cells, so the machine's cores, not the work, made the difference (`runs/run33.rst`, section Run 32's run time).
+Run 41's `make signoff` took 133 min 15 s on 8 threads, with global routing 21, detailed routing 33 and the ECO 19 minutes by their logs, and its `--release` run 19 min 43 s; run 32's, release 1.3's, took 224 minutes on a machine of the same kind.
 `make -n signoff` prints the commands of the flow's remaining stages, the sign-off command, the own checks and the views, and runs none of them.
