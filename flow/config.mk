@@ -137,12 +137,12 @@ export ROUTE_SLEW_ROUNDS = 3
 export GRT_PATHS_COUNT = 200
 # setup slack at SS, in ps, that global route must reach, with no overflow, before detailed routing
 # The gate is the bar, a sign-off slack of 0 ps, plus the drop from global route's estimate to the
-# routed extraction that remains with the capacitance from the rules file, 15.7 ps by run 32's
-# extraction with its coupling scaled, plus the spread between builds of one RTL and flow at the
-# pinned thread count: builds of one commit repeat at 8 threads (runs 19 and 22, the Flow notes,
-# section Repeatability), so it counts 0 ps. Runs 35 and 36, whose RTL differs in the tracker's read
-# offer, ended global route 22.8 ps apart.
-export ROUTE_GATE_SETUP = 16
+# routed extraction that remains with the rules file's wire values, plus the spread between builds of
+# one commit at the pinned thread count. The drop of the worst path was 31.9 ps in run 39 and 48.7 ps
+# in run 41 (from +57.6 to +8.9 ps). Runs 39, 40 and 41 wrote byte-equal databases through the tree
+# stage, and CI's run the same global placement, so the spread counts 0 ps. Release 1.4 (run 41)
+# was built with a gate of 16 ps, set from run 32's scaled extraction before these drops were measured.
+export ROUTE_GATE_SETUP = 49
 # ps by which global route's repairs tighten scan_en's bound
 # The flow's functional timing read the scan_en path 13.0 ps above sign-off's shift mode on run 27's
 # routed database and 6.9 ps on run 35's; shift mode read +27.4 ps in release 1.3 (run 32).
