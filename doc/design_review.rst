@@ -265,7 +265,7 @@ A bench run is named by its plusargs, and a directed case by the name that the r
      - medium
      - The ECO times one mode with the global route SDC, which read the ``scan_en`` path 13.0 ps above the mode constraints on run 27 (R34), so its threshold swap can leave a ``scan_en`` path that sign-off reads below 0 ps.
      - Until the ECO times the mode constraints, paths from ``scan_en`` take the swap's 10 ps and that gap, 23 ps (``ECO_SCAN_EN_MARGIN``, ``5a728f7``).
-     - the ECO's log, which gives the endpoints under each margin; no routed run has used the margin yet, since run 35 builds ``39f7132``, from before ``5a728f7``, and run 36 stopped at global route
+     - the ECO's log, which gives the endpoints under each margin; runs 38 and 39, the first routed runs with the margin, stopped in the swap on a fault that ``e359124`` fixes (R51), and run 41's ECO took paths from ``scan_en`` to 43 ps (R55)
    * - R45
      - high
      - The build of ``1fb00bf`` from a clean checkout, meant for release 1.4, ended global route at +14.6 ps at SS on the dependency merge from the snoop unit, where run 35 ended the same class at +37.4 ps; its RTL differs only in the tracker's read offer, and its synthesis by 342 cells. At 1.111 ns the merge from the snoop unit, the merge from the array pipeline, the drain's candidate and the tracker's read port address end global route within about 20 ps of each other.

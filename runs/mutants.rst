@@ -26,7 +26,7 @@ control logic  18 of 20                18 of 20                0
 
 The three survivors are release 1.3's survivors 25, 98 and 108 of ``15043d0`` below, the drain's group registers without their reset (``drain_slot_group``, line 572 here and 546 in release 1.3, since the decoded turn added lines above it; survivor 108 moved from line 261 to 266), the configuration transfer's count delivery and the L6 row's imprecise flag; their arguments hold, since ``39f7132`` and ``1fb00bf`` touch neither the drain's group registers' reset nor the configuration transfer nor the L6 row's imprecise flag.
 The three mutants that test=random missed at 1.111 ns (section Bench at 1.111 ns) are caught again at 1.176 ns, so the locked bench has no listed miss at the released period.
-The sign-off runs of runs 38 and 39 draw the same mutants, since they build the same RTL.
+The sign-off run of run 41, release 1.4's build, drew the same mutants and left the same three survivors, 29 of 30 and 18 of 20 (1,159 s on 8 threads).
 
 Bench at 1.111 ns
 =================
