@@ -154,7 +154,7 @@ and `signoff run signoff/pwc.toml --release -j 8 --out build/signoff/release` pr
 
 Every own check and the hand-off views' read-back check passed, and `make signoff` ended with status 0.
 `make signoff` took 224 min 19 s on 8 threads and the `--release` run 30 min 9 s, beside the own checks and views, on 8 threads.
-The record check of the `--release` run passed against `runs/signoff.csv`, which run 32's `--record` wrote.
+The record check of the `--release` run passed against the `runs/signoff.csv` that run 32's `--record` wrote, which run 41's has since replaced.
 The lock check had nothing to compare in the build's checkout.
 The release notes are in `doc/release_notes.rst`.
 
