@@ -85,3 +85,9 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 47210
+
+# the tracker holds 32 walks, counted at the ports as the walks taken with every read stalled
+[[goal]]
+figure = "bench_tracker_walks"
+min = 32
+max = 32
