@@ -125,7 +125,8 @@ module pwc_cfg_sync (
     end
   end
 
-  assign status_busy = config_pending | config_request | config_ack_sync;
+  // Count a write still in its data phase, which sets the send-pending flag one edge later
+  assign status_busy = reg_write | config_pending | config_request | config_ack_sync;
 
   // Counter read
   // A read that the slave gave up on (core reset) still finishes its handshake, but delivers nothing.
