@@ -605,6 +605,25 @@ module pwc_dep (
     end
   end
 
+  // Responses taken by a shootdown read
+  // Two reads of one row can come within two cycles (the victim read of an eviction, then the snoop
+  // of the line filled into the row), and each takes the row's L5 and L6 responses by row. A response
+  // that one read takes is therefore marked from L5 to L6 and taken by no other read, and where both
+  // could take an L6 response in one cycle the older read does. The mark leaves out the late matches,
+  // since it is read only with the L6 found flag.
+  logic l6_taken;
+  logic l6_taken_now;
+
+  assign l6_taken_now = s3_valid & (l6_row == s3_row);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      l6_taken <= 1'b0;
+    end else begin
+      l6_taken <= s3_valid & (l5_row == s3_row);
+    end
+  end
+
   // S3 register of the row read
   // A row whose fill clear still waits, or whose bits a snoop shootdown already sent, reads as zero.
   always_ff @(posedge clk) begin
@@ -631,7 +650,7 @@ module pwc_dep (
       for (int slot = 0; slot < DEP_ROW_SLOTS; slot++) begin
         s3_slot_group[slot] <= merge_groups[slot];
       end
-      s3_l6_hit <= l6_found & (l6_row == sd_request_row);
+      s3_l6_hit <= l6_found & ~l6_taken & ~l6_taken_now & (l6_row == sd_request_row);
       s3_l6_group <= l6_l2_group;
       s3_imprecise <= imprecise[sd_request_row];
       s3_cleared <= (clear_pending & (clear_pending_row == sd_request_row)) | spent[sd_request_row];
@@ -680,7 +699,7 @@ module pwc_dep (
   always_comb begin
     early_bits = s3_cleared ? '0 : dep_rdata;
     early_bits = early_bits | s3_merge | s3_drain_bits;
-    if (l6_found && l6_row == s3_row) begin
+    if (l6_found && !l6_taken && l6_row == s3_row) begin
       early_bits[l6_l2_group] = 1'b1;
     end
   end
