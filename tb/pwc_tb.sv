@@ -173,6 +173,8 @@ module pwc_tb;
   bit ahb_address_other;
   int ahb_other_wait_states;
   int ahb_next_tag;
+  longint hcycle;
+  longint ahb_address_edge[int];
   bit ahb_done[int];
   bit ahb_error[int];
   bit ahb_aborted[int];
@@ -452,6 +454,7 @@ module pwc_tb;
 
   function automatic void hclock_edge();
     ahb_op_t op;
+    hcycle++;
     if (!hresetn) begin
       hreset_edges++;
       if (hreset_edges >= 2 && (!hreadyout || hresp)) fail("hreadyout low or hresp high during hresetn");
@@ -503,6 +506,7 @@ module pwc_tb;
     if (ahb_queue.size() > 0) begin
       op = ahb_queue.pop_front();
       ahb_address_op = op;
+      ahb_address_edge[op.tag] = hcycle + 1;
       ahb_address_valid = !op.deselect;
       if (op.deselect) begin
         ahb_done[op.tag] = 1'b1;
@@ -2886,6 +2890,38 @@ module pwc_tb;
     sweep();
   endtask
 
+  // a write of a register's own value with no transfer outstanding, and a STATUS read in its data phase
+  // Both are queued before the next hclk edge, so their address phases are back to back.
+  task automatic status_in_write_data_phase(bit [11:0] address);
+    bit [31:0] data;
+    bit [31:0] status;
+    bit error;
+    bit aborted;
+    int polls;
+    int write_tag;
+    int read_tag;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[2] && polls < 200);
+    if (status[2]) fail("STATUS.busy stayed set");
+    data = expected_register(address);
+    write_tag = ahb_post(1'b1, address, data);
+    read_tag = ahb_post(1'b0, REG_STATUS, 0);
+    ahb_wait(write_tag, status, error, aborted);
+    if (error) fail($sformatf("write to %h got ERROR", address));
+    mirror_write(address, data);
+    ahb_wait(read_tag, status, error, aborted);
+    if (ahb_address_edge[read_tag] != ahb_address_edge[write_tag] + 1) begin
+      fail($sformatf("STATUS read's address phase %0d hclk edges after the write's, expected 1",
+                     ahb_address_edge[read_tag] - ahb_address_edge[write_tag]));
+    end
+    if (error || !status[2]) begin
+      fail($sformatf("STATUS read in the data phase of a write to %h returns %h, busy 0", address, status));
+    end
+  endtask
+
   // registers, errors, counters, configuration changes and disable with walks in flight
   task automatic test_config();
     bit [31:0] data;
@@ -2980,6 +3016,12 @@ module pwc_tb;
       if (data[2]) busy_seen = 1'b1;
     end
     if (!busy_seen) fail("STATUS.busy never set while a write was sent to the core");
+
+    note("config: STATUS read in the data phase of each register write");
+    status_in_write_data_phase(REG_CTRL);
+    status_in_write_data_phase(REG_ORIGIN_LO);
+    status_in_write_data_phase(REG_ORIGIN_HI);
+    status_in_write_data_phase(REG_SIZE);
 
     note("config: table size 45 acts as 39");
     main_config = make_config(39);
