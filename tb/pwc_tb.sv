@@ -2666,6 +2666,152 @@ module pwc_tb;
     case_end();
   endtask
 
+  localparam int NEW_LINE_SET = 26;
+
+  // mask of the logged shootdown at an edge, zero if none
+  function automatic bit [63:0] mask_at(longint edge_number);
+    foreach (model.log_shootdown_edge[i]) if (model.log_shootdown_edge[i] == edge_number) return model.log_shootdown_mask[i];
+    return 0;
+  endfunction
+
+  // a snoop hit on a line just filled carries none of the bits of the line that it evicted
+  // Lines 0 to 3 take ways 0 to 3 of an emptied set in turn, and line 4, held at the fabric, evicts the way that
+  // the replacement counter names. The counter steps once for every kept fill, so the victim is predicted from the
+  // last scenario's, which the shootdown masks name, and the hit with set group 13 goes to that line, which owes
+  // group 27. The fill's tag write at edge T is 4 edges before the eviction's shootdown, the hit's tag read 2 edges
+  // after its acceptance. Where the tag read is at T-1 and the snoop of line 4 is accepted at T or T+1, the response
+  // must load at its fixed latency, the eviction's shootdown must hold 27 and 13, and the snoop must send no
+  // shootdown, since line 4 has sent no response. Every other shootdown must belong to exactly one line.
+  task automatic case_snoop_new_line();
+    int hit_offsets[$] = '{4, 5, 6};
+    int snoop_offsets[$] = '{7, 8, 9, 10};
+    bit [63:0] owed[4];
+    bit [63:0] candidate;
+    bit [63:0] mask;
+    bit [63:0] new_bits;
+    longint shootdown_at;
+    longint snoop_at;
+    longint eviction_at;
+    longint accept_at;
+    longint response_at;
+    int target;
+    int victim;
+    int victims;
+    int replace_guess;
+    int critical[2];
+    int scenario;
+    int reads_after;
+    case_begin("snoop_new_line");
+    fast_fabric();
+    replace_guess = 0;
+    critical = '{0, 0};
+    scenario = 0;
+    foreach (hit_offsets[h]) begin
+      foreach (snoop_offsets[n]) begin
+        make_set(main_config, NEW_LINE_SET, 1 + 6 * (scenario % 8));
+        empty_set(NEW_LINE_SET);
+
+        // lines 0 to 3 into ways 0 to 3, the predicted victim with group 27
+        target = replace_guess;
+        for (int k = 0; k < 4; k++) begin
+          request(set_translation[k][0], k == target ? 6'd27 : 6'(20 + k));
+          drain();
+        end
+        for (int k = 0; k < 4; k++) owed[k] = model.owes(set_line[k]);
+        model.clear_logs();
+
+        // line 4's read held, then its fill, the hit and the snoop at their offsets
+        fabric_hold = 1'b1;
+        request(set_translation[4][0], 6'd40);
+        wait_reads(1);
+        wait_due();
+        accept_at = -1;
+        for (int c = 0; c <= 12; c++) begin
+          if (c == 0) fabric_hold = 1'b0;
+          if (c == hit_offsets[h]) request(set_translation[target][1], 6'd13);
+          if (c == snoop_offsets[n]) snoop(set_line[4]);
+          step();
+          if (c > hit_offsets[h] && accept_at < 0 && last_accept_cycle == cycle) accept_at = cycle;
+        end
+        drain();
+
+        // the eviction, the hit's acceptance and the snoop's edge from the logs
+        snoop_at = logged_snoop(set_line[4], 0);
+        new_bits = logged_bits(set_line[4], -1, snoop_at + SNOOP_SHOOTDOWN_LATENCY);
+        response_at = -1;
+        foreach (model.log_response_edge[i]) begin
+          if (model.log_response_line[i] == set_line[target] && model.log_response_group[i] == 13) begin
+            response_at = model.log_response_edge[i];
+          end
+        end
+        victim = -1;
+        eviction_at = -1;
+        foreach (model.log_shootdown_edge[j]) begin
+          shootdown_at = model.log_shootdown_edge[j];
+          mask = model.log_shootdown_mask[j];
+          if (shootdown_at == snoop_at + SNOOP_SHOOTDOWN_LATENCY) begin
+            if (mask != new_bits) begin
+              fail($sformatf("snoop_new_line: snoop of the new line at %0d sent mask %h at %0d, expected %h", snoop_at,
+                             mask, shootdown_at, new_bits));
+            end
+            continue;
+          end
+          victims = 0;
+          for (int k = 0; k < 4; k++) begin
+            candidate = owed[k] | logged_bits(set_line[k], -1, shootdown_at);
+            if ((candidate & mask) == 0) continue;
+            victims++;
+            if (victim < 0) begin
+              victim = k;
+              eviction_at = shootdown_at;
+            end
+            if (candidate != mask) begin
+              fail($sformatf("snoop_new_line: shootdown at %0d has mask %h, line %0d owed %h", shootdown_at, mask, k,
+                             candidate));
+            end
+          end
+          if (victims != 1) begin
+            fail($sformatf("snoop_new_line: shootdown at %0d with mask %h belongs to %0d lines", shootdown_at, mask, victims));
+          end
+        end
+        if (new_bits == 0 && snoop_at >= 0) begin
+          foreach (model.log_shootdown_edge[j]) begin
+            if (model.log_shootdown_edge[j] == snoop_at + SNOOP_SHOOTDOWN_LATENCY) begin
+              fail($sformatf("snoop_new_line: sd_valid at %0d for the snoop of the new line, which sent no response",
+                             model.log_shootdown_edge[j]));
+            end
+          end
+        end
+
+        // the case of the hit's tag read at T-1 and the snoop at T or T+1
+        note($sformatf("snoop_new_line: hit at +%0d, snoop at +%0d: victim line %0d (predicted %0d), hit accepted at T + %0d, snoop at T + %0d",
+                       hit_offsets[h], snoop_offsets[n], victim, target, accept_at - (eviction_at - 4),
+                       snoop_at - (eviction_at - 4)));
+        if (victim == target && accept_at == eviction_at - 7 && snoop_at >= eviction_at - 4 && snoop_at <= eviction_at - 3) begin
+          critical[snoop_at - (eviction_at - 4)]++;
+          if (response_at != accept_at + PRIMARY_HIT_LATENCY) begin
+            fail($sformatf("snoop_new_line: hit on the victim accepted at %0d answered at %0d, expected %0d", accept_at,
+                           response_at, accept_at + PRIMARY_HIT_LATENCY));
+          end
+          if ((mask_at(eviction_at) & 64'h0800_2000) != 64'h0800_2000) begin
+            fail($sformatf("snoop_new_line: eviction shootdown at %0d lacks group 27 or 13", eviction_at));
+          end
+        end
+
+        // the next victim follows this one by every kept fill after its tag write
+        reads_after = 0;
+        foreach (model.log_read_edge[i]) if (model.log_read_edge[i] > eviction_at - 4) reads_after++;
+        replace_guess = ((victim >= 0 ? victim : target) + 1 + reads_after) % 4;
+        clear_set();
+        scenario++;
+      end
+    end
+    note($sformatf("snoop_new_line: %0d scenarios with the snoop at T, %0d at T+1", critical[0], critical[1]));
+    if (critical[0] == 0 || critical[1] == 0) fail("snoop_new_line: the hit's tag read at T-1 with the snoop at T and at T+1 was not reached");
+    empty_set(NEW_LINE_SET);
+    case_end();
+  endtask
+
   task automatic test_directed();
     power_up(1'b0);
     main_config = make_config(12);
@@ -2699,6 +2845,7 @@ module pwc_tb;
     case_dependency_spare_eviction();
     case_dependency_wait_bound();
     case_dependency_drain_order();
+    case_snoop_new_line();
     sweep();
   endtask
 
