@@ -121,6 +121,7 @@ module pwc_tb;
     group_t line;
     line_t content;
     longint due;
+    longint taken;
   } fabric_read_t;
   fabric_read_t fabric_reads[$];
   fabric_read_t fill_current;
@@ -136,6 +137,24 @@ module pwc_tb;
   bit read_holding;
   bit [5:0] read_held_id;
   bit [63:0] read_held_addr;
+  int fill_idle_cycles;
+  int fill_idle_left;
+
+  // reads outstanding by rd_id, up to the last beat of their fill
+  bit read_id_open[64];
+  longint core_reset_edge;
+  int read_id_overlaps;
+
+  // waits of walks for the read port
+  bit read_watch;
+  bit read_waiting[64];
+  group_t read_wait_group[64];
+  longint read_wait_accept[64];
+  int read_wait_others[64];
+  int read_wait_bound;
+  int read_wait_others_max;
+  int read_wait_cycles_max;
+  int read_wait_walks;
 
   // readiness history
   int snp_ready_low_run;
@@ -234,8 +253,14 @@ module pwc_tb;
     if (!fabric_keeps_reads) fabric_reads.delete();
     fill_active = 1'b0;
     fill_beat = 0;
+    fill_idle_left = 0;
     read_holding = 1'b0;
     snp_ready_low_run = 0;
+    for (int i = 0; i < 64; i++) begin
+      read_id_open[i] = 1'b0;
+      read_waiting[i] = 1'b0;
+    end
+    core_reset_edge = cycle;
   endfunction
 
   // pick a free request id, -1 if none
@@ -265,6 +290,40 @@ module pwc_tb;
     if (choices.size() == 0) return -1;
     if (fabric_newest_first) return choices[choices.size() - 1];
     return choices[model.below(choices.size())];
+  endfunction
+
+  // start the read wait of an accepted walk, on its primary group
+  function automatic void read_wait_start(bit [127:0] data, longint at);
+    request_t r;
+    translation_t t;
+    r = data;
+    t = '{vsid: r.vsid, page: r.page, avpn: r.avpn};
+    read_waiting[r.id] = 1'b1;
+    read_wait_group[r.id] = primary_group(model.current_config(), t);
+    read_wait_accept[r.id] = at;
+    read_wait_others[r.id] = 0;
+  endfunction
+
+  // end the wait of the walk whose group the fabric took, and count the read against every other waiting walk
+  // A walk is counted from READ_WAIT_START edges after its acceptance, since its tag miss is known at its L3 edge.
+  localparam int READ_WAIT_START = 8;
+
+  function automatic void read_wait_served(group_t line);
+    for (int id = 0; id < 64; id++) begin
+      if (!read_waiting[id]) continue;
+      if (read_wait_group[id] == line) begin
+        read_waiting[id] = 1'b0;
+        read_wait_walks++;
+        if (read_wait_others[id] > read_wait_others_max) read_wait_others_max = read_wait_others[id];
+        if (int'(cycle - read_wait_accept[id]) > read_wait_cycles_max) read_wait_cycles_max = int'(cycle - read_wait_accept[id]);
+      end else if (cycle >= read_wait_accept[id] + READ_WAIT_START) begin
+        read_wait_others[id]++;
+        if (read_wait_others[id] == read_wait_bound + 1) begin
+          fail($sformatf("walk id %0d accepted at %0d waits for its read of %h while %0d reads went to other walks, bound %0d",
+                         id, read_wait_accept[id], read_wait_group[id], read_wait_others[id], read_wait_bound));
+        end
+      end
+    end
   endfunction
 
   // core clock edge, monitors before the next inputs
@@ -311,6 +370,7 @@ module pwc_tb;
     if (rsp_valid) begin
       if (trace) note($sformatf("trace response %h", rsp_data));
       void'(model.walk_response(rsp_data, cycle - 1));
+      read_waiting[rsp_data[133:128]] = 1'b0;
     end
     if (sd_valid) begin
       if (trace) note($sformatf("trace shootdown %h", sd_mask));
@@ -321,6 +381,13 @@ module pwc_tb;
     // read request held until taken
     if (read_holding && (!rd_valid || rd_id != read_held_id || rd_addr != read_held_addr)) begin
       fail("rd_valid, rd_id or rd_addr changed before rd_ready");
+    end
+
+    // one read a rd_id until the edge that takes the last beat of its fill
+    // A read seen here was loaded at the previous edge or earlier, and the book holds the beats taken up to then.
+    if (rd_valid && !read_holding && read_id_open[rd_id]) begin
+      read_id_overlaps++;
+      fail($sformatf("read with rd_id %0d for %h loaded before the last beat of the fill under that rd_id", rd_id, rd_addr));
     end
     read_holding = rd_valid && !rd_ready;
     read_held_id = rd_id;
@@ -334,13 +401,18 @@ module pwc_tb;
       read.line = rd_addr[63:7];
       read.content = model.read_accepted(rd_addr[63:7], cycle);
       read.due = cycle + fabric_latency_min + model.below(fabric_latency_max - fabric_latency_min + 1);
+      read.taken = cycle;
       fabric_reads.push_back(read);
+      read_id_open[rd_id] = 1'b1;
+      if (read_watch) read_wait_served(rd_addr[63:7]);
     end
     if (fill_valid && fill_ready) begin
       fill_beat++;
+      fill_idle_left = fill_idle_cycles;
       if (fill_beat == 4) begin
         if (trace) note($sformatf("trace fill done id %0d group %h", fill_current.id, fill_current.line));
         model.fill_done(fill_current.line, cycle);
+        if (fill_current.taken > core_reset_edge) read_id_open[fill_current.id] = 1'b0;
       end
     end
     snoop_taken = snp_valid && snp_ready;
@@ -356,6 +428,7 @@ module pwc_tb;
       if (trace) note($sformatf("trace request %h", req_data));
       total_accepted++;
       model.walk_accepted(req_data, cycle);
+      if (read_watch) read_wait_start(req_data, cycle);
       request_presenting = 1'b0;
       last_accept_cycle = cycle;
     end
@@ -419,7 +492,8 @@ module pwc_tb;
         fill_valid <= 1'b0;
       end else if (fill_valid && !fill_ready) begin
         fill_valid <= 1'b1;
-      end else if (model.chance(fill_gap_percent)) begin
+      end else if (fill_idle_cycles >= 0 ? fill_idle_left > 0 : model.chance(fill_gap_percent)) begin
+        if (fill_idle_left > 0) fill_idle_left--;
         fill_valid <= 1'b0;
         fill_id <= 6'(model.random64());
         fill_data <= {4{model.random64()}};
@@ -2666,6 +2740,146 @@ module pwc_tb;
     case_end();
   endtask
 
+
+  // a table of its own for the port cases below, so that none of its groups is cached by an earlier case
+  config_t fresh_config;
+  int fresh_index;
+
+  // a translation in the next unused group, a primary hit once that group is filled
+  function automatic translation_t fresh_translation();
+    translation_t t;
+    fresh_index++;
+    t = model.new_translation(fresh_config, 39'(fresh_index));
+    model.install(fresh_config, t, 1'b0, fresh_index % 8);
+    return t;
+  endfunction
+
+  // walks taken while the fabric takes no read, counted until req_ready has stayed low for a long while
+  int tracker_walks;
+
+  task automatic case_tracker_walks();
+    int taken;
+    int quiet;
+    int waited;
+    case_begin("tracker_walks");
+    fast_fabric();
+    rd_ready_percent = 0;
+    request_cap = 64;
+    taken = total_accepted;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 400 && waited < 4000) begin
+      if (request_translation.size() < 2) request(fresh_translation(), 6'(model.below(64)));
+      step();
+      waited++;
+      if (last_accept_cycle == cycle) quiet = 0;
+      else quiet++;
+    end
+    tracker_walks = total_accepted - taken;
+    note($sformatf("tracker_walks: %0d walks taken with every read stalled, none in the last %0d cycles", tracker_walks, quiet));
+    $display("FIGURE tracker_walks %0d", tracker_walks);
+    if (quiet < 400) fail("tracker_walks: requests were still taken after 4000 cycles with every read stalled");
+    if (tracker_walks < 16 || tracker_walks > 48) fail($sformatf("tracker_walks: %0d walks, outside 16 to 48", tracker_walks));
+
+    // let the reads go
+    request_translation.delete();
+    request_group.delete();
+    rd_ready_percent = 100;
+    drain();
+    request_cap = 12;
+    case_end();
+  endtask
+
+  // a slow read port, with no snoop, and a bound on each walk's wait for its read
+  // The fabric raises rd_ready in 4% of cycles, so a walk's wait in cycles is the gap between rd_ready pulses times
+  // the walks served before it, which has no fixed bound. The bound is on the reads served to other walks instead.
+  // A read offer that goes round the walk indices from the last one served passes each other index at most once
+  // before it reaches a waiting walk, depth - 1 reads, and one more read can be in rd_valid or in the offer already
+  // when the walk starts to wait, so the bound is the depth + 1, with the depth as tracker_walks measured it.
+  task automatic case_slow_read_port();
+    case_begin("slow_read_port");
+    fast_fabric();
+    rd_ready_percent = 4;
+    fabric_latency_min = 3;
+    fabric_latency_max = 3;
+    request_cap = 64;
+    read_wait_bound = (tracker_walks >= 16 ? tracker_walks : TRACKER_DEPTH) + 1;
+    read_wait_others_max = 0;
+    read_wait_cycles_max = 0;
+    read_wait_walks = 0;
+    read_watch = 1'b1;
+    note($sformatf("slow_read_port: a request every cycle for 3000 cycles, rd_ready in 4%% of cycles, bound %0d reads",
+                   read_wait_bound));
+    for (int n = 0; n < 3000; n++) begin
+      if (request_translation.size() < 2) request(fresh_translation(), 6'(model.below(64)));
+      step();
+    end
+    request_translation.delete();
+    request_group.delete();
+    drain(8000);
+    read_watch = 1'b0;
+    note($sformatf("slow_read_port: %0d walks read, at most %0d reads to other walks and %0d cycles from acceptance to the read",
+                   read_wait_walks, read_wait_others_max, read_wait_cycles_max));
+    if (read_wait_walks < 60) fail($sformatf("slow_read_port: only %0d walks read", read_wait_walks));
+    fast_fabric();
+    request_cap = 12;
+    case_end();
+  endtask
+
+  // a walk rerun while its read is out reads again only after the last beat of the discarded fill
+  // The fabric leaves 0 to 6 idle cycles between beats, and the snoop comes 2 to 6 cycles after the read.
+  // The port monitor in clock_edge checks every read against the fills under its rd_id.
+  task automatic case_discarded_fill_gaps();
+    translation_t t;
+    group_t line;
+    int overlaps;
+    int overlapping;
+    case_begin("discarded_fill_gaps");
+    overlapping = 0;
+    fast_fabric();
+    fabric_latency_min = 19;
+    fabric_latency_max = 19;
+    overlaps = read_id_overlaps;
+    for (int idle = 0; idle <= 6; idle++) begin
+      for (int offset = 0; offset < 3; offset++) begin
+        fill_idle_cycles = idle;
+        t = fresh_translation();
+        line = primary_group(fresh_config, t);
+        model.clear_logs();
+        request(t, 6'(8 * offset + idle));
+        wait_reads(1);
+        step(2 * offset);
+        snoop(line);
+        drain();
+        if (read_id_overlaps != overlaps) begin
+          note($sformatf("discarded_fill_gaps: %0d idle cycles, snoop offset %0d: read loaded before the last beat", idle, offset));
+          overlaps = read_id_overlaps;
+          overlapping++;
+        end
+        if (reads_of(line) != 2) begin
+          fail($sformatf("discarded_fill_gaps: %0d idle cycles, snoop offset %0d: %0d reads of the group, expected 2",
+                         idle, offset, reads_of(line)));
+        end
+      end
+    end
+    note($sformatf("discarded_fill_gaps: %0d of 21 scenarios loaded a read before the last beat of a fill under its rd_id",
+                   overlapping));
+    fill_idle_cycles = -1;
+    fast_fabric();
+    case_end();
+  endtask
+
+  // the port cases on a table of their own, then back to the main table
+  task automatic port_cases();
+    fresh_config = make_config(16);
+    fresh_index = 0;
+    bring_up(fresh_config);
+    case_tracker_walks();
+    case_discarded_fill_gaps();
+    case_slow_read_port();
+    bring_up(main_config);
+  endtask
+
   localparam int NEW_LINE_SET = 26;
 
   // mask of the logged shootdown at an edge, zero if none
@@ -2846,6 +3060,7 @@ module pwc_tb;
     case_dependency_wait_bound();
     case_dependency_drain_order();
     case_snoop_new_line();
+    port_cases();
     sweep();
   endtask
 
@@ -3621,6 +3836,18 @@ module pwc_tb;
     fabric_latency_min = 4;
     fabric_latency_max = 24;
     read_holding = 1'b0;
+    fill_idle_cycles = -1;
+    fill_idle_left = 0;
+    core_reset_edge = 0;
+    read_id_overlaps = 0;
+    read_watch = 1'b0;
+    read_wait_bound = 0;
+    read_wait_others_max = 0;
+    read_wait_cycles_max = 0;
+    read_wait_walks = 0;
+    tracker_walks = 0;
+    fresh_index = 0;
+    hcycle = 0;
     read_held_id = 0;
     read_held_addr = 0;
     snp_ready_low_run = 0;
