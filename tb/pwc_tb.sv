@@ -121,6 +121,7 @@ module pwc_tb;
     group_t line;
     line_t content;
     longint due;
+    longint taken;
   } fabric_read_t;
   fabric_read_t fabric_reads[$];
   fabric_read_t fill_current;
@@ -136,6 +137,24 @@ module pwc_tb;
   bit read_holding;
   bit [5:0] read_held_id;
   bit [63:0] read_held_addr;
+  int fill_idle_cycles;
+  int fill_idle_left;
+
+  // reads outstanding by rd_id, up to the last beat of their fill
+  bit read_id_open[64];
+  longint core_reset_edge;
+  int read_id_overlaps;
+
+  // waits of walks for the read port
+  bit read_watch;
+  bit read_waiting[64];
+  group_t read_wait_group[64];
+  longint read_wait_accept[64];
+  int read_wait_others[64];
+  int read_wait_bound;
+  int read_wait_others_max;
+  int read_wait_cycles_max;
+  int read_wait_walks;
 
   // readiness history
   int snp_ready_low_run;
@@ -173,6 +192,8 @@ module pwc_tb;
   bit ahb_address_other;
   int ahb_other_wait_states;
   int ahb_next_tag;
+  longint hcycle;
+  longint ahb_address_edge[int];
   bit ahb_done[int];
   bit ahb_error[int];
   bit ahb_aborted[int];
@@ -232,8 +253,14 @@ module pwc_tb;
     if (!fabric_keeps_reads) fabric_reads.delete();
     fill_active = 1'b0;
     fill_beat = 0;
+    fill_idle_left = 0;
     read_holding = 1'b0;
     snp_ready_low_run = 0;
+    for (int i = 0; i < 64; i++) begin
+      read_id_open[i] = 1'b0;
+      read_waiting[i] = 1'b0;
+    end
+    core_reset_edge = cycle;
   endfunction
 
   // pick a free request id, -1 if none
@@ -263,6 +290,40 @@ module pwc_tb;
     if (choices.size() == 0) return -1;
     if (fabric_newest_first) return choices[choices.size() - 1];
     return choices[model.below(choices.size())];
+  endfunction
+
+  // start the read wait of an accepted walk, on its primary group
+  function automatic void read_wait_start(bit [127:0] data, longint at);
+    request_t r;
+    translation_t t;
+    r = data;
+    t = '{vsid: r.vsid, page: r.page, avpn: r.avpn};
+    read_waiting[r.id] = 1'b1;
+    read_wait_group[r.id] = primary_group(model.current_config(), t);
+    read_wait_accept[r.id] = at;
+    read_wait_others[r.id] = 0;
+  endfunction
+
+  // end the wait of the walk whose group the fabric took, and count the read against every other waiting walk
+  // A walk is counted from READ_WAIT_START edges after its acceptance, since its tag miss is known at its L3 edge.
+  localparam int READ_WAIT_START = 8;
+
+  function automatic void read_wait_served(group_t line);
+    for (int id = 0; id < 64; id++) begin
+      if (!read_waiting[id]) continue;
+      if (read_wait_group[id] == line) begin
+        read_waiting[id] = 1'b0;
+        read_wait_walks++;
+        if (read_wait_others[id] > read_wait_others_max) read_wait_others_max = read_wait_others[id];
+        if (int'(cycle - read_wait_accept[id]) > read_wait_cycles_max) read_wait_cycles_max = int'(cycle - read_wait_accept[id]);
+      end else if (cycle >= read_wait_accept[id] + READ_WAIT_START) begin
+        read_wait_others[id]++;
+        if (read_wait_others[id] == read_wait_bound + 1) begin
+          fail($sformatf("walk id %0d accepted at %0d waits for its read of %h while %0d reads went to other walks, bound %0d",
+                         id, read_wait_accept[id], read_wait_group[id], read_wait_others[id], read_wait_bound));
+        end
+      end
+    end
   endfunction
 
   // core clock edge, monitors before the next inputs
@@ -309,6 +370,7 @@ module pwc_tb;
     if (rsp_valid) begin
       if (trace) note($sformatf("trace response %h", rsp_data));
       void'(model.walk_response(rsp_data, cycle - 1));
+      read_waiting[rsp_data[133:128]] = 1'b0;
     end
     if (sd_valid) begin
       if (trace) note($sformatf("trace shootdown %h", sd_mask));
@@ -319,6 +381,13 @@ module pwc_tb;
     // read request held until taken
     if (read_holding && (!rd_valid || rd_id != read_held_id || rd_addr != read_held_addr)) begin
       fail("rd_valid, rd_id or rd_addr changed before rd_ready");
+    end
+
+    // one read a rd_id until the edge that takes the last beat of its fill
+    // A read seen here was loaded at the previous edge or earlier, and the book holds the beats taken up to then.
+    if (rd_valid && !read_holding && read_id_open[rd_id]) begin
+      read_id_overlaps++;
+      fail($sformatf("read with rd_id %0d for %h loaded before the last beat of the fill under that rd_id", rd_id, rd_addr));
     end
     read_holding = rd_valid && !rd_ready;
     read_held_id = rd_id;
@@ -332,13 +401,18 @@ module pwc_tb;
       read.line = rd_addr[63:7];
       read.content = model.read_accepted(rd_addr[63:7], cycle);
       read.due = cycle + fabric_latency_min + model.below(fabric_latency_max - fabric_latency_min + 1);
+      read.taken = cycle;
       fabric_reads.push_back(read);
+      read_id_open[rd_id] = 1'b1;
+      if (read_watch) read_wait_served(rd_addr[63:7]);
     end
     if (fill_valid && fill_ready) begin
       fill_beat++;
+      fill_idle_left = fill_idle_cycles;
       if (fill_beat == 4) begin
         if (trace) note($sformatf("trace fill done id %0d group %h", fill_current.id, fill_current.line));
         model.fill_done(fill_current.line, cycle);
+        if (fill_current.taken > core_reset_edge) read_id_open[fill_current.id] = 1'b0;
       end
     end
     snoop_taken = snp_valid && snp_ready;
@@ -354,6 +428,7 @@ module pwc_tb;
       if (trace) note($sformatf("trace request %h", req_data));
       total_accepted++;
       model.walk_accepted(req_data, cycle);
+      if (read_watch) read_wait_start(req_data, cycle);
       request_presenting = 1'b0;
       last_accept_cycle = cycle;
     end
@@ -417,7 +492,8 @@ module pwc_tb;
         fill_valid <= 1'b0;
       end else if (fill_valid && !fill_ready) begin
         fill_valid <= 1'b1;
-      end else if (model.chance(fill_gap_percent)) begin
+      end else if (fill_idle_cycles >= 0 ? fill_idle_left > 0 : model.chance(fill_gap_percent)) begin
+        if (fill_idle_left > 0) fill_idle_left--;
         fill_valid <= 1'b0;
         fill_id <= 6'(model.random64());
         fill_data <= {4{model.random64()}};
@@ -452,6 +528,7 @@ module pwc_tb;
 
   function automatic void hclock_edge();
     ahb_op_t op;
+    hcycle++;
     if (!hresetn) begin
       hreset_edges++;
       if (hreset_edges >= 2 && (!hreadyout || hresp)) fail("hreadyout low or hresp high during hresetn");
@@ -503,6 +580,7 @@ module pwc_tb;
     if (ahb_queue.size() > 0) begin
       op = ahb_queue.pop_front();
       ahb_address_op = op;
+      ahb_address_edge[op.tag] = hcycle + 1;
       ahb_address_valid = !op.deselect;
       if (op.deselect) begin
         ahb_done[op.tag] = 1'b1;
@@ -2662,6 +2740,292 @@ module pwc_tb;
     case_end();
   endtask
 
+
+  // a table of its own for the port cases below, so that none of its groups is cached by an earlier case
+  config_t fresh_config;
+  int fresh_index;
+
+  // a translation in the next unused group, a primary hit once that group is filled
+  function automatic translation_t fresh_translation();
+    translation_t t;
+    fresh_index++;
+    t = model.new_translation(fresh_config, 39'(fresh_index));
+    model.install(fresh_config, t, 1'b0, fresh_index % 8);
+    return t;
+  endfunction
+
+  // walks taken while the fabric takes no read, counted until req_ready has stayed low for a long while
+  int tracker_walks;
+
+  task automatic case_tracker_walks();
+    int taken;
+    int quiet;
+    int waited;
+    case_begin("tracker_walks");
+    fast_fabric();
+    rd_ready_percent = 0;
+    request_cap = 64;
+    taken = total_accepted;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 400 && waited < 4000) begin
+      if (request_translation.size() < 2) request(fresh_translation(), 6'(model.below(64)));
+      step();
+      waited++;
+      if (last_accept_cycle == cycle) quiet = 0;
+      else quiet++;
+    end
+    tracker_walks = total_accepted - taken;
+    note($sformatf("tracker_walks: %0d walks taken with every read stalled, none in the last %0d cycles", tracker_walks, quiet));
+    $display("FIGURE tracker_walks %0d", tracker_walks);
+    if (quiet < 400) fail("tracker_walks: requests were still taken after 4000 cycles with every read stalled");
+    if (tracker_walks < 16 || tracker_walks > 48) fail($sformatf("tracker_walks: %0d walks, outside 16 to 48", tracker_walks));
+
+    // let the reads go
+    request_translation.delete();
+    request_group.delete();
+    rd_ready_percent = 100;
+    drain();
+    request_cap = 12;
+    case_end();
+  endtask
+
+  // a slow read port, with no snoop, and a bound on each walk's wait for its read
+  // The fabric raises rd_ready in 4% of cycles, so a walk's wait in cycles is the gap between rd_ready pulses times
+  // the walks served before it, which has no fixed bound. The bound is on the reads served to other walks instead.
+  // A read offer that goes round the walk indices from the last one served passes each other index at most once
+  // before it reaches a waiting walk, depth - 1 reads, and one more read can be in rd_valid or in the offer already
+  // when the walk starts to wait, so the bound is the depth + 1, with the depth as tracker_walks measured it.
+  task automatic case_slow_read_port();
+    case_begin("slow_read_port");
+    fast_fabric();
+    rd_ready_percent = 4;
+    fabric_latency_min = 3;
+    fabric_latency_max = 3;
+    request_cap = 64;
+    read_wait_bound = (tracker_walks >= 16 ? tracker_walks : TRACKER_DEPTH) + 1;
+    read_wait_others_max = 0;
+    read_wait_cycles_max = 0;
+    read_wait_walks = 0;
+    read_watch = 1'b1;
+    note($sformatf("slow_read_port: a request every cycle for 3000 cycles, rd_ready in 4%% of cycles, bound %0d reads",
+                   read_wait_bound));
+    for (int n = 0; n < 3000; n++) begin
+      if (request_translation.size() < 2) request(fresh_translation(), 6'(model.below(64)));
+      step();
+    end
+    request_translation.delete();
+    request_group.delete();
+    drain(8000);
+    read_watch = 1'b0;
+    note($sformatf("slow_read_port: %0d walks read, at most %0d reads to other walks and %0d cycles from acceptance to the read",
+                   read_wait_walks, read_wait_others_max, read_wait_cycles_max));
+    if (read_wait_walks < 60) fail($sformatf("slow_read_port: only %0d walks read", read_wait_walks));
+    fast_fabric();
+    request_cap = 12;
+    case_end();
+  endtask
+
+  // a walk rerun while its read is out reads again only after the last beat of the discarded fill
+  // The fabric leaves 0 to 6 idle cycles between beats, and the snoop comes 2 to 6 cycles after the read.
+  // The port monitor in clock_edge checks every read against the fills under its rd_id.
+  task automatic case_discarded_fill_gaps();
+    translation_t t;
+    group_t line;
+    int overlaps;
+    int overlapping;
+    case_begin("discarded_fill_gaps");
+    overlapping = 0;
+    fast_fabric();
+    fabric_latency_min = 19;
+    fabric_latency_max = 19;
+    overlaps = read_id_overlaps;
+    for (int idle = 0; idle <= 6; idle++) begin
+      for (int offset = 0; offset < 3; offset++) begin
+        fill_idle_cycles = idle;
+        t = fresh_translation();
+        line = primary_group(fresh_config, t);
+        model.clear_logs();
+        request(t, 6'(8 * offset + idle));
+        wait_reads(1);
+        step(2 * offset);
+        snoop(line);
+        drain();
+        if (read_id_overlaps != overlaps) begin
+          note($sformatf("discarded_fill_gaps: %0d idle cycles, snoop offset %0d: read loaded before the last beat", idle, offset));
+          overlaps = read_id_overlaps;
+          overlapping++;
+        end
+        if (reads_of(line) != 2) begin
+          fail($sformatf("discarded_fill_gaps: %0d idle cycles, snoop offset %0d: %0d reads of the group, expected 2",
+                         idle, offset, reads_of(line)));
+        end
+      end
+    end
+    note($sformatf("discarded_fill_gaps: %0d of 21 scenarios loaded a read before the last beat of a fill under its rd_id",
+                   overlapping));
+    fill_idle_cycles = -1;
+    fast_fabric();
+    case_end();
+  endtask
+
+  // the port cases on a table of their own, then back to the main table
+  task automatic port_cases();
+    fresh_config = make_config(16);
+    fresh_index = 0;
+    bring_up(fresh_config);
+    case_tracker_walks();
+    case_discarded_fill_gaps();
+    case_slow_read_port();
+    bring_up(main_config);
+  endtask
+
+  localparam int NEW_LINE_SET = 26;
+
+  // mask of the logged shootdown at an edge, zero if none
+  function automatic bit [63:0] mask_at(longint edge_number);
+    foreach (model.log_shootdown_edge[i]) if (model.log_shootdown_edge[i] == edge_number) return model.log_shootdown_mask[i];
+    return 0;
+  endfunction
+
+  // a snoop hit on a line just filled carries none of the bits of the line that it evicted
+  // Lines 0 to 3 take ways 0 to 3 of an emptied set in turn, and line 4, held at the fabric, evicts the way that
+  // the replacement counter names. The counter steps once for every kept fill, so the victim is predicted from the
+  // last scenario's, which the shootdown masks name, and the hit with set group 13 goes to that line, which owes
+  // group 27. The fill's tag write at edge T is 4 edges before the eviction's shootdown, the hit's tag read 2 edges
+  // after its acceptance. Where the tag read is at T-1 and the snoop of line 4 is accepted at T or T+1, the response
+  // must load at its fixed latency, the eviction's shootdown must hold 27 and 13, and the snoop must send no
+  // shootdown, since line 4 has sent no response. Every other shootdown must belong to exactly one line.
+  task automatic case_snoop_new_line();
+    int hit_offsets[$] = '{4, 5, 6};
+    int snoop_offsets[$] = '{7, 8, 9, 10};
+    bit [63:0] owed[4];
+    bit [63:0] candidate;
+    bit [63:0] mask;
+    bit [63:0] new_bits;
+    longint shootdown_at;
+    longint snoop_at;
+    longint eviction_at;
+    longint accept_at;
+    longint response_at;
+    int target;
+    int victim;
+    int victims;
+    int replace_guess;
+    int critical[2];
+    int scenario;
+    int reads_after;
+    case_begin("snoop_new_line");
+    fast_fabric();
+    replace_guess = 0;
+    critical = '{0, 0};
+    scenario = 0;
+    foreach (hit_offsets[h]) begin
+      foreach (snoop_offsets[n]) begin
+        make_set(main_config, NEW_LINE_SET, 1 + 6 * (scenario % 8));
+        empty_set(NEW_LINE_SET);
+
+        // lines 0 to 3 into ways 0 to 3, the predicted victim with group 27
+        target = replace_guess;
+        for (int k = 0; k < 4; k++) begin
+          request(set_translation[k][0], k == target ? 6'd27 : 6'(20 + k));
+          drain();
+        end
+        for (int k = 0; k < 4; k++) owed[k] = model.owes(set_line[k]);
+        model.clear_logs();
+
+        // line 4's read held, then its fill, the hit and the snoop at their offsets
+        fabric_hold = 1'b1;
+        request(set_translation[4][0], 6'd40);
+        wait_reads(1);
+        wait_due();
+        accept_at = -1;
+        for (int c = 0; c <= 12; c++) begin
+          if (c == 0) fabric_hold = 1'b0;
+          if (c == hit_offsets[h]) request(set_translation[target][1], 6'd13);
+          if (c == snoop_offsets[n]) snoop(set_line[4]);
+          step();
+          if (c > hit_offsets[h] && accept_at < 0 && last_accept_cycle == cycle) accept_at = cycle;
+        end
+        drain();
+
+        // the eviction, the hit's acceptance and the snoop's edge from the logs
+        snoop_at = logged_snoop(set_line[4], 0);
+        new_bits = logged_bits(set_line[4], -1, snoop_at + SNOOP_SHOOTDOWN_LATENCY);
+        response_at = -1;
+        foreach (model.log_response_edge[i]) begin
+          if (model.log_response_line[i] == set_line[target] && model.log_response_group[i] == 13) begin
+            response_at = model.log_response_edge[i];
+          end
+        end
+        victim = -1;
+        eviction_at = -1;
+        foreach (model.log_shootdown_edge[j]) begin
+          shootdown_at = model.log_shootdown_edge[j];
+          mask = model.log_shootdown_mask[j];
+          if (shootdown_at == snoop_at + SNOOP_SHOOTDOWN_LATENCY) begin
+            if (mask != new_bits) begin
+              fail($sformatf("snoop_new_line: snoop of the new line at %0d sent mask %h at %0d, expected %h", snoop_at,
+                             mask, shootdown_at, new_bits));
+            end
+            continue;
+          end
+          victims = 0;
+          for (int k = 0; k < 4; k++) begin
+            candidate = owed[k] | logged_bits(set_line[k], -1, shootdown_at);
+            if ((candidate & mask) == 0) continue;
+            victims++;
+            if (victim < 0) begin
+              victim = k;
+              eviction_at = shootdown_at;
+            end
+            if (candidate != mask) begin
+              fail($sformatf("snoop_new_line: shootdown at %0d has mask %h, line %0d owed %h", shootdown_at, mask, k,
+                             candidate));
+            end
+          end
+          if (victims != 1) begin
+            fail($sformatf("snoop_new_line: shootdown at %0d with mask %h belongs to %0d lines", shootdown_at, mask, victims));
+          end
+        end
+        if (new_bits == 0 && snoop_at >= 0) begin
+          foreach (model.log_shootdown_edge[j]) begin
+            if (model.log_shootdown_edge[j] == snoop_at + SNOOP_SHOOTDOWN_LATENCY) begin
+              fail($sformatf("snoop_new_line: sd_valid at %0d for the snoop of the new line, which sent no response",
+                             model.log_shootdown_edge[j]));
+            end
+          end
+        end
+
+        // the case of the hit's tag read at T-1 and the snoop at T or T+1
+        note($sformatf("snoop_new_line: hit at +%0d, snoop at +%0d: victim line %0d (predicted %0d), hit accepted at T + %0d, snoop at T + %0d",
+                       hit_offsets[h], snoop_offsets[n], victim, target, accept_at - (eviction_at - 4),
+                       snoop_at - (eviction_at - 4)));
+        if (victim == target && accept_at == eviction_at - 7 && snoop_at >= eviction_at - 4 && snoop_at <= eviction_at - 3) begin
+          critical[snoop_at - (eviction_at - 4)]++;
+          if (response_at != accept_at + PRIMARY_HIT_LATENCY) begin
+            fail($sformatf("snoop_new_line: hit on the victim accepted at %0d answered at %0d, expected %0d", accept_at,
+                           response_at, accept_at + PRIMARY_HIT_LATENCY));
+          end
+          if ((mask_at(eviction_at) & 64'h0800_2000) != 64'h0800_2000) begin
+            fail($sformatf("snoop_new_line: eviction shootdown at %0d lacks group 27 or 13", eviction_at));
+          end
+        end
+
+        // the next victim follows this one by every kept fill after its tag write
+        reads_after = 0;
+        foreach (model.log_read_edge[i]) if (model.log_read_edge[i] > eviction_at - 4) reads_after++;
+        replace_guess = ((victim >= 0 ? victim : target) + 1 + reads_after) % 4;
+        clear_set();
+        scenario++;
+      end
+    end
+    note($sformatf("snoop_new_line: %0d scenarios with the snoop at T, %0d at T+1", critical[0], critical[1]));
+    if (critical[0] == 0 || critical[1] == 0) fail("snoop_new_line: the hit's tag read at T-1 with the snoop at T and at T+1 was not reached");
+    empty_set(NEW_LINE_SET);
+    case_end();
+  endtask
+
   task automatic test_directed();
     power_up(1'b0);
     main_config = make_config(12);
@@ -2695,6 +3059,8 @@ module pwc_tb;
     case_dependency_spare_eviction();
     case_dependency_wait_bound();
     case_dependency_drain_order();
+    case_snoop_new_line();
+    port_cases();
     sweep();
   endtask
 
@@ -2886,6 +3252,38 @@ module pwc_tb;
     sweep();
   endtask
 
+  // a write of a register's own value with no transfer outstanding, and a STATUS read in its data phase
+  // Both are queued before the next hclk edge, so their address phases are back to back.
+  task automatic status_in_write_data_phase(bit [11:0] address);
+    bit [31:0] data;
+    bit [31:0] status;
+    bit error;
+    bit aborted;
+    int polls;
+    int write_tag;
+    int read_tag;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[2] && polls < 200);
+    if (status[2]) fail("STATUS.busy stayed set");
+    data = expected_register(address);
+    write_tag = ahb_post(1'b1, address, data);
+    read_tag = ahb_post(1'b0, REG_STATUS, 0);
+    ahb_wait(write_tag, status, error, aborted);
+    if (error) fail($sformatf("write to %h got ERROR", address));
+    mirror_write(address, data);
+    ahb_wait(read_tag, status, error, aborted);
+    if (ahb_address_edge[read_tag] != ahb_address_edge[write_tag] + 1) begin
+      fail($sformatf("STATUS read's address phase %0d hclk edges after the write's, expected 1",
+                     ahb_address_edge[read_tag] - ahb_address_edge[write_tag]));
+    end
+    if (error || !status[2]) begin
+      fail($sformatf("STATUS read in the data phase of a write to %h returns %h, busy 0", address, status));
+    end
+  endtask
+
   // registers, errors, counters, configuration changes and disable with walks in flight
   task automatic test_config();
     bit [31:0] data;
@@ -2980,6 +3378,12 @@ module pwc_tb;
       if (data[2]) busy_seen = 1'b1;
     end
     if (!busy_seen) fail("STATUS.busy never set while a write was sent to the core");
+
+    note("config: STATUS read in the data phase of each register write");
+    status_in_write_data_phase(REG_CTRL);
+    status_in_write_data_phase(REG_ORIGIN_LO);
+    status_in_write_data_phase(REG_ORIGIN_HI);
+    status_in_write_data_phase(REG_SIZE);
 
     note("config: table size 45 acts as 39");
     main_config = make_config(39);
@@ -3432,6 +3836,18 @@ module pwc_tb;
     fabric_latency_min = 4;
     fabric_latency_max = 24;
     read_holding = 1'b0;
+    fill_idle_cycles = -1;
+    fill_idle_left = 0;
+    core_reset_edge = 0;
+    read_id_overlaps = 0;
+    read_watch = 1'b0;
+    read_wait_bound = 0;
+    read_wait_others_max = 0;
+    read_wait_cycles_max = 0;
+    read_wait_walks = 0;
+    tracker_walks = 0;
+    fresh_index = 0;
+    hcycle = 0;
     read_held_id = 0;
     read_held_addr = 0;
     snp_ready_low_run = 0;
