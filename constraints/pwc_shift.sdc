@@ -67,11 +67,16 @@ set_input_delay {*}$bus_side -min 0 $bus_inputs
 set_output_delay {*}$bus_side -max 1125 $bus_outputs
 set_output_delay {*}$bus_side -min 0 $bus_outputs
 
-# The tester runs the clocks from unrelated sources. Paths cross through synchronizers or, in a chain,
-# a lockup latch, so each crossing is bounded and has no hold check. Shift mode has no functional clock,
-# so the bound is 1176 ps, the longest core period that the Specification allows, and does not follow
-# the functional period. The functional constraints bound the synchronizer crossings to the functional period.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# The tester pulses clk and hclk from one tester clock, with their rising edges together. The last chain
+# needs that relation: it passes from its last clk flop to its first hclk flop through a lockup latch on
+# the clk leaf, which passes the bit at the fall of clk, and the hclk flop takes it at the rise of hclk.
+# That hop is timed here for setup and hold at the tester's period, so only the paths that leave clk's
+# flops are bounded below. They cross through synchronizers, so each such crossing is bounded and has no
+# hold check. Shift mode has no functional clock, so the bound is 1176 ps, the longest core period that
+# the Specification allows, and does not follow the functional period. The functional constraints bound
+# the synchronizer crossings to the functional period.
+set clk_flops [all_registers -clock clk -edge_triggered]
+set_max_delay 1176 -ignore_clock_latency -from $clk_flops -to [get_clocks hclk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from $clk_flops -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
