@@ -660,6 +660,17 @@ module pwc_tracker #(
   logic [6:0] read_first_others;
   logic [INDEX_WIDTH:0] read_first_chosen;
 
+  logic [DEPTH-1:0] read_waiting;
+
+  // Hold a walk's read until the last beat of a fill under its index has been taken, because the
+  // fabric may keep its reads by rd_id. A walk that discards its fill at the first beat is rerun at
+  // once, and it or a new walk on its index can reach the read port before the beats end.
+  always_comb begin
+    for (int walk = 0; walk < DEPTH; walk++) begin
+      read_waiting[walk] = (phase[walk] == PHASE_READ_REQUEST) & ~((fill_beat != 2'd0) & (fill_walk == 6'(walk)));
+    end
+  end
+
   always_comb begin
     reissue_first = '0;
     reissue_any = 1'b0;
@@ -670,10 +681,10 @@ module pwc_tracker #(
         reissue_first = 6'(walk);
         reissue_any = 1'b1;
       end
-      if (phase[walk] == PHASE_READ_REQUEST) begin
+      if (read_waiting[walk]) begin
         read_first_all = {1'b1, 6'(walk)};
       end
-      if (phase[walk] == PHASE_READ_REQUEST && !(port_read && read_offer_walk == 6'(walk))) begin
+      if (read_waiting[walk] && !(port_read && read_offer_walk == 6'(walk))) begin
         read_first_others = {1'b1, 6'(walk)};
       end
     end
@@ -709,6 +720,7 @@ module pwc_tracker #(
     if (rst_sync_n) begin
       assert (!(l0_valid && reissue_stage_valid[2]));
       assert (!(fill_accept && fill_full));
+      assert (!(port_read && fill_beat != 2'd0 && fill_walk == read_offer_walk));
     end
   end
 
