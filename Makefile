@@ -48,9 +48,15 @@ period-paths:
 grt-correlation:
 	scripts/grt_correlation.sh
 
-# prove the tracker and the drain's choice equal to release 1.3's RTL
+# prove release 1.4's tracker and this checkout's drain choice equal to release 1.3's RTL
+# The proof runs on the tracker of e359124 (release 1.4), taken from git, because this checkout's
+# tracker holds 32 walks and offers round robin, so it differs from release 1.3's by design.
+RTL_EQUIV_TRACKER = build/rtl_equiv/tracker_e359124.sv
+
 rtl-equiv:
-	scripts/rtl_equiv.sh 8b753d9 build/rtl_equiv
+	mkdir -p build/rtl_equiv
+	git show e359124:rtl/pwc_tracker.sv > $(RTL_EQUIV_TRACKER)
+	scripts/rtl_equiv.sh 8b753d9 build/rtl_equiv $(RTL_EQUIV_TRACKER)
 
 # run the checks of continuous integration
 ci: ci-signoff ci-flow ci-early ci-floorplan
