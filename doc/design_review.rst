@@ -5,7 +5,7 @@ Zipaquira-PWC design review
 Each row is a fault that a reader showed in the design with a concrete failing case, the change that answers it and the test, run or check that covers it.
 Findings R1 to R12 come from a review of the architecture before design work started, and R13 to R16 from a second reading of it.
 R17 and R18 are counterexamples of the pipeline model, R19 to R21 are faults that the testbench found in the RTL, R22 is covered by a directed case, and R23 is a review finding on the configuration transfer's clock ratio.
-R24 to R29 are findings on the flow, its checks and its records, made before release 1.1, R32 to R36 are findings on release 1.2, R37 and R38 are findings on run 30, the first build of release 1.3's RTL, R39 to R44 are the items of the plan review for the 900 MHz grade, R45 and R46 are findings on its runs 36 and 37, T1 to T5 are the faults that a review of the plan for release 1.4 found, and R47 to R56 are that plan's items and the findings of its runs.
+R24 to R29 are findings on the flow, its checks and its records, made before release 1.1, R32 to R36 are findings on release 1.2, R37 and R38 are findings on run 30, the first build of release 1.3's RTL, R39 to R44 are the items of the plan review for the 900 MHz grade, R45 and R46 are findings on its runs 36 and 37, T1 to T5 are the faults that a review of the plan for release 1.4 found, R47 to R56 are that plan's items and the findings of its runs, and R57 to R62 are faults found at the ports of release 1.4 and the changes of release 1.5.
 The message and pipeline models are described in the Protocol models document.
 A bench run is named by its plusargs, and a directed case by the name that the run prints.
 
@@ -359,3 +359,35 @@ A bench run is named by its plusargs, and a directed case by the name that the r
      - Builds of one RTL ended global route 22.8 ps apart (runs 35 and 36), whose RTL differs in the tracker's read offer.
      - Builds of one commit at 8 threads repeat (runs 19 and 22); each build of this work gives global route's worst setup at SS and its class, and CI's global placement is compared with the release build's.
      - * the Runs record, rows 38 to 41
+   * - R57
+     - high
+     - A walk whose fill was discarded at its first beat (a store snoop to its group while the read was out) was rerun at once and read its group again under the same ``rd_id`` before the last beat of that fill, whenever the fabric left 4 to 6 idle cycles between beats; a fabric that keeps its reads by ``rd_id`` then loses the second read.
+     - A read under a walk index is not offered while a fill under that index still has beats to come, and an assertion in the tracker holds the read port to it.
+     - * ``test=directed``, case ``discarded_fill_gaps`` (0 to 6 idle cycles)
+       * the bench's ``rd_id`` monitor, in every run
+   * - R58
+     - high
+     - The read and re-issue offers took the lowest waiting walk index, so a walk at a high index waited without bound while more walks waited than a slow read port served (4% ``rd_ready``: one walk sent no read in 60,000 cycles).
+     - Both offers go round robin from the walk that each served last, and ``rd_ready`` still chooses last between the offers formed ahead of it.
+     - * ``test=directed``, case ``slow_read_port`` (reads served to other walks while one waits, at most the depth)
+   * - R59
+     - medium
+     - A snoop of a line just filled into a row took, by row alone, the last response of the line that the fill evicted, which the eviction's shootdown had already taken, and sent its bit again.
+     - A response that a shootdown read takes from L5 carries a mark into L6, and no other read takes it; where two reads could take one L6 response in one cycle, the older read does.
+     - * ``test=directed``, case ``snoop_new_line``
+   * - R60
+     - medium
+     - A STATUS read in the data phase of a register write returned busy = 0, since the send-pending flag is set one ``hclk`` edge after the write.
+     - Busy counts the registered write strobe as well.
+     - * ``test=config``, the STATUS reads in the data phase of each register write
+   * - R61
+     - medium
+     - The delivered tracker held 16 walks where the requirements ask for 32.
+     - ``TRACKER_DEPTH`` is 32; ``rd_id[5]`` alone is constant and on the structure check's allow list.
+     - * ``test=directed``, case ``tracker_walks`` (FIGURE tracker_walks, the specification's goal of exactly 32)
+   * - R62
+     - medium
+     - The shift-mode constraints took the tester's two clocks as unrelated, so the last chain's hop from its lockup latch (passing at the fall of ``clk``) to the first ``hclk`` flop had no hold check, while it works only with the two clocks in a fixed phase.
+     - The shift mode takes both clocks from one tester clock with their rising edges together and times the hop for setup and hold; the bound between the clocks starts at ``clk``'s flops only.
+     - * sign-off's shift mode
+       * ``make check-scan-shift``, which pulses both clock ports from one tester clock
