@@ -331,7 +331,8 @@ A read of an unmapped address returns zero, and a write to an unmapped address o
 Accesses other than counter reads complete with no wait state.
 
 A counter read crosses to ``clk`` and back, and the slave holds ``hreadyout`` low until the value arrives.
-At the specified clocks that is 8 or 9 wait states, and up to 7 more in the first seven ``hclk`` cycles after ``hresetn``.
+At the specified clocks, with each crossing at most one ``clk`` period, that is 6 to 8 wait states, one more when the read directly follows another counter read, and up to 5 more when its address phase is sampled at one of the first five ``hclk`` edges after ``hresetn`` (5 at the first edge, 1 at the fifth).
+A simulation with no crossing delay sees 6 or 7 wait states for a read on its own.
 The value is the count at some cycle between the access and its completion.
 Counters are 32 bits, wrap, and are cleared by ``rst_n``.
 
