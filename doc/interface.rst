@@ -319,7 +319,8 @@ STATUS bit     Set when
 =============  ==================================================================================
 idle           the applied enable is 0, no walk is tracked and no configuration change waits
 core_reset     the core side is in reset, or has not yet received the registers after its reset
-busy           a register write waits to be sent, or a transfer to ``clk`` is outstanding
+busy           the registers wait to be sent (from the data phase of a write, after ``hresetn``, or when the core
+               side asks for them after its reset), or a transfer to ``clk`` is outstanding
 =============  ==================================================================================
 
 Access rules
@@ -374,7 +375,7 @@ Resets at the ports
    * - Reset
      - What you see
    * - ``rst_n`` low
-     - Every ready falls at once, and ``rsp_valid``, ``sd_valid`` and ``rd_valid`` are low. Every walk, outstanding read and pending dependency update is dropped.
+     - Every ready falls at once, and ``rsp_valid``, ``sd_valid`` and ``rd_valid`` are low from the second ``clk`` edge after ``rst_n`` falls. Every walk, outstanding read and pending dependency update is dropped.
    * - after ``rst_n``
      - ``req_ready`` and ``snp_ready`` stay low for the 64-cycle tag invalidation, and no shootdown is sent. The block stays disabled, and counter reads get ERROR, until the registers arrive from ``hclk``.
    * - ``hresetn`` low
