@@ -185,7 +185,7 @@ Fills are at least four cycles apart, because their four beats share one port, s
 
 A fill decides whether its group is already present, and which way it replaces, from its probe read at T-2, with the row of any update to the same set at T-1 taken in its place.
 It therefore works on the newest copy of the tag row at T.
-It replaces the lowest-numbered invalid way, or else the way that a round-robin pointer names, which advances at every fill.
+It replaces the lowest-numbered invalid way, or else the way that one round-robin pointer for the whole array names, which advances at every fill that takes an array slot, whether or not it writes a line.
 A fill writes nothing when its group is already present or its walk is marked for rerun in the cycle before T.
 An invalidate clears its way only if the newest copy of the row still holds the snoop's tag in that way, so a line filled into the way after the snoop's probe survives.
 Updates to one set are serialized, and an update that follows another to the same set takes its row from the earlier update, never from a stale read of the macro.
@@ -245,7 +245,7 @@ waiting to send its read               A primary match while the walk is on its 
 waiting for a re-issue slot            A primary match makes the re-issue a lookup of the primary group.
 =====================================  ==================================================================
 
-A read that stands in the read request register at the snoop's acceptance edge or earlier counts as sent.
+A read loaded into the ``rd_valid`` register at edge a+1 or earlier, for a snoop accepted at edge a, counts as sent, and the walk uses nothing from its fill.
 
 Walks that register their group addresses after the acceptance edge are not compared.
 They are covered at L3 instead, where a tag hit on the {set, way} of a snoop hit in S2, or of an invalidate whose tag write is still to come, counts as a miss, and the walk reads the line again.
