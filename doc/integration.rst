@@ -85,7 +85,7 @@ Reset        Minimum length                      Condition                      
 The two resets are independent.
 You can assert them together, each for at least its minimum length, and release them in either order.
 The requester, the L2 TLB and the fabric interface on ``clk`` must be reset by the same ``rst_n`` as the block, because ``rst_n`` drops every walk and every outstanding read without a response or a shootdown.
-After ``rst_n``, ``req_ready`` rises only when the 64-cycle reset invalidation has run, the registers have arrived from ``hclk`` and, if CTRL.enable is 1, the enable's own invalidation has run.
+After ``rst_n``, ``req_ready`` rises only when the reset invalidation has run (to the 68th ``clk`` edge after ``rst_n`` rises), the registers have arrived from ``hclk`` and, if CTRL.enable is 1, the enable's own invalidation has run.
 After ``hresetn``, the slave samples an address phase at the first ``hclk`` edge, and the reset values reach the core side after the seven settling cycles.
 In test mode (``test_mode`` high), the block's synchronized core reset follows ``rst_n`` directly.
 
@@ -170,7 +170,7 @@ To set up the block, or to change the table, follow this sequence:
 #. Flush the L2 TLB.
 #. Write CTRL.enable to 1.
 
-On the enable, the block invalidates its tags for 64 cycles, after one shootdown of all 64 set groups if it held any line.
+On the enable, the block invalidates its tags, with ``req_ready`` and ``snp_ready`` low for 66 to 70 cycles, after one shootdown of all 64 set groups if it held any line.
 Each write is sent to the core side as soon as no transfer is outstanding, so a change of several registers made while the block is enabled can be applied in parts between walks.
 Make such changes only while the block is disabled.
 A counter read while the core side is in reset gets an ERROR response, and STATUS.core_reset shows when that is the case.

@@ -357,9 +357,12 @@ enable written 0                          at once, so no request is accepted aft
                                           and accepted walks finish with the old origin and size
 origin or size written                    when every accepted walk has finished, with ``req_ready``
                                           low while it waits
-enable written 1                          when every accepted walk has finished, then the 64-cycle
-                                          tag invalidation, after one all-64 shootdown if needed
+enable written 1                          when every accepted walk has finished, then the tag
+                                          invalidation, after one all-64 shootdown if needed
 ========================================  ============================================================
+
+During the tag invalidation of an enable, ``snp_ready`` is low for 66 cycles and ``req_ready`` rises with it.
+A snoop that is still in the pipeline when the invalidation starts lengthens it to as much as 70 cycles, because the invalidation waits until no snoop or invalidate is left.
 
 Writes made while a transfer is outstanding go out together in the next transfer, and each transfer is applied as a whole.
 A change that spans several registers is therefore consistent only if you make it while the block is disabled, as the Integration notes describe.
@@ -377,7 +380,7 @@ Resets at the ports
    * - ``rst_n`` low
      - Every ready falls at once, and ``rsp_valid``, ``sd_valid`` and ``rd_valid`` are low from the second ``clk`` edge after ``rst_n`` falls. Every walk, outstanding read and pending dependency update is dropped.
    * - after ``rst_n``
-     - ``req_ready`` and ``snp_ready`` stay low for the 64-cycle tag invalidation, and no shootdown is sent. The block stays disabled, and counter reads get ERROR, until the registers arrive from ``hclk``.
+     - ``req_ready`` and ``snp_ready`` stay low for the tag invalidation, until the 68th ``clk`` edge after ``rst_n`` rises (the 69th if the rise falls in the recovery window of the reset synchronizer), and no shootdown is sent. The block stays disabled, and counter reads get ERROR, until the registers arrive from ``hclk``.
    * - ``hresetn`` low
      - ``hreadyout`` is 1 and ``hresp`` is OKAY in every cycle, the first included, and the registers take their reset values. These two outputs follow ``hresetn`` through a gate, as given below.
    * - after ``hresetn``

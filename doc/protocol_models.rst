@@ -85,7 +85,7 @@ That step reruns every walk that searched the line, invalidates it and sends its
 An eviction sends the responses that hit the victim before its shootdown, as the pipeline's timing guarantees.
 The L2 TLB drops a response that is still being installed when a shootdown covers its group.
 
-It leaves out cycle timing, fill beats, the 64-cycle tag invalidation (one step), resets and configuration transfers.
+It leaves out cycle timing, fill beats, the tag invalidation (one step), resets and configuration transfers.
 
 Pipeline model
 ==============

@@ -407,7 +407,9 @@ A rise of the enable also waits until no tag invalidation is running, such as th
 ``req_ready`` stays low while such a change waits.
 This keeps an origin change that arrives without a disable, such as the reset values sent after ``hresetn``, from reaching walks that were accepted under the old table.
 
-A rise of the enable invalidates all 64 rows of both tag arrays, which takes 64 cycles during which ``req_ready`` and ``snp_ready`` stay low.
+A rise of the enable invalidates all 64 rows of both tag arrays, with ``req_ready`` and ``snp_ready`` low.
+The readies fall at the edge after the enable is applied and rise 66 cycles later: one cycle in which the sweep checks that no snoop or invalidate is in the pipeline, 64 cycles of one row each, and one to load the readies.
+A snoop in S0 or S1, a hit in S2 or an invalidate that was reserved before the start holds the sweep until it has passed, which lengthens the invalidation to as much as 70 cycles.
 If any line was valid since the last invalidation, the block first sends one shootdown with all 64 bits, because the L2 TLB may hold translations from lines that no snoop will find afterwards.
 While the block is disabled, it accepts no requests but still serves snoops.
 It is idle when the applied enable is 0, the tracker is empty and no change is pending.
@@ -439,7 +441,7 @@ These flops have no reset:
 * registers that hold data only and are read only with a valid flag (held copy, pending copy, counter select and result).
 
 The reset drops every walk and clears every pipeline stage, the pending dependency slots, the imprecise flags and the counters.
-After release, the block invalidates all 64 rows of both tag arrays, with ``req_ready`` and ``snp_ready`` low for those 64 cycles.
+After release, the block invalidates all 64 rows of both tag arrays, and ``req_ready`` and ``snp_ready`` stay low until the 68th ``clk`` edge after ``rst_n`` rises, two edges for ``rst_sync_n`` and 66 for the invalidation.
 It sends no shootdown, because the L2 TLB is reset by the same ``rst_n``.
 The reset also sets ``cfg_needed``, a level that asks ``hclk`` for the whole register set and falls at the first capture after release.
 Until then the core side is disabled, and STATUS.core_reset reads 1.
