@@ -171,28 +171,33 @@ Once the last snoop to the group has been accepted at edge s, every walk has sen
 
 .. code-block:: text
 
-   B = 3F + 63 + 41(n - 1)
+   B = 2F + 61 + max(F + 3, 11)                 one walk in flight
+   B = 2F + 68 + max(F + 3, 11) + 41(n - 1)     n walks in flight, n > 1
 
 Here n is the number of walks in flight at edge s, counting a request accepted after it, and F is the number of cycles from the edge at which the fabric takes a read to the edge at which it delivers the first beat of that fill.
 The bound holds while ``rd_ready`` is high, the fabric starts each fill as soon as ``fill_ready`` allows and sends its four beats back to back, and no further request or snoop is accepted.
 It follows from the longest path of one walk after its last rerun, in which every step waits for the one before:
 
-==============================================================================  ===========
+==============================================================================  ===============
 Step after the last snoop                                                       Cycles
-==============================================================================  ===========
-the read that the walk sent before edge s returns, its fill is discarded        F + 2
+==============================================================================  ===============
+the read that counted as sent returns and its fill is discarded, or the         max(F + 3, 11)
+lookup pass or kept fill that the walk is in at edge s ends
 lookup of the primary group again, tag miss, read taken by the fabric           11
 first beat, then the other three                                                F + 3
 fill written, lookup replayed, no match in the primary group                    17
 lookup of the secondary group, tag miss, read taken by the fabric               11
 first beat, then the other three                                                F + 3
 fill written, lookup replayed, response                                         16
-==============================================================================  ===========
+==============================================================================  ===============
 
+The first step is F + 3 when the walk's read is loaded into ``rd_valid`` as late as edge s + 1, and 11 when a fill that was kept before the walk was rerun is still to be written, which takes longer than a discarded fill when F is below 8.
 Each other walk in flight can delay this path by 41 cycles at most, because the walks share one fill port, one array slot a cycle and one address port of the tracker, and each walk has at most one discarded and two kept fills after edge s.
 A walk holds the fill port for 5 cycles with a discarded fill and for 11 with a kept one, from its first beat to the write of its data rows, 27 cycles in all.
 It takes at most 6 array slots (four lookups and the writes of two fills) and uses the address port at most 8 times (four lookups, two reads and the group addresses of two fills).
-The snoop_storm case of bench run test=directed checks this bound at F = 7 with up to 12 walks in flight, and the largest time that it measures is well inside it.
+The one fill that can be in progress at edge s may instead be kept and then written with nothing, because its walk was rerun after the fill was kept.
+That walk holds the fill port for up to 10 cycles after edge s where a discarded fill takes 5, and it takes one more array slot and one more use of the address port, which adds 7 cycles once when n > 1.
+The snoop_storm case of bench run test=directed checks every walk at F = 7, with up to 12 walks in flight, against 3F + 63 + 41(n - 1), which is inside B, and the largest time that it measures is well inside that.
 
 Walk requests and responses
 ===========================
