@@ -162,8 +162,8 @@ While a snoop to the group is offered in every cycle, you see the following:
 * Every accepted snoop reruns every walk on the group.
   No response built from the group leaves later than one cycle after the first snoop's acceptance edge, until the storm ends.
 * A rerun walk looks its group up again and again.
-  Each of these lookups takes an array slot, so ``req_ready`` is low in that cycle, and because re-issues are served lowest walk index first, walks on other groups with higher indices wait behind them.
-  A few walks on the group can take most lookup slots for as long as the storm lasts.
+  Each of these lookups takes an array slot, so ``req_ready`` is low in that cycle.
+  Re-issues are offered round robin from the walk last served, so walks on other groups still get their turn, but a few walks on the group can take most lookup slots from new requests for as long as the storm lasts.
 * A rerun walk is marked again before its tag stage, so it sends no read.
   A read that it sent before the storm is answered, and that fill is accepted and discarded.
 
