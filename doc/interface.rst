@@ -162,8 +162,8 @@ While a snoop to the group is offered in every cycle, you see the following:
 * Every accepted snoop reruns every walk on the group.
   No response built from the group leaves later than one cycle after the first snoop's acceptance edge, until the storm ends.
 * A rerun walk looks its group up again and again.
-  Each of these lookups takes an array slot, so ``req_ready`` is low in that cycle, and because re-issues are served lowest walk index first, walks on other groups with higher indices wait behind them.
-  A few walks on the group can take most lookup slots for as long as the storm lasts.
+  Each of these lookups takes an array slot, so ``req_ready`` is low in that cycle.
+  Re-issues are offered round robin from the walk last served, so walks on other groups still get their turn, but a few walks on the group can take most lookup slots from new requests for as long as the storm lasts.
 * A rerun walk is marked again before its tag stage, so it sends no read.
   A read that it sent before the storm is answered, and that fill is accepted and discarded.
 
@@ -171,28 +171,33 @@ Once the last snoop to the group has been accepted at edge s, every walk has sen
 
 .. code-block:: text
 
-   B = 3F + 63 + 41(n - 1)
+   B = 2F + 61 + max(F + 3, 11)                 one walk in flight
+   B = 2F + 68 + max(F + 3, 11) + 41(n - 1)     n walks in flight, n > 1
 
 Here n is the number of walks in flight at edge s, counting a request accepted after it, and F is the number of cycles from the edge at which the fabric takes a read to the edge at which it delivers the first beat of that fill.
 The bound holds while ``rd_ready`` is high, the fabric starts each fill as soon as ``fill_ready`` allows and sends its four beats back to back, and no further request or snoop is accepted.
 It follows from the longest path of one walk after its last rerun, in which every step waits for the one before:
 
-==============================================================================  ===========
+==============================================================================  ===============
 Step after the last snoop                                                       Cycles
-==============================================================================  ===========
-the read that the walk sent before edge s returns, its fill is discarded        F + 2
+==============================================================================  ===============
+the read that counted as sent returns and its fill is discarded, or the         max(F + 3, 11)
+lookup pass or kept fill that the walk is in at edge s ends
 lookup of the primary group again, tag miss, read taken by the fabric           11
 first beat, then the other three                                                F + 3
 fill written, lookup replayed, no match in the primary group                    17
 lookup of the secondary group, tag miss, read taken by the fabric               11
 first beat, then the other three                                                F + 3
 fill written, lookup replayed, response                                         16
-==============================================================================  ===========
+==============================================================================  ===============
 
+The first step is F + 3 when the walk's read is loaded into ``rd_valid`` as late as edge s + 1, and 11 when a fill that was kept before the walk was rerun is still to be written, which takes longer than a discarded fill when F is below 8.
 Each other walk in flight can delay this path by 41 cycles at most, because the walks share one fill port, one array slot a cycle and one address port of the tracker, and each walk has at most one discarded and two kept fills after edge s.
 A walk holds the fill port for 5 cycles with a discarded fill and for 11 with a kept one, from its first beat to the write of its data rows, 27 cycles in all.
 It takes at most 6 array slots (four lookups and the writes of two fills) and uses the address port at most 8 times (four lookups, two reads and the group addresses of two fills).
-The snoop_storm case of bench run test=directed checks this bound at F = 7 with up to 12 walks in flight, and the largest time that it measures is well inside it.
+The one fill that can be in progress at edge s may instead be kept and then written with nothing, because its walk was rerun after the fill was kept.
+That walk holds the fill port for up to 10 cycles after edge s where a discarded fill takes 5, and it takes one more array slot and one more use of the address port, which adds 7 cycles once when n > 1.
+The snoop_storm case of bench run test=directed checks every walk at F = 7, with up to 12 walks in flight, against 3F + 63 + 41(n - 1), which is inside B, and the largest time that it measures is well inside that.
 
 Walk requests and responses
 ===========================
@@ -319,7 +324,8 @@ STATUS bit     Set when
 =============  ==================================================================================
 idle           the applied enable is 0, no walk is tracked and no configuration change waits
 core_reset     the core side is in reset, or has not yet received the registers after its reset
-busy           a register write waits to be sent, or a transfer to ``clk`` is outstanding
+busy           the registers wait to be sent (from the data phase of a write, after ``hresetn``, or when the core
+               side asks for them after its reset), or a transfer to ``clk`` is outstanding
 =============  ==================================================================================
 
 Access rules
@@ -331,7 +337,8 @@ A read of an unmapped address returns zero, and a write to an unmapped address o
 Accesses other than counter reads complete with no wait state.
 
 A counter read crosses to ``clk`` and back, and the slave holds ``hreadyout`` low until the value arrives.
-At the specified clocks that is 8 or 9 wait states, and up to 7 more in the first seven ``hclk`` cycles after ``hresetn``.
+At the specified clocks, with each crossing at most one ``clk`` period, that is 6 to 8 wait states, one more when the read directly follows another counter read, and up to 5 more when its address phase is sampled at one of the first five ``hclk`` edges after ``hresetn`` (5 at the first edge, 1 at the fifth).
+A simulation with no crossing delay sees 6 or 7 wait states for a read on its own.
 The value is the count at some cycle between the access and its completion.
 Counters are 32 bits, wrap, and are cleared by ``rst_n``.
 
@@ -355,9 +362,12 @@ enable written 0                          at once, so no request is accepted aft
                                           and accepted walks finish with the old origin and size
 origin or size written                    when every accepted walk has finished, with ``req_ready``
                                           low while it waits
-enable written 1                          when every accepted walk has finished, then the 64-cycle
-                                          tag invalidation, after one all-64 shootdown if needed
+enable written 1                          when every accepted walk has finished, then the tag
+                                          invalidation, after one all-64 shootdown if needed
 ========================================  ============================================================
+
+During the tag invalidation of an enable, ``snp_ready`` is low for 66 cycles and ``req_ready`` rises with it.
+A snoop that is still in the pipeline when the invalidation starts lengthens it to as much as 70 cycles, because the invalidation waits until no snoop or invalidate is left.
 
 Writes made while a transfer is outstanding go out together in the next transfer, and each transfer is applied as a whole.
 A change that spans several registers is therefore consistent only if you make it while the block is disabled, as the Integration notes describe.
@@ -373,9 +383,9 @@ Resets at the ports
    * - Reset
      - What you see
    * - ``rst_n`` low
-     - Every ready falls at once, and ``rsp_valid``, ``sd_valid`` and ``rd_valid`` are low. Every walk, outstanding read and pending dependency update is dropped.
+     - Every ready falls at once, and ``rsp_valid``, ``sd_valid`` and ``rd_valid`` are low from the second ``clk`` edge after ``rst_n`` falls. Every walk, outstanding read and pending dependency update is dropped.
    * - after ``rst_n``
-     - ``req_ready`` and ``snp_ready`` stay low for the 64-cycle tag invalidation, and no shootdown is sent. The block stays disabled, and counter reads get ERROR, until the registers arrive from ``hclk``.
+     - ``req_ready`` and ``snp_ready`` stay low for the tag invalidation, until the 68th ``clk`` edge after ``rst_n`` rises (the 69th if the rise falls in the recovery window of the reset synchronizer), and no shootdown is sent. The block stays disabled, and counter reads get ERROR, until the registers arrive from ``hclk``.
    * - ``hresetn`` low
      - ``hreadyout`` is 1 and ``hresp`` is OKAY in every cycle, the first included, and the registers take their reset values. These two outputs follow ``hresetn`` through a gate, as given below.
    * - after ``hresetn``
