@@ -21,7 +21,7 @@ Clock       ``func``          ``shift``        Pin
 ``hclk``    2.5 ns            10 ns            south edge, M5, within 4 um of the middle, about x = 132.5 um
 ==========  ================  ===============  ========================================================
 
-The two clocks are asynchronous to each other, and every crossing between them goes through a synchronizer or a held register.
+In the ``func`` mode the two clocks are asynchronous to each other, and every crossing between them goes through a synchronizer or a held register.
 The exact pin positions of a build are in its abstract view.
 
 The insertion delay on ``clk`` is at most 350 ps at SS to every flop, clock gate and macro clock pin.
@@ -69,6 +69,9 @@ limit, equal periods  2.5 ns      2.5 ns       1.176 ns     12.35 ns            
 The settle still covers a ``clk`` period of up to 5.07 ns, but that figure leaves out flop delays and clock skew, so keep to the rule.
 If you throttle the core clock, keep its period at or below the ``hclk`` period.
 In the ``shift`` mode both clocks run at 10 ns, which is within the rule.
+Pulse both clock ports from one tester clock, with their rising edges together.
+The last scan chain passes from its last ``clk`` flop through a lockup latch, which passes the bit at the fall of ``clk``, to its first ``hclk`` flop, which takes it at the rise of ``hclk``.
+The ``shift`` constraints time that hop for setup and hold with the two clocks in that relation, and two independent tester clocks can take a wrong or metastable bit there, on the chain that holds every AHB-Lite and synchronizer flop.
 
 Resets
 ======

@@ -12,7 +12,7 @@ Parameter
 =================  =======  =========  =================================================
 Name               Default  Legal      Meaning
 =================  =======  =========  =================================================
-``TRACKER_DEPTH``  16       16 to 48   walks held at once, each named by a 6-bit index
+``TRACKER_DEPTH``  32       16 to 48   walks held at once, each named by a 6-bit index
 =================  =======  =========  =================================================
 
 Ports
@@ -279,6 +279,8 @@ Reads and fills
 
 A group that is not cached is read with one read request, whose ``rd_id`` is the walk's tracker index and whose ``rd_addr`` is the group address.
 The block never has two reads with one ``rd_id`` outstanding.
+A read counts as outstanding until the last beat of its fill has been taken, a discarded fill included, so ``rd_valid`` rises with that ``rd_id`` again only after the edge that takes that beat.
+While a walk waits to read, the read port serves each other walk index at most once, whatever the rate of ``rd_ready``.
 A fill is four beats of one line, in order from beat 0 to beat 3, never interleaved with another fill.
 Beat k carries entry 2k in ``fill_data[127:0]`` and entry 2k+1 in ``fill_data[255:128]``.
 

@@ -42,8 +42,8 @@ Name                          Value
 Level and top module          ``pwc``
 Core clock and reset          ``clk``, ``rst_n`` (active low)
 Fabric clock and reset        ``hclk`` (asynchronous to ``clk``), ``hresetn`` (active low)
-Modes                         ``func``, ``shift`` (both clocks at 10 ns)
-``TRACKER_DEPTH``             walks held by the tracker, default 16, legal 16 to 48
+Modes                         ``func``, ``shift`` (both clocks at 10 ns, from one tester clock)
+``TRACKER_DEPTH``             walks held by the tracker, default 32, legal 16 to 48
 ``DEP_ROW_SLOTS``             2 pending dependency slots for each row, a local parameter of ``pwc_dep``
 ``DEP_SPARE_SLOTS``           2 spare dependency slots shared by all rows, a local parameter of ``pwc_dep``
 ``DRAIN_SKIP_LIMIT``          3 drains out of turn before the row in turn, a local parameter of ``pwc_dep``
@@ -51,7 +51,7 @@ Modes                         ``func``, ``shift`` (both clocks at 10 ns)
 
 ``TRACKER_DEPTH`` sets the size of the block.
 Only the number of walks in flight depends on it, and the walk index is six bits wide at every legal depth.
-The default of 16 is the legal depth nearest the 48,000-cell target, as derived in `Cells`_.
+The default of 32 is the depth that the requirements ask for, and trial synthesis may set it from 16 to 48 (see `Cells`_).
 
 Units
 -----
@@ -147,7 +147,8 @@ A walk's index is taken from a free list at the request's acceptance edge, and i
 The index returns to the list one cycle after the walk's response leaves.
 Each walk keeps the 39 hash bits of its primary group, and both group addresses are formed again from them through one address port of the tracker.
 That port serves the re-issues first, then the group address of a fill, then the read requests, and its choice does not wait for ``rd_ready``.
-Walks that wait for a re-issue slot or for a read are offered lowest index first.
+Walks that wait for a re-issue slot or for a read are offered round robin, each offer starting after the walk that it served last, so a waiting walk is passed at most once by each other walk.
+A walk's read is not offered while a fill under its index still has beats to come, so a walk whose fill was discarded at its first beat, or a new walk on that index, reads again only after that fill's last beat.
 
 The four fill stages form one fill buffer.
 Every accepted beat loads its stage, and the fill is kept or discarded in the cycle after its first beat, from the registered ``fill_id``.
@@ -312,7 +313,10 @@ The zero write reaches the macro at T+3 at the earliest, after the victim read o
 While a row's zero write is waiting, a shootdown read of that row takes the macro row as zero, because the macro still holds the previous line's bits.
 
 A shootdown read at edge R forms its mask at R+1.
-It takes the macro row, every pending slot and spare slot of the row, a drain of the same row that has read but not yet written (whose write is then cancelled), the response of that row in L6 in the cycle before R and the responses of that row in L5 and L6 in the cycle after R.
+It takes the macro row, every pending slot and spare slot of the row, a drain of the same row that has read but not yet written (whose write is then cancelled), the response of that row in L6 in the cycle before R and the responses of that row in L5 and L6 in the cycle after R, unless another shootdown read has taken them.
+A response that a read takes from L5 is marked as taken as it moves into L6, and no later read takes it again.
+Where the mask step of one read and the read cycle of the next could take the same L6 response, the older read takes it.
+The victim read of an eviction and the snoop of the line filled into its row can come within two cycles, and the snoop's mask then holds none of the victim's bits.
 It then frees the row's slots and spare slots and clears its imprecise flag, and the responses that it took push nothing.
 
 A snoop hit also marks its row as spent at S2, and the mark stays until a fill writes a new line into the row.
@@ -634,7 +638,8 @@ The flops on ``hclk`` form the end of the last chain, behind a lockup latch cloc
 Once the clock tree is built, each chain is stitched again so that the flops of each leaf net follow one another, and most shifts launch and capture on one leaf.
 The reset synchronizers stay out of the chains, and no chain ends on the first stage of a synchronizer.
 ``scan_en`` drives the test enable of every clock gate, and ``test_mode`` routes the ``rst_n`` pin straight to ``rst_sync_n``.
-In the ``shift`` mode both clocks run at 10 ns, and ``scan_en`` is timed as the tester switches it between shift and capture, bounded to one core cycle.
+In the ``shift`` mode both clocks run at 10 ns from one tester clock, with their rising edges together, and ``scan_en`` is timed as the tester switches it between shift and capture, bounded to one core cycle.
+The latch passes the bit at the fall of ``clk`` and the first ``hclk`` flop takes it at the rise of ``hclk``, so the hop is timed for setup and hold in that relation, and only the paths that start at ``clk``'s flops keep the bound and the hold exception between the two clocks.
 The ``func`` mode holds ``scan_en`` low, and the bench asserts that it stays low in every functional run.
 
 Sizes and margins
@@ -753,8 +758,7 @@ Known limitations
 
 These points are open in the design as it stands.
 
-* Re-issue and read offers go to the lowest walk index first, with no fairness.
-  While snoops to one group go on, a walk can be rerun again and again, and each rerun that waits for a fill discards it, so nothing bounds a walk's latency during the storm.
+* While snoops to one group go on, a walk can be rerun again and again, and each rerun that waits for a fill discards it, so nothing bounds a walk's latency during the storm.
   After the last snoop every walk finishes within the bound that the Interface document gives in its section Snoop storms, and a storm starves unrelated walks of lookup slots while it lasts.
 * The check at L3 for a line that a snoop will invalidate compares {set, way} and not the tag.
   A line refilled into that way while an older invalidate waits counts as a miss and costs one extra read.
@@ -837,11 +841,28 @@ Commit       Change                                                           Re
              bits, so ``rd_id[5:4]`` are constant 0 again                     found ``rd_id[4]`` and ``rd_id[5]``,
                                                                               listed as constant outputs, held in
                                                                               registers
+``514e861``  a walk's read is not offered while a fill under its index still  the testbench's case discarded_fill_gaps:
+             has beats to come                                                with 4 to 6 idle cycles between beats, a
+                                                                              rerun walk read again under its rd_id
+                                                                              before the last beat of its discarded
+                                                                              fill (R57 in the Design review record)
+``d76d950``  the read and re-issue offers go round robin from the walk that   the testbench's case slow_read_port: at
+             each served last, and ``rd_ready`` still chooses last            4% rd_ready a walk at a high index sent
+                                                                              no read in 60,000 cycles (R58)
+``ceda4ab``  ``TRACKER_DEPTH`` 32; the late selects keep ``rd_id[5]``         the requirements ask for 32 walks (R61)
+             constant
+``247c9ce``  STATUS.busy counts the registered register write                 test=config: a STATUS read in the data
+                                                                              phase of a register write returned busy =
+                                                                              0 (R60)
+``357ce71``  a response that a shootdown read takes from L5 is marked into    the testbench's case snoop_new_line: the
+             L6 and taken by no other read                                    snoop of a line just filled sent a bit of
+                                                                              the line that it evicted (R59)
 ===========  ===============================================================  =========================================
 
-The last change to ``rtl/`` is ``1fb00bf``, which runs 38 to 41 build at 1.176 ns and run 36 at 1.111 ns; ``39f7132``, before it, is built by run 35 at 1.111 ns.
-Main keeps it at 1.176 ns: ``make period-paths`` reads release 1.3's tree-stage database (run 32) at -46.4 ps at SS on ``rd_ready`` to the tracker's read address, 110 endpoints, and run 38's, of ``1fb00bf``, at +2.1 ps on that class and -0.3 ps at worst (run 38's record, section The RTL at 1.176 ns).
-Its synthesized netlist ties ``rd_id[4]``, ``rd_id[5]`` and ``rd_addr[6:0]`` through buffers to one tie cell in the tracker, as release 1.3's does, which the structure check's allow list expects. ``scripts/rtl_equiv.sh`` proves the tracker of each equal to release 1.3's, register by register over three cycles, and its drain choice equal to release 1.3's for every row set and turn, and the register that holds the turn decoded loads the decode of the row after the candidate at the edges where release 1.3's turn register loads that row.
+The last changes to ``rtl/`` are release 1.5's five, the last rows of the table, which run 43 builds; before them, ``1fb00bf`` is built by runs 38 to 41 at 1.176 ns and run 36 at 1.111 ns, and ``39f7132`` by run 35 at 1.111 ns.
+Release 1.4 keeps ``1fb00bf`` at 1.176 ns: ``make period-paths`` reads release 1.3's tree-stage database (run 32) at -46.4 ps at SS on ``rd_ready`` to the tracker's read address, 110 endpoints, and run 38's, of ``1fb00bf``, at +2.1 ps on that class and -0.3 ps at worst (run 38's record, section The RTL at 1.176 ns).
+Its synthesized netlist ties ``rd_id[4]``, ``rd_id[5]`` and ``rd_addr[6:0]`` through buffers to one tie cell in the tracker, as release 1.3's does; at a depth of 32, ``rd_id[4]`` is used and only ``rd_id[5]`` and ``rd_addr[6:0]`` are tied, which the structure check's allow list expects.
+``scripts/rtl_equiv.sh`` proves the tracker of ``1fb00bf`` and of release 1.4 (``make rtl-equiv`` runs it on ``e359124``'s tracker) equal to release 1.3's, register by register over three cycles, and its drain choice equal to release 1.3's for every row set and turn, and the register that holds the turn decoded loads the decode of the row after the candidate at the edges where release 1.3's turn register loads that row.
 Before it, the last change is ``15043d0``, which runs 30 and 32 build (run 32 is release 1.3), on top of ``0504b83``, which changes what the shootdown port sends; ``a6f57c1`` is built by runs 19 to 28; runs 17 and 18 build ``4cf40a0``, run 16 builds ``5dcaa4f``, runs 14 and 15 build ``c60a5a5``, whose logic ``5dcaa4f`` keeps (run 15's final sign-off compares ``5dcaa4f``'s RTL with run 15's netlist), run 13 builds ``f020e95`` and run 12 builds ``09b8599``.
 The changes up to ``a6f57c1`` are meant to keep every cycle at the ports; the bench passes on each with the same figures (16 of 16 bench items, hit latency at most 6 cycles, shootdown latency at most 5, 48 imprecise shootdowns).
 ``0504b83`` keeps the latencies and changes the masks that the shootdown port sends, with 0 imprecise shootdowns on the workload run, and ``15043d0`` keeps every cycle of ``0504b83`` at the ports.
