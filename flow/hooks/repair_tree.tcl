@@ -190,7 +190,10 @@ if {[llength $unclocked]} {
 }
 
 # read the constraints again with the tree built
-# Port budgets count from the mean clock arrival at the registers, which exists only now.
+# Port budgets count from the register nearest the mean clock arrival, which exists only now. The
+# wires are estimated first: chosen from the tree's cells alone, run 42's reference register read
+# 64.6 ps above the mean at global route, and every input path lost that much there.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 foreach sdc $::env(TREE_SDC_FILES) {
   source $sdc

@@ -40,6 +40,16 @@ proc route_repair_legalize {} {
   global_route -end_incremental
 }
 
+# choose the port budgets' reference registers again on the global routes
+# The register nearest the mean clock arrival at the tree stage need not be nearest it here: run 42's
+# read 378.8 ps at SS on the global routes against a mean of 314.2 ps.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+foreach sdc $::env(TREE_SDC_FILES) {
+  source $sdc
+}
+set_propagated_clock [all_clocks]
+
 # aim the repairs at the paths from scan_en above the bound that shift mode checks
 # The flow times scan_en under the functional constraints, which read its paths above sign-off's
 # shift mode (Flow notes, section The ECO), so its bound is tightened by that gap while the stage
