@@ -137,12 +137,14 @@ export ROUTE_SLEW_ROUNDS = 3
 export GRT_PATHS_COUNT = 200
 # setup slack at SS, in ps, that global route must reach, with no overflow, before detailed routing
 # The gate is the bar, a sign-off slack of 0 ps, plus the drop from global route's estimate to the
-# routed extraction that remains with the rules file's wire values, plus the spread between builds of
-# one commit at the pinned thread count. The drop of the worst path was 31.9 ps in run 39 and 48.7 ps
-# in run 41 (from +57.6 to +8.9 ps). Runs 39, 40 and 41 wrote byte-equal databases through the tree
-# stage, and CI's run the same global placement, so the spread counts 0 ps. Release 1.4 (run 41)
+# routed extraction that remains with the rules file's wire values, less what the ECO's threshold swap
+# gains on a functional path, plus the spread between builds of one commit at the pinned thread count.
+# The drop of the worst path was 31.9 ps in run 39 and 48.7 ps in run 41 (from +57.6 to +8.9 ps). The
+# swap gained 20.1 ps on run 35's worst path, the dependency merge; on run 41's, which held only
+# buffers, it gained nothing, and those paths from scan_en keep ECO_SCAN_EN_MARGIN. Runs 39, 40 and
+# 41 wrote byte-equal databases through the tree stage, so the spread counts 0 ps. Release 1.4 (run 41)
 # was built with a gate of 16 ps, set from run 32's scaled extraction before these drops were measured.
-export ROUTE_GATE_SETUP = 49
+export ROUTE_GATE_SETUP = 29
 # ps by which global route's repairs tighten scan_en's bound
 # The flow's functional timing read the scan_en path 13.0 ps above sign-off's shift mode on run 27's
 # routed database and 6.9 ps on run 35's; shift mode read +27.4 ps in release 1.3 (run 32).

@@ -146,5 +146,8 @@ grt_paths_write $::env(RESULTS_DIR)/5_1_grt_estimate.spef $::env(REPORTS_DIR)/5_
   $::env(REPORTS_DIR)/5_1_grt_lengths.txt $::env(GRT_PATHS_COUNT)
 
 # stop before detailed routing unless setup at SS is at least the gate
-# Global route itself stops on overflow, so a database that reaches here has none.
+# Global route itself stops on overflow, so a database that reaches here has none. The database is
+# saved first, since a stop leaves no 5_1_grt.odb and the stage takes about an hour.
+write_db $::env(RESULTS_DIR)/5_1_grt_gated.odb
+write_sdc $::env(RESULTS_DIR)/5_1_grt_gated.sdc
 route_gate [sta::worst_slack -max -scene slow] $::env(ROUTE_GATE_SETUP)
