@@ -5,6 +5,23 @@ Mutants and their answers
 The mutants check of ``signoff run signoff/pwc.toml --only design,bench,coverage,mutants`` draws 30 mutants over all modules and 20 in control logic, and runs every bench run on each.
 The draw follows the RTL, so a change to the RTL draws other mutants.
 
+Release 1.5's RTL and testbench
+===============================
+
+With the RTL of release 1.5 (a tracker of 32 walks, reads held until a fill's last beat, round-robin read and re-issue offers, the taken mark of a shootdown read's responses and STATUS.busy over a register write) and the testbench with its four new directed cases and the ``rd_id`` monitor, CI's check on a clean checkout of ``161d8b0`` left three survivors, in 349 s on 8 threads:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 349 s
+           note: survivor 26 (all): rtl/pwc_dep.sv:572: g_entry[0].u_entry_match.rst_sync_n stuck at 1 in '!rst_sync_n', in the logic of u_dep.drain_slot_group
+           note: survivor 98 (control): rtl/pwc_cfg_sync.sv:182: u_cfg_sync.count_deliver stuck at 1 as the condition of 'if (count_deliver) begin', in the logic of u_cfg_sync.count_value
+           note: survivor 107 (control): rtl/pwc_dep.sv:266: u_dep.l5_imprecise_next stuck at 0 in 'if (!rst_sync_n || flush_clear) begin', in the logic of u_dep.l6_imprecise
+
+The draw catches 29 of 30 and 18 of 20, with 2 mutants of the all-modules draw proved equivalent and replaced.
+The three survivors are release 1.4's 25, 98 and 108 (below), renumbered by the new draw, with the status line of ``pwc_cfg_sync`` one line lower; their arguments hold, since none of the changes touches the drain's group registers' reset, the count delivery of the configuration transfer or the L6 row's imprecise flag.
+With release 1.4's testbench, the tracker's changes alone drew two more survivors, a re-issue offer held one cycle too long (``reissue_offer_walk != walk`` stuck at 0) and dependency row 127's load, and the dependency unit's change alone drew the taken mark stuck at 0, which also survived.
+Those were other draws, of other RTL, and whether the combined RTL's draw holds the same three mutants was not checked; none of its survivors is among them.
+
 RTL of ``1fb00bf`` at 1.176 ns
 ==============================
 
