@@ -6,6 +6,7 @@ A miss reads the 128-byte group from the coherent fabric.
 Snoops of stores to the table invalidate the cached group, rerun the walks that used it and send the L2 TLB a shootdown mask from the line's dependency bits.
 The block is one flat level, `pwc`, in SystemVerilog, built with OpenROAD-flow-scripts on ASAP7 with the metal stack cut to M1 to M7, at 850 MHz, with 11 SRAM macros.
 Release 1.4 is signed off at 850 MHz: `clk` at 1.176 ns, with more setup margin than release 1.3 in func mode and less in shift mode; its aim of +30 ps in each mode was not reached.
+Main holds the RTL, testbench, constraints and flow of release 1.5 (section Release 1.5), which is not signed off yet, so the layout figures below are release 1.4's.
 
 ![Final layout of run 41, release 1.4](runs/images/run41_final.png)
 
@@ -22,6 +23,7 @@ The figures are those of run 41, the build of release 1.4 (`runs/run41.rst`), un
 | Port registers about their mean arrival | within 58.8 ps at every corner | within, at every corner (43.0 ps at SS) | run 41, sign-off |
 | Slew, capacitance and fanout | Liberty's and the SDC's limits | within at every corner, worst slew 302.2 ps (FF) against 320 | run 41, sign-off |
 | Constraints | every bound within one period | within | run 41, sign-off |
+| Tracker walks | exactly 32 | 32 on main (release 1.4 held 16) | bench run test=directed on main |
 | Primary hit latency | at most 8 cycles | 6 | bench run test=workload |
 | Snoop to shootdown | at most 6 cycles | 5 | bench run test=workload |
 | Lookup and snoop shortfall | 0 | 0 and 0 | bench run test=workload |
@@ -39,6 +41,24 @@ The figures are those of run 41, the build of release 1.4 (`runs/run41.rst`), un
 | Static IR drop | at most 3% a rail | VDD 2.13%, VSS 2.05% at 75.24 mW (TT, workload) | run 41, sign-off |
 | Scan | 16 chains | 16 chains of 737 or 738 flops, a port buffer on every scan port | run 41, own check |
 | Hand-off views read back | pins, directions and timing within 50 ps of the block | within, worst 33.7 ps at `req_valid`'s setup at SS | run 41, view check |
+
+## Release 1.5
+
+Release 1.5 mends four faults that release 1.4 shows at its ports, delivers the tracker at the 32 walks that the requirements ask for, and states the clock relation that the last scan chain needs in shift mode.
+Each RTL change is in the Specification, section RTL freeze, with its reason, and the Design review record gives each fault with its failing case and the case that covers it (rows R57 to R62).
+
+- A walk's read waits until the last beat of any fill under its index has been taken (`514e861`). Release 1.4 read again under one `rd_id` before a discarded fill had ended when the fabric left 4 to 6 idle cycles between beats.
+- The read and re-issue offers go round robin from the walk that each served last (`d76d950`), and `rd_ready` still chooses last. Release 1.4 took the lowest waiting index, so a walk at a high index sent no read for 60,000 cycles behind a read port that took 4% of its offers.
+- A response that one shootdown read has taken from the dependency pipeline is taken by no other (`357ce71`). Release 1.4's snoop of a line just filled sent a bit of the line that the fill evicted.
+- STATUS.busy counts a register write in its data phase (`247c9ce`), so a STATUS read right behind a write returns busy = 1.
+- `TRACKER_DEPTH` is 32 (`ceda4ab`), and only `rd_id[5]` is constant; the testbench prints `FIGURE tracker_walks 32`, counted at the ports with every read stalled, against the specification's goal of exactly 32.
+- In shift mode the tester pulses `clk` and `hclk` from one clock with their rising edges together, and the hop of the last chain from its lockup latch to the first `hclk` flop is timed for setup and hold (`5a99819`); the integration notes state the relation.
+- The testbench adds a monitor of reads by `rd_id` in every run and directed cases for each fault (`discarded_fill_gaps`, `slow_read_port`, `snoop_new_line` in test=directed, and STATUS reads in each write's data phase in test=config); no run, check or assertion was dropped or loosened. On main it passes its 12 runs with 100% of lines and branches covered, and the mutants check catches 29 of 30 and 18 of 20 (CI on `161d8b0`).
+- The flow chooses the port budgets' reference registers with the wires estimated, at the tree stage and again at global route (`827f488`), after run 42 found global route judging every input against a register 64.6 ps later than the mean clock arrival, and the gate before detailed routing is 29 ps, with global route's database saved before it (`161d8b0`).
+- The Interface and Specification give corrected figures for counter reads (6 to 8 wait states), the snoop-storm bound, the tag invalidation's length at the ports and the valids after `rst_n`, and state the victim pointer, the read that counts as sent and what STATUS.busy covers.
+
+At a depth of 32 Yosys gives about 73,000 cells where release 1.4 had 62,767 at 16, and the core, whose outline is fixed, starts at 54.4% utilization against the plan's 50% (CI's floorplan check on `161d8b0`).
+Run 42 measured the depth alone on release 1.4's RTL and stopped at global route (`runs/run42.rst`).
 
 ## Release 1.4
 
@@ -263,7 +283,7 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 | `make power-causes` | sign-off's power at TT on the workload by cause (clock tree, gates, registers, each kind of repair buffer, logic, macros), from the power check's instance table after `make signoff` |
 | `make period-paths` | a stage's database (`PERIOD_STAGE` place, tree or final) timed at a core period (`PERIOD_PS`, 1176 by default), with its setup endpoints grouped by path class and unit; placement and the tree stage take the platform's libraries, the final stage sign-off's libraries and parasitics |
 | `make grt-correlation` | global route's saved estimate against the routed extraction, on global route's worst setup paths and each class's worst endpoints, with the drop split into session, clock tree, lengths and parasitics per length (after `make route`) |
-| `make rtl-equiv` | proves the tracker equal to release 1.3's register by register, and the drain's choice equal for every row set and turn (outside CI) |
+| `make rtl-equiv` | proves release 1.4's tracker (`e359124`) equal to release 1.3's register by register, and the drain's choice equal for every row set and turn (outside CI); release 1.5's tracker differs from both by design |
 | `make clock-report` | insertion delay by group of sinks, port-register spread, clock-pin slew and tree counts at SS, TT and FF |
 | `make tree-image` | the picture of the clock tree |
 | `make final-image` | the picture of the final layout |
