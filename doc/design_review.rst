@@ -383,7 +383,7 @@ A bench run is named by its plusargs, and a directed case by the name that the r
    * - R61
      - medium
      - The delivered tracker held 16 walks where the requirements ask for 32.
-     - ``TRACKER_DEPTH`` is 32; ``rd_id[5]`` alone is constant and on the structure check's allow list.
+     - ``TRACKER_DEPTH`` is 32; ``rd_id[5]`` alone is constant and on the structure check's allow list. Open in layout: no build at 32 has reached detailed routing (runs 42 to 46).
      - * ``test=directed``, case ``tracker_walks`` (FIGURE tracker_walks, the specification's goal of exactly 32)
    * - R62
      - medium

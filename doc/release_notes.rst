@@ -85,6 +85,20 @@ Limitations
 The Specification's section Known limitations lists them; release 1.4 adds none to the design, whose RTL keeps every cycle of release 1.3 at the ports.
 The bench is release 1.3's, as locked; at 1.176 ns it catches release 1.3's 29 of 30 and 18 of 20 mutants with the three survivors argued in the Mutants record.
 
+Faults found in release 1.4
+---------------------------
+
+These faults were found at release 1.4's ports after it was cut.
+Main mends them for release 1.5, which is not signed off yet (README, section Release 1.5), so the signed-off layout still has them.
+The Design review record gives each with its failing case (rows R57 to R62).
+
+* A walk whose fill was discarded at its first beat can read again under the same ``rd_id`` before the last beat of that fill, when the fabric leaves 4 to 6 idle cycles between beats; send the beats of a fill back to back, or accept a read under an ``rd_id`` whose fill is still arriving.
+* The read offer takes the lowest waiting walk index, so behind a read port that takes few of its offers a walk at a high index can wait without bound; keep ``rd_ready`` high whenever the fabric can take a read.
+* A snoop of a line just filled can send one bit of the line that the fill evicted, in a shootdown that the new line does not owe; the L2 TLB then drops one set group needlessly, which is safe.
+* A STATUS read in the data phase of a register write returns busy = 0; poll STATUS once more before you rely on busy = 0.
+* The release holds 16 walks, where the requirements ask for 32.
+* The last scan chain passes from ``clk`` to ``hclk`` through a lockup latch that needs both clocks from one tester clock, with their rising edges together, which release 1.4's shift constraints and integration notes do not state.
+
 The 900 MHz grade (not released)
 ================================
 

@@ -527,7 +527,7 @@ Floorplan
 
 The core is a rectangle at 1.5:1, 260.7 um by 173.9 um (derived in `Sizes and margins`_ for 50% starting utilization), inside a die of 264.9 um by 178.2 um.
 It is fixed from the first synthesis.
-At ``TRACKER_DEPTH`` 16 the starting utilization is 50.7% and the placed utilization 53.4% (run 5 in the Runs record).
+At ``TRACKER_DEPTH`` 16 the starting utilization is 50.7% and the placed utilization 53.4% (run 5 in the Runs record), and at 32 they are 54.4% and 57.2% (run 45).
 
 ::
 
@@ -734,10 +734,9 @@ Cells
 -----
 
 The target is about 48,000 placed cells, set through ``TRACKER_DEPTH``, of which about 4,000 are expected to be hold cells on macro inputs at the fast corner.
-At a depth of 32, synthesis gave 69,443 cells (run 3 in the Runs record), about 21,000 over the target.
-Depth 16, the smallest legal depth, is the legal depth nearest the target and is the default.
-At 16, synthesis gives 60,480 cells (run 4 in the Runs record) and placement 60,544 (run 5), still about 12,500 above the target.
-Hold has not been repaired in those runs, so the hold cells are not yet among them.
+The requirements ask for 32 walks, which is the default.
+At that depth the sign-off size check counts 73,222 synthesized cells (run 45 in the Runs record), about 25,000 over the target, where release 1.4 at a depth of 16 had 62,767 (run 41).
+The first runs gave 69,443 cells at 32 (run 3) and 60,480 at 16 (run 4), before hold repair, scan and the later RTL changes.
 The specification's ``cells`` of 96,000 is a ceiling, and the sign-off size check allows 1.5 times it.
 SLVT cells are at most 32% of cells, and synthesis uses LVT first.
 
@@ -766,7 +765,9 @@ These points are open in the design as it stands.
 * A line that gets a fifth new group before its drain, with both spare slots taken, still goes imprecise, and its next shootdown drops all 64 set groups of the L2 TLB.
   The workload and first-use runs send none, but a storm of snoop hits or fills that holds the drain off can still flag lines.
 * A pending row is bounded in drain starts, not in cycles: while shootdown reads and row clears take the macro in every cycle, no drain starts at all.
-* At the smallest legal depth the design is 62,720 synthesized cells (runs 30 and 32 in the Runs record) against the target of about 48,000; the dependency drain's change added 1,936 of them.
+* At the required depth of 32 the design is 73,222 synthesized cells (run 45 in the Runs record) against the target of about 48,000; at 16 it was 62,767 (run 41).
+* No layout at a depth of 32 is signed off yet, so release 1.4, at 16, is the signed-off release.
+  At 32 the placed cells fill 57% of the fixed core, global routing needed 26 extra iterations to clear its overflow, and global route ended at -146.1 ps at SS on the drain's choice, whose launching register was clocked 156.8 ps after the capturing one (run 43); the same depth on release 1.4's RTL needed 9 iterations and ended its internal classes from +20.3 ps (run 42).
 * Run 41, the build of release 1.4, meets setup and hold at every corner with +16.4 ps in func mode and +5.7 ps in shift mode at SS, and +1.7 ps of hold at FF in shift mode, on ``scan_en`` to a register near its port, ``u_tracker/snoop_copy_bits[40]`` (its record); release 1.4's aim of +30 ps of setup in each mode and +10.0 ps of hold was not reached.
   Its closure rests on the routed-database ECO, which buffered 41 nets on the routed parasitics and added 114 hold buffers; the ECO and sign-off read the same rules file and the ECO's func-mode setup at SS equals sign-off's, but the ECO times one mode only, with the global route SDC, and reads the ``scan_en`` paths 8 to 11 ps off shift mode (the Flow notes, section The ECO).
   Global route's estimate, with the routing layers' values from the stack's rules file, reads the worst path 31.9 to 48.7 ps above the routed extraction (runs 39 and 41; the Flow notes, section Parasitics and margins).
@@ -859,7 +860,7 @@ Commit       Change                                                           Re
                                                                               the line that it evicted (R59)
 ===========  ===============================================================  =========================================
 
-The last changes to ``rtl/`` are release 1.5's five, the last rows of the table, which run 43 builds; before them, ``1fb00bf`` is built by runs 38 to 41 at 1.176 ns and run 36 at 1.111 ns, and ``39f7132`` by run 35 at 1.111 ns.
+The last changes to ``rtl/`` are release 1.5's five, the last rows of the table, which runs 43 and 45 build to global route; before them, ``1fb00bf`` is built by runs 38 to 41 at 1.176 ns and run 36 at 1.111 ns, and ``39f7132`` by run 35 at 1.111 ns.
 Release 1.4 keeps ``1fb00bf`` at 1.176 ns: ``make period-paths`` reads release 1.3's tree-stage database (run 32) at -46.4 ps at SS on ``rd_ready`` to the tracker's read address, 110 endpoints, and run 38's, of ``1fb00bf``, at +2.1 ps on that class and -0.3 ps at worst (run 38's record, section The RTL at 1.176 ns).
 Its synthesized netlist ties ``rd_id[4]``, ``rd_id[5]`` and ``rd_addr[6:0]`` through buffers to one tie cell in the tracker, as release 1.3's does; at a depth of 32, ``rd_id[4]`` is used and only ``rd_id[5]`` and ``rd_addr[6:0]`` are tied, which the structure check's allow list expects.
 ``scripts/rtl_equiv.sh`` proves the tracker of ``1fb00bf`` and of release 1.4 (``make rtl-equiv`` runs it on ``e359124``'s tracker) equal to release 1.3's, register by register over three cycles, and its drain choice equal to release 1.3's for every row set and turn, and the register that holds the turn decoded loads the decode of the row after the candidate at the edges where release 1.3's turn register loads that row.
