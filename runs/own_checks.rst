@@ -31,8 +31,8 @@ reset X check         ``reset_sync_unreset.sv``           ``FAIL 400 of 588 samp
 power by cause        ``power_causes_dropped_instance``   ``FAIL 1 instances of the database are not in the power table`` (run 32's
                       ``.sh``                             sign-off tables)
 period classes        ``period_classes_hold_path.sh``     ``period classes: ... holds a min path`` (run 33's placed database)
-RTL equivalence       ``rtl_equiv_late_accept.sh``        ``rtl_equiv: FAIL the tracker differs from 8b753d9's: Of those cells 5727 are
-                                                          proven and 149 are unproven``
+RTL equivalence       ``rtl_equiv_late_accept.sh``        ``rtl_equiv: FAIL the tracker differs from 8b753d9's``, with 147 of 5,876
+                                                          signals unproven (release 1.4's tracker with the read port changed)
 route gate            ``route_gate_under.tcl``            ``route repair: setup at SS 15.9 ps, under the gate of 16 ps before detailed
                                                           routing``, and the same stop on ``INF`` and on an empty slack
 stack derivation      ``stack_rules_missing_table.sh``    ``stack: no table (4, 'OVER', '3', 'UNDER 5') at width 0.024 in the rules
@@ -46,6 +46,9 @@ On run 5's placed database the floorplan, grid share, SLVT share and scan shift 
 The clock tree and GDS layer checks fail there, because there is no tree and no GDS yet.
 The reset X check passes on the RTL.
 The first-cycle check of the bench was not shown failing on its own, because other errors masked it in the bad variant that was tried.
+The testbench's checks of release 1.5 were each run on release 1.4's RTL, where they must fail, and failed:
+the monitor of reads by ``rd_id`` with ``ERROR read with rd_id 12 ... loaded before the last beat of the fill under that rd_id`` in case ``discarded_fill_gaps`` (12 of 21 timings), case ``slow_read_port`` with ``ERROR walk id 30 accepted at 891 waits for its read ... while 18 reads went to other walks, bound 17``, case ``snoop_new_line`` with ``ERROR snoop_new_line: snoop of the new line at 1606 sent mask 0000000000002000 at 1611, expected 0000000000000000`` (5 of 12 timings), and test=config with ``ERROR STATUS read in the data phase of a write to 000 returns 00000001, busy 0`` for each of the four registers.
+The first three were run in scratch copies of the bench that ran each case alone, since on release 1.4's RTL test=directed stops at its error limit inside ``snoop_new_line``.
 The bench's assertion that ``scan_en`` stays low in functional runs, on which the functional constraints' hold of ``scan_en`` at 0 rests, was shown failing in a scratch copy of the bench that raised ``scan_en`` 5 ns into each run: every run failed with ``scan_en rose in a functional run``.
 
 The clock tree check read 463.5 ps in shift mode against 739.3 ps in func mode at SS on run 9.
