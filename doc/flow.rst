@@ -170,7 +170,8 @@ Setting                   Value                     What it sets
 ``ECO_ROUNDS``            3                         routing rounds, each after a pin without access points
 ========================  ========================  ======================================================================
 
-The global route SDC leaves ``scan_en`` free in func mode, so the ECO times the scan-enable paths in that one mode, with the shift mode's bound, and the port budgets count from the reference pins chosen at the tree stage.
+The global route SDC leaves ``scan_en`` free in func mode, so the ECO times the scan-enable paths in that one mode, with the shift mode's bound, and the port budgets count from the reference pins chosen at global route.
+The tree stage chooses them with the placement's wires estimated and global route chooses them again on its own estimate: chosen before any wire was estimated, run 42's reference register read 64.6 ps above the mean clock arrival at global route, and every input path there read that much too slow.
 Sign-off times ``scan_en`` in shift mode only, with the reference pins chosen on the final layout.
 
 The mode constraints
@@ -314,13 +315,14 @@ Setting                   Value    Reason
 ``ROUTE_SETUP_MARGIN``    54 ps    the aim of +30 ps at sign-off, 15.7 ps of drop left by run 32's scaled extraction and 7.9 ps by which run 32's repair ended under its margin
 ``SCAN_EN_ROUTE_MARGIN``  13 ps    the gap by which the flow's functional timing read the ``scan_en`` path above sign-off's shift mode on run 27
 ``SCAN_EN_HOLD_REACH``    64 pins  hold repairs keep off the nets of ``scan_en``'s tree that reach more pins (run 39's hold buffer on the port's net cost every ``scan_en`` path 24.6 ps)
-``ROUTE_GATE_SETUP``      49 ps    the bar (0 ps) plus the drop measured after the fix (48.7 ps, run 41) and the spread between builds of one commit (0 ps, section Repeatability)
+``ROUTE_GATE_SETUP``      29 ps    the bar (0 ps) plus the drop measured after the fix (48.7 ps, run 41), less the ECO's threshold swap on a functional path (20.1 ps, run 35), plus the spread between builds of one commit (0 ps)
 ``ECO_VT_MARGIN``         30 ps    the aim, since the ECO's last reading equals sign-off's func mode (run 35)
 ``ECO_SCAN_EN_MARGIN``    43 ps    the aim and the 13.0 ps gap of run 27 on paths from ``scan_en``
 ========================  =======  ======================================================================================================================================================
 
 With the guard, global route ended hold at +0.6 ps at FF on ``u_tracker/snoop_copy_bits[40]/SE``, a register near the ``scan_en`` port, and the ECO's hold repair could not add its delay (RSZ-0064), also with a guard that leaves out the nets that drive a scan-enable pin themselves, so that hold reads +1.7 ps at FF in shift mode at sign-off (run 41).
-``ROUTE_GATE_SETUP`` was 16 ps in release 1.4's build, set before run 39 measured the drop after the fix; the worst path then fell 31.9 ps (run 39) and 48.7 ps (run 41), and with builds of one commit repeating main's gate is 49 ps, which run 41's global route, +57.6 ps, passes.
+``ROUTE_GATE_SETUP`` was 16 ps in release 1.4's build, set before run 39 measured the drop after the fix; the worst path then fell 31.9 ps (run 39) and 48.7 ps (run 41), and the threshold swap gained 20.1 ps on run 35's dependency merge, so main's gate is 29 ps.
+Global route writes its database and constraints (``5_1_grt_gated.odb``, ``5_1_grt_gated.sdc``) before the gate, so that a stopped build keeps the stage for study.
 
 The core period
 ===============
