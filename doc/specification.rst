@@ -527,7 +527,7 @@ Floorplan
 
 The core is a rectangle at 1.5:1, 260.7 um by 173.9 um (derived in `Sizes and margins`_ for 50% starting utilization), inside a die of 264.9 um by 178.2 um.
 It is fixed from the first synthesis.
-At ``TRACKER_DEPTH`` 16 the starting utilization is 50.7% and the placed utilization 53.4% (run 5 in the Runs record), and at 32 they are 54.4% and 57.2% (run 45).
+At ``TRACKER_DEPTH`` 16 the starting utilization is 50.7% and the placed utilization 53.4% (run 5 in the Runs record), and at 32 they are 54.4% and 57.2% (the floorplan check of CI on ``161d8b0``, the commit of run 45).
 
 ::
 
