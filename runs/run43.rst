@@ -39,6 +39,11 @@ Runs 45 and 46
 ==============
 
 Run 45's synthesis and placement equal run 43's (the same RTL and placement flow, with the same detailed placement's wire length), and its global routing needed the same 26 extra iterations to end with 1,402,989 um of wire.
+Its tree stage, with the reference registers chosen on the placement's wires, inserted 2,761 hold buffers.
+Global route's first setup repair began at -457.3 ps on ``u_dep/candidate_in_turn`` (run 43: -468.8 ps), and the stage ended at -155.6 ps at SS (TNS -697.2 ps) and -12.2 ps of hold, under the gate of 29 ps, after 2 h 35 min; it saved ``5_1_grt_gated.odb`` before the gate, as it now does.
+The worst classes are run 43's: the drain's choice to ``candidate_in_turn`` at -155.6 ps and to ``candidate_row`` at -146.4 ps, the merge from ``u_array_pipe`` to ``l5_way_groups`` at -19.6 ps, and the merge from ``u_snoop`` at +2.1 ps.
+The worst path's launching register, ``u_dep/slot_valid[214][1]``, is clocked at 466.3 ps at SS against 261.4 ps at the capturing register.
+``fill_data`` to the fill stages, which run 42 read at -20.8 ps against a late reference register, reads +34.0 ps with the register chosen on the global routes.
 
 Run 46 measures whether the round-robin offers cost the extra wire.
 Detailed placement's wire length, by each run's log:
@@ -58,4 +63,4 @@ Run times
 =========
 
 Run 43: synthesis 2:13, floorplan 0:47, global placement 6:25, placement repair 2:44, detailed placement 4:17, tree stage 6:25, global route 2:19:23 (18:13 in the router), beside runs 42, 45 and 46 and CI.
-Run 45: synthesis 3:05, floorplan 1:17, global placement 7:09, placement repair 2:55, detailed placement 5:17, tree stage 8:32, and global routing 24:41 in the router.
+Run 45, 3 h 5 min in all beside run 43, run 46 and CI: synthesis 3:05, floorplan 1:17, global placement 7:09, placement repair 2:55, detailed placement 5:17, tree stage 8:32, global route 2:34:46 (24:41 in the router).

@@ -49,6 +49,11 @@ Run  RTL            Stage reached   Cells synth.  Cells placed  WNS (ps)  TNS (p
 39   1fb00bf, 16    detailed route  62,778        none          +0.8      0         -1.5       0    0                 none
 40   1fb00bf, 16    global route    62,778        none          none      none      none       n/a  not routed        none
 41   1fb00bf, 16    sign-off        62,767        68,028        +5.7      0         +1.7       0    0                 55.6%
+42   1fb00bf, 32    global route    72,146        none          -20.8     -25.1     +2.4       n/a  0                 57%
+43   ea4e7a6, 32    global route    73,222        none          -146.1    -592.5    -21.1      n/a  0                 57%
+44   ea4e7a6, 32    placement       73,222        none          none      none      none       n/a  not routed        none
+45   ea4e7a6, 32    global route    73,222        none          -155.6    -697.2    -12.2      n/a  0                 57%
+46   f3126e7, 32    placement       72,934        none          none      none      none       n/a  not routed        57%
 ===  =============  ==============  ============  ============  ========  ========  =========  ===  ================  ===========
 
 The RTL column gives the commit, or the working state of that time where none was made, and ``TRACKER_DEPTH``.
@@ -88,6 +93,9 @@ Run 38 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``aa
 Run 39 is the same from ``a7d0503``, with the routing layers' resistance and capacitance from the stack's rules file and the new margins; its ECO stopped the same way, and its row gives the ECO's first extraction (global route +32.7 ps at SS).
 Run 40, from ``21be087`` (hold repairs off ``scan_en``'s trunk), was stopped in global route when runs 38 and 39 found the ECO's fault, and run 41 builds its flow with the fix.
 Run 41 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``e359124``, the build of release 1.4, with SIGNOFF PASS from it and from the ``--release`` run on its build; its worst setup is in shift mode (+16.4 ps in func mode) and its worst hold in shift mode at FF (its record).
+Run 42 takes ``c38020d``, release 1.4 with ``TRACKER_DEPTH`` 32, to global route, which stopped at its gate (its record); its cells are Yosys's count, and its row gives global route after the repairs there.
+Run 43 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``ea4e7a6``, release 1.5's RTL on release 1.4's flow, stopped at the gate before detailed routing; run 44, from ``827f488``, was stopped in placement, and run 45 is the same build from ``161d8b0``, with the reference registers chosen with the wires estimated and the gate at 29 ps (their record, ``run43.rst``); their cells are sign-off's count.
+Run 46 takes ``f3126e7`` (not on main), release 1.5 without the round-robin offers, to placement, to measure their wire; its cells are Yosys's count.
 ``signoff.csv`` holds the recorded figures of run 41, written by its ``make signoff SIGNOFF_RECORD=--record``; run 32's, those of release 1.3, and run 27's, those of release 1.2, are in the history.
 Run 30's ``--record`` wrote its figures in its own checkout, and they were not committed, since it did not sign off.
 It is generated, so do not edit it by hand.

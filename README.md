@@ -57,8 +57,22 @@ Each RTL change is in the Specification, section RTL freeze, with its reason, an
 - The flow chooses the port budgets' reference registers with the wires estimated, at the tree stage and again at global route (`827f488`), after run 42 found global route judging every input against a register 64.6 ps later than the mean clock arrival, and the gate before detailed routing is 29 ps, with global route's database saved before it (`161d8b0`).
 - The Interface and Specification give corrected figures for counter reads (6 to 8 wait states), the snoop-storm bound, the tag invalidation's length at the ports and the valids after `rst_n`, and state the victim pointer, the read that counts as sent and what STATUS.busy covers.
 
-At a depth of 32 Yosys gives about 73,000 cells where release 1.4 had 62,767 at 16, and the core, whose outline is fixed, starts at 54.4% utilization against the plan's 50% (CI's floorplan check on `161d8b0`).
-Run 42 measured the depth alone on release 1.4's RTL and stopped at global route (`runs/run42.rst`).
+At a depth of 32 the sign-off size check counts 73,222 synthesized cells where release 1.4 had 62,767 at 16, and the core, whose outline is fixed, starts at 54.4% utilization against the plan's 50% (the floorplan check of CI on `161d8b0`, run 45's commit).
+
+Release 1.5 is **not signed off**: no layout at a depth of 32 has reached detailed routing, so the block's signed-off release is still 1.4, at 16 walks.
+`make signoff` on main stops at the gate before detailed routing.
+
+| Run | What it built | Global route at SS | Record |
+|---|---|---|---|
+| 42 | release 1.4's RTL with `TRACKER_DEPTH` 32 | -20.8 ps on `fill_data`, judged against a reference register 64.6 ps above the mean clock arrival; internal classes from +20.3 ps | `runs/run42.rst` |
+| 43 | release 1.5 from a clean checkout, on release 1.4's flow | -146.1 ps on the drain's choice, after 26 extra iterations of global routing to clear its overflow (run 42: 9) | `runs/run43.rst` |
+| 45 | release 1.5 with the reference registers chosen with the wires estimated, and the gate at 29 ps | -155.6 ps on the drain's choice, with the same 26 extra iterations; `fill_data`, now judged against a register chosen on the global routes, reads +34.0 ps | `runs/run43.rst` |
+
+What limits a layout at 32 walks, by runs 42 to 46:
+
+- The placed cells fill 57% of the fixed core and the tree stage 59% (release 1.4: 55.6% placed), and the placed wire length of nearly equal netlists differs by about 4% from one build to the next (882,884 um in run 42, 923,422 in runs 43 and 45, 945,480 in run 46 without the round-robin offers), and global routing needed 9 extra iterations in run 42 and 26 in runs 43 and 45 to clear its overflow.
+- In run 43 the drain's choice over the 256 dependency rows crossed the die's east half four times on long-wire buffers, and its launching register was clocked 156.8 ps after the capturing one, 90.4 ps of it on 40 um of clock wire where the tree skipped a level.
+- The dependency merge from the snoop unit, release 1.4's worst functional path, ended run 42's global route at +20.3 ps, where release 1.4's global route ended at +57.6 ps on its worst path (run 41).
 
 ## Release 1.4
 
@@ -218,7 +232,8 @@ The ECO's swap of SLVT cells back to LVT by slack, added after release 1.2, is i
 
 The block is **signed off** at 850 MHz by release 1.4 (above): 27 sign-off checks pass, and lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge in `make signoff SIGNOFF_RECORD=--record`; every own check and the hand-off views' check pass.
 The pending list is empty, and `runs/signoff.csv` holds run 41's recorded figures.
-A clean checkout of main builds run 41's layout: its flow, RTL and constraints are `e359124`'s, but for the gate before detailed routing, which main sets at 49 ps from run 41's measured drop and which run 41's global route, +57.6 ps at SS, passes, and builds of one commit repeat at 8 threads (`runs/run41.rst`).
+Main holds release 1.5's RTL, testbench, constraints and flow, which are not signed off: a clean checkout of main builds through placement and CI, and `make signoff` stops at the gate before detailed routing (run 45).
+Release 1.4's layout is built from a clean checkout of `e359124`, and builds of one commit repeat at 8 threads (`runs/run41.rst`).
 
 Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with the changes since listed with their reasons in the Specification, section RTL freeze), the self-checking bench with twelve runs and the dependency drain's directed cases, coverage and mutants in CI, the seven-layer stack script with its rules file and the routing layers' resistance and capacitance taken from it, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths, clock gates split into local clusters on the clock ports' tree of SLVT buffers, with small clusters merged within 32 um and the SRAMs clocked two levels up, global route with the tree's cells held in place, slew rounds, its estimate saved and a gate before detailed routing, and the ECO on the routed database (SLVT twins on failing setup paths, halfway buffers on the routed parasitics, slew, hold), setup and hold in both modes at every corner, the insertion delay, the clock-pin slew, the port-register spread, slew, capacitance and fanout, the constraints' bounds, the imprecise shootdowns on the workload, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`) and the flow notes (`doc/flow.rst`).
 
@@ -231,6 +246,8 @@ Thin, though met:
 
 Open:
 
+- Release 1.5 is not signed off: no layout with the 32 walks that the requirements ask for has reached detailed routing (section Release 1.5, runs 42 to 46), so the four port faults that it mends and the shift mode's clock relation are in no signed-off layout either.
+  The next attempt would take the drain's choice and the late clock branch of run 43 at their cause and give global routing back the margin that run 42 had, before any gate is changed again.
 - Release 1.4's aim of +30 ps of setup at SS in each mode, and its target of +10.0 ps of hold at every corner in both modes, were missed after three attempts (section Release 1.4); shift mode has less setup and hold margin than release 1.3's.
 - Global route's estimate still reads the routed layout 31.9 to 48.7 ps high on the worst path (runs 39 and 41), against the aim of about 20 ps; the vias' part of the routed resistance and the 4 to 11 ps between global route's own reading and its saved estimate were not traced (review row R53).
 - The signal wires' resistance before routing, the mean of the routing layers, lies below the routed mean with vias, so placement's estimate of a long net is optimistic (review row R54).
@@ -292,4 +309,5 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 Build output goes to `build/`, which is not committed.
 The flow and sign-off run at a fixed thread count (8, set by `FLOW_THREADS` and `SIGNOFF_THREADS`), so that runs repeat; where runs compared thread counts, the tree stage's database did not change between 4 and 8 threads (run 24) nor between 3 and 7, and global route's figures did not change between 3 and 7 (run 27).
 Run 41's `make signoff` took 133 min 15 s on 8 threads, with global routing 21, detailed routing 33 and the ECO 19 minutes by their logs, and its `--release` run 19 min 43 s; run 32's, release 1.3's, took 224 minutes on a machine of the same kind.
+At 32 walks the flow to the end of global route took 2 h 44 min in run 43, 2 h 19 min of it in global route (18 min in the router, the rest in its repairs), beside other runs.
 `make -n signoff` prints the commands of the flow's remaining stages, the sign-off command, the own checks and the views, and runs none of them.
