@@ -1,7 +1,7 @@
 // Page-table group cache
 
 module pwc #(
-  parameter int TRACKER_DEPTH = 16
+  parameter int TRACKER_DEPTH = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
