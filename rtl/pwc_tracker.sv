@@ -395,9 +395,9 @@ module pwc_tracker #(
   // The port's choice must not wait for rd_ready, which arrives late in the cycle.
   // The port takes a request where it is free or rd_ready takes the one it holds, read_accept. The
   // output registers' next values are formed without rd_ready, and read_accept chooses them last, as
-  // it chooses each walk's next state, the next read offer and the walk last served below: on release
-  // 1.3's layout at 1.111 ns, rd_ready reached these registers through 9 to 14 levels of logic and
-  // missed setup by up to 33.7 ps at SS (run 33).
+  // it chooses each walk's next state and the next read offer below: on release 1.3's layout at 1.111
+  // ns, rd_ready reached these registers through 9 to 14 levels of logic and missed setup by up to
+  // 33.7 ps at SS (run 33).
   // The select takes only the walk index's INDEX_WIDTH bits, since the offers' upper bits are 0, so
   // that synthesis still finds rd_id's upper bits constant through the kept select.
   localparam int READ_PORT_WIDTH = 1 + INDEX_WIDTH + 57;
@@ -649,74 +649,46 @@ module pwc_tracker #(
     end
   end
 
-  // Offers, round robin from the walk last served
-  // Each offer searches the waiting walks after the one that it served last, then wraps around, so a
-  // walk waits at most one turn of every other walk, however many arrive behind it. The next read
-  // offer is found both with and without the walk that the port offers now, and read_accept chooses
-  // between them last.
-  function automatic logic [6:0] first_after(input logic [DEPTH-1:0] candidates, input logic [5:0] last);
-    logic [6:0] first_any;
-    logic [6:0] first_later;
-    first_any = '0;
-    first_later = '0;
-    for (int walk = DEPTH - 1; walk >= 0; walk--) begin
-      if (candidates[walk]) begin
-        first_any = {1'b1, 6'(walk)};
-      end
-      if (candidates[walk] && 6'(walk) > last) begin
-        first_later = {1'b1, 6'(walk)};
-      end
-    end
-    return first_later[6] ? first_later : first_any;
-  endfunction
-
-  logic [DEPTH-1:0] reissue_waiting;
-  logic [DEPTH-1:0] reissue_others;
-  logic [DEPTH-1:0] read_waiting;
-  logic [DEPTH-1:0] read_others;
-  logic             reissue_served;
-  logic [5:0]       reissue_last;
-  logic [INDEX_WIDTH-1:0] read_last;
-  logic [INDEX_WIDTH-1:0] read_last_taken;
-  logic [INDEX_WIDTH-1:0] read_last_chosen;
-
-  // Walks waiting for each offer
-  always_comb begin
-    for (int walk = 0; walk < DEPTH; walk++) begin
-      reissue_waiting[walk] = phase[walk] == PHASE_REISSUE;
-      reissue_others[walk] = reissue_waiting[walk] & (reissue_offer_walk != 6'(walk));
-
-      // Hold a walk's read until the last beat of a fill under its index has been taken, because the
-      // fabric may keep its reads by rd_id. A walk that discards its fill at the first beat is rerun at
-      // once, and it or a new walk on its index can reach the read port before the beats end.
-      read_waiting[walk] = (phase[walk] == PHASE_READ_REQUEST) & ~((fill_beat != 2'd0) & (fill_walk == 6'(walk)));
-      read_others[walk] = read_waiting[walk] & (read_offer_walk != 6'(walk));
-    end
-  end
-
-  // Re-issue offer
-  logic [6:0] reissue_first_held;
-  logic [6:0] reissue_first_served;
+  // Offers, lowest waiting walk first
+  // The next read offer is found both with and without the walk that the port offers now, and
+  // read_accept chooses between them last.
   logic [5:0] reissue_first;
   logic       reissue_any;
-
-  assign reissue_served = reissue_offer_valid & reissue_taken;
-  assign reissue_first_held = first_after(reissue_waiting, reissue_last);
-  assign reissue_first_served = first_after(reissue_others, reissue_offer_walk);
-  assign reissue_any = reissue_served ? reissue_first_served[6] : reissue_first_held[6];
-  assign reissue_first = reissue_served ? reissue_first_served[5:0] : reissue_first_held[5:0];
-
-  // Read offer
   logic [5:0] read_first;
   logic       read_any;
   logic [6:0] read_first_all;
   logic [6:0] read_first_others;
-  logic [6:0] read_first_after_offer;
   logic [INDEX_WIDTH:0] read_first_chosen;
 
-  assign read_first_all = first_after(read_waiting, 6'(read_last));
-  assign read_first_after_offer = first_after(read_others, read_offer_walk);
-  assign read_first_others = port_read ? read_first_after_offer : read_first_all;
+  logic [DEPTH-1:0] read_waiting;
+
+  // Hold a walk's read until the last beat of a fill under its index has been taken, because the
+  // fabric may keep its reads by rd_id. A walk that discards its fill at the first beat is rerun at
+  // once, and it or a new walk on its index can reach the read port before the beats end.
+  always_comb begin
+    for (int walk = 0; walk < DEPTH; walk++) begin
+      read_waiting[walk] = (phase[walk] == PHASE_READ_REQUEST) & ~((fill_beat != 2'd0) & (fill_walk == 6'(walk)));
+    end
+  end
+
+  always_comb begin
+    reissue_first = '0;
+    reissue_any = 1'b0;
+    read_first_all = '0;
+    read_first_others = '0;
+    for (int walk = DEPTH - 1; walk >= 0; walk--) begin
+      if (phase[walk] == PHASE_REISSUE && !(reissue_taken && reissue_offer_walk == 6'(walk))) begin
+        reissue_first = 6'(walk);
+        reissue_any = 1'b1;
+      end
+      if (read_waiting[walk]) begin
+        read_first_all = {1'b1, 6'(walk)};
+      end
+      if (read_waiting[walk] && !(port_read && read_offer_walk == 6'(walk))) begin
+        read_first_others = {1'b1, 6'(walk)};
+      end
+    end
+  end
 
   // The walk index's upper bits are 0 and stay out of the select, as in the read port's select above.
   pwc_late_select #(.WIDTH(INDEX_WIDTH + 1)) u_read_offer_select (
@@ -729,33 +701,17 @@ module pwc_tracker #(
   assign read_any = read_first_chosen[INDEX_WIDTH];
   assign read_first = 6'(read_first_chosen[INDEX_WIDTH-1:0]);
 
-  // Walk whose read was taken last
-  assign read_last_taken = port_read ? read_offer_walk[INDEX_WIDTH-1:0] : read_last;
-
-  pwc_late_select #(.WIDTH(INDEX_WIDTH)) u_read_last_select (
-    .choose(read_accept),
-    .chosen(read_last_taken),
-    .other(read_last),
-    .out(read_last_chosen)
-  );
-
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       reissue_offer_valid <= 1'b0;
       reissue_offer_walk <= '0;
-      reissue_last <= '0;
       read_offer_valid <= 1'b0;
       read_offer_walk <= '0;
-      read_last <= '0;
     end else begin
       reissue_offer_valid <= reissue_any;
       reissue_offer_walk <= reissue_first;
       read_offer_valid <= read_any;
       read_offer_walk <= read_first;
-      read_last <= read_last_chosen;
-      if (reissue_served) begin
-        reissue_last <= reissue_offer_walk;
-      end
     end
   end
 
