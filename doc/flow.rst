@@ -44,7 +44,7 @@ Stages and hooks
      - the seven-layer technology LEF, tracks and rules file, and the routing layers' resistance and capacitance from that rules file
    * - Global route
      - ``global_route.tcl``, ``route_repair.tcl``
-     - the clock on M5 to M7, slew, setup and hold repair on the global routes with the tree's cells held in place and ``scan_en``'s bound tightened, halfway buffers on the nets left over the slew margin, the final estimate and its worst paths written for ``make grt-correlation``, and the gate before detailed routing
+     - the clock on M5 to M7, layers assigned with their resistance weighed, slew, setup and hold repair on the global routes with the tree's cells held in place and ``scan_en``'s bound tightened, halfway buffers on the nets left over the slew margin, the final estimate and its worst paths written for ``make grt-correlation``, and the gate before detailed routing
    * - ECO
      - ``eco.tcl``, ``eco_check.tcl``
      - on the routed database, the SLVT swap on failing setup paths, halfway buffers on the routed parasitics, slew, capacitance and hold repair (kept off ``scan_en``'s trunk, as at the tree stage and global route), the changed nets routed, and a slew round if the ECO's database still reads a pin over the limit

@@ -115,6 +115,11 @@ export CLOCK_SRAM_LEVELS = 2
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl
+# Global routing weighs each layer's resistance when it assigns layers. Without it, run 45's router
+# sent a clock net that crosses the east tag macro 278.2 um round the macros for 109.4 um of pins, and
+# the latest clock pin read 485.9 ps at SS. With it, on the same tree stage, that net ran 124.8 um, the
+# latest clock pin read 333.5 ps and the worst setup before any repair -60.9 ps against -847.5 ps (run 47).
+export ENABLE_RESISTANCE_AWARE = 1
 # The flow's own repair at global route also repairs hold, one rerouted endpoint at a time,
 # so the hook repairs slew and setup only.
 export SKIP_INCREMENTAL_REPAIR = 1

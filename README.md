@@ -67,11 +67,14 @@ Release 1.5 is **not signed off**: no layout at a depth of 32 has reached detail
 | 42 | release 1.4's RTL with `TRACKER_DEPTH` 32 | -20.8 ps on `fill_data`, judged against a reference register 64.6 ps above the mean clock arrival; internal classes from +20.3 ps | `runs/run42.rst` |
 | 43 | release 1.5 from a clean checkout, on release 1.4's flow | -146.1 ps on the drain's choice, after 26 extra iterations of global routing to clear its overflow (run 42: 9) | `runs/run43.rst` |
 | 45 | release 1.5 with the reference registers chosen with the wires estimated, and the gate at 29 ps | -155.6 ps on the drain's choice, with the same 26 extra iterations; `fill_data`, now judged against a register chosen on the global routes, reads +34.0 ps | `runs/run43.rst` |
+| 47 | global-route trials on run 45's tree stage, no repairs | routing that weighs each layer's resistance removes the late branch; -60.9 ps before any repair, against -847.5 ps as the flow routed | `runs/run47.rst` |
 
 What limits a layout at 32 walks, by runs 42 to 46:
 
 - The placed cells fill 57% of the fixed core and the tree stage 59% (release 1.4: 55.6% placed), and the placed wire length of nearly equal netlists differs by about 4% from one build to the next (882,884 um in run 42, 923,422 in runs 43 and 45, 945,480 in run 46 without the round-robin offers), and global routing needed 9 extra iterations in run 42 and 26 in runs 43 and 45 to clear its overflow.
-- In run 43 the drain's choice over the 256 dependency rows crossed the die's east half four times on long-wire buffers, and its launching register was clocked 156.8 ps after the capturing one, 90.4 ps of it on 40 um of clock wire where the tree skipped a level.
+- In run 43 the drain's choice over the 256 dependency rows crossed the die's east half four times on long-wire buffers, and its launching register was clocked 156.8 ps after the capturing one.
+- Run 47 traced that late clock on run 45's database to one tree net, `clknet_3_7_0_clk_regs`, whose global route runs 278.2 um for pins 109.4 um apart as a half perimeter. It crosses the east tag macro, where M6 is the clock's only east-west layer, and the router, which chooses a net's path over all layers before it assigns them, sent it along the top edge of the core. The arc after it reads 186.3 ps where the other arcs of the two clock paths read 26 to 59 ps, and with both registers clocked alike the drain's choice would read about +40 ps before any repair.
+- In run 47's trials on run 45's tree stage, global routing that weighs each layer's resistance shortened that net's route to 124.8 um, moved the latest clock pin at SS from 485.9 to 333.5 ps and the worst setup before any repair from -847.5 to -60.9 ps. Main's flow now routes so (`ENABLE_RESISTANCE_AWARE`), but no layout with it has been repaired, routed or signed off.
 - The dependency merge from the snoop unit, release 1.4's worst functional path, ended run 42's global route at +20.3 ps, where release 1.4's global route ended at +57.6 ps on its worst path (run 41).
 
 ## Release 1.4
