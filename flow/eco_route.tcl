@@ -1,5 +1,7 @@
 # Placement and routing of an ECO's edits on a routed database
 
+source $::env(PROJECT_DIR)/flow/route_options.tcl
+
 # Place the new and resized cells with every other cell locked, take the wires off the nets whose pins
 # changed or moved and off the untouched nets that would stop the router, and route them again.
 # before maps each cell's name to its master, location and status ahead of the edits, and round numbers
@@ -270,7 +272,7 @@ proc eco_place_and_route {before round} {
   # route the changed nets
   # Global routing counts every routed wire as an obstruction, so the tiles around the new cells
   # read as congested. The detailed router works on the real tracks and resolves them.
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  global_route -end_incremental {*}[route_resistance_option] -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
   # count the guides of the nets to route by their top layer
   set tops [dict create]

@@ -57,7 +57,7 @@ if {$over > 0} {
     puts "eco: slew round: [llength $added] cells inserted, [llength $resized] cells resized,\
       $routed nets routed again, $violations routing violations left"
   } else {
-    global_route -end_incremental
+    global_route -end_incremental {*}[route_resistance_option]
   }
   filler_placement $::env(FILL_CELLS)
   check_placement

@@ -1,6 +1,7 @@
 # Global route repair hook
 
 source [file join [file dirname [info script]] .. regions.tcl]
+source [file join [file dirname [info script]] .. route_options.tcl]
 
 # Legalize the repair's new cells, each in its loads' region, and route their nets.
 # The slew repair puts repeaters along the global routes, which cross the macros, and the legalizer's
@@ -37,7 +38,7 @@ proc route_repair_legalize {} {
     $inst setPlacementStatus PLACED
   }
   puts "route repair: [llength $locked] registers, clock gates and tree buffers held in place"
-  global_route -end_incremental
+  global_route -end_incremental {*}[route_resistance_option]
 }
 
 # choose the port budgets' reference registers again on the global routes
