@@ -383,8 +383,9 @@ A bench run is named by its plusargs, and a directed case by the name that the r
    * - R61
      - medium
      - The delivered tracker held 16 walks where the requirements ask for 32.
-     - ``TRACKER_DEPTH`` is 32; ``rd_id[5]`` alone is constant and on the structure check's allow list. Open in layout: no build at 32 has reached detailed routing (runs 42 to 46).
+     - ``TRACKER_DEPTH`` is 32; ``rd_id[5]`` alone is constant and on the structure check's allow list. Runs 43 and 45 stopped at global route on a clock net that the router sent round the macros; with each layer's resistance weighed, run 48 signs the block off at 32 walks, over release 1.4's power bound (78.11 against 77.0 mW).
      - * ``test=directed``, case ``tracker_walks`` (FIGURE tracker_walks, the specification's goal of exactly 32)
+       * run 48, sign-off
    * - R62
      - medium
      - The shift-mode constraints took the tester's two clocks as unrelated, so the last chain's hop from its lockup latch (passing at the fall of ``clk``) to the first ``hclk`` flop had no hold check, while it works only with the two clocks in a fixed phase.

@@ -134,6 +134,7 @@ The global route hook repairs slew, setup and hold on the global routes three ti
 Each legalization holds the registers, clock gates and tree buffers where the tree stage left them (status ``LOCKED``), so that only the new cells and the logic move.
 The stage's first route and each legalization's incremental route weigh each layer's resistance when they assign layers (``ENABLE_RESISTANCE_AWARE``), and so do the ECO's incremental routes.
 Without it, on run 45's tree-stage database, the router sent a clock net that crosses the east tag macro 278.2 um round the macros for 109.4 um of pins, and with it 124.8 um (run 47).
+On that same tree-stage database, run 48's global route stage ended at +55.3 ps at SS after 70 min 41 s, where run 45's had ended at -155.6 ps after 2 h 35 min.
 In run 30, where nothing was held, the legalizations moved 371 registers and 26 clock gates of pair 1's region by more than 2 um, although the region was 42% full.
 One copy of pair 1's beat gate then drove registers spread over 28.7 um in place of the 7.9 um that it was built for, and its latest register's insertion delay, 354.4 ps at SS, broke the 350 ps of the Specification.
 Which step of the legalizer moved the region's cells was not traced.

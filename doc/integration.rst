@@ -6,7 +6,7 @@ Zipaquira-PWC integration notes
 It connects to the core's TLB miss queue and L2 TLB on its west edge, and to the coherent fabric and the configuration bus on its east edge.
 The ports, fields, registers and ordering rules are in the Interface document.
 This document gives what you must provide around the block and what it hands over to you.
-Its measured figures are release 1.4's, signed off at 850 MHz (``clk`` at 1.176 ns) by run 41; release 1.4 is the release to integrate.
+Its measured figures are release 1.5's, signed off at 850 MHz (``clk`` at 1.176 ns) by run 48; release 1.5 is the release to integrate.
 
 Every measured figure names the run that made it, and the runs are described in the Runs record.
 Figures that rest on the typical-only SRAM models or on the estimated macro powers are marked as estimates.
@@ -29,8 +29,8 @@ The chip's L2 TLB and fabric interface trees are matched to this cap.
 The port budgets count from the mean clock arrival at the block's port registers, so match your trees to the mean of each corner in the table below.
 Sign-off holds every port register within 5% of its clock's period of that mean, which is 58.8 ps on ``clk`` and 125 ps on ``hclk``.
 
-The table gives the insertion delay at the port registers of run 41's final layout (release 1.4), with sign-off's parasitics.
-The minimum, maximum and mean are the clock report's (``make clock-report``), over its own set of 1,654 ``clk`` and 126 ``hclk`` registers on port paths.
+The table gives the insertion delay at the port registers of run 48's final layout (release 1.5), with sign-off's parasitics.
+The minimum, maximum and mean are the clock report's (``make clock-report``), over its own set of 1,760 ``clk`` and 126 ``hclk`` registers on port paths.
 The last column is sign-off's mean clock arrival over its own set of registers on port paths.
 The port budgets count from the clock pin of the register that sign-off picks as nearest that mean (named in each corner's effective SDC), so match your trees to that column; on run 13 that register's arrival lay within 6.0 ps of the mean.
 The two sets differ in the registers of the scan ports and of the reset synchronizer, and the two tools read arrivals differently, so the columns do not nest.
@@ -38,17 +38,17 @@ The two sets differ in the registers of the scan ports and of the reset synchron
 ==========  ======  ==============  ==============  ==============  ====================
 Clock       Corner  Minimum (ps)    Maximum (ps)    Mean (ps)       Sign-off mean (ps)
 ==========  ======  ==============  ==============  ==============  ====================
-``clk``     SS      265.8 (run 41)  334.3 (run 41)  292.9 (run 41)  269.4 (run 41)
-``clk``     TT      205.3 (run 41)  262.0 (run 41)  227.1 (run 41)  209.2 (run 41)
-``clk``     FF      170.0 (run 41)  223.9 (run 41)  192.1 (run 41)  177.1 (run 41)
-``hclk``    SS      125.0 (run 41)  138.0 (run 41)  130.5 (run 41)  124.4 (run 41)
-``hclk``    TT      94.1 (run 41)   105.0 (run 41)  98.6 (run 41)   94.3 (run 41)
-``hclk``    FF      77.9 (run 41)   87.8 (run 41)   81.8 (run 41)   78.6 (run 41)
+``clk``     SS      255.4 (run 48)  318.4 (run 48)  292.0 (run 48)  270.0 (run 48)
+``clk``     TT      196.3 (run 48)  248.9 (run 48)  224.7 (run 48)  208.2 (run 48)
+``clk``     FF      164.1 (run 48)  213.8 (run 48)  188.8 (run 48)  175.2 (run 48)
+``hclk``    SS      128.7 (run 48)  139.2 (run 48)  133.5 (run 48)  126.7 (run 48)
+``hclk``    TT      97.6 (run 48)   106.6 (run 48)  101.6 (run 48)  96.7 (run 48)
+``hclk``    FF      81.1 (run 48)   89.4 (run 48)   84.8 (run 48)   81.0 (run 48)
 ==========  ======  ==============  ==============  ==============  ====================
 
-The block meets its 350 ps cap: on run 41 the latest sink reads 334.3 ps at SS, at ``g_pair[0].u_fill_stage/beat[218]`` (the project's clock tree check), where release 1.3's read 335.3 ps.
-Its port registers lie within the bound at every corner (spread 41.4 ps at SS by the clock report's set, 43.0 ps by sign-off's).
-Release 1.4's means at SS lie 10.1 ps earlier on ``clk`` and 9.4 ps earlier on ``hclk`` than release 1.3's by the clock report, and 7.3 and 11.0 ps earlier by sign-off's means, with the same tree stage settings, so match the chip's trees to this table and not to release 1.3's.
+The block meets its 350 ps cap: on run 48 the latest sink reads 327.7 ps at SS, at ``u_tracker/g_walk_data[6].avpn_stored[31]`` (the project's clock tree check), where release 1.4's read 334.3 ps (run 41).
+Its port registers lie within the bound at every corner (spread 36.6 ps at SS by the clock report's set, 29.8 ps by sign-off's).
+Release 1.5's means at SS lie within 3.0 ps of release 1.4's on both clocks, by the clock report and by sign-off's means.
 Release 1.2 clocks the SRAMs earlier than release 1.1 did (262.2 ps at SS at the latest, against 320.9), which matters only inside the block.
 
 Clock ratio
@@ -204,12 +204,12 @@ The IR analysis adds 2.4 mW for each data macro, 2.0 mW for each tag macro and 1
 ===================================  ============================================  =========================
 Figure                               Measured                                      Limit
 ===================================  ============================================  =========================
-Grid share of M6 tracks              21.53% (run 41)                               25%
-Grid share of M7 tracks              18.34% (run 41)                               25%
-Static IR drop, VDD                  2.13%, 14.9 mV (run 41), estimate             3%, 21 mV
-Static IR drop, VSS                  2.05%, 14.3 mV (run 41), estimate             3%, 21 mV
-Power at TT on the workload          75.24 mW (run 41), estimate                   none
-Of which macros, clock, leakage      52.92, 8.00 and 1.67 mW (run 41), estimate    none
+Grid share of M6 tracks              21.53% (run 48)                               25%
+Grid share of M7 tracks              18.34% (run 48)                               25%
+Static IR drop, VDD                  2.34%, 16.4 mV (run 48), estimate             3%, 21 mV
+Static IR drop, VSS                  2.33%, 16.3 mV (run 48), estimate             3%, 21 mV
+Power at TT on the workload          78.11 mW (run 48), estimate                   none
+Of which macros, clock, leakage      52.97, 9.21 and 1.72 mW (run 48), estimate    none
 ===================================  ============================================  =========================
 
 The grid share is the share of each layer's track length that the straps take, measured by the project's grid share check.
@@ -257,7 +257,7 @@ The check holds each view to these rules:
 * Each timing view's clock-to-output and setup at the ports agree within 50 ps with the block timed from its netlist and parasitics at that corner, with the inputs' driving cells left out in both.
 * The FF view's clock-to-output is below the SS view's at every output.
 
-On run 41 the check passed: the worst difference at SS was 33.7 ps, at ``req_valid``'s setup, the worst clock-to-output difference 25.2 ps, at ``rd_id[2]``, and the FF view was below the SS view at all 320 timed outputs.
+On run 48 the check passed: the worst difference at SS was 33.9 ps, at ``req_valid``'s setup, the worst clock-to-output difference 27.7 ps, at ``rd_id[4]``, and the FF view was below the SS view at all 321 timed outputs.
 Each timing view is written in an OpenROAD session of its own for its corner.
 Run 11's views missed the tolerance at ``scan_en``'s setup by 16.5 ps, when the functional constraints still timed ``scan_en``; they now hold it low, so the views carry no ``scan_en`` arc.
 
@@ -266,11 +266,11 @@ Run 11's views missed the tolerance at ``scan_en``'s setup by 16.5 ps, when the 
    :widths: 30 12 38 20
 
    * - File in ``build/views/``
-     - Size (run 41)
+     - Size (run 48)
      - Content
      - Read by
    * - ``gds/pwc.gds``
-     - 125.2 MB
+     - 165.5 MB
      - final layout, streamed with the platform's layer map
      - KLayout, the kit's DRC deck
    * - ``gds/asap7.lyt``, ``gds/asap7.lyp``
@@ -282,11 +282,11 @@ Run 11's views missed the tolerance at ``scan_en``'s setup by 16.5 ps, when the 
      - abstract with the outline, signal pins on M4 and M5, supply pins on M7 and obstructions over the whole outline on M1 to M7
      - OpenROAD
    * - ``netlist/pwc.v``
-     - 11.8 MB
+     - 14.0 MB
      - final Verilog netlist with the scan chains, without taps, fillers and decaps
      - OpenSTA, OpenROAD, gate simulation
    * - ``netlist/pwc_physical.v``
-     - 16.3 MB
+     - 18.4 MB
      - the same netlist with the physical-only cells
      - LVS tools
    * - ``lib/pwc_SS.lib``, ``pwc_TT.lib``, ``pwc_FF.lib``
@@ -294,11 +294,11 @@ Run 11's views missed the tolerance at ``scan_en``'s setup by 16.5 ps, when the 
      - timing view of each corner in the ``func`` mode
      - OpenSTA, OpenROAD
    * - ``spef/pwc_SS.spef``, ``pwc_TT.spef``, ``pwc_FF.spef``
-     - 161.0 MB each
+     - 208.9 MB each
      - parasitics that the sign-off run extracted from the final layout, one file for each corner
      - OpenSTA
    * - ``sdc/pwc_func.sdc``, ``sdc/pwc_shift.sdc``
-     - 0.37 MB each
+     - 0.40 and 2.27 MB
      - constraints of each mode with the scan ports, as the sign-off run reads them, written at SS
      - OpenSTA
    * - ``stack/lef/asap7_tech_1x_201209.lef``
@@ -326,7 +326,7 @@ Run 11's views missed the tolerance at ``scan_en``'s setup by 16.5 ps, when the 
      - the kit that the stack was derived from
      - kept as a record
    * - ``stack/stack.py``
-     - 5 KB
+     - 11 KB
      - the stack set-up script
      - Python 3
 
@@ -334,8 +334,8 @@ Note these caveats when you read the views:
 
 * The netlist escapes the slash inside flat names that the clock tree builder made under kept modules (``\/``), while the SPEF names them plainly and divides its hierarchy with ``|``. Make the escaped slashes plain after you link the netlist, and set the path divider to ``|`` while you read the SPEF, as the view scripts do, or those nets get no parasitics.
 * The timing views cover the ``func`` mode only. Time scan shift with the netlist, the SPEF and the ``shift`` constraints.
-* The timing views differ from the block's own timing by up to 33.7 ps at SS on run 41, within the check's 50 ps tolerance, and read optimistic by up to 43 ps on run 9, because a view lumps the wire at each port into a pin capacitance and leaves the derate off part of each path. Keep that margin on paths through the block's ports, or time the chip with the netlist and SPEF.
+* The timing views differ from the block's own timing by up to 33.9 ps at SS on run 48, within the check's 50 ps tolerance, and read optimistic by up to 43 ps on run 9, because a view lumps the wire at each port into a pin capacitance and leaves the derate off part of each path. Keep that margin on paths through the block's ports, or time the chip with the netlist and SPEF.
 * The written constraints give every port delay against the clock pin of the port register nearest the mean arrival, so they hold only with this netlist.
 * The three SPEF files hold the same extraction, because ASAP7 has one set of extraction rules.
-* The stack's ``rcx_patterns.rules`` is the kit's file with the tables above M7 dropped and ``LayerCount`` set to 7, the number of routing layers in the stack's LEF. OpenRCX finds the table of a wire between a wire below and a wire above by the database's count of routing layers, so on this block it reads the stack's file with the right tables and the kit's file with the tables of other layer pairs. On run 27's final layout the kit's file reads 188.8 pF of wire capacitance and the stack's 199.2 pF, 5.5% more and 15.7% more on M3. In releases 1.3 and 1.4 the sign-off run, the flow and the SPEF views all extract with the stack's file (199.8 pF of wire capacitance on run 32, 188.0 pF on run 41), while release 1.2's views come from the kit's file; since release 1.4 placement and global route also estimate the wires with the routing layers' resistance and capacitance from that file. Extract the block with it, and only on a database with the seven-layer stack, since the extractor crashes with it on a database with the kit's ten routing layers. If you extract with the kit's file, expect setup at SS up to 26 ps above the block's figures (run 27: +39.2 ps in func mode with the kit's file, +13.6 with the stack's).
+* The stack's ``rcx_patterns.rules`` is the kit's file with the tables above M7 dropped and ``LayerCount`` set to 7, the number of routing layers in the stack's LEF. OpenRCX finds the table of a wire between a wire below and a wire above by the database's count of routing layers, so on this block it reads the stack's file with the right tables and the kit's file with the tables of other layer pairs. On run 27's final layout the kit's file reads 188.8 pF of wire capacitance and the stack's 199.2 pF, 5.5% more and 15.7% more on M3. In releases 1.3 to 1.5 the sign-off run, the flow and the SPEF views all extract with the stack's file (199.8 pF of wire capacitance on run 32, 188.0 pF on run 41, 226.9 pF on run 48), while release 1.2's views come from the kit's file; since release 1.4 placement and global route also estimate the wires with the routing layers' resistance and capacitance from that file. Extract the block with it, and only on a database with the seven-layer stack, since the extractor crashes with it on a database with the kit's ten routing layers. If you extract with the kit's file, expect setup at SS up to 26 ps above the block's figures (run 27: +39.2 ps in func mode with the kit's file, +13.6 with the stack's).
 * The SRAM models are typical only. They serve every corner with a 10% derate, so every timing and power figure that passes through a macro is an estimate.

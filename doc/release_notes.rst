@@ -2,6 +2,89 @@
 Zipaquira-PWC release notes
 =============================
 
+Release 1.5
+===========
+
+Release 1.5 hands over the block as run 48 in the Runs record built it, from a clean checkout of ``7a4c68a`` with an empty build folder on 8 threads: ``clk`` at 1.176 ns (850 MHz), the tracker at 32 walks, the four port faults of release 1.4 mended, the shift mode's clock relation stated and timed, the flow to GDS on ASAP7 with the metal stack cut to M1 to M7, and the hand-off views that the same ``make signoff`` built and read back.
+The README names the release commit and the verdicts of both sign-off runs on that build.
+
+What is signed off
+------------------
+
+The block is signed off.
+On run 48's build, ``make signoff SIGNOFF_RECORD=--record`` printed::
+
+    SIGNOFF PASS pwc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and ``signoff run signoff/pwc.toml --release -j 8 --out build/signoff/release`` printed::
+
+    SIGNOFF PASS pwc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+in 23 min 30 s on 8 threads; its record check passed against ``runs/signoff.csv``.
+Every own check passes (floorplan, clock tree, grid share, SLVT share, GDS layers, scan shift and reset X), and so does the read-back check of the hand-off views, worst difference 33.9 ps at ``req_valid``'s setup at SS against 50 ps.
+The pending list is empty, and ``runs/signoff.csv`` holds run 48's figures, which its ``--record`` wrote.
+``make signoff`` took 241 min 43 s on 8 threads, beside other runs.
+Main after ``7a4c68a`` changes records and documents only.
+
+What changed and why
+--------------------
+
+* A walk's read waits until the last beat of any fill under its index has been taken (``514e861``): release 1.4 read again under one ``rd_id`` before a discarded fill had ended when the fabric left 4 to 6 idle cycles between beats.
+* The read and re-issue offers go round robin from the walk that each served last (``d76d950``): release 1.4 took the lowest waiting index, so a walk at a high index could wait without bound behind a read port that took few of its offers.
+* A response that one shootdown read has taken from the dependency pipeline is taken by no other (``357ce71``): release 1.4's snoop of a line just filled could send a bit of the line that the fill evicted.
+* STATUS.busy counts a register write in its data phase (``247c9ce``): release 1.4 returned busy = 0 to a STATUS read right behind a write.
+* ``TRACKER_DEPTH`` is 32 (``ceda4ab``), as the requirements ask; the testbench prints ``FIGURE tracker_walks 32``, and only ``rd_id[5]`` is constant.
+* In shift mode the tester pulses ``clk`` and ``hclk`` from one clock with their rising edges together, and the last chain's hop through its lockup latch is timed for setup and hold (``5a99819``); the integration notes state the relation.
+* The port budgets' reference registers are chosen with the wires estimated (``827f488``), and the gate before detailed routing is 29 ps (``161d8b0``).
+* Global routing weighs each layer's resistance when it assigns layers, in every global route of the flow (``7b5d1b2``, ``7a4c68a``): without it a clock net that crosses the east tag macro ran 278.2 um round the macros for 109.4 um of pins, and runs 43 and 45 stopped at the gate before detailed routing (run 47).
+* The testbench adds the ``rd_id`` monitor and a directed case for each fault, each seen to fail on release 1.4's RTL; no run, check or assertion was dropped or loosened.
+
+Figures
+-------
+
+===================================  ========================  ================================
+Figure                               Release 1.5 (run 48)      Release 1.4 (run 41)
+===================================  ========================  ================================
+Tracker walks                        32                        16
+Setup at SS, func / shift            +4.2 / +20.8 ps           +16.4 / +5.7 ps
+Setup at TT, func / shift            +134.0 / +117.7 ps        +129.6 / +112.1 ps
+Setup at FF, func / shift            +154.0 / +165.6 ps        +150.6 / +156.7 ps
+Hold at SS / TT / FF, func           +19.8 / +15.2 / +9.7 ps   +30.6 / +17.9 / +9.8 ps
+Hold at SS / TT / FF, shift          +19.8 / +15.2 / +9.7 ps   +6.3 / +4.3 / +1.7 ps
+Power at TT on the workload          78.11 mW                  75.24 mW
+Latest sink at SS / TT / FF          327.7 / 257.8 / 220.9 ps  334.3 / 262.0 / 223.9 ps
+Port registers about their mean, SS  29.8 ps                   43.0 ps
+Clock-pin slew at TT                 49.7 ps                   39.4 ps
+Cells synthesized / placed           73,222 / 81,258           62,767 / 68,028
+Standard-cell area                   12,054.3 um2              10,051.0 um2
+SLVT share                           14.37%                    15.56%
+Hold buffers                         3,085                     1,928
+IR drop VDD / VSS                    2.34% / 2.33%             2.13% / 2.05%
+Mutants caught                       29 of 30, 18 of 20        29 of 30, 18 of 20
+===================================  ========================  ================================
+
+Power by cause against release 1.4 is in the README, section Release 1.5, and in run 48's record.
+
+Thin margins
+------------
+
+* Setup in func mode at SS, +4.2 ps, on ``u_snoop/count_snoop_hit`` to ``u_dep/drain_slot_group[0][9]``.
+* Hold at FF, +9.7 ps in both modes, between two registers of one tracker walk on a scan path.
+* The IR drop on VDD, 2.34% against 3%, and the latest sink at SS, 327.7 ps against the 350 ps cap.
+
+Targets missed
+--------------
+
+* Power at TT on the workload, 78.11 mW, misses release 1.4's bound of 77.0 mW by 1.11 mW; the clock tree takes 1.03 mW more than release 1.4's and the long-wire and placement buffers 0.84 mW more. It is one build's figure, and no change aimed at power was tried.
+* 73,222 synthesized cells against the plan's about 48,000 (the limit is 96,000), and a starting utilization of 54.4% against 50% in the outline fixed for 16 walks.
+* Release 1.4's aim of +30 ps of setup at SS in each mode and its target of +10.0 ps of hold at every corner: +4.2 ps in func mode and +9.7 ps of hold at FF.
+
+Limitations
+-----------
+
+The Specification's section Known limitations lists them.
+Release 1.5 changes what is seen at the ports only where the Interface states it for the faults that it mends; the hit latency (6 cycles) and snoop to shootdown (5 cycles) are release 1.4's.
+
 Release 1.4
 ===========
 
@@ -24,8 +107,7 @@ in 19 min 43 s on 8 threads; its record check passed against ``runs/signoff.csv`
 Every own check passes (floorplan, clock tree, grid share, SLVT share, GDS layers, scan shift and reset X), and so does the read-back check of the hand-off views, worst difference 33.7 ps at ``req_valid``'s setup at SS against 50 ps.
 The pending list is empty.
 ``make signoff`` took 133 min 15 s on 8 threads.
-``runs/signoff.csv`` holds run 41's figures, which its ``--record`` wrote.
-Main after ``e359124`` changes records, documents, the correlation study's script and the gate before detailed routing (49 ps, from the drop that run 41 measured), which run 41's global route passes, so a clean checkout of main builds the same layout.
+``runs/signoff.csv`` held run 41's figures, which its ``--record`` wrote, until run 48's replaced them.
 
 What changed and why
 --------------------
@@ -89,7 +171,7 @@ Faults found in release 1.4
 ---------------------------
 
 These faults were found at release 1.4's ports after it was cut.
-Main mends them for release 1.5, which is not signed off yet (README, section Release 1.5), so the signed-off layout still has them.
+Release 1.5 mends them (above), and release 1.4's layout still has them.
 The Design review record gives each with its failing case (rows R57 to R62).
 
 * A walk whose fill was discarded at its first beat can read again under the same ``rd_id`` before the last beat of that fill, when the fabric leaves 4 to 6 idle cycles between beats; send the beats of a fill back to back, or accept a read under an ``rd_id`` whose fill is still arriving.

@@ -735,7 +735,7 @@ Cells
 
 The target is about 48,000 placed cells, set through ``TRACKER_DEPTH``, of which about 4,000 are expected to be hold cells on macro inputs at the fast corner.
 The requirements ask for 32 walks, which is the default.
-At that depth the sign-off size check counts 73,222 synthesized cells (run 45 in the Runs record), about 25,000 over the target, where release 1.4 at a depth of 16 had 62,767 (run 41).
+At that depth the sign-off size check counts 73,222 synthesized cells (runs 45 and 48 in the Runs record), about 25,000 over the target, where release 1.4 at a depth of 16 had 62,767 (run 41); release 1.5's layout places 81,258 cells, 3,085 of them hold buffers (run 48).
 The first runs gave 69,443 cells at 32 (run 3) and 60,480 at 16 (run 4), before hold repair, scan and the later RTL changes.
 The specification's ``cells`` of 96,000 is a ceiling, and the sign-off size check allows 1.5 times it.
 SLVT cells are at most 32% of cells, and synthesis uses LVT first.
@@ -765,17 +765,18 @@ These points are open in the design as it stands.
 * A line that gets a fifth new group before its drain, with both spare slots taken, still goes imprecise, and its next shootdown drops all 64 set groups of the L2 TLB.
   The workload and first-use runs send none, but a storm of snoop hits or fills that holds the drain off can still flag lines.
 * A pending row is bounded in drain starts, not in cycles: while shootdown reads and row clears take the macro in every cycle, no drain starts at all.
-* At the required depth of 32 the design is 73,222 synthesized cells (run 45 in the Runs record) against the target of about 48,000; at 16 it was 62,767 (run 41).
-* No layout at a depth of 32 is signed off yet, so release 1.4, at 16, is the signed-off release.
-  At 32 the placed cells fill 57% of the fixed core, global routing needed 26 extra iterations to clear its overflow, and global route ended at -146.1 ps at SS on the drain's choice, whose launching register was clocked 156.8 ps after the capturing one (run 43); the same depth on release 1.4's RTL needed 9 iterations and ended its internal classes from +20.3 ps (run 42).
-* Run 41, the build of release 1.4, meets setup and hold at every corner with +16.4 ps in func mode and +5.7 ps in shift mode at SS, and +1.7 ps of hold at FF in shift mode, on ``scan_en`` to a register near its port, ``u_tracker/snoop_copy_bits[40]`` (its record); release 1.4's aim of +30 ps of setup in each mode and +10.0 ps of hold was not reached.
-  Its closure rests on the routed-database ECO, which buffered 41 nets on the routed parasitics and added 114 hold buffers; the ECO and sign-off read the same rules file and the ECO's func-mode setup at SS equals sign-off's, but the ECO times one mode only, with the global route SDC, and reads the ``scan_en`` paths 8 to 11 ps off shift mode (the Flow notes, section The ECO).
-  Global route's estimate, with the routing layers' values from the stack's rules file, reads the worst path 31.9 to 48.7 ps above the routed extraction (runs 39 and 41; the Flow notes, section Parasitics and margins).
-* The 900 MHz grade was not reached, and release 1.4 at 850 MHz is the signed-off release.
+* At the required depth of 32 the design is 73,222 synthesized cells (run 48 in the Runs record) against the target of about 48,000; at 16 it was 62,767 (run 41).
+  The outline, fixed at RTL freeze for 16 walks, starts at 54.4% utilization against the plan's 50%, and the placed cells and macros fill 60.0% of the core (run 48).
+* Release 1.5's power at TT on the workload is 78.11 mW, over release 1.4's bound of 77.0 mW (run 48); the clock tree and the long-wire and placement buffers take most of the 2.87 mW that it adds to release 1.4's, and no change aimed at power was tried.
+* Run 48, the build of release 1.5, meets setup and hold at every corner with +4.2 ps in func mode and +20.8 ps in shift mode at SS, and +9.7 ps of hold at FF in both modes (its record); release 1.4's aim of +30 ps of setup in each mode and +10.0 ps of hold is not reached.
+  Its closure rests on global routing that weighs each layer's resistance, without which a clock net that crosses the east tag macro ran round the macros and runs 43 and 45 stopped before detailed routing (run 47), and on the routed-database ECO, which swapped 127 cells to SLVT, buffered 44 nets on the routed parasitics and added 191 hold buffers and more in its slew round.
+  The ECO and sign-off read the same rules file and the ECO's last reading of setup at SS equals sign-off's func mode, but the ECO times one mode only, with the global route SDC (the Flow notes, section The ECO).
+  Global route's estimate reads the worst path 31.9 to 51.6 ps above the routed extraction (runs 39, 41 and 48; the Flow notes, section Parasitics and margins).
+* The 900 MHz grade was not reached, and the block is signed off at 850 MHz.
   Run 35's layout of ``39f7132`` meets setup and hold at every corner at 1.111 ns, with +3.4 ps of setup at SS on the dependency merge from the snoop unit and +10.2 ps in shift mode on ``scan_en``, but its netlist kept ``rd_id[4]`` and ``rd_id[5]`` in registers, which ``1fb00bf`` ties to 0 again.
   The build of ``1fb00bf`` from a clean checkout (run 36) ended global route at +14.6 ps at SS on the same merge, under the gate of about +30 ps for detailed routing, and was not routed.
   At 1.111 ns the merge from the snoop unit, through the merge row's select bits into the 256-way select of a row's slots, and three more classes end global route within about 20 ps of each other; selecting the slots by each of the three rows instead (run 37) moved the slack to the drain and cost 13,695 cells.
-* The layout of release 1.4 holds 1,928 hold buffers and 1,191 clock gates (run 41), release 1.3's held 2,475 and 1,251 (run 32); release 1.2's held 2,583, 1,099 of which end on scan inputs, and 1,357 clock gates (run 27), and release 1.1's held 5,101, 2,569 of them on the data SRAMs' write data, before the SRAMs were clocked two levels up.
+* The layout of release 1.5 holds 3,085 hold buffers (run 48); release 1.4's held 1,928 and 1,191 clock gates (run 41), release 1.3's held 2,475 and 1,251 (run 32); release 1.2's held 2,583, 1,099 of which end on scan inputs, and 1,357 clock gates (run 27), and release 1.1's held 5,101, 2,569 of them on the data SRAMs' write data, before the SRAMs were clocked two levels up.
 
 Timing across levels
 ====================
@@ -860,7 +861,7 @@ Commit       Change                                                           Re
                                                                               the line that it evicted (R59)
 ===========  ===============================================================  =========================================
 
-The last changes to ``rtl/`` are release 1.5's five, the last rows of the table, which runs 43 and 45 build to global route; before them, ``1fb00bf`` is built by runs 38 to 41 at 1.176 ns and run 36 at 1.111 ns, and ``39f7132`` by run 35 at 1.111 ns.
+The last changes to ``rtl/`` are release 1.5's five, the last rows of the table, which run 48 builds and signs off (runs 43 and 45 stopped at global route); before them, ``1fb00bf`` is built by runs 38 to 41 at 1.176 ns and run 36 at 1.111 ns, and ``39f7132`` by run 35 at 1.111 ns.
 Release 1.4 keeps ``1fb00bf`` at 1.176 ns: ``make period-paths`` reads release 1.3's tree-stage database (run 32) at -46.4 ps at SS on ``rd_ready`` to the tracker's read address, 110 endpoints, and run 38's, of ``1fb00bf``, at +2.1 ps on that class and -0.3 ps at worst (run 38's record, section The RTL at 1.176 ns).
 Its synthesized netlist ties ``rd_id[4]``, ``rd_id[5]`` and ``rd_addr[6:0]`` through buffers to one tie cell in the tracker, as release 1.3's does; at a depth of 32, ``rd_id[4]`` is used and only ``rd_id[5]`` and ``rd_addr[6:0]`` are tied, which the structure check's allow list expects.
 ``scripts/rtl_equiv.sh`` proves the tracker of ``1fb00bf`` and of release 1.4 (``make rtl-equiv`` runs it on ``e359124``'s tracker) equal to release 1.3's, register by register over three cycles, and its drain choice equal to release 1.3's for every row set and turn, and the register that holds the turn decoded loads the decode of the row after the candidate at the edges where release 1.3's turn register loads that row.

@@ -62,7 +62,7 @@ In trial 3 the router weighs each layer's resistance when it assigns layers: M7 
 
 The flow now routes globally as in trial 3 (``ENABLE_RESISTANCE_AWARE``), its only change from run 45's flow, and keeps the clock on M5 to M7.
 It has been measured only at the router here: no layout with it has been through global route's repairs, detailed routing or sign-off, and the repairs' incremental routes do not take the option.
-Trials 2 and 3 were not combined.
+Trials 2 and 3 were not combined here; run 48 combined them before any repair (its trial 4) and built the flow of trial 3, with the repairs' incremental routes taking the option too, through sign-off (its record).
 
 Run time
 ========

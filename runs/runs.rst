@@ -55,6 +55,7 @@ Run  RTL            Stage reached   Cells synth.  Cells placed  WNS (ps)  TNS (p
 45   ea4e7a6, 32    global route    73,222        none          -155.6    -697.2    -12.2      n/a  0                 57%
 46   f3126e7, 32    placement       72,934        none          none      none      none       n/a  not routed        57%
 47   ea4e7a6, 32    global route    73,222        none          -60.9     -2,783    +3.5       n/a  0                 59%
+48   ea4e7a6, 32    sign-off        73,222        81,258        +4.2      0         +9.7       0    0                 60.0%
 ===  =============  ==============  ============  ============  ========  ========  =========  ===  ================  ===========
 
 The RTL column gives the commit, or the working state of that time where none was made, and ``TRACKER_DEPTH``.
@@ -98,7 +99,8 @@ Run 42 takes ``c38020d``, release 1.4 with ``TRACKER_DEPTH`` 32, to global route
 Run 43 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``ea4e7a6``, release 1.5's RTL on release 1.4's flow, stopped at the gate before detailed routing; run 44, from ``827f488``, was stopped in placement, and run 45 is the same build from ``161d8b0``, with the reference registers chosen with the wires estimated and the gate at 29 ps (their record, ``run43.rst``); their cells are sign-off's count.
 Run 46 takes ``f3126e7`` (not on main), release 1.5 without the round-robin offers, to placement, to measure their wire; its cells are Yosys's count.
 Run 47 routes run 45's tree-stage database globally in four trials and reads the late clock branch of run 45's global route (its record); its row gives trial 3, routed with each layer's resistance weighed, read after the router and before any repair, so its slacks are not comparable with the other global-route rows.
-``signoff.csv`` holds the recorded figures of run 41, written by its ``make signoff SIGNOFF_RECORD=--record``; run 32's, those of release 1.3, and run 27's, those of release 1.2, are in the history.
+Run 48 is ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``7a4c68a``, the build of release 1.5, with global routing that weighs each layer's resistance, and SIGNOFF PASS from it and from the ``--release`` run on its build; its worst setup is in func mode (+20.8 ps in shift mode) and its worst hold at FF in both modes (its record).
+``signoff.csv`` holds the recorded figures of run 48, written by its ``make signoff SIGNOFF_RECORD=--record``; run 41's, those of release 1.4, run 32's, those of release 1.3, and run 27's, those of release 1.2, are in the history.
 Run 30's ``--record`` wrote its figures in its own checkout, and they were not committed, since it did not sign off.
 It is generated, so do not edit it by hand.
 The records of the runs that decided something are in this folder.

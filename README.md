@@ -5,42 +5,42 @@ A walk request from the TLB miss queue is hashed into a primary and a secondary 
 A miss reads the 128-byte group from the coherent fabric.
 Snoops of stores to the table invalidate the cached group, rerun the walks that used it and send the L2 TLB a shootdown mask from the line's dependency bits.
 The block is one flat level, `pwc`, in SystemVerilog, built with OpenROAD-flow-scripts on ASAP7 with the metal stack cut to M1 to M7, at 850 MHz, with 11 SRAM macros.
-Release 1.4 is signed off at 850 MHz: `clk` at 1.176 ns, with more setup margin than release 1.3 in func mode and less in shift mode; its aim of +30 ps in each mode was not reached.
-Main holds the RTL, testbench, constraints and flow of release 1.5 (section Release 1.5), which is not signed off yet, so the layout figures below are release 1.4's.
+Release 1.5 is signed off at 850 MHz: `clk` at 1.176 ns, with the tracker at the 32 walks that the requirements ask for and the four port faults of release 1.4 mended (section Release 1.5).
+Its power at TT on the workload, 78.11 mW, misses release 1.4's bound of 77.0 mW.
 
-![Final layout of run 41, release 1.4](runs/images/run41_final.png)
+![Final layout of run 48, release 1.5](runs/images/run48_final.png)
 
 ## Targets and results
 
-The figures are those of run 41, the build of release 1.4 (`runs/run41.rst`), unless the Source column says otherwise.
+The figures are those of run 48, the build of release 1.5 (`runs/run48.rst`), unless the Source column says otherwise.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 after routing; release 1.4's aim +30 ps in each mode | +16.4 ps (func), +5.7 ps (shift); TT +129.6 and +112.1, FF +150.6 and +156.7; the aim is missed in both modes | run 41, sign-off |
-| Hold at every corner | >= 0; release 1.4: at least +10.0 ps | +30.6 / +17.9 / +9.8 ps at SS / TT / FF in func mode, +6.3 / +4.3 / +1.7 ps in shift mode; the +10.0 ps target is missed at FF in func mode and at every corner in shift mode | run 41, sign-off |
-| Insertion delay at SS | at most 350 ps to every flop, gate and macro | 334.3 ps (262.0 at TT, 223.9 at FF) | run 41, own check |
-| Clock-pin slew at TT | at most 60 ps | within, worst 39.4 ps | run 41, sign-off |
-| Port registers about their mean arrival | within 58.8 ps at every corner | within, at every corner (43.0 ps at SS) | run 41, sign-off |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | within at every corner, worst slew 302.2 ps (FF) against 320 | run 41, sign-off |
-| Constraints | every bound within one period | within | run 41, sign-off |
-| Tracker walks | exactly 32 | 32 on main (release 1.4 held 16) | bench run test=directed on main |
-| Primary hit latency | at most 8 cycles | 6 | bench run test=workload |
-| Snoop to shootdown | at most 6 cycles | 5 | bench run test=workload |
-| Lookup and snoop shortfall | 0 | 0 and 0 | bench run test=workload |
-| Imprecise shootdowns | at most 5 on test=workload, none on test=first_use | 0 of 190, and none | bench runs test=workload and test=first_use |
-| Coverage of lines and branches | at least 90% | 100% and 100%, two arms left out with their reasons | run 41, sign-off |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors argued equivalent in `runs/mutants.rst` | run 41, sign-off |
-| Power at TT on the workload | at most 77.0 mW (release 1.4) | 75.24 mW (release 1.3: 76.18) | run 41, sign-off |
-| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | 62,767 at TRACKER_DEPTH 16, the smallest legal depth | run 41, sign-off |
-| Outline | die at most 47,210 um2 | 264.9 x 178.2 um, 47,209.5 um2; core 260.7 x 173.9 um | run 41, sign-off |
-| Utilization | 50% at the start, 1.5:1 | 51.3% at the start, 55.6% placed | run 41, sign-off |
-| SLVT share | at most 32% | 15.56% | run 41, own check |
-| Grid share of M6 and M7 tracks | at most 25% each | 21.53% and 18.34% | run 41, own check |
-| Routing on M1 to M7 | no violation, no shape above M7 | 0 router violations, 0 opens and shorts, no net above M7 | run 41, sign-off |
-| DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 41, sign-off |
-| Static IR drop | at most 3% a rail | VDD 2.13%, VSS 2.05% at 75.24 mW (TT, workload) | run 41, sign-off |
-| Scan | 16 chains | 16 chains of 737 or 738 flops, a port buffer on every scan port | run 41, own check |
-| Hand-off views read back | pins, directions and timing within 50 ps of the block | within, worst 33.7 ps at `req_valid`'s setup at SS | run 41, view check |
+| Setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 after routing; release 1.4's aim +30 ps in each mode | +4.2 ps (func), +20.8 ps (shift); TT +134.0 and +117.7, FF +154.0 and +165.6; the aim is missed in both modes | run 48, sign-off |
+| Hold at every corner | >= 0; release 1.4: at least +10.0 ps | +19.8 / +15.2 / +9.7 ps at SS / TT / FF in both modes; the +10.0 ps target is missed at FF | run 48, sign-off |
+| Insertion delay at SS | at most 350 ps to every flop, gate and macro | 327.7 ps (257.8 at TT, 220.9 at FF) | run 48, own check |
+| Clock-pin slew at TT | at most 60 ps | within, worst 49.7 ps | run 48, sign-off |
+| Port registers about their mean arrival | within 58.8 ps at every corner | within, at every corner (29.8 ps at SS) | run 48, sign-off |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | within at every corner, worst slew 288.1 ps (SS) against 320 | run 48, sign-off |
+| Constraints | every bound within one period | within | run 48, sign-off |
+| Tracker walks | exactly 32 | 32 | run 48, sign-off |
+| Primary hit latency | at most 8 cycles | 6 | run 48, sign-off |
+| Snoop to shootdown | at most 6 cycles | 5 | run 48, sign-off |
+| Lookup and snoop shortfall | 0 | 0 and 0 | run 48, sign-off |
+| Imprecise shootdowns | at most 5 on test=workload, none on test=first_use | 0 of 199, and none | run 48, sign-off |
+| Coverage of lines and branches | at least 90% | 100% and 100%, two arms left out with their reasons | run 48, sign-off |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors argued equivalent in `runs/mutants.rst` | run 48, sign-off |
+| Power at TT on the workload | at most 77.0 mW (release 1.4) | 78.11 mW, **missed** (release 1.4: 75.24 at 16 walks) | run 48, sign-off |
+| Synthesized cells | about 48,000 (plan), at most 96,000 (limit) | 73,222 at the required TRACKER_DEPTH of 32, **missed** against the plan | run 48, sign-off |
+| Outline | die at most 47,210 um2 | 264.9 x 178.2 um, 47,209.5 um2; core 260.7 x 173.9 um | run 48, sign-off |
+| Utilization | 50% at the start, 1.5:1 | 54.4% at the start, **missed**; 60.0% placed | run 48, own floorplan check and sign-off |
+| SLVT share | at most 32% | 14.37% | run 48, own check |
+| Grid share of M6 and M7 tracks | at most 25% each | 21.53% and 18.34% | run 48, own check |
+| Routing on M1 to M7 | no violation, no shape above M7 | 0 router violations, 0 opens and shorts, no net above M7 | run 48, sign-off |
+| DRC and LVS | clean | DRC 0 in the judged rules, LVS pass (traced, no deck for ASAP7) | run 48, sign-off |
+| Static IR drop | at most 3% a rail | VDD 2.34%, VSS 2.33% at 78.11 mW (TT, workload) | run 48, sign-off |
+| Scan | 16 chains | 16 chains of 858 or 859 flops, a port buffer on every scan port | run 48, own check |
+| Hand-off views read back | pins, directions and timing within 50 ps of the block | within, worst 33.9 ps at `req_valid`'s setup at SS | run 48, view check |
 
 ## Release 1.5
 
@@ -53,33 +53,12 @@ Each RTL change is in the Specification, section RTL freeze, with its reason, an
 - STATUS.busy counts a register write in its data phase (`247c9ce`), so a STATUS read right behind a write returns busy = 1.
 - `TRACKER_DEPTH` is 32 (`ceda4ab`), and only `rd_id[5]` is constant; the testbench prints `FIGURE tracker_walks 32`, counted at the ports with every read stalled, against the specification's goal of exactly 32.
 - In shift mode the tester pulses `clk` and `hclk` from one clock with their rising edges together, and the hop of the last chain from its lockup latch to the first `hclk` flop is timed for setup and hold (`5a99819`); the integration notes state the relation.
-- The testbench adds a monitor of reads by `rd_id` in every run and directed cases for each fault (`discarded_fill_gaps`, `slow_read_port`, `snoop_new_line` in test=directed, and STATUS reads in each write's data phase in test=config); no run, check or assertion was dropped or loosened. On main it passes its 12 runs with 100% of lines and branches covered, and the mutants check catches 29 of 30 and 18 of 20 (CI on `161d8b0`).
+- The testbench adds a monitor of reads by `rd_id` in every run and directed cases for each fault (`discarded_fill_gaps`, `slow_read_port`, `snoop_new_line` in test=directed, and STATUS reads in each write's data phase in test=config); no run, check or assertion was dropped or loosened. It passes its 16 items with 100% of lines and branches covered, and the mutants check catches 29 of 30 and 18 of 20 (run 48, sign-off).
 - The flow chooses the port budgets' reference registers with the wires estimated, at the tree stage and again at global route (`827f488`), after run 42 found global route judging every input against a register 64.6 ps later than the mean clock arrival, and the gate before detailed routing is 29 ps, with global route's database saved before it (`161d8b0`).
+- Global routing weighs each layer's resistance when it assigns layers, in the stage's first route, in the incremental routes of its repairs and in the ECO's (`7b5d1b2`, `7a4c68a`). Without it a clock net that crosses the east tag macro ran 278.2 um round the macros for 109.4 um of pins, and the drain's choice ended global route at -155.6 ps at SS (runs 45 and 47).
 - The Interface and Specification give corrected figures for counter reads (6 to 8 wait states), the snoop-storm bound, the tag invalidation's length at the ports and the valids after `rst_n`, and state the victim pointer, the read that counts as sent and what STATUS.busy covers.
 
-At a depth of 32 the sign-off size check counts 73,222 synthesized cells where release 1.4 had 62,767 at 16, and the core, whose outline is fixed, starts at 54.4% utilization against the plan's 50% (the floorplan check of CI on `161d8b0`, run 45's commit).
-
-Release 1.5 is **not signed off**: no layout at a depth of 32 has reached detailed routing, so the block's signed-off release is still 1.4, at 16 walks.
-`make signoff` on main stops at the gate before detailed routing.
-
-| Run | What it built | Global route at SS | Record |
-|---|---|---|---|
-| 42 | release 1.4's RTL with `TRACKER_DEPTH` 32 | -20.8 ps on `fill_data`, judged against a reference register 64.6 ps above the mean clock arrival; internal classes from +20.3 ps | `runs/run42.rst` |
-| 43 | release 1.5 from a clean checkout, on release 1.4's flow | -146.1 ps on the drain's choice, after 26 extra iterations of global routing to clear its overflow (run 42: 9) | `runs/run43.rst` |
-| 45 | release 1.5 with the reference registers chosen with the wires estimated, and the gate at 29 ps | -155.6 ps on the drain's choice, with the same 26 extra iterations; `fill_data`, now judged against a register chosen on the global routes, reads +34.0 ps | `runs/run43.rst` |
-| 47 | global-route trials on run 45's tree stage, no repairs | routing that weighs each layer's resistance removes the late branch; -60.9 ps before any repair, against -847.5 ps as the flow routed | `runs/run47.rst` |
-
-What limits a layout at 32 walks, by runs 42 to 46:
-
-- The placed cells fill 57% of the fixed core and the tree stage 59% (release 1.4: 55.6% placed), and the placed wire length of nearly equal netlists differs by about 4% from one build to the next (882,884 um in run 42, 923,422 in runs 43 and 45, 945,480 in run 46 without the round-robin offers), and global routing needed 9 extra iterations in run 42 and 26 in runs 43 and 45 to clear its overflow.
-- In run 43 the drain's choice over the 256 dependency rows crossed the die's east half four times on long-wire buffers, and its launching register was clocked 156.8 ps after the capturing one.
-- Run 47 traced that late clock on run 45's database to one tree net, `clknet_3_7_0_clk_regs`, whose global route runs 278.2 um for pins 109.4 um apart as a half perimeter. It crosses the east tag macro, where M6 is the clock's only east-west layer, and the router, which chooses a net's path over all layers before it assigns them, sent it along the top edge of the core. The arc after it reads 186.3 ps where the other arcs of the two clock paths read 26 to 59 ps, and with both registers clocked alike the drain's choice would read about +40 ps before any repair.
-- In run 47's trials on run 45's tree stage, global routing that weighs each layer's resistance shortened that net's route to 124.8 um, moved the latest clock pin at SS from 485.9 to 333.5 ps and the worst setup before any repair from -847.5 to -60.9 ps. Main's flow now routes so (`ENABLE_RESISTANCE_AWARE`), but no layout with it has been repaired, routed or signed off.
-- The dependency merge from the snoop unit, release 1.4's worst functional path, ended run 42's global route at +20.3 ps, where release 1.4's global route ended at +57.6 ps on its worst path (run 41).
-
-## Release 1.4
-
-Release 1.4 is commit `e359124`, built by run 41 (`runs/run41.rst`): `make signoff SIGNOFF_RECORD=--record` from a clean checkout of that commit, with an empty build folder, on 8 threads.
+Release 1.5 is commit `7a4c68a`, built by run 48 (`runs/run48.rst`): `make signoff SIGNOFF_RECORD=--record` from a clean checkout of that commit, with an empty build folder, on 8 threads.
 On that build the sign-off command printed:
 
     SIGNOFF PASS pwc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
@@ -88,10 +67,66 @@ and `signoff run signoff/pwc.toml --release -j 8 --out build/signoff/release` pr
 
     SIGNOFF PASS pwc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Its record check passed against `runs/signoff.csv`, which run 41's `--record` wrote, and the lock check had nothing to compare in the build's checkout.
+in 23 min 30 s on 8 threads; its record check passed against the `runs/signoff.csv` that run 48's `--record` wrote, and the lock check had nothing to compare in the build's checkout.
+
+Every own check and the hand-off views' read-back check passed, and `make signoff` ended with status 0 after 241 min 43 s on 8 threads, beside other runs.
+`runs/signoff.csv` holds run 48's figures, which its `--record` wrote; the release notes are in `doc/release_notes.rst`.
+Main after `7a4c68a` changes records and documents only.
+
+| Figure | Release 1.5 (run 48) | Release 1.4 (run 41) |
+|---|---|---|
+| Tracker walks | 32 | 16 |
+| Setup at SS, func and shift | +4.2 and +20.8 ps | +16.4 and +5.7 ps |
+| Hold at SS, TT and FF | +19.8, +15.2 and +9.7 ps (both modes) | +30.6, +17.9 and +9.8 ps (func); +6.3, +4.3 and +1.7 ps (shift) |
+| Power at TT on the workload | 78.11 mW (bound 77.0, missed) | 75.24 mW |
+| Insertion delay at SS | 327.7 ps (cap 350) | 334.3 ps |
+| Port registers about their mean, SS | 29.8 ps (limit 58.8) | 43.0 ps |
+| Cells | 73,222 synthesized, 81,258 placed, 12,054.3 um2 | 62,767, 68,028, 10,051.0 um2 |
+| Utilization, placed | 60.0% | 55.6% |
+| SLVT share | 14.37% | 15.56% |
+| Routed wire | 1,173,550 um | 1,000,350 um |
+| IR drop, VDD and VSS | 2.34% and 2.33% | 2.13% and 2.05% |
+
+Power by cause (`make power-causes` on run 48, mW, release 1.4 in brackets): clock tree 7.562 (6.537), clock gates 1.651 (1.467), free-running registers 2.900 (2.690), gated registers 3.237 (3.192), hold buffers 0.512 (0.348), placement buffers 3.444 (3.064), long-wire buffers 1.058 (0.594), slew buffers 0.101 (0.071), halfway slew buffers 0.063 (0.044), port, rebuffer, clone and scan buffers 0.519 (0.590), SLVT logic 1.147 (1.146), LVT logic 2.948 (2.583), SRAMs by Liberty 28.566 (28.515), SRAMs added 24.400 (24.400).
+Of the 2.87 mW that release 1.5 adds, the clock tree takes 1.03 mW, the long-wire and placement buffers 0.84 mW and the LVT logic 0.37 mW, and it has 3,085 hold buffers (cells named `hold*`), where release 1.4 had 1,928.
+
+The builds at 32 walks:
+
+| Run | What it built | Result | Record |
+|---|---|---|---|
+| 42 | release 1.4's RTL with `TRACKER_DEPTH` 32 | global route -20.8 ps at SS on `fill_data`, judged against a reference register 64.6 ps above the mean clock arrival; internal classes from +20.3 ps; stopped | `runs/run42.rst` |
+| 43 | release 1.5 from a clean checkout, on release 1.4's flow | global route -146.1 ps at SS on the drain's choice, after 26 extra iterations of global routing to clear its overflow (run 42: 9); stopped at the gate | `runs/run43.rst` |
+| 45 | release 1.5 with the reference registers chosen with the wires estimated, and the gate at 29 ps | global route -155.6 ps at SS on the drain's choice; `fill_data` +34.0 ps; stopped at the gate | `runs/run43.rst` |
+| 47 | global-route trials on run 45's tree stage, no repairs | routing that weighs each layer's resistance removes the late clock branch: -60.9 ps before any repair, against -847.5 ps as the flow routed | `runs/run47.rst` |
+| 48 | release 1.5 from a clean checkout of `7a4c68a`, routing that weighs each layer's resistance | global route +55.3 ps at SS; routed +4.2 ps (func) and +20.8 ps (shift) at SS; SIGNOFF PASS | `runs/run48.rst` |
+
+Runs 43 and 45 stopped at the gate before detailed routing on one late clock net.
+Run 47 traced it on run 45's database to `clknet_3_7_0_clk_regs`, whose global route ran 278.2 um for pins 109.4 um apart as a half perimeter: it crosses the east tag macro, where M6 is the clock's only east-west layer, and the router, which chose the net's path over all layers before it assigned them, sent it along the top edge of the core.
+In run 45 the drain's launching register was clocked 204.6 ps after the capturing one, 465.0 against 260.4 ps at SS.
+With each layer's resistance weighed, the same tree stage routes that net 124.8 um, and in run 48, whose tree stage is run 45's byte for byte, the global route stage ended at +55.3 ps at SS after 71 minutes, where run 45's ended at -155.6 ps after 2 h 35 min.
+
+Targets that release 1.5 misses:
+
+- Power at TT on the workload, 78.11 mW, is 1.11 mW over release 1.4's bound of 77.0 mW (run 48). It is one build's figure: no attempt aimed at power has been made at 32 walks.
+- The cell target: 73,222 synthesized cells against about 48,000 (the plan), within the limit of 96,000; release 1.4 had 62,767 at 16 walks.
+- The starting utilization: 54.4% of the fixed core against the plan's 50%, since the outline was fixed at RTL freeze for 16 walks (run 48, own floorplan check).
+- Release 1.4's aim of +30 ps of setup at SS in each mode: +4.2 ps in func mode, on `u_snoop/count_snoop_hit` to `u_dep/drain_slot_group[0][9]`, and +20.8 ps in shift mode, on `scan_en` to a tracker walk's clock gate.
+- Release 1.4's target of +10.0 ps of hold at every corner: +9.7 ps at FF in both modes, between two registers of one tracker walk (`u_tracker/g_walk_data[17].avpn_stored[15]` to `id_stored[0]`), on a scan path.
+
+## Release 1.4
+
+Release 1.4 was the signed-off block until release 1.5.
+It is commit `e359124`, built by run 41 (`runs/run41.rst`): `make signoff SIGNOFF_RECORD=--record` from a clean checkout of that commit, with an empty build folder, on 8 threads.
+On that build the sign-off command printed:
+
+    SIGNOFF PASS pwc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and `signoff run signoff/pwc.toml --release -j 8 --out build/signoff/release` printed:
+
+    SIGNOFF PASS pwc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its record check passed against the `runs/signoff.csv` that run 41's `--record` wrote, which run 48's has since replaced, and the lock check had nothing to compare in the build's checkout.
 Every own check and the hand-off views' read-back check passed, and `make signoff` ended with status 0.
-`runs/signoff.csv` holds run 41's figures, which its `--record` wrote; the release notes are in `doc/release_notes.rst`.
-Main after `e359124` changes records and documents, the correlation study's script and the gate's value before detailed routing, which leaves run 41's layout as it is (section What is closed and what is open).
 
 What changed from release 1.3:
 
@@ -138,7 +173,7 @@ Global route now writes its own final estimate, and `make grt-correlation` times
 - With the kit's values (run 38) global route's lengths run 18% long on the worst paths' nets and its capacitance per routed um 21% short; the worst path fell 63.6 ps and the dependency unit's classes 59 to 75 ps.
 - With the rules file's values (run 39) the capacitance per um agrees within 6%; the worst path fell 31.9 ps and the dependency unit's classes 35 to 50 ps, while the tracker's classes fell 16 to 20 ps more than before.
 - The aim of about 20 ps is not reached: what is left is the path nets' resistance per routed um (21% over the estimate's, with about 1.7 times global route's vias), the clock tree (21 to 27 ps earlier at the clock gates by the routed extraction on run 39's `scan_en` paths) and a difference of 4 to 11 ps between global route's own reading and its estimate read back, which was not traced.
-- In run 41 the worst path fell 48.7 ps, on `scan_en`'s tree.
+- In run 41 the worst path fell 48.7 ps, on `scan_en`'s tree, and in run 48, release 1.5's build, 51.6 ps, from +55.3 to +3.7 ps at SS (not split by class, since `make grt-correlation` was not run on it).
 
 ## The 900 MHz grade: not reached (history)
 
@@ -233,33 +268,32 @@ The ECO's swap of SLVT cells back to LVT by slack, added after release 1.2, is i
 
 ## What is closed and what is open
 
-The block is **signed off** at 850 MHz by release 1.4 (above): 27 sign-off checks pass, and lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge in `make signoff SIGNOFF_RECORD=--record`; every own check and the hand-off views' check pass.
-The pending list is empty, and `runs/signoff.csv` holds run 41's recorded figures.
-Main holds release 1.5's RTL, testbench, constraints and flow, which are not signed off: a clean checkout of main builds through placement and CI, and `make signoff` stops at the gate before detailed routing (run 45).
-Release 1.4's layout is built from a clean checkout of `e359124`, and builds of one commit repeat at 8 threads (`runs/run41.rst`).
+The block is **signed off** at 850 MHz by release 1.5 (above): 27 sign-off checks pass, and lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge in `make signoff SIGNOFF_RECORD=--record`; every own check and the hand-off views' check pass.
+The pending list is empty, and `runs/signoff.csv` holds run 48's recorded figures.
+Release 1.5's layout is built from a clean checkout of `7a4c68a`, and builds of one commit repeat at 8 threads: run 48's tree stage equals runs 45 and 47's byte for byte (`runs/run48.rst`).
 
-Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with the changes since listed with their reasons in the Specification, section RTL freeze), the self-checking bench with twelve runs and the dependency drain's directed cases, coverage and mutants in CI, the seven-layer stack script with its rules file and the routing layers' resistance and capacitance taken from it, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths, clock gates split into local clusters on the clock ports' tree of SLVT buffers, with small clusters merged within 32 um and the SRAMs clocked two levels up, global route with the tree's cells held in place, slew rounds, its estimate saved and a gate before detailed routing, and the ECO on the routed database (SLVT twins on failing setup paths, halfway buffers on the routed parasitics, slew, hold), setup and hold in both modes at every corner, the insertion delay, the clock-pin slew, the port-register spread, slew, capacitance and fanout, the constraints' bounds, the imprecise shootdowns on the workload, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`) and the flow notes (`doc/flow.rst`).
+Closed: the specification, interface and review table (`doc/`), two protocol models (`make model`), the RTL (frozen at `2d2323b`, with the changes since listed with their reasons in the Specification, section RTL freeze), the self-checking bench with twelve runs, the dependency drain's directed cases and a directed case for each port fault of release 1.4, coverage and mutants in CI, the seven-layer stack script with its rules file and the routing layers' resistance and capacitance taken from it, the constraints of both modes, the flow from RTL to GDS with regions at the channel mouths, clock gates split into local clusters on the clock ports' tree of SLVT buffers, with small clusters merged within 32 um and the SRAMs clocked two levels up, global route with each layer's resistance weighed, the tree's cells held in place, slew rounds, its estimate saved and a gate before detailed routing, and the ECO on the routed database (SLVT twins on failing setup paths, halfway buffers on the routed parasitics, slew, hold), setup and hold in both modes at every corner, the insertion delay, the clock-pin slew, the port-register spread, slew, capacitance and fanout, the constraints' bounds, the imprecise shootdowns on the workload, the hand-off views and their read-back check, the integration notes (`doc/integration.rst`) and the flow notes (`doc/flow.rst`).
 
 Thin, though met:
 
-- setup in shift mode at SS passes by 5.7 ps, on `scan_en` to a dependency row's clock gate, and in func mode by 16.4 ps, on the dependency merge from the snoop unit;
-- hold passes by 1.7 ps at FF, 4.3 ps at TT and 6.3 ps at SS in shift mode, on `scan_en` to `u_tracker/snoop_copy_bits[40]`, and by 9.8 ps at FF in func mode;
-- the insertion delay at SS, 334.3 ps, is 15.7 ps under the 350 ps cap;
-- the power at TT, 75.24 mW, is 1.76 mW under release 1.4's bound of 77.0 mW.
+- setup in func mode at SS passes by 4.2 ps, on `u_snoop/count_snoop_hit` to `u_dep/drain_slot_group[0][9]`, and in shift mode by 20.8 ps, on `scan_en` to a tracker walk's clock gate;
+- hold passes by 9.7 ps at FF in both modes, between two registers of one tracker walk on a scan path;
+- the insertion delay at SS, 327.7 ps, is 22.3 ps under the 350 ps cap;
+- the IR drop, 2.34% on VDD, is 0.66 points under the 3% limit.
 
 Open:
 
-- Release 1.5 is not signed off: no layout with the 32 walks that the requirements ask for has reached detailed routing (section Release 1.5, runs 42 to 46), so the four port faults that it mends and the shift mode's clock relation are in no signed-off layout either.
-  The next attempt would take the drain's choice and the late clock branch of run 43 at their cause and give global routing back the margin that run 42 had, before any gate is changed again.
-- Release 1.4's aim of +30 ps of setup at SS in each mode, and its target of +10.0 ps of hold at every corner in both modes, were missed after three attempts (section Release 1.4); shift mode has less setup and hold margin than release 1.3's.
-- Global route's estimate still reads the routed layout 31.9 to 48.7 ps high on the worst path (runs 39 and 41), against the aim of about 20 ps; the vias' part of the routed resistance and the 4 to 11 ps between global route's own reading and its saved estimate were not traced (review row R53).
+- Power at TT on the workload, 78.11 mW, misses release 1.4's bound of 77.0 mW (run 48), and no attempt aimed at power has been made at 32 walks (section Release 1.5).
+- The cell target (73,222 synthesized against about 48,000) and the starting utilization (54.4% against 50%) are missed at the required 32 walks (section Release 1.5, Specification, section Known limitations).
+- Release 1.4's aim of +30 ps of setup at SS in each mode, and its target of +10.0 ps of hold at every corner in both modes, are missed by release 1.4 after three attempts (section Release 1.4) and by release 1.5 (+4.2 ps in func mode, +9.7 ps of hold at FF).
+- Global route's estimate still reads the routed layout 31.9 to 51.6 ps high on the worst path (runs 39, 41 and 48), against the aim of about 20 ps; the vias' part of the routed resistance and the 4 to 11 ps between global route's own reading and its saved estimate were not traced (review row R53).
 - The signal wires' resistance before routing, the mean of the routing layers, lies below the routed mean with vias, so placement's estimate of a long net is optimistic (review row R54).
-- The routed hold repair could not add delay to `u_tracker/snoop_copy_bits[40]/SE` (RSZ-0064), which sign-off's shift mode reads at +1.7 ps at FF; why was not traced.
+- On release 1.4's layout the routed hold repair could not add delay to `u_tracker/snoop_copy_bits[40]/SE` (RSZ-0064), which sign-off's shift mode read at +1.7 ps at FF; why was not traced. Release 1.5's shift-mode hold is +9.7 ps at FF.
 - The 900 MHz grade was not reached after four attempts (section The 900 MHz grade, history); a further attempt would retime the dependency merge without moving the 5 cycles from a snoop hit to the shootdown, in the pipeline model first, or place the dependency unit so that its wires shorten.
-- The ECO times one mode, with the global route SDC, and not func and shift with the mode constraints (review row R34); on run 41 its readings of func mode equal sign-off's but for hold at SS (11.1 ps, on paths that it does not repair), and its readings of the `scan_en` paths lie 8.3 to 11.0 ps off shift mode's.
+- The ECO times one mode, with the global route SDC, and not func and shift with the mode constraints (review row R34); on run 48 its last reading of setup at SS is +4.2 ps, sign-off's func mode's; on run 41 its readings of func mode equal sign-off's but for hold at SS (11.1 ps, on paths that it does not repair), and its readings of the `scan_en` paths lie 8.3 to 11.0 ps off shift mode's.
   An ECO with mode scenes was built and tried, and is not in the flow (the Flow notes, section The mode constraints).
 - Which step of global route's legalizer moved pair 1's registers in run 30 was not traced, and the flow holds the tree's cells in place instead (review row R38).
-- Release 1.2's own targets for the hold buffers (at most 1,500) and the cell area (at most 9,870 um2) stay missed: release 1.4 has 1,928 and 10,051.0 um2.
+- Release 1.2's own targets for the hold buffers (at most 1,500) and the cell area (at most 9,870 um2) stay missed: release 1.5 has 3,085 and 12,054.3 um2 at 32 walks, release 1.4 had 1,928 and 10,051.0 um2 at 16.
 
 The known limitations of the design are in the Specification, section Known limitations.
 
@@ -312,5 +346,5 @@ You also need the `signoff` command, which is the project's sign-off: only its v
 Build output goes to `build/`, which is not committed.
 The flow and sign-off run at a fixed thread count (8, set by `FLOW_THREADS` and `SIGNOFF_THREADS`), so that runs repeat; where runs compared thread counts, the tree stage's database did not change between 4 and 8 threads (run 24) nor between 3 and 7, and global route's figures did not change between 3 and 7 (run 27).
 Run 41's `make signoff` took 133 min 15 s on 8 threads, with global routing 21, detailed routing 33 and the ECO 19 minutes by their logs, and its `--release` run 19 min 43 s; run 32's, release 1.3's, took 224 minutes on a machine of the same kind.
-At 32 walks the flow to the end of global route took 2 h 44 min in run 43, 2 h 19 min of it in global route (18 min in the router, the rest in its repairs), beside other runs.
+Run 48's, release 1.5's at 32 walks, took 241 min 43 s on 8 threads beside other runs, with global routing 71, detailed routing 46 and the ECO with its checks 54 minutes by their logs; in run 43, without each layer's resistance weighed, global route alone took 2 h 19 min.
 `make -n signoff` prints the commands of the flow's remaining stages, the sign-off command, the own checks and the views, and runs none of them.
